@@ -563,8 +563,10 @@ Transfers
   transfer and its completion. A ``CTRL`` write takes effect in the core before
   the transfer completes, and operations issued after that cycle see it.
 - A core-side transfer that starts while ``STATUS.core_in_reset`` is high, or
-  during which the core enters reset, completes with ``apb_pslverr`` high and
-  ``apb_prdata`` zero. A ``CTRL`` write that ends so may or may not have taken
+  in which ``core_rst_n`` falls before the ``apb_clk`` edge that starts its
+  completing cycle, completes with ``apb_pslverr`` high and ``apb_prdata``
+  zero. ``STATUS.core_in_reset`` rises as soon as ``core_rst_n`` falls, and
+  falls two ``apb_clk`` edges after ``core_rst_n`` rises. A ``CTRL`` write that ends so may or may not have taken
   effect, and the core reset clears ``CTRL`` anyway.
 - ``apb_prdata`` is zero except in the completing cycle of a read, and
   ``apb_pready`` and ``apb_pslverr`` are low outside the completing cycle.
