@@ -1,0 +1,30 @@
+module lsq_top_counter #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic [WIDTH-1:0] increment,
+  output logic [31:0]      count
+);
+
+  logic enable;
+  logic gated_clk;
+
+  assign enable = (|increment) || !rst_n;
+
+  lsq_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n)
+      count <= '0;
+    else
+      count <= count + 32'(increment);
+  end
+
+endmodule
