@@ -1,0 +1,126 @@
+# mode from sign-off, else func
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+}
+if {$mode ni {func shift merged}} {
+    error "unknown mode $mode"
+}
+
+# core_clk
+if {$mode eq "shift"} {
+    set core_period 10000
+} else {
+    set core_period 1111
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# apb_clk
+create_clock -name apb_clk -period 10000 [get_ports apb_clk]
+set_clock_uncertainty -setup 30 [get_clocks apb_clk]
+set_clock_uncertainty -hold 8 [get_clocks apb_clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# test controls
+# The merged mode of the layout flow leaves scan_en free, so that repair sees
+# the shift paths beside the mission paths.
+if {$mode eq "func"} {
+    # mission mode runs with scan shift off
+    set_case_analysis 0 [get_ports scan_en]
+}
+if {$mode eq "shift"} {
+    # shift mode holds every chain in shift
+    set_case_analysis 1 [get_ports scan_en]
+    # shift runs with the reset synchronizers bypassed
+    set_case_analysis 1 [get_ports test_mode]
+} else {
+    # mission mode keeps the reset synchronizers in the path
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set apb_outside [at_mean_arrival apb_clk]
+
+# west: load and store issue, verdicts
+set_input_delay {*}$core_outside -max 720 [get_ports ldi*]
+set_input_delay {*}$core_outside -min 0 [get_ports ldi*]
+set_input_delay {*}$core_outside -max 500 [get_ports sti*]
+set_input_delay {*}$core_outside -min 0 [get_ports sti*]
+set_output_delay {*}$core_outside -max 720 [get_ports {ldv* stv*}]
+set_output_delay {*}$core_outside -min 0 [get_ports {ldv* stv*}]
+
+# east: forwarded data
+set_output_delay {*}$core_outside -max 555 [get_ports fwd*]
+set_output_delay {*}$core_outside -min 0 [get_ports fwd*]
+
+# north: ROB head, flush and retire, violation
+set_input_delay {*}$core_outside -max 445 [get_ports rob_*]
+set_input_delay {*}$core_outside -min 0 [get_ports rob_*]
+set_output_delay {*}$core_outside -max 610 [get_ports viol*]
+set_output_delay {*}$core_outside -min 0 [get_ports viol*]
+
+# south: APB
+set apb_inputs [get_ports apb_p* -filter "direction == input"]
+set apb_outputs [get_ports apb_p* -filter "direction == output"]
+set_input_delay {*}$apb_outside -max 4000 $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_output_delay {*}$apb_outside -max 4000 $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# scan: chains 0 to 67 on core_clk, chain 68 on apb_clk
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 68} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_outside -max 200 [get_ports $core_scan_in]
+set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_outside -max 200 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$apb_outside -max 200 [get_ports {scan_in[68]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[68]}]
+set_output_delay {*}$apb_outside -max 200 [get_ports {scan_out[68]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[68]}]
+set_input_delay {*}$core_outside -max 200 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$apb_outside -max 200 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
+
+# resets
+# Both resets assert asynchronously and release through two-stage
+# synchronizers, so each pin gets a delay bound in place of a port budget.
+set_max_delay -ignore_clock_latency 1111 -from [get_ports core_rst_n]
+# the synchronizer sets the release cycle, so no hold check applies
+set_false_path -hold -from [get_ports core_rst_n]
+# bounded like core_rst_n, within one core cycle
+set_max_delay -ignore_clock_latency 1111 -from [get_ports apb_rst_n]
+# the synchronizer sets the release cycle, so no hold check applies
+set_false_path -hold -from [get_ports apb_rst_n]
+
+# crossings between core_clk and apb_clk
+# Requests and acknowledges pass two-stage synchronizers, and the data that
+# they qualify is held until acknowledged, so each path must only settle
+# within one core cycle.
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# held data and synchronized handshakes have no hold relation
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# the same bound on control and requests into the core
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# held data and synchronized handshakes have no hold relation
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
