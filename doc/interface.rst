@@ -451,7 +451,8 @@ Filters
 -------
 
 Each bank keeps a counting Bloom filter for each array, with
-``BLOOM_COUNTERS`` counters of four bits in two halves. With ``W`` =
+``BLOOM_COUNTERS`` counters of four bits in two halves. ``BLOOM_COUNTERS`` is
+128, so each half has 64 counters and W is 6. With ``W`` =
 log2(``BLOOM_COUNTERS`` / 2) and ``a`` = address bits [25:6], half 0 is indexed
 by the exclusive OR of ``a``'s W-bit slices taken from bit 0 up, the last one
 padded with zeros, and half 1 by the same fold of ``{a[9:0], a[19:10]}``.
