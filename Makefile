@@ -1,0 +1,125 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+REV ?= a
+SIGNOFF_JOBS := 8
+
+BANK_DIR := build/lsq_bank/$(REV)
+TOP_DIR := build/lsq_top/$(REV)
+CI_DIR := build/ci/$(REV)
+
+rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+TOP_FILES := $(call rtl_files,design.json)
+BANK_FILES := $(call rtl_files,designs/lsq_bank.json)
+SRAM_LIBS := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeregfile_64x64.lib fakeregfile_128x64.lib)
+
+# what sign-off reads of each level
+BANK_SIGNOFF_FILES := $(BANK_DIR)/synth/lsq_bank.v $(BANK_DIR)/final/lsq_bank.def $(BANK_DIR)/final/lsq_bank.gds
+TOP_SIGNOFF_FILES := $(TOP_DIR)/synth/lsq_top.v $(TOP_DIR)/final/lsq_top.def $(TOP_DIR)/final/lsq_top.gds
+
+include tools/tools.mk
+include tools/pnr.mk
+include flow/flow.mk
+
+.PHONY: FORCE synth-bank synth-top eqcheck-bank eqcheck-top eqcheck-bank-placed \
+	early early-bank early-top bench bench-bank bench-top model ci signoff signoff-rev
+
+# A stage's stamp holds the sha256 of its inputs and settings. It is rewritten
+# only when these change, so a stage follows content and not file dates.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.next
+@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+# synthesis
+synth-bank: $(BANK_DIR)/synth/lsq_bank.v
+synth-top: $(TOP_DIR)/synth/lsq_top.v
+
+$(BANK_DIR)/synth.sha256: FORCE
+	$(call stamp,$(BANK_FILES) constraints/lsq_bank.sdc tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION))
+
+$(BANK_DIR)/synth/lsq_bank.v: $(BANK_DIR)/synth.sha256
+	$(call synthesize,lsq_bank,$(BANK_DIR)/synth,$(BANK_FILES),constraints/lsq_bank.sdc,,$(SRAM_LIBS))
+
+# The partition stays a black box until its slow view exists.
+TOP_BOX_LIBS = $(wildcard $(BANK_SLOW_LIB))
+
+$(TOP_DIR)/synth.sha256: FORCE
+	$(call stamp,$(TOP_FILES) $(TOP_BOX_LIBS) constraints/lsq_top.sdc tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION))
+
+$(TOP_DIR)/synth/lsq_top.v: $(TOP_DIR)/synth.sha256
+	$(call synthesize,lsq_top,$(TOP_DIR)/synth,$(TOP_FILES),constraints/lsq_top.sdc,lsq_bank,$(TOP_BOX_LIBS))
+
+# equivalence with the RTL
+eqcheck-bank: $(BANK_DIR)/eqcheck-synth/pass
+eqcheck-top: $(TOP_DIR)/eqcheck-synth/pass
+eqcheck-bank-placed: $(BANK_DIR)/eqcheck-placed/pass
+
+$(BANK_DIR)/eqcheck-synth.sha256: $(BANK_DIR)/synth/lsq_bank.v FORCE
+	$(call stamp,$< $(BANK_FILES) tools/tools.mk tools/drop_outputs.py)
+
+$(BANK_DIR)/eqcheck-synth/pass: $(BANK_DIR)/eqcheck-synth.sha256
+	$(call prove,lsq_bank,$(@D),$(BANK_DIR)/synth/lsq_bank.v,$(BANK_FILES),,clk,$(BANK_DIR)/synth/stages,$(SRAM_LIBS))
+	touch $@
+
+$(TOP_DIR)/eqcheck-synth.sha256: $(TOP_DIR)/synth/lsq_top.v FORCE
+	$(call stamp,$< $(TOP_FILES) tools/tools.mk tools/drop_outputs.py)
+
+$(TOP_DIR)/eqcheck-synth/pass: $(TOP_DIR)/eqcheck-synth.sha256
+	$(call prove,lsq_top,$(@D),$(TOP_DIR)/synth/lsq_top.v,$(TOP_FILES),lsq_bank,core_clk apb_clk,$(TOP_DIR)/synth/stages,)
+	touch $@
+
+$(BANK_DIR)/eqcheck-placed.sha256: $(BANK_PLACED_NETLIST) FORCE
+	$(call stamp,$< $(BANK_FILES) tools/tools.mk tools/drop_outputs.py)
+
+$(BANK_DIR)/eqcheck-placed/pass: $(BANK_DIR)/eqcheck-placed.sha256 $(BANK_DIR)/synth/lsq_bank.v
+	$(call prove,lsq_bank,$(@D),$(BANK_PLACED_NETLIST),$(BANK_FILES),,clk,$(BANK_DIR)/synth/stages,$(SRAM_LIBS))
+	touch $@
+
+# constraints and taps before routing
+early: early-bank early-top
+
+early-bank: $(BANK_PLACED_DEF)
+	signoff run signoff/lsq_bank.toml -D rev=$(REV) -j $(SIGNOFF_JOBS) --early $< --out $(CI_DIR)/early-bank
+
+early-top: $(TOP_DIR)/synth/lsq_top.v
+	signoff run signoff/lsq_top.toml -D rev=$(REV) -j $(SIGNOFF_JOBS) --early $< --out $(CI_DIR)/early-top
+
+# design description and testbench
+bench: bench-top bench-bank
+
+bench-top:
+	signoff run signoff/lsq_top.toml -D rev=$(REV) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI_DIR)/bench-top
+
+bench-bank:
+	signoff run signoff/lsq_bank.toml -D rev=$(REV) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI_DIR)/bench-bank
+
+model:
+	$(MAKE) -C model
+
+# Every step runs, and CI fails at the end if any of them failed.
+CI_STEPS := bench-top bench-bank place-bank eqcheck-bank-placed early-bank early-top floorplan-check
+
+ci:
+	@failed=; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
+	echo "ci: passed"
+
+# Sign-off of both revisions. The top is made in a second pass, so that its
+# synthesis reads the partition's slow view instead of a black box.
+signoff:
+	$(MAKE) signoff-rev REV=a
+	$(MAKE) signoff-rev REV=b
+
+signoff-rev:
+	$(MAKE) $(BANK_SIGNOFF_FILES) abstract-bank
+	signoff run signoff/lsq_bank.toml -D rev=$(REV) -j $(SIGNOFF_JOBS)
+	$(MAKE) $(TOP_SIGNOFF_FILES)
+	signoff run signoff/lsq_top.toml -D rev=$(REV) -j $(SIGNOFF_JOBS)

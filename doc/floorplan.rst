@@ -1,0 +1,260 @@
+Floorplan
+=========
+
+The bank partition ``lsq_bank`` is laid out once and placed eight times in the
+top level ``lsq_top``, in two rows of four. Banks 0 to 3 form the south row and
+banks 4 to 7 the north row, which is mirrored so that both rows turn their pin
+edge to the spine between them. The top's own logic sits in a west column
+(port registers, arbitration, verdict registers), an east column (forwarded
+data registers), a north strip (ROB registers and the resolver output) and,
+in revision a, a south strip that holds the APB unit. Revision b is revision a
+without the south strip, and its APB unit is placed in the west column. Both
+revisions use the same partition layout.
+
+Every size below is computed by the floorplan script from the netlist or from
+the partition's abstract, so that it follows the design. The figures are those
+of the first placement of both levels (``make place-bank place-top`` for
+revisions a and b), from a trial partition netlist of 41,160 cells with
+``BLOOM_COUNTERS`` = 256 and a top netlist of 7,515 cells. The RTL now sets
+``BLOOM_COUNTERS`` to 128, so the partition and the outline derived from it will
+shrink at the next run.
+
+Partition
+---------
+
+Size
+~~~~
+
+Utilization is the area of the standard cells, taps and macros over the core
+area. The partition starts at 52%, with every flop counted as the scan flop
+that replaces it after the floorplan (SDFHx1, 0.3645 um2, against 0.2916 um2
+for DFFHQNx1). Taps are estimated as two end caps a row and one tap for every
+50 um of row.
+
+=========================================== ===============
+Item                                        Value
+=========================================== ===============
+standard cells, scan flops counted          7,758.0 um2
+register files (two 64x64, one 128x64)      749.1 um2
+taps, estimated                             64.7 um2
+core at 52%                                 16,484 um2
+core, height over width                     0.85
+die height, on a 2.16 um step               120.960 um
+die width, on a 0.432 um step               138.672 um
+core                                        137.808 x 119.880 um
+core margins, x and y                       0.432 um, 0.540 um
+measured start utilization                  51.84%
+=========================================== ===============
+
+The height step of 2.16 um holds a whole number of rows (0.27 um) and of M4
+tracks (0.048 um). The width step of 0.432 um holds a whole number of sites
+(0.054 um) and of M5 tracks (0.048 um), so that every copy lands on the top's
+tracks. The partition's area grows with ``BLOOM_COUNTERS`` through the
+synthesized cell area alone.
+
+Register files
+~~~~~~~~~~~~~~
+
+The store tag and store data arrays stand on the east edge, where the
+forwarded data leaves towards the east column, and the load tag array stands
+on the west edge. All three sit on the south edge of the core, away from the
+pin edge, so that the input registers near the pins have the full width. The
+kit's register files have every signal pin on their left edge on M4, so each
+is turned to face the logic.
+
+======================== ================== ========== =========== =====================
+Instance                 Cell               Edge       Orientation Lower left (um)
+======================== ================== ========== =========== =====================
+``u_store_data.u_macro`` fakeregfile_128x64 east       R0          129.880, 0.576
+``u_store_tags.u_macro`` fakeregfile_64x64  east       R0          129.880, 35.280
+``u_load_tags.u_macro``  fakeregfile_64x64  west       MY          0.432, 0.576
+======================== ================== ========== =========== =====================
+
+Each macro keeps 2.16 um free of rows on its sides and 1.08 um above and
+below. The register file pins need about 50 ps of hold at every corner, which
+takes about five buffers an input. A 64x64 has 144 inputs and a 128x64 has 146,
+so five BUFx2 (0.073 um2) an input need about 53 um2 beside each macro. A strip
+5 um wide along each pin edge is held to 50% placement density, which leaves 70
+to 84 um2 free there. A strip moves away from its macro, a site at a time, until
+it clears the taps, because a tap under a partial blockage fails the placement
+check.
+
+Pins
+~~~~
+
+All 694 signal pins are on the north edge, the spine edge, on M5. They are
+spread evenly over the edge less 2 um at each end, 0.194 um apart, which is
+about four M5 tracks. From west to east they follow the data flow: load
+requests and load verdicts near the load tag array, then the ROB inputs, the
+controls and scan pins, the violation and event outputs, then the store
+verdicts, store requests and forwarded data near the store arrays. ``clk``
+enters at the centre of the north edge (x = 69.324 um).
+
+Power grid
+~~~~~~~~~~
+
+=========== ================================ ======================================
+Layer       Shapes                           Use
+=========== ================================ ======================================
+M1, M2      0.018 um rails, 0.27 um pitch    cell rails
+M4, M5      ring, 0.12 um, 0.072 um apart    around the core, 0.084 um from it
+M5          straps, 0.12 um, 4.32 um pitch   supply pins of the partition
+=========== ================================ ======================================
+
+M4 and M5 straps over the rows were tried first. The M4 straps cut the
+M2-to-M5 via stacks of the rails next to them, which left rail pieces without
+a connection, so M4 carries the ring alone. The register files have their
+supplies on M4, which the M5 straps cross and join. The partition routes on M1
+to M5.
+
+Top
+---
+
+Outline
+~~~~~~~
+
+Revision b is derived first. Its height holds two partition rows, the spine,
+the north strip and the core margins, rounded up to 8.64 um, which is a whole
+number of rows (0.27 um) and of M4 and M6 tracks (0.048 and 0.064 um). The
+north strip takes what the rounding adds. Revision a adds the south strip, the
+cut, which is the smallest multiple of 8.64 um that is at least a tenth of
+revision a's height. Revision a's width is 2.2 times its height.
+
+==================================== ==================================== ============
+Item                                 Rule                                 Value
+==================================== ==================================== ============
+partition                            from its abstract                    138.672 x 120.960 um
+spine                                at most 12 um                        11.880 um
+channels between partitions          at most 12 um                        11.664 um
+core margin                                                               2.160 um
+revision b height                    2 x 120.96 + 11.88 + 12 + 2 x 2.16,  276.480 um
+                                     rounded up to 8.64 um
+north strip                          what the rounding leaves             18.360 um
+cut (south strip of revision a)      at least 276.48 / 9, on 8.64 um      34.560 um
+revision a height                                                         311.040 um
+width                                2.2 x 311.04, on a 1.728 um step     684.288 um
+west and east columns                the rest, 60% to the west            53.568, 36.720 um
+==================================== ==================================== ============
+
+Revision b's die runs from y = 34.56 um to 311.04 um in revision a's
+coordinates, so every partition, and every pin on the north, east and west
+edges, has the same coordinates in both revisions. The cut is 11.1% of
+revision a's height.
+
+Partitions
+~~~~~~~~~~
+
+``u_bankN`` of bank N is found by name and placed at x = 55.728 + (N mod 4) x
+150.336 um. The south row (banks 0 to 3) is R0 at y = 36.72 um, with its pin
+edge on the north side. The north row (banks 4 to 7) is MX at y = 169.56 um,
+with its pin edge on the south side. Each keeps 1.08 um free of the top's rows.
+
+Pins
+~~~~
+
+Side pins alternate between M4 and M6, and north and south pins between M5
+and M7. Side pins use only the stretch above the cut, which lies within the
+upper 90% of revision a's side edges. Each edge keeps 4.32 um free at its ends.
+
+===== ================================================ ===== ============ ===========
+Edge  Ports                                            Pins  Stretch (um) Pitch (um)
+===== ================================================ ===== ============ ===========
+west  ``sti*``, ``stv*``, ``ldv*``, ``ldi*``, south to 563   267.84 of    0.476
+      north                                                  311.04
+east  ``fwd*``                                         219   267.84 of    1.223
+                                                             311.04
+north ``rob_*``, ``core_rst_n``, ``viol_*``,           102   675.65 of    6.624
+      ``core_clk`` at the centre                             684.29
+south ``apb_*``, ``test_mode``, ``scan_en``,           223   675.65 of    3.030
+      ``scan_in``, ``scan_out``                              684.29
+===== ================================================ ===== ============ ===========
+
+On the west edge each layer takes every other pin, so pins of one layer are
+0.952 um apart, about 20 M4 or 15 M6 tracks. ``core_clk`` enters at the centre
+of the north edge (x = 342.156 um). In revision b the south pins keep their x
+and order and move up to the new south edge.
+
+Power grid
+~~~~~~~~~~
+
+=========== ================================ ======================================
+Layer       Shapes                           Use
+=========== ================================ ======================================
+M1, M2      0.018 um rails                   cell rails of the top's rows
+M5          0.12 um straps, 8.64 um pitch    carry the rails up to M6, outside the
+                                             partitions
+M6          0.288 um straps, 8.64 um pitch   over the whole die, joined to the
+                                             partitions' M5 supply pins
+M7          0.544 um straps, 17.28 um pitch  over the whole die, supply pins of the
+                                             top
+=========== ================================ ======================================
+
+A direct M2-to-M6 via stack was refused on every rail, so the top's rows use
+M5 straps as the partition does. Vias between M6 and M7 are cut at a pitch of
+0.078 um, because the default array puts the cuts closer than the V6 spacing
+rule. The top routes on M1 to M7 and crosses the partitions on M6 and M7.
+
+Scan
+----
+
+After the power grid, every DFFHQN is replaced by the SDFH of the same drive
+and threshold voltage. The SDFH has only QN as well, so each chain inverts at
+every flop. Scan enables go to ``scan_en`` and scan inputs to one tie cell until
+the first global placement. The flops are then cut by x into stripes of equal
+count, one chain a stripe, and each chain runs out from its port edge in one
+half of the stripe and back in the other, in bands of rows. A chain never ends
+on the first stage of a synchronizer, whose data comes from the other clock.
+The reset synchronizers keep their asynchronous reset, have no scan twin, and
+are left off the chains.
+
+========= ========== ======== =========================
+Level     Clock      Chains   Flops a chain
+========= ========== ======== =========================
+lsq_bank  core_clk   0 to 7   1,516 or 1,517
+lsq_top   core_clk   64 to 67 542 or 543
+lsq_top   apb_clk    68       46
+========= ========== ======== =========================
+
+``scan_en`` gets a buffer tree from the first repair of the design.
+
+Results at placement
+--------------------
+
+Timing is at the slow corner (SS, 0.63 V, 100 C) with the register files'
+typical view derated by 10%, ideal clocks and wires estimated from the
+placement. The partition's timing at the top comes from its placed abstract,
+so the top's figures are estimates until the partition is routed.
+
+========================== ====== ======= ============ =========== ======== =========
+Level and stage            Cells  SLVT    Cell area    Utilization core_clk Worst
+                                          (um2)                    slack    slack (ps)
+                                                                   (ps)
+========================== ====== ======= ============ =========== ======== =========
+lsq_bank, global placement 44,758 5.7%    8,050.2      53.61%      +27.6    +27.6
+lsq_bank, detailed         44,759 5.7%    8,050.5      53.61%      +35.7    +35.7
+lsq_top a, global          16,931 29.2%   2,189.2      65.59%      +28.8    -3,366.4
+lsq_top a, detailed        16,325 28.4%   2,105.2      65.55%      +76.4    -3,369.3
+lsq_top b, global          16,343 19.6%   2,036.3      73.80%      +34.0    -3,422.8
+lsq_top b, detailed        16,554 28.0%   2,136.1      73.86%      +65.5    -3,337.7
+========================== ====== ======= ============ =========== ======== =========
+
+The top's worst slack is the path from ``core_rst_n`` through the APB unit's
+read mux to ``apb_prdata``, which the maximum delay on ``core_rst_n`` (1.111 ns)
+and the 4 ns output delay on ``apb_prdata`` bound together. It is a constraint
+that needs a narrower target, not a long path. The top's utilization counts
+the partitions as macros.
+
+Checks
+------
+
+Every timed stage stops on a constraint that matches nothing or an endpoint
+without a constraint, the floorplan stops on a macro that is not fixed, lies
+outside the core, is off the manufacturing grid, overlaps another or has an
+orientation other than the planned one, and the grid, scan and repair stages
+stop on a supply pin that is not on its net or a grid that is not connected.
+``scripts/check_floorplan.py`` reads the placed DEF and the flow's settings and
+holds them to the targets of this chapter: start utilization, keep-outs, pin
+edges and layers, macro orientation, the top's outline and the comparison of
+the kept edges between revisions, chains, and routing layers. ``make
+floorplan-check`` runs it on the partition, and once on a copy whose load tag
+array is turned back to R0, where it must fail.

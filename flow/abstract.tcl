@@ -1,0 +1,17 @@
+source [file dirname [info script]]/setup.tcl
+source $flow_dir/checks.tcl
+
+# one corner a session, or every view takes the slow clock-to-output
+set corner $::env(CORNER)
+read_physical
+read_timing $corner
+read_db $results/6_place_detail.odb
+set stage abstract_$corner
+source $flow_dir/timing.tcl
+
+estimate_parasitics -placement
+file mkdir $::env(ABSTRACT_DIR)
+write_timing_model -library_name ${design}_$corner $::env(ABSTRACT_DIR)/${design}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$design.lef
+}

@@ -1,0 +1,83 @@
+set design lsq_top
+
+# libraries
+set vt_flavors {L R SL}
+set macro_masters {lsq_bank}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*}
+
+# floorplan, revision a derived from revision b
+set partition_count 8
+set aspect 2.2
+set cut_fraction 0.1
+set cut_step 8.64
+set width_step 1.728
+set core_margin 2.16
+set spine_height 11.88
+set channel_width 11.664
+set north_strip_min 12.0
+set west_share 0.6
+set west_column_min 20.0
+set east_column_min 12.0
+set macro_halo_x 1.08
+set macro_halo_y 1.08
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# pins: side pins on M4 and M6 in turn, north and south pins on M5 and M7
+set side_pin_layers {M4 M6}
+set end_pin_layers {M5 M7}
+set pin_end_margin 4.32
+set clock_port core_clk
+set west_groups {
+  {sti1_*} {sti0_*} {stv1_*} {stv0_*}
+  {ldv2_*} {ldv1_*} {ldv0_*}
+  {ldi2_*} {ldi1_*} {ldi0_*}
+}
+set east_groups {
+  {fwd2_*} {fwd1_*} {fwd0_*}
+}
+set north_groups {
+  {rob_head* rob_flush_valid rob_flush_tag*}
+  {rob_ret0_* rob_ret1_*}
+  {core_rst_n}
+  {rob_ret2_* rob_ret3_*}
+  {viol_valid viol_tag*}
+}
+set south_groups {
+  {apb_clk apb_rst_n apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_prdata* apb_pready apb_pslverr}
+  {test_mode scan_en scan_in* scan_out*}
+}
+
+# power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 8.64
+set m5_strap_offset 4.0
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 8.64
+set m6_strap_offset 4.0
+set m7_strap_width 0.544
+set m7_strap_spacing 0.128
+set m7_strap_pitch 17.28
+set m7_strap_offset 8.0
+set m6_m7_cut_pitch 0.078
+set supply_pin_layer M7
+set macro_grid_halo 1.0
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# scan: the reset synchronizers keep their asynchronous reset and stay off the chains
+set tie_low_master TIELOx1_ASAP7_75t_R
+set scan_chain_groups {core_clk {64 65 66 67} apb_clk {68}}
+set scan_band_height 4.32
+set unscanned_pattern {u_*reset*sync.stage*}
+
+# placement and repair
+set sdc_mode merged
+set place_density 0.6
+set cell_padding 1
+set setup_margin 0
