@@ -1,0 +1,155 @@
+include tools/sim.mk
+
+CHECK_DIR := build/checks/$(REV)
+CELL_MODELS := build/checks/cells.v
+SRAM_MODELS := rtl/macros/fakeregfile_64x64.v rtl/macros/fakeregfile_128x64.v
+CASES := tests/cases
+
+# checks of each revision, and checks of the RTL, of both outlines and of the checks themselves
+OWN_CHECK_REVISIONS ?= a b
+REVISION_CHECKS := floorplan-check-bank check-scan-bank check-scan-top check-slvt check-ir check-flat-timing
+BLOCK_CHECKS := check-reset check-outline check-faults
+# the checks that need no layout beyond the partition's placement
+CI_CHECKS := check-scan-bank check-reset check-faults
+
+.PHONY: own-checks own-checks-ci $(REVISION_CHECKS) $(BLOCK_CHECKS)
+
+# $(call run_all,revisions,checks of each revision,other checks)
+define run_all
+@failed=; \
+for rev in $(1); do \
+  for check in $(2); do \
+    echo "== $$check, revision $$rev"; \
+    $(MAKE) --no-print-directory $$check REV=$$rev || failed="$$failed $$check/$$rev"; \
+  done; \
+done; \
+for check in $(3); do \
+  echo "== $$check"; \
+  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+done; \
+if [ -n "$$failed" ]; then echo "FAIL $@:$$failed"; exit 1; fi; \
+echo "PASS $@"
+endef
+
+own-checks:
+	$(call run_all,$(OWN_CHECK_REVISIONS),$(REVISION_CHECKS),$(BLOCK_CHECKS))
+
+own-checks-ci:
+	$(call run_all,,,$(CI_CHECKS))
+
+$(CELL_MODELS): scripts/cell_models.py
+	@mkdir -p $(@D)
+	python3 scripts/cell_models.py $@
+
+# scan shift through every chain
+# $(call scan_shift,folder,top,hardened blocks,extra arguments)
+define scan_shift
+@rm -rf $(1)
+python3 scripts/scan_shift.py prepare --top $(2) $(foreach block,$(3),--block $(block)) --revision $(REV) \
+	--model $(CELL_MODELS) $(foreach model,$(SRAM_MODELS),--model $(model)) --out $(1) $(4)
+$(call simulate_cells,$(1)/files.f,scan_shift_tb,$(1)/sim.log) || { echo "FAIL scan shift of $(2): the simulator stopped"; exit 1; }
+python3 scripts/scan_shift.py judge --out $(1) --log $(1)/sim.log
+endef
+
+check-scan-bank: $(CELL_MODELS)
+	$(call scan_shift,$(CHECK_DIR)/scan-lsq_bank,lsq_bank,,)
+
+check-scan-top: $(CELL_MODELS)
+	$(call scan_shift,$(CHECK_DIR)/scan-lsq_top,lsq_top,lsq_bank,)
+
+# no control output unknown after the resets, from an unknown start
+# $(call reset_x,folder,rtl files)
+define reset_x
+@mkdir -p $(1)
+printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(2) scripts/reset_x_tb.sv > $(1)/files.f
+$(call simulate_cells,$(1)/files.f,reset_x_tb,$(1)/sim.log) || { echo "FAIL four-state reset: the simulator stopped"; exit 1; }
+grep '^PASS four-state reset' $(1)/sim.log || { echo "FAIL four-state reset: no verdict in $(1)/sim.log"; exit 1; }
+endef
+
+check-reset: $(CELL_MODELS)
+	$(call reset_x,build/checks/reset,$(TOP_FILES))
+
+# targets that sign-off does not measure
+check-slvt:
+	python3 scripts/check_slvt.py --revision $(REV)
+
+check-outline:
+	python3 scripts/check_outline.py
+
+check-ir:
+	python3 scripts/check_ir.py --partition build/signoff/lsq_bank-$(REV)/report.json \
+		--top build/signoff/lsq_top-$(REV)/report.json
+
+check-flat-timing:
+	python3 scripts/flat_timing.py --revision $(REV) --out $(CHECK_DIR)/flat-timing
+
+# each check on a bad input, where it must fail with the expected message
+FAULT_CHECKS := fault-scan fault-reset fault-slvt fault-outline-channel fault-outline-width fault-ir-sum \
+	fault-ir-missing fault-flat-timing
+FAULT_DIR := build/checks/faults
+
+# $(call must_fail,log,expected line)
+define must_fail
+@if [ "$$(cat $(1).status)" = 0 ]; then echo "FAIL the check passed a bad input, see $(1)"; exit 1; fi
+@grep -F -- '$(strip $(2))' $(1) > /dev/null || { echo "FAIL the check failed without '$(strip $(2))', see $(1)"; tail -n 5 $(1); exit 1; }
+@echo "PASS fault caught: $(strip $(2))"
+endef
+
+.PHONY: $(FAULT_CHECKS) scan-case reset-case
+
+check-faults:
+	$(call run_all,,,$(FAULT_CHECKS))
+
+fault-scan: $(CELL_MODELS)
+	@mkdir -p $(FAULT_DIR)
+	status=0; $(MAKE) --no-print-directory scan-case > $(FAULT_DIR)/scan.log 2>&1 || status=$$?; \
+	echo $$status > $(FAULT_DIR)/scan.log.status
+	$(call must_fail,$(FAULT_DIR)/scan.log,FAIL scan shift of scan_case: 1 of 2 chains shift exactly)
+
+scan-case:
+	$(call scan_shift,$(FAULT_DIR)/scan,scan_case,,--netlist $(CASES)/scan_enable_stuck.v)
+
+fault-reset: $(CELL_MODELS)
+	@rm -rf $(FAULT_DIR)/reset && mkdir -p $(FAULT_DIR)/reset/rtl
+	cp rtl/lsq_top_apb.sv $(FAULT_DIR)/reset/rtl/
+	patch -s -d $(FAULT_DIR)/reset/rtl < $(CASES)/reset_busy_unreset.patch
+	status=0; $(MAKE) --no-print-directory reset-case > $(FAULT_DIR)/reset.log 2>&1 || status=$$?; \
+	echo $$status > $(FAULT_DIR)/reset.log.status
+	$(call must_fail,$(FAULT_DIR)/reset.log,FAIL four-state reset)
+
+reset-case:
+	$(call reset_x,$(FAULT_DIR)/reset,$(patsubst rtl/lsq_top_apb.sv,$(FAULT_DIR)/reset/rtl/lsq_top_apb.sv,$(TOP_FILES)))
+
+# $(call fault_command,name,command,expected line)
+define fault_command
+@mkdir -p $(FAULT_DIR)
+status=0; $(2) > $(FAULT_DIR)/$(1).log 2>&1 || status=$$?; echo $$status > $(FAULT_DIR)/$(1).log.status
+$(call must_fail,$(FAULT_DIR)/$(1).log,$(3))
+endef
+
+fault-slvt:
+	$(call fault_command,slvt,python3 scripts/check_slvt.py --bank-def $(CASES)/slvt_bank.def \
+		--top-def $(CASES)/slvt_top.def,FAIL SLVT share: lsq_bank 40.0%)
+
+fault-outline-channel:
+	$(call fault_command,outline-channel,python3 scripts/check_outline.py --def-a $(CASES)/outline_wide_channel.def \
+		--def-b $(CASES)/outline_b.def --lef-a $(CASES)/outline_bank.lef --lef-b $(CASES)/outline_bank.lef,\
+		FAIL revision a: channel of 14.000 um between u_bank1 and u_bank2)
+
+fault-outline-width:
+	$(call fault_command,outline-width,python3 scripts/check_outline.py --def-a $(CASES)/outline_a.def \
+		--def-b $(CASES)/outline_narrow_b.def --lef-a $(CASES)/outline_bank.lef --lef-b $(CASES)/outline_bank.lef,\
+		FAIL the east edge lies at)
+
+fault-ir-sum:
+	$(call fault_command,ir-sum,python3 scripts/check_ir.py --partition $(CASES)/ir_partition_high.json \
+		--top $(CASES)/ir_top.json,FAIL IR drop across levels: VDD 2.60% + 0.90% = 3.50%)
+
+fault-ir-missing:
+	$(call fault_command,ir-missing,python3 scripts/check_ir.py --partition $(CASES)/ir_partition.json \
+		--top $(CASES)/ir_top_error.json,FAIL IR drop across levels: $(CASES)/ir_top_error.json: drop/VSS has no figure)
+
+fault-flat-timing:
+	$(call fault_command,flat-timing,python3 scripts/flat_timing.py --build $(CASES)/flat_timing --revision a \
+		--modes func --corners slow --sdc $(CASES)/flat_timing/tight.sdc --out $(FAULT_DIR)/flat-timing,\
+		FAIL func slow: setup slack)

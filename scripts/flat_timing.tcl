@@ -1,0 +1,45 @@
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(FLAT_PARTITION_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design lsq_top
+
+# the partition's parasitics once for each of its copies
+proc read_parasitics {} {
+  read_spef $::env(FLAT_TOP_SPEF)
+  foreach inst [get_cells u_bank*] {
+    read_spef -path [get_name $inst] $::env(FLAT_PARTITION_SPEF)
+  }
+}
+
+set routed [expr {$::env(FLAT_TOP_SPEF) ne ""}]
+if {$routed} {
+  read_parasitics
+  set ::clock_tree_built 1
+}
+
+# The port budgets need the clock arrivals, so the parasitics come first, and
+# they are read again because the constraints' set_load would otherwise be
+# timed without them.
+set ::env(SIGNOFF_MODE) $mode
+read_sdc $::env(FLAT_SDC)
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  read_parasitics
+}
+
+# The register files have only a typical view, so they get the derate that
+# the partition's constraints give them, which the top's constraints lack.
+set sram_cells [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+report_checks -path_delay max -format full_clock_expanded -digits 1
+report_checks -path_delay min -format full_clock_expanded -digits 1
+puts "flat $mode $corner setup [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::unit_scale_abbreviation time]s"
+puts "flat $mode $corner hold [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::unit_scale_abbreviation time]s"
+puts "flat $mode $corner done"
