@@ -1,0 +1,186 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and
+again after it was fixed. Each finding below is a case that was worked
+through the plan and failed. The plan was changed for every serious
+finding, and the specification states the result. R1 to R10 and the six
+lesser findings L1 to L6 come from the first review, and S1 to S4 from the
+second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Loads with tags 10, 11 and 12 map to set 0 of bank 0. Tags 11 and 12
+       issue first and take both ways, so tag 10 at ``rob_head`` is replayed
+       for a full set for ever, and neither younger load can commit.
+     - serious
+     - When the operation at ``rob_head`` finds its set full of younger live
+       entries, the younger entry is reported on ``viol`` as a full-set
+       eviction and the ROB flushes from it.
+     - ``+test=directed`` for a load and a store at the head, ``+test=random``,
+       and the message model's liveness property
+   * - R2
+     - With age counted from ``rob_head``, a store that had committed but
+       not yet been retired looked younger than every operation. A later
+       load skipped it and read stale data, and a flush from a younger tag
+       removed it.
+     - serious
+     - Tags are ordered by the sign of their difference within a span of
+       512. A committed store stays older, keeps forwarding and is never
+       flushed, and only its retire handle frees it.
+     - ``+test=flush``
+   * - R3
+     - A store is live in way 0 of set 0. A load to set 0 and a second store
+       to set 0 of the same bank issue together. The store's write of way 1
+       and the load's read of the row share an edge, so the load misses the
+       first store. The mirror case misses a violation.
+     - serious
+     - A load and a store granted to one bank with the same set collide, and
+       the younger is replayed.
+     - ``+test=directed``, the pipeline model's SRAM access check, and the
+       SRAM model's read-during-write check in every run
+   * - R4
+     - A store to 0x0_0000_1000 and a load from 0x0_0400_1000 agree in bits
+       [25:0], and the load forwarded the store's bytes.
+     - serious
+     - Store entries keep address bits [47:26] in flops, and forwarding needs
+       them equal. The violation check stays on the partial address, where a
+       false match only costs a flush.
+     - ``+test=directed``, ``+test=workload`` and ``+test=random``, and the
+       message model's data check
+   * - R5
+     - The store verdict came in cycle 7 and its violation report in cycle 8,
+       so the ROB could commit the store and a younger load before the report
+       named the load.
+     - serious
+     - The store verdict comes in cycle 8 with its violation report.
+     - the check in every run that no violation comes after its store's
+       verdict
+   * - R6
+     - The flush reached arbitration and the entries one cycle after its
+       register, and operations issued one and two cycles before it slipped
+       between the two and became entries that were never freed. Reports in
+       flight named flushed loads whose tags had been reused.
+     - serious
+     - The flush tag is compared in one cycle with every entry, every
+       operation and every report in flight, and an allocation in that cycle
+       takes the result.
+     - ``+test=flush``, ``+test=random``, and the pipeline model's flush check
+   * - R7
+     - Revision a was 453 by 206 um with an 8 um south strip. Cutting a tenth
+       on the row and track grid left partitions at most 80.2 um tall, 56.6%
+       to 58.2% utilized, above the 56% limit of revision b.
+     - serious
+     - The outline is derived from revision b, revision a's south strip is
+       the cut, and one partition layout serves both revisions.
+     - ``make floorplan-check-top`` and ``check-outline``, which check the
+       outline of both revisions and compare the kept edges
+   * - R8
+     - ``core_rst_n`` is asserted while an entry is live. No write names its
+       row during reset, so its clock gate stays closed and the entry is still
+       live afterwards, forwarding stale data.
+     - serious
+     - The clock gate's enable includes the synchronized reset, and the
+       minimum reset length counts the gate's latch.
+     - ``+test=reset``
+   * - R9
+     - About 12,000 scan flops of 0.36 um2 alone exceed the planned 3,520 um2
+       of cells, so a partition of 94 by 87 um would start near 59%
+       utilization.
+     - serious
+     - The area is estimated from the flop count, about 11,800 um2 at 52%,
+       and the outline is recomputed from the trial synthesis before pins are
+       placed.
+     - trial synthesis (runs 001 and 003 in runs/), and the start utilization
+       check of ``make floorplan-check``
+   * - R10
+     - Three loads and two stores a cycle allocate five entries a cycle, but
+       four retire handles free only four, so the sets fill and throughput
+       falls to about 4.1 operations a cycle.
+     - serious
+     - Load entries are freed when ``rob_head`` passes them, and retire
+       handles serve stores only.
+     - ``+test=workload``, figures ``loads_per_cycle`` and
+       ``stores_per_cycle``
+   * - L1
+     - A whole-filter clear and an allocation in the same cycle lost the
+       increment, so a later lookup could miss a live entry.
+     - lesser
+     - The allocation keeps its increment.
+     - ``+test=filter``, and the pipeline model's counter check
+   * - L2
+     - After a flush, entries drain at one entry a filter a cycle, so their ways
+       stay busy and operations to those sets replay.
+     - lesser
+     - No change. The drain rate and its effect on throughput are stated
+       (see Specification, Drain rate).
+     - ``+test=flush``, and the pipeline model's drain check
+   * - L3
+     - Saturated counters clear only when their array empties, so a filter
+       can degrade to reading on every lookup.
+     - lesser
+     - No change, because it costs power and not correctness. The
+       ``FILTER_SKIPS`` counter shows it.
+     - ``+test=filter``
+   * - L4
+     - The SRAM timing views are typical-only, so every stage that starts or
+       ends at a macro rests on a typical figure.
+     - lesser
+     - No change to the design. Sign-off derates the views by 10%, and the
+       figures that rest on them are marked as estimates.
+     - sign-off's check of the 10% derate in the constraints, not yet run
+   * - L5
+     - The kit's behavioural model of the register files has one port and
+       ORs each write into the row, so it cannot show the read-during-write
+       hazard.
+     - lesser
+     - The project has its own 1R1W model with a bit mask, which returns X
+       on a read of a row written at the same edge.
+     - the SRAM model's read-during-write check in every run
+   * - L6
+     - A load replayed for needing two stores kept its entry visible to the
+       violation check until it was freed, which could add a report.
+     - lesser
+     - The cancelled entry holds its way for one cycle, is then draining and
+       is seen by no compare (see Interface, Allocation).
+     - ``+test=directed``
+   * - S1
+     - A retire handle for a load arrives after the load has left and a newer
+       load has taken the same way. The handle frees the newer live load, and
+       a violation against it is lost.
+     - serious
+     - Loads are freed only by ``rob_head``. A handle that names a load is
+       ignored and counted in ``RETIRE_IGNORED``.
+     - ``+test=directed``, and the pipeline model's retire handle inputs
+   * - S2
+     - A younger store whose partial address aliases the load's hides the
+       true older store in the youngest-store selection, so the load takes
+       stale data from the cache.
+     - serious
+     - A store is a forwarding candidate only when bits [47:26] are also
+       equal, and this is applied before the youngest-store selection and the
+       two-store check.
+     - ``+test=directed``, and the message model's data check
+   * - S3
+     - No rule said which loads already in flight still see a store that is
+       being retired.
+     - serious
+     - The cut is by issue cycle. Loads issued before the handle's cycle see
+       the store and later ones do not (see Interface, Freeing).
+     - ``+test=directed`` and ``+test=flush``
+   * - S4
+     - It was undefined whether a flushed operation still gets its verdict,
+       so the core could not match verdicts to issue slots.
+     - serious
+     - Every taken ``_valid`` gets a verdict at its fixed latency, and the
+       core discards those of flushed operations.
+     - ``+test=flush``, and the verdict check at fixed latency in every
+       run

@@ -1,0 +1,474 @@
+Downshift-LSQ specification
+===========================
+
+Downshift-LSQ is the load-store queue of one core of a server processor. It
+is unordered and banked by address. In every cycle of ``core_clk`` it takes up
+to three loads and two stores from the scheduler, sends each one to the bank
+that its address bits [5:3] select, and answers it at a fixed latency. A bank
+keeps its live loads and stores in two-way set-associative tag arrays,
+forwards store data to younger loads, and reports a store that executes after
+a younger overlapping load as an ordering violation. Counting Bloom filters
+let a bank skip a tag read when no live entry can match.
+
+The design is built in ASAP7 for 900 MHz. It is hardened as one bank partition
+``lsq_bank``, placed eight times as ``u_bank0`` to ``u_bank7``, under the top
+level ``lsq_top``. The top holds the ports, the request broadcast and response
+merge, same-bank arbitration, the retire and flush broadcast, the violation
+resolver and the APB registers. The block has about 192,000 cells and 24
+SRAMs. Everything seen at the ports and registers is specified in Interface.
+
+Operation
+---------
+
+A load that reaches its bank takes a free way of its set in the load tag
+array and writes its tag, partial address and byte mask there. When the store
+filter reports a possible match, the load also reads the store tag array of
+its set. Each byte that older stores write is taken from the youngest of
+them that matches the load exactly. If one store supplies every such byte,
+its data word is read from the store data array and the bytes are returned on ``fwd``.
+Bytes without an older store are taken from the cache by the load aligner.
+
+A store that reaches its bank takes a free way of its set in the store tag
+and store data arrays. When the load filter reports a possible match, it
+reads the load tag array of its set and reports the oldest overlapping
+younger load. The violation resolver sends the oldest of all banks' reports
+of a cycle to the ROB.
+
+Load entries are freed when ``rob_head`` passes their tags, so loads need no
+retire handle. A store entry is freed by its retire handle or by a flush. A
+committed store that has not been retired keeps forwarding and is never
+flushed. The exact outcomes, including the order of every pair of requests
+that can meet, are given in Interface, Entries, Forwarding and Violations.
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which an operation is valid at its port. The ROB
+inputs of a cycle travel with the operations issued in that cycle, so that
+both act in the same stage A.
+
+===== =============== ================================== ==================================
+Cycle Place           Load                               Store
+===== =============== ================================== ==================================
+0     west edge       port register                      port register
+1     west column     arbitration, same-set check        arbitration, same-set check
+2     spine           broadcast, input select            broadcast, input select
+3     bank stage A    filter lookup, way allocation,     filter lookup, way allocation,
+                      load tag write, store tag read     tag and data write, load tag read
+4     bank stage B    compare, byte select, verdict,     compare, oldest younger load,
+                      store data read                    verdict and report
+5     stage C, spine  byte merge, verdict leaves the     verdict and report leave the bank
+                      bank
+6     spine, columns  data leaves the bank, verdict      verdict held, first level of the
+                      output register                    resolver
+7     edges           verdict at the port, data output   verdict and ``viol`` output
+                      register                           registers after the second level
+8     edges           forwarded data at the port         verdict and violation at the port
+===== =============== ================================== ==================================
+
+The ROB inputs of cycle 0 are registered in the north strip, held for cycle
+1, broadcast with the operations in cycle 2, and update the entry states in
+stage A, where each bank also frees one draining entry of each array. An
+operation replayed with ``REPLAY_BANK`` is decided in cycle 1, and its
+verdict waits in a delay line in the west column. The store verdict is held
+one cycle longer than the load verdict, so that it reaches the port with the
+store's violation report. Forwarded data goes to the east column, and the
+violation resolver at the centre of the spine sends its result to the
+``viol`` output register in the north strip.
+
+Both tag arrays are written and read at the edge that ends stage A.
+Operations of different cycles see each other only through the arrays and
+the entry state flops. Where a stage cannot close timing a register may move
+inside the top or the bank, but the cycles at the partition boundary and at
+the ports stay as given.
+
+Units
+-----
+
+===================================================================== ==========================
+Unit of ``lsq_top``                                                   Place
+===================================================================== ==========================
+load and store port registers, arbitration, verdict output registers  west column
+request broadcast and response merge                                  spine and channels
+forwarded data output registers                                       east column
+ROB input registers, retire and flush broadcast, ``viol`` register    north strip
+violation resolver, two levels of age compare                         centre of the spine
+APB slave, registers, clock-domain crossing, performance counters     south strip in revision a,
+                                                                      west column in revision b
+===================================================================== ==========================
+
+The response merge is an OR of the eight banks' outputs, which is correct
+because at most one bank answers a port in a cycle and every output group is
+zero when not valid.
+
+================= ==============================================================
+Unit of lsq_bank  Content
+================= ==============================================================
+input select      picks the granted load and store whose bank bits equal
+                  ``bank_id`` and computes their filter hashes
+entry state       per entry of each array, the state, the sequence tag and the
+                  two filter counter indices, and for stores address bits [47:26]
+filters           one counting Bloom filter for loads and one for stores
+load pipeline     allocation, store tag compare, age and byte select, data read,
+                  byte merge
+store pipeline    allocation, load tag compare, oldest younger load
+retire and flush  decodes four retire handles, frees loads that ``rob_head`` has
+                  passed, compares every entry's tag with the flush tag
+event outputs     per-cycle counts for the performance counters
+SRAM wrappers     ``fakeregfile_64x64`` for the two tag arrays,
+                  ``fakeregfile_128x64`` for store data
+================= ==============================================================
+
+The bank's ID is an input tied at the top, because the eight instances are
+one hardened layout.
+
+Partition boundary
+------------------
+
+Every input of ``lsq_bank`` passes through the input select into a register
+in the cycle in which it arrives, and every output leaves from a register. The cycle column counts from
+the issue cycle c of the operations concerned. An output group is zero
+whenever its port bits are zero.
+
+======================== ==== ======= ===== ==================================================
+Port                     Dir  Width   Cycle Meaning
+======================== ==== ======= ===== ==================================================
+``clk``                  in   1             ``core_clk``
+``rst_n``                in   1             synchronized core reset
+``bank_id``              in   3             constant, the bank number
+``scan_en``              in   1             scan shift enable
+``scan_in``              in   8             scan chain inputs
+``scan_out``             out  8             scan chain outputs
+``filter_disable``       in   1             ``CTRL.filter_disable`` from the core side
+``req_ld_valid``         in   3       c+2   load p granted, one bit per load port
+``req_ld_addr``          in   135     c+2   address bits [47:3] of each load, port p in slice p
+``req_ld_tag``           in   30      c+2   tag of each load
+``req_ld_mask``          in   24      c+2   mask of each load
+``req_st_valid``         in   2       c+2   store p granted
+``req_st_addr``          in   90      c+2   address bits [47:3] of each store
+``req_st_tag``           in   20      c+2   tag of each store
+``req_st_mask``          in   16      c+2   mask of each store
+``req_st_data``          in   128     c+2   data of each store
+``rob_head``             in   10      c+2   ``rob_head`` of cycle c
+``rob_flush_valid``      in   1       c+2   flush of cycle c
+``rob_flush_tag``        in   10      c+2   its tag
+``rob_ret_valid``        in   4       c+2   retire handles of cycle c
+``rob_ret_handle``       in   64      c+2   the four handles, K in slice K
+``ldv_port``             out  3       c+5   port of the bank's load verdict, one-hot
+``ldv_status``           out  3       c+5   its status
+``ldv_handle``           out  16      c+5   its handle
+``stv_port``             out  2       c+5   port of the bank's store verdict, one-hot
+``stv_status``           out  3       c+5   its status
+``stv_handle``           out  16      c+5   its handle
+``fwd_port``             out  3       c+6   port of the bank's forwarded data, one-hot
+``fwd_data``             out  64      c+6   forwarded bytes
+``fwd_bytes``            out  8       c+6   byte valids
+``viol_valid``           out  1       c+5   violation or full-set eviction report
+``viol_tag``             out  10      c+5   tag of the reported operation
+``ev_filter_skip``       out  2       c+4   tag reads that the filters skipped, 0 to 2
+``ev_retire_ignored``    out  3       c+4   retire handles of cycle c that this bank ignored
+======================== ==== ======= ===== ==================================================
+
+A retire handle is judged only by the bank that its bits [10:8] name, which
+counts it when it is ignored. A handle with nonzero bits [15:11] reaches no
+bank, and the top counts it itself. The top adds the eight banks' event counts into the counters. The
+operations that the top replays with ``REPLAY_BANK`` never reach a bank.
+
+SRAMs
+-----
+
+Each bank has three 1R1W arrays, with both clocks on ``core_clk``. The two
+tag arrays are ``fakeregfile_64x64``, with one row per set. The store data
+array is ``fakeregfile_128x64``, addressed by ``{set, way}``, with one 64-bit
+data word per row.
+
+======= ===============================================
+Bits    Field of a tag array row
+======= ===============================================
+[63:32] way 1, in the same layout as way 0
+[31:22] way 0 sequence tag
+[21:8]  way 0 partial address, address bits [25:12]
+[7:0]   way 0 byte mask
+======= ===============================================
+
+An allocation writes its way's 32 bits under the write mask and leaves the
+other way unchanged. A read returns both ways of the set.
+
+The result of reading a row at the edge that writes it is undefined, and the
+design never does so. A load and a store of one cycle in one bank have
+different sets, because the arbitration replays the younger of a same-set
+pair, so the row that one writes in a tag array is never the row that the
+other reads. A load reads the data row of a store that was live before the
+load's cycle, while the store of the next cycle writes a way that was free,
+so no data row is read and written at one edge. The simulation model of the
+arrays returns X for such a read, so any breach shows in the testbench. The
+kit's behavioural model is not used, because it has a single port and ORs
+each write into the row.
+
+Entry state and clock gating
+----------------------------
+
+Each of the 128 entries of each array has flops for its state (free, live or
+draining), its sequence tag and the two indices of its filter counters. A
+store entry also holds address bits [47:26]. The tags are kept in flops
+because every entry is compared with ``rob_head`` and the flush tag in every
+cycle. The counter indices are kept because the partial address is held only
+in the SRAM, and the decrement at the free must not read it.
+
+The flops of each entry sit behind a clock gate of their own, and so do the
+counters of each filter group and the performance counters. Every gate is an ASAP7
+integrated clock gate behind one wrapper, with its test enable on
+``scan_en``. The gate's enable includes the synchronized reset, because a
+synchronous reset would otherwise never reach a row that is not written
+during the reset (see Design review, R8).
+
+Filters
+-------
+
+Each bank has a load filter and a store filter with ``BLOOM_COUNTERS`` 4-bit
+counters each, in two halves indexed by two hashes of address bits [25:6].
+The counters are kept in step with the entry states, and the hashes,
+saturation and clear are defined in Interface, Filters. A saturated counter
+stays at 15 until its array holds no live or draining entry, so a filter
+with many saturated counters degrades to always reading. That costs power and
+not correctness, and ``FILTER_SKIPS`` shows it.
+
+``BLOOM_COUNTERS`` is a parameter of ``lsq_bank`` and is set by its default.
+It was planned at 256 and may lie from 128 to 512. The entry and filter
+flops below are derived from the widths above, and the other figures come
+from the synthesis of the partition at the slow corner (run 003 in runs/).
+The area includes the three arrays. About 600 port and pipeline registers
+come on top of the derived flops at every size.
+
+==================  ================  =========  ======  ==========  =======
+``BLOOM_COUNTERS``  Entry and filter  Registers  Cells   Area (um2)  Choice
+                    flops (derived)
+==================  ================  =========  ======  ==========  =======
+128                 9,984             10,584     34,408  6,663.2     chosen
+256                 11,520            12,132     41,160  7,607.4     planned
+512                 14,080            14,704     55,929  9,660.4
+==================  ================  =========  ======  ==========  =======
+
+No size reaches the planned 22,000 cells, because the count is set by the
+flops, at about 3.3 cells per register. The value 128 comes nearest and is
+the default. The filters then have 64 counters in each half, which only
+raises the share of lookups that read the tag array.
+
+The floorplan script derives the partition's outline from the synthesized
+netlist (see Floorplan).
+
+Collisions, full sets and flushes
+---------------------------------
+
+The top lets at most one load and one store into each bank in a cycle, and
+the oldest operation of a cycle is never replayed for a collision. A full
+set replays the operation before it allocates. When the operation at
+``rob_head`` finds its set full of younger live entries, the bank reports the
+younger of them on ``viol`` as a full-set eviction, so that the ROB flushes
+it and the oldest operation finds a way. A load whose bytes would come from
+two stores is replayed, and its entry is cancelled and drained.
+
+The flush of cycle F reaches the banks with the operations of cycle F and
+acts in their stage A, in cycle F+3. In that one cycle its tag is compared
+with every entry, with the operations in stage A and with every violation
+report held in stage B, at the bank outputs and in the resolver. Those
+reports are the ones due at the port from cycle F+4 on, which is why reports
+of cycles F+1 to F+3 are sent unchanged. Operations issued before F have all
+allocated by then, and operations issued after F are still in the top, so no
+operation can pass the flush between two stages.
+
+Drain rate
+~~~~~~~~~~
+
+Each bank frees one draining entry of each array in a cycle, the one with the
+lowest index, and decrements its two filter counters. After a flush leaves n
+entries of one bank's array draining, the last of them is free for
+operations issued n+1 cycles later, and a bank whose 128 entries of one
+array are all flushed is empty after 129 cycles. Meanwhile a set whose ways
+are draining replays with ``REPLAY_FULL``.
+
+The drain keeps up with three loads and two stores a cycle. A bank allocates
+at most one load and one store in a cycle, which equals its free rate, and
+with operations spread over eight banks each bank allocates 3/8 of a load
+and 1/4 of a store a cycle on average. The same holds for loads that
+``rob_head`` passes in a burst and for four retire handles that name one bank
+in one cycle, which drain in at most four cycles.
+
+Model checking
+~~~~~~~~~~~~~~
+
+The ordering and replay rules were checked before the bank RTL with two
+Murphi models, one of the messages between the core and the queue and one of
+a bank's pipeline cycle by cycle (see Protocol models). Neither found a case
+in which the rules break ownership, data, order or deadlock freedom. With the
+full-set eviction taken out, the message model deadlocks as in review finding
+R1. The models settle two points. A report in cycles F+1 to F+3 that names a
+flushed tag may be ignored or acted on (see Integration, Violations and
+flushes), and a store's data must be visible in the cache to loads issued in
+the cycle of its retire handle.
+
+Clocks, crossings and resets
+----------------------------
+
+``core_clk`` runs at 1.111 ns, which is DDR5-7200's 7200 MT/s divided by
+eight, or 900 MHz. It is ratio-locked to the memory controllers and enters at
+the centre of the north edge. The top's tree reaches the eight partition
+clock pins and its own registers, and each partition builds its own tree
+from its pin, so the top's tree must match the partition's insertion delay.
+``apb_clk`` runs at 10 ns, asynchronous to ``core_clk``, and serves only the
+APB unit. In shift mode both clocks run at 10 ns.
+
+Register accesses cross between the clocks by a four-phase request and
+acknowledge handshake, with two-flop synchronizers on the request and on the
+acknowledge. The data travels beside the handshake and is held stable from
+the request until the acknowledge is seen. ``STATUS.core_in_reset`` is the
+synchronized core reset passed through a two-flop synchronizer on
+``apb_clk``.
+
+Both resets are asserted asynchronously and released through a two-stage
+synchronizer, which ``test_mode`` bypasses. Every other flop resets
+synchronously, because ASAP7's scan flops have no reset. The minimum lengths
+in Interface, Resets cover the following.
+
+- Core domain. The synchronized reset may pass through two more registers
+  on its way into the banks, and the clock gates pass it in their latches on
+  the next low phase. Every entry, filter, pipeline register and output then
+  clears at one edge, about five cycles after the pin falls. The pipeline
+  depth adds nothing, because each stage is cleared directly and nothing has
+  to drain.
+- Handshake. The APB side must see ``core_in_reset`` through its
+  synchronizer, fail a transfer in progress and lower its request, and the
+  core side must see that request low before it leaves reset. Otherwise the
+  core answers a stale request after reset. That takes up to 4 ``apb_clk``
+  cycles and two ``core_clk`` cycles. At 100 MHz, 4 ``apb_clk`` cycles are
+  36 ``core_clk`` cycles, so 40 ``core_clk`` cycles cover both with margin.
+- APB domain. Its own flops clear at the first edge. The core side must see
+  the request fall through its synchronizer and lower its acknowledge before
+  the APB side leaves reset, which takes up to three ``core_clk`` cycles.
+  The 8 ``core_clk`` cycles only matter where ``core_clk`` runs slowly, as in
+  shift mode.
+
+Modes and scan
+--------------
+
+The modes are ``func`` (mission mode) and ``shift`` (scan shift). The design
+is full scan, and every functional flop is a scan flop. The clock gates are
+forced open by ``scan_en`` during shift.
+
+================== ====== ===========
+Level              Chains Clock
+================== ====== ===========
+each ``lsq_bank``  8      ``core_clk``
+``lsq_top``        4      ``core_clk``
+``lsq_top``        1      ``apb_clk``
+================== ====== ===========
+
+The block has 69 chains in all, each with its own port pair, and no chain
+mixes clocks. A partition chain holds about 1,300 flops with 128 filter
+counters and about 1,500 with 256.
+
+Budgets
+-------
+
+=============== ================================================================
+Item            Budget
+=============== ================================================================
+cells           partition 22,000, top 16,000 of its own, about 192,000 in all,
+                planned before the trial synthesis
+SLVT            at most 35% of the cells of each level and of the whole block
+utilization     partition 52% at the start of revision a, at most 56% in
+                revision b
+static IR drop  partition 2.0% and top 1.0% of the supply, 3% in all
+macro power     1.5 mW for each 64x64 array and 2.5 mW for each 128x64 array
+routing layers  partition M1 to M5, top M1 to M7
+clock           ``core_clk`` 1.111 ns, setup uncertainty 30 ps, hold 8 ps,
+                5% OCV, setup at SS 0.63 V 100 C, hold at SS and FF
+latency         load verdict 7 cycles, forwarded data 8, store verdict 8,
+                violation 8
+throughput      three loads and two stores a cycle to distinct banks
+=============== ================================================================
+
+The locked cell settings are 44,000 for the partition and 32,000 for the top,
+twice the planned counts. Synthesis gives 34,408 cells for a partition with
+128 filter counters and 7,515 for the top's own logic (run 003).
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets are measured from the mean clock arrival at the port registers.
+Every port is registered at the edge, so what is left inside the block is
+the period less the delay outside.
+
+=============================== ============= ============
+Port group                      Outside (ps)  Inside (ps)
+=============================== ============= ============
+``ldi`` load issue, input       720           391
+``ldv`` load verdict, output    720           391
+``sti`` store issue, input      500           611
+``stv`` store verdict, output   720           391
+``rob_*`` ROB inputs            445           666
+``fwd`` forwarded data, output  555           556
+``viol`` violation, output      610           501
+=============================== ============= ============
+
+The load port has the least, 391 ps at each end for the wire from the pin,
+the register and 30 ps of uncertainty. Its verdict latency is fixed, because
+the scheduler cancels speculatively woken dependents on it. The port
+registers therefore stand at the west edge, and each crossing of the die to
+or from the banks has a cycle of its own within the seven.
+
+Clock and SRAM stages
+~~~~~~~~~~~~~~~~~~~~~
+
+Of the 1,111 ps period, 30 ps is setup uncertainty, and the 5% OCV derate
+takes about another 50 ps of a full-cycle path. The SRAM views are typical
+only, so sign-off derates them by 10%. Their 218 ps from clock to read data
+becomes 240 ps and their 50 ps setup becomes 55 ps. Every figure that rests
+on these views is an estimate.
+
+===== ============================================== ===================================
+Stage Path                                           Time for logic and wire (ps)
+===== ============================================== ===================================
+A     input register to tag array pins               1,111 - 30 - 55 = 1,026
+B     tag array read data to data array pins         1,111 - 30 - 240 - 55 = 786
+      and output registers
+C     data array read data to output registers       1,111 - 30 - 240 = 841, less setup
+===== ============================================== ===================================
+
+Stage B is the tightest. The age and upper address compares use only flops
+and are done in stage A, which leaves stage B with the partial address and
+mask compare and the byte select.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+The broadcast and the merge each have a cycle of their own. The top takes
+650 ps of the broadcast cycle, from its register across the repeated spine
+wire to the farthest partition, and leaves the bank 461 ps for the input
+select and the filter hashes ahead of its registers. On the way back the top
+takes 700 ps for the spine wire and the OR tree of the merge, and leaves the
+bank 411 ps from its output registers to its pins. The bank's constraints set
+these as its input and output delays. With the flow's M6 resistance of
+11.9 ohm/um and capacitance of 0.176 fF/um, an unrepeated wire of 0.7 mm,
+longer than the die is wide (see Floorplan), has a distributed delay of
+0.38 RC = 0.39 ns. With repeaters it takes far less, so the top's shares hold
+with the register, the fanout and the merge. These budgets are checked by flat timing across the hierarchy.
+
+IR drop
+~~~~~~~
+
+The 3% limit is split between the levels, because the partition's drop and
+the top's drop add. The partition takes 2.0%, because its grid on M1 to M5 is thin and carries
+the current of every cell and array to its M5 supply pins. The top takes
+1.0%, because its M6 and M7 grid is wide and only carries current from the
+parent's feed points to the partitions' pins. Each partition's arrays draw
+2 x 1.5 + 2.5 = 5.5 mW, and the eight partitions 44 mW.
+
+Revision b
+----------
+
+Revision b takes the same RTL, the same limits and the same partition layout.
+The bottom tenth of the height is removed with the south strip, and the APB
+unit moves into the west column. North, east and west pins keep their
+coordinates in both revisions, and south pins move up in their order. The
+outline of both revisions is derived in Floorplan.
