@@ -1,0 +1,379 @@
+Protocol models
+===============
+
+The ordering and replay rules of the queue are checked with two Murphi models
+before the bank RTL is written. ``model/lsq_messages.m`` holds the messages
+between the core and the queue, and ``model/lsq_pipeline.m`` holds one bank
+cycle by cycle. Both follow the interface specification, and where it is more
+precise than the architecture plan the specification is taken.
+
+``make model`` (or ``make -C model``) translates each model with rumur,
+compiles the verifier with ``cc -O2 -mcx16 -pthread``, and runs it on four
+threads with a limit of 300 seconds. The target fails when a verifier reports
+an error, runs past the limit, or ends without its summary. Build products and
+logs are written to ``build/model/``. ``make -C model no_eviction`` builds the
+message model without the full-set eviction and passes only when that model
+fails its liveness property.
+
+Message model
+-------------
+
+The core side is a reorder buffer of three slots. Each slot holds one load or
+store with its tag, address and mask, and moves through the states ready,
+issued, done and committed. The core issues ready operations in any order, up
+to two in one cycle, commits in tag order, and makes committed stores visible
+in tag order, sending the retire handle in the cycle in which the store becomes
+visible. It flushes only in answer to a violation report. The queue side is
+one bank with one set of two load ways and two store ways. Each core cycle is
+one atomic step in which the queue applies the arbitration, the allocation on
+S(c), the ROB inputs of the cycle and the compares on S(c+1), as the entry
+state rules of the specification give them. Verdicts and violation
+reports return through an ordered queue, with the load verdicts of a cycle
+ahead of its report and its store verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - reorder buffer
+     - 3 operations, tags modulo 6 (tags wrap after six operations)
+   * - queue
+     - one bank, one set, 2 load ways and 2 store ways
+   * - addresses
+     - 2, equal in bank, set and partial address, different in the upper bits
+   * - masks
+     - 2 bytes, loads read one byte or both, stores write one byte
+   * - responses in flight
+     - at most 3
+
+A message that a state does not expect stops the run with an error: a verdict
+for an operation that is not waiting for one, a store verdict with a load
+status, or a report that names a committed operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Check
+   * - ownership
+     - every done or committed operation holds a live entry with its own tag,
+       live entries of one array have distinct tags, a retire handle frees
+       only the entry of its own store, and a flush never removes a committed
+       store
+   * - data
+     - a committed load holds, for each byte, the bytes of the youngest older
+       store to the same full address that is not yet visible, and the cache
+       otherwise; cache bytes read before an older store became visible count
+       as wrong; forwarded bytes always come from the same full address
+   * - order
+     - when a store is accepted, every younger overlapping load that already
+       has its data is covered by a report naming it or an older load, and
+       the store verdict reaches the core only after the flush for that report
+   * - deadlock freedom
+     - from every reachable state the oldest operation can still be accepted
+       (a rumur liveness property)
+
+The model leaves out the filters, the drain rate and the pipeline timing,
+which the pipeline model holds. A store that writes both bytes was cut to
+keep the run within its limit on a loaded machine, so a load never forwards
+two bytes from one store here (the pipeline model covers that case). The model
+has no flush other than the answer to a report, so a branch misprediction
+cannot hide a deadlock. Its flush either
+drops every report still queued with a flushed tag or drops none of them,
+which stands for the reports of cycles F+4 and later and of F+1 to F+3.
+Draining entries become free at any later step, not one per cycle. A load
+that needs two stores is draining from the step of its verdict instead of one
+cycle later. The retire handle of a load, a handle that names a free entry and
+two handles in one cycle are not sent, because the pipeline model covers the
+handle decode.
+
+Pipeline model
+--------------
+
+The pipeline model is one bank on ``core_clk``, one rule firing per edge. Each
+edge takes stage A of the operations issued in cycle c with the ROB inputs of
+cycle c, and the stage B registers of the operations of cycle c-1. Stage A
+looks up the filter of the other array as it stands for S(c), allocates the
+lowest free way, reads the tag row of the other array and writes its own row. The entry states
+then step from S(c) to S(c+1) in the order of the specification: allocation,
+retire handle judged on S(c), ``rob_head`` passage, flush, cancellation of the
+load of cycle c-1 that needs two stores, and the drain of the lowest draining
+index with its filter decrement. The stage B compare uses the row read in
+stage A and the entry flops of S(c+1), which are the values present at the
+next edge, so the model computes it in the same step and keeps in registers
+only what acts at the next edge: the cancellation of a load that needs two
+stores and the forwarded data row, which is read at the edge at which a later
+store writes its own row.
+The same-set arbitration of the west column is applied before stage A, and no
+other stall or bypass is modelled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - arrays
+     - one set of two ways for loads and for stores
+   * - entry state
+     - free, live or draining; tag and mask in the tag row; tag and upper
+       address in flops
+   * - filters
+     - one per array, two halves, counters of 2 bits saturating at 3, cleared
+       when the array holds no live or draining entry
+   * - tags
+     - modulo 6, operations at ``rob_head`` or one younger, committed stores
+       one older
+   * - inputs per cycle
+     - at most one load and one store, and one of: ``rob_head`` advance, flush
+       at ``rob_head`` or one younger, or one retire handle (a live store, the
+       way that a store of the same cycle allocates, or a live load)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Check
+   * - filter
+     - a counter below saturation equals the number of live and draining
+       entries that map to it, so a skipped lookup never hides a live entry;
+       a skipped lookup is also checked against the set directly
+   * - drain
+     - an entry becomes free in the step that decrements its counters, never
+       before, which the counter check above catches
+   * - SRAM access
+     - no tag row or data row is read at the edge that writes it, and no
+       stage B compare uses a row that was not read
+   * - forwarding and violation
+     - status, forwarded bytes and reported tag equal those of a reference
+       that looks at every live entry of the bank directly
+   * - flush
+     - after the step of a flush no live entry holds a tag at or after the
+       flush tag
+
+With one set, a load and a store never reach the bank in the same cycle, so
+the tag row check only confirms that the arbitration keeps them apart, while
+the data row check compares stage B of one cycle with stage A of the next.
+The model leaves out the hash of two sets into one counter, the load's upper
+address (every load uses one upper address and the stores use two), a retire
+handle together with a flush or a head advance in one cycle, violation reports
+after they leave the bank, the full-set eviction, the filter disable bit and
+the byte merge of the data. A run with two sets of two ways had not finished
+after five minutes and was cut to one set.
+
+Decisions
+---------
+
+These points are not settled by the specification, and the models take them
+as follows.
+
+- A report in cycles F+1 to F+3 of a flush can name a tag that the flush
+  removed and that a later operation may hold again. The model's core ignores
+  a report whose tag no operation in flight holds, and otherwise flushes from
+  it, which at worst removes operations issued after the flush once more. The
+  integration notes should say that the ROB may do either.
+- A store's bytes must be visible in the cache to a load issued in the cycle
+  of the store's retire handle, because that load no longer sees the entry.
+  The model makes the store visible in that cycle.
+- The architecture plan says that a cancelled load entry stays visible to the
+  violation check until it is freed, while the specification says that no
+  compare ever sees it. The models follow the specification. The entry is
+  live only in S(c+1), and the only store that compares against S(c+1) is one
+  of cycle c, which is in another set, so no store can see it. The plan's
+  sentence should be changed to match.
+- A store allocated in the cycle of a flush that covers its tag reports
+  nothing, because every younger load is flushed in the same step.
+
+Findings and tests
+------------------
+
+Neither model found a case in which the rules of the specification break a
+property. Each counterexample below comes from a model with one rule removed,
+and each is a directed test for the testbench. Address A is
+``0x0_0000_1000`` and address B is ``0x0_0400_1000``: both are in bank 0 and
+set 0 with the same partial address, and they differ in bit 26. Cycles are
+issue cycles. ``rob_head`` holds the stated value throughout unless given.
+
+Without the full-set eviction, the message model fails its liveness property.
+The oldest load finds both ways of its set held by younger live loads and is
+replayed for ever, because the younger loads are freed only when ``rob_head``
+passes them. The trace has 44 steps, most of them earlier operations that
+commit. It ends with the loads of tags 2 and 3 live in both ways, the load of
+tag 1 at ``rob_head`` waiting for its verdict, and no path on which that load
+is accepted. The test below keeps that final state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Port
+     - Address
+     - Tag
+     - Mask
+     - Expected
+   * - 0
+     - ``ldi0``
+     - A
+     - 2
+     - 0x01
+     - ``ACCEPT`` in cycle 7, way 0
+   * - 1
+     - ``ldi0``
+     - B
+     - 3
+     - 0x03
+     - ``ACCEPT`` in cycle 8, way 1
+   * - 2
+     - ``ldi0``
+     - A
+     - 1
+     - 0x01
+     - ``REPLAY_FULL`` in cycle 9, ``viol_tag`` 3 in cycle 10
+   * - F
+     - ``rob_flush``
+     -
+     - 3
+     -
+     - flush from the reported tag, F of 10 or later
+   * - F+2
+     - ``ldi0``
+     - A
+     - 1
+     - 0x01
+     - ``ACCEPT`` in cycle F+9, way 1
+
+``rob_head`` is 1 in every cycle. The test should also be run with stores in
+place of the three loads.
+
+Without the same-set arbitration, the pipeline model fails its forwarding
+check. The store and the younger load reach stage A together, the load's
+lookup finds the store filter empty, and the store written at that edge is
+missed, so the load would take the cache's bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Port
+     - Address
+     - Tag
+     - Mask
+     - Expected
+   * - 0
+     - ``sti0``
+     - A
+     - 1
+     - 0x01
+     - ``ACCEPT`` in cycle 8
+   * - 0
+     - ``ldi0``
+     - A
+     - 2
+     - 0x01
+     - ``REPLAY_BANK`` in cycle 7
+   * - 1
+     - ``ldi0``
+     - A
+     - 2
+     - 0x01
+     - ``FORWARD`` in cycle 8, byte 0 of the store's data in cycle 9
+
+``rob_head`` is 1, and the store array is empty before cycle 0.
+
+When an allocation in the cycle of a filter clear loses its increment, the
+pipeline model fails its counter check, and a later load skips the tag read
+of a live store.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Port
+     - Address
+     - Tag
+     - Mask
+     - Expected
+   * - 0
+     - ``sti0``
+     - A
+     - 0
+     - 0x01
+     - ``ACCEPT`` in cycle 8, into an empty store array
+   * - 1
+     - ``ldi0``
+     - A
+     - 1
+     - 0x01
+     - ``FORWARD`` in cycle 8, byte 0 of the store's data in cycle 9
+
+``rob_head`` is 0.
+
+When the flush misses the operation in stage A of its own cycle, the pipeline
+model fails its flush check, and the flushed load stays live.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Port
+     - Address
+     - Tag
+     - Mask
+     - Expected
+   * - 0
+     - ``ldi0`` with ``rob_flush`` tag 5
+     - A
+     - 5
+     - 0x01
+     - ``ACCEPT`` in cycle 7, entry draining from the start
+   * - 2
+     - ``sti0``
+     - A
+     - 4
+     - 0x01
+     - ``ACCEPT`` in cycle 10 and no ``viol`` in cycle 10
+
+``rob_head`` is 3.
+
+When a freed entry does not decrement its counters, the pipeline model fails
+its counter check. Outcomes do not depend on the filters, so the port-level
+test reads ``FILTER_SKIPS``. A load of tag 1 to A is issued in cycle 0 with a
+flush of tag 1 and ``rob_head`` 1, so its entry is draining from the start and
+free in S(2). A store to A issued in cycle 2 must then skip its tag read, and
+``FILTER_SKIPS`` counts two (the load's lookup of the empty store filter and
+the store's). A later store does not show the fault, because the empty array
+clears the filter.
+
+Run figures
+-----------
+
+The figures come from ``make -C model`` and ``make -C model no_eviction`` on
+four verifier threads, with the seconds measured around each verifier run
+(translation and compilation excluded). The machine was shared, with a load
+average of about 11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Seconds
+     - Result
+   * - ``lsq_messages``
+     - 5,498,864
+     - 143
+     - no error
+   * - ``lsq_pipeline``
+     - 109,326
+     - 137
+     - no error
+   * - ``lsq_messages`` without eviction
+     - 5,303,312
+     - 147 (as reported by the verifier)
+     - liveness property violated, as expected
+
+The pipeline model took 27 seconds for the same states on a quiet machine. The
+message model spends most of its time in the liveness pass that follows the
+search. An earlier version with stores that write both bytes explored
+9,855,056 states in 262 seconds, too close to the limit, and was cut as
+described above.

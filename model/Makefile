@@ -1,0 +1,60 @@
+BUILD := ../build/model
+THREADS := 4
+TIME_LIMIT := 300
+RUMUR := rumur
+RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection off --pack-state off --set-capacity 1000000000
+CC := cc
+CFLAGS := -O2 -mcx16 -pthread
+
+MODELS := lsq_messages lsq_pipeline
+
+.PHONY: all clean no_eviction $(MODELS)
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+all: $(MODELS)
+
+$(MODELS): %: $(BUILD)/%.result
+
+$(BUILD):
+	mkdir -p $@
+
+$(BUILD)/%.c: %.m | $(BUILD)
+	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
+
+$(BUILD)/%.verifier: $(BUILD)/%.c
+	$(CC) $(CFLAGS) -o $@ $<
+
+# a run passes only when the verifier exits 0 within the limit and prints its summary
+$(BUILD)/%.result: $(BUILD)/%.verifier
+	@start=$$(date +%s.%N); \
+	timeout $(TIME_LIMIT) $(abspath $<) > $(BUILD)/$*.log 2>&1; status=$$?; \
+	end=$$(date +%s.%N); \
+	states=$$(sed -n 's/^[[:space:]]*\([0-9]*\) states, .*/\1/p' $(BUILD)/$*.log | tail -n 1); \
+	seconds=$$(awk "BEGIN { printf \"%.1f\", $$end - $$start }"); \
+	echo "$* exit $$status states $${states:-none} seconds $$seconds"; \
+	if [ $$status -ne 0 ]; then echo "$*: FAIL, see $(BUILD)/$*.log"; exit 1; fi; \
+	if ! grep -q 'No error found' $(BUILD)/$*.log || [ -z "$$states" ]; then \
+		echo "$*: FAIL, no summary in $(BUILD)/$*.log"; exit 1; fi; \
+	echo "$* states $$states seconds $$seconds" > $@
+
+# the message model without the full-set eviction must fail its liveness property
+no_eviction: $(BUILD)/no_eviction.result
+
+$(BUILD)/lsq_messages_no_eviction.m: lsq_messages.m | $(BUILD)
+	sed 's/^  EVICTION : true;/  EVICTION : false;/' $< > $@
+	grep -q '^  EVICTION : false;' $@
+
+$(BUILD)/lsq_messages_no_eviction.c: $(BUILD)/lsq_messages_no_eviction.m
+	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
+
+$(BUILD)/no_eviction.result: $(BUILD)/lsq_messages_no_eviction.verifier
+	@timeout $(TIME_LIMIT) $(abspath $<) > $(BUILD)/no_eviction.log 2>&1; status=$$?; \
+	echo "lsq_messages without eviction exit $$status"; \
+	if [ $$status -eq 0 ] || [ $$status -eq 124 ]; then echo "no_eviction: FAIL, the model did not find the deadlock"; exit 1; fi; \
+	if ! grep -q 'liveness property "oldest operation is accepted"' $(BUILD)/no_eviction.log; then \
+		echo "no_eviction: FAIL, the model failed for another reason"; exit 1; fi; \
+	echo "no_eviction: the model fails its liveness property as expected" > $@
+
+clean:
+	rm -rf $(BUILD)
