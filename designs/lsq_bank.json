@@ -45,17 +45,19 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=random +seed=3",
       "+test=directed",
       "+test=flush",
       "+test=filter",
       "+test=reset",
       "+test=handshake_core",
       "+test=handshake_apb",
-      "+test=apb"
+      "+test=apb",
+      "+test=sweep"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "tb/lsq_ref_model.sv",
   "macros": ["fakeregfile_64x64", "fakeregfile_128x64"],
   "platform": "asap7",
   "flow": {"config": "flow/lsq_bank.cfg.tcl", "sdc": ["constraints/lsq_bank.sdc"]},

@@ -1,0 +1,623 @@
+Verification
+============
+
+The block is verified at the top level by the self-checking testbench
+``lsq_tb``, which drives every core and APB port of ``lsq_top`` and compares
+every output bit in every cycle with a reference model. The model and the
+testbench are written from Interface and do not depend on the RTL. The bank
+partition is tested where it stands, through the top.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``tb/lsq_tb_pkg.sv``
+     - port bundles, tag order, address fields, filter hashes, and the
+       testbench's own random number generator
+   * - ``tb/lsq_ref_model.sv``
+     - the reference model, a class in package ``lsq_ref_model_pkg``
+   * - ``tb/lsq_tb.sv``
+     - clocks, the design instance ``dut``, the output and APB monitors, the
+       stimulus and the runs
+
+The files are compiled in this order after the RTL and the SRAM models. The
+clock gate cell ``ICGx1_ASAP7_75t_R`` needs a model from the simulation
+environment. Sign-off supplies one, and a behavioural model (a latch open
+while ``CLK`` is low on ``ENA | SE``, and ``GCLK`` the AND of ``CLK`` and the
+latch) serves elsewhere.
+
+``core_clk`` runs at the period given by ``+period_ns`` (1.111 ns unless
+given). ``apb_clk`` runs at 10 ns with its first rising edge at 3.7 ns, so
+the two clocks drift against each other through a run. Both resets are
+asserted at time zero and released after their minimum lengths. ``scan_en``,
+``test_mode`` and ``scan_in`` are held low.
+
+Core inputs change on the falling edge of ``core_clk``. Core outputs are
+sampled on the rising edge that ends their cycle. The APB master changes its
+outputs on the falling edge of ``apb_clk``, and the APB monitor samples on the
+rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Meaning
+   * - ``+test=NAME``
+     - the run, see `Runs`_
+   * - ``+seed=N``
+     - seed of the stimulus, 1 unless given
+   * - ``+period_ns=P``
+     - ``core_clk`` period in ns
+   * - ``+cycles=N``
+     - length of the workload or random traffic, for debugging
+
+A run ends with ``BENCH PASS`` as its last line, or with ``BENCH FAIL`` and
+the number of errors. The first 20 errors are printed with their time, and
+the run stops after 20. A watchdog ends a run that is still going at 200 us
+of simulated time. The random numbers come from the testbench's own
+generator, so a seed gives the same stimulus in every simulator. Every
+variable of the testbench is set before use, so a run can start from a
+random or all-ones state.
+
+Reference model
+---------------
+
+The model holds, for each bank and array, the state of every entry (free,
+live or draining) with its tag, partial address and mask, and for stores the
+upper address and data. It also holds both counting filters of each bank,
+the loads cancelled in the last cycle and the violation reports in flight.
+
+At each rising edge at which the core takes inputs, the model steps from
+S(c) to S(c+1) as Interface, Entries gives. It decides the collisions of the
+cycle pair by pair, allocates the lowest free way, computes forwarding
+against the store entries live in S(c+1) with the exact match, and the
+violation check against the load entries live in S(c+1) with the partial
+match. It records full-set evictions, applies the flush cut to the reports
+in flight, and sends the oldest report due in each cycle. It frees the
+draining entry with the lowest index ``2 * set + way`` in each array and
+bank, and updates the filters, including the clear of an empty array and the
+increment of an allocation in the same step.
+
+From this the model writes the expected value of every output for the cycle
+seven or eight cycles later, with every field zero where its ``_valid`` is
+low. It keeps the nine performance counters from the same verdicts, reports
+and retire handles. The filters are modelled exactly with ``BLOOM_COUNTERS``
+= 128, the default of ``lsq_bank``, which the testbench cannot read, so the
+constant in ``tb/lsq_tb_pkg.sv`` must change with it. While a ``CTRL`` write
+is in flight the model does not know ``filter_disable``, so it keeps a low
+and a high count of ``FILTER_SKIPS`` until the value is known again.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - core outputs
+     - every output bit equals the model in every cycle, unknown values
+       included; not judged in the cycle in which ``core_rst_n`` falls and
+       the next one, and zero from then on while it is low
+   * - verdict codes
+     - loads never get codes 5 to 7, stores only ``ACCEPT``, ``REPLAY_BANK``
+       and ``REPLAY_FULL``
+   * - violation order
+     - no violation caused by a store comes after that store's verdict
+   * - reset cut
+     - operations and ROB inputs of the cycle after ``core_rst_n`` is first
+       sampled high are not taken, those of the next cycle are
+   * - APB idle
+     - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are zero outside the
+       completing cycle, and during ``apb_rst_n`` from its second edge on
+   * - APB registers
+     - ``ID``, ``STATUS``, unmapped addresses and writes to read-only
+       registers complete in the first access cycle, unmapped ones with
+       ``apb_pslverr`` and zero data
+   * - APB core side
+     - at most 12 wait states; ``CTRL`` reads back exactly; a counter read
+       lies between the model's count 10 core cycles before the setup cycle
+       and its count at completion
+   * - APB reset cut
+     - a core-side transfer fails when ``core_rst_n`` is low at any time
+       from one ``apb_clk`` cycle before its setup cycle to the edge that
+       starts its completing cycle, and succeeds when ``core_rst_n`` stays
+       high from two cycles before its setup cycle to that edge
+   * - ``STATUS``
+     - ``core_in_reset`` is high when ``core_rst_n`` is low from the start of
+       the setup cycle to completion, and low when it has been high for two
+       ``apb_clk`` cycles before the setup cycle
+   * - directed outcomes
+     - each directed case also checks the model against the outcome written
+       into the case, so that the model and the case agree before the design
+       is compared with either
+
+The 10 core cycles of the counter window allow for the pipeline between an
+event and its counter. The SRAM models stop a run with an error on a read of
+a row that is written at the same edge.
+
+Runs
+----
+
+The bench has twelve runs. The cycle counts are those of ``core_clk`` at
+1.111 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 60 10
+
+   * - Plusargs
+     - Content
+     - Cycles
+   * - ``+test=workload``
+     - three loads and two stores every cycle to five distinct banks for
+       2,000 cycles, with ``rob_head`` 12 cycles behind issue, retire handles
+       14 cycles after each store, about a fifth of loads forwarding, loads at
+       64 MB aliases of older stores, and a store issued three cycles after a
+       younger overlapping load every eighth cycle; counters are read during
+       and after the traffic
+     - 2,700
+   * - ``+test=random +seed=1``
+     - random traffic on four banks, two sets and three partial addresses,
+       so that collisions, full sets, evictions and two-store loads are
+       frequent; upper addresses alias at 64 MB; tags wrap; the ROB flushes
+       from reported tags and at random; APB traffic alongside, with ``CTRL``
+       writes
+     - 3,100
+   * - ``+test=random +seed=2``
+     - as seed 1 over eight banks and eight sets, with more traffic
+     - 3,100
+   * - ``+test=random +seed=3``
+     - as seed 1 over eight banks and three sets, with frequent flushes
+     - 3,100
+   * - ``+test=directed``
+     - R1 for loads and stores, R3 in both orders and the violation side,
+       port order on equal tags, R4 and an aliased store hiding the true
+       older store, retire handles (a late handle naming a load, a handle in
+       cycle R against loads of R-1 and R, a handle in the allocation cycle,
+       two handles for one store, bits [15:11] set, free and draining
+       entries), the head passing a load against stores of H-1 and H, the
+       two-store load and its cancelled entry, and two reports due in one
+       cycle paired across every level of the resolver
+     - 960
+   * - ``+test=flush``
+     - R2 with handles lagging the head across the tag wrap and two flushes,
+       R6 with a store, a load and another store in each cycle from F-8 to
+       F+1 and reports due from F to F+9, a report whose tag is the flush
+       tag, verdicts of flushed operations, and the drain of 20 flushed
+       entries one a cycle, and in every bank and array the drain of entries
+       in two groups of the drain order
+     - 1,100
+   * - ``+test=filter``
+     - the filter clear against an allocation in the same cycle, sixteen
+       loads saturating one pair of counters with one left live, the clear
+       once the array empties, the same saturation and clear in both filters
+       of every bank with the last entry freed elsewhere in the filter, and
+       900 cycles of random traffic run twice
+       from a core reset, with ``CTRL.filter_disable`` clear and set, whose
+       outputs must be identical and whose second ``FILTER_SKIPS`` must be
+       zero
+     - 3,600
+   * - ``+test=reset``
+     - R8: ``core_rst_n`` at its minimum length in mid-traffic with live
+       entries, the first access in the cycle that is taken after it, and
+       traffic that reuses the old tags and addresses; a long core reset with
+       ``STATUS`` and core-side transfers during it; ``apb_rst_n`` alone in
+       mid-traffic, cutting a transfer, with a transfer tried during it and
+       the first allowed transfer after it; both resets at their minimum
+       lengths in both orders and at once
+     - 2,900
+   * - ``+test=handshake_core``
+     - ``core_rst_n`` at its minimum length asserted in each of 15
+       ``apb_clk`` cycles from the start of a ``CTRL`` write, counter read or
+       ``CTRL`` read, with light core traffic, each followed by reads of
+       ``CTRL`` and a counter
+     - 4,100
+   * - ``+test=handshake_apb``
+     - as ``handshake_core`` with ``apb_rst_n`` alone, then with both resets
+     - 8,100
+   * - ``+test=apb``
+     - register map, address bits [1:0], writes to read-only registers,
+       unmapped addresses, ``CTRL`` bits, then counters, ``CTRL`` and
+       ``STATUS`` under random traffic, and exact counters once idle
+     - 3,200
+   * - ``+test=sweep``
+     - every way of every set of every bank in both arrays: two stores, a load
+       forwarding from each, a load that finds the set full, the head passing
+       the loads of 56 of the 64 sets, a retire handle for every store, older
+       stores to every load address that must find nothing to report, and a
+       flush, with retire handles naming free entries in every cycle
+     - 2,300
+
+Coverage of the review findings
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Run
+   * - R1 full-set eviction, loads and stores, oldest issued last
+     - ``+test=directed``, and the random runs
+   * - R2 retire handles lagging the head, younger loads and a flush
+     - ``+test=flush``
+   * - R3 a load and a store to one set in one cycle, both orders
+     - ``+test=directed``
+   * - R4 aliasing at 64 MB strides
+     - ``+test=directed``, ``+test=workload`` and the random runs
+   * - R5 violation no later than its store's verdict
+     - the violation order check in every run
+   * - R6 flush against every stage and reports in flight
+     - ``+test=flush``, and the random runs
+   * - R7 and R9 floorplan and area
+     - not a testbench item
+   * - R8 core reset in mid-traffic, then old tags again
+     - ``+test=reset``, ``+test=handshake_core``
+   * - R10 throughput
+     - ``+test=workload``
+   * - filter clear against an allocation
+     - ``+test=filter``
+   * - drain after a flush
+     - ``+test=flush``
+   * - saturated counters
+     - ``+test=filter``
+   * - cancelled two-store load
+     - ``+test=directed``
+   * - SRAM read during write
+     - the SRAM model's check in every run
+   * - every entry and filter counter group of every bank
+     - ``+test=sweep``, ``+test=filter`` and ``+test=flush``
+
+Workload figures
+----------------
+
+The workload run prints these figures over its 2,000 cycles of issue. Each
+latency is the worst seen, measured from the issue cycle to the cycle in which
+the output appeared at the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Limit
+   * - ``loads_per_cycle``
+     - 3.000
+     - at least 3.0
+   * - ``stores_per_cycle``
+     - 2.000
+     - at least 2.0
+   * - ``verdict_latency``
+     - 7
+     - at most 7
+   * - ``forward_latency``
+     - 8
+     - at most 8
+   * - ``violation_latency``
+     - 8
+     - at most 8
+
+Results
+-------
+
+Every run passes on the RTL in Verilator and in the four-state simulator,
+from a zero start, from two random start states of ``lsq_top`` and from an
+all-ones start. The twelve runs take about 33 s together in Verilator on one
+thread. Sign-off's coverage check over the runs reaches 100% of lines and
+123 of 124 branches. The branch that is not reached is the ``test_mode``
+bypass of the reset synchronizer, because ``test_mode`` is held low.
+
+Each check was seen to fail on a bad input. Ten single changes to copies of
+the RTL (the resolver choosing the younger report, the drain taking the
+highest group, forwarding without the upper address compare, a filter clear
+losing its increment, counters decremented from 15, malformed retire handles
+passed on, a counter gate that a reset does not open, no error for a core
+reset or an unmapped address, and a flush cut that misses its own tag) were
+each caught by at least one run. A wrong directed expectation, a short
+watchdog and a lower wait-state bound were each reported as a failure.
+
+Sign-off's mutant check, run on ten of the runs before ``+test=sweep`` and
+the all-bank filter and drain cases existed, caught 21 of its 30 general
+mutants. Hand-made copies of the survivors that concern function (a second
+drain grant, a load entry that the head never frees, a retire decode fault on
+one entry, a set select fault on one set, and a filter clear that does not
+reach a saturated group) are caught by the runs as they now stand. The check
+has not been run again since.
+
+Readings of the specification
+-----------------------------
+
+Where Interface leaves a choice, the testbench takes these readings.
+
+- A load cancelled for needing two stores is live in S(c+1) by the entry
+  steps, so it counts as live for a full-set eviction in cycle c+1. No
+  compare sees it, because any store that could overlap it finds its own set
+  full.
+- Core outputs are not judged in the cycle in which ``core_rst_n`` falls and
+  the next one, because an output register behind a clock gate may take one
+  more edge to clear.
+- A failed ``CTRL`` write that completes while the core is still in reset
+  leaves ``CTRL`` at zero. One that is cut by ``apb_rst_n`` may or may not
+  take effect, and the next read decides.
+- The 12 wait states bound every core-side transfer, failed ones included.
+
+Not covered
+-----------
+
+- Scan shift, ``test_mode`` and ``scan_en`` are held low, so the bypassed
+  synchronizers and the scan chains are not exercised here.
+- Only the sign-off ``core_clk`` period is run. The APB wait bound is not
+  checked with ``core_clk`` near 100 MHz.
+- Tags are kept within the span of 512 that the core promises. Wider spans
+  are not driven.
+- While a ``CTRL`` write is in flight, ``FILTER_SKIPS`` is checked against a
+  range, not exactly.
+- A fault that only moves a freed entry's decrement to another counter of
+  one half changes ``FILTER_SKIPS`` only when the other half also misses, and
+  no run is built to find it. Faults in clock gate enables that only cost
+  power cannot be seen at the ports.
+- Gate-level runs, line and branch coverage and mutant runs are made by
+  sign-off and are not part of the testbench.
+
+Own checks
+----------
+
+Sign-off judges each level on its own. The targets that lie across the levels
+or outside its checks are held by the project's own scripts in ``scripts/``.
+Each prints one ``PASS`` or ``FAIL`` line with its figure and exits non-zero
+on a failure. A missing input, a report without the expected section and a
+line that cannot be read are failures.
+
+``make own-checks`` runs every check for revisions a and b and reports all
+failures at the end, and ``make signoff`` calls it after the sign-off runs.
+``make own-checks-ci`` runs the checks that need no more than the partition's
+placement (``check-scan-bank``, ``check-reset`` and ``check-faults``) in about
+20 s, so they are cheap enough for CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Target
+     - Rule
+     - Input
+   * - ``floorplan-check-bank``
+     - start utilization 52% within 1 point, with the layout's floorplan and
+       scan rules
+     - the partition's DEF after the scan swap and after placement
+   * - ``check-scan-bank``, ``check-scan-top``
+     - every chain shifts from ``scan_in[n]`` to ``scan_out[n]`` in exactly
+       its length
+     - the latest netlist of each level
+   * - ``check-reset``
+     - no control output unknown after the resets, every output known after
+       the pipeline drains
+     - the RTL
+   * - ``check-slvt``
+     - SLVT cells at most 35% of each level and of the whole block
+     - the latest DEF of each level
+   * - ``check-outline``
+     - revision a 2.2:1, revision b as wide with at least the bottom tenth
+       removed, channels between partitions at most 12 um
+     - the top's latest DEF of both revisions and the partition's LEF
+   * - ``check-ir``
+     - the partition's and the top's static drop together at most 3% on
+       every supply net
+     - the sign-off reports of both levels
+   * - ``check-flat-timing``
+     - no negative setup or hold slack in the flat block, in both modes at the
+       slow and fast corners
+     - the final netlists and parasitics of both levels from sign-off
+   * - ``check-faults``
+     - every check fails on its bad input
+     - ``tests/cases/``
+
+Scan shift
+~~~~~~~~~~
+
+The chains are traced in the netlist from each ``scan_in`` port through
+buffers and inverters to the next scan input, and at the top through the
+partition's own chains. The trace gives each chain's length and whether it
+inverts. ASAP7's scan flop has only an inverted output, so a chain inverts
+when its flops and inverters add up to an odd count. A chain that forks, loops
+or comes out at another chain's port fails, as does a scan flop on no chain.
+
+The testbench holds ``scan_en``, ``test_mode`` and both resets high and every
+other input low, and runs both clocks at 10 ns. Each chain takes 16
+alternating bits, its own number in seven bits, a walking one and a walking
+zero, then alternating bits, for the longest chain's length plus 56 cycles.
+Every bit that leaves a chain after its length must equal the bit shifted in
+that many cycles earlier, inverted where the chain inverts. The clock gates'
+test enable is ``scan_en``, so every gated register shifts.
+
+The simulator starts from an unknown state with the kit's cell models, copied
+at run time under the LVT and SLVT names, and the project's register file
+models. The flip-flop outputs in that copy get a delay of 20 ps, because the
+clock tree's buffers take no time in the simulation and a register could
+otherwise see its neighbour's new value.
+
+Four-state reset
+~~~~~~~~~~~~~~~~
+
+``scripts/reset_x_tb.sv`` drives ``lsq_top`` from an unknown state with
+``core_clk`` at 1.111 ns and ``apb_clk`` at 10 ns. Both resets are asserted
+at time zero and released after their minimum lengths in Interface, Resets.
+From the release of ``core_rst_n`` on, every ``_valid`` and ``_status``
+output and ``viol_valid`` are checked in every ``core_clk`` cycle, and
+``apb_pready`` and ``apb_pslverr`` in every ``apb_clk`` cycle.
+
+The run then issues loads and stores and four APB transfers. It asserts
+``core_rst_n`` alone in mid-traffic during a counter read, and ``apb_rst_n``
+alone during another, each at its minimum length. After each of these phases
+the pipeline drains for 24 core cycles, and every output except ``scan_out``
+must then be known for 24 more. Address, tag, mask, data and handle inputs are
+unknown whenever their ``_valid`` is low, so an output that passes them on
+shows up.
+
+Targets of the layout
+~~~~~~~~~~~~~~~~~~~~~
+
+The SLVT share counts the cells of the latest DEF of each level, which is the
+final DEF once it exists and else the highest numbered stage. The script
+names the file that it read. Tap, filler and decap cells and macros are not
+counted, and the whole block counts eight partitions and the top's own cells.
+
+The outline check finds the partitions by their master ``lsq_bank`` and takes
+their size from the partition's LEF. A channel is the gap between a partition
+and its nearest neighbour to the east or to the north, and must be above zero
+and at most 12 um. Revision a must be 2.2 times as wide as tall within 1%.
+Revision b must keep the west, east and north edges of revision a to one
+database unit, and be shorter by at least a tenth of revision a's height. The
+start utilization is judged by the floorplan check of the partition.
+
+The drop across levels is read from the ``drop/NET`` items of the ir check in
+``build/signoff/lsq_bank-REV/report.json`` and
+``build/signoff/lsq_top-REV/report.json``. The two figures of each supply net
+are added and held to 3% of the supply, which the limits split as 2.0% for the
+partition and 1.0% for the top. A net that only one level reports fails.
+
+Flat timing
+~~~~~~~~~~~
+
+OpenSTA reads the final netlists that sign-off writes for both levels
+(``layout/final.v``), links ``lsq_top`` with its eight copies of ``lsq_bank``
+and reads each level's extracted parasitics (``parasitics/SS.spef`` and
+``FF.spef``), the partition's once for each copy under its instance name.
+Each mode (``func`` and ``shift``) and corner (slow and fast) is timed in a
+session of its own with the top's constraints and propagated clocks. The
+register files get the derate of 10% for their typical-only views that the
+partition's constraints give them. Negative setup or hold slack fails.
+
+The constraints set no ``set_max_transition -clock_path``, so the project has
+no check of its own on clock-path slew.
+
+Bad inputs
+~~~~~~~~~~
+
+``check-faults`` runs each check on a bad input and passes only if the check
+fails with the expected line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Check
+     - Bad input
+     - Expected line
+   * - scan shift
+     - ``scan_enable_stuck.v``, two chains, one flop with its scan enable
+       tied low
+     - ``FAIL scan shift of scan_case: 1 of 2 chains shift exactly``
+   * - four-state reset
+     - ``reset_busy_unreset.patch``, the APB unit's busy flag without reset
+     - ``FAIL four-state reset``
+   * - SLVT share
+     - ``slvt_bank.def`` with 4 of 10 cells SLVT, and ``slvt_top.def``
+     - ``FAIL SLVT share: lsq_bank 40.0%``
+   * - outline
+     - ``outline_wide_channel.def``, a channel of 14 um
+     - ``FAIL revision a: channel of 14.000 um between u_bank1 and u_bank2``
+   * - outline
+     - ``outline_narrow_b.def``, revision b 17 um narrower
+     - ``FAIL the east edge lies at``
+   * - drop across levels
+     - ``ir_partition_high.json`` at 2.60% with ``ir_top.json`` at 0.90%
+     - ``FAIL IR drop across levels: VDD 2.60% + 0.90% = 3.50%``
+   * - drop across levels
+     - ``ir_top_error.json``, no figure for ``VSS``
+     - ``FAIL IR drop across levels: tests/cases/ir_top_error.json:
+       drop/VSS has no figure``
+   * - flat timing
+     - ``flat_timing/``, a flop of the top feeding three inverters and a flop
+       of one partition copy, with a 40 ps clock
+     - ``FAIL func slow: setup slack``
+
+Results
+~~~~~~~
+
+The checks were run on the layouts in the build folder at the time, each
+target on its own. Times are wall-clock times of the target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 40 20 10
+
+   * - Target
+     - Rev
+     - Figure
+     - Input
+     - Verdict
+   * - ``check-scan-bank``
+     - a
+     - 8 chains of 1,323 flops, 4 s
+     - ``9_route_detail.v``
+     - PASS
+   * - ``check-scan-top``
+     - a
+     - 69 chains, 45 to 1,323 flops, 86,886 flops, 6 s
+     - ``6_place_detail.v`` and the partition's ``9_route_detail.v``
+     - PASS
+   * - ``check-scan-bank``
+     - b
+     - 8 chains of 1,516 and 1,517 flops, 4 s
+     - ``6_place_detail.v``
+     - PASS
+   * - ``check-scan-top``
+     - b
+     - 69 chains, 46 to 1,517 flops, 99,271 flops, 7 s
+     - ``6_place_detail.v`` of both levels
+     - PASS
+   * - ``check-reset``
+     - 
+     - 783 core and 87 APB cycles judged, 1 s
+     - RTL
+     - PASS
+   * - ``check-slvt``
+     - a
+     - partition 4.5%, top 13.6%, block 4.9% of 387,502 cells
+     - ``9_route_detail.def``, ``6_place_detail.def``
+     - PASS
+   * - ``check-slvt``
+     - b
+     - partition 5.7%, top 28.0%, block 6.7% of 374,626 cells
+     - ``6_place_detail.def`` of both levels
+     - PASS
+   * - ``floorplan-check-bank``
+     - a
+     - start utilization 51.86%
+     - ``3_scan_swap.def``
+     - PASS
+   * - ``check-outline``
+     - a, b
+     - revision a 646.272 by 293.760 um (2.200:1) and revision b 684.288
+       by 276.480 um, channels 11.664 to 11.880 um in both
+     - ``6_place_detail.def`` of both revisions
+     - FAIL
+   * - ``check-ir``
+     - a, b
+     - no sign-off report
+     - 
+     - FAIL
+   * - ``check-flat-timing``
+     - a, b
+     - no final netlist or parasitics from sign-off
+     - 
+     - FAIL
+   * - ``check-faults``
+     - 
+     - 8 of 8 bad inputs caught, 15 s
+     - ``tests/cases/``
+     - PASS
+
+The outline fails because the top's layout of revision b was older than that
+of revision a and did not keep its east and north edges. The drop across
+levels and flat timing cannot run before both levels have been signed off.
+Flat timing was tried on the placed netlists without parasitics and with
+ideal clocks. Its four sessions took 54 to 71 s each, two at a time, and its
+slack figures mean nothing without the clock trees and wires. The floorplan
+check was run as a script, not through ``make``, to leave the layout's stages
+untouched.

@@ -1,0 +1,2434 @@
+`timescale 1ns / 1ps
+
+module lsq_tb;
+
+  import lsq_tb_pkg::*;
+  import lsq_ref_model_pkg::*;
+
+  // run options
+  string test_name;
+  int unsigned seed;
+  real core_period;
+  real apb_period;
+  int errors;
+  bit finished;
+
+  // clocks and resets
+  logic core_clk;
+  logic apb_clk;
+  logic core_rst_n;
+  logic apb_rst_n;
+  int core_high_ps;
+  int core_low_ps;
+
+  // design under test
+  core_in_t drive;
+  core_out_t seen;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  wire [NUM_SCAN_CHAINS-1:0] scan_out;
+
+  wire ldv0_valid;
+  wire [2:0] ldv0_status;
+  wire [15:0] ldv0_handle;
+  wire ldv1_valid;
+  wire [2:0] ldv1_status;
+  wire [15:0] ldv1_handle;
+  wire ldv2_valid;
+  wire [2:0] ldv2_status;
+  wire [15:0] ldv2_handle;
+  wire stv0_valid;
+  wire [2:0] stv0_status;
+  wire [15:0] stv0_handle;
+  wire stv1_valid;
+  wire [2:0] stv1_status;
+  wire [15:0] stv1_handle;
+  wire fwd0_valid;
+  wire [63:0] fwd0_data;
+  wire [7:0] fwd0_bytes;
+  wire fwd1_valid;
+  wire [63:0] fwd1_data;
+  wire [7:0] fwd1_bytes;
+  wire fwd2_valid;
+  wire [63:0] fwd2_data;
+  wire [7:0] fwd2_bytes;
+  wire viol_valid;
+  wire [9:0] viol_tag;
+
+  lsq_top dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .apb_clk         (apb_clk),
+    .apb_rst_n       (apb_rst_n),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_in         ({NUM_SCAN_CHAINS{1'b0}}),
+    .scan_out        (scan_out),
+    .ldi0_valid      (drive.ld_valid[0]),
+    .ldi0_addr       (drive.ld_addr[0]),
+    .ldi0_tag        (drive.ld_tag[0]),
+    .ldi0_mask       (drive.ld_mask[0]),
+    .ldi1_valid      (drive.ld_valid[1]),
+    .ldi1_addr       (drive.ld_addr[1]),
+    .ldi1_tag        (drive.ld_tag[1]),
+    .ldi1_mask       (drive.ld_mask[1]),
+    .ldi2_valid      (drive.ld_valid[2]),
+    .ldi2_addr       (drive.ld_addr[2]),
+    .ldi2_tag        (drive.ld_tag[2]),
+    .ldi2_mask       (drive.ld_mask[2]),
+    .ldv0_valid      (ldv0_valid),
+    .ldv0_status     (ldv0_status),
+    .ldv0_handle     (ldv0_handle),
+    .ldv1_valid      (ldv1_valid),
+    .ldv1_status     (ldv1_status),
+    .ldv1_handle     (ldv1_handle),
+    .ldv2_valid      (ldv2_valid),
+    .ldv2_status     (ldv2_status),
+    .ldv2_handle     (ldv2_handle),
+    .sti0_valid      (drive.st_valid[0]),
+    .sti0_addr       (drive.st_addr[0]),
+    .sti0_tag        (drive.st_tag[0]),
+    .sti0_mask       (drive.st_mask[0]),
+    .sti0_data       (drive.st_data[0]),
+    .sti1_valid      (drive.st_valid[1]),
+    .sti1_addr       (drive.st_addr[1]),
+    .sti1_tag        (drive.st_tag[1]),
+    .sti1_mask       (drive.st_mask[1]),
+    .sti1_data       (drive.st_data[1]),
+    .stv0_valid      (stv0_valid),
+    .stv0_status     (stv0_status),
+    .stv0_handle     (stv0_handle),
+    .stv1_valid      (stv1_valid),
+    .stv1_status     (stv1_status),
+    .stv1_handle     (stv1_handle),
+    .fwd0_valid      (fwd0_valid),
+    .fwd0_data       (fwd0_data),
+    .fwd0_bytes      (fwd0_bytes),
+    .fwd1_valid      (fwd1_valid),
+    .fwd1_data       (fwd1_data),
+    .fwd1_bytes      (fwd1_bytes),
+    .fwd2_valid      (fwd2_valid),
+    .fwd2_data       (fwd2_data),
+    .fwd2_bytes      (fwd2_bytes),
+    .rob_head        (drive.head),
+    .rob_flush_valid (drive.flush_valid),
+    .rob_flush_tag   (drive.flush_tag),
+    .rob_ret0_valid  (drive.ret_valid[0]),
+    .rob_ret1_valid  (drive.ret_valid[1]),
+    .rob_ret2_valid  (drive.ret_valid[2]),
+    .rob_ret3_valid  (drive.ret_valid[3]),
+    .rob_ret0_handle (drive.ret_handle[0]),
+    .rob_ret1_handle (drive.ret_handle[1]),
+    .rob_ret2_handle (drive.ret_handle[2]),
+    .rob_ret3_handle (drive.ret_handle[3]),
+    .viol_valid      (viol_valid),
+    .viol_tag        (viol_tag),
+    .apb_psel        (apb_psel),
+    .apb_penable     (apb_penable),
+    .apb_pwrite      (apb_pwrite),
+    .apb_paddr       (apb_paddr),
+    .apb_pwdata      (apb_pwdata),
+    .apb_prdata      (apb_prdata),
+    .apb_pready      (apb_pready),
+    .apb_pslverr     (apb_pslverr)
+  );
+
+  always_comb begin
+    seen = '0;
+    seen.ldv_valid = {ldv2_valid, ldv1_valid, ldv0_valid};
+    seen.ldv_status = {ldv2_status, ldv1_status, ldv0_status};
+    seen.ldv_handle = {ldv2_handle, ldv1_handle, ldv0_handle};
+    seen.stv_valid = {stv1_valid, stv0_valid};
+    seen.stv_status = {stv1_status, stv0_status};
+    seen.stv_handle = {stv1_handle, stv0_handle};
+    seen.fwd_valid = {fwd2_valid, fwd1_valid, fwd0_valid};
+    seen.fwd_data = {fwd2_data, fwd1_data, fwd0_data};
+    seen.fwd_bytes = {fwd2_bytes, fwd1_bytes, fwd0_bytes};
+    seen.viol_valid = viol_valid;
+    seen.viol_tag = viol_tag;
+  end
+
+  // error reporting
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 20) $display("ERROR at %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic void test_fail(string message);
+    fail({"test expectation: ", message});
+  endfunction
+
+  // reset pin history, for the APB checks
+  realtime core_low_start [$];
+  realtime core_low_end [$];
+  localparam realtime NEVER = 1.0e12;
+
+  function automatic void set_core_reset(bit asserted);
+    if (asserted && core_rst_n === 1'b1) begin
+      core_low_start.push_back($realtime);
+      core_low_end.push_back(NEVER);
+    end
+    if (!asserted && core_rst_n !== 1'b1 && core_low_end.size() > 0)
+      core_low_end[core_low_end.size() - 1] = $realtime;
+    core_rst_n = !asserted;
+  endfunction
+
+  function automatic void set_apb_reset(bit asserted);
+    apb_rst_n = !asserted;
+  endfunction
+
+  function automatic bit core_low_anywhere(realtime first, realtime last);
+    foreach (core_low_start[n]) begin
+      if (core_low_start[n] <= last && core_low_end[n] >= first) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic bit core_low_throughout(realtime first, realtime last);
+    foreach (core_low_start[n]) begin
+      if (core_low_start[n] <= first && core_low_end[n] >= last) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic realtime core_reset_length();
+    realtime by_core;
+    realtime by_apb;
+    by_core = CORE_RESET_CORE_CYCLES * core_period;
+    by_apb = CORE_RESET_APB_CYCLES * apb_period;
+    return by_core > by_apb ? by_core : by_apb;
+  endfunction
+
+  function automatic realtime apb_reset_length();
+    realtime by_core;
+    realtime by_apb;
+    by_core = APB_RESET_CORE_CYCLES * core_period;
+    by_apb = APB_RESET_APB_CYCLES * apb_period;
+    return by_core > by_apb ? by_core : by_apb;
+  endfunction
+
+  // CTRL as the bench knows it
+  logic ctrl_value;
+  logic ctrl_alternative;
+  bit ctrl_unknown;
+  bit ctrl_write_pending;
+
+  function automatic int filter_mode();
+    if (ctrl_unknown && ctrl_alternative !== ctrl_value) return FILTER_UNKNOWN;
+    return ctrl_value ? FILTER_DISABLED : FILTER_ENABLED;
+  endfunction
+
+  // reference model and core-side monitor
+  lsq_ref_model model;
+  longint core_cycle;
+  bit core_low_last;
+  bit core_low_before;
+  int core_high_count;
+
+  // latency and throughput measurement
+  bit load_waiting [HISTORY][NUM_LOADS];
+  bit store_waiting [HISTORY][NUM_STORES];
+  bit forward_waiting [HISTORY][NUM_LOADS];
+  longint store_seen_at [HISTORY][NUM_STORES];
+  bit measuring;
+  longint window_first;
+  longint window_last;
+  longint window_loads;
+  longint window_stores;
+  longint window_forwards;
+  longint window_violations;
+  int worst_verdict_latency;
+  int worst_forward_latency;
+  int worst_violation_latency;
+  int worst_store_latency;
+
+  // output signature, for the filter-disable comparison
+  logic [63:0] signature;
+  bit signing;
+
+  function automatic logic [63:0] mix(logic [63:0] hash, core_out_t value);
+    logic [$bits(core_out_t)-1:0] flat;
+    flat = value;
+    for (int i = 0; i < $bits(core_out_t); i += 64) hash = (hash ^ 64'(flat >> i)) * 64'h0000_0100_0000_01B3;
+    return hash;
+  endfunction
+
+  function automatic void check_field(longint cycle, string name, logic [63:0] expected_value,
+                                      logic [63:0] seen_value);
+    if (seen_value !== expected_value)
+      fail($sformatf("cycle %0d port %s expected 0x%0h seen 0x%0h", cycle, name, expected_value, seen_value));
+  endfunction
+
+  function automatic void compare_outputs(longint cycle, core_out_t expected_out, core_out_t got);
+    for (int p = 0; p < NUM_LOADS; p++) begin
+      check_field(cycle, $sformatf("ldv%0d_valid", p), expected_out.ldv_valid[p], got.ldv_valid[p]);
+      check_field(cycle, $sformatf("ldv%0d_status", p), expected_out.ldv_status[p], got.ldv_status[p]);
+      check_field(cycle, $sformatf("ldv%0d_handle", p), expected_out.ldv_handle[p], got.ldv_handle[p]);
+      check_field(cycle, $sformatf("fwd%0d_valid", p), expected_out.fwd_valid[p], got.fwd_valid[p]);
+      check_field(cycle, $sformatf("fwd%0d_data", p), expected_out.fwd_data[p], got.fwd_data[p]);
+      check_field(cycle, $sformatf("fwd%0d_bytes", p), expected_out.fwd_bytes[p], got.fwd_bytes[p]);
+    end
+    for (int p = 0; p < NUM_STORES; p++) begin
+      check_field(cycle, $sformatf("stv%0d_valid", p), expected_out.stv_valid[p], got.stv_valid[p]);
+      check_field(cycle, $sformatf("stv%0d_status", p), expected_out.stv_status[p], got.stv_status[p]);
+      check_field(cycle, $sformatf("stv%0d_handle", p), expected_out.stv_handle[p], got.stv_handle[p]);
+    end
+    check_field(cycle, "viol_valid", expected_out.viol_valid, got.viol_valid);
+    check_field(cycle, "viol_tag", expected_out.viol_tag, got.viol_tag);
+  endfunction
+
+  function automatic void measure(longint cycle, core_out_t got, int slot);
+    longint issued;
+    longint source;
+    longint verdict_cycle;
+    for (int p = 0; p < NUM_LOADS; p++) begin
+      issued = -1;
+      if (got.ldv_valid[p] === 1'b1) begin
+        for (longint c = cycle - 16; c <= cycle && issued < 0; c++) begin
+          if (c >= 0 && load_waiting[c % HISTORY][p]) issued = c;
+        end
+      end
+      if (issued >= 0) begin
+        load_waiting[issued % HISTORY][p] = 0;
+        if (measuring && issued >= window_first && issued <= window_last) begin
+          if (cycle - issued > worst_verdict_latency) worst_verdict_latency = int'(cycle - issued);
+          if (got.ldv_status[p] == ACCEPT || got.ldv_status[p] == FORWARD) window_loads++;
+        end
+        if (got.ldv_status[p] == FORWARD) forward_waiting[issued % HISTORY][p] = 1;
+      end
+      issued = -1;
+      if (got.fwd_valid[p] === 1'b1) begin
+        for (longint c = cycle - 16; c <= cycle && issued < 0; c++) begin
+          if (c >= 0 && forward_waiting[c % HISTORY][p]) issued = c;
+        end
+      end
+      if (issued >= 0) begin
+        forward_waiting[issued % HISTORY][p] = 0;
+        if (measuring && issued >= window_first && issued <= window_last) begin
+          if (cycle - issued > worst_forward_latency) worst_forward_latency = int'(cycle - issued);
+          window_forwards++;
+        end
+      end
+    end
+    for (int p = 0; p < NUM_STORES; p++) begin
+      issued = -1;
+      if (got.stv_valid[p] === 1'b1) begin
+        for (longint c = cycle - 16; c <= cycle && issued < 0; c++) begin
+          if (c >= 0 && store_waiting[c % HISTORY][p]) issued = c;
+        end
+      end
+      if (issued >= 0) begin
+        store_waiting[issued % HISTORY][p] = 0;
+        store_seen_at[issued % HISTORY][p] = cycle;
+        if (measuring && issued >= window_first && issued <= window_last) begin
+          if (cycle - issued > worst_store_latency) worst_store_latency = int'(cycle - issued);
+          if (got.stv_status[p] == ACCEPT) window_stores++;
+        end
+      end
+    end
+    if (got.viol_valid === 1'b1 && model.viol_source[slot] >= 0) begin
+      source = model.viol_source[slot];
+      if (measuring && source >= window_first && source <= window_last) begin
+        if (cycle - source > worst_violation_latency) worst_violation_latency = int'(cycle - source);
+        window_violations++;
+      end
+      // a violation must never come after the verdict of its store
+      if (model.viol_from_store[slot]) begin
+        verdict_cycle = store_seen_at[source % HISTORY][model.viol_port[slot]];
+        if (verdict_cycle >= 0 && verdict_cycle < cycle)
+          fail($sformatf("cycle %0d violation of the store issued in cycle %0d came after its verdict (cycle %0d)",
+                         cycle, source, verdict_cycle));
+      end
+    end
+  endfunction
+
+  function automatic void clear_waiting();
+    for (int c = 0; c < HISTORY; c++) begin
+      for (int p = 0; p < NUM_LOADS; p++) begin
+        load_waiting[c][p] = 0;
+        forward_waiting[c][p] = 0;
+      end
+      for (int p = 0; p < NUM_STORES; p++) store_waiting[c][p] = 0;
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    bit low_now;
+    bit judge;
+    int slot;
+    core_out_t expected_out;
+    low_now = core_rst_n !== 1'b1;
+    slot = int'(core_cycle % OUTPUT_SLOTS);
+
+    // outputs of the cycle that this edge ends; the cycle in which the pin fell and the next one are not judged
+    judge = !(low_now && !core_low_last) && !(core_low_last && !core_low_before);
+    expected_out = model.expected_at(core_cycle);
+    if (judge && !finished) compare_outputs(core_cycle, expected_out, seen);
+    if (!low_now) measure(core_cycle, seen, slot);
+    if (signing) signature = mix(signature, seen);
+    model.output_done(core_cycle);
+
+    if (low_now) begin
+      model.reset_at(core_cycle);
+      ctrl_value = 1'b0;
+      ctrl_unknown = ctrl_write_pending;
+      clear_waiting();
+    end else if (core_high_count < 2) begin
+      model.not_taken(core_cycle);
+      for (int p = 0; p < NUM_LOADS; p++) load_waiting[core_cycle % HISTORY][p] = 0;
+      for (int p = 0; p < NUM_STORES; p++) store_waiting[core_cycle % HISTORY][p] = 0;
+    end else begin
+      model.step(core_cycle, drive, filter_mode());
+      for (int p = 0; p < NUM_LOADS; p++) begin
+        load_waiting[core_cycle % HISTORY][p] = drive.ld_valid[p];
+        forward_waiting[core_cycle % HISTORY][p] = 0;
+      end
+      for (int p = 0; p < NUM_STORES; p++) begin
+        store_waiting[core_cycle % HISTORY][p] = drive.st_valid[p];
+        store_seen_at[core_cycle % HISTORY][p] = -1;
+      end
+    end
+    model.record_counters(core_cycle);
+
+    core_low_before = core_low_last;
+    core_low_last = low_now;
+    core_high_count = low_now ? 0 : core_high_count + 1;
+    core_cycle++;
+  end
+
+  // status codes that the port never carries
+  always @(posedge core_clk) begin
+    if (core_high_count > 2 && !finished) begin
+      for (int p = 0; p < NUM_LOADS; p++) begin
+        if (seen.ldv_valid[p] === 1'b1 && seen.ldv_status[p] > REPLAY_TWO)
+          fail($sformatf("cycle %0d ldv%0d_status carries the unused code %0d", core_cycle, p, seen.ldv_status[p]));
+      end
+      for (int p = 0; p < NUM_STORES; p++) begin
+        if (seen.stv_valid[p] === 1'b1 && seen.stv_status[p] != ACCEPT && seen.stv_status[p] != REPLAY_BANK &&
+            seen.stv_status[p] != REPLAY_FULL)
+          fail($sformatf("cycle %0d stv%0d_status carries code %0d, which a store never gets", core_cycle, p,
+                         seen.stv_status[p]));
+      end
+    end
+  end
+
+  // APB monitor
+  bit apb_low_last;
+  bit apb_low_before;
+  int apb_high_count;
+  bit transfer_open;
+  realtime transfer_setup_time;
+  longint transfer_setup_cycle;
+  int transfer_access;
+  logic [11:0] transfer_addr;
+  bit transfer_write;
+  logic [31:0] transfer_wdata;
+  bit apb_done;
+  bit apb_aborted;
+  logic [31:0] apb_done_rdata;
+  bit apb_done_error;
+  int worst_apb_wait;
+  int apb_transfers;
+  int apb_errors_seen;
+  int apb_reset_cut;
+  int apb_reset_either;
+
+  function automatic bit core_side(logic [11:0] addr);
+    logic [11:0] offset;
+    offset = {addr[11:2], 2'b00};
+    return offset == REG_CTRL || (offset >= REG_LOADS_ACCEPTED && offset <= REG_RETIRE_IGNORED);
+  endfunction
+
+  function automatic bit mapped(logic [11:0] addr);
+    logic [11:0] offset;
+    offset = {addr[11:2], 2'b00};
+    return offset == REG_ID || offset == REG_STATUS || core_side(addr);
+  endfunction
+
+  function automatic void judge_transfer(logic [31:0] rdata, bit error);
+    logic [11:0] offset;
+    realtime done_time;
+    bit must_fail;
+    bit must_pass;
+    offset = {transfer_addr[11:2], 2'b00};
+    done_time = $realtime;
+    apb_transfers++;
+    if (error) apb_errors_seen++;
+
+    if (error && rdata !== 32'h0) fail($sformatf("APB 0x%03h failed with apb_prdata 0x%08h", transfer_addr, rdata));
+    if (transfer_write && rdata !== 32'h0)
+      fail($sformatf("APB write of 0x%03h completed with apb_prdata 0x%08h", transfer_addr, rdata));
+
+    // completes in the first access cycle
+    if (!mapped(transfer_addr) || !core_side(transfer_addr) || (transfer_write && offset != REG_CTRL)) begin
+      if (transfer_access != 1)
+        fail($sformatf("APB 0x%03h took %0d access cycles instead of one", transfer_addr, transfer_access));
+      if (error !== !mapped(transfer_addr))
+        fail($sformatf("APB 0x%03h apb_pslverr %0d", transfer_addr, error));
+      if (!transfer_write && !error) begin
+        if (offset == REG_ID && rdata !== ID_VALUE)
+          fail($sformatf("APB ID read 0x%08h", rdata));
+        // STATUS follows the pin at once when it falls and two apb_clk edges after it rises
+        if (offset == REG_STATUS) begin
+          if (rdata[31:1] !== 0) fail($sformatf("APB STATUS read 0x%08h", rdata));
+          else if (core_low_throughout(transfer_setup_time - apb_period, done_time) && rdata[0] !== 1'b1)
+            fail("APB STATUS.core_in_reset low while the core is held in reset");
+          else if (!core_low_anywhere(transfer_setup_time - 3 * apb_period - 0.1, done_time) && rdata[0] !== 1'b0)
+            fail("APB STATUS.core_in_reset high while the core is out of reset");
+        end
+      end
+      return;
+    end
+
+    // core-side register: the outcome is fixed at the edge that starts the completing cycle
+    must_fail = core_low_anywhere(transfer_setup_time - 2 * apb_period + 0.1, done_time - apb_period - 0.1);
+    must_pass = !core_low_anywhere(transfer_setup_time - 3 * apb_period - 0.1, done_time - apb_period + 0.1);
+    if (transfer_access > APB_MAX_WAIT + 1)
+      fail($sformatf("APB 0x%03h held apb_pready low for %0d cycles", transfer_addr, transfer_access - 1));
+    if (transfer_access - 1 > worst_apb_wait) worst_apb_wait = transfer_access - 1;
+    if (must_fail) apb_reset_cut++;
+    if (!must_fail && !must_pass) apb_reset_either++;
+    if (must_fail && !error)
+      fail($sformatf("APB 0x%03h completed without apb_pslverr although the core was in reset", transfer_addr));
+    if (must_pass && error)
+      fail($sformatf("APB 0x%03h failed although the core was out of reset", transfer_addr));
+    if (error) return;
+
+    if (offset == REG_CTRL) begin
+      if (transfer_write) begin
+        ctrl_value = transfer_wdata[0];
+        ctrl_unknown = 0;
+      end else begin
+        if (rdata[31:1] !== 0) fail($sformatf("APB CTRL read 0x%08h", rdata));
+        else if (rdata[0] !== ctrl_value && !(ctrl_unknown && rdata[0] === ctrl_alternative))
+          fail($sformatf("APB CTRL read %0d, expected %0d", rdata[0], ctrl_value));
+        else begin
+          ctrl_value = rdata[0];
+          ctrl_unknown = 0;
+        end
+      end
+    end else begin
+      int n;
+      longint unsigned low;
+      longint unsigned high;
+      longint first_cycle;
+      n = (offset - REG_LOADS_ACCEPTED) / 4;
+      // allow ten cycles for an event to reach its counter
+      first_cycle = transfer_setup_cycle - 10;
+      model.counter_range(n, first_cycle, core_cycle - 1, low, high);
+      if (rdata < low[31:0] || rdata > high[31:0])
+        fail($sformatf("APB counter 0x%03h read %0d, expected %0d to %0d", transfer_addr, rdata, low, high));
+    end
+  endfunction
+
+  always @(posedge apb_clk) begin
+    bit low_now;
+    bit judge;
+    low_now = apb_rst_n !== 1'b1;
+    judge = !(low_now && !apb_low_last) && !(apb_low_last && !apb_low_before) && !finished;
+
+    if (low_now) begin
+      if (judge && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== 32'h0))
+        fail($sformatf("APB outputs not low during apb_rst_n: pready %b pslverr %b prdata 0x%08h", apb_pready,
+                       apb_pslverr, apb_prdata));
+      if (transfer_open || apb_psel) apb_aborted = 1;
+      transfer_open = 0;
+      ctrl_write_pending = 0;
+    end else begin
+      if (judge && !(apb_psel && apb_penable) &&
+          (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== 32'h0))
+        fail($sformatf("APB outputs active outside an access phase: pready %b pslverr %b prdata 0x%08h", apb_pready,
+                       apb_pslverr, apb_prdata));
+      if (judge && apb_psel && apb_penable && apb_pready === 1'b0 &&
+          (apb_pslverr !== 1'b0 || apb_prdata !== 32'h0))
+        fail($sformatf("APB pslverr %b or prdata 0x%08h before completion", apb_pslverr, apb_prdata));
+      if (judge && apb_psel && apb_penable && apb_pready !== 1'b0 && apb_pready !== 1'b1)
+        fail("APB apb_pready unknown in an access phase");
+
+      if (apb_psel && !apb_penable) begin
+        transfer_open = 1;
+        transfer_setup_time = $realtime;
+        transfer_setup_cycle = core_cycle;
+        transfer_access = 0;
+        transfer_addr = apb_paddr;
+        transfer_write = apb_pwrite;
+        transfer_wdata = apb_pwdata;
+        if (apb_pwrite && {apb_paddr[11:2], 2'b00} == REG_CTRL) begin
+          ctrl_alternative = apb_pwdata[0];
+          ctrl_unknown = 1;
+          ctrl_write_pending = 1;
+        end
+      end else if (apb_psel && apb_penable && transfer_open) begin
+        transfer_access++;
+        if (apb_pready === 1'b1) begin
+          transfer_open = 0;
+          ctrl_write_pending = 0;
+          apb_done_rdata = apb_prdata;
+          apb_done_error = apb_pslverr === 1'b1;
+          if (apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1) fail("APB apb_pslverr unknown at completion");
+          judge_transfer(apb_prdata, apb_pslverr === 1'b1);
+          apb_done = 1;
+        end else if (transfer_access > 48) begin
+          fail($sformatf("APB 0x%03h never completed", transfer_addr));
+          transfer_open = 0;
+          ctrl_write_pending = 0;
+          apb_aborted = 1;
+        end
+      end
+    end
+
+    apb_low_before = apb_low_last;
+    apb_low_last = low_now;
+    apb_high_count = low_now ? 0 : apb_high_count + 1;
+  end
+
+  // APB master, which changes its outputs on the falling edge
+  task automatic apb_transfer(input logic [11:0] addr, input bit write, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit error, output bit aborted);
+    // a setup cycle must contain a rising edge before the access phase starts
+    if (apb_clk !== 1'b0) @(negedge apb_clk);
+    apb_done = 0;
+    apb_aborted = 0;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = write ? wdata : 32'h0;
+    @(negedge apb_clk);
+    if (!apb_aborted) begin
+      apb_penable = 1'b1;
+      while (!apb_done && !apb_aborted) @(negedge apb_clk);
+    end
+    rdata = apb_done_rdata;
+    error = apb_done_error;
+    aborted = apb_aborted;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+  endtask
+
+  task automatic apb_read(input logic [11:0] addr, output logic [31:0] rdata);
+    bit error;
+    bit aborted;
+    apb_transfer(addr, 1'b0, 32'h0, rdata, error, aborted);
+  endtask
+
+  task automatic apb_write(input logic [11:0] addr, input logic [31:0] wdata);
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    apb_transfer(addr, 1'b1, wdata, rdata, error, aborted);
+  endtask
+
+  task automatic apb_wait(int cycles);
+    repeat (cycles) @(negedge apb_clk);
+  endtask
+
+  // the next transfer may start when its setup cycle is two cycles after the release
+  task automatic apb_wait_ready();
+    @(negedge apb_clk);
+    while (!(apb_rst_n === 1'b1 && apb_high_count >= 2)) @(negedge apb_clk);
+  endtask
+
+  // core-side stimulus, changed on the falling edge
+  logic [9:0] head_value;
+
+  function automatic longint now();
+    return core_cycle;
+  endfunction
+
+  task automatic tick(int cycles = 1);
+    repeat (cycles) begin
+      @(negedge core_clk);
+      drive = '0;
+      drive.head = head_value;
+    end
+  endtask
+
+  function automatic void set_head(logic [9:0] value);
+    head_value = value;
+    drive.head = value;
+  endfunction
+
+  function automatic void issue_load(int port, logic [47:0] addr, logic [9:0] tag_value, logic [7:0] mask_value);
+    drive.ld_valid[port] = 1'b1;
+    drive.ld_addr[port] = addr;
+    drive.ld_tag[port] = tag_value;
+    drive.ld_mask[port] = mask_value;
+  endfunction
+
+  function automatic void issue_store(int port, logic [47:0] addr, logic [9:0] tag_value, logic [7:0] mask_value,
+                                      logic [63:0] data_value);
+    drive.st_valid[port] = 1'b1;
+    drive.st_addr[port] = addr;
+    drive.st_tag[port] = tag_value;
+    drive.st_mask[port] = mask_value;
+    drive.st_data[port] = data_value;
+  endfunction
+
+  function automatic void issue_flush(logic [9:0] tag_value);
+    drive.flush_valid = 1'b1;
+    drive.flush_tag = tag_value;
+  endfunction
+
+  function automatic void issue_retire(int slot, logic [15:0] handle);
+    drive.ret_valid[slot] = 1'b1;
+    drive.ret_handle[slot] = handle;
+  endfunction
+
+  function automatic logic [47:0] address(int bank, int set, int partial_value, int upper_value = 0);
+    return make_addr(upper_value[21:0], partial_value[13:0], set, bank);
+  endfunction
+
+  task automatic wait_core_ready();
+    while (!(core_rst_n === 1'b1 && core_high_count >= 2)) tick();
+  endtask
+
+  // checks of the model against the directed cases
+  function automatic void want_load(longint cycle, int port, logic [2:0] status, string what);
+    if (model.ld_status[cycle % HISTORY][port] !== status)
+      test_fail($sformatf("%s: load of cycle %0d port %0d got %0d, expected %0d", what, cycle, port,
+                          model.ld_status[cycle % HISTORY][port], status));
+  endfunction
+
+  function automatic void want_bytes(longint cycle, int port, logic [7:0] bytes, string what);
+    if (model.ld_bytes[cycle % HISTORY][port] !== bytes)
+      test_fail($sformatf("%s: load of cycle %0d forwarded bytes 0x%02h, expected 0x%02h", what, cycle,
+                          model.ld_bytes[cycle % HISTORY][port], bytes));
+  endfunction
+
+  function automatic void want_store(longint cycle, int port, logic [2:0] status, string what);
+    if (model.st_status[cycle % HISTORY][port] !== status)
+      test_fail($sformatf("%s: store of cycle %0d port %0d got %0d, expected %0d", what, cycle, port,
+                          model.st_status[cycle % HISTORY][port], status));
+  endfunction
+
+  function automatic void want_viol(longint cycle, bit valid, logic [9:0] tag_value, string what);
+    if (model.viol_history_valid[cycle % HISTORY] !== valid ||
+        (valid && model.viol_history[cycle % HISTORY] !== tag_value))
+      test_fail($sformatf("%s: viol in cycle %0d is %0d/%0d, expected %0d/%0d", what, cycle,
+                          model.viol_history_valid[cycle % HISTORY], model.viol_history[cycle % HISTORY], valid,
+                          tag_value));
+  endfunction
+
+  function automatic void want_count(int n, longint unsigned value, string what);
+    if (model.count_low[n] != value || model.count_high[n] != value)
+      test_fail($sformatf("%s: counter %0d is %0d to %0d, expected %0d", what, n, model.count_low[n],
+                          model.count_high[n], value));
+  endfunction
+
+  function automatic logic [15:0] load_handle(longint cycle, int port);
+    return model.ld_handle[cycle % HISTORY][port];
+  endfunction
+
+  function automatic logic [15:0] store_handle(longint cycle, int port);
+    return model.st_handle[cycle % HISTORY][port];
+  endfunction
+
+  // pass every load and retire every live store, then wait until all entries are free
+  logic [9:0] base_tag;
+
+  task automatic drain_all(logic [9:0] passing_head);
+    int guard;
+    set_head(passing_head);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int e = 0; e < NUM_ENTRIES; e++) begin
+        if (model.state[b][STORE_ARRAY][e] == LIVE) begin
+          int slot;
+          slot = 0;
+          while (slot < NUM_RETIRES && drive.ret_valid[slot]) slot++;
+          if (slot == NUM_RETIRES) begin
+            tick();
+            slot = 0;
+          end
+          issue_retire(slot, make_handle(b, STORE_ARRAY, e));
+        end
+      end
+    end
+    tick();
+    guard = 0;
+    while (guard < 300) begin
+      bit busy;
+      busy = 0;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (model.array_busy(b, LOAD_ARRAY) || model.array_busy(b, STORE_ARRAY)) busy = 1;
+      end
+      if (!busy) break;
+      tick();
+      guard++;
+    end
+    tick(10);
+  endtask
+
+  task automatic next_case();
+    drain_all(base_tag + 10'd400);
+    base_tag = base_tag + 10'd128;
+    set_head(base_tag);
+  endtask
+
+  // registers read once the core is quiet, where every counter is exact
+  task automatic check_all_counters();
+    logic [31:0] value;
+    tick(12);
+    @(negedge apb_clk);
+    for (int n = 0; n < NUM_COUNTERS; n++) apb_read(REG_LOADS_ACCEPTED + 12'(4 * n), value);
+    apb_read(REG_CTRL, value);
+  endtask
+
+  // random traffic, acting as the scheduler and the ROB
+  lsq_random rng;
+  lsq_random apb_rng;
+  longint generator_head;
+  longint generator_next;
+  int profile;
+  int issue_percent;
+  int flush_percent;
+  bit traffic_running;
+
+  function automatic logic [9:0] tag_of(longint position);
+    return 10'(position);
+  endfunction
+
+  function automatic longint sequence_of(logic [9:0] tag_value);
+    logic [9:0] distance;
+    distance = tag_value - tag_of(generator_head);
+    return generator_head + distance;
+  endfunction
+
+  function automatic logic [47:0] random_address();
+    int bank;
+    int set;
+    int partial_value;
+    int upper_value;
+    case (profile)
+      0: begin
+        bank = rng.below(4);
+        set = rng.below(2);
+        partial_value = 1 + rng.below(3);
+      end
+      1: begin
+        bank = rng.below(8);
+        set = rng.below(8);
+        partial_value = 1 + rng.below(4);
+      end
+      default: begin
+        bank = rng.below(8);
+        set = rng.below(3);
+        partial_value = 1 + rng.below(2);
+      end
+    endcase
+    // upper addresses 64 MB apart alias in the partial compare
+    case (rng.below(4))
+      0: upper_value = 22'h2A5;
+      1: upper_value = 22'h2A4;
+      2: upper_value = 22'h2A5;
+      default: upper_value = 22'h13;
+    endcase
+    return address(bank, set, partial_value, upper_value);
+  endfunction
+
+  function automatic logic [9:0] random_tag();
+    int choice;
+    choice = rng.below(100);
+    if (choice < 8) return tag_of(generator_head);
+    if (choice < 30 && generator_next > generator_head)
+      return tag_of(generator_head + rng.below(int'(generator_next - generator_head)));
+    generator_next++;
+    return tag_of(generator_next - 1);
+  endfunction
+
+  function automatic void random_cycle();
+    int retires;
+    logic [9:0] head_tag;
+    head_tag = tag_of(generator_head);
+
+    // the ROB flushes from a reported tag, or from a tag of its own
+    if (model.viol_history_valid[(core_cycle - 1) % HISTORY] && rng.chance(60) &&
+        covers(model.viol_history[(core_cycle - 1) % HISTORY], head_tag)) begin
+      issue_flush(model.viol_history[(core_cycle - 1) % HISTORY]);
+      generator_next = sequence_of(model.viol_history[(core_cycle - 1) % HISTORY]);
+    end else if (rng.chance(flush_percent)) begin
+      longint flush_sequence;
+      flush_sequence = generator_head + rng.below(int'(generator_next - generator_head) + 1);
+      issue_flush(tag_of(flush_sequence));
+      generator_next = flush_sequence;
+    end
+
+    for (int p = 0; p < NUM_LOADS; p++) begin
+      if (rng.chance(issue_percent)) issue_load(p, random_address(), random_tag(), rng.mask());
+    end
+    for (int p = 0; p < NUM_STORES; p++) begin
+      if (rng.chance(issue_percent)) issue_store(p, random_address(), random_tag(), rng.mask(), rng.next());
+    end
+
+    // retire committed stores, and now and then a handle that names nothing live
+    retires = 0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int e = 0; e < NUM_ENTRIES; e++) begin
+        if (model.state[b][STORE_ARRAY][e] == LIVE && retires < NUM_RETIRES) begin
+          logic [9:0] age;
+          age = tag_of(generator_next) - model.tag[b][STORE_ARRAY][e];
+          if ((is_older(model.tag[b][STORE_ARRAY][e], head_tag) && rng.chance(30)) || age > 10'd300) begin
+            issue_retire(retires, make_handle(b, STORE_ARRAY, e));
+            retires++;
+          end
+        end
+      end
+    end
+    if (retires < NUM_RETIRES && rng.chance(5)) begin
+      logic [15:0] handle;
+      handle = rng.next();
+      case (rng.below(3))
+        0: handle[15:11] = 0;
+        1: handle[7] = 1'b0;
+        default: ;
+      endcase
+      issue_retire(retires, handle);
+    end
+
+    // the head moves on, and never lags the youngest tag by more than 250
+    generator_head += rng.below(5);
+    if (generator_head > generator_next) generator_head = generator_next;
+    if (generator_next - generator_head > 250) generator_head = generator_next - 250;
+    set_head(tag_of(generator_head));
+  endfunction
+
+  function automatic void traffic_cycle();
+    if (core_rst_n === 1'b1) random_cycle();
+    else if (rng.chance(50)) begin
+      // the block must ignore the ports while the core is in reset
+      issue_load(0, random_address(), random_tag(), rng.mask());
+      issue_store(1, random_address(), random_tag(), rng.mask(), rng.next());
+      issue_retire(0, make_handle(rng.below(8), STORE_ARRAY, rng.below(128)));
+    end
+  endfunction
+
+  task automatic random_traffic(int cycles);
+    traffic_running = 1;
+    repeat (cycles) begin
+      traffic_cycle();
+      tick();
+    end
+    traffic_running = 0;
+  endtask
+
+  task automatic traffic_until_stopped();
+    while (traffic_running) begin
+      traffic_cycle();
+      tick();
+    end
+  endtask
+
+  function automatic void set_profile(int number);
+    profile = number;
+    case (number)
+      0: begin
+        issue_percent = 70;
+        flush_percent = 2;
+      end
+      1: begin
+        issue_percent = 85;
+        flush_percent = 1;
+      end
+      default: begin
+        issue_percent = 75;
+        flush_percent = 6;
+      end
+    endcase
+  endfunction
+
+  // APB traffic beside the core traffic
+  task automatic apb_background(int percent_ctrl_write);
+    logic [31:0] value;
+    @(negedge apb_clk);
+    while (traffic_running) begin
+      int choice;
+      choice = apb_rng.below(100);
+      if (choice < 45) apb_read(REG_LOADS_ACCEPTED + 12'(4 * apb_rng.below(NUM_COUNTERS)), value);
+      else if (choice < 55) apb_read(REG_CTRL, value);
+      else if (choice < 55 + percent_ctrl_write) apb_write(REG_CTRL, apb_rng.next());
+      else if (choice < 80) apb_read(REG_STATUS, value);
+      else if (choice < 85) apb_read(REG_ID, value);
+      else if (choice < 90) apb_write(REG_LOADS_ACCEPTED + 12'(4 * apb_rng.below(NUM_COUNTERS)), apb_rng.next());
+      else if (choice < 93) apb_read(12'h034 + 12'(4 * apb_rng.below(100)), value);
+      else apb_wait(1 + apb_rng.below(4));
+    end
+  endtask
+
+  // workload: three loads and two stores every cycle to five distinct banks
+  task automatic run_workload(int cycles);
+    logic [47:0] load_addr [16][NUM_LOADS];
+    logic [7:0] load_mask [16][NUM_LOADS];
+    logic [47:0] store_addr [16][NUM_STORES];
+    logic [7:0] store_mask [16][NUM_STORES];
+    bit store_late [16][NUM_STORES];
+    int load_set [NUM_BANKS];
+    int store_set [NUM_BANKS];
+    longint retire_cycle [$];
+    int retire_port [$];
+    longint first;
+    logic [9:0] tag_start;
+
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      load_set[b] = 0;
+      store_set[b] = 0;
+    end
+    tag_start = 10'd990;
+    first = now();
+    window_first = first;
+    window_last = first + cycles - 1;
+    measuring = 1;
+
+    for (int n = 0; n < cycles + 40; n++) begin
+      int row;
+      logic [9:0] base;
+      logic [9:0] head_base;
+      row = n % 16;
+      base = tag_start + 10'(6 * n);
+      head_base = tag_start + 10'(6 * (n > 12 ? n - 12 : 0));
+      set_head(n < cycles ? head_base : tag_start + 10'(6 * (cycles + 2)));
+
+      if (n < cycles) begin
+        for (int i = 0; i < NUM_LOADS; i++) begin
+          int bank;
+          logic [47:0] addr;
+          logic [7:0] mask_value;
+          bank = (5 * n + i) % 8;
+          addr = address(bank, load_set[bank], rng.below(16384), rng.below(4194304));
+          mask_value = rng.mask();
+          load_set[bank] = (load_set[bank] + 1) % 32;
+          // store k of two cycles ago went to the bank of load k + 1
+          if (i > 0 && n >= 2 && !store_late[(n - 2) % 16][i - 1] && rng.chance(35)) begin
+            logic [7:0] stored;
+            stored = store_mask[(n - 2) % 16][i - 1];
+            addr = store_addr[(n - 2) % 16][i - 1];
+            mask_value = (stored & rng.mask()) | (stored & -stored) | (rng.chance(30) ? ~stored & rng.mask() : 8'h00);
+          end
+          // store 1 of four cycles ago went to the bank of load 0: read its 64 MB alias
+          if (i == 0 && n >= 4 && rng.chance(15)) begin
+            addr = store_addr[(n - 4) % 16][1];
+            addr[26] = ~addr[26];
+            mask_value = store_mask[(n - 4) % 16][1];
+          end
+          load_addr[row][i] = addr;
+          load_mask[row][i] = mask_value;
+          issue_load(i, addr, base + 10'(1 + i), mask_value);
+        end
+        for (int k = 0; k < NUM_STORES; k++) begin
+          int bank;
+          logic [47:0] addr;
+          logic [7:0] mask_value;
+          logic [9:0] tag_value;
+          bank = (5 * n + 3 + k) % 8;
+          addr = address(bank, 32 + store_set[bank], rng.below(16384), rng.below(4194304));
+          mask_value = rng.mask();
+          tag_value = base + 10'(4 + k);
+          store_set[bank] = (store_set[bank] + 1) % 32;
+          store_late[row][k] = 0;
+          // an older store issued after the younger load 2 of three cycles ago, in the same bank
+          if (k == 0 && n >= 3 && n % 8 == 5) begin
+            addr = load_addr[(n - 3) % 16][2];
+            mask_value = load_mask[(n - 3) % 16][2] | rng.mask();
+            tag_value = tag_start + 10'(6 * (n - 3));
+            store_late[row][k] = 1;
+          end
+          store_addr[row][k] = addr;
+          store_mask[row][k] = mask_value;
+          issue_store(k, addr, tag_value, mask_value, rng.next());
+          retire_cycle.push_back(now());
+          retire_port.push_back(k);
+        end
+      end
+
+      // retire handles fourteen cycles after issue, once the head has passed the store
+      for (int slot = 0; slot < NUM_RETIRES; slot++) begin
+        if (retire_cycle.size() > 0 && retire_cycle[0] + 14 <= now()) begin
+          longint issued;
+          int port;
+          issued = retire_cycle.pop_front();
+          port = retire_port.pop_front();
+          if (model.st_status[issued % HISTORY][port] == ACCEPT)
+            issue_retire(slot, store_handle(issued, port));
+        end
+      end
+      tick();
+    end
+    while (retire_cycle.size() > 0) begin
+      for (int slot = 0; slot < NUM_RETIRES; slot++) begin
+        if (retire_cycle.size() > 0) begin
+          longint issued;
+          int port;
+          issued = retire_cycle.pop_front();
+          port = retire_port.pop_front();
+          if (model.st_status[issued % HISTORY][port] == ACCEPT)
+            issue_retire(slot, store_handle(issued, port));
+        end
+      end
+      tick();
+    end
+    tick(12);
+    measuring = 0;
+  endtask
+
+  task automatic test_workload();
+    int cycles;
+    cycles = 2000;
+    if ($value$plusargs("cycles=%d", cycles)) begin
+    end
+    traffic_running = 1;
+    fork
+      begin
+        run_workload(cycles);
+        traffic_running = 0;
+      end
+      apb_background(0);
+    join
+    check_all_counters();
+    if (window_loads == 0) fail("workload accepted no load");
+    $display("FIGURE loads_per_cycle %0.3f", real'(window_loads) / real'(window_last - window_first + 1));
+    $display("FIGURE stores_per_cycle %0.3f", real'(window_stores) / real'(window_last - window_first + 1));
+    $display("FIGURE verdict_latency %0d", worst_verdict_latency);
+    $display("FIGURE forward_latency %0d", worst_forward_latency);
+    $display("FIGURE violation_latency %0d", worst_violation_latency);
+    $display("workload: %0d cycles, %0d forwards, %0d violations, store verdict latency %0d",
+             window_last - window_first + 1, window_forwards, window_violations, worst_store_latency);
+    if (window_forwards == 0 || window_violations == 0) fail("workload made no forward or no violation");
+  endtask
+
+  task automatic test_random();
+    int cycles;
+    cycles = 2500;
+    if ($value$plusargs("cycles=%d", cycles)) begin
+    end
+    set_profile((seed + 2) % 3);
+    generator_head = 1000;
+    generator_next = 1000;
+    traffic_running = 1;
+    fork
+      random_traffic(cycles);
+      apb_background(4);
+    join
+    drain_all(tag_of(generator_next));
+    check_all_counters();
+    $display("random: profile %0d, %0d loads accepted, %0d forwards, %0d bank, %0d full and %0d two-store replays, %0d violations, %0d skips, %0d ignored handles",
+             profile, model.count_low[CNT_LOADS_ACCEPTED], model.count_low[CNT_FORWARDS],
+             model.count_low[CNT_REPLAY_BANK], model.count_low[CNT_REPLAY_FULL], model.count_low[CNT_REPLAY_TWO],
+             model.count_low[CNT_VIOLATIONS], model.count_low[CNT_FILTER_SKIPS], model.count_low[CNT_RETIRE_IGNORED]);
+  endtask
+
+  // R1: the oldest operation finds its set full of younger entries
+  task automatic case_full_set_eviction();
+    longint issued;
+    longint flushed;
+    logic [9:0] t;
+    t = base_tag;
+    set_head(t);
+
+    issue_load(0, address(0, 0, 1), t + 10'd1, 8'h01);
+    tick();
+    issue_load(0, address(0, 0, 2), t + 10'd2, 8'h01);
+    tick();
+    issue_load(0, address(0, 0, 3), t, 8'h01);
+    issued = now();
+    tick();
+    issue_load(1, address(0, 0, 4), t + 10'd5, 8'h01);
+    tick(10);
+    want_load(issued - 2, 0, ACCEPT, "R1 load");
+    want_load(issued, 0, REPLAY_FULL, "R1 load at the head");
+    want_viol(issued + STORE_LATENCY, 1, t + 10'd2, "R1 load eviction");
+    want_load(issued + 1, 1, REPLAY_FULL, "R1 younger load");
+    want_viol(issued + 1 + STORE_LATENCY, 0, 0, "R1 no eviction for a younger load");
+    issue_flush(t + 10'd2);
+    flushed = now();
+    tick();
+    issue_load(0, address(0, 0, 3), t, 8'h01);
+    tick();
+    issue_load(0, address(0, 0, 3), t, 8'h01);
+    tick(10);
+    want_load(flushed + 1, 0, REPLAY_FULL, "R1 load while the evicted entry drains");
+    want_load(flushed + 2, 0, ACCEPT, "R1 load after the eviction");
+
+    issue_store(0, address(1, 5, 1), t + 10'd1, 8'hFF, 64'h1111);
+    tick();
+    issue_store(0, address(1, 5, 2), t + 10'd2, 8'hFF, 64'h2222);
+    tick();
+    issue_store(1, address(1, 5, 3), t, 8'hFF, 64'h3333);
+    issued = now();
+    tick(10);
+    want_store(issued, 1, REPLAY_FULL, "R1 store at the head");
+    want_viol(issued + STORE_LATENCY, 1, t + 10'd2, "R1 store eviction");
+    issue_flush(t + 10'd2);
+    flushed = now();
+    tick(2);
+    issue_store(1, address(1, 5, 3), t, 8'hFF, 64'h3333);
+    tick(10);
+    want_store(flushed + 2, 1, ACCEPT, "R1 store after the eviction");
+    next_case();
+  endtask
+
+  // R3: a load and a store to one bank and set in one cycle
+  task automatic case_same_set();
+    longint issued;
+    logic [9:0] t;
+    t = base_tag;
+    set_head(t);
+
+    // older store beats the load
+    issue_store(0, address(2, 0, 7), t, 8'h0F, 64'h0807_0605_0403_0201);
+    tick(3);
+    issue_store(0, address(2, 0, 8), t + 10'd1, 8'hF0, 64'hAAAA);
+    issue_load(0, address(2, 0, 7), t + 10'd2, 8'h0F);
+    issued = now();
+    tick();
+    issue_load(0, address(2, 0, 7), t + 10'd2, 8'h0F);
+    tick(10);
+    want_store(issued, 0, ACCEPT, "R3 older store");
+    want_load(issued, 0, REPLAY_BANK, "R3 younger load");
+    want_load(issued + 1, 0, FORWARD, "R3 load again");
+    want_bytes(issued + 1, 0, 8'h0F, "R3 load again");
+
+    // older load beats the store
+    issue_store(0, address(3, 0, 7), t + 10'd3, 8'hFF, 64'h1122_3344_5566_7788);
+    tick(3);
+    issue_store(1, address(3, 0, 9), t + 10'd5, 8'hFF, 64'hBBBB);
+    issue_load(1, address(3, 0, 7), t + 10'd4, 8'h3C);
+    issued = now();
+    tick(10);
+    want_store(issued, 1, REPLAY_BANK, "R3 younger store");
+    want_load(issued, 1, FORWARD, "R3 older load");
+    want_bytes(issued, 1, 8'h3C, "R3 older load");
+
+    // the violation side: the older store still reports the live load
+    issue_load(2, address(4, 0, 7), t + 10'd7, 8'h01);
+    tick(2);
+    issue_store(0, address(4, 0, 7), t + 10'd6, 8'h01, 64'h5);
+    issue_load(2, address(4, 0, 9), t + 10'd8, 8'h01);
+    issued = now();
+    tick(10);
+    want_store(issued, 0, ACCEPT, "R3 store against a live load");
+    want_load(issued, 2, REPLAY_BANK, "R3 load beaten by the store");
+    want_viol(issued + STORE_LATENCY, 1, t + 10'd7, "R3 violation");
+
+    issue_load(0, address(4, 0, 10), t + 10'd9, 8'h01);
+    issue_store(0, address(4, 0, 7), t + 10'd10, 8'h01, 64'h6);
+    issued = now();
+    tick(10);
+    want_store(issued, 0, REPLAY_BANK, "R3 store beaten by the load");
+    want_viol(issued + STORE_LATENCY, 0, 0, "R3 replayed store reports nothing");
+
+    // one bank, different sets
+    issue_load(0, address(5, 1, 1), t + 10'd11, 8'hFF);
+    issue_store(0, address(5, 2, 1), t + 10'd12, 8'hFF, 64'h7);
+    issued = now();
+    tick(10);
+    want_load(issued, 0, ACCEPT, "R3 different sets");
+    want_store(issued, 0, ACCEPT, "R3 different sets");
+
+    // two loads and two stores to one bank, equal tags decided by port order
+    issue_load(0, address(6, 1, 1), t + 10'd13, 8'hFF);
+    issue_load(1, address(6, 2, 1), t + 10'd13, 8'hFF);
+    issue_load(2, address(6, 3, 1), t + 10'd14, 8'hFF);
+    issue_store(0, address(7, 1, 1), t + 10'd16, 8'hFF, 64'h8);
+    issue_store(1, address(7, 2, 1), t + 10'd15, 8'hFF, 64'h9);
+    issued = now();
+    tick(10);
+    want_load(issued, 0, ACCEPT, "equal tags, first port");
+    want_load(issued, 1, REPLAY_BANK, "equal tags, second port");
+    want_load(issued, 2, REPLAY_BANK, "younger load");
+    want_store(issued, 0, REPLAY_BANK, "younger store");
+    want_store(issued, 1, ACCEPT, "older store");
+    next_case();
+  endtask
+
+  // R4: aliasing at 64 MB strides, and a store alias hiding the true older store
+  task automatic case_aliasing();
+    longint issued;
+    logic [9:0] t;
+    t = base_tag;
+    set_head(t);
+
+    issue_store(0, 48'h0_0000_1000, t, 8'hFF, 64'hDEAD_BEEF_0000_0001);
+    tick(2);
+    issue_load(0, 48'h0_0400_1000, t + 10'd1, 8'hFF);
+    issued = now();
+    tick();
+    issue_load(0, 48'h0_0000_1000, t + 10'd2, 8'h0F);
+    tick(10);
+    want_load(issued, 0, ACCEPT, "R4 aliased load");
+    want_load(issued + 1, 0, FORWARD, "R4 true load");
+    want_bytes(issued + 1, 0, 8'h0F, "R4 true load");
+
+    // the violation check compares the partial address only
+    issue_load(1, address(1, 0, 2, 1), t + 10'd4, 8'h01);
+    tick(2);
+    issue_store(1, address(1, 0, 2, 0), t + 10'd3, 8'h01, 64'h0);
+    issued = now();
+    tick(10);
+    want_viol(issued + STORE_LATENCY, 1, t + 10'd4, "R4 aliased violation");
+
+    issue_store(0, address(6, 3, 5, 0), t + 10'd5, 8'hFF, 64'h0102_0304_0506_0708);
+    tick();
+    issue_store(0, address(6, 3, 5, 1), t + 10'd6, 8'hFF, 64'hFFFF_FFFF_FFFF_FFFF);
+    tick();
+    issue_load(2, address(6, 3, 5, 0), t + 10'd7, 8'hFF);
+    issued = now();
+    tick(10);
+    want_load(issued, 2, FORWARD, "aliased store hiding the true store");
+    want_bytes(issued, 2, 8'hFF, "aliased store hiding the true store");
+    next_case();
+  endtask
+
+  // retire handles: naming a load, a free or draining entry, lagging and racing the loads
+  task automatic case_retire_handles();
+    longint issued;
+    longint retired;
+    longint unsigned ignored;
+    logic [15:0] handle;
+    logic [9:0] t;
+    t = base_tag;
+    set_head(t);
+    ignored = model.count_low[CNT_RETIRE_IGNORED];
+
+    // a late handle naming a load is ignored, and the load stays until the head passes it
+    issue_load(0, address(7, 4, 1), t + 10'd5, 8'h01);
+    issued = now();
+    tick(9);
+    handle = load_handle(issued, 0);
+    issue_retire(0, handle);
+    tick();
+    issue_store(0, address(7, 4, 1), t + 10'd3, 8'h01, 64'h0);
+    issued = now();
+    tick();
+    set_head(t + 10'd6);
+    issue_store(0, address(7, 4, 1), t + 10'd4, 8'h01, 64'h0);
+    tick(10);
+    want_viol(issued + STORE_LATENCY, 1, t + 10'd5, "store before the head passes the load");
+    want_viol(issued + 1 + STORE_LATENCY, 0, 0, "store after the head passed the load");
+    want_count(CNT_RETIRE_IGNORED, ignored + 1, "handle naming a load");
+
+    // a handle in cycle R, against loads of R - 1 and R
+    issue_store(0, address(1, 9, 3), t + 10'd6, 8'hFF, 64'hCAFE_F00D_1234_5678);
+    issued = now();
+    tick(9);
+    handle = store_handle(issued, 0);
+    issue_load(0, address(1, 9, 3), t + 10'd7, 8'h0F);
+    issued = now();
+    tick();
+    issue_retire(1, handle);
+    issue_load(1, address(1, 9, 3), t + 10'd8, 8'hF0);
+    retired = now();
+    tick();
+    issue_retire(2, handle);
+    tick(10);
+    want_load(issued, 0, FORWARD, "load in the cycle before the retire handle");
+    want_load(retired, 1, ACCEPT, "load in the cycle of the retire handle");
+    want_count(CNT_RETIRE_IGNORED, ignored + 2, "handle naming a draining store");
+
+    // a handle naming the way that a store allocates in the same cycle
+    issue_store(1, address(2, 10, 3), t + 10'd9, 8'hFF, 64'h55);
+    issue_retire(3, make_handle(2, STORE_ARRAY, 20));
+    tick();
+    issue_load(2, address(2, 10, 3), t + 10'd10, 8'hFF);
+    issued = now();
+    tick(10);
+    want_load(issued, 2, FORWARD, "store allocated in the cycle of its handle stays live");
+    want_count(CNT_RETIRE_IGNORED, ignored + 3, "handle in the allocation cycle");
+
+    // two handles naming one live store, a handle with high bits set and one naming a free entry
+    issue_store(0, address(3, 11, 3), t + 10'd11, 8'hFF, 64'h66);
+    issued = now();
+    tick(9);
+    handle = store_handle(issued, 0);
+    issue_retire(0, handle);
+    issue_retire(1, handle);
+    issue_retire(2, handle | 16'h0800);
+    issue_retire(3, make_handle(3, STORE_ARRAY, 100));
+    tick(3);
+    want_count(CNT_RETIRE_IGNORED, ignored + 5, "double handle, high bits and free entry");
+    next_case();
+  endtask
+
+  // a load whose bytes come from two stores is cancelled
+  task automatic case_two_stores();
+    longint issued;
+    logic [9:0] t;
+    t = base_tag;
+    set_head(t);
+
+    issue_store(0, address(5, 12, 4), t, 8'h0F, 64'h1111_1111_1111_1111);
+    tick();
+    issue_store(0, address(5, 12, 4), t + 10'd1, 8'hF0, 64'h2222_2222_2222_2222);
+    tick();
+    issue_load(0, address(5, 12, 6), t + 10'd2, 8'h01);
+    tick();
+    issue_load(0, address(5, 12, 4), t + 10'd3, 8'hFF);
+    issued = now();
+    tick();
+    for (int k = 1; k <= 3; k++) begin
+      issue_load(0, address(5, 12, 7), t + 10'd4, 8'h01);
+      tick();
+    end
+    tick(10);
+    want_load(issued, 0, REPLAY_TWO, "two-store load");
+    want_load(issued + 1, 0, REPLAY_FULL, "cancelled entry holds its way");
+    want_load(issued + 2, 0, REPLAY_FULL, "cancelled entry drains");
+    want_load(issued + 3, 0, ACCEPT, "cancelled entry freed");
+
+    // the sources may be one store when the other is younger than the load
+    issue_store(1, address(6, 13, 4), t + 10'd5, 8'h0F, 64'h3333_3333_3333_3333);
+    tick();
+    issue_store(1, address(6, 13, 4), t + 10'd9, 8'hF0, 64'h4444_4444_4444_4444);
+    tick();
+    issue_load(1, address(6, 13, 4), t + 10'd8, 8'hFF);
+    issued = now();
+    tick(10);
+    want_load(issued, 1, FORWARD, "younger store is no source");
+    want_bytes(issued, 1, 8'h0F, "younger store is no source");
+    next_case();
+  endtask
+
+  // two reports due in one cycle, paired across every level of the resolver
+  task automatic case_two_reports();
+    longint issued;
+    int order [NUM_BANKS];
+    int first_bank [8];
+    int second_bank [8];
+    logic [9:0] t;
+    t = base_tag;
+    set_head(t);
+    order = '{3, 6, 1, 7, 0, 5, 2, 4};
+    first_bank = '{0, 1, 2, 0, 2, 5, 6, 4};
+    second_bank = '{4, 5, 6, 1, 3, 7, 3, 7};
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      issue_load(0, address(b, 50, 2), t + 10'(20 + order[b]), 8'h10);
+      tick();
+    end
+    issued = now();
+    for (int k = 0; k < 8; k++) begin
+      issue_store(0, address(first_bank[k], 50, 2), t + 10'(1 + 2 * k), 8'h30, 64'h0);
+      issue_store(1, address(second_bank[k], 50, 2), t + 10'(2 + 2 * k), 8'h10, 64'h0);
+      tick();
+    end
+    tick(10);
+    for (int k = 0; k < 8; k++) begin
+      int oldest;
+      oldest = order[first_bank[k]] < order[second_bank[k]] ? order[first_bank[k]] : order[second_bank[k]];
+      want_viol(issued + k + STORE_LATENCY, 1, t + 10'(20 + oldest), "oldest of two reports");
+    end
+    next_case();
+  endtask
+
+  task automatic test_directed();
+    base_tag = 10'd1000;
+    set_head(base_tag);
+    case_full_set_eviction();
+    case_same_set();
+    case_aliasing();
+    case_retire_handles();
+    case_two_stores();
+    case_two_reports();
+    check_all_counters();
+  endtask
+
+  // R2: committed stores stay older while their handles lag the head
+  task automatic case_lagging_retire();
+    longint issued;
+    longint retired;
+    logic [15:0] handle;
+    logic [9:0] t;
+    t = base_tag;
+    set_head(t);
+
+    issue_store(0, address(3, 20, 9), t, 8'hFF, 64'h0123_4567_89AB_CDEF);
+    issued = now();
+    tick();
+    set_head(t + 10'd1);
+    tick(8);
+    handle = store_handle(issued, 0);
+    issue_load(0, address(3, 20, 9), t + 10'd2, 8'h0F);
+    issued = now();
+    tick();
+    issue_flush(t + 10'd1);
+    tick();
+    issue_load(0, address(3, 20, 9), t + 10'd1, 8'hF0);
+    tick();
+    set_head(t + 10'd300);
+    issue_load(1, address(3, 20, 9), t + 10'd350, 8'hFF);
+    tick();
+    issue_flush(t + 10'd340);
+    tick();
+    issue_load(2, address(3, 20, 9), t + 10'd345, 8'h81);
+    tick();
+    set_head(t + 10'd346);
+    tick(2);
+    issue_load(0, address(3, 20, 9), t + 10'd360, 8'h01);
+    tick();
+    issue_retire(0, handle);
+    issue_load(1, address(3, 20, 9), t + 10'd361, 8'h01);
+    retired = now();
+    tick(10);
+    want_load(issued, 0, FORWARD, "R2 younger load");
+    want_load(issued + 2, 0, FORWARD, "R2 load after the flush");
+    want_load(issued + 3, 1, FORWARD, "R2 load across the tag wrap");
+    want_load(issued + 5, 2, FORWARD, "R2 load after the second flush");
+    want_load(retired - 1, 0, FORWARD, "R2 load before the retire handle");
+    want_load(retired, 1, ACCEPT, "R2 load with the retire handle");
+    next_case();
+  endtask
+
+  // even loads are flushed by tag, one of them with the flush tag itself, odd ones are kept
+  function automatic logic [9:0] victim_tag(logic [9:0] t, logic [9:0] f, int k);
+    if (k == 4) return f;
+    return (k % 2 == 0) ? t + 10'(60 + k) : t + 10'(20 + k);
+  endfunction
+
+  // R6: a flush against operations in every stage and reports in flight
+  task automatic case_flush_stages();
+    longint flushed;
+    logic [9:0] t;
+    logic [9:0] f;
+    t = base_tag;
+    f = t + 10'd50;
+    set_head(t);
+
+    // loads that the stores will report
+    for (int k = 0; k < 10; k++) begin
+      issue_load(0, address(k % 6, 30 + k, 3), victim_tag(t, f, k), 8'h01);
+      issue_store(0, address(7, 40 + k, 3), t + 10'd1, 8'hFF, 64'h7777_6666_5555_4400 + 64'(k));
+      tick();
+    end
+    tick(4);
+
+    // one store, one load and one other store in each cycle around the flush
+    flushed = now() + 8;
+    for (int k = 0; k < 10; k++) begin
+      issue_store(0, address(k % 6, 30 + k, 3), t + 10'(10 + k), 8'h01, 64'(k));
+      issue_store(1, address(6, 41 + k, 3), (k % 2 == 0) ? t + 10'(70 + k) : t + 10'(40 + k), 8'hFF, 64'(100 + k));
+      issue_load(1, address(7, 40 + k, 3), (k % 2 == 0) ? t + 10'(55 + k) : t + 10'(30 + k), 8'h0F);
+      if (now() == flushed) issue_flush(f);
+      tick();
+    end
+    tick(12);
+    for (int k = 0; k < 10; k++) begin
+      logic [9:0] load_tag;
+      load_tag = victim_tag(t, f, k);
+      want_load(flushed - 8 + k, 1, FORWARD, "R6 load at every stage");
+      case (k)
+        0, 1, 2, 3, 5, 7, 9: want_viol(flushed + k, 1, load_tag, "R6 report in flight");
+        default: want_viol(flushed + k, 0, 0, "R6 report dropped");
+      endcase
+    end
+
+    // flushed stores no longer forward, kept ones do
+    for (int k = 0; k < 10; k++) begin
+      issue_load(0, address(6, 41 + k, 3), t + 10'(90 + k), 8'hFF);
+      tick();
+    end
+    tick(10);
+    for (int k = 0; k < 10; k++)
+      want_load(now() - 20 + k, 0, (k % 2 == 1) ? FORWARD : ACCEPT, "R6 store after the flush");
+    next_case();
+  endtask
+
+  // after a flush, entries drain one a cycle in index order
+  task automatic case_flush_drain();
+    longint flushed;
+    logic [9:0] t;
+    t = base_tag;
+    set_head(t);
+    for (int k = 0; k < 20; k++) begin
+      issue_load(0, address(4, k / 2, 5 + k % 2), t + 10'(10 + k), 8'h01);
+      tick();
+    end
+    tick(2);
+    issue_flush(t + 10'd10);
+    flushed = now();
+    tick();
+    for (int k = 1; k <= 21; k++) begin
+      issue_load(0, address(4, 9, 9), t + 10'd40, 8'h01);
+      tick();
+    end
+    tick(10);
+    for (int k = 1; k <= 21; k++)
+      want_load(flushed + k, 0, k < 20 ? REPLAY_FULL : ACCEPT, "drain after a flush");
+    next_case();
+  endtask
+
+  // in every bank and array, entries of two groups drain one a cycle after a flush
+  task automatic case_drain_groups();
+    longint flushed;
+    logic [9:0] t;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      t = base_tag;
+      set_head(t);
+      for (int k = 0; k < 4; k++) begin
+        issue_load(0, address(b, 8 * (k / 2), 1 + k), t + 10'(1 + k), 8'h01);
+        issue_store(0, address(b, 1 + 8 * (k / 2), 1 + k), t + 10'(1 + k), 8'h01, 64'h0);
+        tick();
+      end
+      issue_flush(t + 10'd1);
+      flushed = now();
+      tick();
+      for (int k = 1; k <= 5; k++) begin
+        issue_load(1, address(b, 8, 9), t + 10'd20, 8'h01);
+        issue_store(1, address(b, 9, 9), t + 10'd20, 8'h01, 64'h0);
+        tick();
+      end
+      tick(10);
+      for (int k = 1; k <= 5; k++) begin
+        want_load(flushed + k, 1, k < 4 ? REPLAY_FULL : ACCEPT, "drain of two groups");
+        want_store(flushed + k, 1, k < 4 ? REPLAY_FULL : ACCEPT, "drain of two groups");
+      end
+      next_case();
+    end
+  endtask
+
+  task automatic test_flush();
+    base_tag = 10'd980;
+    set_head(base_tag);
+    case_lagging_retire();
+    case_flush_stages();
+    case_flush_drain();
+    case_drain_groups();
+    check_all_counters();
+  endtask
+
+  // filters: equal outcomes with the filter disabled, the clear, and saturation
+  task automatic case_filter_clear();
+    longint issued;
+    logic [9:0] t;
+    int guard;
+    t = base_tag;
+    set_head(t);
+    issue_load(0, address(2, 3, 1), t + 10'd5, 8'h01);
+    tick(3);
+    set_head(t + 10'd6);
+    tick();
+    guard = 0;
+    while (model.array_busy(2, LOAD_ARRAY) && guard < 200) begin
+      tick();
+      guard++;
+    end
+    // the array is empty in this cycle, so the filter clears while this load allocates
+    issue_load(0, address(2, 4, 2), t + 10'd7, 8'h01);
+    tick();
+    issue_store(0, address(2, 4, 2), t + 10'd6, 8'h01, 64'h0);
+    issued = now();
+    tick(10);
+    want_viol(issued + STORE_LATENCY, 1, t + 10'd7, "allocation in the cycle of a filter clear");
+    next_case();
+  endtask
+
+  // addresses of one bank whose set and partial address bits hash alike in both halves
+  function automatic void colliding_keys(output logic [19:0] keys [16], output int found);
+    logic [19:0] basis_value [2 * HASH_WIDTH];
+    logic [19:0] basis_combo [2 * HASH_WIDTH];
+    bit basis_used [2 * HASH_WIDTH];
+    logic [19:0] kernel [$];
+    int per_set [NUM_SETS];
+    for (int k = 0; k < 2 * HASH_WIDTH; k++) basis_used[k] = 0;
+    for (int i = 0; i < 20; i++) begin
+      logic [19:0] unit;
+      logic [2*HASH_WIDTH-1:0] image;
+      logic [19:0] combo;
+      unit = 20'h1 << i;
+      image = {HASH_WIDTH'(hash1(unit) - BLOOM_COUNTERS / 2), HASH_WIDTH'(hash0(unit))};
+      combo = unit;
+      for (int k = 2 * HASH_WIDTH - 1; k >= 0; k--) begin
+        if (image[k]) begin
+          if (basis_used[k]) begin
+            image ^= basis_value[k][2*HASH_WIDTH-1:0];
+            combo ^= basis_combo[k];
+          end else begin
+            basis_used[k] = 1;
+            basis_value[k] = 20'(image);
+            basis_combo[k] = combo;
+            break;
+          end
+        end
+      end
+      if (image == 0) kernel.push_back(combo);
+    end
+    for (int s = 0; s < NUM_SETS; s++) per_set[s] = 0;
+    found = 0;
+    for (int n = 1; n < (1 << kernel.size()) && found < 16; n++) begin
+      logic [19:0] key;
+      key = 20'h5A5C3;
+      for (int k = 0; k < kernel.size(); k++) begin
+        if (n[k]) key ^= kernel[k];
+      end
+      if (per_set[key[5:0]] < 2) begin
+        per_set[key[5:0]]++;
+        keys[found] = key;
+        found++;
+      end
+    end
+  endfunction
+
+  // a partial address whose counters in the given set lie in other groups of sixteen than those of the key,
+  // so that the clear of a filter does not coincide with a decrement of the saturated counters
+  function automatic int unrelated_partial(logic [19:0] key, int set = 63);
+    for (int p = 1; p < 16384; p++) begin
+      logic [19:0] other;
+      other = {p[13:0], set[5:0]};
+      if (hash0(other) / 16 != hash0(key) / 16 && hash1(other) / 16 != hash1(key) / 16) return p;
+    end
+    return 1;
+  endfunction
+
+  task automatic case_filter_saturation();
+    logic [19:0] keys [16];
+    int found;
+    int guard;
+    longint issued;
+    longint unsigned skips;
+    logic [9:0] t;
+    t = base_tag;
+    set_head(t);
+    colliding_keys(keys, found);
+    if (found < 16) test_fail($sformatf("only %0d colliding filter keys", found));
+    for (int k = 0; k < found; k++) begin
+      if (hash0(keys[k]) != hash0(keys[0]) || hash1(keys[k]) != hash1(keys[0]))
+        test_fail("colliding filter keys differ");
+    end
+
+    // sixteen loads on one pair of counters saturate them, and the youngest stays live
+    for (int k = 0; k < found; k++) begin
+      issue_load(0, address(3, keys[k][5:0], keys[k][19:6]), k == 15 ? t + 10'd20 : t + 10'(1 + k), 8'h01);
+      tick();
+    end
+    issue_load(0, address(3, 63, unrelated_partial(keys[0])), t + 10'd21, 8'h01);
+    tick();
+    tick(2);
+    set_head(t + 10'd16);
+    tick(2);
+    while (model.count_state(3, LOAD_ARRAY, DRAINING) > 0) tick();
+    skips = model.count_low[CNT_FILTER_SKIPS];
+    issue_store(0, address(3, keys[15][5:0], keys[15][19:6]), t + 10'd17, 8'h01, 64'h0);
+    issued = now();
+    tick();
+    if (model.count_low[CNT_FILTER_SKIPS] != skips) test_fail("saturated counter skipped a lookup");
+    tick(10);
+    want_viol(issued + STORE_LATENCY, 1, t + 10'd20, "violation on a saturated filter");
+
+    // once the array empties the filter clears, and an allocation in that cycle keeps its increment
+    set_head(t + 10'd40);
+    guard = 0;
+    while (model.array_busy(3, LOAD_ARRAY) && guard < 200) begin
+      tick();
+      guard++;
+    end
+    issue_load(0, address(3, 63, 14'h3FFF), t + 10'd50, 8'h01);
+    tick(3);
+    skips = model.count_low[CNT_FILTER_SKIPS];
+    issue_store(0, address(3, keys[6][5:0], keys[6][19:6]), t + 10'd42, 8'h01, 64'h0);
+    tick();
+    if (model.count_low[CNT_FILTER_SKIPS] != skips + 1) test_fail("filter not cleared once its array emptied");
+    issue_store(0, address(3, 63, 14'h3FFF), t + 10'd43, 8'h01, 64'h0);
+    issued = now();
+    tick(10);
+    want_viol(issued + STORE_LATENCY, 1, t + 10'd50, "violation after the filter clear");
+    next_case();
+  endtask
+
+  // saturate and clear both filters of every bank
+  task automatic case_filter_saturation_all();
+    logic [19:0] keys [16];
+    int found;
+    int guard;
+    longint unsigned skips;
+    logic [9:0] t;
+    t = base_tag;
+    set_head(t);
+    colliding_keys(keys, found);
+
+    // the entry in set 63 of each bank is freed last
+    for (int i = 0; i < 136; i += NUM_LOADS) begin
+      for (int p = 0; p < NUM_LOADS; p++) begin
+        if (i + p < 128)
+          issue_load(p, address((i + p) % 8, keys[(i + p) / 8][5:0], keys[(i + p) / 8][19:6]),
+                     t + 10'(1 + (i + p) / 8), 8'h01);
+        else if (i + p < 136)
+          issue_load(p, address((i + p) % 8, 63, unrelated_partial(keys[0])), t + 10'd17, 8'h01);
+      end
+      tick();
+    end
+    for (int i = 0; i < 136; i += NUM_STORES) begin
+      for (int p = 0; p < NUM_STORES; p++) begin
+        if (i + p < 128)
+          issue_store(p, address((i + p) % 8, keys[(i + p) / 8][5:0], keys[(i + p) / 8][19:6] ^ 14'h2000),
+                      t + 10'(20 + (i + p) / 8), 8'h01, 64'h0);
+        else
+          issue_store(p, address((i + p) % 8, 63, unrelated_partial({keys[0][19:6] ^ 14'h2000, keys[0][5:0]})),
+                      t + 10'd37, 8'h01, 64'h0);
+      end
+      tick();
+    end
+    set_head(t + 10'd60);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int e = 0; e < NUM_ENTRIES; e++) begin
+        if (model.state[b][STORE_ARRAY][e] == LIVE) begin
+          int slot;
+          slot = 0;
+          while (slot < NUM_RETIRES && drive.ret_valid[slot]) slot++;
+          if (slot == NUM_RETIRES) begin
+            tick();
+            slot = 0;
+          end
+          issue_retire(slot, make_handle(b, STORE_ARRAY, e));
+        end
+      end
+    end
+    tick();
+    guard = 0;
+    while (guard < 200) begin
+      bit busy;
+      busy = 0;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (model.array_busy(b, LOAD_ARRAY) || model.array_busy(b, STORE_ARRAY)) busy = 1;
+      end
+      if (!busy) break;
+      tick();
+      guard++;
+    end
+    tick();
+
+    // lookups on the cleared counters skip once the arrays hold an entry again
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      issue_load(b % NUM_LOADS, address(b, 62, unrelated_partial(keys[0], 62)), t + 10'd68, 8'h01);
+      issue_store(b % NUM_STORES, address((b + 4) % 8, 61, unrelated_partial({keys[0][19:6] ^ 14'h2000, keys[0][5:0]}, 61)),
+                  t + 10'd69, 8'h01, 64'h0);
+      tick();
+    end
+    tick(3);
+    skips = model.count_low[CNT_FILTER_SKIPS];
+    for (int b = 0; b < NUM_BANKS; b += NUM_STORES) begin
+      for (int p = 0; p < NUM_STORES; p++)
+        issue_store(p, address(b + p, keys[7][5:0], keys[7][19:6]), t + 10'd70, 8'h01, 64'h0);
+      tick();
+    end
+    for (int b = 0; b < NUM_BANKS; b += NUM_LOADS) begin
+      for (int p = 0; p < NUM_LOADS; p++) begin
+        if (b + p < NUM_BANKS) issue_load(p, address(b + p, keys[7][5:0], keys[7][19:6] ^ 14'h2000), t + 10'd71, 8'h01);
+      end
+      tick();
+    end
+    if (model.count_low[CNT_FILTER_SKIPS] != skips + 2 * NUM_BANKS) test_fail("saturated filters not cleared");
+    next_case();
+  endtask
+
+  task automatic filter_phase(int cycles, output logic [63:0] phase_signature);
+    rng = new(seed * 7 + 11);
+    generator_head = 500;
+    generator_next = 500;
+    set_profile(1);
+    flush_percent = 2;
+    signature = '0;
+    signing = 1;
+    random_traffic(cycles);
+    drain_all(tag_of(generator_next));
+    signing = 0;
+    phase_signature = signature;
+  endtask
+
+  task automatic test_filter();
+    logic [63:0] enabled_signature;
+    logic [63:0] disabled_signature;
+    logic [31:0] value;
+    int cycles;
+    cycles = 900;
+    base_tag = 10'd200;
+    set_head(base_tag);
+    case_filter_clear();
+    case_filter_saturation();
+    case_filter_saturation_all();
+    check_all_counters();
+
+    set_core_reset(1);
+    #(core_reset_length());
+    set_core_reset(0);
+    wait_core_ready();
+    filter_phase(cycles, enabled_signature);
+    apb_wait(1);
+    apb_read(REG_FILTER_SKIPS, value);
+    if (value == 0) test_fail("no filter skip with the filter enabled");
+
+    set_core_reset(1);
+    #(core_reset_length());
+    set_core_reset(0);
+    wait_core_ready();
+    apb_wait(8);
+    apb_write(REG_CTRL, 32'h1);
+    apb_read(REG_CTRL, value);
+    tick();
+    filter_phase(cycles, disabled_signature);
+    apb_wait(1);
+    apb_read(REG_FILTER_SKIPS, value);
+    if (value != 0) fail($sformatf("%0d filter skips counted with CTRL.filter_disable set", value));
+    if (enabled_signature != disabled_signature)
+      fail("outputs differ between CTRL.filter_disable clear and set");
+    check_all_counters();
+  endtask
+
+  // every way of every set in every bank: forwarding from both ways, a full set, the head passing
+  // the loads, a retire handle per store and a flush, with handles naming free entries alongside
+  function automatic logic [47:0] sweep_address(int chunk, int combo, int kind);
+    return address(combo % 8, 8 * chunk + combo / 8, 100 * kind + combo, 22'h15);
+  endfunction
+
+  task automatic wait_drained();
+    int guard;
+    guard = 0;
+    while (guard < 200) begin
+      int draining;
+      draining = 0;
+      for (int b = 0; b < NUM_BANKS; b++)
+        draining += model.count_state(b, LOAD_ARRAY, DRAINING) + model.count_state(b, STORE_ARRAY, DRAINING);
+      if (draining == 0) break;
+      tick();
+      guard++;
+    end
+  endtask
+
+  task automatic case_set_sweep();
+    longint first;
+    longint stored;
+    logic [9:0] t;
+    int guard;
+    for (int chunk = 0; chunk < 8; chunk++) begin
+      t = base_tag;
+      set_head(t);
+      first = now();
+      for (int n = 0; n < 70; n++) begin
+        if (n < 64) issue_store(0, sweep_address(chunk, n, 1), t + 10'(5 * n), 8'hFF, {2{32'(n), 8'(chunk), 24'h5A5A5A}});
+        if (n >= 1 && n <= 64)
+          issue_store(1, sweep_address(chunk, n - 1, 2), t + 10'(5 * (n - 1) + 1), 8'hFF, 64'(n) << 32);
+        if (n >= 3 && n <= 66) issue_load(0, sweep_address(chunk, n - 3, 1), t + 10'(5 * (n - 3) + 2), 8'hFF);
+        if (n >= 4 && n <= 67) issue_load(1, sweep_address(chunk, n - 4, 2), t + 10'(5 * (n - 4) + 3), 8'h0F);
+        if (n >= 5 && n <= 68) issue_load(2, sweep_address(chunk, n - 5, 3), t + 10'(5 * (n - 5) + 4), 8'h01);
+        for (int k = 0; k < NUM_RETIRES; k++)
+          issue_retire(k, make_handle((n + 2 * k) % 8, STORE_ARRAY, 2 * ((8 * chunk + 32 + k) % 64)));
+        tick();
+      end
+      tick(10);
+      for (int j = 0; j < 64; j++) begin
+        want_load(first + j + 3, 0, FORWARD, "sweep load from way 0");
+        want_load(first + j + 4, 1, FORWARD, "sweep load from way 1");
+        want_bytes(first + j + 4, 1, 8'h0F, "sweep load from way 1");
+        want_load(first + j + 5, 2, REPLAY_FULL, "sweep load to a full set");
+      end
+
+      // the head passes the loads of all but the last eight sets, and every store is retired
+      set_head(t + 10'(5 * 56 + 2));
+      for (int j = 0; j < 64; j += NUM_RETIRES / 2) begin
+        for (int k = 0; k < NUM_RETIRES / 2; k++) begin
+          issue_retire(2 * k, store_handle(first + j + k, 0));
+          issue_retire(2 * k + 1, store_handle(first + j + k + 1, 1));
+        end
+        tick();
+      end
+      wait_drained();
+      tick(4);
+
+      // older stores to each load then find it gone, and its filter counters back to zero
+      stored = now();
+      for (int n = 0; n <= 64; n++) begin
+        if (n < 64) issue_store(0, sweep_address(chunk, n, 1), t + 10'(5 * n + 1), 8'h01, 64'h0);
+        if (n >= 1) issue_store(1, sweep_address(chunk, n - 1, 2), t + 10'(5 * (n - 1) + 1), 8'h01, 64'h0);
+        tick();
+      end
+      tick(10);
+      for (int n = 0; n <= 64; n++) begin
+        if (n < 64) want_store(stored + n, 0, ACCEPT, "sweep store after the head passed");
+        if (n >= 1) want_store(stored + n, 1, ACCEPT, "sweep store after the head passed");
+        if (n < 56) want_viol(stored + n + STORE_LATENCY, 0, 0, "sweep store after the head passed");
+      end
+
+      issue_flush(t);
+      tick();
+      guard = 0;
+      while (guard < 200) begin
+        bit busy;
+        busy = 0;
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          if (model.array_busy(b, LOAD_ARRAY) || model.array_busy(b, STORE_ARRAY)) busy = 1;
+        end
+        if (!busy) break;
+        tick();
+        guard++;
+      end
+      base_tag = base_tag + 10'd345;
+    end
+    set_head(base_tag);
+  endtask
+
+  task automatic test_sweep();
+    base_tag = 10'd700;
+    set_head(base_tag);
+    case_set_sweep();
+    check_all_counters();
+  endtask
+
+  // resets in mid-traffic, at their minimum length, alone and together
+  task automatic core_reset_pulse(realtime length);
+    set_core_reset(1);
+    #(length);
+    set_core_reset(0);
+  endtask
+
+  task automatic apb_reset_pulse(realtime length);
+    set_apb_reset(1);
+    #(length);
+    set_apb_reset(0);
+  endtask
+
+  task automatic first_access_after_core_reset();
+    longint issued;
+    logic [9:0] head_tag;
+    // the cycle after the release is not taken, the one after it is
+    tick();
+    while (core_high_count < 1) tick();
+    if (core_high_count != 1) test_fail("first access after the core reset came too late");
+    head_tag = tag_of(generator_head);
+    set_head(head_tag);
+    issue_load(0, address(1, 1, 1), head_tag, 8'h01);
+    issue_retire(0, make_handle(1, STORE_ARRAY, 2));
+    tick();
+    issue_load(0, address(1, 1, 1), head_tag, 8'h01);
+    issue_store(1, address(2, 1, 1), head_tag + 10'd1, 8'h01, 64'h0);
+    issued = now();
+    tick(10);
+    if (model.ld_taken[(issued - 1) % HISTORY] != 0) test_fail("load taken one cycle after the reset ended");
+    want_load(issued, 0, ACCEPT, "first load after the reset");
+    want_store(issued, 1, ACCEPT, "first store after the reset");
+    want_count(CNT_RETIRE_IGNORED, 0, "retire handle before the first cycle taken");
+  endtask
+
+  task automatic test_reset();
+    logic [31:0] value;
+    generator_head = 100;
+    generator_next = 100;
+    set_profile(1);
+
+    // R8: core reset with live entries, then the same tags and addresses again
+    random_traffic(150);
+    traffic_running = 1;
+    fork
+      traffic_until_stopped();
+      begin
+        #(17.3 * core_period + 0.37);
+        core_reset_in_traffic(core_reset_length());
+        first_access_after_core_reset();
+      end
+    join
+    random_traffic(150);
+    check_all_counters();
+
+    // a core-side transfer and STATUS while the core is held in reset
+    traffic_running = 1;
+    fork
+      traffic_until_stopped();
+      begin
+        core_reset_in_traffic(300.0);
+        first_access_after_core_reset();
+      end
+      begin
+        apb_wait(7);
+        apb_read(REG_STATUS, value);
+        apb_read(REG_LOADS_ACCEPTED, value);
+        apb_write(REG_CTRL, 32'h1);
+        apb_read(REG_ID, value);
+      end
+    join
+    apb_wait(10);
+    apb_read(REG_STATUS, value);
+    apb_read(REG_CTRL, value);
+
+    // APB reset alone in mid-traffic, with a transfer in progress and one tried during the reset
+    traffic_running = 1;
+    fork
+      traffic_until_stopped();
+      begin
+        logic [31:0] rdata;
+        bit error;
+        bit aborted;
+        apb_wait(2);
+        fork
+          apb_transfer(REG_LOADS_ACCEPTED, 1'b0, 32'h0, rdata, error, aborted);
+          begin
+            #(12.0);
+            apb_reset_pulse(apb_reset_length());
+          end
+        join
+        if (!aborted) test_fail("transfer not cut by the APB reset");
+        apb_wait_ready();
+        apb_read(REG_ID, value);
+        apb_read(REG_LOADS_ACCEPTED, value);
+        apb_read(REG_STATUS, value);
+        // a transfer driven while the APB domain is in reset is not taken
+        set_apb_reset(1);
+        apb_psel = 1'b1;
+        apb_pwrite = 1'b1;
+        apb_paddr = REG_CTRL;
+        apb_pwdata = 32'h1;
+        apb_wait(1);
+        apb_penable = 1'b1;
+        apb_wait(2);
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b0;
+        apb_paddr = '0;
+        apb_pwdata = '0;
+        apb_wait(2);
+        set_apb_reset(0);
+        apb_wait_ready();
+        apb_read(REG_CTRL, value);
+        apb_read(REG_FORWARDS, value);
+        traffic_running = 0;
+      end
+    join
+
+    // both resets at their minimum lengths, core first and released first
+    traffic_running = 1;
+    fork
+      traffic_until_stopped();
+      begin
+        #(20.1);
+        fork
+          begin
+            core_reset_in_traffic(core_reset_length());
+            first_access_after_core_reset();
+          end
+          begin
+            #(3.3);
+            apb_reset_pulse(apb_reset_length());
+          end
+        join
+      end
+    join
+    apb_wait_ready();
+    apb_read(REG_ID, value);
+    apb_read(REG_LOADS_ACCEPTED, value);
+
+    // APB first, core released last, and a transfer in the first APB cycle allowed
+    random_traffic(50);
+    traffic_running = 1;
+    fork
+      traffic_until_stopped();
+      begin
+        #(15.7);
+        fork
+          begin
+            #(6.1);
+            core_reset_in_traffic(core_reset_length());
+            first_access_after_core_reset();
+          end
+          begin
+            apb_reset_pulse(apb_reset_length());
+            apb_wait_ready();
+            apb_read(REG_CTRL, value);
+            apb_read(REG_REPLAY_BANK, value);
+          end
+        join
+      end
+    join
+
+    // both at once
+    random_traffic(50);
+    traffic_running = 1;
+    fork
+      traffic_until_stopped();
+      begin
+        #(9.9);
+        fork
+          begin
+            core_reset_in_traffic(core_reset_length());
+            first_access_after_core_reset();
+          end
+          begin
+            apb_reset_pulse(apb_reset_length());
+            apb_wait_ready();
+            apb_read(REG_STATUS, value);
+          end
+        join
+      end
+    join
+    random_traffic(100);
+    drain_all(tag_of(generator_next));
+    check_all_counters();
+  endtask
+
+  // the core traffic stops a few cycles before the release, so that the first access can be driven alone
+  task automatic core_reset_in_traffic(realtime length);
+    set_core_reset(1);
+    #(length - 4 * core_period);
+    traffic_running = 0;
+    #(4 * core_period);
+    set_core_reset(0);
+  endtask
+
+  // a reset asserted in each cycle of a core-side transfer
+  task automatic handshake_case(int kind, int offset, int operation);
+    logic [31:0] rdata;
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    logic [11:0] addr;
+    bit write;
+    addr = operation == 1 ? REG_LOADS_ACCEPTED : REG_CTRL;
+    write = operation == 0;
+    apb_wait(1);
+    fork
+      apb_transfer(addr, write, 32'h1, rdata, error, aborted);
+      begin
+        // the offset counts apb_clk edges from the start of the setup cycle
+        repeat (offset) @(posedge apb_clk);
+        #(2.3 + 0.37 * offset);
+        fork
+          if (kind != 1) core_reset_pulse(core_reset_length());
+          if (kind != 0) apb_reset_pulse(apb_reset_length());
+        join
+      end
+    join
+    while (core_rst_n !== 1'b1 || apb_rst_n !== 1'b1) apb_wait(1);
+    apb_wait(6);
+    apb_wait_ready();
+    apb_read(REG_CTRL, value);
+    apb_read(REG_LOADS_ACCEPTED + 12'(4 * (offset % NUM_COUNTERS)), value);
+  endtask
+
+  task automatic test_handshake(int first_kind, int last_kind);
+    generator_head = 300;
+    generator_next = 300;
+    set_profile(1);
+    issue_percent = 20;
+    flush_percent = 1;
+    traffic_running = 1;
+    fork
+      traffic_until_stopped();
+      begin
+        for (int kind = first_kind; kind <= last_kind; kind++) begin
+          for (int offset = 0; offset <= 14; offset++) handshake_case(kind, offset, (offset + kind) % 3);
+        end
+        traffic_running = 0;
+      end
+    join
+  endtask
+
+  // register map and transfers
+  task automatic test_apb();
+    logic [31:0] value;
+    logic [31:0] rdata;
+    logic [11:0] unmapped [7];
+    bit error;
+    bit aborted;
+    generator_head = 700;
+    generator_next = 700;
+    set_profile(1);
+    unmapped = '{12'h00C, 12'h034, 12'h038, 12'h100, 12'h7FC, 12'hFFC, 12'hFFF};
+    @(negedge apb_clk);
+    apb_read(REG_ID, value);
+    apb_read(12'h003, value);
+    apb_write(REG_ID, 32'h0);
+    apb_read(REG_ID, value);
+    apb_read(REG_STATUS, value);
+    apb_write(REG_STATUS, 32'hFFFF_FFFF);
+    apb_read(REG_CTRL, value);
+    apb_write(REG_CTRL, 32'hFFFF_FFFF);
+    apb_read(REG_CTRL, value);
+    if (value != 32'h1) test_fail("CTRL not set");
+    apb_write(12'h006, 32'h0);
+    apb_read(REG_CTRL, value);
+    if (value != 32'h0) test_fail("CTRL not cleared");
+    foreach (unmapped[n]) begin
+      apb_transfer(unmapped[n], 1'b0, 32'h0, rdata, error, aborted);
+      if (!error) test_fail("unmapped read without error");
+      apb_transfer(unmapped[n], 1'b1, 32'h1234, rdata, error, aborted);
+      if (!error) test_fail("unmapped write without error");
+    end
+    for (int n = 0; n < NUM_COUNTERS; n++) begin
+      apb_write(REG_LOADS_ACCEPTED + 12'(4 * n), 32'hFFFF_FFFF);
+      apb_read(REG_LOADS_ACCEPTED + 12'(4 * n) + 12'(n % 4), value);
+      if (value != 0) test_fail("counter not zero before any traffic");
+    end
+
+    fork
+      random_traffic(1200);
+      apb_background(5);
+    join
+    drain_all(tag_of(generator_next));
+    apb_write(REG_CTRL, 32'h0);
+    check_all_counters();
+    apb_write(REG_RETIRE_IGNORED, 32'h0);
+    apb_read(REG_RETIRE_IGNORED, value);
+    if (value != model.count_low[CNT_RETIRE_IGNORED]) fail("write to a counter changed it");
+    $display("apb: %0d transfers, %0d with apb_pslverr, longest wait %0d cycles", apb_transfers, apb_errors_seen,
+             worst_apb_wait);
+  endtask
+
+  // run control
+  initial begin
+    core_clk = 1'b0;
+    apb_clk = 1'b0;
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    core_period = 1.111;
+    apb_period = 10.0;
+    if ($value$plusargs("period_ns=%f", core_period)) begin
+    end
+    core_high_ps = $rtoi(core_period * 1000.0 + 0.5) / 2;
+    core_low_ps = $rtoi(core_period * 1000.0 + 0.5) - core_high_ps;
+    fork
+      forever begin
+        #(core_low_ps * 1ps);
+        core_clk = 1'b1;
+        #(core_high_ps * 1ps);
+        core_clk = 1'b0;
+      end
+      begin
+        // start the APB clock off the core grid, since the clocks are asynchronous
+        #3.7ns;
+        forever begin
+          apb_clk = 1'b1;
+          #(apb_period / 2.0);
+          apb_clk = 1'b0;
+          #(apb_period / 2.0);
+        end
+      end
+    join_none
+
+    test_name = "workload";
+    seed = 1;
+    errors = 0;
+    finished = 0;
+    drive = '0;
+    head_value = '0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    apb_done = 0;
+    apb_aborted = 0;
+    apb_done_rdata = '0;
+    apb_done_error = 0;
+    transfer_open = 0;
+    transfer_setup_time = 0;
+    transfer_setup_cycle = 0;
+    transfer_access = 0;
+    transfer_addr = '0;
+    transfer_write = 0;
+    transfer_wdata = '0;
+    worst_apb_wait = 0;
+    apb_transfers = 0;
+    apb_errors_seen = 0;
+    apb_reset_cut = 0;
+    apb_reset_either = 0;
+    ctrl_value = 1'b0;
+    ctrl_alternative = 1'b0;
+    ctrl_unknown = 0;
+    ctrl_write_pending = 0;
+    core_cycle = 0;
+    core_low_last = 0;
+    core_low_before = 0;
+    core_high_count = 0;
+    apb_low_last = 0;
+    apb_low_before = 0;
+    apb_high_count = 0;
+    measuring = 0;
+    window_first = 0;
+    window_last = 0;
+    window_loads = 0;
+    window_stores = 0;
+    window_forwards = 0;
+    window_violations = 0;
+    worst_verdict_latency = 0;
+    worst_forward_latency = 0;
+    worst_violation_latency = 0;
+    worst_store_latency = 0;
+    signature = '0;
+    signing = 0;
+    traffic_running = 0;
+    base_tag = '0;
+    generator_head = 0;
+    generator_next = 0;
+    for (int c = 0; c < HISTORY; c++) begin
+      for (int p = 0; p < NUM_STORES; p++) store_seen_at[c][p] = -1;
+    end
+    model = new();
+    clear_waiting();
+    if ($value$plusargs("test=%s", test_name)) begin
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    rng = new(seed);
+    apb_rng = new(seed + 1000);
+    set_profile(1);
+
+    // both resets from time zero, each at its minimum length
+    core_low_start.push_back(0.0);
+    core_low_end.push_back(NEVER);
+    fork
+      begin
+        #(core_reset_length());
+        set_core_reset(0);
+      end
+      begin
+        #(apb_reset_length());
+        set_apb_reset(0);
+      end
+    join
+    tick();
+    wait_core_ready();
+    apb_wait_ready();
+    tick();
+
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "directed": test_directed();
+      "flush": test_flush();
+      "filter": test_filter();
+      "reset": test_reset();
+      "handshake_core": test_handshake(0, 0);
+      "handshake_apb": test_handshake(1, 2);
+      "apb": test_apb();
+      "sweep": test_sweep();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    tick(12);
+    finished = 1;
+    $display("test %s seed %0d: %0d core cycles, %0d APB transfers, %0d cut by a core reset, %0d free to fail",
+             test_name, seed, core_cycle, apb_transfers, apb_reset_cut, apb_reset_either);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #200us;
+    $display("ERROR: watchdog expired in test %s", test_name);
+    $display("BENCH FAIL (watchdog)");
+    $finish;
+  end
+
+  // stop early once the errors pile up
+  always @(posedge core_clk) begin
+    if (errors > 20 && !finished) begin
+      finished = 1;
+      $display("BENCH FAIL (%0d errors)", errors);
+      $finish;
+    end
+  end
+
+endmodule
