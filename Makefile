@@ -91,8 +91,9 @@ early-top: $(TOP_DIR)/synth/lsq_top.v
 # design description and testbench
 bench: bench-top bench-bank
 
+# mutants are most of CI's time, so they take more jobs
 bench-top:
-	signoff run signoff/lsq_top.toml -D rev=$(REV) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI_DIR)/bench-top
+	signoff run signoff/lsq_top.toml -D rev=$(REV) -j 12 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench-top
 
 bench-bank:
 	signoff run signoff/lsq_bank.toml -D rev=$(REV) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI_DIR)/bench-bank
@@ -101,25 +102,38 @@ model:
 	$(MAKE) -C model
 
 # Every step runs, and CI fails at the end if any of them failed.
-CI_STEPS := bench-top bench-bank place-bank eqcheck-bank-placed early-bank early-top floorplan-check
+CI_STEPS := bench-top bench-bank place-bank eqcheck-bank-placed early-bank early-top floorplan-check own-checks-ci
 
 ci:
-	@failed=; \
+	@passed=0; failed=0; names=; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); names="$$names $$step"; fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
-	echo "ci: passed"
+	if [ -n "$$names" ]; then echo "ci: failed:$$names"; fi; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # Sign-off of both revisions. The top is made in a second pass, so that its
-# synthesis reads the partition's slow view instead of a black box.
+# synthesis reads the partition's slow view instead of a black box. Every
+# step runs, and the target fails at the end if any of them failed.
+OWN_CHECKS ?= own-checks
+
 signoff:
-	$(MAKE) signoff-rev REV=a
-	$(MAKE) signoff-rev REV=b
+	@failed=; \
+	for rev in a b; do \
+	  $(MAKE) --no-print-directory signoff-rev REV=$$rev || failed="$$failed $$rev"; \
+	done; \
+	$(MAKE) --no-print-directory $(OWN_CHECKS) || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: passed"
 
 signoff-rev:
-	$(MAKE) $(BANK_SIGNOFF_FILES) abstract-bank
-	signoff run signoff/lsq_bank.toml -D rev=$(REV) -j $(SIGNOFF_JOBS)
-	$(MAKE) $(TOP_SIGNOFF_FILES)
-	signoff run signoff/lsq_top.toml -D rev=$(REV) -j $(SIGNOFF_JOBS)
+	@failed=; \
+	$(MAKE) --no-print-directory $(BANK_SIGNOFF_FILES) abstract-bank || failed="$$failed layout-bank"; \
+	signoff run signoff/lsq_bank.toml -D rev=$(REV) -j $(SIGNOFF_JOBS) || failed="$$failed signoff-bank"; \
+	$(MAKE) --no-print-directory $(TOP_SIGNOFF_FILES) || failed="$$failed layout-top"; \
+	signoff run signoff/lsq_top.toml -D rev=$(REV) -j $(SIGNOFF_JOBS) || failed="$$failed signoff-top"; \
+	if [ -n "$$failed" ]; then echo "signoff-rev $(REV): failed:$$failed"; exit 1; fi
+include scripts/checks.mk
