@@ -33,8 +33,9 @@ latch) serves elsewhere.
 ``core_clk`` runs at the period given by ``+period_ns`` (1.111 ns unless
 given). ``apb_clk`` runs at 10 ns with its first rising edge at 3.7 ns, so
 the two clocks drift against each other through a run. Both resets are
-asserted at time zero and released after their minimum lengths. ``scan_en``,
-``test_mode`` and ``scan_in`` are held low.
+asserted at time zero and released after their minimum lengths. ``scan_en``
+and ``scan_in`` are held low, and ``test_mode`` is low except in one part of
+``+test=reset``.
 
 Core inputs change on the falling edge of ``core_clk``. Core outputs are
 sampled on the rising edge that ends their cycle. The APB master changes its
@@ -110,7 +111,8 @@ Checks
      - no violation caused by a store comes after that store's verdict
    * - reset cut
      - operations and ROB inputs of the cycle after ``core_rst_n`` is first
-       sampled high are not taken, those of the next cycle are
+       sampled high are not taken, those of the next cycle are; with
+       ``test_mode`` high, those of the cycle that ends at that edge are taken
    * - APB idle
      - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are zero outside the
        completing cycle, and during ``apb_rst_n`` from its second edge on
@@ -131,6 +133,11 @@ Checks
      - ``core_in_reset`` is high when ``core_rst_n`` is low from the start of
        the setup cycle to completion, and low when it has been high for two
        ``apb_clk`` cycles before the setup cycle
+   * - test mode
+     - with ``test_mode`` high, ``STATUS.core_in_reset`` equals the
+       ``core_rst_n`` pin at the edge that ends the setup cycle, and a
+       core-side transfer fails exactly when the pin is low at one of its
+       edges
    * - directed outcomes
      - each directed case also checks the model against the outcome written
        into the case, so that the model and the case agree before the design
@@ -175,7 +182,8 @@ The bench has twelve runs. The cycle counts are those of ``core_clk`` at
      - as seed 1 over eight banks and three sets, with frequent flushes
      - 3,100
    * - ``+test=directed``
-     - R1 for loads and stores, R3 in both orders and the violation side,
+     - the counterexamples of the protocol models (see below), R1 for loads
+       and stores, R3 in both orders and the violation side,
        port order on equal tags, R4 and an aliased store hiding the true
        older store, retire handles (a late handle naming a load, a handle in
        cycle R against loads of R-1 and R, a handle in the allocation cycle,
@@ -183,15 +191,19 @@ The bench has twelve runs. The cycle counts are those of ``core_clk`` at
        entries), the head passing a load against stores of H-1 and H, the
        two-store load and its cancelled entry, and two reports due in one
        cycle paired across every level of the resolver
-     - 960
+     - 1,200
    * - ``+test=flush``
      - R2 with handles lagging the head across the tag wrap and two flushes,
        R6 with a store, a load and another store in each cycle from F-8 to
        F+1 and reports due from F to F+9, a report whose tag is the flush
        tag, verdicts of flushed operations, and the drain of 20 flushed
        entries one a cycle, and in every bank and array the drain of entries
-       in two groups of the drain order
-     - 1,100
+       in two groups of the drain order; then, twice, every bank and array
+       holds both ways of two sets in group 0 and in every other group of
+       eight entries (even groups, then odd ones), one flush drains them
+       all, and loads to the first set and stores to the second set of
+       every group must find it full until its turn in the drain order
+     - 1,450
    * - ``+test=filter``
      - the filter clear against an allocation in the same cycle, sixteen
        loads saturating one pair of counters with one left live, the clear
@@ -209,8 +221,13 @@ The bench has twelve runs. The cycle counts are those of ``core_clk`` at
        ``STATUS`` and core-side transfers during it; ``apb_rst_n`` alone in
        mid-traffic, cutting a transfer, with a transfer tried during it and
        the first allowed transfer after it; both resets at their minimum
-       lengths in both orders and at once
-     - 2,900
+       lengths in both orders and at once; then, with ``test_mode`` high and
+       each pin driven on its clock's falling edge, a core reset whose
+       release cycle already takes a load, a store and a retire handle,
+       ``STATUS`` during and just after a core reset with a counter read in
+       the first cycle after it, and an APB reset followed by a transfer set
+       up in the next cycle
+     - 3,200
    * - ``+test=handshake_core``
      - ``core_rst_n`` at its minimum length asserted in each of 15
        ``apb_clk`` cycles from the start of a ``CTRL`` write, counter read or
@@ -232,6 +249,29 @@ The bench has twelve runs. The cycle counts are those of ``core_clk`` at
        stores to every load address that must find nothing to report, and a
        flush, with retire handles naming free entries in every cycle
      - 2,300
+
+Counterexamples of the protocol models
+--------------------------------------
+
+Each counterexample in Protocol models, Findings and tests, is a case of
+``+test=directed`` with the addresses, tags, masks and cycles given there,
+and the case checks the outcomes written in that table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counterexample
+     - Case
+   * - no full-set eviction, the three-load trace and the same with stores
+     - ``case_model_no_eviction``
+   * - no same-set arbitration, a load beside an older store to its set
+     - ``case_model_same_set``
+   * - filter clear losing the increment of an allocation
+     - ``case_model_filter_clear``
+   * - flush missing the operation of its own cycle
+     - ``case_model_flush_own_cycle``
+   * - entry freed before its decrement, read through ``FILTER_SKIPS``
+     - ``case_model_decrement``
 
 Coverage of the review findings
 -------------------------------
@@ -305,11 +345,12 @@ Results
 -------
 
 Every run passes on the RTL in Verilator and in the four-state simulator,
-from a zero start, from two random start states of ``lsq_top`` and from an
-all-ones start. The twelve runs take about 33 s together in Verilator on one
-thread. Sign-off's coverage check over the runs reaches 100% of lines and
-123 of 124 branches. The branch that is not reached is the ``test_mode``
-bypass of the reset synchronizer, because ``test_mode`` is held low.
+from a zero start and from two random start states of ``lsq_top``. The twelve
+runs take 10.2 s together in Verilator (one thread a run, built with
+``--binary``), from 0.3 s (``+test=directed``) to 2.1 s
+(``+test=handshake_apb``). Sign-off's coverage check over the runs reaches
+100% of lines (574) and of branches (124), the ``test_mode`` bypass of the
+reset synchronizer included.
 
 Each check was seen to fail on a bad input. Ten single changes to copies of
 the RTL (the resolver choosing the younger report, the drain taking the
@@ -322,11 +363,34 @@ watchdog and a lower wait-state bound were each reported as a failure.
 
 Sign-off's mutant check, run on ten of the runs before ``+test=sweep`` and
 the all-bank filter and drain cases existed, caught 21 of its 30 general
-mutants. Hand-made copies of the survivors that concern function (a second
-drain grant, a load entry that the head never frees, a retire decode fault on
-one entry, a set select fault on one set, and a filter clear that does not
-reach a saturated group) are caught by the runs as they now stand. The check
-has not been run again since.
+mutants. Of its nine survivors, ``+test=sweep`` catches the set select fault,
+both retire decode faults and the load entry that the head never frees. The
+drain order case of ``+test=flush`` catches the second group grant of the
+drain select, and the test mode case of ``+test=reset`` catches the APB reset
+synchronizer that ignores ``test_mode``. Run again with the twelve runs as
+they stand, the check caught 27 of 30 general mutants (at least 26) and 16 of
+20 in control logic (at least 14, two more proved equivalent).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Reason
+   * - entry row clock gate of a load row with ``CLK`` inverted
+     - the row takes the same values half a cycle early, and nothing reads
+       a free row in that half cycle
+   * - counter clock gate enable stuck at 1
+     - costs power only
+   * - one filter index bit of one load row inverted
+     - see `Not covered`_
+   * - two filter group gate enables stuck at 1 (control)
+     - cost power only, since a group whose gate opens without a change
+       holds its counters
+   * - ``dirty`` inverted in a filter group gate enable, and ``dirty``
+       cleared where it should be set (control)
+     - they change when a saturated group is cleared, which shows only in
+       ``FILTER_SKIPS``, and no run reaches a cycle in which the count
+       differs; not analysed further
 
 Readings of the specification
 -----------------------------
@@ -344,12 +408,19 @@ Where Interface leaves a choice, the testbench takes these readings.
   leaves ``CTRL`` at zero. One that is cut by ``apb_rst_n`` may or may not
   take effect, and the next read decides.
 - The 12 wait states bound every core-side transfer, failed ones included.
+- With ``test_mode`` high, a domain that follows its reset pin directly is
+  out of reset at the first edge of its clock that samples the pin high, so
+  the core takes the operations, ROB inputs and retire handles of the cycle
+  that ends at that edge, and the APB side serves a transfer set up in the
+  next cycle. The bench drives both pins on the falling edge of their own
+  clock while ``test_mode`` is high.
 
 Not covered
 -----------
 
-- Scan shift, ``test_mode`` and ``scan_en`` are held low, so the bypassed
-  synchronizers and the scan chains are not exercised here.
+- ``scan_en`` is held low, so the scan chains are not exercised here.
+  ``test_mode`` is high only in the test mode case of ``+test=reset``, with
+  both clocks running at their mission periods.
 - Only the sign-off ``core_clk`` period is run. The APB wait bound is not
   checked with ``core_clk`` near 100 MHz.
 - Tags are kept within the span of 512 that the core promises. Wider spans
@@ -357,9 +428,11 @@ Not covered
 - While a ``CTRL`` write is in flight, ``FILTER_SKIPS`` is checked against a
   range, not exactly.
 - A fault that only moves a freed entry's decrement to another counter of
-  one half changes ``FILTER_SKIPS`` only when the other half also misses, and
-  no run is built to find it. Faults in clock gate enables that only cost
-  power cannot be seen at the ports.
+  one half changes ``FILTER_SKIPS`` only when the other half of the lookup
+  is held above zero by another live entry, and no run is built to find
+  it. Faults in clock gate enables that only cost power cannot be seen at
+  the ports, and neither can an entry row clocked on the falling edge,
+  whose flops take the same values half a cycle early.
 - Gate-level runs, line and branch coverage and mutant runs are made by
   sign-off and are not part of the testbench.
 

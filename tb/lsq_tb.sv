@@ -18,6 +18,7 @@ module lsq_tb;
   logic apb_clk;
   logic core_rst_n;
   logic apb_rst_n;
+  logic test_mode;
   int core_high_ps;
   int core_low_ps;
 
@@ -67,7 +68,7 @@ module lsq_tb;
     .apb_clk         (apb_clk),
     .apb_rst_n       (apb_rst_n),
     .scan_en         (1'b0),
-    .test_mode       (1'b0),
+    .test_mode       (test_mode),
     .scan_in         ({NUM_SCAN_CHAINS{1'b0}}),
     .scan_out        (scan_out),
     .ldi0_valid      (drive.ld_valid[0]),
@@ -224,6 +225,12 @@ module lsq_tb;
     return ctrl_value ? FILTER_DISABLED : FILTER_ENABLED;
   endfunction
 
+  // with test_mode high the synchronizers are bypassed, and the core takes inputs from the first edge
+  // that samples core_rst_n high
+  function automatic int release_cycles();
+    return test_mode === 1'b1 ? 0 : 2;
+  endfunction
+
   // reference model and core-side monitor
   lsq_ref_model model;
   longint core_cycle;
@@ -376,10 +383,11 @@ module lsq_tb;
 
     if (low_now) begin
       model.reset_at(core_cycle);
+      model.not_taken(core_cycle);
       ctrl_value = 1'b0;
       ctrl_unknown = ctrl_write_pending;
       clear_waiting();
-    end else if (core_high_count < 2) begin
+    end else if (core_high_count < release_cycles()) begin
       model.not_taken(core_cycle);
       for (int p = 0; p < NUM_LOADS; p++) load_waiting[core_cycle % HISTORY][p] = 0;
       for (int p = 0; p < NUM_STORES; p++) store_waiting[core_cycle % HISTORY][p] = 0;
@@ -477,7 +485,12 @@ module lsq_tb;
         // STATUS follows the pin at once when it falls and two apb_clk edges after it rises
         if (offset == REG_STATUS) begin
           if (rdata[31:1] !== 0) fail($sformatf("APB STATUS read 0x%08h", rdata));
-          else if (core_low_throughout(transfer_setup_time - apb_period, done_time) && rdata[0] !== 1'b1)
+          else if (test_mode === 1'b1) begin
+            if (core_low_throughout(transfer_setup_time - 0.2, transfer_setup_time + 0.2) && rdata[0] !== 1'b1)
+              fail("APB STATUS.core_in_reset low in test mode while core_rst_n is low");
+            else if (!core_low_anywhere(transfer_setup_time - 0.2, transfer_setup_time + 0.2) && rdata[0] !== 1'b0)
+              fail("APB STATUS.core_in_reset high in test mode while core_rst_n is high");
+          end else if (core_low_throughout(transfer_setup_time - apb_period, done_time) && rdata[0] !== 1'b1)
             fail("APB STATUS.core_in_reset low while the core is held in reset");
           else if (!core_low_anywhere(transfer_setup_time - 3 * apb_period - 0.1, done_time) && rdata[0] !== 1'b0)
             fail("APB STATUS.core_in_reset high while the core is out of reset");
@@ -489,6 +502,10 @@ module lsq_tb;
     // core-side register: the outcome is fixed at the edge that starts the completing cycle
     must_fail = core_low_anywhere(transfer_setup_time - 2 * apb_period + 0.1, done_time - apb_period - 0.1);
     must_pass = !core_low_anywhere(transfer_setup_time - 3 * apb_period - 0.1, done_time - apb_period + 0.1);
+    if (test_mode === 1'b1) begin
+      must_fail = core_low_anywhere(transfer_setup_time + 0.2, done_time - apb_period - 0.2);
+      must_pass = !core_low_anywhere(transfer_setup_time - 0.2, done_time - apb_period + 0.2);
+    end
     if (transfer_access > APB_MAX_WAIT + 1)
       fail($sformatf("APB 0x%03h held apb_pready low for %0d cycles", transfer_addr, transfer_access - 1));
     if (transfer_access - 1 > worst_apb_wait) worst_apb_wait = transfer_access - 1;
@@ -723,6 +740,12 @@ module lsq_tb;
     if (model.count_low[n] != value || model.count_high[n] != value)
       test_fail($sformatf("%s: counter %0d is %0d to %0d, expected %0d", what, n, model.count_low[n],
                           model.count_high[n], value));
+  endfunction
+
+  function automatic void want_load_handle(longint cycle, int port, logic [15:0] handle, string what);
+    if (model.ld_handle[cycle % HISTORY][port] !== handle)
+      test_fail($sformatf("%s: load of cycle %0d port %0d got handle 0x%04h, expected 0x%04h", what, cycle, port,
+                          model.ld_handle[cycle % HISTORY][port], handle));
   endfunction
 
   function automatic logic [15:0] load_handle(longint cycle, int port);
@@ -1426,9 +1449,140 @@ module lsq_tb;
     next_case();
   endtask
 
+  // counterexamples of the protocol models; A and B lie in bank 0, set 0, and differ in bit 26
+  localparam logic [47:0] MODEL_A = 48'h0_0000_1000;
+  localparam logic [47:0] MODEL_B = 48'h0_0400_1000;
+
+  // no eviction: the oldest load finds both ways held by younger loads, then stores in their place
+  task automatic case_model_no_eviction();
+    longint first;
+    longint flushed;
+    logic [9:0] t;
+    for (int array = LOAD_ARRAY; array <= STORE_ARRAY; array++) begin
+      t = base_tag;
+      set_head(t + 10'd1);
+      first = now();
+      for (int k = 0; k < 3; k++) begin
+        logic [47:0] addr;
+        logic [9:0] tag_value;
+        logic [7:0] mask_value;
+        addr = k == 1 ? MODEL_B : MODEL_A;
+        tag_value = k == 2 ? t + 10'd1 : t + 10'(2 + k);
+        mask_value = k == 1 && array == LOAD_ARRAY ? 8'h03 : 8'h01;
+        if (array == LOAD_ARRAY) issue_load(0, addr, tag_value, mask_value);
+        else issue_store(0, addr, tag_value, mask_value, 64'(k + 1));
+        tick();
+      end
+      tick(10);
+      flushed = now();
+      issue_flush(t + 10'd3);
+      tick(2);
+      if (array == LOAD_ARRAY) issue_load(0, MODEL_A, t + 10'd1, 8'h01);
+      else issue_store(0, MODEL_A, t + 10'd1, 8'h01, 64'h4);
+      tick(10);
+      if (array == LOAD_ARRAY) begin
+        want_load(first, 0, ACCEPT, "no eviction: first younger load");
+        want_load_handle(first, 0, make_handle(0, LOAD_ARRAY, 0), "no eviction: first younger load");
+        want_load(first + 1, 0, ACCEPT, "no eviction: second younger load");
+        want_load_handle(first + 1, 0, make_handle(0, LOAD_ARRAY, 1), "no eviction: second younger load");
+        want_load(first + 2, 0, REPLAY_FULL, "no eviction: load at the head");
+        want_load(flushed + 2, 0, ACCEPT, "no eviction: load at the head after the flush");
+        want_load_handle(flushed + 2, 0, make_handle(0, LOAD_ARRAY, 1), "no eviction: load at the head after the flush");
+      end else begin
+        want_store(first, 0, ACCEPT, "no eviction: first younger store");
+        want_store(first + 1, 0, ACCEPT, "no eviction: second younger store");
+        want_store(first + 2, 0, REPLAY_FULL, "no eviction: store at the head");
+        want_store(flushed + 2, 0, ACCEPT, "no eviction: store at the head after the flush");
+        if (store_handle(flushed + 2, 0) !== make_handle(0, STORE_ARRAY, 1))
+          test_fail("no eviction: store at the head did not take way 1");
+      end
+      want_viol(first + 2 + STORE_LATENCY, 1, t + 10'd3, "no eviction: eviction report");
+      next_case();
+    end
+  endtask
+
+  // same-set arbitration, then the replayed load forwards
+  task automatic case_model_same_set();
+    longint first;
+    logic [9:0] t;
+    t = base_tag;
+    set_head(t + 10'd1);
+    issue_store(0, MODEL_A, t + 10'd1, 8'h01, 64'hA5A5_A5A5_A5A5_A5C3);
+    issue_load(0, MODEL_A, t + 10'd2, 8'h01);
+    first = now();
+    tick();
+    issue_load(0, MODEL_A, t + 10'd2, 8'h01);
+    tick(10);
+    want_store(first, 0, ACCEPT, "same set: store");
+    want_load(first, 0, REPLAY_BANK, "same set: load beside the store");
+    want_load(first + 1, 0, FORWARD, "same set: load again");
+    want_bytes(first + 1, 0, 8'h01, "same set: load again");
+    next_case();
+  endtask
+
+  // filter clear against the allocation of the first store into an empty array
+  task automatic case_model_filter_clear();
+    longint first;
+    logic [9:0] t;
+    t = base_tag;
+    set_head(t);
+    issue_store(0, MODEL_A, t, 8'h01, 64'h0000_0000_0000_005A);
+    first = now();
+    tick();
+    issue_load(0, MODEL_A, t + 10'd1, 8'h01);
+    tick(10);
+    want_store(first, 0, ACCEPT, "filter clear: store into an empty array");
+    want_load(first + 1, 0, FORWARD, "filter clear: load after the store");
+    want_bytes(first + 1, 0, 8'h01, "filter clear: load after the store");
+    next_case();
+  endtask
+
+  // a flush covers the load issued in its own cycle, so a later older store reports nothing
+  task automatic case_model_flush_own_cycle();
+    longint first;
+    logic [9:0] t;
+    t = base_tag;
+    set_head(t + 10'd3);
+    issue_load(0, MODEL_A, t + 10'd5, 8'h01);
+    issue_flush(t + 10'd5);
+    first = now();
+    tick(2);
+    issue_store(0, MODEL_A, t + 10'd4, 8'h01, 64'h0);
+    tick(10);
+    want_load(first, 0, ACCEPT, "flush in its own cycle: load");
+    want_store(first + 2, 0, ACCEPT, "flush in its own cycle: older store");
+    want_viol(first + 2 + STORE_LATENCY, 0, 0, "flush in its own cycle: no report");
+    next_case();
+  endtask
+
+  // the drained load is taken out of the filter before its entry is free, so the store skips its tag read
+  task automatic case_model_decrement();
+    longint unsigned skips;
+    logic [9:0] t;
+    logic [31:0] value;
+    t = base_tag;
+    set_head(t + 10'd1);
+    skips = model.count_low[CNT_FILTER_SKIPS];
+    issue_load(0, MODEL_A, t + 10'd1, 8'h01);
+    issue_flush(t + 10'd1);
+    tick(2);
+    issue_store(0, MODEL_A, t + 10'd2, 8'h01, 64'h0);
+    tick(12);
+    want_count(CNT_FILTER_SKIPS, skips + 2, "decrement before free: filter skips");
+    @(negedge apb_clk);
+    apb_read(REG_FILTER_SKIPS, value);
+    tick();
+    next_case();
+  endtask
+
   task automatic test_directed();
     base_tag = 10'd1000;
     set_head(base_tag);
+    case_model_no_eviction();
+    case_model_same_set();
+    case_model_filter_clear();
+    case_model_flush_own_cycle();
+    case_model_decrement();
     case_full_set_eviction();
     case_same_set();
     case_aliasing();
@@ -1591,6 +1745,80 @@ module lsq_tb;
     end
   endtask
 
+  // every bank and array fills both ways of two sets in every other group of eight entries (and group 0),
+  // and one flush drains them all; a load to the first set and a store to the second set of each group
+  // must find it full until its turn, which an extra grant past an empty group would break
+  task automatic case_drain_order(int parity);
+    longint flushed;
+    longint probe_cycle [2][64];
+    int group_list [$];
+    int group_set [$];
+    int sets;
+    int probes;
+    logic [9:0] t;
+    t = base_tag;
+    set_head(t);
+    for (int g = 0; g < 16; g++) begin
+      if (g == 0 || g % 2 == parity) group_list.push_back(g);
+    end
+    foreach (group_list[r]) begin
+      group_set.push_back(4 * group_list[r]);
+      group_set.push_back(4 * group_list[r] + 1);
+    end
+    sets = group_set.size();
+
+    // load n goes to bank n % 8, and stores start half way round the sets to keep away from the loads
+    for (int c = 0; c < 8 * sets; c++) begin
+      for (int p = 0; p < NUM_LOADS; p++) begin
+        if (NUM_LOADS * c + p < 16 * sets)
+          issue_load(p, address((NUM_LOADS * c + p) % 8, group_set[(NUM_LOADS * c + p) / 16], 1), t + 10'd20, 8'h01);
+      end
+      for (int p = 0; p < NUM_STORES; p++)
+        issue_store(p, address((NUM_STORES * c + p) % 8, group_set[((NUM_STORES * c + p) / 16 + sets / 2) % sets], 2),
+                    t + 10'd20, 8'h01, 64'(c));
+      tick();
+    end
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (model.count_state(b, LOAD_ARRAY, LIVE) != 2 * sets || model.count_state(b, STORE_ARRAY, LIVE) != 2 * sets)
+        test_fail($sformatf("drain order: bank %0d not filled", b));
+    end
+
+    issue_flush(t + 10'd20);
+    flushed = now();
+    tick(2);
+    probes = 8 * (group_list.size() - 1);
+    for (int n = 0; n < 64; n++) begin
+      probe_cycle[0][n] = -1;
+      probe_cycle[1][n] = -1;
+    end
+    for (int c = 0; c < probes / 2 + 2; c++) begin
+      for (int p = 0; p < NUM_LOADS; p++) begin
+        int n;
+        n = NUM_LOADS * c + p;
+        if (n < probes) begin
+          issue_load(p, address(n % 8, 4 * group_list[n / 8 + 1], 3), t + 10'd30, 8'h01);
+          probe_cycle[0][n] = now();
+        end
+      end
+      for (int p = 0; p < NUM_STORES; p++) begin
+        int n;
+        n = NUM_STORES * (c - 2) + p;
+        if (n >= 0 && n < probes) begin
+          issue_store(p, address((n + 4) % 8, 4 * group_list[n / 8 + 1] + 1, 3), t + 10'd30, 8'h01, 64'h0);
+          probe_cycle[1][n] = now();
+        end
+      end
+      tick();
+    end
+    tick(10);
+    for (int n = 0; n < probes; n++) begin
+      if (probe_cycle[0][n] < 0 || probe_cycle[1][n] < 0) test_fail("drain order: probe not sent");
+      want_load(probe_cycle[0][n], n % NUM_LOADS, REPLAY_FULL, "drain order: load to a set still draining");
+      want_store(probe_cycle[1][n], n % NUM_STORES, REPLAY_FULL, "drain order: store to a set still draining");
+    end
+    next_case();
+  endtask
+
   task automatic test_flush();
     base_tag = 10'd980;
     set_head(base_tag);
@@ -1598,6 +1826,8 @@ module lsq_tb;
     case_flush_stages();
     case_flush_drain();
     case_drain_groups();
+    case_drain_order(0);
+    case_drain_order(1);
     check_all_counters();
   endtask
 
@@ -2141,6 +2371,8 @@ module lsq_tb;
       end
     join
 
+    case_test_mode();
+
     // both at once
     random_traffic(50);
     traffic_running = 1;
@@ -2164,6 +2396,68 @@ module lsq_tb;
     random_traffic(100);
     drain_all(tag_of(generator_next));
     check_all_counters();
+  endtask
+
+  // test_mode high: each domain follows its reset pin from the next edge of its clock
+  task automatic case_test_mode();
+    logic [31:0] value;
+    longint issued;
+    logic [9:0] head_tag;
+    tick();
+    test_mode = 1'b1;
+    tick(4);
+
+    // core reset on the falling edge, and inputs of the cycle in which it rises are taken
+    head_tag = tag_of(generator_head);
+    set_head(head_tag);
+    set_core_reset(1);
+    tick($rtoi(core_reset_length() / core_period) + 1);
+    issue_load(0, address(1, 1, 1), head_tag, 8'h01);
+    tick();
+    set_core_reset(0);
+    issue_load(0, address(1, 1, 1), head_tag, 8'h01);
+    issue_store(1, address(2, 1, 1), head_tag + 10'd1, 8'h01, 64'h0);
+    issue_retire(0, make_handle(1, STORE_ARRAY, 2));
+    issued = now();
+    tick(10);
+    if (model.ld_taken[(issued - 1) % HISTORY] != 0) test_fail("test mode: load taken while core_rst_n was low");
+    want_load(issued, 0, ACCEPT, "test mode: load in the cycle of the release");
+    want_store(issued, 1, ACCEPT, "test mode: store in the cycle of the release");
+    want_count(CNT_RETIRE_IGNORED, 1, "test mode: retire handle in the cycle of the release");
+
+    // STATUS during the core reset and in the first APB cycle after it, then a counter read
+    fork
+      begin
+        set_core_reset(1);
+        tick(60);
+        set_core_reset(0);
+      end
+      begin
+        apb_wait(2);
+        apb_read(REG_STATUS, value);
+        if (value !== 32'h1) fail($sformatf("test mode: STATUS read 0x%08h while core_rst_n is low", value));
+        while (core_rst_n !== 1'b1) @(negedge apb_clk);
+        apb_read(REG_STATUS, value);
+        if (value !== 32'h0) fail($sformatf("test mode: STATUS read 0x%08h after core_rst_n rose", value));
+        apb_read(REG_LOADS_ACCEPTED, value);
+      end
+    join
+    tick(4);
+
+    // APB reset on the falling edge, and a transfer set up in the next cycle is served
+    @(negedge apb_clk);
+    set_apb_reset(1);
+    apb_wait($rtoi(apb_reset_length() / apb_period + 0.999));
+    set_apb_reset(0);
+    apb_wait(1);
+    apb_read(REG_ID, value);
+    if (value !== ID_VALUE) fail($sformatf("test mode: ID read 0x%08h in the cycle after the APB reset", value));
+    apb_read(REG_FORWARDS, value);
+
+    tick();
+    test_mode = 1'b0;
+    tick(4);
+    apb_wait_ready();
   endtask
 
   // the core traffic stops a few cycles before the release, so that the first access can be driven alone
@@ -2280,6 +2574,7 @@ module lsq_tb;
     apb_clk = 1'b0;
     core_rst_n = 1'b0;
     apb_rst_n = 1'b0;
+    test_mode = 1'b0;
     core_period = 1.111;
     apb_period = 10.0;
     if ($value$plusargs("period_ns=%f", core_period)) begin
