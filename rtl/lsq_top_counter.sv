@@ -8,10 +8,16 @@ module lsq_top_counter #(
   output logic [31:0]      count
 );
 
+  logic reset_q;
   logic enable;
   logic gated_clk;
 
-  assign enable = (|increment) || !rst_n;
+  // the gate's enable takes the reset from a register, because a reset that
+  // is asserted asynchronously must never reach the gate's latch directly
+  always_ff @(posedge clk)
+    reset_q <= !rst_n;
+
+  assign enable = (|increment) || reset_q;
 
   lsq_clock_gate u_clock_gate (
     .clk         (clk),

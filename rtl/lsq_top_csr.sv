@@ -206,9 +206,11 @@ module lsq_top_csr
         read_value = count[index];
   end
 
+  // no reset term in this enable: the holding register has no reset, and a
+  // value taken in reset only goes out with pslverr, as zero
   lsq_clock_gate u_hold_clock_gate (
     .clk         (clk),
-    .enable      (serve),
+    .enable      (request_sync && !acknowledge),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );
