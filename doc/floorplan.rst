@@ -217,6 +217,130 @@ lsq_top   apb_clk    68       46
 
 ``scan_en`` gets a buffer tree from the first repair of the design.
 
+Clock trees
+-----------
+
+Each level builds its own trees after detailed placement. Buffers are LVT
+(BUFx16f at the root, BUFx4, BUFx8 and BUFx12f below it) for a short
+insertion delay, and clusters hold at most 24 sinks within 20 um. The tree
+builder aims at 20 ps of skew and 50 ps of slew at SS, which keeps clock pins
+well under sign-off's 60 ps at TT. Clock wires are estimated on M5 (19 ohm/um)
+and routed on M4 and above. Once a tree is built, the constraints are read
+again with the tree's arrivals, so that every port budget counts from the
+mean arrival at the level's registers, and setup and hold are then repaired
+at SS and FF in one session.
+
+Partition
+~~~~~~~~~
+
+``core_clk`` enters at ``clk`` on the spine edge and reaches 10,584 flops,
+272 of them behind clock gates. The register files are taken off the clock
+net before the tree is built, because the builder would give them a tree of
+their own, clocked well before the flops. Each is then clocked by a BUFx8 of
+its own, placed at its pins and driven from the input net of the nearest leaf
+buffer that no clock gate feeds, so that it is clocked at the level of the
+flops around it. Its two clock pins load about 50 fF, which on a leaf net
+would slow the edge of that leaf's flops.
+
+Hold is repaired to a margin of 6 ps, because flat timing across both levels
+reads hold inside the partition 4 to 6 ps worse than the partition alone. The
+register file inputs need about 50 ps of hold at every corner, and the delay
+cells HB1xp67 to HB4xp67 are allowed for hold repair alone.
+
+============================================ ====================
+Item                                         Value
+============================================ ====================
+sinks                                        10,584 flops, 3 register files
+clock buffers, of them leaves                2,743, 1,947
+levels                                       11
+insertion delay (mean arrival), SS, TT, FF   309, 227, 180 ps
+skew by the builder, at placement            18.4 ps
+clock skew, SS (sign-off)                    26.8 ps
+port register skew, SS (sign-off)            11.6 ps
+largest clock pin slew, TT (sign-off)        27.2 ps
+hold buffers                                 5,456
+============================================ ====================
+
+Top
+~~~
+
+``core_clk`` enters at the centre of the north edge and reaches the eight
+partition clock pins and the top's 2,171 registers through 254 buffers in
+17 levels. ``apb_clk`` has a tree of its own, of four levels, which reaches
+the 49 registers of the APB unit. The builder balances a partition's pin against the latest register inside it,
+by the ``max_clock_tree_path`` of the partition's view, while the port
+budgets of both levels count from the mean arrival. The clock tree stage
+therefore puts BUFx2 delay cells before each partition's clock pin until the
+mean of the partition's registers (the pin's arrival plus the middle of the
+view's minimum and maximum clock tree path) lies within half a cell of the
+mean of the top's registers at SS.
+
+Hold is repaired to a margin of 2 ps, without delay cells, because a delay
+cell on a long wire from a partition slowed its edge to 290 ps.
+
+============================================ ====================
+Item                                         Value
+============================================ ====================
+core_clk insertion delay, SS, FF             544, 333 ps
+apb_clk insertion delay, SS, FF              117, 74 ps
+delay cells before each partition            one
+partition registers after the top's mean, SS 7 to 17 ps
+hold buffers                                 2,399
+============================================ ====================
+
+The top's registers wait about 540 ps at SS for the partitions' own 310 ps
+and the way to the farthest pin, so on-chip variation on the top's tree
+takes about 60 ps from every path between registers whose branches part
+near the root.
+
+Routing
+-------
+
+The partition routes signals on M2 to M5 and the top on M2 to M7. The
+partition's abstract blocks M1 to M5 over its whole area, so the top crosses
+the partitions on M6 and M7 and reaches their pins from the spine. Global
+routing capacity is cut by 25% on every layer, and the global route stage
+stops on any overflow. Setup and hold are then repaired on the global routes
+in rounds, each timing the routes that the previous one changed: one round
+for the partition and three for the top, whose long wires over the
+partitions also have their slews kept 30% under their limits. Detailed
+routing starts only when setup at SS is within 30 ps (partition) or 50 ps
+(top) of met, leaving out paths from ``scan_en`` and ``test_mode``, which
+every sign-off mode holds constant. Fill and decaps of each threshold voltage
+fill the rows before detailed routing. The kit's technology LEF has no
+antenna rules, so the antenna check counts none.
+
+After detailed routing, the ECO stage reads sign-off's extraction of the
+routed layout at SS and FF, puts a buffer back in front of any input port
+that a repair joined to logic, repairs setup, and repairs hold only at the
+endpoints under its margin (6 ps in the partition, 20 ps at the top). New and
+resized cells are legalized around the locked old ones, and the changed nets
+are routed again. The top's margin is wider because sign-off times each
+corner in a session of its own, where the reference pin of the port budgets
+at FF arrives earlier than the one that SS and FF choose together in the
+flow, and the top's input ports read about 15 ps worse there.
+
+The final stage writes the database, DEF, netlist, SPEF and constraints of
+the level, and the GDS is streamed from the final DEF with the kit's cell
+layouts and, at the top, the partition's GDS. The register files have no
+layout and stay empty cells, as sign-off takes them. Pins are written on
+datatype 251 of their metal, as the kit's layer map gives them, with their
+labels on datatype 2.
+
+========================== ============ ============
+Item                       Partition    Top
+========================== ============ ============
+global route overflow      0            0
+router violations          0            0
+wire length                315,506 um   TOPWIRE
+setup slack, SS            +35.6 ps     TOPSETUP
+hold slack, FF             +7.9 ps      TOPHOLD
+placed cells               46,393       TOPCELLS
+========================== ============ ============
+
+Setup and hold are from sign-off's extraction. Paths at the register files
+rest on their typical-only views with the 10% derate, so they are estimates.
+
 Results at placement
 --------------------
 

@@ -5,11 +5,11 @@ source $flow_dir/checks.tcl
 set corner $::env(CORNER)
 read_physical
 read_timing $corner
-read_db $results/6_place_detail.odb
+read_db $results/final/$design.odb
 set stage abstract_$corner
-source $flow_dir/timing.tcl
+source $flow_dir/timing_tree.tcl
+read_spef $results/final/$design.spef
 
-estimate_parasitics -placement
 file mkdir $::env(ABSTRACT_DIR)
 write_timing_model -library_name ${design}_$corner $::env(ABSTRACT_DIR)/${design}_$corner.lib
 if {$corner eq "slow"} {

@@ -27,10 +27,10 @@ place-bank: $(BANK_PLACED_DEF) $(BANK_PLACED_NETLIST)
 abstract-bank: $(BANK_ABSTRACT_FILES)
 place-top: $(TOP_PLACED_DEF)
 
-# $(call flow_stage,level,folder,stage,script,previous stage)
+# $(call flow_stage,level,folder,stage,script,previous stage,further inputs)
 define flow_stage
 $(2)/$(3).sha256: FORCE $(if $(5),$(2)/$(5).sha256,$$($(1)_NETLIST) $(if $(filter lsq_top,$(1)),$(BANK_ABSTRACT_FILES)))
-	$$(call stamp,$(FLOW_COMMON) flow/$(4).tcl $$($(1)_INPUTS) $(if $(5),$(2)/$(5).sha256,$$($(1)_NETLIST)),$(REV))
+	$$(call stamp,$(FLOW_COMMON) $(6) flow/$(4).tcl $$($(1)_INPUTS) $(if $(5),$(2)/$(5).sha256,$$($(1)_NETLIST)),$(REV))
 
 $(2)/$(3).odb: $(2)/$(3).sha256 | $(if $(5),$(2)/$(5).odb,$$($(1)_NETLIST))
 	@rm -f $$@
@@ -55,11 +55,71 @@ endef
 $(eval $(call flow_level,lsq_bank,$(BANK_DIR)))
 $(eval $(call flow_level,lsq_top,$(TOP_DIR)))
 
-# the partition's abstract, each corner in a session of its own, from the SDC without driving cells
-$(BANK_ABSTRACT)/views.sha256: FORCE $(BANK_DIR)/6_place_detail.sha256
-	$(call stamp,$(FLOW_COMMON) flow/abstract.tcl $(lsq_bank_INPUTS) $(BANK_DIR)/6_place_detail.sha256,$(REV))
+# clock tree, routing and the ECO on the routed database
+ROUTE_COMMON := flow/timing_tree.tcl flow/corners.tcl flow/routing.tcl $(FLOW_HOOKS)
+lsq_bank_DESIGN := designs/lsq_bank.json
+lsq_top_DESIGN := design.json
 
-$(BANK_ABSTRACT)/lsq_bank_%.lib: $(BANK_ABSTRACT)/views.sha256 | $(BANK_DIR)/6_place_detail.odb
+# $(call route_level,level,folder)
+define route_level
+$(call flow_stage,$(1),$(2),7_cts,cts,6_place_detail,$(ROUTE_COMMON))
+$(call flow_stage,$(1),$(2),8_route_global,route_global,7_cts,$(ROUTE_COMMON))
+$(call flow_stage,$(1),$(2),9_route_detail,route_detail,8_route_global,$(ROUTE_COMMON))
+$(call flow_stage,$(1),$(2),10_eco,eco,9_route_detail,$(ROUTE_COMMON) $(2)/eco/parasitics.sha256)
+$(2)/9_route_detail.v $(2)/10_eco.v: $(2)/%.v: $(2)/%.odb
+
+# sign-off's own extraction of the routed layout, which the ECO reads
+$(2)/eco/parasitics.sha256: FORCE $(2)/9_route_detail.sha256
+	$$(call stamp,$(2)/9_route_detail.sha256 signoff/$(1).toml signoff/$(1).limits.toml $$($(1)_DESIGN),$(REV))
+
+# Every corner's item must pass. The verdict alone is not read, because a
+# pending row of the check fails the run even where the extraction is sound.
+$(2)/eco/parasitics.done: $(2)/eco/parasitics.sha256 | $(2)/9_route_detail.odb $(2)/synth/$(1).v
+	rm -rf $(2)/eco/signoff
+	signoff run signoff/$(1).toml -D rev=$(REV) -D layout=9_route_detail -j $(SIGNOFF_JOBS) \
+		--only parasitics --out $(2)/eco/signoff > $(2)/eco/signoff.log 2>&1 || true
+	python3 -c 'import json, sys; items = json.load(open(sys.argv[1]))["checks"]["parasitics"]["items"]; \
+		corners = [i for i in items if not i["name"].startswith("pending")]; \
+		sys.exit(0 if corners and all(i["status"] == "pass" for i in corners) else "extraction failed: " + "; ".join(i["text"] for i in corners))' \
+		$(2)/eco/signoff/report.json || { tail -n 20 $(2)/eco/signoff.log; exit 1; }
+	ls $(2)/eco/signoff/parasitics/*.spef
+	touch $$@
+
+$(2)/10_eco.sha256: $(2)/eco/parasitics.sha256
+$(2)/10_eco.odb: | $(2)/eco/parasitics.done
+
+# the final views: database, DEF, netlist, parasitics, constraints and GDS
+$(2)/final.sha256: FORCE $(2)/10_eco.sha256
+	$$(call stamp,$(FLOW_COMMON) $(ROUTE_COMMON) flow/finish.tcl flow/gds.py $$($(1)_INPUTS) $(2)/10_eco.sha256,$(REV))
+
+$(2)/final/$(1).def: $(2)/final.sha256 | $(2)/10_eco.odb
+	@rm -f $$@
+	LEVEL=$(1) REV=$(REV) RESULTS=$(2) SDC=constraints/$(1).sdc ABSTRACT_DIR=$(BANK_ABSTRACT) \
+	$$(call pnr,flow/finish.tcl,$(2)/11_finish.log) > /dev/null \
+	|| { grep -E '^(\[ERROR|Error)' -A 20 $(2)/11_finish.log | head -n 40; exit 1; }
+
+$(2)/final/$(1).v $(2)/final/$(1).spef $(2)/final/$(1).sdc: $(2)/final/$(1).def
+
+$(2)/final/$(1).gds: $(2)/final/$(1).def $(if $(filter lsq_top,$(1)),$(BANK_DIR)/final/lsq_bank.gds)
+	@rm -f $$@
+	klayout -zz -r flow/gds.py -rd def=$$< -rd out=$$@ -rd level=$(1) -rd macro_gds='$$(filter %.gds,$$(wordlist 2,9,$$^))' \
+		-rd abstract_dir=$(BANK_ABSTRACT) > $(2)/final/gds.log 2>&1 || { tail -n 20 $(2)/final/gds.log; exit 1; }
+endef
+
+$(eval $(call route_level,lsq_bank,$(BANK_DIR)))
+$(eval $(call route_level,lsq_top,$(TOP_DIR)))
+
+.PHONY: route-bank route-top final-bank final-top
+route-bank: $(BANK_DIR)/9_route_detail.def
+route-top: $(TOP_DIR)/9_route_detail.def
+final-bank: $(BANK_DIR)/final/lsq_bank.def $(BANK_DIR)/final/lsq_bank.gds
+final-top: $(TOP_DIR)/final/lsq_top.def $(TOP_DIR)/final/lsq_top.gds
+
+# the routed partition's abstract, each corner in a session of its own, from the SDC without driving cells
+$(BANK_ABSTRACT)/views.sha256: FORCE $(BANK_DIR)/final.sha256
+	$(call stamp,$(FLOW_COMMON) flow/timing_tree.tcl flow/abstract.tcl $(lsq_bank_INPUTS) $(BANK_DIR)/final.sha256,$(REV))
+
+$(BANK_ABSTRACT)/lsq_bank_%.lib: $(BANK_ABSTRACT)/views.sha256 | $(BANK_DIR)/final/lsq_bank.def
 	@rm -f $@
 	LEVEL=lsq_bank REV=$(REV) RESULTS=$(BANK_DIR) SDC=constraints/lsq_bank.sdc CORNER=$* VIEW_SDC=1 \
 	ABSTRACT_DIR=$(BANK_ABSTRACT) $(call pnr,flow/abstract.tcl,$(BANK_ABSTRACT)/$*.log) > /dev/null \

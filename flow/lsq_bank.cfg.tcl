@@ -67,3 +67,45 @@ set sdc_mode merged
 set place_density 0.62
 set cell_padding 1
 set setup_margin 0
+
+# clock tree, on LVT buffers for a short insertion delay
+set repair_corners {slow fast}
+set macro_clock_pins {rclk wclk}
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+set block_clock_pins {}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_cluster_size 24
+set cts_cluster_diameter 20
+set cts_max_skew 20
+set cts_max_slew 50
+# hold margin kept for flat timing, which reads 4 to 6 ps worse inside the partition
+set hold_margin 6
+set hold_buffer_percent 20
+# Hold repair may use the delay cells, which the *xp* pattern above bars,
+# because the port paths need about 50 ps each at the fast corner.
+set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# global route
+set min_clock_routing_layer M4
+set routing_adjustment 0.25
+set route_repair_rounds 1
+set repair_slew_margin 0
+set detail_route_least_slack -30
+set mode_constant_ports {scan_en}
+
+# detailed route
+# every row needs fill of its own threshold voltage
+set fill_cells {}
+foreach vt $vt_flavors {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+set detail_route_iterations 64
+set detail_route_seconds 3000
+
+# ECO on the routed database, timed by sign-off's extraction of each corner
+set signoff_corners {slow SS fast FF}
+set port_buffer_cell BUFx3_ASAP7_75t_SL
+set eco_hold_margin 6

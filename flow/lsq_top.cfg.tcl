@@ -81,3 +81,53 @@ set sdc_mode merged
 set place_density 0.6
 set cell_padding 1
 set setup_margin 0
+
+# clock tree, on LVT buffers
+set repair_corners {slow fast}
+set macro_clock_pins {}
+# delay cells before the partitions' clock pins, to balance their registers' mean with the top's
+set block_clock_pins {lsq_bank clk}
+set block_clock_delay_cell BUFx2_ASAP7_75t_R
+set block_clock_delay_step 15
+set block_clock_delay_limit 12
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_cluster_size 24
+set cts_cluster_diameter 20
+set cts_max_skew 20
+set cts_max_slew 50
+set hold_margin 2
+set hold_buffer_percent 20
+# No delay cells for hold: their weak output on a long wire to the verdict
+# registers cost 150 ps of setup once the wires were routed.
+set hold_delay_cells {}
+
+# global route, over the partitions on M6 and M7 only
+set min_clock_routing_layer M4
+set routing_adjustment 0.25
+set route_repair_rounds 3
+# slews kept well under the limits, because slow edges on the long wires
+# over the partitions cost more than the buffers that sharpen them
+set repair_slew_margin 30
+set detail_route_least_slack -30
+set mode_constant_ports {scan_en test_mode}
+
+# detailed route
+# every row needs fill of its own threshold voltage
+set fill_cells {}
+foreach vt $vt_flavors {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+set detail_route_iterations 64
+set detail_route_seconds 3000
+
+# ECO on the routed database, timed by sign-off's extraction of each corner
+set signoff_corners {slow SS fast FF}
+set port_buffer_cell BUFx3_ASAP7_75t_SL
+# Sign-off times each corner alone, and its reference pin for the port
+# budgets at FF arrives earlier than the one that SS and FF choose together
+# here, so the top's input ports read 15 ps better in the flow than at
+# sign-off. The ECO repairs hold to 20 ps, which covers that.
+set eco_hold_margin 20

@@ -7,3 +7,17 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 003-resynthesis,lsq_bank BLOOM_COUNTERS=128,synthesis,1,,,,,6663.2,34408,4138729 and work tree
 003-resynthesis,lsq_bank BLOOM_COUNTERS=512,synthesis,2,,,,,9660.4,55929,4138729 and work tree
 003-resynthesis,lsq_top with the partition's slow view,synthesis,-3102,,,,,1134.3,7515,4138729 and work tree
+004-bank-route,lsq_bank first routed run,signoff,19.7,0,8.0,0,0,7750.7,46283,87f01fa and work tree
+004-bank-route,lsq_bank register file clock buffers and port buffers,signoff,34.0,0,7.9,0,0,7687.8,46392,87f01fa and work tree
+004-bank-route,lsq_bank port buffer restored by the ECO,signoff,35.6,0,7.9,0,0,7687.9,46393,87f01fa and work tree
+005-top-route,lsq_top partitions balanced to their latest register,global route,-114.9,-12904.3,1.6,0,,3491.6,29434,87f01fa and work tree
+005-top-route,lsq_top delay cells at the partition clock pins,global route,-154.1,-4674.7,8.0,0,,3475.6,28820,87f01fa and work tree
+005-top-route,lsq_top without hold delay cells,global route,,,,GRT-0232,,,,87f01fa and work tree
+005-top-route,lsq_top without crosstalk buffering (trial),global route,-31.9,-464.9,5.9,0,,,21620,87f01fa and work tree
+005-top-route,lsq_top port buffers kept at every pin,global route,-117.9,,12.7,0,,,22074,87f01fa and work tree
+005-top-route,lsq_top high effort and 30% slew margin (trial),global route,-48.7,,10.1,0,,,22117,87f01fa and work tree
+005-top-route,lsq_top second partition views and one repair round,global route,-52.5,,14.1,0,,,21410,87f01fa and work tree
+005-top-route,lsq_top second partition views and three repair rounds,detailed route,-0.9,0,14.6,0,0,,,87f01fa and work tree
+005-top-route,lsq_top third partition views,global route,15.5,0,14.0,0,,2481.5,18646,87f01fa and work tree
+005-top-route,lsq_top third partition views,eco,48.0,0,11.7,0,0,,,87f01fa and work tree
+006-eco-trial,lsq_bank copy with a 14 ps hold margin,eco,24.0,0,13.3,0,0,,,87f01fa and work tree

@@ -4,10 +4,12 @@ design = "designs/lsq_bank.json"
 
 [vars]
 rev = "a"
+# the ECO reads this level's extraction of its routed database before the final one exists
+layout = "final/lsq_bank"
 
 [files]
 synth = "build/lsq_bank/$rev/synth/lsq_bank.v"
-def = "build/lsq_bank/$rev/final/lsq_bank.def"
+def = "build/lsq_bank/$rev/$layout.def"
 gds = "build/lsq_bank/$rev/final/lsq_bank.gds"
 
 [[mode]]

@@ -1,0 +1,130 @@
+source [file dirname [info script]]/setup.tcl
+source $flow_dir/checks.tcl
+source $flow_dir/report.tcl
+source $flow_dir/corners.tcl
+source $flow_dir/routing.tcl
+
+read_physical
+read_corners $repair_corners
+read_db $results/9_route_detail.odb
+if {[info exists ::env(FLOW_HOOKS)]} {
+  source $::env(FLOW_HOOKS)
+}
+set stage 10_eco
+source $flow_dir/timing_tree.tcl
+
+# sign-off's extraction of the routed layout, corner by corner
+foreach {corner signoff_corner} $signoff_corners {
+  read_spef -corner $corner $results/eco/signoff/parasitics/$signoff_corner.spef
+}
+file delete $results/${stage}_before.figures
+report_corners ${stage}_before $repair_corners
+
+# endpoints under the repair margins, leaving out paths from ports that every sign-off mode holds constant
+proc misses {side margin} {
+  global mode_constant_ports
+  set count 0
+  foreach path [find_timing_paths -path_delay $side -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+    if {[get_full_name [get_property $path startpoint]] ni $mode_constant_ports} {
+      incr count
+    }
+  }
+  return $count
+}
+set setup_misses [misses max $setup_margin]
+set hold_misses [misses min $eco_hold_margin]
+puts "$stage: $setup_misses setup and $hold_misses hold endpoints miss before the ECO"
+
+# inputs that a repair joined to logic beside their buffer
+set block [ord::get_db_block]
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] eq $clock_port} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend unbuffered [$net getName]
+      break
+    }
+  }
+}
+puts "$stage: [llength $unbuffered] input ports reach logic without a buffer"
+
+if {$setup_misses + $hold_misses + [llength $unbuffered] == 0} {
+  # nothing to mend, so the routed database goes on as it is
+  set antenna_violations [check_antennas -report_file $results/$stage.antenna.rpt]
+  detailed_route -check_only -output_drc $results/$stage.drc.rpt -verbose 0
+} else {
+  # cells that stay are locked while the new ones find places
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set before [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  foreach name $unbuffered {
+    insert_buffer -net $name -buffer_cell $port_buffer_cell -buffer_name eco_port_buffer -net_name eco_port_net
+  }
+  repair_timing -setup -setup_margin $setup_margin
+  if {[llength $hold_delay_cells]} {
+    unset_dont_use $hold_delay_cells
+  }
+  # only endpoints under the margin, so that the routed layout changes little
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent -hold_missed_only
+  set_dont_use $dont_use_cells
+  set locked {}
+  dict for {name master} $before {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # new and resized cells lose their wires, and the router mends them
+  set touched 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr touched
+      }
+    }
+  }
+  puts "$stage: wires of $touched nets removed"
+  global_route -end_incremental -congestion_report_file $results/$stage.congestion.rpt
+
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  check_supplies
+  detailed_route -output_drc $results/$stage.drc.rpt -droute_end_iter $detail_route_iterations \
+    -droute_time_limit $detail_route_seconds -verbose 1
+  set antenna_violations [check_antennas -report_file $results/$stage.antenna.rpt]
+}
+puts "$stage: antenna violations $antenna_violations"
+
+write_db $results/$stage.odb
+write_def $results/$stage.def
+write_verilog -remove_cells [list $tap_master {*}$fill_cells] $results/$stage.v
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/$stage.spef
+read_corner_spef $repair_corners $results/$stage.spef
+report_stage $stage
+report_corners $stage $repair_corners
+report_routing $stage $results/$stage.drc.rpt $antenna_violations

@@ -1,0 +1,61 @@
+# constraints once the tree is built, so that port budgets count from the mean clock arrival
+set ::clock_tree_built 1
+set ::SIGNOFF_MODE $sdc_mode
+log_begin $results/$stage.sdc.log
+read_sdc $::env(SDC)
+log_end
+
+# An input port that drives nothing is listed as an unconstrained endpoint
+# once its delay names a reference pin, though no path starts there, so such
+# ports are counted and left out. Every other gap stops the stage.
+proc check_constraints_built {sdc_log} {
+  set log [open $sdc_log]
+  set text [read $log]
+  close $log
+  set unmatched [regexp -all -inline -line {^.*(?:not found|matches nothing|no objects).*$} $text]
+  if {[llength $unmatched]} {
+    error "constraints that match nothing:\n[join $unmatched \n]"
+  }
+  with_output_to_variable report {
+    check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
+  }
+  set block [ord::get_db_block]
+  set gaps {}
+  set unloaded {}
+  set listing ""
+  foreach line [split $report \n] {
+    if {[regexp {^Warning: There (?:is|are) \d+ unconstrained endpoints?} $line]} {
+      set listing endpoints
+      continue
+    }
+    if {[regexp {^Warning: } $line]} {
+      set listing other
+      lappend gaps $line
+      continue
+    }
+    if {$listing ne "endpoints" || ![regexp {^\s+(\S+)$} $line -> name]} {
+      continue
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" \
+      && ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} {
+      lappend unloaded $name
+    } else {
+      lappend gaps "unconstrained endpoint $name"
+    }
+  }
+  if {[llength $gaps]} {
+    error "constraint gaps:\n[join $gaps \n]"
+  }
+  if {[llength $unloaded]} {
+    puts "constraints: [llength $unloaded] input ports drive nothing, such as [lindex $unloaded 0]"
+  }
+  puts "constraints: every endpoint constrained, every object matched"
+}
+check_constraints_built $results/$stage.sdc.log
+
+source $platform/setRC.tcl
+# the platform's clock wire is 51 ohm/um, M5's is 19
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
