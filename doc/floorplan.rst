@@ -13,11 +13,9 @@ revisions use the same partition layout.
 
 Every size below is computed by the floorplan script from the netlist or from
 the partition's abstract, so that it follows the design. The figures are those
-of the first placement of both levels (``make place-bank place-top`` for
-revisions a and b), from a trial partition netlist of 41,160 cells with
-``BLOOM_COUNTERS`` = 256 and a top netlist of 7,515 cells. The RTL now sets
-``BLOOM_COUNTERS`` to 128, so the partition and the outline derived from it will
-shrink at the next run.
+of the floorplan of revision a (``make place-bank place-top``) from the
+partition netlist with ``BLOOM_COUNTERS`` = 128 (34,406 cells) and the top
+netlist of 7,469 cells.
 
 Partition
 ---------
@@ -34,16 +32,16 @@ for DFFHQNx1). Taps are estimated as two end caps a row and one tap for every
 =========================================== ===============
 Item                                        Value
 =========================================== ===============
-standard cells, scan flops counted          7,758.0 um2
+standard cells, scan flops counted          6,701.0 um2
 register files (two 64x64, one 128x64)      749.1 um2
-taps, estimated                             64.7 um2
-core at 52%                                 16,484 um2
+taps, estimated                             60.1 um2
+core at 52%                                 14,442 um2
 core, height over width                     0.85
-die height, on a 2.16 um step               120.960 um
-die width, on a 0.432 um step               138.672 um
-core                                        137.808 x 119.880 um
+die height, on a 2.16 um step               112.320 um
+die width, on a 0.432 um step               130.896 um
+core                                        130.032 x 111.240 um
 core margins, x and y                       0.432 um, 0.540 um
-measured start utilization                  51.84%
+measured start utilization                  51.86%
 =========================================== ===============
 
 The height step of 2.16 um holds a whole number of rows (0.27 um) and of M4
@@ -123,30 +121,30 @@ revision a's height. Revision a's width is 2.2 times its height.
 ==================================== ==================================== ============
 Item                                 Rule                                 Value
 ==================================== ==================================== ============
-partition                            from its abstract                    138.672 x 120.960 um
+partition                            from its abstract                    130.896 x 112.320 um
 spine                                at most 12 um                        11.880 um
 channels between partitions          at most 12 um                        11.664 um
 core margin                                                               2.160 um
-revision b height                    2 x 120.96 + 11.88 + 12 + 2 x 2.16,  276.480 um
+revision b height                    2 x 112.32 + 11.88 + 12 + 2 x 2.16,  259.200 um
                                      rounded up to 8.64 um
 north strip                          what the rounding leaves             18.360 um
-cut (south strip of revision a)      at least 276.48 / 9, on 8.64 um      34.560 um
-revision a height                                                         311.040 um
-width                                2.2 x 311.04, on a 1.728 um step     684.288 um
-west and east columns                the rest, 60% to the west            53.568, 36.720 um
+cut (south strip of revision a)      at least 259.2 / 9, on 8.64 um       34.560 um
+revision a height                                                         293.760 um
+width                                2.2 x 293.76, on a 1.728 um step     646.272 um
+west and east columns                the rest, 60% to the west            50.112, 33.264 um
 ==================================== ==================================== ============
 
-Revision b's die runs from y = 34.56 um to 311.04 um in revision a's
+Revision b's die runs from y = 34.56 um to 293.76 um in revision a's
 coordinates, so every partition, and every pin on the north, east and west
-edges, has the same coordinates in both revisions. The cut is 11.1% of
+edges, has the same coordinates in both revisions. The cut is 11.8% of
 revision a's height.
 
 Partitions
 ~~~~~~~~~~
 
-``u_bankN`` of bank N is found by name and placed at x = 55.728 + (N mod 4) x
-150.336 um. The south row (banks 0 to 3) is R0 at y = 36.72 um, with its pin
-edge on the north side. The north row (banks 4 to 7) is MX at y = 169.56 um,
+``u_bankN`` of bank N is found by name and placed at x = 52.272 + (N mod 4) x
+142.56 um. The south row (banks 0 to 3) is R0 at y = 36.72 um, with its pin
+edge on the north side. The north row (banks 4 to 7) is MX at y = 160.92 um,
 with its pin edge on the south side. Each keeps 1.08 um free of the top's rows.
 
 Pins
@@ -159,19 +157,19 @@ upper 90% of revision a's side edges. Each edge keeps 4.32 um free at its ends.
 ===== ================================================ ===== ============ ===========
 Edge  Ports                                            Pins  Stretch (um) Pitch (um)
 ===== ================================================ ===== ============ ===========
-west  ``sti*``, ``stv*``, ``ldv*``, ``ldi*``, south to 563   267.84 of    0.476
-      north                                                  311.04
-east  ``fwd*``                                         219   267.84 of    1.223
-                                                             311.04
-north ``rob_*``, ``core_rst_n``, ``viol_*``,           102   675.65 of    6.624
-      ``core_clk`` at the centre                             684.29
-south ``apb_*``, ``test_mode``, ``scan_en``,           223   675.65 of    3.030
-      ``scan_in``, ``scan_out``                              684.29
+west  ``sti*``, ``stv*``, ``ldv*``, ``ldi*``, south to 563   250.56 of    0.446
+      north                                                  293.76
+east  ``fwd*``                                         219   250.56 of    1.149
+                                                             293.76
+north ``rob_*``, ``core_rst_n``, ``viol_*``,           102   637.63 of    6.313
+      ``core_clk`` at the centre                             646.27
+south ``apb_*``, ``test_mode``, ``scan_en``,           223   637.63 of    2.872
+      ``scan_in``, ``scan_out``                              646.27
 ===== ================================================ ===== ============ ===========
 
 On the west edge each layer takes every other pin, so pins of one layer are
-0.952 um apart, about 20 M4 or 15 M6 tracks. ``core_clk`` enters at the centre
-of the north edge (x = 342.156 um). In revision b the south pins keep their x
+0.892 um apart, about 18 M4 or 14 M6 tracks. ``core_clk`` enters at the centre
+of the north edge (x = 323.148 um). In revision b the south pins keep their x
 and order and move up to the new south edge.
 
 Power grid
@@ -265,8 +263,8 @@ Top
 ~~~
 
 ``core_clk`` enters at the centre of the north edge and reaches the eight
-partition clock pins and the top's 2,171 registers through 254 buffers in
-17 levels. ``apb_clk`` has a tree of its own, of four levels, which reaches
+partition clock pins and the top's 2,180 registers through 258 buffers in
+15 levels. ``apb_clk`` has a tree of its own, of four levels, which reaches
 the 49 registers of the APB unit. The builder balances a partition's pin against the latest register inside it,
 by the ``max_clock_tree_path`` of the partition's view, while the port
 budgets of both levels count from the mean arrival. The clock tree stage
@@ -281,14 +279,14 @@ cell on a long wire from a partition slowed its edge to 290 ps.
 ============================================ ====================
 Item                                         Value
 ============================================ ====================
-core_clk insertion delay, SS, FF             544, 333 ps
-apb_clk insertion delay, SS, FF              117, 74 ps
+core_clk insertion delay, SS, FF             563, 329 ps
+apb_clk insertion delay, SS, FF              140, 90 ps
 delay cells before each partition            one
-partition registers after the top's mean, SS 7 to 17 ps
-hold buffers                                 2,399
+partition registers from the top's mean, SS  -2 to +8 ps
+hold buffers                                 3,837
 ============================================ ====================
 
-The top's registers wait about 540 ps at SS for the partitions' own 310 ps
+The top's registers wait about 560 ps at SS for the partitions' own 310 ps
 and the way to the farthest pin, so on-chip variation on the top's tree
 takes about 60 ps from every path between registers whose branches part
 near the root.
@@ -354,19 +352,14 @@ Level and stage            Cells  SLVT    Cell area    Utilization core_clk Wors
                                           (um2)                    slack    slack (ps)
                                                                    (ps)
 ========================== ====== ======= ============ =========== ======== =========
-lsq_bank, global placement 44,758 5.7%    8,050.2      53.61%      +27.6    +27.6
-lsq_bank, detailed         44,759 5.7%    8,050.5      53.61%      +35.7    +35.7
-lsq_top a, global          16,931 29.2%   2,189.2      65.59%      +28.8    -3,366.4
-lsq_top a, detailed        16,325 28.4%   2,105.2      65.55%      +76.4    -3,369.3
-lsq_top b, global          16,343 19.6%   2,036.3      73.80%      +34.0    -3,422.8
-lsq_top b, detailed        16,554 28.0%   2,136.1      73.86%      +65.5    -3,337.7
+lsq_bank, scan stitched    37,329 5.1%    6,944.9      53.54%      +29.6    +29.6
+lsq_bank, detailed         37,329 5.1%    6,946.1      53.55%      +30.2    +30.2
+lsq_top a, scan stitched   16,378 15.3%   2,108.8      64.63%      +79.4    +79.4
+lsq_top a, detailed        16,090 20.1%   2,068.4      64.61%      +71.1    +71.1
 ========================== ====== ======= ============ =========== ======== =========
 
-The top's worst slack is the path from ``core_rst_n`` through the APB unit's
-read mux to ``apb_prdata``, which the maximum delay on ``core_rst_n`` (1.111 ns)
-and the 4 ns output delay on ``apb_prdata`` bound together. It is a constraint
-that needs a narrower target, not a long path. The top's utilization counts
-the partitions as macros.
+The figures are those of the placement of revision a that preceded the
+routing of run 005. The top's utilization counts the partitions as macros.
 
 Checks
 ------

@@ -189,9 +189,10 @@ The bench has twelve runs. The cycle counts are those of ``core_clk`` at
        cycle R against loads of R-1 and R, a handle in the allocation cycle,
        two handles for one store, bits [15:11] set, free and draining
        entries), the head passing a load against stores of H-1 and H, the
-       two-store load and its cancelled entry, and two reports due in one
-       cycle paired across every level of the resolver
-     - 1,200
+       two-store load and its cancelled entry, two reports due in one
+       cycle paired across every level of the resolver, and the allocation,
+       entry tag and filter counter cases of `Entry cases`_
+     - 1,800
    * - ``+test=flush``
      - R2 with handles lagging the head across the tag wrap and two flushes,
        R6 with a store, a load and another store in each cycle from F-8 to
@@ -202,8 +203,9 @@ The bench has twelve runs. The cycle counts are those of ``core_clk`` at
        holds both ways of two sets in group 0 and in every other group of
        eight entries (even groups, then odd ones), one flush drains them
        all, and loads to the first set and stores to the second set of
-       every group must find it full until its turn in the drain order
-     - 1,450
+       every group must find it full until its turn in the drain order;
+       then the flush compare cases of `Entry cases`_
+     - 7,800
    * - ``+test=filter``
      - the filter clear against an allocation in the same cycle, sixteen
        loads saturating one pair of counters with one left live, the clear
@@ -273,6 +275,70 @@ and the case checks the outcomes written in that table.
    * - entry freed before its decrement, read through ``FILTER_SKIPS``
      - ``case_model_decrement``
 
+Entry cases
+-----------
+
+The bank's entry logic is repeated for every row, so a fault in one row's
+flush or head compare, or in one set's way select, shows only when that row
+is used in the right way. All eight banks are one design, so a case may test
+a row in any bank. These cases cover the flush compare of every load row and
+the way select of every set in both arrays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 58 16
+
+   * - Case
+     - Content
+     - Run
+   * - ``case_allocation_ways``
+     - every set number, in one bank for loads and another for stores: two
+       operations in consecutive cycles take ways 0 and 1 (checked by
+       handle), and a third gets ``REPLAY_FULL``
+     - ``+test=directed``
+   * - ``case_drain_allocation``
+     - way 0 of every set of every bank is filled in both arrays and
+       flushed; a load and a store to each set, issued before that way's
+       turn in the drain order, must take way 1
+     - ``+test=directed``
+   * - ``case_entry_tags``
+     - in every bank, both ways of sets 32 and 45 hold loads whose tags lie
+       one to seven above a head with bits [3:0] equal to 8, so that each
+       tag has bit 3 set and the same tag less 8 is older than the head;
+       a store at the head tag to each load must report it
+     - ``+test=directed``
+   * - ``case_free_counter``
+     - in every bank, a store in set 14 way 0 is retired while another
+       store, whose half-1 counter index differs only in bit 5, stays live;
+       a load to the live store must still forward once the first has
+       drained
+     - ``+test=directed``
+   * - ``case_flush_compare``
+     - five flushes, each with both ways of six or fewer sets in every bank
+       holding loads around the flush tag, then a store older than each
+       load, a third load to each set and a fourth; kept loads are reported
+       by their stores and hold their ways, flushed loads are not reported
+       and their ways are free once drained, and a set of two kept loads
+       reports an eviction when the third load is at the head
+     - ``+test=flush``
+   * - ``case_flush_rows``
+     - six flushes, each with all 128 load rows of every bank filled from
+       the same tag lists and each row taking every tag of its list in one
+       of the banks, then a third and a fourth load to every set
+     - ``+test=flush``
+
+The tag lists are of two kinds. A wide list puts ``rob_head`` 512 below the
+flush tag f, with a load at the head and one at f - 1, and for each bit k
+from 1 to 8 a load at f - 2\ :sup:`k` where bit k of f is set, or at
+f + 2\ :sup:`k` - 512 where it is clear (the same for k = 0 when bit 0 of f
+is clear). A fault on any one input bit of a row's compare then keeps or
+drops one of these loads. A narrow list puts the head 64 below f, with kept
+loads at f - 64, f - 33, f - 2 and f - 1 and flushed loads at f, f + 1,
+f + 7 and f + 200. The flush tags are 0x2AA, 0x155 and 0x3C4 with wide lists
+and 0x004 and 0x3FB with narrow ones (``case_flush_rows`` uses the first two
+and the last two), so every bit of the flush tag is 1 in one flush and 0 in
+another. The stores and the probing loads reuse a tag that the flush freed.
+
 Coverage of the review findings
 -------------------------------
 
@@ -311,6 +377,8 @@ Coverage of the review findings
      - the SRAM model's check in every run
    * - every entry and filter counter group of every bank
      - ``+test=sweep``, ``+test=filter`` and ``+test=flush``
+   * - flush compare of every load row, way select of every set
+     - ``+test=flush``, ``+test=directed``
 
 Workload figures
 ----------------
@@ -401,6 +469,11 @@ Where Interface leaves a choice, the testbench takes these readings.
   steps, so it counts as live for a full-set eviction in cycle c+1. No
   compare sees it, because any store that could overlap it finds its own set
   full.
+- A tag exactly 512 from the flush tag is both older and younger by
+  Interface, Addresses and order. The testbench takes it as younger, so the
+  flush removes it, as the rule "f or younger" reads. The wide lists of
+  `Entry cases`_ hold such a load at ``rob_head``, which is the only place
+  where the distance reaches 512.
 - Core outputs are not judged in the cycle in which ``core_rst_n`` falls and
   the next one, because an output register behind a clock gate may take one
   more edge to clear.
@@ -428,9 +501,12 @@ Not covered
 - While a ``CTRL`` write is in flight, ``FILTER_SKIPS`` is checked against a
   range, not exactly.
 - A fault that only moves a freed entry's decrement to another counter of
-  one half changes ``FILTER_SKIPS`` only when the other half of the lookup
-  is held above zero by another live entry, and no run is built to find
-  it. Faults in clock gate enables that only cost power cannot be seen at
+  one half is seen only where a live entry holds the counter that receives
+  it. ``case_free_counter`` builds that case for bit 5 of the half-1 index
+  of store set 14 way 0. Other entries and bits are left to chance.
+- The flush compare is swept over every load row, but not over every store
+  row, and the head compare of each row is tried with bit 3 of the tag
+  (``case_entry_tags``) in four rows only. Faults in clock gate enables that only cost power cannot be seen at
   the ports, and neither can an entry row clocked on the falling edge,
   whose flops take the same values half a cycle early.
 - Gate-level runs, line and branch coverage and mutant runs are made by

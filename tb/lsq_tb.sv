@@ -1575,6 +1575,215 @@ module lsq_tb;
     next_case();
   endtask
 
+  // in every set number, two loads and two stores in consecutive cycles take ways 0 and 1, and a third is
+  // replayed; set s is tried in bank s % 8 for loads and in bank (s + 4) % 8 for stores
+  task automatic case_allocation_ways();
+    longint issued [3][NUM_SETS];
+    longint stored [3][NUM_SETS];
+    logic [9:0] t;
+    t = base_tag;
+    set_head(t);
+    for (int g = 0; g < 33; g++) begin
+      for (int step = 0; step < 3; step++) begin
+        for (int p = 0; p < NUM_LOADS; p++) begin
+          int s;
+          s = NUM_LOADS * g + p;
+          if (s < NUM_SETS) begin
+            issue_load(p, address(s % NUM_BANKS, s, 10 + step), t + 10'(1 + step), 8'hFF);
+            issued[step][s] = now();
+          end
+        end
+        for (int p = 0; p < NUM_STORES; p++) begin
+          int s;
+          s = NUM_STORES * g + p;
+          if (s < NUM_SETS) begin
+            issue_store(p, address((s + 4) % NUM_BANKS, s, 20 + step), t + 10'(1 + step), 8'hFF, 64'(s));
+            stored[step][s] = now();
+          end
+        end
+        tick();
+      end
+    end
+    tick(10);
+    for (int n = 0; n < 3 * NUM_SETS; n++) begin
+      int s;
+      int step;
+      s = n % NUM_SETS;
+      step = n / NUM_SETS;
+      if (step < 2) begin
+        want_load(issued[step][s], s % NUM_LOADS, ACCEPT, "allocation: load");
+        want_load_handle(issued[step][s], s % NUM_LOADS, make_handle(s % NUM_BANKS, LOAD_ARRAY, 2 * s + step),
+                         "allocation: load");
+        want_store(stored[step][s], s % NUM_STORES, ACCEPT, "allocation: store");
+        if (store_handle(stored[step][s], s % NUM_STORES) !== make_handle((s + 4) % NUM_BANKS, STORE_ARRAY, 2 * s + step))
+          test_fail($sformatf("allocation: store to set %0d did not take way %0d", s, step));
+      end else begin
+        want_load(issued[2][s], s % NUM_LOADS, REPLAY_FULL, "allocation: third load");
+        want_store(stored[2][s], s % NUM_STORES, REPLAY_FULL, "allocation: third store");
+      end
+    end
+    next_case();
+  endtask
+
+  // way 0 of every set of every bank is draining after a flush while a load or a store to that set,
+  // issued before its turn in the drain order, must take way 1
+  task automatic case_drain_allocation();
+    longint issued [NUM_SETS];
+    longint stored [NUM_SETS];
+    logic [9:0] t;
+    t = base_tag;
+    set_head(t);
+
+    // stores start half way round the sets to keep away from the loads
+    for (int c = 0; c < NUM_BANKS * NUM_SETS / NUM_STORES; c++) begin
+      for (int p = 0; p < NUM_LOADS; p++) begin
+        int n;
+        n = NUM_LOADS * c + p;
+        if (n < NUM_BANKS * NUM_SETS) issue_load(p, address(n % NUM_BANKS, n / NUM_BANKS, 1), t + 10'd20, 8'h01);
+      end
+      for (int p = 0; p < NUM_STORES; p++) begin
+        int n;
+        n = NUM_STORES * c + p;
+        issue_store(p, address(n % NUM_BANKS, (n / NUM_BANKS + NUM_SETS / 2) % NUM_SETS, 2), t + 10'd20, 8'h01,
+                    64'(n));
+      end
+      tick();
+    end
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (model.count_state(b, LOAD_ARRAY, LIVE) != NUM_SETS || model.count_state(b, STORE_ARRAY, LIVE) != NUM_SETS)
+        test_fail($sformatf("drain allocation: bank %0d not filled", b));
+    end
+
+    // set s drains s + 1 cycles after the flush, and is tried in cycle s / 3 or s / 2 after it
+    issue_flush(t + 10'd20);
+    tick();
+    for (int c = 0; c < NUM_SETS / NUM_STORES; c++) begin
+      for (int p = 0; p < NUM_LOADS; p++) begin
+        int s;
+        s = NUM_LOADS * c + p;
+        if (s < NUM_SETS) begin
+          issue_load(p, address(s % NUM_BANKS, s, 3), t + 10'd30, 8'h01);
+          issued[s] = now();
+        end
+      end
+      for (int p = 0; p < NUM_STORES; p++) begin
+        int s;
+        s = NUM_STORES * c + p;
+        issue_store(p, address((s + 4) % NUM_BANKS, s, 4), t + 10'd30, 8'h01, 64'h0);
+        stored[s] = now();
+      end
+      tick();
+    end
+    tick(10);
+    for (int n = 0; n < 2 * NUM_SETS; n++) begin
+      int s;
+      s = n % NUM_SETS;
+      if (n < NUM_SETS) begin
+        want_load(issued[s], s % NUM_LOADS, ACCEPT, "drain allocation: load beside a draining way");
+        want_load_handle(issued[s], s % NUM_LOADS, make_handle(s % NUM_BANKS, LOAD_ARRAY, 2 * s + 1),
+                         "drain allocation: load beside a draining way");
+      end else begin
+        want_store(stored[s], s % NUM_STORES, ACCEPT, "drain allocation: store beside a draining way");
+        if (store_handle(stored[s], s % NUM_STORES) !== make_handle((s + 4) % NUM_BANKS, STORE_ARRAY, 2 * s + 1))
+          test_fail($sformatf("drain allocation: store to set %0d did not take way 1", s));
+      end
+    end
+    next_case();
+  endtask
+
+  // the head and flush compares read each entry's tag flop, while a report takes the tag from the array;
+  // the head lies just above each tag less 8, so a flop that loses bit 3 lets the head free a live load
+  task automatic case_entry_tags();
+    longint stored [NUM_BANKS][4];
+    logic [9:0] h;
+    int sets [2];
+    h = {base_tag[9:4], 4'b1000} + 10'd16;
+    sets = '{32, 45};
+    set_head(h);
+    for (int way = 0; way < 2; way++) begin
+      for (int k = 0; k < 2; k++) begin
+        for (int b = 0; b < NUM_BANKS; b += NUM_LOADS) begin
+          for (int p = 0; p < NUM_LOADS; p++) begin
+            if (b + p < NUM_BANKS)
+              issue_load(p, address(b + p, sets[k], 40 + way), h + 10'(1 + way + 2 * k + 4 * ((b + p) % 2)), 8'h01);
+          end
+          tick();
+        end
+      end
+    end
+    tick(2);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int n = 0; n < 4; n++) begin
+        issue_store(0, address(b, sets[n / 2], 40 + n % 2), h, 8'h01, 64'h0);
+        stored[b][n] = now();
+        tick();
+      end
+    end
+    tick(10);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int n = 0; n < 4; n++)
+        want_viol(stored[b][n] + STORE_LATENCY, 1, h + 10'(1 + n % 2 + 2 * (n / 2) + 4 * (b % 2)),
+                  "entry tags: store against a load just above the head");
+    end
+    base_tag = h;
+    next_case();
+  endtask
+
+  // a store freed from set 14 way 0 takes its half-1 counter out of the filter; a store whose counter
+  // differs from it only in bit 5 stays live and must still forward
+  task automatic case_free_counter();
+    longint issued [NUM_BANKS];
+    longint stored [NUM_BANKS];
+    int freed_partial;
+    int kept_partial;
+    int freed_index;
+    logic [9:0] t;
+    t = base_tag;
+    set_head(t);
+    freed_partial = 0;
+    kept_partial = 0;
+    for (int p = 1; p < 16384 && freed_partial == 0; p++) begin
+      freed_index = hash1({p[13:0], 6'd14}) - BLOOM_COUNTERS / 2;
+      if (freed_index >= 32) freed_partial = p;
+    end
+    for (int p = 1; p < 16384 && kept_partial == 0; p++) begin
+      if (hash1({p[13:0], 6'd20}) - BLOOM_COUNTERS / 2 == freed_index - 32) kept_partial = p;
+    end
+    if (freed_partial == 0 || kept_partial == 0) test_fail("free counter: no partial address found");
+
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      issue_store(0, address(b, 20, kept_partial), t + 10'd1, 8'hFF, 64'h0102_0304_0506_0708 + 64'(b));
+      issue_store(1, address((b + 4) % NUM_BANKS, 14, freed_partial), t + 10'd2, 8'hFF, 64'h0);
+      stored[(b + 4) % NUM_BANKS] = now();
+      tick();
+    end
+    tick(9);
+    for (int b = 0; b < NUM_BANKS; b += NUM_RETIRES) begin
+      for (int k = 0; k < NUM_RETIRES; k++) begin
+        if (store_handle(stored[b + k], 1) !== make_handle(b + k, STORE_ARRAY, 28))
+          test_fail("free counter: store not in set 14 way 0");
+        issue_retire(k, store_handle(stored[b + k], 1));
+      end
+      tick();
+    end
+    wait_drained();
+    for (int b = 0; b < NUM_BANKS; b += NUM_LOADS) begin
+      for (int p = 0; p < NUM_LOADS; p++) begin
+        if (b + p < NUM_BANKS) begin
+          issue_load(p, address(b + p, 20, kept_partial), t + 10'd3, 8'h0F);
+          issued[b + p] = now();
+        end
+      end
+      tick();
+    end
+    tick(10);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      want_load(issued[b], b % NUM_LOADS, FORWARD, "free counter: load from the live store");
+      want_bytes(issued[b], b % NUM_LOADS, 8'h0F, "free counter: load from the live store");
+    end
+    next_case();
+  endtask
+
   task automatic test_directed();
     base_tag = 10'd1000;
     set_head(base_tag);
@@ -1589,6 +1798,10 @@ module lsq_tb;
     case_retire_handles();
     case_two_stores();
     case_two_reports();
+    case_allocation_ways();
+    case_drain_allocation();
+    case_entry_tags();
+    case_free_counter();
     check_all_counters();
   endtask
 
@@ -1819,7 +2032,236 @@ module lsq_tb;
     next_case();
   endtask
 
+  // load tags around a flush tag f, and whether the flush keeps each. In a wide list the head lies 512
+  // below f, so that a load at the head differs from f in bit 9 alone and is flushed, while a load at f
+  // would already be older than the head. Each bit of f decides the fate of one of the loads.
+  function automatic void flush_tags(logic [9:0] f, bit wide, output logic [9:0] head_tag,
+                                     output logic [9:0] load_tag [$], output bit load_kept [$]);
+    int offset [8];
+    load_tag.delete();
+    load_kept.delete();
+    if (wide) begin
+      head_tag = f ^ 10'h200;
+      load_tag.push_back(10'(f - 10'd1));
+      load_kept.push_back(1);
+      load_tag.push_back(head_tag);
+      load_kept.push_back(0);
+      for (int k = 8; k >= 0; k--) begin
+        if (f[k] && k > 0) begin
+          load_tag.push_back(10'(f - (10'd1 << k)));
+          load_kept.push_back(1);
+        end else if (!f[k]) begin
+          load_tag.push_back(10'(f + (10'd1 << k) - 10'h200));
+          load_kept.push_back(1);
+        end
+      end
+    end else begin
+      head_tag = f - 10'd64;
+      offset = '{-64, 1, 0, 7, -1, -2, -33, 200};
+      foreach (offset[n]) begin
+        load_tag.push_back(10'(f + 10'(offset[n])));
+        load_kept.push_back(offset[n] < 0);
+      end
+    end
+  endfunction
+
+  // loads older than the flush tag keep their ways and are reported by older stores, the others drain
+  task automatic case_flush_compare(logic [9:0] f, bit wide, int round);
+    logic [9:0] head_tag;
+    logic [9:0] load_tag [$];
+    bit load_kept [$];
+    int pairs;
+    int set_of_pair [32];
+    longint issued [NUM_BANKS][32];
+    longint stored [NUM_BANKS][32];
+    longint extra_load [2][NUM_BANKS][16];
+    longint probe;
+    logic [9:0] store_tag;
+    logic [9:0] probe_tag;
+
+    flush_tags(f, wide, head_tag, load_tag, load_kept);
+    pairs = (load_tag.size() + 1) / 2;
+    for (int j = 0; j < pairs; j++) set_of_pair[j] = (11 * j + 5 * round) % NUM_SETS;
+    set_head(head_tag);
+
+    // both ways of each set in every bank, three banks a cycle
+    for (int n = 0; n < NUM_BANKS * load_tag.size(); n += NUM_LOADS) begin
+      for (int p = 0; p < NUM_LOADS; p++) begin
+        int b;
+        int j;
+        b = (n + p) % NUM_BANKS;
+        j = (n + p) / NUM_BANKS;
+        if (j < load_tag.size()) begin
+          issue_load(p, address(b, set_of_pair[j / 2], 100 + j), load_tag[j], 8'h0F);
+          issued[b][j] = now();
+        end
+      end
+      tick();
+    end
+    tick(8);
+    for (int n = 0; n < NUM_BANKS * load_tag.size(); n++) begin
+      want_load(issued[n % NUM_BANKS][n / NUM_BANKS], n % NUM_LOADS, ACCEPT, "flush compare: load");
+      want_load_handle(issued[n % NUM_BANKS][n / NUM_BANKS], n % NUM_LOADS,
+                       make_handle(n % NUM_BANKS, LOAD_ARRAY, 2 * set_of_pair[n / NUM_BANKS / 2] + (n / NUM_BANKS) % 2),
+                       "flush compare: load");
+    end
+
+    issue_flush(f);
+    tick();
+
+    // an older store against every load; a wide list flushes the load at the head, so its tag is free for reuse
+    store_tag = wide ? head_tag : head_tag + 10'd1;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int j = 0; j < load_tag.size(); j++) begin
+        issue_store(b % NUM_STORES, address(b, set_of_pair[j / 2], 100 + j), store_tag, 8'h03, 64'(j));
+        stored[b][j] = now();
+        tick();
+      end
+    end
+    wait_drained();
+
+    // a third and a fourth load in every set, at the head tag in a wide list so that a set of two kept loads
+    // reports an eviction, and at the reused flush tag otherwise
+    probe_tag = wide ? head_tag : f;
+    for (int extra = 0; extra < 2; extra++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        for (int j = 0; j < pairs; j++) begin
+          issue_load(b % NUM_LOADS, address(b, set_of_pair[j], 900 + extra), probe_tag, 8'h01);
+          extra_load[extra][b][j] = now();
+          tick();
+        end
+      end
+    end
+    tick(10);
+
+    for (int n = 0; n < NUM_BANKS * load_tag.size(); n++) begin
+      int b;
+      int j;
+      b = n / load_tag.size();
+      j = n % load_tag.size();
+      want_store(stored[b][j], b % NUM_STORES, ACCEPT, "flush compare: store");
+      if (load_kept[j] && is_younger(load_tag[j], store_tag))
+        want_viol(stored[b][j] + STORE_LATENCY, 1, load_tag[j], "flush compare: store against a kept load");
+      else
+        want_viol(stored[b][j] + STORE_LATENCY, 0, 0, "flush compare: store against a flushed load");
+    end
+    for (int n = 0; n < 2 * NUM_BANKS * pairs; n++) begin
+      int b;
+      int j;
+      int extra;
+      bit kept0;
+      bit kept1;
+      int way;
+      b = (n / pairs) % NUM_BANKS;
+      j = n % pairs;
+      extra = n / (NUM_BANKS * pairs);
+      kept0 = load_kept[2 * j];
+      kept1 = 2 * j + 1 < load_tag.size() && load_kept[2 * j + 1];
+      probe = extra_load[extra][b][j];
+      way = -1;
+      if (extra == 0 && !(kept0 && kept1)) way = kept0 ? 1 : 0;
+      if (extra == 1 && !kept0 && !kept1) way = 1;
+      if (way < 0) begin
+        want_load(probe, b % NUM_LOADS, REPLAY_FULL, "flush compare: load to a set held by kept loads");
+        if (wide && kept0 && kept1)
+          want_viol(probe + STORE_LATENCY, 1,
+                    is_younger(load_tag[2 * j + 1], load_tag[2 * j]) ? load_tag[2 * j + 1] : load_tag[2 * j],
+                    "flush compare: eviction of the younger kept load");
+        else
+          want_viol(probe + STORE_LATENCY, 0, 0, "flush compare: no eviction");
+      end else begin
+        want_load(probe, b % NUM_LOADS, ACCEPT, "flush compare: load to a freed way");
+        want_load_handle(probe, b % NUM_LOADS, make_handle(b, LOAD_ARRAY, 2 * set_of_pair[j] + way),
+                         "flush compare: load to a freed way");
+      end
+    end
+
+    // the head passes every load before the usual clean-up
+    set_head(f);
+    tick(4);
+    base_tag = f;
+    next_case();
+  endtask
+
+  // every load row of every bank takes each tag of the list in one of the banks, since all banks share
+  // one design and each row has its own flush compare; a third and a fourth load then show which ways
+  // the flush left
+  task automatic case_flush_rows(logic [9:0] f, bit wide, int phase);
+    logic [9:0] head_tag;
+    logic [9:0] load_tag [$];
+    bit load_kept [$];
+    logic [9:0] probe_tag;
+    bit kept [NUM_BANKS][NUM_ENTRIES];
+    longint probed [2][NUM_BANKS][NUM_SETS];
+
+    flush_tags(f, wide, head_tag, load_tag, load_kept);
+    set_head(head_tag);
+
+    // way 0 of every set before way 1, three banks a cycle
+    for (int n = 0; n < NUM_BANKS * NUM_ENTRIES; n += NUM_LOADS) begin
+      for (int p = 0; p < NUM_LOADS; p++) begin
+        int b;
+        int e;
+        int choice;
+        b = (n + p) % NUM_BANKS;
+        e = 2 * (((n + p) / NUM_BANKS) % NUM_SETS) + (n + p) / (NUM_BANKS * NUM_SETS);
+        choice = (e + b + NUM_BANKS * phase) % load_tag.size();
+        kept[b][e] = load_kept[choice];
+        issue_load(p, address(b, e / 2, 1), load_tag[choice], 8'h01);
+      end
+      tick();
+    end
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (model.count_state(b, LOAD_ARRAY, LIVE) != NUM_ENTRIES)
+        test_fail($sformatf("flush rows: bank %0d not filled", b));
+    end
+
+    // the probes reuse a flushed tag
+    issue_flush(f);
+    tick();
+    wait_drained();
+    probe_tag = wide ? head_tag : f;
+    for (int extra = 0; extra < 2; extra++) begin
+      for (int n = 0; n < NUM_BANKS * NUM_SETS; n += NUM_LOADS) begin
+        for (int p = 0; p < NUM_LOADS; p++) begin
+          if (n + p < NUM_BANKS * NUM_SETS) begin
+            issue_load(p, address((n + p) % NUM_BANKS, (n + p) / NUM_BANKS, 2 + extra), probe_tag, 8'h01);
+            probed[extra][(n + p) % NUM_BANKS][(n + p) / NUM_BANKS] = now();
+          end
+        end
+        tick();
+      end
+    end
+    tick(10);
+    for (int n = 0; n < 2 * NUM_BANKS * NUM_SETS; n++) begin
+      int b;
+      int s;
+      int extra;
+      int way;
+      int port;
+      b = n % NUM_BANKS;
+      s = (n / NUM_BANKS) % NUM_SETS;
+      extra = n / (NUM_BANKS * NUM_SETS);
+      if (extra == 0) way = kept[b][2 * s] ? (kept[b][2 * s + 1] ? -1 : 1) : 0;
+      else way = !kept[b][2 * s] && !kept[b][2 * s + 1] ? 1 : -1;
+      port = (NUM_BANKS * s + b) % NUM_LOADS;
+      if (way < 0) begin
+        want_load(probed[extra][b][s], port, REPLAY_FULL, "flush rows: load to a set of kept loads");
+      end else begin
+        want_load(probed[extra][b][s], port, ACCEPT, "flush rows: load to a flushed way");
+        want_load_handle(probed[extra][b][s], port, make_handle(b, LOAD_ARRAY, 2 * s + way),
+                         "flush rows: load to a flushed way");
+      end
+    end
+
+    set_head(f);
+    tick(4);
+    base_tag = f;
+    next_case();
+  endtask
+
   task automatic test_flush();
+    logic [9:0] flush_tag_list [5];
     base_tag = 10'd980;
     set_head(base_tag);
     case_lagging_retire();
@@ -1828,6 +2270,9 @@ module lsq_tb;
     case_drain_groups();
     case_drain_order(0);
     case_drain_order(1);
+    flush_tag_list = '{10'h2AA, 10'h155, 10'h3C4, 10'h004, 10'h3FB};
+    for (int r = 0; r < 5; r++) case_flush_compare(flush_tag_list[r], r < 3, r);
+    for (int r = 0; r < 6; r++) case_flush_rows(flush_tag_list[r < 4 ? r / 2 : r - 1], r < 4, r % 2);
     check_all_counters();
   endtask
 
