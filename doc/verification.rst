@@ -414,11 +414,11 @@ Results
 
 Every run passes on the RTL in Verilator and in the four-state simulator,
 from a zero start and from two random start states of ``lsq_top``. The twelve
-runs take 10.2 s together in Verilator (one thread a run, built with
-``--binary``), from 0.3 s (``+test=directed``) to 2.1 s
-(``+test=handshake_apb``). Sign-off's coverage check over the runs reaches
-100% of lines (574) and of branches (124), the ``test_mode`` bypass of the
-reset synchronizer included.
+runs take 6.7 s together in sign-off's bench check, and 9.5 to 10.0 s in a
+build at ``-O1`` with four runs side by side, from 0.3 s (``+test=directed``
+and ``+test=sweep``) to 1.6 s (``+test=flush``). Sign-off's coverage check
+over the runs reaches 100% of lines (576) and of branches (124), the
+``test_mode`` bypass of the reset synchronizer included.
 
 Each check was seen to fail on a bad input. Ten single changes to copies of
 the RTL (the resolver choosing the younger report, the drain taking the
@@ -435,9 +435,39 @@ mutants. Of its nine survivors, ``+test=sweep`` catches the set select fault,
 both retire decode faults and the load entry that the head never frees. The
 drain order case of ``+test=flush`` catches the second group grant of the
 drain select, and the test mode case of ``+test=reset`` catches the APB reset
-synchronizer that ignores ``test_mode``. Run again with the twelve runs as
-they stand, the check caught 27 of 30 general mutants (at least 26) and 16 of
-20 in control logic (at least 14, two more proved equivalent).
+synchronizer that ignores ``test_mode``. Run again on the top with the
+cases of `Entry cases`_ in place, the check caught 27 of 30 general mutants
+(at least 26) and 16 of 20 in control logic (at least 14, two more proved
+equivalent), with the survivors below.
+
+The partition's own mutant check draws its mutants inside ``lsq_bank``, which
+every bank of the top's testbench uses. Before the entry cases it caught 24
+of its 30 general mutants. Each of the six survivors is now caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Caught by
+   * - flush compare of the load rows stuck so that a flush removes every
+       live load, at the call in the entries and in the tag order function
+     - ``case_flush_compare``, ``case_flush_rows``
+   * - bit 2 of the flush tag stuck at 0 in one load row's compare of bits
+       [8:0]
+     - ``case_flush_rows`` (the load at f - 4)
+   * - way 0 of one set seen free while it drains
+     - ``case_drain_allocation``
+   * - grant of store entry 28 lost from the freed entry's half-1 index
+     - ``case_free_counter``
+   * - bit 3 of the tag flop of load set 32 way 1 stuck at 0
+     - ``case_entry_tags``
+
+With these cases the partition's check caught 30 of 30 general mutants (one
+more proved equivalent) and 17 of 20 in control logic. Its three control
+survivors (``b_valid`` of the load pipeline stuck at 1, ``dirty`` of the
+load filter stuck at 1, and ``alloc_ok`` stuck at 1 in the write decode of
+the store entries) were not analysed further. The survivors of the top's
+run are these.
 
 .. list-table::
    :header-rows: 1
@@ -449,7 +479,8 @@ they stand, the check caught 27 of 30 general mutants (at least 26) and 16 of
        a free row in that half cycle
    * - counter clock gate enable stuck at 1
      - costs power only
-   * - one filter index bit of one load row inverted
+   * - one filter index bit of one load row inverted (row 9, bit 5 of the
+       half-0 index)
      - see `Not covered`_
    * - two filter group gate enables stuck at 1 (control)
      - cost power only, since a group whose gate opens without a change
