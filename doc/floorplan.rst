@@ -265,9 +265,10 @@ Top
 ``core_clk`` enters at the centre of the north edge and reaches the eight
 partition clock pins and the top's 2,180 registers through 258 buffers in
 15 levels. ``apb_clk`` has a tree of its own, of four levels, which reaches
-the 49 registers of the APB unit. The builder balances a partition's pin against the latest register inside it,
-by the ``max_clock_tree_path`` of the partition's view, while the port
-budgets of both levels count from the mean arrival. The clock tree stage
+the 49 registers of the APB unit. The builder balances a partition's pin
+against the latest register inside it, by the ``max_clock_tree_path`` of the
+partition's view, while the port budgets of both levels count from the mean
+arrival. The clock tree stage
 therefore puts BUFx2 delay cells before each partition's clock pin until the
 mean of the partition's registers (the pin's arrival plus the middle of the
 view's minimum and maximum clock tree path) lies within half a cell of the
@@ -302,9 +303,9 @@ stops on any overflow. Setup and hold are then repaired on the global routes
 in rounds, each timing the routes that the previous one changed: one round
 for the partition and three for the top, whose long wires over the
 partitions also have their slews kept 30% under their limits. Detailed
-routing starts only when setup at SS is within 30 ps (partition) or 50 ps
-(top) of met, leaving out paths from ``scan_en`` and ``test_mode``, which
-every sign-off mode holds constant. Fill and decaps of each threshold voltage
+routing starts only when setup at SS is within 30 ps of met, leaving out
+paths from ``scan_en`` and ``test_mode``, which every sign-off mode holds
+constant. Fill and decaps of each threshold voltage
 fill the rows before detailed routing. The kit's technology LEF has no
 antenna rules, so the antenna check counts none.
 
@@ -330,14 +331,16 @@ Item                       Partition    Top
 ========================== ============ ============
 global route overflow      0            0
 router violations          0            0
-wire length                315,506 um   TOPWIRE
-setup slack, SS            +35.6 ps     TOPSETUP
-hold slack, FF             +7.9 ps      TOPHOLD
-placed cells               46,393       TOPCELLS
+wire length                315,506 um   849,875 um
+setup slack, SS            +35.6 ps     -0.7 ps
+hold slack, FF             +7.9 ps      +19.3 ps
+placed cells               46,393       19,827
 ========================== ============ ============
 
-Setup and hold are from sign-off's extraction. Paths at the register files
-rest on their typical-only views with the 10% derate, so they are estimates.
+Setup and hold are from sign-off's extraction and timing. Paths at the
+register files rest on their typical-only views with the 10% derate, so they
+are estimates, and the top's paths into and out of the partitions rest on
+the partition's Liberty views, not on flat timing.
 
 Results at placement
 --------------------

@@ -79,9 +79,10 @@ slews 30% under their limits, which took the same start from -117.9 ps to
 -48.7 ps in a trial.
 
 With the final partition views, the first repair round at global route
-reached -52.5 ps, just under the -50 ps from which detailed routing may
-start. Global routing now repairs in rounds, each timing the routes that the
-previous one changed: three at the top.
+reached -52.5 ps, just under the -50 ps from which detailed routing was then
+allowed to start at the top. Global routing now repairs in rounds, each
+timing the routes that the previous one changed: three at the top. With them
+the top starts detailed routing from -30 ps, as the partition does.
 
 =================================== ============ ============ ============
 Figure at global route              Round 1      Round 2      Round 3
@@ -152,7 +153,42 @@ wire length                     847,132 um     846,868 um
 router violations               0              0
 =============================== ============== ==============
 
-The other failures are not in the layout. The 48 unread inputs are the bits
+While that was judged, the top's RTL changed (the counters' and the holding
+register's clock-gate enables were taken off the asynchronously asserted
+reset, which the crossing check had found), so the top was synthesized and
+laid out again from the same partition views with the final flow. Global
+route reached -2.9, -24.6 and -1.3 ps in its three rounds, detailed routing
+ended with no violation, and the ECO stage found 107 hold endpoints under its
+20 ps margin and 61 input ports to buffer again. It was judged by ``signoff run ... --only timing,routing --out
+build/lsq_top/a/signoff-final``::
+
+    fail setup/func/SS: -0.000665 ns (at least 0), ldi1_mask[3] to u_issue.load_mask_q[11]$_DFF_P_/D; 1 of 8678 endpoints miss
+    fail port_skew/func/SS/core_clk: 0.065503 ns (at most 0.05555), u_rob.ret_handle_q[28]$_DFF_P_/CLK at 0.4994, mean 0.5649; 21 of 872 port registers over
+
+Hold now reads +19.3 ps at FF, so the 20 ps margin overshoots on this build,
+and two of its hold buffers sit on the 720 ps load port path that misses
+setup by 0.7 ps. The ROB input registers in the north strip are clocked 66 ps
+before the mean. Routing, parasitics, electrical, corners, constraints,
+exceptions and the SDC passed. This build has had no whole run.
+
+=============================== ============== ==============
+Figure                          After the fix  Rebuilt top
+=============================== ============== ==============
+setup slack, SS                 +39.2 ps       -0.7 ps
+hold slack, FF                  +5.5 ps        +19.3 ps
+hold slack, TT                  +14.3 ps       +31.7 ps
+clock skew                      81.0 ps        97.9 ps
+port register skew, SS          52.0 ps        65.5 ps
+largest clock pin slew, TT      29.4 ps        29.2 ps
+wire length                     846,868 um     849,875 um
+router violations               0              0
+=============================== ============== ==============
+
+Next: an ECO hold margin nearer the measured gap (about 12 ps) with setup
+repaired again after hold, and a bound on the spread of the top's port
+registers in the tree, or delay at the early north strip branch.
+
+The other failures of the first whole run are not in the layout. The 48 unread inputs are the bits
 that the RTL ignores, the reset check stops where ``core_rst_n`` reaches the
 clock gates' enables, and the top's static drop of 2.1% over ``u_bank7``
 exceeds its 1.0% share with the grid of the floorplan. The ``levels`` check

@@ -21,3 +21,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 005-top-route,lsq_top third partition views,global route,15.5,0,14.0,0,,2481.5,18646,87f01fa and work tree
 005-top-route,lsq_top third partition views,eco,48.0,0,11.7,0,0,,,87f01fa and work tree
 006-eco-trial,lsq_bank copy with a 14 ps hold margin,eco,24.0,0,13.3,0,0,,,87f01fa and work tree
+005-top-route,lsq_top first whole run,signoff,38.0,0,-8.1,0,0,2483.0,18664,87f01fa and work tree
+005-top-route,lsq_top ECO hold margin of 20 ps (timing and routing only),signoff,39.2,0,5.5,0,,,,87f01fa and work tree
+005-top-route,lsq_top rebuilt from the changed RTL (timing and routing only),signoff,-0.7,-0.7,19.3,0,,,19827,3e844b7 and work tree
