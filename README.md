@@ -69,9 +69,12 @@ commit 0c4e66d in 24 minutes.
 
 Open, each listed in `signoff/pending` or in the run records:
 
-- The partition's last whole run failed only on its mutant score (24 of 30).
-  The testbench has since reached 30 of 30 in a run of the mutant check
-  alone, and the whole run is to be repeated.
+- The partition's last whole run (`signoff run signoff/lsq_bank.toml -D
+  rev=a`, finished at 05:23 on the head's partition RTL and testbench)
+  passed every check, the mutants at 30 of 30 included, except the gate-level
+  simulation of the final netlist, whose build the compiler abandoned for
+  lack of memory while other runs shared the machine. It is to be rerun
+  alone.
 - The top's last whole run failed on unread inputs (now listed under
   `[[allow]]`), on the reset reaching clock-gate enables (fixed in the RTL at
   commit 3e844b7), on its static drop of 2.11% against its 1.0% share, on
