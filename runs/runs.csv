@@ -24,3 +24,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 005-top-route,lsq_top first whole run,signoff,38.0,0,-8.1,0,0,2483.0,18664,87f01fa and work tree
 005-top-route,lsq_top ECO hold margin of 20 ps (timing and routing only),signoff,39.2,0,5.5,0,,,,87f01fa and work tree
 005-top-route,lsq_top rebuilt from the changed RTL (timing and routing only),signoff,-0.7,-0.7,19.3,0,,,19827,3e844b7 and work tree
+004-bank-route,lsq_bank rebuilt with the final flow and testbench,signoff,35.6,0,7.9,0,0,7687.9,46393,3e844b7 and work tree
+004-bank-route,lsq_bank whole run after the directed cases (gatesim build out of memory),signoff,35.6,0,7.9,0,0,7687.9,46393,0c4e66d and work tree
