@@ -83,7 +83,9 @@ machine, and passed 25 checks, mutants among them at 100%. Two items failed::
 The first is the mutant row, which was removed while the run went on. The
 second is the simulator's C++ build of the final netlist, stopped for memory
 while about 42 of the 48 GB were in use. It had passed in the three earlier
-runs on the same netlist.
+runs on the same netlist, and run alone afterwards (``signoff run
+signoff/lsq_bank.toml -D rev=a -j 4 --only gatesim --out
+build/lsq_bank/a/signoff-gatesim``) it passed 24 of 24 items in 470 s.
 
 Results
 -------

@@ -73,8 +73,9 @@ Open, each listed in `signoff/pending` or in the run records:
   rev=a`, finished at 05:23 on the head's partition RTL and testbench)
   passed every check, the mutants at 30 of 30 included, except the gate-level
   simulation of the final netlist, whose build the compiler abandoned for
-  lack of memory while other runs shared the machine. It is to be rerun
-  alone.
+  lack of memory while other runs shared the machine. Run alone (`--only
+  gatesim`), that check passed 24 of 24. A whole run in one piece is still
+  to be made.
 - The top's last whole run failed on unread inputs (now listed under
   `[[allow]]`), on the reset reaching clock-gate enables (fixed in the RTL at
   commit 3e844b7), on its static drop of 2.11% against its 1.0% share, on
