@@ -6,7 +6,9 @@ SHELL := /bin/bash
 REV ?= a
 SIGNOFF_JOBS := 8
 
-BANK_DIR := build/lsq_bank/$(REV)
+# the partition is laid out once, and that layout serves both revisions
+BANK_REV := a
+BANK_DIR := build/lsq_bank/$(BANK_REV)
 TOP_DIR := build/lsq_top/$(REV)
 CI_DIR := build/ci/$(REV)
 

@@ -15,6 +15,8 @@ BANK_SLOW_LIB := $(BANK_ABSTRACT)/lsq_bank_slow.lib
 TOP_PLACED_DEF := $(TOP_DIR)/6_place_detail.def
 TOP_OTHER_REV := $(if $(filter a,$(REV)),b,a)
 
+lsq_bank_REV := $(BANK_REV)
+lsq_top_REV := $(REV)
 lsq_bank_NETLIST = $(BANK_NETLIST)
 lsq_top_NETLIST = $(TOP_NETLIST)
 lsq_bank_INPUTS = constraints/lsq_bank.sdc flow/lsq_bank.cfg.tcl
@@ -30,11 +32,11 @@ place-top: $(TOP_PLACED_DEF)
 # $(call flow_stage,level,folder,stage,script,previous stage,further inputs)
 define flow_stage
 $(2)/$(3).sha256: FORCE $(if $(5),$(2)/$(5).sha256,$$($(1)_NETLIST) $(if $(filter lsq_top,$(1)),$(BANK_ABSTRACT_FILES)))
-	$$(call stamp,$(FLOW_COMMON) $(6) flow/$(4).tcl $$($(1)_INPUTS) $(if $(5),$(2)/$(5).sha256,$$($(1)_NETLIST)),$(REV))
+	$$(call stamp,$(FLOW_COMMON) $(6) flow/$(4).tcl $$($(1)_INPUTS) $(if $(5),$(2)/$(5).sha256,$$($(1)_NETLIST)),$($(1)_REV))
 
 $(2)/$(3).odb: $(2)/$(3).sha256 | $(if $(5),$(2)/$(5).odb,$$($(1)_NETLIST))
 	@rm -f $$@
-	LEVEL=$(1) REV=$(REV) RESULTS=$(2) NETLIST=$$($(1)_NETLIST) SDC=constraints/$(1).sdc \
+	LEVEL=$(1) REV=$($(1)_REV) RESULTS=$(2) NETLIST=$$($(1)_NETLIST) SDC=constraints/$(1).sdc \
 	ABSTRACT_DIR=$(BANK_ABSTRACT) $$(call pnr,flow/$(4).tcl,$(2)/$(3).log) > /dev/null \
 	|| { grep -E '^(\[ERROR|Error)' -A 20 $(2)/$(3).log | head -n 40; exit 1; }
 
@@ -70,13 +72,13 @@ $(2)/9_route_detail.v $(2)/10_eco.v: $(2)/%.v: $(2)/%.odb
 
 # sign-off's own extraction of the routed layout, which the ECO reads
 $(2)/eco/parasitics.sha256: FORCE $(2)/9_route_detail.sha256
-	$$(call stamp,$(2)/9_route_detail.sha256 signoff/$(1).toml signoff/$(1).limits.toml $$($(1)_DESIGN),$(REV))
+	$$(call stamp,$(2)/9_route_detail.sha256 signoff/$(1).toml signoff/$(1).limits.toml $$($(1)_DESIGN),$($(1)_REV))
 
 # Every corner's item must pass. The verdict alone is not read, because a
 # pending row of the check fails the run even where the extraction is sound.
 $(2)/eco/parasitics.done: $(2)/eco/parasitics.sha256 | $(2)/9_route_detail.odb $(2)/synth/$(1).v
 	rm -rf $(2)/eco/signoff
-	signoff run signoff/$(1).toml -D rev=$(REV) -D layout=9_route_detail -j $(SIGNOFF_JOBS) \
+	signoff run signoff/$(1).toml -D rev=$($(1)_REV) -D layout=9_route_detail -j $(SIGNOFF_JOBS) \
 		--only parasitics --out $(2)/eco/signoff > $(2)/eco/signoff.log 2>&1 || true
 	python3 -c 'import json, sys; items = json.load(open(sys.argv[1]))["checks"]["parasitics"]["items"]; \
 		corners = [i for i in items if not i["name"].startswith("pending")]; \
@@ -90,11 +92,11 @@ $(2)/10_eco.odb: | $(2)/eco/parasitics.done
 
 # the final views: database, DEF, netlist, parasitics, constraints and GDS
 $(2)/final.sha256: FORCE $(2)/10_eco.sha256
-	$$(call stamp,$(FLOW_COMMON) $(ROUTE_COMMON) flow/finish.tcl flow/gds.py $$($(1)_INPUTS) $(2)/10_eco.sha256,$(REV))
+	$$(call stamp,$(FLOW_COMMON) $(ROUTE_COMMON) flow/finish.tcl flow/gds.py $$($(1)_INPUTS) $(2)/10_eco.sha256,$($(1)_REV))
 
 $(2)/final/$(1).def: $(2)/final.sha256 | $(2)/10_eco.odb
 	@rm -f $$@
-	LEVEL=$(1) REV=$(REV) RESULTS=$(2) SDC=constraints/$(1).sdc ABSTRACT_DIR=$(BANK_ABSTRACT) \
+	LEVEL=$(1) REV=$($(1)_REV) RESULTS=$(2) SDC=constraints/$(1).sdc ABSTRACT_DIR=$(BANK_ABSTRACT) \
 	$$(call pnr,flow/finish.tcl,$(2)/11_finish.log) > /dev/null \
 	|| { grep -E '^(\[ERROR|Error)' -A 20 $(2)/11_finish.log | head -n 40; exit 1; }
 
@@ -117,11 +119,11 @@ final-top: $(TOP_DIR)/final/lsq_top.def $(TOP_DIR)/final/lsq_top.gds
 
 # the routed partition's abstract, each corner in a session of its own, from the SDC without driving cells
 $(BANK_ABSTRACT)/views.sha256: FORCE $(BANK_DIR)/final.sha256
-	$(call stamp,$(FLOW_COMMON) flow/timing_tree.tcl flow/abstract.tcl $(lsq_bank_INPUTS) $(BANK_DIR)/final.sha256,$(REV))
+	$(call stamp,$(FLOW_COMMON) flow/timing_tree.tcl flow/abstract.tcl $(lsq_bank_INPUTS) $(BANK_DIR)/final.sha256,$(BANK_REV))
 
 $(BANK_ABSTRACT)/lsq_bank_%.lib: $(BANK_ABSTRACT)/views.sha256 | $(BANK_DIR)/final/lsq_bank.def
 	@rm -f $@
-	LEVEL=lsq_bank REV=$(REV) RESULTS=$(BANK_DIR) SDC=constraints/lsq_bank.sdc CORNER=$* VIEW_SDC=1 \
+	LEVEL=lsq_bank REV=$(BANK_REV) RESULTS=$(BANK_DIR) SDC=constraints/lsq_bank.sdc CORNER=$* VIEW_SDC=1 \
 	ABSTRACT_DIR=$(BANK_ABSTRACT) $(call pnr,flow/abstract.tcl,$(BANK_ABSTRACT)/$*.log) > /dev/null \
 	|| { grep -E '^(\[ERROR|Error)' -A 20 $(BANK_ABSTRACT)/$*.log | head -n 40; exit 1; }
 

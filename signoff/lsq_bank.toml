@@ -7,10 +7,11 @@ rev = "a"
 # the ECO reads this level's extraction of its routed database before the final one exists
 layout = "final/lsq_bank"
 
+# one partition layout, built as revision a, serves both revisions
 [files]
-synth = "build/lsq_bank/$rev/synth/lsq_bank.v"
-def = "build/lsq_bank/$rev/$layout.def"
-gds = "build/lsq_bank/$rev/final/lsq_bank.gds"
+synth = "build/lsq_bank/a/synth/lsq_bank.v"
+def = "build/lsq_bank/a/$layout.def"
+gds = "build/lsq_bank/a/final/lsq_bank.gds"
 
 [[mode]]
 name = "func"
