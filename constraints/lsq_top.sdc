@@ -49,7 +49,11 @@ if {$mode eq "shift"} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written with VIEW_SDC set, because the core would otherwise
+# count the driving cell of the clock pin into every arc of the view.
+if {![info exists ::env(VIEW_SDC)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

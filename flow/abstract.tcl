@@ -10,8 +10,9 @@ set stage abstract_$corner
 source $flow_dir/timing_tree.tcl
 read_spef $results/final/$design.spef
 
-file mkdir $::env(ABSTRACT_DIR)
-write_timing_model -library_name ${design}_$corner $::env(ABSTRACT_DIR)/${design}_$corner.lib
+set views $::env(VIEW_DIR)
+file mkdir $views
+write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$design.lef
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }

@@ -47,3 +47,13 @@ proc report_corners {stage corners} {
     tee -file $results/$stage.skew.rpt -append -quiet "report_clock_skew -hold -corner $corner -digits 1"
   }
 }
+
+# a register clock pin's arrival, midway between early and late
+proc pin_arrival {pin_name clock corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin_name]
+  set start [string first "($clock ^) r " $text]
+  if {$start < 0 || ![regexp -start $start {\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no arrival of $clock at $pin_name"
+  }
+  return [expr {($early + $late) / 2.0}]
+}

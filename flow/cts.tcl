@@ -156,15 +156,6 @@ proc block_insertion {master corner} {
   return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
 }
 
-proc pin_arrival {pin_name clock corner} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin_name]
-  set start [string first "($clock ^) r " $text]
-  if {$start < 0 || ![regexp -start $start {\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no arrival of $clock at $pin_name"
-  }
-  return [expr {($early + $late) / 2.0}]
-}
-
 set balance_corner [lindex $repair_corners 0]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]

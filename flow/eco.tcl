@@ -31,7 +31,67 @@ proc misses {side margin} {
   }
   return $count
 }
-set setup_misses [misses max $setup_margin]
+# Sign-off times each corner alone, and its reference pin for the port
+# budgets then lies at that corner's mean. This session's pin is chosen for
+# both corners at once, so the margins grow by its distance from each mean.
+set eco_setup_margin $setup_margin
+if {$eco_reference_clock ne ""} {
+  set reference [get_full_name [dict get [at_mean_arrival $eco_reference_clock] -reference_pin]]
+  foreach {side corner} {setup slow hold fast} {
+    set gap [expr {[pin_arrival $reference $eco_reference_clock $corner] - [mean_clock_arrival $eco_reference_clock $corner]}]
+    set eco_${side}_margin [expr {[set eco_${side}_margin] + abs($gap)}]
+    puts [format "$stage: reference pin %s lies %.1f ps from the mean at %s" $reference $gap $corner]
+  }
+  puts [format "$stage: margins %.1f ps for setup and %.1f ps for hold" $eco_setup_margin $eco_hold_margin]
+}
+
+# Port registers clocked well ahead of the mean that port budgets count from,
+# such as the ROB inputs beside the clock root, get delay cells in front of
+# their clock pins, as many on each leaf net as its earliest register needs.
+# The placement estimate at the clock tree stage put them on time, so only the
+# extracted layout shows them.
+proc port_registers {} {
+  global port_register_ports port_register_clock_pin
+  set block [ord::get_db_block]
+  set cells [concat \
+    [get_fanout -flat -endpoints_only -only_cells -from [get_ports $port_register_ports -filter "direction == input"]] \
+    [get_fanin -flat -startpoints_only -only_cells -to [get_ports $port_register_ports -filter "direction == output"]]]
+  set registers {}
+  foreach name [lsort -unique [lmap cell $cells {get_full_name $cell}]] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] isSequential] && [$inst findITerm $port_register_clock_pin] ne "NULL"} {
+      lappend registers $inst
+    }
+  }
+  return $registers
+}
+
+proc port_register_offsets {clock corner} {
+  global port_register_clock_pin
+  set mean [mean_clock_arrival $clock $corner]
+  set offsets {}
+  foreach inst [port_registers] {
+    set name [$inst getName]/$port_register_clock_pin
+    lappend offsets [list [expr {[pin_arrival $name $clock $corner] - $mean}] $inst]
+  }
+  return [lsort -real -index 0 $offsets]
+}
+
+set early_port_clocks [dict create]
+if {[llength $port_register_ports]} {
+  set offsets [port_register_offsets $eco_reference_clock slow]
+  foreach entry $offsets {
+    lassign $entry offset inst
+    if {$offset < -$port_register_bound} {
+      set net [[$inst findITerm $port_register_clock_pin] getNet]
+      dict lappend early_port_clocks [$net getName] [list $offset $inst]
+    }
+  }
+  puts [format "$stage: %d port registers from %.1f to %.1f ps of the mean, %d leaf nets to delay" \
+    [llength $offsets] [lindex $offsets 0 0] [lindex $offsets end 0] [dict size $early_port_clocks]]
+}
+
+set setup_misses [misses max $eco_setup_margin]
 set hold_misses [misses min $eco_hold_margin]
 puts "$stage: $setup_misses setup and $hold_misses hold endpoints miss before the ECO"
 
@@ -52,7 +112,7 @@ foreach bterm [$block getBTerms] {
 }
 puts "$stage: [llength $unbuffered] input ports reach logic without a buffer"
 
-if {$setup_misses + $hold_misses + [llength $unbuffered] == 0} {
+if {$setup_misses + $hold_misses + [llength $unbuffered] + [dict size $early_port_clocks] == 0} {
   # nothing to mend, so the routed database goes on as it is
   set antenna_violations [check_antennas -report_file $results/$stage.antenna.rpt]
   detailed_route -check_only -output_drc $results/$stage.drc.rpt -verbose 0
@@ -70,13 +130,26 @@ if {$setup_misses + $hold_misses + [llength $unbuffered] == 0} {
   foreach name $unbuffered {
     insert_buffer -net $name -buffer_cell $port_buffer_cell -buffer_name eco_port_buffer -net_name eco_port_net
   }
-  repair_timing -setup -setup_margin $setup_margin
+  dict for {net_name entries} $early_port_clocks {
+    set earliest [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 0}]]
+    set cells [expr {int(ceil((-$port_register_bound - $earliest) / $port_register_cell_delay))}]
+    set pins [lmap entry $entries {get_pins [[lindex $entry 1] getName]/$port_register_clock_pin}]
+    for {set added 0} {$added < $cells} {incr added} {
+      insert_buffer -buffer_cell $port_register_delay_cell -load_pins $pins \
+        -buffer_name port_clock_delay -net_name port_clock_delay
+    }
+    puts [format "$stage: %s takes %d delay cells for %d port registers, the earliest %.1f ps ahead" \
+      $net_name $cells [llength $pins] [expr {-$earliest}]]
+  }
+  repair_timing -setup -setup_margin $eco_setup_margin
   if {[llength $hold_delay_cells]} {
     unset_dont_use $hold_delay_cells
   }
   # only endpoints under the margin, so that the routed layout changes little
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent -hold_missed_only
   set_dont_use $dont_use_cells
+  # hold buffers on port paths can cost those paths their setup
+  repair_timing -setup -setup_margin $eco_setup_margin
   set locked {}
   dict for {name master} $before {
     set inst [$block findInst $name]
@@ -127,4 +200,9 @@ write_spef $results/$stage.spef
 read_corner_spef $repair_corners $results/$stage.spef
 report_stage $stage
 report_corners $stage $repair_corners
+if {[llength $port_register_ports]} {
+  set offsets [port_register_offsets $eco_reference_clock slow]
+  puts [format "$stage: port registers from %.1f to %.1f ps of the mean after the ECO" \
+    [lindex $offsets 0 0] [lindex $offsets end 0]]
+}
 report_routing $stage $results/$stage.drc.rpt $antenna_violations

@@ -109,3 +109,5 @@ set detail_route_seconds 3000
 set signoff_corners {slow SS fast FF}
 set port_buffer_cell BUFx3_ASAP7_75t_SL
 set eco_hold_margin 6
+set eco_reference_clock ""
+set port_register_ports {}

@@ -126,8 +126,12 @@ set detail_route_seconds 3000
 # ECO on the routed database, timed by sign-off's extraction of each corner
 set signoff_corners {slow SS fast FF}
 set port_buffer_cell BUFx3_ASAP7_75t_SL
-# Sign-off times each corner alone, and its reference pin for the port
-# budgets at FF arrives earlier than the one that SS and FF choose together
-# here, so the top's input ports read 15 ps better in the flow than at
-# sign-off. The ECO repairs hold to 20 ps, which covers that.
-set eco_hold_margin 20
+set eco_hold_margin 4
+# the ECO's margins grow by the distance of this clock's reference pin from each corner's mean
+set eco_reference_clock core_clk
+# port registers more than the bound ahead of the mean get delay cells, each taken as 20 ps at SS
+set port_register_ports {ldi* sti* rob_* ldv* stv* fwd* viol*}
+set port_register_clock_pin CLK
+set port_register_bound 30
+set port_register_delay_cell BUFx2_ASAP7_75t_R
+set port_register_cell_delay 20
