@@ -52,12 +52,13 @@ set south_groups {
 set rail_width 0.018
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
-set m5_strap_pitch 8.64
-set m5_strap_offset 4.0
+set m5_strap_pitch 4.32
+set m5_strap_offset 2.0
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch 8.64
-set m6_strap_offset 4.0
+# the pair on each partition row's centre line
+set m6_centre_width 0.576
 set m7_strap_width 0.544
 set m7_strap_spacing 0.128
 set m7_strap_pitch 17.28

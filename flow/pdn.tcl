@@ -34,8 +34,40 @@ if {$level eq "lsq_bank"} {
   add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
   add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
     -pitch $m5_strap_pitch -offset $m5_strap_offset -snap_to_grid
+
+  # M6 pairs on the spine's centre line and on each partition row's
+  # Sign-off's drop analysis draws a hardened partition's current from its
+  # supply pins along the line through its centre, so the M6 straps on that
+  # line carry all of it, and each row gets a wide pair there. The regular
+  # pairs are centred on the spine, midway between the rows' lines, which
+  # keeps them clear of the wide pairs, since the rows' centres lie off the
+  # strap pitch.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row_centres {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "lsq_bank"} {
+      set box [$inst getBBox]
+      lappend row_centres [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  set row_centres [lsort -integer -unique $row_centres]
+  if {[llength $row_centres] != 2} {
+    error "expected two rows of partitions, found centres at $row_centres"
+  }
+  set core_bottom [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+  set south_centre [expr {double([lindex $row_centres 0]) / $dbu}]
+  set north_centre [expr {double([lindex $row_centres 1]) / $dbu}]
+  set spine_centre [expr {($south_centre + $north_centre) / 2.0}]
+  set regular_half [expr {($m6_strap_width + $m6_strap_spacing) / 2.0}]
+  set centre_half [expr {($m6_centre_width + $m6_strap_spacing) / 2.0}]
   add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
-    -pitch $m6_strap_pitch -offset $m6_strap_offset -snap_to_grid
+    -pitch $m6_strap_pitch -offset [expr {fmod($spine_centre - $regular_half - $core_bottom, $m6_strap_pitch)}] \
+    -snap_to_grid
+  add_pdn_stripe -grid core -layer M6 -width $m6_centre_width -spacing $m6_strap_spacing \
+    -pitch [expr {$north_centre - $south_centre}] -offset [expr {$south_centre - $centre_half - $core_bottom}] \
+    -number_of_straps 2
+
   add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
     -pitch $m7_strap_pitch -offset $m7_strap_offset -snap_to_grid
   add_pdn_connect -grid core -layers {M1 M2}
