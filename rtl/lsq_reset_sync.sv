@@ -18,6 +18,13 @@ module lsq_reset_sync (
     end
   end
 
-  assign rst_n_sync = test_mode ? rst_n : stage2_q;
+  // test_mode bypass
+  // The bypass is a kept net of its own, so that test_mode at 0 cuts rst_n
+  // off in the netlist too. As a select, it was folded into a consensus
+  // term that still read rst_n. A low rst_n clears stage2_q at once, so the
+  // OR passes rst_n in test mode as the select did.
+  (* keep *) logic bypass;
+  assign bypass = test_mode & rst_n;
+  assign rst_n_sync = stage2_q | bypass;
 
 endmodule
