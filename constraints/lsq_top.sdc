@@ -105,15 +105,24 @@ set_input_delay {*}$core_outside -max 200 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$apb_outside -max 200 -add_delay [get_ports scan_en]
 set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
+if {$mode eq "merged"} {
+    # Each chain's scan enable is timed by the input delay on its own clock.
+    # The layout flow's merged mode would also hold the core-clocked delay to
+    # the crossing bound into apb_clk, a path that no sign-off mode has.
+    set_false_path -setup -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks apb_clk]
+    # the same for the APB-clocked delay into the core's chains
+    set_false_path -setup -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+}
 
 # resets
 # Both resets assert asynchronously and release through two-stage
-# synchronizers, so each pin gets a delay bound in place of a port budget.
-set_max_delay -ignore_clock_latency 1111 -from [get_ports core_rst_n]
+# synchronizers, so each pin gets a bound of one core_clk period of the mode
+# in place of a port budget. In shift mode test_mode passes them straight on.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 # the synchronizer sets the release cycle, so no hold check applies
 set_false_path -hold -from [get_ports core_rst_n]
 # bounded like core_rst_n, within one core cycle
-set_max_delay -ignore_clock_latency 1111 -from [get_ports apb_rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports apb_rst_n]
 # the synchronizer sets the release cycle, so no hold check applies
 set_false_path -hold -from [get_ports apb_rst_n]
 
