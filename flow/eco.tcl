@@ -4,18 +4,33 @@ source $flow_dir/report.tcl
 source $flow_dir/corners.tcl
 source $flow_dir/routing.tcl
 
+# The first round mends the routed database by sign-off's extraction of it. A
+# further round mends the last one by this flow's extraction of it, because
+# the wires that a round routes again can break a limit.
+set stage $::env(STAGE)
+if {$stage eq "10_eco"} {
+  set round 1
+  set source 9_route_detail
+} elseif {[regexp {^10_eco_([0-9]+)$} $stage -> round] && $round >= 2} {
+  set source [expr {$round == 2 ? "10_eco" : "10_eco_[expr {$round - 1}]"}]
+} else {
+  error "no ECO round is named $stage"
+}
+
 read_physical
 read_corners $repair_corners
-read_db $results/9_route_detail.odb
+read_db $results/$source.odb
 if {[info exists ::env(FLOW_HOOKS)]} {
   source $::env(FLOW_HOOKS)
 }
-set stage 10_eco
 source $flow_dir/timing_tree.tcl
 
-# sign-off's extraction of the routed layout, corner by corner
-foreach {corner signoff_corner} $signoff_corners {
-  read_spef -corner $corner $results/eco/signoff/parasitics/$signoff_corner.spef
+if {$round == 1} {
+  foreach {corner signoff_corner} $signoff_corners {
+    read_spef -corner $corner $results/eco/signoff/parasitics/$signoff_corner.spef
+  }
+} else {
+  read_corner_spef $repair_corners $results/$source.spef
 }
 file delete $results/${stage}_before.figures
 report_corners ${stage}_before $repair_corners
@@ -112,7 +127,14 @@ foreach bterm [$block getBTerms] {
 }
 puts "$stage: [llength $unbuffered] input ports reach logic without a buffer"
 
-if {$setup_misses + $hold_misses + [llength $unbuffered] + [dict size $early_port_clocks] == 0} {
+# slew, capacitance and fanout over their limits on the extracted wires
+with_output_to_variable limits {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+set limit_misses [regexp -all {VIOLATED} $limits]
+puts "$stage: $limit_misses pins over their slew, capacitance or fanout limits"
+
+if {$setup_misses + $hold_misses + [llength $unbuffered] + [dict size $early_port_clocks] + $limit_misses == 0} {
   # nothing to mend, so the routed database goes on as it is
   set antenna_violations [check_antennas -report_file $results/$stage.antenna.rpt]
   detailed_route -check_only -output_drc $results/$stage.drc.rpt -verbose 0
@@ -129,6 +151,9 @@ if {$setup_misses + $hold_misses + [llength $unbuffered] + [dict size $early_por
   global_route -start_incremental
   foreach name $unbuffered {
     insert_buffer -net $name -buffer_cell $port_buffer_cell -buffer_name eco_port_buffer -net_name eco_port_net
+  }
+  if {$limit_misses} {
+    repair_design -slew_margin $repair_slew_margin
   }
   dict for {net_name entries} $early_port_clocks {
     set earliest [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 0}]]

@@ -5,7 +5,7 @@ source $flow_dir/corners.tcl
 
 read_physical
 read_corners $repair_corners
-read_db $results/10_eco.odb
+read_db $results/$::env(ECO_LAST).odb
 if {[info exists ::env(FLOW_HOOKS)]} {
   source $::env(FLOW_HOOKS)
 }

@@ -36,7 +36,7 @@ $(2)/$(3).sha256: FORCE $(if $(5),$(2)/$(5).sha256,$$($(1)_NETLIST) $(if $(filte
 
 $(2)/$(3).odb: $(2)/$(3).sha256 | $(if $(5),$(2)/$(5).odb,$$($(1)_NETLIST))
 	@rm -f $$@
-	LEVEL=$(1) REV=$($(1)_REV) RESULTS=$(2) NETLIST=$$($(1)_NETLIST) SDC=constraints/$(1).sdc \
+	LEVEL=$(1) REV=$($(1)_REV) RESULTS=$(2) NETLIST=$$($(1)_NETLIST) SDC=constraints/$(1).sdc STAGE=$(3) \
 	ABSTRACT_DIR=$(BANK_ABSTRACT) $$(call pnr,flow/$(4).tcl,$(2)/$(3).log) > /dev/null \
 	|| { grep -E '^(\[ERROR|Error)' -A 20 $(2)/$(3).log | head -n 40; exit 1; }
 
@@ -61,6 +61,16 @@ $(eval $(call flow_level,lsq_top,$(TOP_DIR)))
 ROUTE_COMMON := flow/timing_tree.tcl flow/corners.tcl flow/routing.tcl $(FLOW_HOOKS)
 lsq_bank_DESIGN := designs/lsq_bank.json
 lsq_top_DESIGN := design.json
+# ECO rounds: the top's later rounds mend, by the flow's own extraction, the
+# limits that wires routed again in the round before can break
+ECO_ROUND_NAMES := 10_eco 10_eco_2 10_eco_3 10_eco_4
+ECO_PREVIOUS_10_eco_2 := 10_eco
+ECO_PREVIOUS_10_eco_3 := 10_eco_2
+ECO_PREVIOUS_10_eco_4 := 10_eco_3
+lsq_bank_ECO_ROUNDS := 1
+lsq_top_ECO_ROUNDS := 3
+lsq_bank_ECO_LAST := $(word $(lsq_bank_ECO_ROUNDS),$(ECO_ROUND_NAMES))
+lsq_top_ECO_LAST := $(word $(lsq_top_ECO_ROUNDS),$(ECO_ROUND_NAMES))
 
 # $(call route_level,level,folder)
 define route_level
@@ -69,6 +79,8 @@ $(call flow_stage,$(1),$(2),8_route_global,route_global,7_cts,$(ROUTE_COMMON))
 $(call flow_stage,$(1),$(2),9_route_detail,route_detail,8_route_global,$(ROUTE_COMMON))
 $(call flow_stage,$(1),$(2),10_eco,eco,9_route_detail,$(ROUTE_COMMON) $(2)/eco/parasitics.sha256)
 $(2)/9_route_detail.v $(2)/10_eco.v: $(2)/%.v: $(2)/%.odb
+$(foreach round,$(wordlist 2,$($(1)_ECO_ROUNDS),$(ECO_ROUND_NAMES)),$(call flow_stage,$(1),$(2),$(round),eco,$(ECO_PREVIOUS_$(round)),$(ROUTE_COMMON))
+)
 
 # sign-off's own extraction of the routed layout, which the ECO reads
 $(2)/eco/parasitics.sha256: FORCE $(2)/9_route_detail.sha256
@@ -91,12 +103,12 @@ $(2)/10_eco.sha256: $(2)/eco/parasitics.sha256
 $(2)/10_eco.odb: | $(2)/eco/parasitics.done
 
 # the final views: database, DEF, netlist, parasitics, constraints and GDS
-$(2)/final.sha256: FORCE $(2)/10_eco.sha256
-	$$(call stamp,$(FLOW_COMMON) $(ROUTE_COMMON) flow/finish.tcl flow/gds.py $$($(1)_INPUTS) $(2)/10_eco.sha256,$($(1)_REV))
+$(2)/final.sha256: FORCE $(2)/$($(1)_ECO_LAST).sha256
+	$$(call stamp,$(FLOW_COMMON) $(ROUTE_COMMON) flow/finish.tcl flow/gds.py $$($(1)_INPUTS) $(2)/$($(1)_ECO_LAST).sha256,$($(1)_REV))
 
-$(2)/final/$(1).def: $(2)/final.sha256 | $(2)/10_eco.odb
+$(2)/final/$(1).def: $(2)/final.sha256 | $(2)/$($(1)_ECO_LAST).odb
 	@rm -f $$@
-	LEVEL=$(1) REV=$($(1)_REV) RESULTS=$(2) SDC=constraints/$(1).sdc ABSTRACT_DIR=$(BANK_ABSTRACT) \
+	LEVEL=$(1) REV=$($(1)_REV) RESULTS=$(2) SDC=constraints/$(1).sdc ABSTRACT_DIR=$(BANK_ABSTRACT) ECO_LAST=$($(1)_ECO_LAST) \
 	$$(call pnr,flow/finish.tcl,$(2)/11_finish.log) > /dev/null \
 	|| { grep -E '^(\[ERROR|Error)' -A 20 $(2)/11_finish.log | head -n 40; exit 1; }
 
