@@ -179,13 +179,27 @@ Power grid
 Layer       Shapes                           Use
 =========== ================================ ======================================
 M1, M2      0.018 um rails                   cell rails of the top's rows
-M5          0.12 um straps, 8.64 um pitch    carry the rails up to M6, outside the
+M5          0.12 um straps, 4.32 um pitch    carry the rails up to M6, outside the
                                              partitions
-M6          0.288 um straps, 8.64 um pitch   over the whole die, joined to the
-                                             partitions' M5 supply pins
+M6          0.288 um straps, 8.64 um pitch,  over the whole die, joined to the
+            pairs centred on the spine       partitions' M5 supply pins
+M6          0.576 um straps, one pair on     the current of each partition row
+            each partition row's centre line
 M7          0.544 um straps, 17.28 um pitch  over the whole die, supply pins of the
                                              top
 =========== ================================ ======================================
+
+The drop is judged with each partition's power drawn from its M5 supply pins
+along the line through its centre, and with the top's M7 pins as ideal
+sources. Each row's current therefore reaches M6 where that line crosses the
+partitions' 31 supply straps, and the wide pair on the line carries it to the
+M7 straps. The rows' centres lie 124.21 um apart, which is no multiple of the
+8.64 um pitch, so the regular pairs are centred on the spine, midway between
+the two lines, and keep at least 0.6 um clear of the wide pairs. The spine's
+repeaters draw most of the top's own current, and the 4.32 um M5 pitch, as in
+the partition, halves the run of the rails to their via stacks. A second M6
+pair in the spine or an M7 pitch of 8.64 um both cut the drop further, but
+overflowed the spine at global routing (run 007).
 
 A direct M2-to-M6 via stack was refused on every rail, so the top's rows use
 M5 straps as the partition does. Vias between M6 and M7 are cut at a pitch of
@@ -311,13 +325,21 @@ antenna rules, so the antenna check counts none.
 
 After detailed routing, the ECO stage reads sign-off's extraction of the
 routed layout at SS and FF, puts a buffer back in front of any input port
-that a repair joined to logic, repairs setup, and repairs hold only at the
-endpoints under its margin (6 ps in the partition, 20 ps at the top). New and
-resized cells are legalized around the locked old ones, and the changed nets
-are routed again. The top's margin is wider because sign-off times each
-corner in a session of its own, where the reference pin of the port budgets
-at FF arrives earlier than the one that SS and FF choose together in the
-flow, and the top's input ports read about 15 ps worse there.
+that a repair joined to logic, repairs setup, repairs hold only at the
+endpoints under its margin, and repairs setup once more. New and resized
+cells are legalized around the locked old ones, and the changed nets are
+routed again. The margins are 6 ps of hold in the partition and 4 ps at the
+top, where each grows by the distance of the port budgets' reference pin
+from the mean arrival at that corner. Sign-off times each corner in a
+session of its own and finds a pin at that corner's mean, while the flow
+chooses one pin for SS and FF together.
+
+At the top, the ECO stage also puts BUFx2 delay cells in front of the port
+registers that the extracted layout clocks more than 30 ps ahead of the
+mean, as many on each leaf net as its earliest register needs at 20 ps a
+cell. These are the ROB input registers beside the clock root, whose branch
+the placement estimate at the clock tree stage read about 50 ps slower than
+it routes.
 
 The final stage writes the database, DEF, netlist, SPEF and constraints of
 the level, and the GDS is streamed from the final DEF with the kit's cell

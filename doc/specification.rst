@@ -326,8 +326,11 @@ synchronized core reset passed through a two-flop synchronizer on
 ``apb_clk``.
 
 Both resets are asserted asynchronously and released through a two-stage
-synchronizer, which ``test_mode`` bypasses. Every other flop resets
-synchronously, because ASAP7's scan flops have no reset. The minimum lengths
+synchronizer, which ``test_mode`` bypasses. The bypass is the synchronizer's
+output ORed with ``test_mode`` AND the pin, which equals a select because a
+low pin clears the second stage at once. It is kept as a net of its own, so
+that ``test_mode`` at 0 cuts the pin off in the netlist too. Every other flop
+resets synchronously, because ASAP7's scan flops have no reset. The minimum lengths
 in Interface, Resets cover the following.
 
 - Core domain. The synchronized reset may pass through two more registers

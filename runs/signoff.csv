@@ -16,21 +16,38 @@ lsq_bank-a,setup_slack_ns,0.035573
 lsq_bank-a,synth_cells,34405
 lsq_bank-a,timed_endpoints,43868
 lsq_bank-a,wire_length_um,315506
+lsq_bank-b,bench_forward_latency,8
+lsq_bank-b,bench_loads_per_cycle,3
+lsq_bank-b,bench_stores_per_cycle,2
+lsq_bank-b,bench_verdict_latency,7
+lsq_bank-b,bench_violation_latency,8
+lsq_bank-b,cell_area_um2,7687.93
+lsq_bank-b,core_area_um2,14464.8
+lsq_bank-b,die_area_um2,14702.2
+lsq_bank-b,excepted_endpoints,0
+lsq_bank-b,exceptions,2
+lsq_bank-b,hold_slack_ns,0.007884
+lsq_bank-b,period_ns,1.111
+lsq_bank-b,power_mw,27.0369
+lsq_bank-b,setup_slack_ns,0.035573
+lsq_bank-b,synth_cells,34405
+lsq_bank-b,timed_endpoints,43868
+lsq_bank-b,wire_length_um,315506
 lsq_top-a,bench_forward_latency,8
 lsq_top-a,bench_loads_per_cycle,3
 lsq_top-a,bench_stores_per_cycle,2
 lsq_top-a,bench_verdict_latency,7
 lsq_top-a,bench_violation_latency,8
-lsq_top-a,cell_area_um2,2483.03
+lsq_top-a,cell_area_um2,2491.81
 lsq_top-a,core_area_um2,185807
 lsq_top-a,die_area_um2,189849
-lsq_top-a,excepted_endpoints,3000
+lsq_top-a,excepted_endpoints,2996
 lsq_top-a,exceptions,12
-lsq_top-a,hold_slack_ns,-0.008125
+lsq_top-a,hold_slack_ns,0.007983
 lsq_top-a,max_delays_ns,1.111
 lsq_top-a,period_ns,1.111
-lsq_top-a,power_mw,230.534
-lsq_top-a,setup_slack_ns,0.038005
-lsq_top-a,synth_cells,7469
-lsq_top-a,timed_endpoints,18195
-lsq_top-a,wire_length_um,847132
+lsq_top-a,power_mw,230.514
+lsq_top-a,setup_slack_ns,0.047009
+lsq_top-a,synth_cells,7410
+lsq_top-a,timed_endpoints,18231
+lsq_top-a,wire_length_um,856604
