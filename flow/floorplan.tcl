@@ -289,5 +289,35 @@ if {$level eq "lsq_bank"} {
   }
 }
 
+# revision b has no south strip, so the APB unit's registers are held to the
+# west column below the spine, or they fill the channels between partitions
+if {$level eq "lsq_top" && $revision eq "b"} {
+  set west_edge [[$block getCoreArea] xMax]
+  set spine_bottom [[$block getCoreArea] yMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "lsq_bank"} {
+      set box [$inst getBBox]
+      set west_edge [expr {min($west_edge, [$box xMin])}]
+      set spine_bottom [expr {min($spine_bottom, [$box yMax])}]
+    }
+  }
+  set core [$block getCoreArea]
+  set region [odb::dbRegion_create $block apb_unit]
+  set halo [expr {round($macro_halo_x * [$block getDbUnitsPerMicron])}]
+  odb::dbBox_create $region [$core xMin] [$core yMin] [expr {$west_edge - $halo}] $spine_bottom
+  set group [odb::dbGroup_create $region apb_unit]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach pattern $apb_unit_patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  puts "floorplan: $members registers of the APB unit held to the west column"
+}
+
 write_db $results/1_floorplan.odb
 write_def $results/1_floorplan.def

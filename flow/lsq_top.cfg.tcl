@@ -18,6 +18,8 @@ set north_strip_min 12.0
 set west_share 0.6
 set west_column_min 20.0
 set east_column_min 12.0
+# registers of the APB unit, which revision b holds to the west column
+set apb_unit_patterns {u_csr.* u_apb.* u_apb_reset_sync.* u_core_reset_apb_sync.*}
 set macro_halo_x 1.08
 set macro_halo_y 1.08
 set tap_master TAPCELL_ASAP7_75t_R
