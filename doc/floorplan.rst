@@ -294,14 +294,14 @@ cell on a long wire from a partition slowed its edge to 290 ps.
 ============================================ ====================
 Item                                         Value
 ============================================ ====================
-core_clk insertion delay, SS, FF             563, 329 ps
-apb_clk insertion delay, SS, FF              140, 90 ps
+core_clk insertion delay, SS, FF             584, 362 ps
+apb_clk insertion delay, SS, FF              141, 89 ps
 delay cells before each partition            one
-partition registers from the top's mean, SS  -2 to +8 ps
-hold buffers                                 3,837
+partition registers from the top's mean, SS  -1 to +7 ps
+port registers from the mean, SS (sign-off)  within 47.0 ps
 ============================================ ====================
 
-The top's registers wait about 560 ps at SS for the partitions' own 310 ps
+The top's registers wait about 580 ps at SS for the partitions' own 310 ps
 and the way to the farthest pin, so on-chip variation on the top's tree
 takes about 60 ps from every path between registers whose branches part
 near the root.
@@ -353,10 +353,10 @@ Item                       Partition    Top
 ========================== ============ ============
 global route overflow      0            0
 router violations          0            0
-wire length                315,506 um   849,875 um
-setup slack, SS            +35.6 ps     -0.7 ps
-hold slack, FF             +7.9 ps      +19.3 ps
-placed cells               46,393       19,827
+wire length                315,506 um   846,831 um
+setup slack, SS            +35.6 ps     +14.3 ps
+hold slack, FF             +7.9 ps      +1.7 ps
+placed cells               46,393       18,894
 ========================== ============ ============
 
 Setup and hold are from sign-off's extraction and timing. Paths at the

@@ -167,8 +167,11 @@ block's port registers.
 Hand-off views
 --------------
 
-Both revisions are built by make from one clean build of the same RTL. For
-each revision the core integration receives the following views.
+Both revisions are built by make from one clean build of the same RTL, and
+``make handoff REV=a`` (or ``b``) collects them in ``build/handoff``. The
+Liberty models are written from constraints without driving cells, one
+corner a session, so that the fast model keeps the fast clock-to-output.
+For each revision the core integration receives the following views.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +186,14 @@ each revision the core integration receives the following views.
      - port timing at the slow and fast corners, with the clock insertion
        delay
    * - pin order
-     - every pin with its edge, layer and coordinate
+     - every signal pin with its edge, its order along the edge, layer and
+       coordinate, north and south from west to east, east and west from
+       north to south
+   * - netlists and parasitics
+     - the top's and the partition's final netlists and SPEF, for timing
+       across the hierarchy
+   * - constraints
+     - the top's SDC as the final stage writes it
 
 Revision a is the full outline. Revision b has the bottom tenth of the
 height removed for the data TLB. North, east and west pins keep their

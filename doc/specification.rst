@@ -475,3 +475,20 @@ The bottom tenth of the height is removed with the south strip, and the APB
 unit moves into the west column. North, east and west pins keep their
 coordinates in both revisions, and south pins move up in their order. The
 outline of both revisions is derived in Floorplan.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit 14cbdde, whose last change took the reset
+synchronizers' test bypass onto a net of its own after the crossing check
+found the pin reaching the core's flops through the synthesized select. A
+later RTL change needs a reason from a report, a review or a failing test.
+
+The outline derived in Floorplan is the goal on ``die_area_um2``.
+
+========== ============ ============= ==============
+Revision   Width (um)   Height (um)   Area (um2)
+========== ============ ============= ==============
+a          646.272      293.760       189,848.9
+b          646.272      259.200       167,513.7
+========== ============ ============= ==============

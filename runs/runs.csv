@@ -26,3 +26,10 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 005-top-route,lsq_top rebuilt from the changed RTL (timing and routing only),signoff,-0.7,-0.7,19.3,0,,,19827,3e844b7 and work tree
 004-bank-route,lsq_bank rebuilt with the final flow and testbench,signoff,35.6,0,7.9,0,0,7687.9,46393,3e844b7 and work tree
 004-bank-route,lsq_bank whole run after the directed cases (gatesim build out of memory),signoff,35.6,0,7.9,0,0,7687.9,46393,0c4e66d and work tree
+007-top-closure,lsq_bank whole run revision a (PASS),signoff,35.6,0,7.9,0,0,7687.9,46393,90954c0 and work tree
+007-top-closure,lsq_bank whole run revision b (PASS),signoff,35.6,0,7.9,0,0,7687.9,46393,90954c0 and work tree
+007-top-closure,lsq_top new grid and ECO port delays (whole run; crossings failed),signoff,47.0,0,8.0,0,0,2491.8,19385,88df8b5
+007-top-closure,lsq_top reset bypass kept apart (whole run; levels failed),signoff,14.3,0,1.7,0,0,2428.3,18894,b83dec6
+007-top-closure,lsq_bank whole run revision a on the changed testbench files (PASS),signoff,35.6,0,7.9,0,0,7687.9,46393,b83dec6
+007-top-closure,lsq_top revision b with the APB unit in the west column,route_detail,47.6,,5.0,0,0,,,5ab6c1e
+007-top-closure,lsq_top whole run revision a (PASS),signoff,14.3,0,1.7,0,0,2428.3,18894,5ab6c1e

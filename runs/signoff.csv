@@ -38,16 +38,16 @@ lsq_top-a,bench_loads_per_cycle,3
 lsq_top-a,bench_stores_per_cycle,2
 lsq_top-a,bench_verdict_latency,7
 lsq_top-a,bench_violation_latency,8
-lsq_top-a,cell_area_um2,2491.81
+lsq_top-a,cell_area_um2,2428.28
 lsq_top-a,core_area_um2,185807
 lsq_top-a,die_area_um2,189849
-lsq_top-a,excepted_endpoints,2996
+lsq_top-a,excepted_endpoints,1716
 lsq_top-a,exceptions,12
-lsq_top-a,hold_slack_ns,0.007983
-lsq_top-a,max_delays_ns,1.111
+lsq_top-a,hold_slack_ns,0.001724
+lsq_top-a,max_delays_ns,11.111
 lsq_top-a,period_ns,1.111
-lsq_top-a,power_mw,230.514
-lsq_top-a,setup_slack_ns,0.047009
-lsq_top-a,synth_cells,7410
-lsq_top-a,timed_endpoints,18231
-lsq_top-a,wire_length_um,856604
+lsq_top-a,power_mw,229.642
+lsq_top-a,setup_slack_ns,0.014349
+lsq_top-a,synth_cells,7444
+lsq_top-a,timed_endpoints,18230
+lsq_top-a,wire_length_um,846831

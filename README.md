@@ -21,34 +21,32 @@ the testbench (`doc/verification.rst`). Run records are in [runs/](runs/).
 
 ## Targets and results
 
-The figures come from the runs named, recorded in [runs/](runs/). The
-partition's figures come from its third whole sign-off run (run 004), whose
-layout was built from the partition RTL of commit 8ffcb46, which is
-unchanged at the head of main. The top's figures come from run 005: its timing
-from the top rebuilt from the RTL of commit 3e844b7 (unchanged at the head of
-main) and judged by sign-off's timing and routing checks, its drop from the
-whole run of the build before, made at commit 87f01fa, whose grid is the
-same. The
-testbench figures come from CI's run of the workload at commit 0c4e66d.
+Figures come from the sign-off runs recorded in [runs/](runs/) (record 007):
+the partition's whole run `signoff run signoff/lsq_bank.toml -D rev=a` and
+the top's whole run `signoff run signoff/lsq_top.toml -D rev=a`, both on the
+layouts built from commit COMMIT_OF_FIGURES. Revision b is not yet signed off
+(see Status).
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, setup | 1.111 ns, slack at least 0 | partition +35.6 ps, top -0.7 ps (one input port path) | 004, 005 (rebuilt top) |
-| Hold, FF and SS | slack at least 0 | partition +7.9 ps, top +19.3 ps | 004, 005 (rebuilt top) |
-| Loads and stores per cycle, distinct banks | 3.0 and 2.0 | 3.000 and 2.000 | bench `+test=workload` |
-| Load verdict latency | at most 7 cycles | 7 | bench `+test=workload` |
-| Forwarded data latency | at most 8 cycles | 8 | bench `+test=workload` |
-| Violation latency after store issue | at most 8 cycles | 8 | bench `+test=workload` |
-| SLVT share | at most 35% of cells | partition 4.5%, top 13.6%, block 4.9% | `make check-slvt` on the routed partition and placed top |
-| Partition utilization at the start | 52% | 51.86% | floorplan of run 004, `make floorplan-check` |
-| Outline of revision a | rectangle 2.2:1 | 646.272 x 293.760 um, 2.200:1 | floorplan of run 005 |
-| Channels between partitions | at most 12 um | 11.664 um, spine 11.880 um | floorplan of run 005, `make check-outline` |
-| Revision b | bottom tenth removed, kept edges equal | cut 34.56 um (11.8%); not yet laid out from the current netlists | `make check-outline` fails on a stale revision b |
-| Routing layers | partition M1-M5, top M1-M7 | as specified, no router or DRC violation at either level | 004, 005 |
-| Static IR drop | 3% in all: partition 2.0%, top 1.0% | partition 0.62%, top 2.11% (over its share), sum 2.73% | 004, 005 whole run |
-| Cells | partition 22,000 and top 16,000 planned | partition 34,395 synthesized, 46,393 placed; top 7,469 synthesized; 282,622 at all levels | 003, 004, 005 |
-| Mutants, all modules and control | 26 of 30 and 14 of 20 | partition 30 and 17, top 27 and 16 | `--only mutants` runs after the last directed cases |
-| Coverage | 90% of lines and branches | 100% and 100% | CI |
+| Target | Specification | Measured (revision a) |
+|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV, setup | 1.111 ns, slack at least 0 | partition +35.6 ps, top +14.3 ps |
+| Hold, FF, SS and TT | slack at least 0 | partition +7.9 ps, top +1.7 ps |
+| Port register skew | within 5% of the period (55.6 ps) | partition 11.6 ps, top 47.0 ps |
+| Loads and stores per cycle, distinct banks | 3.0 and 2.0 | 3.000 and 2.000 |
+| Load verdict latency | at most 7 cycles | 7 |
+| Forwarded data latency | at most 8 cycles | 8 |
+| Violation latency after store issue | at most 8 cycles | 8 |
+| SLVT share | at most 35% of cells | partition 4.4%, top 26.4%, block 5.5% (`make check-slvt`) |
+| Partition utilization at the start | 52% | 51.86% (`make floorplan-check`) |
+| Outline of revision a | rectangle 2.2:1 | 646.272 x 293.760 um, 2.200:1, 189,848.9 um2 |
+| Outline of revision b | bottom tenth removed | 646.272 x 259.200 um, cut 34.56 um (11.8%) (`make check-outline`) |
+| Channels between partitions | at most 12 um | 11.664 um, spine 11.880 um |
+| Routing layers | partition M1-M5, top M1-M7 | as specified, no router or DRC violation |
+| Static IR drop | 3% in all: partition 2.0%, top 1.0% | partition 0.62%, top 0.62% |
+| Cells | partition 22,000 and top 16,000 planned | partition 34,395 synthesized and 46,393 placed, top 7,444 and 18,894, 282,597 at all levels |
+| Mutants, all modules and control | 85% and 70% | partition 100% and 85%, top 90% and 80% |
+| Coverage | 90% of lines and branches | 100% and 100% |
+| Power, typical corner, workload | none set | partition 27.0 mW, block 229.6 mW |
 
 The partition holds more cells than planned because its flops alone (10,856
 with 128 filter counters) exceed the plan's count, and the flush and head
@@ -57,39 +55,36 @@ corrected size.
 
 ## Status
 
-The design is **not signed off**. No level has given SIGNOFF PASS yet.
+Revision a is **signed off**: `signoff` gave SIGNOFF PASS for `lsq_bank-a`
+and for `lsq_top-a`, each in one whole run, and the project's own checks of
+revision a pass. Revision b is **not signed off**, so the block as a whole
+is not yet ready for hand-off.
+
+The RTL is frozen at commit 14cbdde, and the specification states the
+outline (revision a 646.272 x 293.760 um, 189,848.9 um2; revision b
+646.272 x 259.200 um).
 
 Closed: the specification, interface, integration notes and review table;
 the two Murphi models; the RTL of both levels with `BLOOM_COUNTERS` = 128;
-the self-checking testbench with its reference model, coverage and mutants
-at the bar; constraints by mode; synthesis, floorplan, power grid, scan,
-placement, clock trees, routing, the ECO stage and GDS of revision a at both
-levels; the project's own checks; and CI, which passed on a clean clone at
-commit 0c4e66d in 24 minutes.
+the testbench with its reference model, coverage and mutants at the bar, all
+in CI; constraints by mode; synthesis, floorplan, power grid, scan,
+placement, clock trees, routing, ECO rounds, GDS and hand-off views of
+revision a; the project's own checks (scan shift through all 69 chains,
+four-state reset, SLVT, outline, IR sum, flat timing), each seen to fail on
+a bad input in CI.
 
-Open, each listed in `signoff/pending` or in the run records:
+Open:
 
-- The partition's last whole run (`signoff run signoff/lsq_bank.toml -D
-  rev=a`, finished at 05:23 on the head's partition RTL and testbench)
-  passed every check, the mutants at 30 of 30 included, except the gate-level
-  simulation of the final netlist, whose build the compiler abandoned for
-  lack of memory while other runs shared the machine. Run alone (`--only
-  gatesim`), that check passed 24 of 24. A whole run in one piece is still
-  to be made.
-- The top's last whole run failed on unread inputs (now listed under
-  `[[allow]]`), on the reset reaching clock-gate enables (fixed in the RTL at
-  commit 3e844b7), on its static drop of 2.11% against its 1.0% share, on
-  hold (since mended by the ECO stage) and on the partition's verdict. The
-  top rebuilt from the fixed RTL misses setup by 0.7 ps on one load port path
-  and port register skew by 10 ps (65.5 ps against 55.6 ps), and has had no
-  whole run.
-- Revision b has not been taken past placement from the current netlists,
-  and the hand-off views (LEF, Liberty, GDS and pin order of both revisions)
-  have not been built.
-- Flat timing across the hierarchy and the IR sum need both levels' whole
-  runs of one build, and have not passed.
-- `make signoff` has not yet been run from a clean checkout.
-- RTL freeze is not declared.
+- Revision b's top is routed with no violation, but sign-off's extraction of
+  it cannot order 927 nets at the pins of the north row's partitions and
+  writes a SPEF that its own timer rejects, so the ECO stage stops there.
+  Revision b has no GDS, hand-off views or whole run, and the cause is not
+  yet found (record 007).
+- The partition's whole run of revision b (SIGNOFF PASS) predates the last
+  RTL change, which lies outside the partition but in its testbench files,
+  and was not repeated.
+- `make signoff` has not been run from a clean checkout. It rebuilds and
+  signs off both revisions and would stop at revision b's extraction.
 
 ## Building and testing
 
@@ -103,6 +98,7 @@ runs each step. The Murphi models need Debian's `rumur`.
 |---|---|
 | `make ci` | The test command: design, bench, coverage and mutants at the top, bench of the partition, the partition's flow through placement, equivalence of the placed netlist, early sign-off of both levels, the floorplan check and the cheap own checks; prints `ci: N passed, N failed` |
 | `make signoff` | Rebuilds both levels of revisions a and b from the RTL to GDS and runs `signoff` on each level, then `make own-checks` |
+| `make handoff REV=a` | The hand-off views of a revision in `build/handoff/REV`: GDS, LEF abstract, Liberty of each corner (each written in a session of its own), netlists, SPEF, SDC and the pin order |
 | `make model` | Runs the two Murphi models (outside CI) |
 | `make place-bank place-top`, `make route-bank route-top` | Layout stages, one saved database per stage under `build/` |
 
