@@ -24,7 +24,7 @@ the testbench (`doc/verification.rst`). Run records are in [runs/](runs/).
 Figures come from the sign-off runs recorded in [runs/](runs/) (record 007):
 the partition's whole run `signoff run signoff/lsq_bank.toml -D rev=a` and
 the top's whole run `signoff run signoff/lsq_top.toml -D rev=a`, both on the
-layouts built from commit COMMIT_OF_FIGURES. Revision b is not yet signed off
+layouts built from commit 5ab6c1e. Revision b is not yet signed off
 (see Status).
 
 | Target | Specification | Measured (revision a) |
