@@ -142,6 +142,19 @@ project's own checks of revision a then passed::
     PASS scan shift of lsq_top: 69 of 69 chains shift exactly (45 to 1323 flops, 86895 flops in all), 1375 cycles, 2 s
     PASS SLVT share: lsq_bank 4.4%, lsq_top 26.4%, block 5.5% of 390038 cells (limit 35%)
 
+Flat timing (``make check-flat-timing``) first matched the top's tie cells
+named after the partitions (``u_bank0_9237``) as partition copies and read
+the partition's SPEF onto each, writing 10 GB of warnings before it was
+stopped. It now picks the copies by cell. Its run in func mode then read::
+
+    flat func slow setup 20.4 ps, hold 18.3 ps
+    flat func fast setup 196.4 ps, hold -0.4 ps
+
+The miss is the input port path ``sti0_addr[7]`` to
+``u_issue.store_addr_q[4]``, whose budget counts from a reference pin that
+the flat session chooses among all registers, the partitions' included,
+here one in ``u_bank7``. It stands in ``signoff/pending``.
+
 =============================== ============== ==============
 Figure (sign-off)               Run 005        This run
 =============================== ============== ==============

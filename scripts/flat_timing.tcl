@@ -11,7 +11,8 @@ link_design lsq_top
 # the partition's parasitics once for each of its copies
 proc read_parasitics {} {
   read_spef $::env(FLAT_TOP_SPEF)
-  foreach inst [get_cells u_bank*] {
+  # by cell, since tie cells that synthesis named after a partition match u_bank* too
+  foreach inst [get_cells -filter "ref_name == lsq_bank" *] {
     read_spef -path [get_name $inst] $::env(FLAT_PARTITION_SPEF)
   }
 }

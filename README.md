@@ -55,10 +55,11 @@ corrected size.
 
 ## Status
 
-Revision a is **signed off**: `signoff` gave SIGNOFF PASS for `lsq_bank-a`
-and for `lsq_top-a`, each in one whole run, and the project's own checks of
-revision a pass. Revision b is **not signed off**, so the block as a whole
-is not yet ready for hand-off.
+The design is **not signed off**. For revision a, `signoff` gave SIGNOFF
+PASS for `lsq_bank-a` and for `lsq_top-a`, each in one whole run, and every
+own check of revision a passes but flat timing, which misses hold at FF by
+0.4 ps on one input port path (listed in `signoff/pending`). Revision b has
+no whole run of its top, so the block is not yet ready for hand-off.
 
 The RTL is frozen at commit 14cbdde, and the specification states the
 outline (revision a 646.272 x 293.760 um, 189,848.9 um2; revision b
@@ -83,6 +84,11 @@ Open:
 - The partition's whole run of revision b (SIGNOFF PASS) predates the last
   RTL change, which lies outside the partition but in its testbench files,
   and was not repeated.
+- Flat timing of revision a across both netlists and every SPEF: setup
+  +20.4 ps at SS and +196.4 ps at FF, hold +18.3 ps at SS and -0.4 ps at FF
+  in func mode, on `sti0_addr[7]` to `u_issue.store_addr_q[4]`. The flat
+  session takes the port budgets' reference pin from all registers, the
+  partitions' included, where the top's own run reads +1.7 ps.
 - `make signoff` has not been run from a clean checkout. It rebuilds and
   signs off both revisions and would stop at revision b's extraction.
 
