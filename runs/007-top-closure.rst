@@ -149,6 +149,8 @@ stopped. It now picks the copies by cell. Its run in func mode then read::
 
     flat func slow setup 20.4 ps, hold 18.3 ps
     flat func fast setup 196.4 ps, hold -0.4 ps
+    flat shift slow setup 736.0 ps, hold 22.9 ps
+    flat shift fast setup 935.5 ps, hold 3.6 ps
 
 The miss is the input port path ``sti0_addr[7]`` to
 ``u_issue.store_addr_q[4]``, whose budget counts from a reference pin that

@@ -86,7 +86,8 @@ Open:
   and was not repeated.
 - Flat timing of revision a across both netlists and every SPEF: setup
   +20.4 ps at SS and +196.4 ps at FF, hold +18.3 ps at SS and -0.4 ps at FF
-  in func mode, on `sti0_addr[7]` to `u_issue.store_addr_q[4]`. The flat
+  in func mode, on `sti0_addr[7]` to `u_issue.store_addr_q[4]`; shift mode
+  passes (hold +22.9 ps at SS and +3.6 ps at FF). The flat
   session takes the port budgets' reference pin from all registers, the
   partitions' included, where the top's own run reads +1.7 ps.
 - `make signoff` has not been run from a clean checkout. It rebuilds and
