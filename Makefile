@@ -25,7 +25,7 @@ include tools/tools.mk
 include tools/pnr.mk
 include flow/flow.mk
 
-.PHONY: FORCE synth-bank synth-top eqcheck-bank eqcheck-top eqcheck-bank-placed \
+.PHONY: FORCE synth-bank synth-top equiv-bank equiv-top equiv-bank-placed \
 	early early-bank early-top bench bench-bank bench-top model ci signoff signoff-rev
 
 # A stage's stamp holds the sha256 of its inputs and settings. It is rewritten
@@ -56,28 +56,28 @@ $(TOP_DIR)/synth/lsq_top.v: $(TOP_DIR)/synth.sha256
 	$(call synthesize,lsq_top,$(TOP_DIR)/synth,$(TOP_FILES),constraints/lsq_top.sdc,lsq_bank,$(TOP_BOX_LIBS))
 
 # equivalence with the RTL
-eqcheck-bank: $(BANK_DIR)/eqcheck-synth/pass
-eqcheck-top: $(TOP_DIR)/eqcheck-synth/pass
-eqcheck-bank-placed: $(BANK_DIR)/eqcheck-placed/pass
+equiv-bank: $(BANK_DIR)/equiv-synth/pass
+equiv-top: $(TOP_DIR)/equiv-synth/pass
+equiv-bank-placed: $(BANK_DIR)/equiv-placed/pass
 
-$(BANK_DIR)/eqcheck-synth.sha256: $(BANK_DIR)/synth/lsq_bank.v FORCE
+$(BANK_DIR)/equiv-synth.sha256: $(BANK_DIR)/synth/lsq_bank.v FORCE
 	$(call stamp,$< $(BANK_FILES) tools/tools.mk tools/drop_outputs.py)
 
-$(BANK_DIR)/eqcheck-synth/pass: $(BANK_DIR)/eqcheck-synth.sha256
+$(BANK_DIR)/equiv-synth/pass: $(BANK_DIR)/equiv-synth.sha256
 	$(call prove,lsq_bank,$(@D),$(BANK_DIR)/synth/lsq_bank.v,$(BANK_FILES),,clk,$(BANK_DIR)/synth/stages,$(SRAM_LIBS))
 	touch $@
 
-$(TOP_DIR)/eqcheck-synth.sha256: $(TOP_DIR)/synth/lsq_top.v FORCE
+$(TOP_DIR)/equiv-synth.sha256: $(TOP_DIR)/synth/lsq_top.v FORCE
 	$(call stamp,$< $(TOP_FILES) tools/tools.mk tools/drop_outputs.py)
 
-$(TOP_DIR)/eqcheck-synth/pass: $(TOP_DIR)/eqcheck-synth.sha256
+$(TOP_DIR)/equiv-synth/pass: $(TOP_DIR)/equiv-synth.sha256
 	$(call prove,lsq_top,$(@D),$(TOP_DIR)/synth/lsq_top.v,$(TOP_FILES),lsq_bank,core_clk apb_clk,$(TOP_DIR)/synth/stages,)
 	touch $@
 
-$(BANK_DIR)/eqcheck-placed.sha256: $(BANK_PLACED_NETLIST) FORCE
+$(BANK_DIR)/equiv-placed.sha256: $(BANK_PLACED_NETLIST) FORCE
 	$(call stamp,$< $(BANK_FILES) tools/tools.mk tools/drop_outputs.py)
 
-$(BANK_DIR)/eqcheck-placed/pass: $(BANK_DIR)/eqcheck-placed.sha256 $(BANK_DIR)/synth/lsq_bank.v
+$(BANK_DIR)/equiv-placed/pass: $(BANK_DIR)/equiv-placed.sha256 $(BANK_DIR)/synth/lsq_bank.v
 	$(call prove,lsq_bank,$(@D),$(BANK_PLACED_NETLIST),$(BANK_FILES),,clk,$(BANK_DIR)/synth/stages,$(SRAM_LIBS))
 	touch $@
 
@@ -104,7 +104,7 @@ model:
 	$(MAKE) -C model
 
 # Every step runs, and CI fails at the end if any of them failed.
-CI_STEPS := bench-top bench-bank place-bank eqcheck-bank-placed early-bank early-top floorplan-check own-checks-ci
+CI_STEPS := bench-top bench-bank place-bank equiv-bank-placed early-bank early-top floorplan-check own-checks-ci
 
 ci:
 	@passed=0; failed=0; names=; \

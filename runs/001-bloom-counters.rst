@@ -51,4 +51,4 @@ Not checked
 
 Hold is not timed in synthesis, and no layout was run on the 128 and 512
 netlists. Only the 256 netlist was proved equal to the RTL
-(``make eqcheck-bank``).
+(``make equiv-bank``).
