@@ -26,3 +26,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: 130.896 x 112.320 um at 52% start utilization
+[[goal]]
+figure = "die_area_um2"
+max = 14702.3

@@ -95,3 +95,8 @@ max = 8
 [[goal]]
 figure = "bench_violation_latency"
 max = 8
+
+# outline at RTL freeze: 646.272 x 293.760 um, 2.2:1, from the partitions at 52% start utilization
+[[goal]]
+figure = "die_area_um2"
+max = 189849.0
