@@ -8,7 +8,7 @@ import sys
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from stages import latest  # noqa: E402
+from stages import LAYOUT_REVISION, latest  # noqa: E402
 
 PARTITION = "lsq_bank"
 ASPECT = 2.2
@@ -76,15 +76,15 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--def-a", help="default: the latest stage of the top, revision a")
     parser.add_argument("--def-b", help="default: the latest stage of the top, revision b")
-    parser.add_argument("--lef-a", help="default: the partition's abstract, revision a")
-    parser.add_argument("--lef-b", help="default: the partition's abstract, revision b")
+    parser.add_argument("--lef-a", help="default: the partition's abstract")
+    parser.add_argument("--lef-b", help="default: the partition's abstract")
     args = parser.parse_args()
 
     faults = []
     found = {}
     for revision, given_def, given_lef in (("a", args.def_a, args.lef_a), ("b", args.def_b, args.lef_b)):
         path, stage = (given_def, "given") if given_def else latest(args.build, "lsq_top", revision, "def")
-        lef = given_lef or os.path.join(args.build, PARTITION, revision, "abstract", "%s.lef" % PARTITION)
+        lef = given_lef or os.path.join(args.build, PARTITION, LAYOUT_REVISION[PARTITION], "abstract", "%s.lef" % PARTITION)
         if path is None or not os.path.isfile(path) or not os.path.isfile(lef):
             print("FAIL outline: revision %s lacks the top's DEF or the partition's LEF (%s, %s)" % (revision, path, lef))
             return 1

@@ -4,6 +4,9 @@ import glob
 import os
 import re
 
+# the partition is laid out once, and both revisions of the top read that layout
+LAYOUT_REVISION = {"lsq_bank": "a"}
+
 
 def stage_key(path):
     match = re.match(r"(\d+(?:_\d+)*)_", os.path.basename(path))
@@ -12,7 +15,7 @@ def stage_key(path):
 
 def latest(build, level, revision, extension):
     """(path, stage name) of the newest file of that extension, or (None, None)."""
-    folder = os.path.join(build, level, revision)
+    folder = os.path.join(build, level, LAYOUT_REVISION.get(level, revision))
     final = os.path.join(folder, "final", "%s.%s" % (level, extension))
     if os.path.isfile(final):
         return final, "final"

@@ -73,12 +73,12 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
-# one hardened partition, placed eight times
+# one hardened partition, placed eight times, and laid out once for both revisions
 [[macro]]
 name = "lsq_bank"
-lef = "build/lsq_bank/$rev/abstract/lsq_bank.lef"
-gds = "build/lsq_bank/$rev/final/lsq_bank.gds"
-lib = { slow = "build/lsq_bank/$rev/abstract/lsq_bank_slow.lib", typical = "build/lsq_bank/$rev/abstract/lsq_bank_typical.lib", fast = "build/lsq_bank/$rev/abstract/lsq_bank_fast.lib" }
+lef = "build/lsq_bank/a/abstract/lsq_bank.lef"
+gds = "build/lsq_bank/a/final/lsq_bank.gds"
+lib = { slow = "build/lsq_bank/a/abstract/lsq_bank_slow.lib", typical = "build/lsq_bank/a/abstract/lsq_bank_typical.lib", fast = "build/lsq_bank/a/abstract/lsq_bank_fast.lib" }
 report = "build/signoff/lsq_bank-$rev/report.json"
 
 # the kit's model of the register files is single-port and ORs writes
