@@ -12,8 +12,10 @@ proc corner_liberty {corner} {
   set files {}
   foreach vt $vt_flavors {
     set flavor [dict get {L LVT R RVT SL SLVT} $vt]
-    foreach group {AO INVBUF OA SIMPLE} {
-      lappend files {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${code}_nldm_2*.lib.gz]
+    # The kit holds two versions of the fast RVT SIMPLE library, whose cells
+    # overlap. Sign-off reads these versions, so repair sees its delays.
+    dict for {group version} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      lappend files $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${code}_nldm_$version.lib.gz
     }
     lappend files $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_${code}_nldm_220123.lib
   }
