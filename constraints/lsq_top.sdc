@@ -57,8 +57,18 @@ if {![info exists ::env(VIEW_SDC)]} {
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival core_clk]
-set apb_outside [at_mean_arrival apb_clk]
+
+# Flat timing of the whole hierarchy names the top's reference pins itself,
+# because the partitions' registers would otherwise join the mean arrival.
+foreach clock {core_clk apb_clk} {
+    if {[info exists ::port_reference_pin($clock)]} {
+        set outside($clock) [list -clock $clock -reference_pin [get_pins $::port_reference_pin($clock)]]
+    } else {
+        set outside($clock) [at_mean_arrival $clock]
+    }
+}
+set core_outside $outside(core_clk)
+set apb_outside $outside(apb_clk)
 
 # west: load and store issue, verdicts
 set_input_delay {*}$core_outside -max 720 [get_ports ldi*]

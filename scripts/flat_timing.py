@@ -13,23 +13,42 @@ from concurrent.futures import ThreadPoolExecutor
 MODES = ("func", "shift")
 CORNERS = {"slow": "SS", "fast": "FF"}
 THREADS = 4
-SESSIONS_AT_ONCE = 2
+SESSIONS_AT_ONCE = 4
 TIMEOUT_S = 3600
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "flat_timing.tcl")
 # slack beyond this means that no path was timed
 NO_PATH_PS = 1e12
+# the versions that sign-off reads; the kit's second fast RVT SIMPLE library overlaps the first
+LIBRARY_VERSIONS = (("AO", "211120"), ("INVBUF", "220122"), ("OA", "211120"), ("SIMPLE", "211120"))
 
 
 def libraries(code):
     folder = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lib", "NLDM")
     files = []
     for flavour in ("RVT", "LVT", "SLVT"):
-        for group in ("AO", "INVBUF", "OA", "SIMPLE"):
-            files += sorted(glob.glob(os.path.join(folder, "asap7sc7p5t_%s_%s_%s_nldm_2*.lib*" % (group, flavour, code))))
-        files += sorted(glob.glob(os.path.join(folder, "asap7sc7p5t_SEQ_%s_%s_nldm_220123.lib" % (flavour, code))))
+        for group, version in LIBRARY_VERSIONS:
+            files.append(os.path.join(folder, "asap7sc7p5t_%s_%s_%s_nldm_%s.lib.gz" % (group, flavour, code, version)))
+        files.append(os.path.join(folder, "asap7sc7p5t_SEQ_%s_%s_nldm_220123.lib" % (flavour, code)))
     # the register files have one typical view, read last for its units
     files += [os.path.join(folder, "fakeregfile_64x64.lib"), os.path.join(folder, "fakeregfile_128x64.lib")]
     return files
+
+
+def reference_pins(path):
+    """{clock: register clock pin} that the top's sign-off measured its port budgets from."""
+    found = {}
+    with open(path) as handle:
+        for line in handle:
+            if not line.startswith(("set_input_delay", "set_output_delay")) or "-reference_pin" not in line:
+                continue
+            match = re.search(r"-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{(\S+)\}\]", line)
+            if not match:
+                raise ValueError("unparsed port delay in %s: %s" % (path, line.strip()))
+            found.setdefault(match.group(1), set()).add(match.group(2))
+    several = [clock for clock, pins in found.items() if len(pins) != 1]
+    if several:
+        raise ValueError("%s gives %s more than one reference pin" % (path, ", ".join(sorted(several))))
+    return {clock: pins.pop() for clock, pins in found.items()}
 
 
 def session(job):
@@ -82,11 +101,29 @@ def main():
         print("FAIL flat timing: %d inputs missing, first %s" % (len(missing), missing[0]))
         return 1
 
+    # The port budgets count from the mean arrival at the top's own registers.
+    # Flat, the partitions' registers would join that mean, so the reference
+    # pins are taken from the top's sign-off of the same mode and corner.
+    references = {}
+    if not args.trial:
+        for mode in modes:
+            for corner in corners:
+                path = os.path.join(top_dir, "timing", mode, CORNERS[corner], "effective.sdc")
+                try:
+                    references[mode, corner] = reference_pins(path)
+                except (OSError, ValueError) as error:
+                    print("FAIL flat timing: no reference pins for %s %s: %s" % (mode, corner, error))
+                    return 1
+                print("%s %s: reference %s" % (mode, corner, ", ".join(
+                    "%s at %s" % item for item in sorted(references[mode, corner].items())) or "none"))
+
     os.makedirs(args.out, exist_ok=True)
     jobs = []
     for mode in modes:
         for corner in corners:
             environment = dict(os.environ)
+            environment["FLAT_REFERENCE"] = " ".join(
+                "%s %s" % item for item in sorted(references.get((mode, corner), {}).items()))
             environment.update({
                 "FLAT_MODE": mode,
                 "FLAT_CORNER": corner,

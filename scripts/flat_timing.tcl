@@ -27,6 +27,7 @@ if {$routed} {
 # they are read again because the constraints' set_load would otherwise be
 # timed without them.
 set ::env(SIGNOFF_MODE) $mode
+array set ::port_reference_pin $::env(FLAT_REFERENCE)
 read_sdc $::env(FLAT_SDC)
 if {$routed} {
   set_propagated_clock [all_clocks]
