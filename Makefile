@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 REV ?= a
-SIGNOFF_JOBS := 8
+SIGNOFF_JOBS := 7
 
 # the partition is laid out once, and that layout serves both revisions
 BANK_REV := a
@@ -117,25 +117,50 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Sign-off of both revisions. The top is made in a second pass, so that its
-# synthesis reads the partition's slow view instead of a black box. Every
-# step runs, and the target fails at the end if any of them failed.
+# Sign-off of both revisions from one build. The layouts come first: the
+# partition, then both tops side by side, the top's synthesis reading the
+# partition's slow view. Sign-off then runs each revision's partition and top
+# in turn, both revisions side by side, because the top's run reads the
+# partition's report. Every step runs, and the target fails at the end if
+# any of them failed.
 OWN_CHECKS ?= own-checks
+LAYOUT_LOG_DIR := build/logs
 
 signoff:
 	@failed=; \
-	for rev in a b; do \
-	  $(MAKE) --no-print-directory signoff-rev REV=$$rev || failed="$$failed $$rev"; \
-	done; \
+	$(MAKE) --no-print-directory layouts || failed="$$failed layouts"; \
+	$(MAKE) --no-print-directory signoff-runs || failed="$$failed signoff-runs"; \
 	$(MAKE) --no-print-directory $(OWN_CHECKS) || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: passed"
 
+.PHONY: layouts layout-top signoff-runs
+
+layouts:
+	@mkdir -p $(LAYOUT_LOG_DIR); failed=; \
+	$(MAKE) --no-print-directory $(BANK_SIGNOFF_FILES) abstract-bank || { echo "layouts: failed: lsq_bank"; exit 1; }; \
+	$(MAKE) --no-print-directory layout-top REV=a > $(LAYOUT_LOG_DIR)/lsq_top-a.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory layout-top REV=b > $(LAYOUT_LOG_DIR)/lsq_top-b.log 2>&1 & second=$$!; \
+	wait $$first || failed="$$failed lsq_top-a"; \
+	wait $$second || failed="$$failed lsq_top-b"; \
+	for rev in a b; do tail -n 3 $(LAYOUT_LOG_DIR)/lsq_top-$$rev.log; done; \
+	if [ -n "$$failed" ]; then echo "layouts: failed:$$failed"; exit 1; fi
+
+layout-top: $(TOP_SIGNOFF_FILES)
+
+signoff-runs:
+	@mkdir -p $(LAYOUT_LOG_DIR); failed=; \
+	$(MAKE) --no-print-directory signoff-rev REV=a > $(LAYOUT_LOG_DIR)/signoff-a.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory signoff-rev REV=b > $(LAYOUT_LOG_DIR)/signoff-b.log 2>&1 & second=$$!; \
+	wait $$first || failed="$$failed a"; \
+	wait $$second || failed="$$failed b"; \
+	for rev in a b; do grep -E '^(signoff|SIGNOFF)' $(LAYOUT_LOG_DIR)/signoff-$$rev.log || tail -n 5 $(LAYOUT_LOG_DIR)/signoff-$$rev.log; done; \
+	if [ -n "$$failed" ]; then echo "signoff-runs: failed:$$failed"; exit 1; fi
+
 signoff-rev:
 	@failed=; \
-	$(MAKE) --no-print-directory $(BANK_SIGNOFF_FILES) abstract-bank || failed="$$failed layout-bank"; \
-	signoff run signoff/lsq_bank.toml -D rev=$(REV) -j $(SIGNOFF_JOBS) || failed="$$failed signoff-bank"; \
-	$(MAKE) --no-print-directory $(TOP_SIGNOFF_FILES) || failed="$$failed layout-top"; \
-	signoff run signoff/lsq_top.toml -D rev=$(REV) -j $(SIGNOFF_JOBS) || failed="$$failed signoff-top"; \
+	signoff run signoff/lsq_bank.toml -D rev=$(REV) -j $(SIGNOFF_JOBS) || failed="$$failed lsq_bank-$(REV)"; \
+	signoff run signoff/lsq_top.toml -D rev=$(REV) -j $(SIGNOFF_JOBS) || failed="$$failed lsq_top-$(REV)"; \
 	if [ -n "$$failed" ]; then echo "signoff-rev $(REV): failed:$$failed"; exit 1; fi
+
 include scripts/checks.mk
