@@ -26,7 +26,7 @@ include tools/pnr.mk
 include flow/flow.mk
 
 .PHONY: FORCE synth-bank synth-top equiv-bank equiv-top equiv-bank-placed \
-	early early-bank early-top bench bench-bank bench-top model ci signoff signoff-rev
+	early early-bank early-top bench bench-bank bench-top model ci signoff
 
 # A stage's stamp holds the sha256 of its inputs and settings. It is rewritten
 # only when these change, so a stage follows content and not file dates.
@@ -119,12 +119,14 @@ ci:
 
 # Sign-off of both revisions from one build. The layouts come first: the
 # partition, then both tops side by side, the top's synthesis reading the
-# partition's slow view. Sign-off then runs each revision's partition and top
-# in turn, both revisions side by side, because the top's run reads the
-# partition's report. Every step runs, and the target fails at the end if
-# any of them failed.
+# partition's slow view. A top's run reads its partition's report, and every
+# run records its figures in runs/signoff.csv, so no two runs may end
+# together: the partition's run of revision a comes first, and then the top
+# of revision a runs beside the partition and top of revision b. Every step
+# runs, and the target fails at the end if any of them failed.
 OWN_CHECKS ?= own-checks
-LAYOUT_LOG_DIR := build/logs
+SIGNOFF_RECORD ?= --record
+LOG_DIR := build/logs
 
 signoff:
 	@failed=; \
@@ -134,33 +136,33 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: passed"
 
-.PHONY: layouts layout-top signoff-runs
+.PHONY: layouts layout-top signoff-runs signoff-level
 
 layouts:
-	@mkdir -p $(LAYOUT_LOG_DIR); failed=; \
+	@mkdir -p $(LOG_DIR); failed=; \
 	$(MAKE) --no-print-directory $(BANK_SIGNOFF_FILES) abstract-bank || { echo "layouts: failed: lsq_bank"; exit 1; }; \
-	$(MAKE) --no-print-directory layout-top REV=a > $(LAYOUT_LOG_DIR)/lsq_top-a.log 2>&1 & first=$$!; \
-	$(MAKE) --no-print-directory layout-top REV=b > $(LAYOUT_LOG_DIR)/lsq_top-b.log 2>&1 & second=$$!; \
+	$(MAKE) --no-print-directory layout-top REV=a > $(LOG_DIR)/lsq_top-a.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory layout-top REV=b > $(LOG_DIR)/lsq_top-b.log 2>&1 & second=$$!; \
 	wait $$first || failed="$$failed lsq_top-a"; \
 	wait $$second || failed="$$failed lsq_top-b"; \
-	for rev in a b; do tail -n 3 $(LAYOUT_LOG_DIR)/lsq_top-$$rev.log; done; \
+	for rev in a b; do tail -n 3 $(LOG_DIR)/lsq_top-$$rev.log; done; \
 	if [ -n "$$failed" ]; then echo "layouts: failed:$$failed"; exit 1; fi
 
 layout-top: $(TOP_SIGNOFF_FILES)
 
 signoff-runs:
-	@mkdir -p $(LAYOUT_LOG_DIR); failed=; \
-	$(MAKE) --no-print-directory signoff-rev REV=a > $(LAYOUT_LOG_DIR)/signoff-a.log 2>&1 & first=$$!; \
-	$(MAKE) --no-print-directory signoff-rev REV=b > $(LAYOUT_LOG_DIR)/signoff-b.log 2>&1 & second=$$!; \
-	wait $$first || failed="$$failed a"; \
-	wait $$second || failed="$$failed b"; \
-	for rev in a b; do grep -E '^(signoff|SIGNOFF)' $(LAYOUT_LOG_DIR)/signoff-$$rev.log || tail -n 5 $(LAYOUT_LOG_DIR)/signoff-$$rev.log; done; \
-	if [ -n "$$failed" ]; then echo "signoff-runs: failed:$$failed"; exit 1; fi
+	@mkdir -p $(LOG_DIR); failed=; \
+	$(MAKE) --no-print-directory signoff-level LEVEL=lsq_bank REV=a || failed="$$failed lsq_bank-a"; \
+	$(MAKE) --no-print-directory signoff-level LEVEL=lsq_top REV=a & first=$$!; \
+	{ $(MAKE) --no-print-directory signoff-level LEVEL=lsq_bank REV=b || failed="$$failed lsq_bank-b"; \
+	  $(MAKE) --no-print-directory signoff-level LEVEL=lsq_top REV=b || failed="$$failed lsq_top-b"; \
+	  echo "$$failed" > $(LOG_DIR)/signoff-b.failed; } & second=$$!; \
+	wait $$first || failed="$$failed lsq_top-a"; \
+	wait $$second; failed="$$failed $$(cat $(LOG_DIR)/signoff-b.failed)"; \
+	for name in lsq_bank-a lsq_top-a lsq_bank-b lsq_top-b; do tail -n 1 $(LOG_DIR)/signoff-$$name.log; done; \
+	if [ -n "$${failed// /}" ]; then echo "signoff-runs: failed:$$failed"; exit 1; fi
 
-signoff-rev:
-	@failed=; \
-	signoff run signoff/lsq_bank.toml -D rev=$(REV) -j $(SIGNOFF_JOBS) || failed="$$failed lsq_bank-$(REV)"; \
-	signoff run signoff/lsq_top.toml -D rev=$(REV) -j $(SIGNOFF_JOBS) || failed="$$failed lsq_top-$(REV)"; \
-	if [ -n "$$failed" ]; then echo "signoff-rev $(REV): failed:$$failed"; exit 1; fi
+signoff-level:
+	signoff run signoff/$(LEVEL).toml -D rev=$(REV) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(LOG_DIR)/signoff-$(LEVEL)-$(REV).log 2>&1
 
 include scripts/checks.mk
