@@ -370,6 +370,178 @@ The block has 69 chains in all, each with its own port pair, and no chain
 mixes clocks. A partition chain holds about 1,300 flops with 128 filter
 counters and about 1,500 with 256.
 
+Timing exceptions
+-----------------
+
+Every path from a ``core_clk`` register to a ``core_clk`` register is timed
+at the full period of its mode. The constraints hold the modes apart by case
+analysis, and the top bounds its two reset pins and its crossings between
+``core_clk`` and ``apb_clk`` by ``set_max_delay -ignore_clock_latency`` with
+the hold check removed. Neither level uses a multicycle path,
+``set_min_delay``, clock groups or a disabled arc.
+
+Sign-off counts 12 exceptions and 1,716 excepted endpoints for the top in
+its whole run of revision a (record 007), and 2 exceptions with no excepted
+endpoint for the partition. A case analysis counts as an exception but
+excepts no endpoint. The 1,716 are the endpoints of the eight path
+exceptions added over both modes, 150 in func and 1,566 in shift, and the
+table gives them per exception as sign-off's audit of that run lists them.
+The run read an earlier revision of the top's constraints, whose exception
+commands are the same. The layout flow's merged mode adds the last two rows,
+which no sign-off mode reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 24 10 22 12
+
+   * - Constraint
+     - Modes
+     - Covers
+     - Endpoints
+     - Reason
+     - Proof or check
+   * - ``set_case_analysis 0`` on ``scan_en``, both levels
+     - func
+     - the scan enable of every scan flop and clock gate, and at the top
+       the partitions' ``scan_en`` pins
+     - top 2,241, partition 10,856
+     - mission mode runs with scan shift off, and ``scan_en`` is tied low
+       (Integration, Scan and test)
+     - none
+   * - ``set_case_analysis 1`` on ``scan_en``, both levels
+     - shift
+     - the same pins
+     - top 2,241, partition 10,856
+     - every chain is held in shift
+     - none
+   * - ``set_case_analysis 0`` on ``test_mode``
+     - func
+     - the bypass gates of the three reset synchronizers
+     - 676
+     - mission mode keeps the synchronizers in the reset path, and
+       ``test_mode`` is tied low
+     - none
+   * - ``set_case_analysis 1`` on ``test_mode``
+     - shift
+     - the same gates, which then pass the reset pins on
+     - 676
+     - the tester drives both resets as synchronous resets
+     - none
+   * - ``set_max_delay`` of one ``core_clk`` period of the mode from
+       ``core_rst_n``
+     - func, shift
+     - in func the clears of ``u_core_reset_sync`` and
+       ``u_core_reset_apb_sync`` and the closed bypass input, in shift also
+       every register that the core reset clears through the bypass
+     - 5 and 677
+     - asserted asynchronously and released through two-stage
+       synchronizers, so the pin is bounded in place of a port budget
+     - sign-off's crossing check in func
+   * - ``set_false_path -hold`` from ``core_rst_n``
+     - func, shift
+     - as above
+     - 5 and 677
+     - the synchronizer sets the release cycle
+     - sign-off's crossing check in func, none in shift
+   * - ``set_max_delay`` of one ``core_clk`` period of the mode from
+       ``apb_rst_n``
+     - func, shift
+     - in func the clears of ``u_apb_reset_sync`` and the closed bypass
+       input, in shift also every register that the APB reset clears
+       through the bypass
+     - 3 and 39
+     - as for ``core_rst_n``
+     - sign-off's crossing check in func
+   * - ``set_false_path -hold`` from ``apb_rst_n``
+     - func, shift
+     - as above
+     - 3 and 39
+     - the synchronizer sets the release cycle
+     - sign-off's crossing check in func, none in shift
+   * - ``set_max_delay -ignore_clock_latency 1111`` from ``core_clk`` to
+       ``apb_clk``
+     - func, shift
+     - ``u_csr.read_data`` into ``u_apb.prdata_q``, and the acknowledge
+       into ``u_apb.u_acknowledge_sync``
+     - 33 and 33
+     - read data is held until acknowledged and the acknowledge is
+       synchronized, so each path must only settle within one core cycle
+     - sign-off's crossing check in func
+   * - ``set_false_path -hold`` from ``core_clk`` to ``apb_clk``
+     - func, shift
+     - as above
+     - 33 and 33
+     - held data and synchronized handshakes have no hold relation
+     - sign-off's crossing check in func
+   * - ``set_max_delay -ignore_clock_latency 1111`` from ``apb_clk`` to
+       ``core_clk``
+     - func, shift
+     - the request into ``u_csr.u_request_sync``, and the held request
+       fields into ``u_csr.read_data`` and ``CTRL``
+     - 34 and 34
+     - as in the other direction
+     - sign-off's crossing check in func
+   * - ``set_false_path -hold`` from ``apb_clk`` to ``core_clk``
+     - func, shift
+     - as above
+     - 34 and 34
+     - held data and synchronized handshakes have no hold relation
+     - sign-off's crossing check in func
+   * - ``set_false_path -setup`` from ``core_clk`` through ``scan_en`` to
+       ``apb_clk``
+     - merged
+     - ``scan_en`` under its ``core_clk`` input delay into the scan
+       enables of the ``apb_clk`` chain
+     - 45
+     - each chain's scan enable is timed on its own clock, and this path
+       exists in no sign-off mode
+     - not a sign-off mode
+   * - ``set_false_path -setup`` from ``apb_clk`` through ``scan_en`` to
+       ``core_clk``
+     - merged
+     - ``scan_en`` under its ``apb_clk`` input delay into the scan enables
+       of the ``core_clk`` scan flops, clock gates and partitions
+     - 2,196
+     - as above
+     - not a sign-off mode
+
+Sign-off's crossing check searches func mode alone and judges the
+structure of each crossing, its synchronizer or the request and acknowledge
+that qualify it. The stability of the held data rests on the handshake,
+which the testbench's handshake runs check in RTL simulation.
+
+The endpoints of the case analysis and of the merged mode are the pins that
+end a timing path from the port once its constant is removed. They were
+counted with OpenSTA on sign-off's final netlist and slow parasitics of each
+level by ``EXCEPTION_LEVEL=lsq_top sta -no_init -no_splash -exit
+scripts/exception_endpoints.tcl`` from the project's root, and the same with
+``lsq_bank``. At the top the 2,241 are 2,223 scan flops, 10 clock gates and
+the eight partitions' ``scan_en`` pins, and in the partition 10,584 scan
+flops and 272 clock gates.
+
+Two kinds of exception act within one clock, and neither has a proof or a
+testbench assertion behind it. The case analysis on ``scan_en`` removes, in
+both sign-off modes, the paths from the port under its input delay on each
+clock to the scan enables of that clock, so the change of ``scan_en`` between
+shift and capture is timed only in the layout flow's merged mode. The testbench holds ``scan_en``
+low, and the scan shift check holds it high. In shift mode the tester drives
+each reset pin on its own clock, and the pins reach 677 and 39 endpoints
+of their clocks through the bypass with no hold check. The test mode case of
+``+test=reset`` drives the pins on the falling edge at the mission periods
+and checks the function alone.
+
+No ``core_clk`` to ``core_clk`` path of mission mode is covered by an
+exception. Sign-off's audit of the top's whole run lists, for each path
+exception, the pairs of clocks between registers that it covers
+(``between`` rows of ``timing/func/SS/audit.tsv`` and
+``timing/shift/SS/audit.tsv`` in ``build/signoff/lsq_top-a``). The four
+crossing exceptions name only ``core_clk`` to ``apb_clk`` and ``apb_clk`` to
+``core_clk``, and the four reset exceptions start at a port. The same files
+list the ``core_clk`` to ``core_clk`` endpoints before and after the
+exceptions are applied (``before-pair`` and ``after-pair`` rows), the same
+8,582 pins in both and in each mode. The partition's run lists 21,792
+before and after in each mode, and its report has no path exception.
+
 Budgets
 -------
 
