@@ -191,7 +191,7 @@ floorplan-check-top: $(TOP_DIR)/3_scan_swap.def $(TOP_PLACED_DEF)
 		--placed $(TOP_PLACED_DEF) --other build/lsq_top/$(TOP_OTHER_REV)/6_place_detail.def \
 		--config flow/lsq_top.cfg.tcl --lef $(BANK_ABSTRACT)/lsq_bank.lef
 
-# small pictures of each level
+# small pictures of each level, from the final layout
 images: $(BANK_DIR)/lsq_bank.png $(TOP_DIR)/lsq_top.png
 
 # $(call draw,level,def)
@@ -200,8 +200,8 @@ LEVEL=$(1) REV=$(REV) RESULTS=$(@D) DEF=$(2) IMAGE=$@ ABSTRACT_DIR=$(BANK_ABSTRA
 openroad -no_splash -threads 4 -exit flow/image.tcl > $(@D)/image.log 2>&1 || { tail -n 20 $(@D)/image.log; exit 1; }
 endef
 
-$(BANK_DIR)/lsq_bank.png: $(BANK_PLACED_DEF) flow/image.tcl
-	$(call draw,lsq_bank,$(BANK_PLACED_DEF))
+$(BANK_DIR)/lsq_bank.png: $(BANK_DIR)/final/lsq_bank.def flow/image.tcl
+	$(call draw,lsq_bank,$<)
 
-$(TOP_DIR)/lsq_top.png: $(TOP_PLACED_DEF) flow/image.tcl $(BANK_ABSTRACT)/lsq_bank.lef
-	$(call draw,lsq_top,$(TOP_PLACED_DEF))
+$(TOP_DIR)/lsq_top.png: $(TOP_DIR)/final/lsq_top.def flow/image.tcl $(BANK_ABSTRACT)/lsq_bank.lef
+	$(call draw,lsq_top,$<)
