@@ -24,6 +24,7 @@ TOP_SIGNOFF_FILES := $(TOP_DIR)/synth/lsq_top.v $(TOP_DIR)/final/lsq_top.def $(T
 include tools/tools.mk
 include tools/pnr.mk
 include flow/flow.mk
+include scripts/handoff.mk
 
 .PHONY: FORCE synth-bank synth-top equiv-bank equiv-top equiv-bank-placed \
 	early early-bank early-top bench bench-bank bench-top model ci signoff

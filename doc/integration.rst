@@ -90,14 +90,238 @@ Interface, Flush). The core can ignore such a report when its tag is the
 flush tag or younger. Acting on it is also safe, because it can only remove
 operations issued after F, none of which can have committed by F+3.
 
+Placement
+---------
+
+The block comes in two revisions of the same RTL and the same partition
+layout. Revision a is the full outline. Revision b is revision a without its
+bottom strip, which is left to the data TLB. Revision b's north, east and west
+edges lie where revision a's do, so the core around those edges is the same
+for both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision a
+     - Revision b
+   * - outline
+     - 646.272 x 293.760 um
+     - 646.272 x 259.200 um
+   * - area
+     - 189,848.9 um2
+     - 167,513.7 um2
+   * - lower left corner, in revision a's coordinates
+     - (0, 0)
+     - (0, 34.560) um
+
+The LEF abstract, the GDS and the pin order table of each revision count from
+that revision's own lower left corner. A point (x, y) of revision b therefore
+lies at (x, y + 34.560 um) in revision a's coordinates, and there every north,
+east and west pin of revision b has exactly the shapes of the same pin in
+revision a. The offset is the difference of the two layouts' die areas, and
+``make check-kept-edges`` measures it on every run.
+
+Below revision b lies a strip of 646.272 x 34.560 um, from revision a's lower
+left corner up to revision b's south edge. The data TLB takes the bottom tenth
+of revision a's height, 29.376 um of it. The gap of 5.184 um above the TLB is
+left because the cut is rounded up to the 8.64 um grid of the outline (see
+Floorplan, Outline), and it faces the block's south pins.
+
+Pins
+----
+
+Every signal pin is one rectangle that reaches the die edge. Side pins
+alternate between M4 and M6, and north and south pins between M5 and M7. The
+rectangles are 0.084 x 0.024 um on M4, 0.070 x 0.032 um on M6,
+0.024 x 0.084 um on M5 and 0.032 x 0.070 um on M7. The counts and places below
+are those of revision a's hand-off views (``make handoff REV=a``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Stretch in revision a (um)
+   * - west
+     - ``ldi*``, ``ldv*``, ``sti*``, ``stv*``
+     - 563
+     - M4 282, M6 281
+     - y 39.084 to 289.212
+   * - east
+     - ``fwd*``
+     - 219
+     - M4 110, M6 109
+     - y 39.468 to 288.876
+   * - north
+     - ``rob_*``, ``core_rst_n``, ``viol_*``, ``core_clk``
+     - 102
+     - M5 52, M7 50
+     - x 7.452 to 638.844
+   * - south
+     - ``apb_*``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 223
+     - M5 112, M7 111
+     - x 5.772 to 640.524
+
+The side pins lie above the cut, so they are the same in both revisions. In
+revision b's own coordinates their y is 34.560 um less, and its south pins
+keep their x and their order. The pin order table gives every signal pin with
+its edge, its order along the edge (north and south from west to east, east
+and west from north to south), its direction, its layer and the centre of its
+rectangle.
+
+Clocks
+------
+
+``core_clk`` is 900 MHz, DDR5-7200's transfer rate over eight, and is
+ratio-locked to the memory controllers. It enters at the centre of the north
+edge (x = 323.148 um, M5). ``apb_clk`` is 100 MHz, asynchronous to
+``core_clk``, and enters at the west end of the south edge (x = 5.772 um, M5).
+
+The port budgets count from the mean clock arrival at the block's port
+registers. The core's clock tree must therefore reach each clock pin earlier
+than the core's own registers by the block's insertion delay below. The
+Liberty models give the insertion delay as the clock tree paths to the
+earliest and the latest register, whose midpoint stands for the mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk``, models (ps)
+     - ``core_clk``, sign-off (ps)
+     - ``apb_clk``, models (ps)
+     - ``apb_clk``, sign-off (ps)
+   * - slow
+     - 526.3 to 628.0, midpoint 577.1
+     - 585.7
+     - 117.6 to 128.3, midpoint 123.0
+     - 140.5
+   * - typical
+     - 400.6 to 480.1, midpoint 440.3
+     - 445.3
+     - 92.2 to 100.0, midpoint 96.1
+     - 107.4
+   * - fast
+     - 328.5 to 395.8, midpoint 362.1
+     - 365.1
+     - 77.5 to 83.7, midpoint 80.6
+     - 88.5
+
+The models' figures are those of revision a's Liberty models at a clock pin
+without slew. The sign-off figures are the mean arrival at the port registers
+in the sign-off run of revision a (``signoff run signoff/lsq_top.toml -D
+rev=a``, folder ``build/signoff/lsq_top-a``). They include the BUFx2 that the
+constraints put at each clock port, which the models leave out.
+
+Port budgets
+------------
+
+The core must meet these budgets, measured from the mean clock arrival at the
+block's port registers. Every budget has a minimum of 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Budget outside the block
+   * - ``ldi`` load issue
+     - west
+     - ``core_clk``
+     - input delay 720 ps
+   * - ``ldv`` load verdict, ``stv`` store verdict
+     - west
+     - ``core_clk``
+     - output delay 720 ps
+   * - ``sti`` store issue
+     - west
+     - ``core_clk``
+     - input delay 500 ps
+   * - ``fwd`` forwarded data
+     - east
+     - ``core_clk``
+     - output delay 555 ps
+   * - ``rob_*`` ROB inputs
+     - north
+     - ``core_clk``
+     - input delay 445 ps
+   * - ``viol`` violation
+     - north
+     - ``core_clk``
+     - output delay 610 ps
+   * - APB
+     - south
+     - ``apb_clk``
+     - input and output delay 4 ns
+   * - ``scan_in[n]``, ``scan_out[n]``
+     - south
+     - the clock of chain n
+     - input and output delay 200 ps
+   * - ``scan_en``
+     - south
+     - both
+     - input delay 200 ps
+
+The resets have no budget, because they are asynchronous to the core (see
+Resets).
+
+Resets
+------
+
+Both resets are active low. They are asserted asynchronously and released
+through two-stage synchronizers inside the block, so the core can assert and
+release them from any clock. Both clocks must run while a reset is asserted.
+Inside the block each pin reaches its synchronizers within one ``core_clk``
+period of the mode. The minimum lengths are those of Interface, Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Pin
+     - Minimum length
+     - Released on
+   * - ``core_rst_n``
+     - north, x = 357.520 um, M7
+     - 40 ``core_clk`` cycles and 4 ``apb_clk`` cycles, whichever is longer
+     - ``core_clk``
+   * - ``apb_rst_n``
+     - south, x = 8.592 um, M7
+     - 4 ``apb_clk`` cycles and 8 ``core_clk`` cycles, whichever is longer
+     - ``apb_clk``
+
 Scan and test
 -------------
 
-The block has 69 scan chains. Chains 0 to 63 are the eight chains of each
-bank, chains 64 to 67 the top's ``core_clk`` chains, and chain 68 the top's
-``apb_clk`` chain. Each chain has its own port pair (``scan_in[n]``,
-``scan_out[n]``), and no chain mixes clocks, so chain 68 must be shifted on
-``apb_clk``.
+The block has 69 scan chains, each with its own port pair (``scan_in[n]``,
+``scan_out[n]``) on the south edge. No chain mixes clocks, so chain 68 must be
+shifted on ``apb_clk``. The lengths are those of revision a's layout, 86,895
+flops in all, which ``make check-scan-top REV=a`` shifts through every chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Registers
+     - Shift clock
+     - Flops a chain
+   * - 0 to 63
+     - the partitions, bank b holding chains 8b to 8b+7
+     - ``core_clk``
+     - 1,323
+   * - 64 to 67
+     - the top's ``core_clk`` registers
+     - ``core_clk``
+     - 544 or 545
+   * - 68
+     - the top's ``apb_clk`` registers
+     - ``apb_clk``
+     - 45
 
 .. list-table::
    :header-rows: 1
@@ -120,83 +344,280 @@ two reset synchronizers, so that both resets follow their pins directly
 under the tester's control. Both must be tied low in mission mode, where
 ``scan_out`` has no meaning.
 
-Clocks, resets and port timing
-------------------------------
+Supplies and power
+------------------
 
-``core_clk`` is 900 MHz, DDR5-7200's transfer rate over eight, ratio-locked
-to the memory controllers, and enters at the centre of the north edge. The
-block's clock insertion delay is given in its Liberty model, and the core's
-clock tree must be balanced to it. ``apb_clk`` is 100 MHz and asynchronous
-to ``core_clk``.
+``VDD`` and ``VSS`` are pins on M7, 37 straps of each, 0.544 um wide. The
+straps stand in pairs at a pitch of 17.28 um, the first ``VDD`` strap at
+x = 9.856 um and the first ``VSS`` strap at x = 10.560 um, and they run the
+height of the outline less 2.151 um at each end. The core's grid joins them
+from M8.
 
-Both resets are active low and are synchronized inside the block, so the
-core can assert and release them from any clock. Their minimum lengths are
-given in Interface, Resets. Both clocks must run while a reset is asserted.
+The static drop of the block is held to 3% of the supply, 2.0% in each
+partition and 1.0% in the top (see Specification, IR drop). With its M7 pins
+taken as ideal sources, the block uses 1.24% on ``VDD`` (0.62% in the
+partition and 0.62% in the top) and 1.15% on ``VSS`` (0.59% and 0.57%), in
+``make check-ir REV=a`` on the sign-off runs ``build/signoff/lsq_bank-a`` and
+``build/signoff/lsq_top-a``. The drop of the core's grid up to those pins
+comes on top of these.
 
-The core must meet these budgets, measured from the mean clock arrival at the
-block's port registers.
+On the workload test at the typical corner in mission mode the block draws
+229.6 mW (sign-off run ``build/signoff/lsq_top-a``), of which each partition
+draws 27.0 mW (``build/signoff/lsq_bank-a``).
 
-.. list-table::
-   :header-rows: 1
+Keep-outs and routing
+---------------------
 
-   * - Ports
-     - Edge
-     - Budget outside the block
-   * - ``ldi`` load issue
-     - west
-     - input delay 720 ps
-   * - ``ldv`` load verdict, ``stv`` store verdict
-     - west
-     - output delay 720 ps
-   * - ``sti`` store issue
-     - west
-     - input delay 500 ps
-   * - ``fwd`` forwarded data
-     - east
-     - output delay 555 ps
-   * - ``rob_*`` ROB inputs
-     - north
-     - input delay 445 ps
-   * - ``viol`` violation
-     - north
-     - output delay 610 ps
-   * - APB
-     - south
-     - input and output delay 4 ns, on ``apb_clk``
+The LEF abstract blocks M1 to M7 and the threshold-voltage implant layers over
+the whole outline. M8 and M9 are left free, and the core may route over the
+block on them alone. The block keeps nothing outside its outline, and its
+rows stop at least 2.16 um inside it. Each pin is reached from outside the
+outline on its own layer.
 
 Hand-off views
 --------------
 
-Both revisions are built by make from one clean build of the same RTL, and
-``make handoff REV=a`` (or ``b``) collects them in ``build/handoff``. The
-Liberty models are written from constraints without driving cells, one
-corner a session, so that the fast model keeps the fast clock-to-output.
-For each revision the core integration receives the following views.
+``make handoff`` builds the views of both revisions, one after the other,
+from the same build of the RTL and of the partition, and ``make handoff
+REV=a`` (or ``b``) those of one revision. Each revision's views are collected
+in ``build/handoff/REV``. The parasitics come from the revision's sign-off run,
+so that run must come first.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - Files
      - Content
-   * - GDS
+   * - layout
+     - ``lsq_top.gds``
      - the merged layout of the top and its eight partitions
    * - LEF abstract
-     - outline, pins and routing blockages up to M7
-   * - Liberty timing model
-     - port timing at the slow and fast corners, with the clock insertion
-       delay
+     - ``lsq_top.lef``
+     - outline, pins and blockages up to M7
+   * - Liberty timing models
+     - ``lsq_top_slow.lib``, ``lsq_top_typical.lib``, ``lsq_top_fast.lib``
+     - port timing, with the clock tree paths of both clocks
    * - pin order
-     - every signal pin with its edge, its order along the edge, layer and
-       coordinate, north and south from west to east, east and west from
-       north to south
-   * - netlists and parasitics
-     - the top's and the partition's final netlists and SPEF, for timing
-       across the hierarchy
+     - ``lsq_top.pins.csv``
+     - every signal pin with its edge, order, direction, layer and centre
+   * - netlists
+     - ``lsq_top.v``, ``lsq_bank.v``
+     - the final netlists of the top and of the partition
+   * - parasitics
+     - ``lsq_top_CORNER.spef``, ``lsq_bank_CORNER.spef``
+     - sign-off's extraction of each level at each corner
    * - constraints
-     - the top's SDC as the final stage writes it
+     - ``lsq_top_func.sdc``, ``lsq_top_shift.sdc``
+     - the top's constraints in each sign-off mode
+   * - partition
+     - ``lsq_bank.lef``, ``lsq_bank_CORNER.lib``, ``lsq_bank.gds``
+     - the partition's views that the top reads
 
-Revision a is the full outline. Revision b has the bottom tenth of the
-height removed for the data TLB. North, east and west pins keep their
-coordinates in both revisions, within the upper 90% of the side edges, and
-south pins move up in their order. Every timing figure that rests on the
-SRAMs' typical-only views is an estimate, derated by 10% at sign-off.
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Process
+     - Supply
+     - Temperature
+   * - slow
+     - SS
+     - 0.63 V
+     - 100 C
+   * - typical
+     - TT
+     - 0.70 V
+     - 25 C
+   * - fast
+     - FF
+     - 0.77 V
+     - 0 C
+
+Each Liberty model is written in a session of its own, from the constraints
+without driving cells, so that the fast model keeps the fast clock-to-output
+and no arc holds the driver of the clock port. The models are written in the
+layout flow's merged mode, which leaves ``scan_en`` free, at the mission
+period.
+
+The parasitics are the files that sign-off timed. The kit has one set of
+extraction rules, so the three corners hold the same extraction, with
+sign-off's via resistance. A file is copied only when its sign-off run read
+the final layout as it is now.
+
+Each mode's constraints are written by a session that reads the final layout,
+the three SPEF files and the constraints with the mode set. Every port budget
+then names one register pin of its clock, the one nearest the mean arrival
+at all three corners, and the file needs neither Tcl nor sign-off's own
+procedures. The driving cells are left out as in the models, because the
+constraints name the slow corner's and the core brings its own drivers.
+
+The layout tool writes revision b's abstract and GDS in revision a's
+coordinates, and sizes the abstract from revision a's origin, which would
+claim the TLB's strip. The hand-off therefore moves both to revision b's lower
+left corner. Revision a's are copied as they are written.
+
+Checks of the views
+-------------------
+
+``make check-handoff REV=a`` (or ``b``) runs four checks of what sign-off
+does not judge, and ``make handoff-faults`` runs each of them once on a bad
+input, where it must fail with the expected line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Holds
+   * - ``check-abstract``
+     - the LEF's outline and every pin's name, direction, layer and rectangles
+       to the final DEF
+   * - ``check-pin-order``
+     - the pin order table to the LEF, pin by pin, with edges and order
+   * - ``check-kept-edges``
+     - revision b's die, and its north, east and west pins, to revision a's in
+       revision a's coordinates, and the order of its south pins, on the
+       final DEFs (``KEPT_EDGES_LATEST=1`` takes the latest stage where a
+       final DEF is missing)
+   * - ``check-model-timing``
+     - the worst slack of each port group in the Liberty models to
+       sign-off's, at each corner
+
+The models are timed in ``sta`` with the budgets of the constraints, the
+constraints' drivers, loads, uncertainty and 5% derate. The clocks are
+propagated at the model's pins, because an ideal clock takes the model's
+clock tree paths out of its arcs. The core's registers stand at the model's
+own insertion delay (the midpoint above), taken 5% late for max paths and 5%
+early for min paths, as sign-off takes its reference register. The derate is
+set on cell delays alone, because the layout tool writes the models' setup
+and hold arcs derated and their clock-to-output arcs not. Sign-off's figure
+of a group is the worst slack of the endpoints whose worst path in func mode
+starts (inputs) or ends (outputs) at a port of the group.
+
+Each figure must lie within 10 ps, about 1% of the period, of sign-off's. The
+check differs from sign-off in two ways that are not the model's. The model's
+midpoint stands for the register near the mean from which sign-off counts the
+budgets, and sign-off reads its own extraction where the models come from the
+flow's. Setup, which rests on the same construction as hold, agrees within
+7.3 ps in every ``core_clk`` group, so a larger gap lies in the model.
+
+.. list-table:: Worst setup slack of revision a, model against sign-off (ps)
+   :header-rows: 1
+
+   * - Group
+     - slow
+     - typical
+     - fast
+   * - ``ldi``
+     - +52.3, +47.7
+     - +151.2, +150.9
+     - +198.6, +200.3
+   * - ``sti``
+     - +161.4, +167.2
+     - +294.0, +301.1
+     - +368.1, +375.4
+   * - ``rob``
+     - +191.9, +187.4
+     - +342.5, +342.0
+     - +421.1, +422.8
+   * - ``ldv``
+     - +77.0, +71.6
+     - +168.1, +161.5
+     - +213.4, +206.5
+   * - ``stv``
+     - +75.3, +72.9
+     - +170.1, +165.6
+     - +215.7, +210.7
+   * - ``fwd``
+     - +165.1, +167.9
+     - +280.5, +280.1
+     - +342.6, +340.2
+   * - ``viol``
+     - +128.1, +132.4
+     - +210.7, +210.8
+     - +255.6, +253.7
+   * - APB inputs
+     - +5217.0, +5230.8
+     - +5478.4, +5486.9
+     - +5618.4, +5624.0
+   * - APB outputs
+     - +5730.5, +5740.8
+     - +5813.0, +5819.6
+     - +5859.3, +5864.2
+
+.. list-table:: Worst hold slack of revision a, model against sign-off (ps)
+   :header-rows: 1
+
+   * - Group
+     - slow
+     - typical
+     - fast
+   * - ``ldi``
+     - +52.5, +31.2
+     - +33.6, +15.7
+     - +19.8, +4.7
+   * - ``sti``
+     - +44.6, +19.6
+     - +29.9, +10.3
+     - +18.9, +1.7
+   * - ``rob``
+     - +49.5, +24.4
+     - +31.2, +11.3
+     - +18.7, +2.7
+   * - ``ldv``
+     - +119.9, +136.0
+     - +82.2, +95.9
+     - +60.7, +73.2
+   * - ``stv``
+     - +124.1, +142.4
+     - +86.5, +102.3
+     - +65.4, +79.6
+   * - ``fwd``
+     - +177.1, +185.8
+     - +122.4, +130.1
+     - +91.2, +99.2
+   * - ``viol``
+     - +179.4, +192.1
+     - +126.8, +137.2
+     - +95.9, +105.7
+   * - APB inputs
+     - +79.5, +70.4
+     - +49.0, +42.7
+     - +31.4, +26.7
+   * - APB outputs
+     - +121.5, +121.9
+     - +77.9, +78.4
+     - +53.0, +53.4
+
+The figures are those of ``make check-model-timing REV=a`` on revision a's
+views and its sign-off run. The check fails on 19 of the 54 figures. The
+models read hold at the ``ldi``, ``sti`` and ``rob`` inputs 15 to 25 ps better
+than sign-off, and hold at the verdict and violation outputs 10 to 18 ps worse.
+APB setup at the slow corner lies 10 to 14 ps below sign-off's, because the
+models' ``apb_clk`` tree paths end below sign-off's mean arrival. Until the
+models agree, hold across the block's inputs must be timed with the netlists
+and parasitics, or with the models and 25 ps of extra hold margin at those
+ports.
+
+Estimates
+---------
+
+The register files have only a typical Liberty view, which sign-off derates
+by 10% at every corner (see Specification, Clock and SRAM stages). Every
+figure of a path through them is therefore an estimate, which takes in the
+partition's own setup and hold slack, its models' minimum period and flat
+timing across both levels. The port figures above are not estimates, because
+every port is registered in the top and no port path reaches a register
+file. The register files draw 20.4 mW of each partition's 27.0 mW, 163.5 mW
+of the block's 229.6 mW, and that share of the power is an estimate too.
+
+Revision b
+----------
+
+Revision b's layout has been measured by ``make check-kept-edges`` on its
+final DEF and on its detailed route. Its lower left corner lies at
+(0, 34.560 um) in revision a's coordinates, its 884 north, east and west pins
+have revision a's layers and shapes there, and its 223 south pins keep their
+order and their x. Revision b has no sign-off run of its top, so its hand-off
+views, insertion delays, model check, static drop and power are not given
+here, and ``make handoff`` stops at revision b until that run exists.

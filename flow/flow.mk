@@ -141,36 +141,6 @@ $(BANK_ABSTRACT)/lsq_bank_%.lib: $(BANK_ABSTRACT)/views.sha256 | $(BANK_DIR)/fin
 
 $(BANK_ABSTRACT)/lsq_bank.lef: $(BANK_ABSTRACT)/lsq_bank_slow.lib
 
-# hand-off views of the revision: layout, abstract, timing models, netlists, parasitics, constraints and pin order
-HANDOFF_DIR := build/handoff/$(REV)
-HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/lsq_top.,gds v spef sdc) $(addprefix $(HANDOFF_DIR)/lsq_bank.,v spef)
-HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF_DIR)/lsq_top.lef $(HANDOFF_DIR)/lsq_top.pins.csv \
-	$(foreach corner,$(CORNERS),$(HANDOFF_DIR)/lsq_top_$(corner).lib)
-
-.PHONY: handoff
-handoff: $(HANDOFF_VIEWS)
-
-$(filter $(HANDOFF_DIR)/lsq_top.%,$(HANDOFF_COPIES)): $(HANDOFF_DIR)/lsq_top.%: $(TOP_DIR)/final/lsq_top.%
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(filter $(HANDOFF_DIR)/lsq_bank.%,$(HANDOFF_COPIES)): $(HANDOFF_DIR)/lsq_bank.%: $(BANK_DIR)/final/lsq_bank.%
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_DIR)/lsq_top_%.lib: $(TOP_DIR)/final/lsq_top.def
-	@mkdir -p $(@D)
-	@rm -f $@
-	LEVEL=lsq_top REV=$(REV) RESULTS=$(TOP_DIR) SDC=constraints/lsq_top.sdc CORNER=$* VIEW_SDC=1 \
-	ABSTRACT_DIR=$(BANK_ABSTRACT) VIEW_DIR=$(HANDOFF_DIR) $(call pnr,flow/abstract.tcl,$(HANDOFF_DIR)/$*.log) > /dev/null \
-	|| { grep -E '^(\[ERROR|Error)' -A 20 $(HANDOFF_DIR)/$*.log | head -n 40; exit 1; }
-
-$(HANDOFF_DIR)/lsq_top.lef: $(HANDOFF_DIR)/lsq_top_slow.lib
-
-$(HANDOFF_DIR)/lsq_top.pins.csv: $(TOP_DIR)/final/lsq_top.def scripts/pin_order.py
-	@mkdir -p $(@D)
-	python3 scripts/pin_order.py --def $< --out $@
-
 # the project's own check of the floorplan and scan targets, and proof that it fails on a turned macro
 floorplan-check: floorplan-check-bank floorplan-check-fault
 

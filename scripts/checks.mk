@@ -9,6 +9,8 @@ CASES := tests/cases
 OWN_CHECK_REVISIONS ?= a b
 REVISION_CHECKS := floorplan-check-bank check-scan-bank check-scan-top check-slvt check-ir check-flat-timing
 BLOCK_CHECKS := check-reset check-outline check-faults
+REVISION_CHECKS += $(HANDOFF_REVISION_CHECKS)
+BLOCK_CHECKS += check-kept-edges
 # the checks that need no layout beyond the partition's placement
 CI_CHECKS := check-scan-bank check-reset check-faults
 
@@ -85,7 +87,7 @@ check-flat-timing:
 
 # each check on a bad input, where it must fail with the expected message
 FAULT_CHECKS := fault-scan fault-reset fault-slvt fault-outline-channel fault-outline-width fault-ir-sum \
-	fault-ir-missing fault-flat-timing
+	fault-ir-missing fault-flat-timing $(HANDOFF_FAULT_CHECKS)
 FAULT_DIR := build/checks/faults
 
 # $(call must_fail,log,expected line)

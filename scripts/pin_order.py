@@ -38,8 +38,10 @@ def main():
         if len(pin["shapes"]) != 1:
             sys.exit(f"pin {name} has {len(pin['shapes'])} placed shapes, expected one")
         layer, x, y = pin["shapes"][0]
+        # from the die's lower left, as the LEF abstract counts
+        x0, y0 = layout["die"][:2]
         rows.append({"pin": name.replace("\\", ""), "direction": direction.get(name, ""),
-                     "edge": edge_of(x, y, layout["die"]), "layer": layer, "x_um": x, "y_um": y})
+                     "edge": edge_of(x, y, layout["die"]), "layer": layer, "x_um": x - x0, "y_um": y - y0})
 
     # west and east run from north to south, north and south from west to east
     along = {"west": lambda row: -row["y_um"], "east": lambda row: -row["y_um"],
