@@ -31,10 +31,12 @@ include scripts/handoff.mk
 
 # A stage's stamp holds the sha256 of its inputs and settings. It is rewritten
 # only when these change, so a stage follows content and not file dates.
+# Both tops are built side by side and read the partition's stamps, so each
+# writes its own next file and renames it in one step.
 define stamp
 @mkdir -p $(@D)
-@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.next
-@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.next.$$$$; \
+if cmp -s $@.next.$$$$ $@; then rm $@.next.$$$$; else mv $@.next.$$$$ $@; fi
 endef
 
 # synthesis
