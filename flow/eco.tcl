@@ -106,6 +106,129 @@ if {[llength $port_register_ports]} {
     [llength $offsets] [lindex $offsets 0 0] [lindex $offsets end 0] [dict size $early_port_clocks]]
 }
 
+# Scan chain ends clocked late
+# A chain's first and last flops are port registers in mission mode. A delay
+# cell can't make a late one earlier, so it trades places in the chain with
+# the nearest flop that lies within the bound.
+proc chain_loads {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach bterm [$current getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found $bterm
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $iterm
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# the chain's flops in order, and its scan_out port
+proc chain_walk {chain} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  while {1} {
+    set loads [chain_loads $net]
+    if {[llength $loads] != 1} {
+      error "chain $chain: [llength $loads] scan loads after [llength $flops] flops"
+    }
+    set load [lindex $loads 0]
+    if {[string match *dbBTerm $load]} {
+      break
+    }
+    lappend flops [$load getInst]
+    set net [[[lindex $flops end] findITerm QN] getNet]
+  }
+  return [list $flops $load]
+}
+
+# buffers left driving nothing once a chain's tail moves
+proc remove_dead_chain_logic {net} {
+  if {[llength [$net getBTerms]]} {
+    return
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    set driver [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} {
+    return
+  }
+  set input [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  remove_dead_chain_logic $input
+}
+
+proc rewire {pin net} {
+  global rewired_nets
+  lappend rewired_nets [[$pin getNet] getName] [$net getName]
+  $pin disconnect
+  $pin connect $net
+}
+
+proc si_net {inst} {
+  return [[$inst findITerm SI] getNet]
+}
+
+proc clock_offset {inst clock corner mean} {
+  global port_register_clock_pin
+  return [expr {[pin_arrival [$inst getName]/$port_register_clock_pin $clock $corner] - $mean}]
+}
+
+set late_chain_ends {}
+set rewired_nets {}
+if {$eco_reference_clock ne "" && [dict exists $scan_chain_groups $eco_reference_clock]} {
+  set mean [mean_clock_arrival $eco_reference_clock slow]
+  foreach chain [dict get $scan_chain_groups $eco_reference_clock] {
+    foreach end {first last} {
+      lassign [chain_walk $chain] flops tail
+      set count [llength $flops]
+      set index [expr {$end eq "first" ? 0 : $count - 1}]
+      set offset [clock_offset [lindex $flops $index] $eco_reference_clock slow $mean]
+      if {$offset <= $port_register_bound} {
+        continue
+      }
+      set candidates [expr {$end eq "first" ? [lrange [lsearch -all [lrepeat $count 0] 0] 1 end-1] \
+        : [lreverse [lrange [lsearch -all [lrepeat $count 0] 0] 1 end-1]]}]
+      set chosen ""
+      foreach candidate [lrange $candidates 0 $scan_end_candidates] {
+        set inst [lindex $flops $candidate]
+        if {$end eq "last" && [string match *.stage1_q* [$inst getName]]} {
+          continue
+        }
+        if {abs([clock_offset $inst $eco_reference_clock slow $mean]) <= $port_register_bound} {
+          set chosen $candidate
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        puts [format "$stage: chain %s %s flop %s lies %.1f ps late, and no near flop lies within the bound" \
+          $chain $end [[lindex $flops $index] getName] $offset]
+        continue
+      }
+      lappend late_chain_ends [list $chain $end [[lindex $flops $index] getName] $offset [[lindex $flops $chosen] getName]]
+    }
+  }
+  puts "$stage: [llength $late_chain_ends] scan chain ends to move"
+}
+
 set setup_misses [misses max $eco_setup_margin]
 set hold_misses [misses min $eco_hold_margin]
 puts "$stage: $setup_misses setup and $hold_misses hold endpoints miss before the ECO"
@@ -134,7 +257,8 @@ with_output_to_variable limits {
 set limit_misses [regexp -all {VIOLATED} $limits]
 puts "$stage: $limit_misses pins over their slew, capacitance or fanout limits"
 
-if {$setup_misses + $hold_misses + [llength $unbuffered] + [dict size $early_port_clocks] + $limit_misses == 0} {
+if {$setup_misses + $hold_misses + [llength $unbuffered] + [dict size $early_port_clocks] + $limit_misses
+    + [llength $late_chain_ends] == 0} {
   # nothing to mend, so the routed database goes on as it is
   set antenna_violations [check_antennas -report_file $results/$stage.antenna.rpt]
   detailed_route -check_only -output_drc $results/$stage.drc.rpt -verbose 0
@@ -149,6 +273,31 @@ if {$setup_misses + $hold_misses + [llength $unbuffered] + [dict size $early_por
 
   remove_fillers
   global_route -start_incremental
+  foreach entry $late_chain_ends {
+    lassign $entry chain end late_name offset chosen_name
+    lassign [chain_walk $chain] flops tail
+    set chosen [lsearch -exact [lmap inst $flops {$inst getName}] $chosen_name]
+    set moved [lindex $flops $chosen]
+    set next [lindex $flops [expr {$chosen + 1}]]
+    set before_moved [si_net $moved]
+    set after_moved [si_net $next]
+    if {$end eq "first"} {
+      set first [lindex $flops 0]
+      set from_port [si_net $first]
+      rewire [$moved findITerm SI] $from_port
+      rewire [$first findITerm SI] $after_moved
+      rewire [$next findITerm SI] $before_moved
+    } else {
+      set last_output [[[lindex $flops end] findITerm QN] getNet]
+      set old_tail [$tail getNet]
+      rewire [$next findITerm SI] $before_moved
+      rewire [$moved findITerm SI] $last_output
+      rewire $tail $after_moved
+      remove_dead_chain_logic $old_tail
+    }
+    puts [format "$stage: chain %s %s flop %s lay %.1f ps late, and %s takes its place" \
+      $chain $end $late_name $offset $chosen_name]
+  }
   foreach name $unbuffered {
     insert_buffer -net $name -buffer_cell $port_buffer_cell -buffer_name eco_port_buffer -net_name eco_port_net
   }
@@ -201,6 +350,13 @@ if {$setup_misses + $hold_misses + [llength $unbuffered] + [dict size $early_por
         odb::dbWire_destroy [$net getWire]
         incr touched
       }
+    }
+  }
+  foreach name [lsort -unique $rewired_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
     }
   }
   puts "$stage: wires of $touched nets removed"

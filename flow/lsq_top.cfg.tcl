@@ -138,3 +138,5 @@ set port_register_clock_pin CLK
 set port_register_bound 30
 set port_register_delay_cell BUFx2_ASAP7_75t_R
 set port_register_cell_delay 20
+# flops of a chain, from either end, that may take the place of a late end
+set scan_end_candidates 40
