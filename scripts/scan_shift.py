@@ -13,7 +13,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from netlist import Connectivity, NetlistError, kit_lefs, module_directions, read_directions, read_netlist  # noqa: E402
 from stages import latest  # noqa: E402
 
-FEEDTHROUGH = ("BUF", "HB", "INV")
+# repair may buffer a chain with clock inverters (CKINVDC) as well
+FEEDTHROUGH = ("BUF", "HB", "INV", "CKINV")
+INVERTING = ("INV", "CKINV")
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 CLOCKS = {"clk", "core_clk", "apb_clk"}
 HELD_HIGH = {"scan_en", "test_mode", "rst_n", "core_rst_n", "apb_rst_n"}
@@ -53,7 +55,7 @@ def trace(module, directions, blocks):
                 elif instance.master.startswith(FEEDTHROUGH) and pin == "A":
                     output = wiring.pin_net.get((inst_name, "Y"))
                     if output is not None:
-                        frontier.append((output, inverted ^ instance.master.startswith("INV")))
+                        frontier.append((output, inverted ^ instance.master.startswith(INVERTING)))
         return stops
 
     inputs = sorted((index, bit) for bit in module.port_bits("input")
