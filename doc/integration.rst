@@ -484,22 +484,90 @@ input, where it must fail with the expected line.
        sign-off's, at each corner
 
 The models are timed in ``sta`` with the budgets of the constraints, the
-constraints' drivers, loads, uncertainty and 5% derate. The clocks are
-propagated at the model's pins, because an ideal clock takes the model's
-clock tree paths out of its arcs. The core's registers stand at the model's
-own insertion delay (the midpoint above), taken 5% late for max paths and 5%
-early for min paths, as sign-off takes its reference register. The derate is
-set on cell delays alone, because the layout tool writes the models' setup
-and hold arcs derated and their clock-to-output arcs not. Sign-off's figure
-of a group is the worst slack of the endpoints whose worst path in func mode
-starts (inputs) or ends (outputs) at a port of the group.
+constraints' loads, uncertainty and 5% derate, and their BUFx2 driving cell on
+every input, the clock ports included. The clocks are propagated at the
+model's pins, because an ideal clock takes the model's clock tree paths out
+of its arcs. The derate is set on cell delays alone, because the layout tool
+writes the models' setup and hold arcs derated and their clock-to-output arcs
+not. The models are characterised on sign-off's extraction, the SPEF files
+handed off beside them, so the check and sign-off time the same wires.
 
-Each figure must lie within 10 ps, about 1% of the period, of sign-off's. The
-check differs from sign-off in two ways that are not the model's. The model's
-midpoint stands for the register near the mean from which sign-off counts the
-budgets, and sign-off reads its own extraction where the models come from the
-flow's. Setup, which rests on the same construction as hold, agrees within
-7.3 ps in every ``core_clk`` group, so a larger gap lies in the model.
+Sign-off counts the budgets of each clock from one register, the one nearest
+the mean arrival, which its effective constraints name for each mode and
+corner. The outside registers launch and capture at that register's late
+arrival for max paths and at its early arrival for min paths. The check times
+these arrivals again in a short ``sta`` session on the sign-off run's own
+netlist, extraction and Liberty files (the partition's model included), with
+the constraints in func mode. The arrivals count from the clock's edge at the
+port, where the model's clock starts behind the same driving cell, so the
+check sets the input and output delays on the clock itself at these times and
+names no reference pin. The check fails when a file is missing, when a line
+naming a reference pin cannot be read, or when a Liberty file that sign-off
+recorded has changed since.
+
+.. list-table:: Reference registers of revision a's sign-off run, func mode
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` register
+     - early, late (ps)
+     - ``apb_clk`` register
+     - early, late (ps)
+   * - slow
+     - ``u_issue.load_addr_q[21]``
+     - 546.9, 624.4
+     - ``u_apb.prdata_q[8]``
+     - 129.2, 151.8
+   * - typical
+     - ``u_verdict.load_handle_q[41]``
+     - 416.9, 473.8
+     - ``u_apb.busy_q``
+     - 99.1, 115.8
+   * - fast
+     - ``u_issue.req_ld_addr[47]``
+     - 342.1, 388.0
+     - ``u_apb.failed_q``
+     - 82.0, 95.1
+
+Sign-off's figure of a group is the worst slack of the endpoints whose worst
+path in func mode starts (inputs) or ends (outputs) at a port of the group.
+Each figure of the model must lie within 10 ps, about 1% of the period, of
+sign-off's. With the frame, the drivers and the extraction taken from
+sign-off, the terms below remain, and they leave 2.8 ps of the tolerance
+spare.
+
+.. list-table:: Error budget of the model check
+   :header-rows: 1
+
+   * - Term
+     - Size (ps)
+     - Measured on
+   * - the model's setup and hold tables, read at the clock and data slews
+       of the check, against the paths themselves
+     - 6.7
+     - ``apb_paddr[11]`` setup at the slow corner (599.4 against 592.7)
+   * - the port drivers, loaded by the model's pin capacitance in place of
+       the top's nets
+     - 0.5
+     - the ``core_clk`` driver at the fast corner (6.55 against 6.97)
+   * - the reference arrivals, timed again on sign-off's files
+     - 0.01
+     - ``u_issue.req_ld_addr[47]`` at the fast corner
+   * - total
+     - 7.2
+     -
+
+A figure outside the tolerance therefore points at the model's arcs, or at
+views and a sign-off run that were not made from the same layout. Agreement
+in setup says nothing of hold, because the two read different ends of the
+tables and different arrivals of the reference register. The hold gaps of 15
+to 25 ps at the ``ldi``, ``sti`` and ``rob`` inputs that the check once
+reported were its own, and the models' arcs were right. At ``sti0_addr[7]``
+at the fast corner the gap of 17.2 ps came from the missing driving cell at
+the clock port (7.6 ps), from models characterised on the layout flow's
+extraction (6.0 ps), from outside registers placed at 0.95 and 1.05 times the
+models' mean insertion delay (1.9 ps) and from the hold table (2.1 ps), less
+the port driver (0.4 ps).
 
 .. list-table:: Worst setup slack of revision a, model against sign-off (ps)
    :header-rows: 1
@@ -509,41 +577,41 @@ flow's. Setup, which rests on the same construction as hold, agrees within
      - typical
      - fast
    * - ``ldi``
-     - +52.3, +47.7
-     - +151.2, +150.9
-     - +198.6, +200.3
+     - +48.2, +47.7
+     - +151.3, +150.9
+     - +200.5, +200.3
    * - ``sti``
-     - +161.4, +167.2
-     - +294.0, +301.1
-     - +368.1, +375.4
+     - +167.7, +167.2
+     - +300.4, +301.1
+     - +374.0, +375.4
    * - ``rob``
-     - +191.9, +187.4
-     - +342.5, +342.0
-     - +421.1, +422.8
+     - +187.5, +187.4
+     - +341.6, +342.0
+     - +422.2, +422.8
    * - ``ldv``
-     - +77.0, +71.6
-     - +168.1, +161.5
-     - +213.4, +206.5
+     - +71.7, +71.6
+     - +161.3, +161.5
+     - +206.5, +206.5
    * - ``stv``
-     - +75.3, +72.9
-     - +170.1, +165.6
-     - +215.7, +210.7
+     - +72.9, +72.9
+     - +165.3, +165.6
+     - +210.7, +210.7
    * - ``fwd``
-     - +165.1, +167.9
-     - +280.5, +280.1
-     - +342.6, +340.2
+     - +167.9, +167.9
+     - +280.0, +280.1
+     - +339.9, +340.2
    * - ``viol``
-     - +128.1, +132.4
+     - +132.5, +132.4
      - +210.7, +210.8
-     - +255.6, +253.7
+     - +253.8, +253.7
    * - APB inputs
-     - +5217.0, +5230.8
-     - +5478.4, +5486.9
-     - +5618.4, +5624.0
+     - +5224.5, +5230.8
+     - +5482.9, +5486.9
+     - +5621.0, +5624.0
    * - APB outputs
-     - +5730.5, +5740.8
-     - +5813.0, +5819.6
-     - +5859.3, +5864.2
+     - +5740.9, +5740.8
+     - +5819.5, +5819.6
+     - +5864.1, +5864.2
 
 .. list-table:: Worst hold slack of revision a, model against sign-off (ps)
    :header-rows: 1
@@ -553,51 +621,47 @@ flow's. Setup, which rests on the same construction as hold, agrees within
      - typical
      - fast
    * - ``ldi``
-     - +52.5, +31.2
-     - +33.6, +15.7
-     - +19.8, +4.7
+     - +31.7, +31.2
+     - +16.5, +15.7
+     - +5.4, +4.7
    * - ``sti``
-     - +44.6, +19.6
-     - +29.9, +10.3
-     - +18.9, +1.7
+     - +24.3, +19.6
+     - +12.0, +10.3
+     - +2.8, +1.7
    * - ``rob``
-     - +49.5, +24.4
-     - +31.2, +11.3
-     - +18.7, +2.7
+     - +25.9, +24.4
+     - +12.6, +11.3
+     - +3.8, +2.7
    * - ``ldv``
-     - +119.9, +136.0
-     - +82.2, +95.9
-     - +60.7, +73.2
+     - +136.1, +136.0
+     - +96.2, +95.9
+     - +73.3, +73.2
    * - ``stv``
-     - +124.1, +142.4
-     - +86.5, +102.3
-     - +65.4, +79.6
+     - +142.6, +142.4
+     - +102.7, +102.3
+     - +79.3, +79.6
    * - ``fwd``
-     - +177.1, +185.8
-     - +122.4, +130.1
-     - +91.2, +99.2
+     - +185.6, +185.8
+     - +130.2, +130.1
+     - +98.9, +99.2
    * - ``viol``
-     - +179.4, +192.1
-     - +126.8, +137.2
-     - +95.9, +105.7
+     - +192.0, +192.1
+     - +137.3, +137.2
+     - +105.4, +105.7
    * - APB inputs
-     - +79.5, +70.4
-     - +49.0, +42.7
-     - +31.4, +26.7
+     - +71.8, +70.4
+     - +43.5, +42.7
+     - +27.9, +26.7
    * - APB outputs
-     - +121.5, +121.9
-     - +77.9, +78.4
-     - +53.0, +53.4
+     - +122.4, +121.9
+     - +78.9, +78.4
+     - +53.8, +53.4
 
 The figures are those of ``make check-model-timing REV=a`` on revision a's
-views and its sign-off run. The check fails on 19 of the 54 figures. The
-models read hold at the ``ldi``, ``sti`` and ``rob`` inputs 15 to 25 ps better
-than sign-off, and hold at the verdict and violation outputs 10 to 18 ps worse.
-APB setup at the slow corner lies 10 to 14 ps below sign-off's, because the
-models' ``apb_clk`` tree paths end below sign-off's mean arrival. Until the
-models agree, hold across the block's inputs must be timed with the netlists
-and parasitics, or with the models and 25 ps of extra hold margin at those
-ports.
+views and its sign-off run, which takes about a minute. Every one of the 54
+figures lies within 6.3 ps of sign-off's, and every hold figure within
+4.7 ps. The widest gap is APB input setup at the slow corner, where the model
+reads 6.3 ps pessimistic.
 
 Estimates
 ---------

@@ -19,7 +19,8 @@ GROUPS = (
 TOLERANCE_PS = 10.0
 THREADS = 4
 TIMEOUT_S = 600
-SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "model_timing.tcl")
+SCRIPTS = os.path.dirname(os.path.abspath(__file__))
+CLOCKS = {"core_clk": "CORE", "apb_clk": "APB"}
 DRIVER_LIB = "asap7sc7p5t_INVBUF_RVT_%s_nldm_220122.lib.gz"
 SIDES = {"max": "setup", "min": "hold"}
 
@@ -108,16 +109,87 @@ def wrapper(cell, ports, path):
         handle.write("\n".join(lines) + "\n")
 
 
-def time_model(lib, corner, insertion, netlist, log):
-    environment = dict(os.environ, MODEL_LIB=lib, MODEL_NETLIST=netlist, MODEL_TOP="model_top",
-                       DRIVER_LIB=os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lib", "NLDM",
-                                               DRIVER_LIB % CORNERS[corner]),
-                       CORE_INSERTION="%.3f" % insertion["core_clk"], APB_INSERTION="%.3f" % insertion["apb_clk"],
-                       MODEL_GROUPS=" ".join(" ".join(group) for group in GROUPS))
+def run_sta(script, environment, log):
     with open(log, "w") as handle:
-        subprocess.run(["sta", "-threads", str(THREADS), "-no_init", "-no_splash", "-exit", SCRIPT],
-                       env=environment, stdout=handle, stderr=subprocess.STDOUT, timeout=TIMEOUT_S)
-    text = open(log).read()
+        subprocess.run(["sta", "-threads", str(THREADS), "-no_init", "-no_splash", "-exit", os.path.join(SCRIPTS, script)],
+                       env=dict(os.environ, **environment), stdout=handle, stderr=subprocess.STDOUT, timeout=TIMEOUT_S)
+    return open(log).read()
+
+
+def digest(path):
+    return hashlib.sha256(open(path, "rb").read()).hexdigest()
+
+
+def signoff_libraries(path):
+    """The Liberty files that sign-off's timing session read, in its order."""
+    match = re.search(r'^set ::so::libs \[list ((?:"[^"]+" ?)+)\]$', open(path).read(), re.M)
+    if not match:
+        raise Unparsed("%s: no Liberty list" % path)
+    return re.findall(r'"([^"]+)"', match.group(1))
+
+
+def reference_pins(path):
+    """{clock: register clock pin} that sign-off counts the port budgets from."""
+    delay = re.compile(r"set_(?:input|output)_delay \S+ -clock \[get_clocks \{(\w+)\}\] .*"
+                       r"-reference_pin \[get_pins \{([^{}]+)\}\] \[get_ports \{[^{}]+\}\]$")
+    pins = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, start=1):
+            if "-reference_pin" not in line:
+                continue
+            match = delay.match(line.strip())
+            if not match:
+                raise Unparsed("%s line %d: %s" % (path, number, line.strip()))
+            pins.setdefault(match.group(1), set()).add(match.group(2))
+    for clock in CLOCKS:
+        if len(pins.get(clock, ())) != 1:
+            raise Unparsed("%s: %s has %d reference pins, not one" % (path, clock, len(pins.get(clock, ()))))
+    return {clock: pins[clock].pop() for clock in CLOCKS}
+
+
+def reference_arrivals(signoff, code, constraints, recorded, log):
+    """{clock: (pin, early, late)} in ps at sign-off's reference registers, timed on sign-off's files."""
+    session = os.path.join(signoff, "timing", "func", code)
+    pins = reference_pins(os.path.join(session, "effective.sdc"))
+    libraries = signoff_libraries(os.path.join(session, "sta.tcl"))
+    netlist = os.path.join(signoff, "layout", "final.v")
+    spef = os.path.join(signoff, "parasitics", "%s.spef" % code)
+    for path in libraries + [netlist, spef, constraints]:
+        if not os.path.isfile(path):
+            raise Unparsed("%s is missing" % path)
+    # A library that sign-off recorded, such as the partition's model, must be
+    # the one it read, because the reference registers' clock tree loads it.
+    for path in libraries:
+        name = os.path.relpath(path)
+        if name in recorded and recorded[name] != digest(path):
+            raise Unparsed("%s has changed since sign-off read it" % path)
+    environment = {"REFERENCE_LIBS": "\n".join(libraries), "REFERENCE_NETLIST": netlist, "REFERENCE_SPEF": spef,
+                   "REFERENCE_SDC": constraints, "SIGNOFF_MODE": "func"}
+    for clock, prefix in CLOCKS.items():
+        environment["%s_REFERENCE" % prefix] = pins[clock]
+    text = run_sta("reference_arrival.tcl", environment, log)
+    if not re.search(r"^reference arrival done$", text, re.M) or not re.search(r"^units ps$", text, re.M):
+        raise Unparsed("the timer stopped or did not work in ps, see %s" % log)
+    reports = dict(re.findall(r"^reference (\w+)\n(.*?)(?=^reference )", text, re.M | re.S))
+    arrivals = {}
+    for clock in CLOCKS:
+        match = re.search(r"^\(%s \^\) r (-?\d+\.\d+):(-?\d+\.\d+) " % clock, reports.get(clock, ""), re.M)
+        if not match:
+            raise Unparsed("no rising arrival of %s at %s, see %s" % (clock, pins[clock], log))
+        arrivals[clock] = (pins[clock], float(match.group(1)), float(match.group(2)))
+    return arrivals
+
+
+def time_model(lib, corner, arrivals, netlist, log):
+    environment = {"MODEL_LIB": lib, "MODEL_NETLIST": netlist, "MODEL_TOP": "model_top",
+                   "DRIVER_LIB": os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lib", "NLDM",
+                                              DRIVER_LIB % CORNERS[corner]),
+                   "MODEL_GROUPS": " ".join(" ".join(group) for group in GROUPS)}
+    for clock, prefix in CLOCKS.items():
+        _, early, late = arrivals[clock]
+        environment["%s_EARLY" % prefix] = "%.3f" % early
+        environment["%s_LATE" % prefix] = "%.3f" % late
+    text = run_sta("model_timing.tcl", environment, log)
     if not re.search(r"^model timing done$", text, re.M) or not re.search(r"^units ps$", text, re.M):
         raise Unparsed("the timer stopped or did not work in ps, see %s" % log)
     figures = {}
@@ -160,22 +232,23 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", required=True, help="folder of the hand-off views, lsq_top_CORNER.lib")
     parser.add_argument("--signoff", required=True, help="sign-off's folder of the top's run")
+    parser.add_argument("--constraints", required=True, help="the top's constraints, which sign-off read")
     parser.add_argument("--final-def", help="the final DEF that the sign-off run must have read")
     parser.add_argument("--corners", default="slow typical fast")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
-    faults, compared = [], 0
+    faults, compared, recorded = [], 0, {}
     if args.final_def:
         try:
             report = json.load(open(os.path.join(args.signoff, "report.json")))
-            digest = hashlib.sha256(open(args.final_def, "rb").read()).hexdigest()
-            run_digest = report["inputs"].get(os.path.normpath(args.final_def))
+            recorded = report["inputs"]
+            layout = digest(args.final_def)
         except (OSError, ValueError, KeyError) as error:
             print("FAIL model timing: %s" % error)
             return 1
-        if run_digest != digest:
+        if recorded.get(os.path.normpath(args.final_def)) != layout:
             print("FAIL model timing: sign-off's run in %s did not read %s as it is now" % (args.signoff, args.final_def))
             return 1
         print("sign-off run %s (%s) read %s as it is now" % (args.signoff, report.get("verdict"), args.final_def))
@@ -185,20 +258,23 @@ def main():
         lib = os.path.join(args.views, "lsq_top_%s.lib" % corner)
         try:
             cell, ports, insertion = read_liberty(lib)
-            for clock in ("core_clk", "apb_clk"):
+            for clock in CLOCKS:
                 if clock not in insertion:
                     raise Unparsed("%s: %s has no minimum and maximum clock tree path" % (lib, clock))
-            mean = {clock: (early + late) / 2 for clock, (early, late) in insertion.items()}
+            arrivals = reference_arrivals(args.signoff, code, args.constraints, recorded,
+                                          os.path.join(args.out, "reference_%s.log" % corner))
             netlist = os.path.join(args.out, "model_%s.v" % corner)
             wrapper(cell, ports, netlist)
-            model = time_model(lib, corner, mean, netlist, os.path.join(args.out, "%s.log" % corner))
+            model = time_model(lib, corner, arrivals, netlist, os.path.join(args.out, "%s.log" % corner))
             block = signoff_figures(os.path.join(args.signoff, "timing", "func", code, "sta.tsv"))
         except (OSError, KeyError, Unparsed, subprocess.TimeoutExpired) as error:
             print("FAIL model timing: %s: %s" % (code, error))
             faults.append(error)
             continue
-        print("%s: insertion delay of the model, core_clk %.1f ps (%.1f to %.1f), apb_clk %.1f ps (%.1f to %.1f)"
-              % (code, mean["core_clk"], *insertion["core_clk"], mean["apb_clk"], *insertion["apb_clk"]))
+        for clock in CLOCKS:
+            pin, early, late = arrivals[clock]
+            print("%s: %s at sign-off's reference %s %.1f to %.1f ps, model's tree paths %.1f to %.1f ps"
+                  % (code, clock, pin, early, late, *insertion[clock]))
         for name, _, _ in GROUPS:
             for side in ("setup", "hold"):
                 ours, theirs = model.get((name, side)), block.get((name, side))

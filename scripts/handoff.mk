@@ -39,13 +39,14 @@ $(foreach corner,$(CORNERS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/lsq_bank_$
 $(foreach corner,$(CORNERS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/lsq_top_$(corner).lib,$(TOP_ABSTRACT)/lsq_top_$(corner).lib)))
 
 # the top's abstract, each corner in a session of its own, from the SDC without driving cells
+# and from sign-off's extraction of the corner
 $(TOP_ABSTRACT)/views.sha256: FORCE $(TOP_DIR)/final.sha256
-	$(call stamp,$(FLOW_COMMON) flow/timing_tree.tcl flow/abstract.tcl $(lsq_top_INPUTS) $(TOP_DIR)/final.sha256,$(REV))
+	$(call stamp,$(FLOW_COMMON) flow/timing_tree.tcl scripts/handoff_view.tcl $(lsq_top_INPUTS) $(TOP_DIR)/final.sha256,$(REV))
 
-$(TOP_ABSTRACT)/lsq_top_%.lib: $(TOP_ABSTRACT)/views.sha256 | $(TOP_DIR)/final/lsq_top.def
+$(TOP_ABSTRACT)/lsq_top_%.lib: $(TOP_ABSTRACT)/views.sha256 $(HANDOFF_DIR)/lsq_top_%.spef | $(TOP_DIR)/final/lsq_top.def
 	@rm -f $@
-	LEVEL=lsq_top REV=$(REV) RESULTS=$(TOP_DIR) SDC=constraints/lsq_top.sdc CORNER=$* VIEW_SDC=1 \
-	ABSTRACT_DIR=$(BANK_ABSTRACT) VIEW_DIR=$(TOP_ABSTRACT) $(call pnr,flow/abstract.tcl,$(TOP_ABSTRACT)/$*.log) > /dev/null \
+	LEVEL=lsq_top REV=$(REV) RESULTS=$(TOP_DIR) SDC=constraints/lsq_top.sdc CORNER=$* VIEW_SDC=1 SPEF=$(HANDOFF_DIR)/lsq_top_$*.spef \
+	ABSTRACT_DIR=$(BANK_ABSTRACT) VIEW_DIR=$(TOP_ABSTRACT) $(call pnr,scripts/handoff_view.tcl,$(TOP_ABSTRACT)/$*.log) > /dev/null \
 	|| { grep -E '^(\[ERROR|Error)' -A 20 $(TOP_ABSTRACT)/$*.log | head -n 40; exit 1; }
 
 $(TOP_ABSTRACT)/lsq_top.lef: $(TOP_ABSTRACT)/lsq_top_slow.lib
@@ -125,7 +126,7 @@ check-kept-edges:
 	python3 scripts/check_kept_edges.py $(if $(KEPT_EDGES_LATEST),--latest)
 
 check-model-timing:
-	python3 scripts/check_model_timing.py --views $(HANDOFF_DIR) --signoff $(TOP_SIGNOFF) \
+	python3 scripts/check_model_timing.py --views $(HANDOFF_DIR) --signoff $(TOP_SIGNOFF) --constraints constraints/lsq_top.sdc \
 		--final-def $(TOP_DIR)/final/lsq_top.def --out $(HANDOFF_CHECK_DIR)/model-timing
 
 # each check on a bad input, where it must fail with the expected line
@@ -153,5 +154,5 @@ fault-kept-edges:
 
 fault-model-timing:
 	$(call handoff_fault,model-timing,python3 scripts/check_model_timing.py --views $(HANDOFF_CASES)/model \
-		--signoff $(HANDOFF_CASES)/model/signoff --corners slow --out $(HANDOFF_FAULT_DIR)/model-timing,\
-		FAIL ldi setup SS: model +79.8 ps$(comma) sign-off +39.8 ps)
+		--signoff $(HANDOFF_CASES)/model/signoff --constraints constraints/lsq_top.sdc --corners slow \
+		--out $(HANDOFF_FAULT_DIR)/model-timing,FAIL ldi setup SS: model +48.9 ps$(comma) sign-off +8.9 ps)

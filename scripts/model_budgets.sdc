@@ -1,5 +1,6 @@
-# Port budgets on the block's Liberty model. The session sets core_insertion
-# and apb_insertion, the model's own mean clock insertion delays in ps.
+# Port budgets on the block's Liberty model. The session sets core_early,
+# core_late, apb_early and apb_late, the arrival in ps at the register that
+# sign-off counts each clock's budgets from.
 
 # clocks at the model's pins
 # The clocks are propagated, because an ideal clock would take the model's
@@ -20,19 +21,21 @@ set_clock_groups -asynchronous -group core_clk -group apb_clk
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 
-# The core's registers stand at the model's mean insertion delay, taken late
-# for max paths and early for min paths, as sign-off takes the register pin
-# that it counts the budgets from.
+# outside registers
+# Sign-off launches and captures outside the block at its reference register,
+# late for max paths and early for min paths, counted from the clock's edge at
+# the port. The clock here starts at the same port behind the same driving
+# cell, so the delays are set on the clock itself and name no reference pin.
 proc budget_inputs {clock budget ports} {
-    upvar #0 ${clock}_insertion insertion
-    set_input_delay -clock ${clock}_clk -max [expr {$budget + 1.05 * $insertion}] $ports
-    set_input_delay -clock ${clock}_clk -min [expr {0.95 * $insertion}] $ports
+    upvar #0 ${clock}_early early ${clock}_late late
+    set_input_delay -clock ${clock}_clk -max [expr {$budget + $late}] $ports
+    set_input_delay -clock ${clock}_clk -min $early $ports
 }
 
 proc budget_outputs {clock budget ports} {
-    upvar #0 ${clock}_insertion insertion
-    set_output_delay -clock ${clock}_clk -max [expr {$budget - 1.05 * $insertion}] $ports
-    set_output_delay -clock ${clock}_clk -min [expr {-0.95 * $insertion}] $ports
+    upvar #0 ${clock}_early early ${clock}_late late
+    set_output_delay -clock ${clock}_clk -max [expr {$budget - $late}] $ports
+    set_output_delay -clock ${clock}_clk -min [expr {-$early}] $ports
 }
 
 # west: load and store issue, verdicts
@@ -52,5 +55,7 @@ budget_inputs apb 4000 [get_ports -filter "direction == input" apb_p*]
 budget_outputs apb 4000 [get_ports -filter "direction == output" apb_p*]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports -filter "direction == input" {ldi* sti* rob_* apb_p*}]
+# The clock ports get the BUFx2 too, as in the constraints, because sign-off's
+# clock tree starts behind it and the model is written without it.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]

@@ -3,8 +3,10 @@ read_liberty $::env(DRIVER_LIB)
 read_verilog $::env(MODEL_NETLIST)
 link_design $::env(MODEL_TOP)
 
-set core_insertion $::env(CORE_INSERTION)
-set apb_insertion $::env(APB_INSERTION)
+set core_early $::env(CORE_EARLY)
+set core_late $::env(CORE_LATE)
+set apb_early $::env(APB_EARLY)
+set apb_late $::env(APB_LATE)
 source [file dirname [info script]]/model_budgets.sdc
 
 # worst slack of each port group, setup as max and hold as min
