@@ -191,8 +191,8 @@ The bench has twelve runs. The cycle counts are those of ``core_clk`` at
        entries), the head passing a load against stores of H-1 and H, the
        two-store load and its cancelled entry, two reports due in one
        cycle paired across every level of the resolver, and the allocation,
-       entry tag and filter counter cases of `Entry cases`_
-     - 1,800
+       entry tag, filter counter and full set write cases of `Entry cases`_
+     - 3,000
    * - ``+test=flush``
      - R2 with handles lagging the head across the tag wrap and two flushes,
        R6 with a store, a load and another store in each cycle from F-8 to
@@ -211,11 +211,11 @@ The bench has twelve runs. The cycle counts are those of ``core_clk`` at
        loads saturating one pair of counters with one left live, the clear
        once the array empties, the same saturation and clear in both filters
        of every bank with the last entry freed elsewhere in the filter, and
-       900 cycles of random traffic run twice
-       from a core reset, with ``CTRL.filter_disable`` clear and set, whose
-       outputs must be identical and whose second ``FILTER_SKIPS`` must be
-       zero
-     - 3,600
+       ``case_filter_groups`` of `Entry cases`_, and 900 cycles of random
+       traffic run twice from a core reset, with ``CTRL.filter_disable``
+       clear and set, whose outputs must be identical and whose second
+       ``FILTER_SKIPS`` must be zero
+     - 4,400
    * - ``+test=reset``
      - R8: ``core_rst_n`` at its minimum length in mid-traffic with live
        entries, the first access in the cycle that is taken after it, and
@@ -249,8 +249,9 @@ The bench has twelve runs. The cycle counts are those of ``core_clk`` at
        forwarding from each, a load that finds the set full, the head passing
        the loads of 56 of the 64 sets, a retire handle for every store, older
        stores to every load address that must find nothing to report, and a
-       flush, with retire handles naming free entries in every cycle
-     - 2,300
+       flush, with retire handles naming free entries in every cycle; then
+       ``case_free_index`` of `Entry cases`_
+     - 4,200
 
 Counterexamples of the protocol models
 --------------------------------------
@@ -282,7 +283,9 @@ The bank's entry logic is repeated for every row, so a fault in one row's
 flush or head compare, or in one set's way select, shows only when that row
 is used in the right way. All eight banks are one design, so a case may test
 a row in any bank. These cases cover the flush compare of every load row and
-the way select of every set in both arrays.
+the way select of every set in both arrays. They also take every set of
+every bank through a replayed allocation, and free every row of both arrays
+of every bank against counters that show a wrong decrement.
 
 .. list-table::
    :header-rows: 1
@@ -313,6 +316,27 @@ the way select of every set in both arrays.
        a load to the live store must still forward once the first has
        drained
      - ``+test=directed``
+   * - ``case_full_set_write``
+     - every set of every bank holds two loads and two stores, a third of
+       each gets ``REPLAY_FULL``, and a flush takes the third's tag alone; a
+       fourth load to every set must find the set still full, and the retire
+       handles of all the stores must name live entries (``RETIRE_IGNORED``
+       is read unchanged)
+     - ``+test=directed``
+   * - ``case_free_index``
+     - two rounds; every row of both arrays of every bank outside six
+       witness sets per array holds a key of one index pair, and each
+       witness a key one bit away from it in one half; once the other rows
+       are freed, a store against each load witness must report it and a
+       load from each store witness must forward
+     - ``+test=sweep``
+   * - ``case_filter_groups``
+     - two rounds; a flush empties arrays that hold a saturated counter in
+       three groups of each half of both filters of every bank, an
+       allocation in the cycle of each clear keeps its array from clearing
+       again, and 96 lookups, each on one saturated counter and one counter
+       of that allocation, must all skip (``FILTER_SKIPS`` is read)
+     - ``+test=filter``
    * - ``case_flush_compare``
      - five flushes, each with both ways of six or fewer sets in every bank
        holding loads around the flush tag, then a store older than each
@@ -338,6 +362,33 @@ f + 7 and f + 200. The flush tags are 0x2AA, 0x155 and 0x3C4 with wide lists
 and 0x004 and 0x3FB with narrow ones (``case_flush_rows`` uses the first two
 and the last two), so every bit of the flush tag is 1 in one flush and 0 in
 another. The stores and the probing loads reuse a tag that the flush freed.
+
+The filter cases choose keys by their index pair. Both hashes are XOR folds,
+so a set moves every pair by the pair that it gives with partial address 0.
+Only 1,024 of the 4,096 pairs occur, because the parity of bits 0, 2 and 4
+must be the same in both indices, and so must the parity of bits 1, 3 and 5.
+Each of them occurs for 16 partial addresses in every set. A witness of
+``case_free_index`` therefore differs from the pair in one bit of one half
+and in all three bits of that bit's parity class in the other half, and
+``case_filter_groups`` uses indices whose even and odd bits each have even
+parity.
+
+In ``case_free_index`` a row that frees the wrong counter empties the
+counter of one witness, whose probe then skips its tag read and misses its
+report or its forwarding. The store array takes the complement of the load
+array's pair, because the probes of one array allocate in the other and
+must not raise a witness counter. The witnesses lie in sets 0 to 5 (loads)
+and 8 to 13 (stores), and in the second round, which complements both
+pairs, in sets 16 to 21 and 24 to 29. Each row is freed against the
+witnesses in at least one round, and every row outside these sets holds
+each value of every index bit once.
+
+In ``case_filter_groups`` the seeding allocation opens the gates of its own
+groups, which are therefore not tested (group 0 in the first round and 3 in
+the second). Bank b holds 48 + b entries in each array, so that no two banks
+empty in one cycle. The second round issues its flush one cycle later, so
+that each clear falls once an odd and once an even number of cycles after
+the array's last allocation.
 
 Coverage of the review findings
 -------------------------------
@@ -414,10 +465,13 @@ Results
 
 Every run passes on the RTL in Verilator and in the four-state simulator,
 from a zero start and from two random start states of ``lsq_top``. The twelve
-runs take 6.7 s together in sign-off's bench check, and 9.5 to 10.0 s in a
-build at ``-O1`` with four runs side by side, from 0.3 s (``+test=directed``
-and ``+test=sweep``) to 1.6 s (``+test=flush``). Sign-off's coverage check
-over the runs reaches 100% of lines (576) and of branches (124), the
+runs took 10.0 s together in sign-off's bench check of the top's run with
+``--out build/h-mut/top`` below (8.2 s in the whole run of record 007, before
+``case_full_set_write``, ``case_free_index`` and ``case_filter_groups``). In a build at ``-O1``
+with four runs side by side on a loaded machine they took 11.2 s together,
+from 0.4 s (``+test=directed``) to 1.6 s (``+test=flush`` and
+``+test=handshake_apb``). Sign-off's coverage check over the runs reaches
+100% of lines (575) and of branches (122) in both of these runs, the
 ``test_mode`` bypass of the reset synchronizer included.
 
 Each check was seen to fail on a bad input. Ten single changes to copies of
@@ -436,9 +490,9 @@ both retire decode faults and the load entry that the head never frees. The
 drain order case of ``+test=flush`` catches the second group grant of the
 drain select, and the test mode case of ``+test=reset`` catches the APB reset
 synchronizer that ignores ``test_mode``. Run again on the top with the
-cases of `Entry cases`_ in place, the check caught 27 of 30 general mutants
-(at least 26) and 16 of 20 in control logic (at least 14, two more proved
-equivalent), with the survivors below.
+cases of `Entry cases`_ in place, in the whole run of record 007, the check
+caught 27 of 30 general mutants (at least 26) and 16 of 20 in control logic
+(at least 14, two more proved equivalent).
 
 The partition's own mutant check draws its mutants inside ``lsq_bank``, which
 every bank of the top's testbench uses. Before the entry cases it caught 24
@@ -462,34 +516,199 @@ of its 30 general mutants. Each of the six survivors is now caught:
    * - bit 3 of the tag flop of load set 32 way 1 stuck at 0
      - ``case_entry_tags``
 
-With these cases the partition's check caught 30 of 30 general mutants (one
-more proved equivalent) and 17 of 20 in control logic. Its three control
-survivors (``b_valid`` of the load pipeline stuck at 1, ``dirty`` of the
-load filter stuck at 1, and ``alloc_ok`` stuck at 1 in the write decode of
-the store entries) were not analysed further. The survivors of the top's
-run are these.
+The partition's check then caught 30 of 30 general mutants (one more proved
+equivalent) and 17 of 20 in control logic. The whole runs of record 007 thus
+left three general and four control survivors at the top, and three control
+survivors in the partition. Three further cases answer four of them, and the others are shown below to
+change no port that the check judges, or are left open. Both checks were run
+again with these cases on the same draw of mutants.
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 52 16 20
 
-   * - Survivor
-     - Reason
-   * - entry row clock gate of a load row with ``CLK`` inverted
-     - the row takes the same values half a cycle early, and nothing reads
-       a free row in that half cycle
-   * - counter clock gate enable stuck at 1
-     - costs power only
-   * - one filter index bit of one load row inverted (row 9, bit 5 of the
-       half-0 index)
-     - see `Not covered`_
-   * - two filter group gate enables stuck at 1 (control)
-     - cost power only, since a group whose gate opens without a change
-       holds its counters
-   * - ``dirty`` inverted in a filter group gate enable, and ``dirty``
-       cleared where it should be set (control)
-     - they change when a saturated group is cleared, which shows only in
-       ``FILTER_SKIPS``, and no run reaches a cycle in which the count
-       differs; not analysed further
+   * - Level
+     - Run
+     - General
+     - Control logic
+   * - top
+     - whole run of record 007
+     - 27 of 30
+     - 16 of 20, 2 more proved equivalent
+   * - top
+     - ``signoff run signoff/lsq_top.toml -D rev=a --only
+       lock,design,bench,coverage,mutants -j 4 --out build/h-mut/top``
+     - 28 of 30 (93%)
+     - 18 of 20 (90%), 2 more proved equivalent
+   * - partition
+     - whole run of record 007
+     - 30 of 30, 1 more proved equivalent
+     - 17 of 20
+   * - partition
+     - ``signoff run signoff/lsq_bank.toml -D rev=a --only
+       lock,design,bench,mutants -j 4 --out build/h-mut/bank``
+     - 30 of 30 (100%), 1 more proved equivalent
+     - 18 of 20 (90%)
+
+The former survivors, by their numbers in ``mutants/mutants.csv`` of these
+runs, fare as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - top 26
+     - bit 5 of the half-0 index flop of load row 9 in bank 5 inverted
+     - caught by ``case_free_index`` in its second round, a missing report
+       (set 4 holds witnesses in the first)
+   * - top 94 (control)
+     - ``dirty`` inverted in the gate enable of group 2 of half 0 of bank
+       3's store filter
+     - caught by ``case_filter_groups``, ``FILTER_SKIPS`` one short in each
+       round
+   * - top 110 (control)
+     - ``dirty`` inverted where bank 2's load filter holds it, so that it
+       toggles in every cycle without an increment
+     - caught by ``case_filter_groups`` in the round whose clear finds the
+       flag low, ``FILTER_SKIPS`` six short
+   * - partition 99 (control)
+     - ``alloc_ok`` stuck at 1 in the write decode of store row 115 (set 57,
+       way 1)
+     - caught by ``case_full_set_write``: the replayed store's tag reaches
+       the row, the flush drains it, and the retire handles of the eight
+       banks' second stores to set 57 are ignored
+   * - top 17
+     - ``|increment`` stuck at 1 in the gate enable of the counter of
+       ``LOADS_ACCEPTED``
+     - proved equivalent where the count is read, see `Counter gate`_
+   * - top 97 and 105 (control)
+     - the increment or the decrement term stuck at 1 in one group gate
+       enable of a load filter (bank 7, half 0, group 1, and bank 5, half
+       1, group 2)
+     - proved equivalent with a model of the array, see `Filter gates`_
+   * - partition 97 (control)
+     - ``dirty`` of the load filter stuck at 1
+     - proved equivalent with a model of the array, for resets of two
+       cycles or more, see `Filter gates`_
+   * - top 10
+     - ``CLK`` of the clock gate of load row 36 in bank 6 inverted
+     - equivalent by an argument, not proved, see `Row clock`_
+   * - partition 92 (control)
+     - ``b_valid`` of the load pipeline stuck at 1
+     - not caught, and not equivalent at the partition's ports, see
+       `Masked partition outputs`_
+
+Each new case passes on the RTL and was also run in the four-state
+simulator against a copy of the RTL with one of the four caught changes made
+by hand, in the named bank or all banks, and failed there. ``case_free_index``
+failed in the same way on a half-1 bit of a store row and on a half-1 bit of
+a load row stuck at 0, and ``case_full_set_write`` on the same change made
+to a load row.
+
+Filter gates
+~~~~~~~~~~~~
+
+A group gate that opens when its enable is low changes nothing if every
+counter of the group would then take its own value. Mutants top 97 and 105
+open one group's gate in every cycle, and partition 97 opens every gate
+whenever a clear is held, so all three are equivalent if that holds in every
+reachable state. The extra edges then load each counter with its own value,
+and every register and lookup stays as in the RTL.
+
+The proof drives a copy of ``lsq_bank_filter``, with assertions added and its
+logic unchanged, from a model of its array: the array holds n live or
+draining entries, an allocation adds one, a free needs n above zero and
+takes one, the clear is n = 0, and every index is free. This allows all that
+``lsq_bank_entries`` does at the filter's ports (a write takes a free entry,
+a grant frees a draining one, and a flush, head or cancel only moves a live
+entry to draining) and more. The reset is held for at least two cycles, as
+every reset of the partition from the top is (Interface, Resets), and the
+inputs change only after rising edges. The property checker (SymbiYosys
+with ABC's pdr, the clock gates as latches and both clock edges modelled)
+proved in 90 s, from the reset, that:
+
+- a counter whose group gate is closed would take its own value (128
+  assertions);
+- while ``dirty`` is low, every counter is zero, no decrement is held and n
+  equals the held increment;
+- while a clear is held, n equals the held increment and no decrement is
+  held.
+
+Cover statements reach a held clear with ``dirty`` set and a counter at 15,
+and a held clear with ``dirty`` low. The first assertion fails within 15
+steps when the gate enable of mutant top 94 is put into the copy. With the
+load entries themselves in place of the array model, the same properties
+were not decided in 50 minutes, so the model's account of the entries rests
+on the reading of ``lsq_bank_entries`` above.
+
+A reset of one cycle at the partition's pins would clear ``dirty`` and hold
+a clear without clearing the counters, and there partition 97 differs from
+the RTL. The top never applies one.
+
+The equivalence checker was tried first on partition 97, with the RTL of a
+harness of the load entries and the filter against a synthesized netlist of
+the harness with the mutated filter (registers free, from the reset). It
+found no relation between the registers within its budget of 50 minutes,
+nor in 6 minutes with the array model above in place of the entries. Both
+netlists were proved equal to their own RTL.
+
+Counter gate
+~~~~~~~~~~~~
+
+With the enable stuck at 1, the counter loads ``count + 0`` in every cycle
+and clears at the first edge of a core reset instead of the second. The
+equivalence checker proved, from a reset and with the registers free, that
+the count as the register block reads it (the count while the synchronized
+reset is high, zero otherwise) equals the RTL's for any increments and any
+reset of two cycles or more; the same check on the count itself fails. The
+two counts differ only between the first and second edges of a core reset,
+so a value taken there belongs to a transfer whose request reaches the core
+as its reset starts. ``STATUS.core_in_reset`` rises with ``core_rst_n`` at
+once, and a core reset lasts at least 4 ``apb_clk`` cycles, so that transfer
+sees the reset at one of its edges and ends with ``apb_pslverr`` and zero
+data (Interface, Transfers). This last step is an argument, not part of the
+proof.
+
+Row clock
+~~~~~~~~~
+
+With ``CLK`` inverted, the row's gate latches its enable (``write[36]`` or
+the reset) during the high phase and clocks the row on the falling edge, so
+the row takes in the middle of a cycle the tag and indices that the RTL
+takes at its end. They come from registers of the input select, so the
+values are the same, and only a reader that samples at the end of that cycle
+sees the difference. None of the three readers does: the flush and head
+compares act only on live entries, and a written entry is free; the freed
+entry's indices are read under its grant, which needs a draining entry, or
+in a reset, which clears the held decrement; and the set's tags feed the
+eviction report, whose valid is low because the allocation succeeded or
+because of the reset, while the violation unit passes a tag only with its
+valid.
+
+This is an argument, not a proof. The equivalence checker, given a harness
+of the load entries and the eviction report with the inputs taken from
+rising-edge registers, found the mutated netlist different in the freed
+indices during a reset, which the reset of the held decrement hides. With
+those indices masked in a reset it found no relation between the registers,
+and a SymbiYosys miter of the same harness did not finish in 40 minutes.
+
+Masked partition outputs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``b_valid`` stuck at 1, every cycle without a load verdict leaves the
+partition with ``ldv_port`` zero and ``ldv_status`` 3, against the rule of
+Specification, Partition boundary, that an output group is zero whenever its
+port bits are zero. The top's verdict merge takes a bank's status only with
+its port bit, so no port of ``lsq_top`` changes. The partition's bench is
+the top's testbench, which sees the top's ports alone, so the mutant cannot
+be caught there: a monitor on the partition's pins outside the project
+counted 2,625 such cycles in ``+test=directed`` with the change and none
+without it, while the run passed both times. Catching it needs a check at
+the pins of ``lsq_bank``, as a bench of the partition's own, which the
+partition's sign-off does not yet run.
 
 Readings of the specification
 -----------------------------
@@ -531,15 +750,20 @@ Not covered
   are not driven.
 - While a ``CTRL`` write is in flight, ``FILTER_SKIPS`` is checked against a
   range, not exactly.
-- A fault that only moves a freed entry's decrement to another counter of
-  one half is seen only where a live entry holds the counter that receives
-  it. ``case_free_counter`` builds that case for bit 5 of the half-1 index
-  of store set 14 way 0. Other entries and bits are left to chance.
+- A fault that moves a freed entry's decrement to another counter of one
+  half is seen only where a live entry holds the counter that receives it.
+  ``case_free_index`` builds that case for every bit of both indices of
+  every row. A row of the witness sets holds each index bit at one value
+  only, so a bit of such a row stuck at the other value is not tried.
 - The flush compare is swept over every load row, but not over every store
   row, and the head compare of each row is tried with bit 3 of the tag
   (``case_entry_tags``) in four rows only. Faults in clock gate enables that only cost power cannot be seen at
   the ports, and neither can an entry row clocked on the falling edge,
-  whose flops take the same values half a cycle early.
+  whose flops take the same values half a cycle early (see `Filter gates`_,
+  `Counter gate`_ and `Row clock`_).
+- The bench sees the ports of ``lsq_top`` only, so a partition output
+  that the top masks, such as a status while its port bits are zero, is not
+  checked (see `Masked partition outputs`_).
 - Gate-level runs, line and branch coverage and mutant runs are made by
   sign-off and are not part of the testbench.
 

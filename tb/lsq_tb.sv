@@ -1784,6 +1784,81 @@ module lsq_tb;
     next_case();
   endtask
 
+  // an operation that finds its set full must leave both ways as they were. Every set of every bank holds
+  // two loads and two stores, a third of each is replayed, and a flush then takes the third's tag. A way
+  // that had taken the replayed operation's tag would drain, so that a fourth load finds room and the
+  // retire handle of the second store names a free entry.
+  task automatic case_full_set_write();
+    longint loaded [3][NUM_BANKS][NUM_SETS];
+    longint stored [3][NUM_BANKS][NUM_SETS];
+    longint probed [NUM_BANKS][NUM_SETS];
+    longint unsigned ignored;
+    logic [31:0] value;
+    logic [9:0] t;
+    t = base_tag;
+    set_head(t);
+
+    // two operations a cycle in each array, the stores half way round the sets from the loads
+    for (int n = 0; n < 3 * NUM_BANKS * NUM_SETS; n += 2) begin
+      for (int p = 0; p < 2; p++) begin
+        int b;
+        int s;
+        int step;
+        logic [9:0] tag_value;
+        b = (n + p) % NUM_BANKS;
+        s = ((n + p) / NUM_BANKS) % NUM_SETS;
+        step = (n + p) / (NUM_BANKS * NUM_SETS);
+        tag_value = t + 10'(step == 2 ? 4 : 1 + step);
+        issue_load(p, address(b, s, 1 + step), tag_value, 8'h01);
+        loaded[step][b][s] = now();
+        s = (s + NUM_SETS / 2) % NUM_SETS;
+        issue_store(p, address(b, s, 1 + step), tag_value, 8'hFF, 64'(n + p));
+        stored[step][b][s] = now();
+      end
+      tick();
+    end
+    tick(10);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int s = 0; s < NUM_SETS; s++) begin
+        want_load(loaded[2][b][s], b % 2, REPLAY_FULL, "full set write: third load");
+        want_store(stored[2][b][s], b % 2, REPLAY_FULL, "full set write: third store");
+      end
+      if (model.count_state(b, LOAD_ARRAY, LIVE) != NUM_ENTRIES || model.count_state(b, STORE_ARRAY, LIVE) != NUM_ENTRIES)
+        test_fail($sformatf("full set write: bank %0d not filled", b));
+    end
+
+    issue_flush(t + 10'd3);
+    tick();
+    wait_drained();
+    ignored = model.count_low[CNT_RETIRE_IGNORED];
+
+    // a fourth load to every set, and a retire handle for every store
+    for (int c = 0; c < NUM_BANKS * NUM_ENTRIES / NUM_RETIRES; c++) begin
+      for (int p = 0; p < NUM_LOADS; p++) begin
+        int m;
+        m = NUM_LOADS * c + p;
+        if (m < NUM_BANKS * NUM_SETS) begin
+          issue_load(p, address(m % NUM_BANKS, m / NUM_BANKS, 4), t + 10'd5, 8'h01);
+          probed[m % NUM_BANKS][m / NUM_BANKS] = now();
+        end
+      end
+      for (int k = 0; k < NUM_RETIRES; k++) begin
+        int m;
+        m = NUM_RETIRES * c + k;
+        issue_retire(k, make_handle(m % NUM_BANKS, STORE_ARRAY, m / NUM_BANKS));
+      end
+      tick();
+    end
+    tick(10);
+    for (int m = 0; m < NUM_BANKS * NUM_SETS; m++)
+      want_load(probed[m % NUM_BANKS][m / NUM_BANKS], m % NUM_LOADS, REPLAY_FULL, "full set write: fourth load");
+    want_count(CNT_RETIRE_IGNORED, ignored, "full set write: retire handles of the kept stores");
+    @(negedge apb_clk);
+    apb_read(REG_RETIRE_IGNORED, value);
+    tick();
+    next_case();
+  endtask
+
   task automatic test_directed();
     base_tag = 10'd1000;
     set_head(base_tag);
@@ -1802,6 +1877,7 @@ module lsq_tb;
     case_drain_allocation();
     case_entry_tags();
     case_free_counter();
+    case_full_set_write();
     check_all_counters();
   endtask
 
@@ -2348,6 +2424,35 @@ module lsq_tb;
     end
   endfunction
 
+  // partial addresses by the index pair that they give with set 0. The hashes are XOR folds, so set s moves
+  // every pair by the pair of set s with partial 0.
+  int partial_table [1 << (2 * HASH_WIDTH)][16];
+  int partial_count [1 << (2 * HASH_WIDTH)];
+
+  function automatic int index_pair(logic [19:0] key);
+    return (hash1(key) - BLOOM_COUNTERS / 2) * (BLOOM_COUNTERS / 2) + hash0(key);
+  endfunction
+
+  function automatic void fill_partial_table();
+    foreach (partial_count[k]) partial_count[k] = 0;
+    for (int p = 0; p < 16384; p++) begin
+      int pair;
+      pair = index_pair({p[13:0], 6'd0});
+      if (partial_count[pair] < 16) begin
+        partial_table[pair][partial_count[pair]] = p;
+        partial_count[pair]++;
+      end
+    end
+  endfunction
+
+  // the n-th partial address that gives the two counter indices in the set, -1 if the pair is not reachable
+  function automatic int partial_for(int set, int index0, int index1, int n = 0);
+    int pair;
+    pair = (index1 * (BLOOM_COUNTERS / 2) + index0) ^ index_pair({14'd0, set[5:0]});
+    if (n >= partial_count[pair]) return -1;
+    return partial_table[pair][n];
+  endfunction
+
   // a partial address whose counters in the given set lie in other groups of sixteen than those of the key,
   // so that the clear of a filter does not coincide with a decrement of the saturated counters
   function automatic int unrelated_partial(logic [19:0] key, int set = 63);
@@ -2500,6 +2605,151 @@ module lsq_tb;
     next_case();
   endtask
 
+  // the n-th index of a group of sixteen counters whose even and odd bits each have even parity. Any two
+  // such indices form a pair that keys of every set reach.
+  function automatic int group_index(int group, int n);
+    for (int v = 16 * group; v < 16 * group + 16; v++) begin
+      bit even;
+      bit odd;
+      even = 0;
+      odd = 0;
+      for (int k = 0; k < HASH_WIDTH; k++) begin
+        if (k % 2 == 0) even ^= v[k];
+        else odd ^= v[k];
+      end
+      if (!even && !odd) begin
+        if (n == 0) return v;
+        n--;
+      end
+    end
+    return -1;
+  endfunction
+
+  // the clear must reach every group of counters. An allocation in the cycle of each clear keeps the array
+  // from clearing again, so a saturated counter that the clear missed stays at 15, and probes that pair
+  // each saturated counter with a counter of that allocation must all skip. Bank b holds 48 + b entries,
+  // so that no two banks empty in one cycle. The second round flushes one cycle later, so that the clears
+  // fall an odd and an even number of cycles after the last allocation.
+  task automatic case_filter_groups(int round);
+    int seed_group;
+    int tested [$];
+    int pair [2][4][2];
+    int queue_bank [2][$];
+    int queue_entry [2][$];
+    bit seeded [2][NUM_BANKS];
+    int guard;
+    longint unsigned skips;
+    logic [31:0] value;
+    logic [9:0] t;
+
+    fill_partial_table();
+    t = base_tag;
+    set_head(t);
+    seed_group = round == 0 ? 0 : 3;
+    for (int g = 0; g < 4; g++) begin
+      if (g != seed_group) tested.push_back(g);
+      for (int a = 0; a < 2; a++) begin
+        for (int h = 0; h < 2; h++) pair[a][g][h] = group_index(g, 2 * a + h);
+      end
+    end
+
+    // sixteen entries on the pair of each tested group, loads in sets 0 to 27 and stores in sets 32 to 59,
+    // three loads and two stores a cycle to distinct banks
+    for (int n = 0; n < 48 + NUM_BANKS; n++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (n < 48 + b) begin
+          for (int a = 0; a < 2; a++) begin
+            queue_bank[a].push_back(b);
+            queue_entry[a].push_back(n);
+          end
+        end
+      end
+    end
+    while (queue_bank[LOAD_ARRAY].size() > 0 || queue_bank[STORE_ARRAY].size() > 0) begin
+      for (int a = 0; a < 2; a++) begin
+        bit used [NUM_BANKS];
+        int port;
+        foreach (used[b]) used[b] = 0;
+        port = 0;
+        while (port < (a == LOAD_ARRAY ? NUM_LOADS : NUM_STORES) && queue_bank[a].size() > 0 &&
+               !used[queue_bank[a][0]]) begin
+          int b;
+          int n;
+          int g;
+          int s;
+          int key;
+          b = queue_bank[a].pop_front();
+          n = queue_entry[a].pop_front();
+          used[b] = 1;
+          g = tested[(n / 16) % tested.size()];
+          s = n / 2 + (a == STORE_ARRAY ? NUM_SETS / 2 : 0);
+          key = partial_for(s, pair[a][g][0], pair[a][g][1], n % 2);
+          if (key < 0) test_fail("filter groups: index pair not reachable");
+          if (a == LOAD_ARRAY) issue_load(port, address(b, s, key), t + 10'd1, 8'h01);
+          else issue_store(port, address(b, s, key), t + 10'd1, 8'h01, 64'h0);
+          port++;
+        end
+      end
+      tick();
+    end
+    if (round == 1) tick();
+
+    // the flush drains every entry, and each array takes one allocation in the cycle in which it is empty
+    issue_flush(t + 10'd1);
+    tick();
+    foreach (seeded[a, b]) seeded[a][b] = 0;
+    guard = 0;
+    while (guard < 100) begin
+      int port [2];
+      bit done;
+      port = '{0, 0};
+      done = 1;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        for (int a = 0; a < 2; a++) begin
+          if (!seeded[a][b] && !model.array_busy(b, a)) begin
+            int key;
+            key = partial_for(60 + 2 * a, pair[a][seed_group][0], pair[a][seed_group][1]);
+            if (a == LOAD_ARRAY) issue_load(port[a], address(b, 60, key), t + 10'd2, 8'h01);
+            else issue_store(port[a], address(b, 62, key), t + 10'd2, 8'h01, 64'h0);
+            port[a]++;
+            seeded[a][b] = 1;
+          end
+          done = done && seeded[a][b];
+        end
+      end
+      if (port[LOAD_ARRAY] > 1 || port[STORE_ARRAY] > 1) test_fail("filter groups: two banks emptied in one cycle");
+      tick();
+      if (done) break;
+      guard++;
+    end
+    tick(3);
+
+    // two loads and two stores a cycle, each on the saturated counter of one tested group in one half and
+    // on the seeding entry's counter in the other half of the other array's filter
+    skips = model.count_low[CNT_FILTER_SKIPS];
+    for (int n = 0; n < 2 * tested.size() * NUM_BANKS; n++) begin
+      int k;
+      k = n / NUM_BANKS;
+      for (int a = 0; a < 2; a++) begin
+        int index [2];
+        int key;
+        index = pair[1 - a][seed_group];
+        index[k % 2] = pair[1 - a][tested[k / 2]][k % 2];
+        key = partial_for(40 + 8 * a + k, index[0], index[1]);
+        if (key < 0) test_fail("filter groups: probe pair not reachable");
+        if (a == LOAD_ARRAY) issue_load(n % 2, address(n % NUM_BANKS, 40 + k, key), t + 10'd3, 8'h01);
+        else issue_store(n % 2, address(n % NUM_BANKS, 48 + k, key), t + 10'd3, 8'h01, 64'h0);
+      end
+      if (n % 2 == 1) tick();
+    end
+    tick(10);
+    want_count(CNT_FILTER_SKIPS, skips + 4 * tested.size() * NUM_BANKS, "filter groups: probes on cleared counters");
+    @(negedge apb_clk);
+    apb_read(REG_FILTER_SKIPS, value);
+    tick();
+    next_case();
+  endtask
+
   task automatic filter_phase(int cycles, output logic [63:0] phase_signature);
     rng = new(seed * 7 + 11);
     generator_head = 500;
@@ -2525,6 +2775,8 @@ module lsq_tb;
     case_filter_clear();
     case_filter_saturation();
     case_filter_saturation_all();
+    case_filter_groups(0);
+    case_filter_groups(1);
     check_all_counters();
 
     set_core_reset(1);
@@ -2645,10 +2897,129 @@ module lsq_tb;
     set_head(base_tag);
   endtask
 
+  // each row keeps the counter indices that its free takes out of the filter. All rows but those of six
+  // witness sets in each array hold keys of one index pair, and each witness holds a key that differs from
+  // the pair in one bit of one half and is alone on that counter. A row that frees the wrong counter
+  // empties a witness's counter, and the witness's probe then skips its tag read. The store array takes the
+  // complement of the load array's pair, so that the probes of one array never raise a witness counter of
+  // the other. The second round swaps the pairs and moves the witnesses.
+  task automatic case_free_index(int round);
+    int pair [2][2];
+    int first_set [2];
+    int partial [2][NUM_ENTRIES];
+    bit witness [2][NUM_ENTRIES];
+    longint loaded [NUM_BANKS][2 * HASH_WIDTH];
+    longint stored [NUM_BANKS][2 * HASH_WIDTH];
+    logic [9:0] t;
+    int slot;
+
+    fill_partial_table();
+    t = base_tag;
+    set_head(t);
+    pair[LOAD_ARRAY][0] = hash0(20'h48D00);
+    pair[LOAD_ARRAY][1] = hash1(20'h48D00) - BLOOM_COUNTERS / 2;
+    for (int h = 0; h < 2; h++) begin
+      if (round == 1) pair[LOAD_ARRAY][h] ^= BLOOM_COUNTERS / 2 - 1;
+      pair[STORE_ARRAY][h] = pair[LOAD_ARRAY][h] ^ (BLOOM_COUNTERS / 2 - 1);
+    end
+    first_set[LOAD_ARRAY] = 16 * round;
+    first_set[STORE_ARRAY] = 16 * round + 8;
+
+    // way 0 of witness set j differs in bit j of the half-0 index and way 1 in bit j of the half-1 index.
+    // The other half flips every bit of j's parity class, which keeps the pair reachable.
+    for (int a = 0; a < 2; a++) begin
+      for (int e = 0; e < NUM_ENTRIES; e++) begin
+        int j;
+        int way;
+        int flip;
+        int index [2];
+        j = e / 2 - first_set[a];
+        way = e % 2;
+        witness[a][e] = j >= 0 && j < HASH_WIDTH;
+        index = pair[a];
+        if (witness[a][e]) begin
+          flip = 0;
+          for (int k = j % 2; k < HASH_WIDTH; k += 2) flip |= 1 << k;
+          index[way] ^= 1 << j;
+          index[1 - way] ^= flip;
+        end
+        partial[a][e] = partial_for(e / 2, index[0], index[1], witness[a][e] ? 0 : way);
+        if (partial[a][e] < 0) test_fail("free index: index pair not reachable");
+      end
+    end
+
+    // both arrays of every bank, way 0 of every set first, the stores half way round the sets
+    for (int n = 0; n < NUM_BANKS * NUM_ENTRIES; n += 2) begin
+      for (int p = 0; p < 2; p++) begin
+        int b;
+        int s;
+        int e;
+        b = (n + p) % NUM_BANKS;
+        s = ((n + p) / NUM_BANKS) % NUM_SETS;
+        e = 2 * s + (n + p) / (NUM_BANKS * NUM_SETS);
+        issue_load(p, address(b, s, partial[LOAD_ARRAY][e]), t + 10'(witness[LOAD_ARRAY][e] ? 3 : 1), 8'h01);
+        e = (e + NUM_SETS) % NUM_ENTRIES;
+        issue_store(p, address(b, e / 2, partial[STORE_ARRAY][e]), t + 10'(witness[STORE_ARRAY][e] ? 3 : 1),
+                    8'hFF, 64'(n + p));
+      end
+      tick();
+    end
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (model.count_state(b, LOAD_ARRAY, LIVE) != NUM_ENTRIES || model.count_state(b, STORE_ARRAY, LIVE) != NUM_ENTRIES)
+        test_fail($sformatf("free index: bank %0d not filled", b));
+    end
+
+    // the head passes the filler loads, and every filler store is retired
+    set_head(t + 10'd2);
+    slot = 0;
+    for (int e = 0; e < NUM_ENTRIES; e++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (!witness[STORE_ARRAY][e]) begin
+          issue_retire(slot, make_handle(b, STORE_ARRAY, e));
+          slot++;
+          if (slot == NUM_RETIRES) begin
+            tick();
+            slot = 0;
+          end
+        end
+      end
+    end
+    tick();
+    wait_drained();
+
+    // one store a cycle against each load witness, so that no two reports fall in one cycle, and three
+    // loads a cycle from the store witnesses
+    for (int n = 0; n < 2 * HASH_WIDTH * NUM_BANKS; n++) begin
+      int e;
+      e = 2 * (first_set[LOAD_ARRAY] + n / NUM_BANKS / 2) + (n / NUM_BANKS) % 2;
+      issue_store(0, address(n % NUM_BANKS, e / 2, partial[LOAD_ARRAY][e]), t + 10'd2, 8'h01, 64'h0);
+      stored[n % NUM_BANKS][n / NUM_BANKS] = now();
+      for (int p = 0; p < NUM_LOADS; p++) begin
+        int m;
+        m = NUM_LOADS * n + p;
+        if (m < 2 * HASH_WIDTH * NUM_BANKS) begin
+          e = 2 * (first_set[STORE_ARRAY] + m / NUM_BANKS / 2) + (m / NUM_BANKS) % 2;
+          issue_load(p, address(m % NUM_BANKS, e / 2, partial[STORE_ARRAY][e]), t + 10'd5, 8'h01);
+          loaded[m % NUM_BANKS][m / NUM_BANKS] = now();
+        end
+      end
+      tick();
+    end
+    tick(10);
+    for (int n = 0; n < 2 * HASH_WIDTH * NUM_BANKS; n++) begin
+      want_viol(stored[n % NUM_BANKS][n / NUM_BANKS] + STORE_LATENCY, 1, t + 10'd3,
+                "free index: store against a load witness");
+      want_load(loaded[n % NUM_BANKS][n / NUM_BANKS], n % NUM_LOADS, FORWARD, "free index: load from a store witness");
+    end
+    next_case();
+  endtask
+
   task automatic test_sweep();
     base_tag = 10'd700;
     set_head(base_tag);
     case_set_sweep();
+    case_free_index(0);
+    case_free_index(1);
     check_all_counters();
   endtask
 
