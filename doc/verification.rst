@@ -598,8 +598,9 @@ runs, fare as follows.
      - equivalent by an argument, not proved, see `Row clock`_
    * - partition 92 (control)
      - ``b_valid`` of the load pipeline stuck at 1
-     - not caught, and not equivalent at the partition's ports, see
-       `Masked partition outputs`_
+     - not caught, and not equivalent at the partition's ports. A monitor
+       at the partition's pins catches it but cannot stand in the
+       testbench, see `Masked partition outputs`_
 
 Each new case passes on the RTL and was also run in the four-state
 simulator against a copy of the RTL with one of the four caught changes made
@@ -703,12 +704,24 @@ partition with ``ldv_port`` zero and ``ldv_status`` 3, against the rule of
 Specification, Partition boundary, that an output group is zero whenever its
 port bits are zero. The top's verdict merge takes a bank's status only with
 its port bit, so no port of ``lsq_top`` changes. The partition's bench is
-the top's testbench, which sees the top's ports alone, so the mutant cannot
-be caught there: a monitor on the partition's pins outside the project
-counted 2,625 such cycles in ``+test=directed`` with the change and none
-without it, while the run passed both times. Catching it needs a check at
-the pins of ``lsq_bank``, as a bench of the partition's own, which the
-partition's sign-off does not yet run.
+the top's testbench, which sees the top's ports alone, so the mutant is not
+caught there. A monitor on the partition's pins outside the project counted
+2,625 such cycles in ``+test=directed`` with the change and none without it,
+while the run passed both times.
+
+A monitor of the rules of Partition boundary, bound to every copy of
+``lsq_bank``, was also tried in the testbench. In every cycle from the third
+edge with ``rst_n`` low it checked that each port vector has at most one bit
+set, that each group is zero while its port bits (or ``viol_valid``) are
+zero, and that ``ev_filter_skip`` is at most 2. Every run passed on the RTL
+and in sign-off's gate-level runs of both levels, every run failed on a copy
+of the RTL with the change, and the partition's mutant check caught mutant
+92 in ``+test=workload``, for 19 of 20 in control logic (95%) and 30 of 30
+general mutants on the same draw. Sign-off's design check fails a bench that
+reaches inside the design, whether by a bind or by a path through ``dut``,
+at both levels, so the monitor was taken out again. Catching the mutant
+therefore needs a bench of the partition's own, which the partition's
+sign-off does not yet run.
 
 Readings of the specification
 -----------------------------
