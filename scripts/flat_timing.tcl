@@ -17,15 +17,14 @@ proc read_parasitics {} {
   }
 }
 
+# The constraints take the top's reference pins as given, so the parasitics
+# are read once, after them. Read before and again after the constraints,
+# with no timing in between, they made the partitions' cells about a third
+# slower than in the partition's own sign-off.
 set routed [expr {$::env(FLAT_TOP_SPEF) ne ""}]
 if {$routed} {
-  read_parasitics
   set ::clock_tree_built 1
 }
-
-# The port budgets need the clock arrivals, so the parasitics come first, and
-# they are read again because the constraints' set_load would otherwise be
-# timed without them.
 set ::env(SIGNOFF_MODE) $mode
 array set ::port_reference_pin $::env(FLAT_REFERENCE)
 read_sdc $::env(FLAT_SDC)

@@ -103,8 +103,8 @@ $(HANDOFF_DIR)/lsq_top_%.sdc: $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/lsq_top
 	|| { grep -E '^(\[ERROR|Error)' -A 20 $(TOP_ABSTRACT)/sdc_$*.log | head -n 40; exit 1; }
 
 # checks of the views that sign-off does not judge
-HANDOFF_CHECK_DIR := build/h-handoff/$(REV)
-HANDOFF_FAULT_DIR := build/h-handoff/faults
+HANDOFF_CHECK_DIR := build/checks/$(REV)/handoff
+HANDOFF_FAULT_DIR := build/checks/faults/handoff
 HANDOFF_CASES := tests/cases/handoff
 comma := ,
 HANDOFF_REVISION_CHECKS := check-abstract check-pin-order check-model-timing
@@ -115,17 +115,17 @@ HANDOFF_FAULT_CHECKS := fault-abstract fault-pin-order fault-kept-edges fault-mo
 check-handoff:
 	$(call run_all,$(REV),$(HANDOFF_REVISION_CHECKS),check-kept-edges)
 
-check-abstract:
+check-abstract: $(HANDOFF_DIR)/lsq_top.lef
 	python3 scripts/check_abstract.py --lef $(HANDOFF_DIR)/lsq_top.lef --def $(TOP_DIR)/final/lsq_top.def
 
-check-pin-order:
+check-pin-order: $(HANDOFF_DIR)/lsq_top.pins.csv $(HANDOFF_DIR)/lsq_top.lef
 	python3 scripts/check_pin_order.py --csv $(HANDOFF_DIR)/lsq_top.pins.csv --lef $(HANDOFF_DIR)/lsq_top.lef
 
 # KEPT_EDGES_LATEST=1 takes a revision's latest stage where its final DEF is missing
 check-kept-edges:
 	python3 scripts/check_kept_edges.py $(if $(KEPT_EDGES_LATEST),--latest)
 
-check-model-timing:
+check-model-timing: $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/lsq_top_$(corner).lib $(HANDOFF_DIR)/lsq_top_$(corner).spef)
 	python3 scripts/check_model_timing.py --views $(HANDOFF_DIR) --signoff $(TOP_SIGNOFF) --constraints constraints/lsq_top.sdc \
 		--final-def $(TOP_DIR)/final/lsq_top.def --out $(HANDOFF_CHECK_DIR)/model-timing
 
