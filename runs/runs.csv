@@ -33,3 +33,11 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 007-top-closure,lsq_bank whole run revision a on the changed testbench files (PASS),signoff,35.6,0,7.9,0,0,7687.9,46393,b83dec6
 007-top-closure,lsq_top revision b with the APB unit in the west column,route_detail,47.6,,5.0,0,0,,,5ab6c1e
 007-top-closure,lsq_top whole run revision a (PASS),signoff,14.3,0,1.7,0,0,2428.3,18894,5ab6c1e
+009-revision-b-closure,lsq_top revision b whole run on its first ECO'd layout (clocks and levels failed),signoff,59.7,0,2.9,0,0,2562.4,20799,a4b8c1d and work tree
+009-revision-b-closure,lsq_top revision b with chain ends stitched from ungated flops (dropped),route_global,-145.3,,14.2,,,,,d1dc3fe and work tree
+009-revision-b-closure,lsq_top revision a with chain ends stitched from ungated flops (dropped),route_detail,-5.4,,7.5,0,,,,d1dc3fe and work tree
+009-revision-b-closure,lsq_top revision b ECO with scan chain 66's late end moved,eco,49.9,0,4.7,0,0,,,410909d
+009-revision-b-closure,make signoff clean build: lsq_bank-a (PASS),signoff,35.6,0,7.9,0,0,7687.9,46393,aea5ad0
+009-revision-b-closure,make signoff clean build: lsq_bank-b (PASS),signoff,35.6,0,7.9,0,0,7687.9,46393,aea5ad0
+009-revision-b-closure,make signoff clean build: lsq_top-a (PASS),signoff,14.3,0,1.7,0,0,2428.3,18894,aea5ad0
+009-revision-b-closure,make signoff clean build: lsq_top-b (PASS),signoff,59.8,0,2.4,0,0,2561.5,20769,aea5ad0

@@ -51,3 +51,21 @@ lsq_top-a,setup_slack_ns,0.014349
 lsq_top-a,synth_cells,7444
 lsq_top-a,timed_endpoints,18230
 lsq_top-a,wire_length_um,846831
+lsq_top-b,bench_forward_latency,8
+lsq_top-b,bench_loads_per_cycle,3
+lsq_top-b,bench_stores_per_cycle,2
+lsq_top-b,bench_verdict_latency,7
+lsq_top-b,bench_violation_latency,8
+lsq_top-b,cell_area_um2,2561.5
+lsq_top-b,core_area_um2,163621
+lsq_top-b,die_area_um2,167514
+lsq_top-b,excepted_endpoints,1716
+lsq_top-b,exceptions,12
+lsq_top-b,hold_slack_ns,0.002429
+lsq_top-b,max_delays_ns,11.111
+lsq_top-b,period_ns,1.111
+lsq_top-b,power_mw,231.133
+lsq_top-b,setup_slack_ns,0.059774
+lsq_top-b,synth_cells,7444
+lsq_top-b,timed_endpoints,18230
+lsq_top-b,wire_length_um,892764
