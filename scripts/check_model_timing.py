@@ -17,6 +17,7 @@ GROUPS = (
     ("apb_in", "apb_p*", "input"), ("apb_out", "apb_p*", "output"),
 )
 TOLERANCE_PS = 10.0
+SAME_PS = 0.5
 THREADS = 4
 TIMEOUT_S = 600
 SCRIPTS = os.path.dirname(os.path.abspath(__file__))
@@ -164,7 +165,8 @@ def reference_arrivals(signoff, code, constraints, recorded, log):
         if name in recorded and recorded[name] != digest(path):
             raise Unparsed("%s has changed since sign-off read it" % path)
     environment = {"REFERENCE_LIBS": "\n".join(libraries), "REFERENCE_NETLIST": netlist, "REFERENCE_SPEF": spef,
-                   "REFERENCE_SDC": constraints, "SIGNOFF_MODE": "func"}
+                   "REFERENCE_SDC": constraints, "SIGNOFF_MODE": "func",
+                   "MODEL_GROUPS": " ".join(" ".join(group) for group in GROUPS)}
     for clock, prefix in CLOCKS.items():
         environment["%s_REFERENCE" % prefix] = pins[clock]
     text = run_sta("reference_arrival.tcl", environment, log)
@@ -177,7 +179,12 @@ def reference_arrivals(signoff, code, constraints, recorded, log):
         if not match:
             raise Unparsed("no rising arrival of %s at %s, see %s" % (clock, pins[clock], log))
         arrivals[clock] = (pins[clock], float(match.group(1)), float(match.group(2)))
-    return arrivals
+    block = {}
+    for name, delay, value in re.findall(r"^block (\S+) (max|min) (\S+)$", text, re.M):
+        block[(name, SIDES[delay])] = None if value == "none" else float(value)
+    if len(block) != 2 * len(GROUPS):
+        raise Unparsed("%d of %d group figures of the block, see %s" % (len(block), 2 * len(GROUPS), log))
+    return arrivals, block
 
 
 def time_model(lib, corner, arrivals, netlist, log):
@@ -261,12 +268,12 @@ def main():
             for clock in CLOCKS:
                 if clock not in insertion:
                     raise Unparsed("%s: %s has no minimum and maximum clock tree path" % (lib, clock))
-            arrivals = reference_arrivals(args.signoff, code, args.constraints, recorded,
-                                          os.path.join(args.out, "reference_%s.log" % corner))
+            arrivals, block = reference_arrivals(args.signoff, code, args.constraints, recorded,
+                                                 os.path.join(args.out, "reference_%s.log" % corner))
             netlist = os.path.join(args.out, "model_%s.v" % corner)
             wrapper(cell, ports, netlist)
             model = time_model(lib, corner, arrivals, netlist, os.path.join(args.out, "%s.log" % corner))
-            block = signoff_figures(os.path.join(args.signoff, "timing", "func", code, "sta.tsv"))
+            listed = signoff_figures(os.path.join(args.signoff, "timing", "func", code, "sta.tsv"))
         except (OSError, KeyError, Unparsed, subprocess.TimeoutExpired) as error:
             print("FAIL model timing: %s: %s" % (code, error))
             faults.append(error)
@@ -275,12 +282,20 @@ def main():
             pin, early, late = arrivals[clock]
             print("%s: %s at sign-off's reference %s %.1f to %.1f ps, model's tree paths %.1f to %.1f ps"
                   % (code, clock, pin, early, late, *insertion[clock]))
+        # the block's figures, timed on sign-off's files, must equal every figure that sign-off lists
+        for key, theirs in sorted(listed.items()):
+            timed = block.get(key)
+            if timed is None or abs(timed - theirs) > SAME_PS:
+                line = "%s %s %s: sign-off lists %+.1f ps, timed again %s" % (
+                    key[0], key[1], code, theirs, "nothing" if timed is None else "%+.1f ps" % timed)
+                print("FAIL %s" % line)
+                faults.append(line)
         for name, _, _ in GROUPS:
             for side in ("setup", "hold"):
                 ours, theirs = model.get((name, side)), block.get((name, side))
                 if ours is None or theirs is None:
                     line = "%s %s %s: no path %s" % (name, side, code,
-                                                   "in the model" if ours is None else "in sign-off's timing")
+                                                   "in the model" if ours is None else "in the block")
                     print("FAIL %s" % line)
                     faults.append(line)
                     continue

@@ -155,4 +155,4 @@ fault-kept-edges:
 fault-model-timing:
 	$(call handoff_fault,model-timing,python3 scripts/check_model_timing.py --views $(HANDOFF_CASES)/model \
 		--signoff $(HANDOFF_CASES)/model/signoff --constraints constraints/lsq_top.sdc --corners slow \
-		--out $(HANDOFF_FAULT_DIR)/model-timing,FAIL ldi setup SS: model +48.9 ps$(comma) sign-off +8.9 ps)
+		--out $(HANDOFF_FAULT_DIR)/model-timing,FAIL ldi setup SS: model +48.9 ps$(comma) sign-off +262.8 ps)

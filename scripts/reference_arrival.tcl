@@ -19,4 +19,24 @@ foreach clock {core_clk apb_clk} {
   puts "reference $clock"
   report_arrival -digits 3 [get_pins $::port_reference_pin($clock)]
 }
+
+# Sign-off lists each endpoint's worst path alone, so a port group whose
+# paths end where another path is worse has no figure there. The block's
+# worst slack of each group is timed here on the same files.
+foreach {group pattern direction} $::env(MODEL_GROUPS) {
+  set ports [get_ports -quiet -filter "direction == $direction" $pattern]
+  set side_of_port [expr {$direction eq "input" ? "-from" : "-to"}]
+  foreach delay {max min} {
+    set worst none
+    if {[llength $ports]} {
+      foreach end [find_timing_paths $side_of_port $ports -path_delay $delay -group_path_count 1 -sort_by_slack] {
+        set slack [get_property $end slack]
+        if {$worst eq "none" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+    }
+    puts "block $group $delay $worst"
+  }
+}
 puts "reference arrival done"
