@@ -190,32 +190,50 @@ earliest and the latest register, whose midpoint stands for the mean.
 .. list-table::
    :header-rows: 1
 
-   * - Corner
+   * - Revision, corner
      - ``core_clk``, models (ps)
      - ``core_clk``, sign-off (ps)
      - ``apb_clk``, models (ps)
      - ``apb_clk``, sign-off (ps)
-   * - slow
-     - 526.3 to 628.0, midpoint 577.1
+   * - a, slow
+     - 528.3 to 626.3
      - 585.7
-     - 117.6 to 128.3, midpoint 123.0
+     - 118.0 to 127.7
      - 140.5
-   * - typical
-     - 400.6 to 480.1, midpoint 440.3
+   * - a, typical
+     - 403.8 to 479.8
      - 445.3
-     - 92.2 to 100.0, midpoint 96.1
+     - 92.5 to 99.6
      - 107.4
-   * - fast
-     - 328.5 to 395.8, midpoint 362.1
+   * - a, fast
+     - 332.0 to 396.4
      - 365.1
-     - 77.5 to 83.7, midpoint 80.6
+     - 77.7 to 83.3
      - 88.5
+   * - b, slow
+     - 509.8 to 662.5
+     - 560.2
+     - 188.6 to 205.8
+     - 261.6
+   * - b, typical
+     - 389.5 to 502.8
+     - 427.6
+     - 147.3 to 162.4
+     - 193.3
+   * - b, fast
+     - 319.8 to 412.1
+     - 352.0
+     - 123.1 to 137.0
+     - 155.1
 
-The models' figures are those of revision a's Liberty models at a clock pin
-without slew. The sign-off figures are the mean arrival at the port registers
-in the sign-off run of revision a (``signoff run signoff/lsq_top.toml -D
-rev=a``, folder ``build/signoff/lsq_top-a``). They include the BUFx2 that the
-constraints put at each clock port, which the models leave out.
+The models' figures are the clock tree paths of each revision's Liberty
+models, written from sign-off's extraction, at a clock pin without slew. The
+sign-off figures are the mean arrival at the port registers in the whole
+runs of the clean build of record 009 (``signoff run signoff/lsq_top.toml -D
+rev=a`` and ``-D rev=b``). They include the BUFx2 that the constraints put at
+each clock port, which the models leave out. Revision b's APB unit lies in
+the west column below the spine, farther from the ``apb_clk`` pin, so its
+APB registers are clocked about 120 ps later than revision a's.
 
 Port budgets
 ------------
@@ -356,14 +374,15 @@ from M8.
 The static drop of the block is held to 3% of the supply, 2.0% in each
 partition and 1.0% in the top (see Specification, IR drop). With its M7 pins
 taken as ideal sources, the block uses 1.24% on ``VDD`` (0.62% in the
-partition and 0.62% in the top) and 1.15% on ``VSS`` (0.59% and 0.57%), in
-``make check-ir REV=a`` on the sign-off runs ``build/signoff/lsq_bank-a`` and
-``build/signoff/lsq_top-a``. The drop of the core's grid up to those pins
+partition and 0.62% in the top) and 1.15% on ``VSS`` (0.59% and 0.57%) in
+revision a, and 1.32% on ``VDD`` (0.62% and 0.70%) and 1.34% on ``VSS``
+(0.59% and 0.75%) in revision b, by ``make check-ir`` on the sign-off runs of
+the clean build of record 009. The drop of the core's grid up to those pins
 comes on top of these.
 
 On the workload test at the typical corner in mission mode the block draws
-229.6 mW (sign-off run ``build/signoff/lsq_top-a``), of which each partition
-draws 27.0 mW (``build/signoff/lsq_bank-a``).
+229.6 mW in revision a and 231.1 mW in revision b, of which each partition
+draws 27.0 mW (sign-off runs of the clean build of record 009).
 
 Keep-outs and routing
 ---------------------
@@ -504,6 +523,12 @@ check sets the input and output delays on the clock itself at these times and
 names no reference pin. The check fails when a file is missing, when a line
 naming a reference pin cannot be read, or when a Liberty file that sign-off
 recorded has changed since.
+
+Sign-off lists each endpoint's worst path alone, so a group whose paths end
+where another path is worse has no figure there (revision b's APB input
+hold). The same session therefore times each group's worst setup and hold
+on sign-off's files, every figure that sign-off does list must agree with it
+within 0.5 ps, and the model is compared with these figures.
 
 .. list-table:: Reference registers of revision a's sign-off run, func mode
    :header-rows: 1
@@ -678,10 +703,11 @@ of the block's 229.6 mW, and that share of the power is an estimate too.
 Revision b
 ----------
 
-Revision b's layout has been measured by ``make check-kept-edges`` on its
-final DEF and on its detailed route. Its lower left corner lies at
-(0, 34.560 um) in revision a's coordinates, its 884 north, east and west pins
-have revision a's layers and shapes there, and its 223 south pins keep their
-order and their x. Revision b has no sign-off run of its top, so its hand-off
-views, insertion delays, model check, static drop and power are not given
-here, and ``make handoff`` stops at revision b until that run exists.
+Revision b's layout was measured by ``make check-kept-edges`` on both
+revisions' final DEFs. Its lower left corner lies at (0, 34.560 um) in
+revision a's coordinates, its 884 north, east and west pins have revision a's
+layers and shapes there, and its 223 south pins keep their order and their x.
+Its abstract and GDS are handed off with their origin at that corner, as
+Hand-off views describes. Revision b passes the same checks of its views as
+revision a, and its model check gives 54 figures within 10 ps of its
+sign-off run.
