@@ -222,12 +222,16 @@ are left off the chains.
 ========= ========== ======== =========================
 Level     Clock      Chains   Flops a chain
 ========= ========== ======== =========================
-lsq_bank  core_clk   0 to 7   1,516 or 1,517
-lsq_top   core_clk   64 to 67 542 or 543
-lsq_top   apb_clk    68       46
+lsq_bank  core_clk   0 to 7   1,323
+lsq_top   core_clk   64 to 67 544 or 545
+lsq_top   apb_clk    68       45
 ========= ========== ======== =========================
 
-``scan_en`` gets a buffer tree from the first repair of the design.
+``scan_en`` gets a buffer tree from the first repair of the design. A
+chain's first and last flops are port registers in mission mode, so the ECO
+stage swaps an end that the routed clock tree reaches more than 30 ps after
+the mean with the nearest flop of its chain within 30 ps (in revision b, the
+start of chain 66).
 
 Clock trees
 -----------
