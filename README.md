@@ -68,7 +68,9 @@ sign-off does not list. No flow, constraint or RTL file changed after
 aea5ad0, and the layouts of every later commit are those of that build.
 `signoff/pending` is empty.
 
-@RELEASE@
+Release 1.0 is not yet declared: the release runs (`signoff run --release`
+on every level) of the same build at the current commit had not finished
+when these figures were written.
 
 The RTL is frozen at commit 14cbdde, and the outline stands in the
 specification and in the limits as a goal on `die_area_um2`.
