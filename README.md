@@ -94,13 +94,12 @@ Open and known weaknesses:
 - Top mutants 10 (a row clock inverted) and 17 (a counter gate enable stuck
   at 1) stand as equivalent by argument, in part or in whole, and the filter
   group gate proofs use a model of the entry array (Verification, Mutants).
-- Revision b's top is clocked with 137.5 ps of skew at SS against 83.2 ps in
-  revision a, mostly from the APB unit's registers in the west column; its
-  hold margin at FF is +2.4 ps.
+- Revision b's top reads 137.5 ps of clock skew at SS against 83.2 ps in
+  revision a. Sign-off sets no bound on it and its port register skew passes,
+  but the cause was not analysed. Its hold margin at FF is +2.4 ps.
 - The layout tool writes revision b's abstract in revision a's frame, so the
   hand-off moves it and the GDS to revision b's own origin
   (Integration, Hand-off views).
-
 
 ## Building and testing
 
