@@ -709,5 +709,5 @@ revision a's coordinates, its 884 north, east and west pins have revision a's
 layers and shapes there, and its 223 south pins keep their order and their x.
 Its abstract and GDS are handed off with their origin at that corner, as
 Hand-off views describes. Revision b passes the same checks of its views as
-revision a, and its model check gives 54 figures within 10 ps of its
+revision a, and its model check gives 54 figures within 6.3 ps of its
 sign-off run.

@@ -143,3 +143,54 @@ reference pins given from sign-off had made possible. Read once, after the
 constraints, the same session gives +20.4 ps at SS and +1.7 ps of hold at
 FF, as before the change. The own checks were then run again at the later
 commit named in the README, on the same build.
+
+Own checks and release runs
+---------------------------
+
+``make own-checks`` on the same build at commit 40cd393 passed every check
+but the Liberty model check of revision b, which had no figure for APB input
+hold because sign-off lists each endpoint's worst path alone::
+
+    FAIL apb_in hold SS: no path in sign-off's timing
+
+The check now times each port group on sign-off's files and holds every
+figure that sign-off lists to it within 0.5 ps. At commit f9987fe it gave 54
+figures within 10 ps of the block's in each revision, and its bad model
+still failed.
+
+====================================== ==================== ====================
+Own check (clean build)                Revision a           Revision b
+====================================== ==================== ====================
+scan shift, 69 chains                  PASS                 PASS
+SLVT share, top and block              26.4%, 5.5%          28.2%, 5.7%
+IR drop across levels, VDD and VSS     1.24%, 1.15%         1.32%, 1.34%
+flat timing, setup SS and hold FF      +20.4 ps, +1.7 ps    +59.8 ps, +2.4 ps
+abstract, pin order                    PASS                 PASS
+Liberty model against the block        54 within 6.3 ps     54 within 6.3 ps
+kept edges, south pin order            PASS (884 kept pins, 223 south pins)
+four-state reset, outline, faults      PASS
+====================================== ==================== ====================
+
+The release runs (``make signoff-runs SIGNOFF_RECORD=--release``, every
+level with ``--release``) ran on the same build at commit 0926f6a, from 15:33
+to 16:54, and each compared its figures with the record written by the clean
+build::
+
+    SIGNOFF PASS lsq_bank-a: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lsq_top-a: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS lsq_bank-b: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lsq_top-b: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Their figures equal the clean build's but for the mutants, which the
+testbench's later cases raised to 100% and 90% in the partition and 93% and
+90% in both tops. ``--release`` refuses ``--record``, so the record is
+written by a run of its own, here the clean build. ``make handoff`` then
+built the views of both revisions from the same build.
+
+Not checked
+-----------
+
+The clean build's own-checks stage was stopped after its first failures and
+run again at later commits on the same build, as described above, rather
+than a second clean ``make signoff``. Revision b's clock skew (137.5 ps at
+SS, against 83.2 ps in revision a) was not analysed.

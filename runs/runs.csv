@@ -41,3 +41,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 009-revision-b-closure,make signoff clean build: lsq_bank-b (PASS),signoff,35.6,0,7.9,0,0,7687.9,46393,aea5ad0
 009-revision-b-closure,make signoff clean build: lsq_top-a (PASS),signoff,14.3,0,1.7,0,0,2428.3,18894,aea5ad0
 009-revision-b-closure,make signoff clean build: lsq_top-b (PASS),signoff,59.8,0,2.4,0,0,2561.5,20769,aea5ad0
+009-revision-b-closure,release run lsq_bank-a (PASS),signoff,35.6,0,7.9,0,0,7687.9,46393,0926f6a
+009-revision-b-closure,release run lsq_bank-b (PASS),signoff,35.6,0,7.9,0,0,7687.9,46393,0926f6a
+009-revision-b-closure,release run lsq_top-a (PASS),signoff,14.3,0,1.7,0,0,2428.3,18894,0926f6a
+009-revision-b-closure,release run lsq_top-b (PASS),signoff,59.8,0,2.4,0,0,2561.5,20769,0926f6a

@@ -26,8 +26,11 @@ Figures come from one `make signoff` on an empty `build/` at commit aea5ad0
 (record 009): the partition's whole run `signoff run signoff/lsq_bank.toml
 -D rev=a` (and `-D rev=b`, on the same partition layout) and the tops' whole
 runs `signoff run signoff/lsq_top.toml -D rev=a` and `-D rev=b`. All four
-gave SIGNOFF PASS. Checks marked "own" are the project's scripts of
-`make own-checks` (see Status for the commit they ran at).
+gave SIGNOFF PASS, and so did the release runs (`--release`) of the same
+build at commit 0926f6a, which repeat every figure below and add the
+testbench's later cases to the mutant figures. Checks marked "own" are the
+project's scripts of `make own-checks` (see Status for the commit they ran
+at).
 
 | Target | Specification | Partition | Top, revision a | Top, revision b |
 |---|---|---|---|---|
@@ -44,7 +47,7 @@ gave SIGNOFF PASS. Checks marked "own" are the project's scripts of
 | Flat timing of both levels (own), SS setup, FF hold | slack at least 0 | | +20.4 ps, +1.7 ps | +59.8 ps, +2.4 ps |
 | Routing layers | partition M1-M5, top M1-M7 | no router or DRC violation | no router or DRC violation | no router or DRC violation |
 | Cells placed (synthesized) | partition 22,000 and top 16,000 planned | 46,393 (34,405) | 18,894 (7,444), 282,597 at all levels | 20,769 (7,444) |
-| Mutants, all modules and control | 85% and 70% | 100% and 85% (100% and 90% with the later cases) | 90% and 80% (93% and 90% with the later cases) | 90% and 80% |
+| Mutants, all modules and control (release runs) | 85% and 70% | 100% and 90% | 93% and 90% | 93% and 90% |
 | Coverage | 90% of lines and branches | | 100% and 100% | 100% and 100% |
 | Power, typical corner, workload | none set | 27.0 mW | 229.6 mW | 231.1 mW |
 
@@ -68,9 +71,13 @@ sign-off does not list. No flow, constraint or RTL file changed after
 aea5ad0, and the layouts of every later commit are those of that build.
 `signoff/pending` is empty.
 
-Release 1.0 is not yet declared: the release runs (`signoff run --release`
-on every level) of the same build at the current commit had not finished
-when these figures were written.
+Release 1.0 is commit 0926f6a. Its release runs, `signoff run
+signoff/NAME.toml -D rev=REV --release` on every level, ran on the clean
+build above at that commit (15:33 to 16:54, 81 minutes, by `make
+signoff-runs SIGNOFF_RECORD=--release`) and each gave SIGNOFF PASS with its
+figures within the record of `runs/signoff.csv`. `make handoff` then built
+the views of both revisions from that build. The commits after it change
+documents and run records only.
 
 The RTL is frozen at commit 14cbdde, and the outline stands in the
 specification and in the limits as a goal on `die_area_um2`.
