@@ -31,15 +31,11 @@ set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
 # test controls
-# The merged mode of the layout flow leaves scan_en free, so that repair sees
-# the shift paths beside the mission paths.
+# Shift mode and the merged mode of the layout flow leave scan_en free, so
+# that the change between shift and capture is timed like any input.
 if {$mode eq "func"} {
     # mission mode runs with scan shift off
     set_case_analysis 0 [get_ports scan_en]
-}
-if {$mode eq "shift"} {
-    # shift mode holds every chain in shift
-    set_case_analysis 1 [get_ports scan_en]
 }
 
 # drivers and loads

@@ -32,15 +32,13 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # test controls
-# The merged mode of the layout flow leaves scan_en free, so that repair sees
-# the shift paths beside the mission paths.
+# Shift mode and the merged mode of the layout flow leave scan_en free, so
+# that the change between shift and capture is timed on each chain's clock.
 if {$mode eq "func"} {
     # mission mode runs with scan shift off
     set_case_analysis 0 [get_ports scan_en]
 }
 if {$mode eq "shift"} {
-    # shift mode holds every chain in shift
-    set_case_analysis 1 [get_ports scan_en]
     # shift runs with the reset synchronizers bypassed
     set_case_analysis 1 [get_ports test_mode]
 } else {
@@ -118,23 +116,41 @@ set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
 if {$mode eq "merged"} {
     # Each chain's scan enable is timed by the input delay on its own clock.
     # The layout flow's merged mode would also hold the core-clocked delay to
-    # the crossing bound into apb_clk, a path that no sign-off mode has.
+    # the crossing bound into apb_clk, a path that it need not repair.
     set_false_path -setup -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks apb_clk]
     # the same for the APB-clocked delay into the core's chains
     set_false_path -setup -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 }
+if {$mode eq "shift"} {
+    # The delay on the other chain's clock must settle within one shift
+    # period, not within the core cycle of the crossing bounds below.
+    set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks apb_clk]
+    set_max_delay -ignore_clock_latency $core_period -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+}
 
 # resets
 # Both resets assert asynchronously and release through two-stage
-# synchronizers, so each pin gets a bound of one core_clk period of the mode
-# in place of a port budget. In shift mode test_mode passes them straight on.
-set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
-# the synchronizer sets the release cycle, so no hold check applies
-set_false_path -hold -from [get_ports core_rst_n]
-# bounded like core_rst_n, within one core cycle
-set_max_delay -ignore_clock_latency $core_period -from [get_ports apb_rst_n]
-# the synchronizer sets the release cycle, so no hold check applies
-set_false_path -hold -from [get_ports apb_rst_n]
+# synchronizers, so in mission mode each pin gets a bound of one core_clk
+# period in place of a port budget. In shift mode test_mode passes them
+# straight on, and the tester drives each one on its own clock like a scan
+# port, so recovery and removal are both checked there.
+if {$mode eq "shift"} {
+    set_input_delay {*}$core_outside -max 200 [get_ports core_rst_n]
+    set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+    set_input_delay {*}$apb_outside -max 200 [get_ports apb_rst_n]
+    set_input_delay {*}$apb_outside -min 0 [get_ports apb_rst_n]
+    # The core reset also clears the APB side's copy of its synchronizer, a
+    # crossing that must settle within one period of the mode.
+    set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n] -to [get_clocks apb_clk]
+} else {
+    set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
+    # the synchronizer sets the release cycle, so no hold check applies
+    set_false_path -hold -from [get_ports core_rst_n]
+    # bounded like core_rst_n, within one core cycle
+    set_max_delay -ignore_clock_latency $core_period -from [get_ports apb_rst_n]
+    # the synchronizer sets the release cycle, so no hold check applies
+    set_false_path -hold -from [get_ports apb_rst_n]
+}
 
 # crossings between core_clk and apb_clk
 # Requests and acknowledges pass two-stage synchronizers, and the data that

@@ -5,8 +5,8 @@ The plan was reviewed against the requirements before design work began, and
 again after it was fixed. Each finding below is a case that was worked
 through the plan and failed. The plan was changed for every serious
 finding, and the specification states the result. R1 to R10 and the six
-lesser findings L1 to L6 come from the first review, and S1 to S4 from the
-second.
+lesser findings L1 to L6 come from the first review, S1 to S4 from the
+second, and T1 and T2 from the review of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -184,3 +184,23 @@ second.
        core discards those of flushed operations.
      - ``+test=flush``, and the verdict check at fixed latency in every
        run
+   * - T1
+     - Shift mode held ``scan_en`` at 1 by case analysis and func mode at 0,
+       so the change between shift and capture, into the scan enables of
+       2,241 endpoints at the top and 10,856 in each partition, was timed in
+       no sign-off mode and was missing from the hand-off constraints.
+     - serious
+     - Shift mode leaves ``scan_en`` free under its input delay on each
+       chain's clock, and bounds the delay on the other clock by one shift
+       period (see Specification, Timing exceptions).
+     - sign-off's timing of shift mode at both levels, setup at SS and hold
+       at FF (record 010)
+   * - T2
+     - In shift mode the tester drives each reset pin on its clock through
+       the bypass, yet ``set_false_path -hold`` removed its hold and removal
+       checks, a false path within one clock with nothing to prove it.
+     - serious
+     - Shift mode times both reset pins as inputs on their own clocks with
+       the scan ports' budget, and keeps recovery, removal, setup and hold.
+       Mission mode keeps the asynchronous bound.
+     - sign-off's timing of shift mode (record 010)

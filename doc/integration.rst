@@ -282,20 +282,36 @@ block's port registers. Every budget has a minimum of 0.
      - input and output delay 200 ps
    * - ``scan_en``
      - south
-     - both
+     - both, each chain's enable on its own clock
+     - input delay 200 ps
+   * - ``core_rst_n``, ``apb_rst_n``, shift mode only
+     - north, south
+     - ``core_clk``, ``apb_clk``
      - input delay 200 ps
 
-The resets have no budget, because they are asynchronous to the core (see
-Resets).
+In mission mode the resets have no budget, because they are asynchronous to
+the core (see Resets). Shift mode times ``scan_en`` at the shift period,
+setup at SS and hold at FF, so the change between shift and capture needs no
+more than the scan ports' budget. Its delay on one clock must reach the other
+clock's chains within one shift period.
 
 Resets
 ------
 
-Both resets are active low. They are asserted asynchronously and released
-through two-stage synchronizers inside the block, so the core can assert and
-release them from any clock. Both clocks must run while a reset is asserted.
-Inside the block each pin reaches its synchronizers within one ``core_clk``
-period of the mode. The minimum lengths are those of Interface, Resets.
+Both resets are active low. In mission mode they are asserted
+asynchronously and released through two-stage synchronizers inside the
+block, so the core can assert and release them from any clock. Both clocks
+must run while a reset is asserted. Inside the block each pin reaches its
+synchronizers within one ``core_clk`` period. The minimum lengths are those
+of Interface, Resets.
+
+In shift mode ``test_mode`` passes each pin straight to the registers that
+it clears, and the tester drives ``core_rst_n`` on ``core_clk`` and
+``apb_rst_n`` on ``apb_clk`` with the budget of the scan ports. Their
+recovery and removal at the synchronizers' clears and their setup and hold
+at the registers that they clear synchronously are timed like any input.
+``core_rst_n`` also clears the APB side's copy of its synchronizer, which it
+must reach within one shift period.
 
 .. list-table::
    :header-rows: 1
@@ -352,8 +368,8 @@ flops in all, which ``make check-scan-top REV=a`` shifts through every chain.
      - 0
      - 0
      - ``core_clk`` 1.111 ns, ``apb_clk`` 10 ns
-   * - scan shift (``shift``)
-     - 1
+   * - scan test (``shift``)
+     - 1 to shift, 0 to capture
      - 1
      - both 10 ns
 

@@ -374,21 +374,25 @@ Timing exceptions
 -----------------
 
 Every path from a ``core_clk`` register to a ``core_clk`` register is timed
-at the full period of its mode. The constraints hold the modes apart by case
-analysis, and the top bounds its two reset pins and its crossings between
+at the full period of its mode. Mission mode holds ``scan_en`` and
+``test_mode`` low by case analysis, as the core ties them, and bounds the two
+asynchronous reset pins by ``set_max_delay -ignore_clock_latency`` with the
+hold check removed. Shift mode holds ``test_mode`` high and leaves
+``scan_en`` free, so that the change between shift and capture is timed on
+each chain's clock, and times each reset pin as an input on its own clock
+with its recovery and removal checks. Both modes bound the crossings between
 ``core_clk`` and ``apb_clk`` by ``set_max_delay -ignore_clock_latency`` with
 the hold check removed. Neither level uses a multicycle path,
-``set_min_delay``, clock groups or a disabled arc.
+``set_min_delay``, clock groups or a disabled arc, and no exception acts
+between two registers of one clock.
 
-Sign-off counts 12 exceptions and 1,716 excepted endpoints for the top in
-its whole run of revision a (record 007), and 2 exceptions with no excepted
-endpoint for the partition. A case analysis counts as an exception but
-excepts no endpoint. The 1,716 are the endpoints of the eight path
-exceptions added over both modes, 150 in func and 1,566 in shift, and the
-table gives them per exception as sign-off's audit of that run lists them.
-The run read an earlier revision of the top's constraints, whose exception
-commands are the same. The layout flow's merged mode adds the last two rows,
-which no sign-off mode reads.
+Sign-off counts 14 exceptions and 7,051 excepted endpoints for the top, and
+one exception with no excepted endpoint for the partition (record 010). A
+case analysis counts as an exception but excepts no endpoint. The table gives
+the endpoints of each path exception per mode as sign-off's audit lists them
+(``covers`` rows of ``timing/MODE/SS/audit.tsv``), and the endpoints of each
+case analysis as the pins that its constant removes. The layout flow's merged
+mode adds the last two rows, which no sign-off mode reads.
 
 .. list-table::
    :header-rows: 1
@@ -407,100 +411,114 @@ which no sign-off mode reads.
      - top 2,241, partition 10,856
      - mission mode runs with scan shift off, and ``scan_en`` is tied low
        (Integration, Scan and test)
-     - none
-   * - ``set_case_analysis 1`` on ``scan_en``, both levels
-     - shift
-     - the same pins
-     - top 2,241, partition 10,856
-     - every chain is held in shift
-     - none
+     - mode setting
    * - ``set_case_analysis 0`` on ``test_mode``
      - func
      - the bypass gates of the three reset synchronizers
      - 676
      - mission mode keeps the synchronizers in the reset path, and
        ``test_mode`` is tied low
-     - none
+     - mode setting
    * - ``set_case_analysis 1`` on ``test_mode``
      - shift
      - the same gates, which then pass the reset pins on
      - 676
-     - the tester drives both resets as synchronous resets
-     - none
-   * - ``set_max_delay`` of one ``core_clk`` period of the mode from
-       ``core_rst_n``
-     - func, shift
-     - in func the clears of ``u_core_reset_sync`` and
-       ``u_core_reset_apb_sync`` and the closed bypass input, in shift also
-       every register that the core reset clears through the bypass
-     - 5 and 677
+     - the tester drives both resets on their own clocks
+     - mode setting
+   * - ``set_max_delay`` of one ``core_clk`` period from ``core_rst_n``
+     - func
+     - the clears of ``u_core_reset_sync`` and ``u_core_reset_apb_sync``
+       and the closed bypass input
+     - 5
      - asserted asynchronously and released through two-stage
        synchronizers, so the pin is bounded in place of a port budget
-     - sign-off's crossing check in func
+     - sign-off's crossing check
    * - ``set_false_path -hold`` from ``core_rst_n``
-     - func, shift
+     - func
      - as above
-     - 5 and 677
+     - 5
      - the synchronizer sets the release cycle
-     - sign-off's crossing check in func, none in shift
-   * - ``set_max_delay`` of one ``core_clk`` period of the mode from
-       ``apb_rst_n``
-     - func, shift
-     - in func the clears of ``u_apb_reset_sync`` and the closed bypass
-       input, in shift also every register that the APB reset clears
-       through the bypass
-     - 3 and 39
+     - sign-off's crossing check
+   * - ``set_max_delay`` of one ``core_clk`` period from ``apb_rst_n``
+     - func
+     - the clears of ``u_apb_reset_sync`` and the closed bypass input
+     - 3
      - as for ``core_rst_n``
-     - sign-off's crossing check in func
+     - sign-off's crossing check
    * - ``set_false_path -hold`` from ``apb_rst_n``
-     - func, shift
+     - func
      - as above
-     - 3 and 39
+     - 3
      - the synchronizer sets the release cycle
-     - sign-off's crossing check in func, none in shift
+     - sign-off's crossing check
+   * - ``set_max_delay`` of one shift period from ``core_rst_n`` to
+       ``apb_clk``
+     - shift
+     - the clears of ``u_core_reset_apb_sync`` and the ``apb_clk``
+       registers behind it
+     - 36
+     - the pin is driven on ``core_clk``, and this crossing must settle
+       within one period of the mode rather than one core cycle
+     - crossing, hold removed by the crossing rows
    * - ``set_max_delay -ignore_clock_latency 1111`` from ``core_clk`` to
        ``apb_clk``
      - func, shift
      - ``u_csr.read_data`` into ``u_apb.prdata_q``, and the acknowledge
-       into ``u_apb.u_acknowledge_sync``
-     - 33 and 33
+       into ``u_apb.u_acknowledge_sync``, in shift also the paths from
+       ``scan_en`` and ``core_rst_n`` that the rows of those pins bound
+     - 33 and 82
      - read data is held until acknowledged and the acknowledge is
        synchronized, so each path must only settle within one core cycle
      - sign-off's crossing check in func
    * - ``set_false_path -hold`` from ``core_clk`` to ``apb_clk``
      - func, shift
      - as above
-     - 33 and 33
+     - 33 and 82
      - held data and synchronized handshakes have no hold relation
      - sign-off's crossing check in func
    * - ``set_max_delay -ignore_clock_latency 1111`` from ``apb_clk`` to
        ``core_clk``
      - func, shift
      - the request into ``u_csr.u_request_sync``, and the held request
-       fields into ``u_csr.read_data`` and ``CTRL``
-     - 34 and 34
+       fields into ``u_csr.read_data`` and ``CTRL``, in shift also the
+       paths from ``scan_en`` under its ``apb_clk`` delay
+     - 34 and 2,230
      - as in the other direction
      - sign-off's crossing check in func
    * - ``set_false_path -hold`` from ``apb_clk`` to ``core_clk``
      - func, shift
      - as above
-     - 34 and 34
+     - 34 and 2,230
      - held data and synchronized handshakes have no hold relation
      - sign-off's crossing check in func
-   * - ``set_false_path -setup`` from ``core_clk`` through ``scan_en`` to
-       ``apb_clk``
-     - merged
+   * - ``set_max_delay`` of one shift period from ``core_clk`` through
+       ``scan_en`` to ``apb_clk``
+     - shift
      - ``scan_en`` under its ``core_clk`` input delay into the scan
        enables of the ``apb_clk`` chain
      - 45
-     - each chain's scan enable is timed on its own clock, and this path
-       exists in no sign-off mode
+     - each chain's enable is timed on its own clock, and the delay on the
+       other clock must only settle within one shift period
+     - crossing, hold removed by the crossing rows
+   * - ``set_max_delay`` of one shift period from ``apb_clk`` through
+       ``scan_en`` to ``core_clk``
+     - shift
+     - ``scan_en`` under its ``apb_clk`` input delay into the scan enables
+       of the ``core_clk`` scan flops, clock gates and partitions
+     - 2,196
+     - as above
+     - crossing, hold removed by the crossing rows
+   * - ``set_false_path -setup`` from ``core_clk`` through ``scan_en`` to
+       ``apb_clk``
+     - merged
+     - as the shift row of the same clocks
+     - 45
+     - repair need not meet the core cycle on this path
      - not a sign-off mode
    * - ``set_false_path -setup`` from ``apb_clk`` through ``scan_en`` to
        ``core_clk``
      - merged
-     - ``scan_en`` under its ``apb_clk`` input delay into the scan enables
-       of the ``core_clk`` scan flops, clock gates and partitions
+     - as the shift row of the same clocks
      - 2,196
      - as above
      - not a sign-off mode
@@ -510,7 +528,7 @@ structure of each crossing, its synchronizer or the request and acknowledge
 that qualify it. The stability of the held data rests on the handshake,
 which the testbench's handshake runs check in RTL simulation.
 
-The endpoints of the case analysis and of the merged mode are the pins that
+The endpoints of the case analyses and of the merged mode are the pins that
 end a timing path from the port once its constant is removed. They were
 counted with OpenSTA on sign-off's final netlist and slow parasitics of each
 level by ``EXCEPTION_LEVEL=lsq_top sta -no_init -no_splash -exit
@@ -519,28 +537,24 @@ scripts/exception_endpoints.tcl`` from the project's root, and the same with
 the eight partitions' ``scan_en`` pins, and in the partition 10,584 scan
 flops and 272 clock gates.
 
-Two kinds of exception act within one clock, and neither has a proof or a
-testbench assertion behind it. The case analysis on ``scan_en`` removes, in
-both sign-off modes, the paths from the port under its input delay on each
-clock to the scan enables of that clock, so the change of ``scan_en`` between
-shift and capture is timed only in the layout flow's merged mode. The testbench holds ``scan_en``
-low, and the scan shift check holds it high. In shift mode the tester drives
-each reset pin on its own clock, and the pins reach 677 and 39 endpoints
-of their clocks through the bypass with no hold check. The test mode case of
-``+test=reset`` drives the pins on the falling edge at the mission periods
-and checks the function alone.
+In shift mode ``scan_en`` is timed into all 2,241 endpoints at the top and
+10,856 in the partition at the shift period, setup at SS and hold at FF. The
+tester drives ``core_rst_n`` on ``core_clk`` and ``apb_rst_n`` on
+``apb_clk`` there, with the input delays of the scan ports (Integration,
+Port budgets), and the synchronizers' clears get their recovery and removal
+checks. Record 010 gives the slack of these paths.
 
-No ``core_clk`` to ``core_clk`` path of mission mode is covered by an
-exception. Sign-off's audit of the top's whole run lists, for each path
-exception, the pairs of clocks between registers that it covers
-(``between`` rows of ``timing/func/SS/audit.tsv`` and
-``timing/shift/SS/audit.tsv`` in ``build/signoff/lsq_top-a``). The four
+No ``core_clk`` to ``core_clk`` path of either mode is covered by an
+exception. Sign-off's audit of the top lists, for each path exception, the
+pairs of clocks between registers that it covers (``between`` rows of
+``timing/func/SS/audit.tsv`` and ``timing/shift/SS/audit.tsv``). The four
 crossing exceptions name only ``core_clk`` to ``apb_clk`` and ``apb_clk`` to
-``core_clk``, and the four reset exceptions start at a port. The same files
-list the ``core_clk`` to ``core_clk`` endpoints before and after the
-exceptions are applied (``before-pair`` and ``after-pair`` rows), the same
-8,582 pins in both and in each mode. The partition's run lists 21,792
-before and after in each mode, and its report has no path exception.
+``core_clk``, the two ``scan_en`` bounds and the shift mode's reset bound
+start at a port under the other clock's delay, and the func mode's reset
+exceptions start at an unclocked port. The same files list the ``core_clk``
+to ``core_clk`` endpoints before and after the exceptions are applied
+(``before-pair`` and ``after-pair`` rows), the same pins in both: 8,582 in
+func and 10,780 in shift at the top, 21,792 and 32,648 in the partition.
 
 Budgets
 -------
@@ -563,9 +577,15 @@ latency         load verdict 7 cycles, forwarded data 8, store verdict 8,
 throughput      three loads and two stores a cycle to distinct banks
 =============== ================================================================
 
-The locked cell settings are 44,000 for the partition and 32,000 for the top,
-twice the planned counts. Synthesis gives 34,408 cells for a partition with
-128 filter counters and 7,515 for the top's own logic (run 003).
+The locked cell settings are 44,000 for the partition and 32,000 for the
+top, twice the planned counts. The corrected size counts placed cells, with
+the scan flops, clock trees, repair buffers, taps and ECO cells that layout
+adds. A partition holds 46,393 placed cells (34,405 from synthesis), the
+top's own logic 18,894 in revision a and 20,769 in revision b (7,444 from
+synthesis), so the block holds 390,038 placed cells in revision a (eight
+partitions and the top) and 391,913 in revision b, against the 192,000
+planned. Sign-off's figure ``all_levels_cells`` (282,597) counts the logic
+cells of synthesis alone, eight times 34,395 and the top's 7,437.
 
 Port budgets
 ~~~~~~~~~~~~

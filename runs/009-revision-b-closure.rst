@@ -110,19 +110,19 @@ PASS::
     SIGNOFF PASS lsq_top-a: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     SIGNOFF PASS lsq_top-b: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-=============================== ============ ============ ============
-Figure (sign-off)               lsq_bank-a/b lsq_top-a    lsq_top-b
-=============================== ============ ============ ============
-setup slack, SS                 +35.6 ps     +14.3 ps     +59.8 ps
-hold slack, FF                  +7.9 ps      +1.7 ps      +2.4 ps
-port register skew              11.6 ps      47.0 ps      30.4 ps
-clock skew                      26.8 ps      83.2 ps      137.5 ps
-static drop, VDD                0.62%        0.62%        0.75%
-power                           27.0 mW      229.6 mW     231.1 mW
-placed cells                    46,393       18,894       20,769
-wire length                     315,506 um   846,831 um   892,764 um
-mutants, all and control        100%, 85%    90%, 80%     90%, 80%
-=============================== ============ ============ ============
+=============================== ============= ============= =============
+Figure (sign-off)               lsq_bank-a/b  lsq_top-a     lsq_top-b
+=============================== ============= ============= =============
+setup slack, SS                 +35.6 ps      +14.3 ps      +59.8 ps
+hold slack, FF                  +7.9 ps       +1.7 ps       +2.4 ps
+port register skew              11.6 ps       47.0 ps       30.4 ps
+clock skew                      26.8 ps       83.2 ps       137.5 ps
+static drop, VDD (VSS)          0.62% (0.59%) 0.62% (0.57%) 0.70% (0.75%)
+power                           27.0 mW       229.6 mW      231.1 mW
+placed cells                    46,393        18,894        20,769
+wire length                     315,506 um    846,831 um    892,764 um
+mutants, all and control        100%, 85%     90%, 80%      90%, 80%
+=============================== ============= ============= =============
 
 The top's hold margin at FF and its port register skew in revision a are
 those of record 007 (+1.7 ps, 47.0 ps), since its layout did not change.

@@ -68,6 +68,12 @@ name = "scan_*"
 input_ns = [0.0, 0.200]
 output_ns = [0.0, 0.200]
 
+# the tester drives each reset on its own clock in shift mode
+[[timing.port]]
+name = "*_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 0.200]
+
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
