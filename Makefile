@@ -101,7 +101,7 @@ bench-top:
 	signoff run signoff/lsq_top.toml -D rev=$(REV) -j 12 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench-top
 
 bench-bank:
-	signoff run signoff/lsq_bank.toml -D rev=$(REV) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI_DIR)/bench-bank
+	signoff run signoff/lsq_bank.toml -D rev=$(REV) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench-bank
 
 model:
 	$(MAKE) -C model

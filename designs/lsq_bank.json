@@ -19,45 +19,30 @@
   "clocks": [{"port": "clk", "period_ns": 1.111, "target_ns": 1.111}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
-    "top": "lsq_tb",
-    "instance": "dut.u_bank0",
+    "top": "lsq_bank_tb",
     "files": [
-      "rtl/lsq_sync.sv",
-      "rtl/lsq_reset_sync.sv",
-      "rtl/lsq_top_arbiter.sv",
-      "rtl/lsq_top_issue.sv",
-      "rtl/lsq_top_rob.sv",
-      "rtl/lsq_top_verdict.sv",
-      "rtl/lsq_top_forward.sv",
-      "rtl/lsq_top_resolver.sv",
-      "rtl/lsq_top_counter.sv",
-      "rtl/lsq_top_csr.sv",
-      "rtl/lsq_top_apb.sv",
-      "rtl/lsq_top.sv",
       "tb/lsq_tb_pkg.sv",
-      "tb/lsq_ref_model.sv",
-      "tb/lsq_tb.sv"
+      "tb/bank/lsq_bank_model.sv",
+      "tb/bank/lsq_bank_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=directed",
-      "+test=flush",
-      "+test=filter",
-      "+test=reset",
-      "+test=handshake_core",
-      "+test=handshake_apb",
-      "+test=apb",
-      "+test=sweep"
+      "+test=workload +bank=5",
+      "+test=random +seed=1 +bank=2",
+      "+test=random +seed=2 +bank=5",
+      "+test=random +seed=3 +bank=7",
+      "+test=random +seed=4 +bank=0",
+      "+test=directed +bank=2",
+      "+test=flush +bank=5",
+      "+test=filter +bank=2",
+      "+test=reset +seed=1 +bank=5",
+      "+test=sweep +bank=2"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "tb/lsq_ref_model.sv",
+  "model": "tb/bank/lsq_bank_model.sv",
   "macros": ["fakeregfile_64x64", "fakeregfile_128x64"],
   "platform": "asap7",
   "flow": {"config": "flow/lsq_bank.cfg.tcl", "sdc": ["constraints/lsq_bank.sdc"]},

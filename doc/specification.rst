@@ -174,6 +174,10 @@ counts it when it is ignored. A handle with nonzero bits [15:11] reaches no
 bank, and the top counts it itself. The top adds the eight banks' event counts into the counters. The
 operations that the top replays with ``REPLAY_BANK`` never reach a bank.
 
+``rst_n`` must be held low for at least two cycles of ``clk``, because the
+filter counters take their clear one cycle after the reset is first seen.
+The top holds it low for as long as the core reset, at least 40 cycles.
+
 SRAMs
 -----
 

@@ -4,8 +4,10 @@ Verification
 The block is verified at the top level by the self-checking testbench
 ``lsq_tb``, which drives every core and APB port of ``lsq_top`` and compares
 every output bit in every cycle with a reference model. The model and the
-testbench are written from Interface and do not depend on the RTL. The bank
-partition is tested where it stands, through the top.
+testbench are written from Interface and do not depend on the RTL. Every
+bank is exercised there as it stands in the top, and the bank partition also
+has a testbench of its own at its pins (see `Partition testbench`_), which
+is the bench of the partition's sign-off.
 
 Testbench
 ---------
@@ -494,9 +496,10 @@ cases of `Entry cases`_ in place, in the whole run of record 007, the check
 caught 27 of 30 general mutants (at least 26) and 16 of 20 in control logic
 (at least 14, two more proved equivalent).
 
-The partition's own mutant check draws its mutants inside ``lsq_bank``, which
-every bank of the top's testbench uses. Before the entry cases it caught 24
-of its 30 general mutants. Each of the six survivors is now caught:
+Up to release 1.0 the partition's sign-off ran the top's testbench, and its
+mutant check drew its mutants inside ``lsq_bank``, which every bank of the
+top's testbench uses. The figures of the partition below are of that bench.
+Before the entry cases it caught 24 of its 30 general mutants. Each of the six survivors is now caught:
 
 .. list-table::
    :header-rows: 1
@@ -598,9 +601,9 @@ runs, fare as follows.
      - equivalent by an argument, not proved, see `Row clock`_
    * - partition 92 (control)
      - ``b_valid`` of the load pipeline stuck at 1
-     - not caught, and not equivalent at the partition's ports. A monitor
-       at the partition's pins catches it but cannot stand in the
-       testbench, see `Masked partition outputs`_
+     - not caught by the top's testbench, and not equivalent at the
+       partition's ports, see `Masked partition outputs`_. The partition's
+       own testbench catches it (see `Partition testbench`_)
 
 Each new case passes on the RTL and was also run in the four-state
 simulator against a copy of the RTL with one of the four caught changes made
@@ -719,9 +722,240 @@ of the RTL with the change, and the partition's mutant check caught mutant
 92 in ``+test=workload``, for 19 of 20 in control logic (95%) and 30 of 30
 general mutants on the same draw. Sign-off's design check fails a bench that
 reaches inside the design, whether by a bind or by a path through ``dut``,
-at both levels, so the monitor was taken out again. Catching the mutant
-therefore needs a bench of the partition's own, which the partition's
-sign-off does not yet run.
+at both levels, so the monitor was taken out again. The partition's own
+testbench now checks the same rules at its pins (see `Partition testbench`_).
+
+Partition testbench
+-------------------
+
+The partition is verified at its own pins by the self-checking testbench
+``lsq_bank_tb``, which instantiates one ``lsq_bank`` as ``dut`` and compares
+every output bit in every cycle with a model of one bank. The model and the
+stimulus are written from Specification (Partition boundary, Pipeline,
+Filters, and Collisions, full sets and flushes) and Interface, and do not
+depend on the RTL. This is the bench of the partition's sign-off, and it
+replaces the top's testbench there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``tb/lsq_tb_pkg.sv``
+     - shared with ``lsq_tb``: tag order, address fields, filter hashes and
+       the random number generator
+   * - ``tb/bank/lsq_bank_model.sv``
+     - the bank model, class ``lsq_bank_model`` in package
+       ``lsq_bank_model_pkg``
+   * - ``tb/bank/lsq_bank_tb.sv``
+     - clock, reset, the design instance, the output monitor, the stimulus
+       and the runs
+
+The testbench stands in for the top. It drives the request, ROB and retire
+pins as the top's broadcast registers do, so an operation issued in cycle c
+is at the pins in cycle c+2 together with the ROB inputs of cycle c. Random
+and workload traffic is issued as the scheduler would issue it and then
+passes through the arbitration of Interface, Arbitration, so that at most
+one load and one store reach a bank in a cycle, and never to one set.
+Operations and retire handles for the other seven banks are on the same
+pins, and the bank must ignore them. The address, tag, mask, data and
+handle fields of an idle port carry random values, as the top's registers
+hold old values there. Retire handles have bits [15:11] clear, because the
+top takes such handles out. ``bank_id`` is set by ``+bank=N``, and the runs
+use banks 0, 2, 5 and 7, so that each bit of the ID is tried at both values.
+
+``clk`` runs at the period given by ``+period_ns``. Inputs change on the
+falling edge and outputs are sampled on the rising edge. ``rst_n`` is low
+from time zero for 8 cycles, and traffic starts two cycles after its
+release. ``scan_en`` and ``scan_in`` are held low and ``scan_out`` is not
+judged. A run ends with ``BENCH PASS`` or ``BENCH FAIL``, stops after 20
+errors, and a watchdog ends it at 100 us of simulated time. Every variable is
+set before use, so a run can start from a random or all-ones state.
+
+Bank model
+~~~~~~~~~~
+
+The model holds the entries and both filters of the bank under test and
+steps from S(c) to S(c+1) once for every cycle whose inputs the bank takes,
+by the same entry steps as the reference model. It gives each output in its
+cycle at the partition boundary, counted from the cycle in which the
+operation is at the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Cycle after the pins
+   * - ``ev_filter_skip``, ``ev_retire_ignored``
+     - 2
+   * - ``ldv_*``, ``stv_*``, ``viol_*``
+     - 3
+   * - ``fwd_*``
+     - 4
+
+A bank sends the oldest of its own reports of a cycle, a load's eviction or
+a store's violation or eviction. The flush at the pins in cycle t drops the
+reports of the operations at the pins in cycles t-1 and t whose tag is the
+flush tag or younger, since these are still in stages A and B. Reports of
+earlier operations leave the bank unchanged, because the resolver drops
+those. ``filter_disable`` applies to the operations at the pins in the same
+cycle.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - partition outputs
+     - every output bit except ``scan_out`` equals the model in every cycle,
+       unknown values included; the cycle after ``rst_n`` is first sampled
+       low is not judged, and every output is zero from then on while it is
+       low
+   * - partition boundary
+     - at most one bit set in ``ldv_port``, ``stv_port`` and ``fwd_port``;
+       a group whose port bits are zero is zero, and so is ``viol_tag``
+       while ``viol_valid`` is low; ``ev_filter_skip`` at most 2; no load
+       status above ``REPLAY_TWO``, and a store status of ``ACCEPT`` or
+       ``REPLAY_FULL`` only
+   * - stimulus
+     - the model fails the run if two loads or two stores reach the bank in
+       one cycle, a load and a store reach one set, or a handle with bits
+       [15:11] set arrives
+   * - directed outcomes
+     - each directed case also checks the model against the outcome written
+       into the case
+
+The partition boundary check does not use the model, so an output group
+that leaks a status or a tag while idle fails in two ways.
+
+Runs
+~~~~
+
+The bench has ten runs. The cycle counts are those of ``clk`` at 1.111 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 60 10
+
+   * - Plusargs
+     - Content
+     - Cycles
+   * - ``+test=workload +bank=5``
+     - for 2,000 cycles the bank takes a load and a store in every cycle,
+       beside two loads and a store for other banks, with ``rob_head`` 12
+       cycles behind, retire handles 14 cycles after each store, about a
+       third of loads reading a store of two cycles before, loads at 64 MB
+       aliases, and a store after a younger overlapping load every eighth
+       cycle
+     - 2,070
+   * - ``+test=random +seed=1 +bank=2`` to ``+seed=4 +bank=0``
+     - 3,000 cycles of random traffic, 60 to 80% of it for the bank under
+       test, on two sets (seed 4), eight sets (seed 1), all 64 sets with
+       two partial addresses (seed 2) or three sets with frequent flushes
+       (seed 3); the ROB flushes from reported tags and at random, retires
+       committed stores, sends handles that name nothing live, and
+       ``filter_disable`` changes now and then
+     - 3,028 to 3,062
+   * - ``+test=directed +bank=2``
+     - R1 for loads and stores and its absence when an entry is older than
+       the head, retire handles (naming a load, a draining or free entry,
+       another bank, the way allocated in the same cycle, one store twice,
+       four ignored in one cycle, four stores retired in one cycle), the
+       two-store load with its cancelled entry against a store and an
+       eviction in the next cycle, R4 aliasing, the head against stores of
+       H-1 and H, the older of two reported loads, equal tags in both ways,
+       two reports of one cycle in both orders, the allocation of both ways
+       of every set with a third replayed, and full sets whose replayed
+       operations must leave both ways unchanged
+     - 1,125
+   * - ``+test=flush +bank=5``
+     - R6 with stores at the pins from three cycles before a flush to two
+       after it, an operation in the flush cycle, evictions dropped in
+       stages A and B, a committed store that survives; the drain of both
+       full arrays one entry a cycle against probes; every row of both
+       arrays taking each tag of the wide lists of flush tags 0x2AA and
+       0x155 and the narrow lists of 0x004 and 0x3FB (see `Entry cases`_),
+       then a third and a fourth operation to every set; then 1,000 cycles
+       of random traffic
+     - 20,566
+   * - ``+test=filter +bank=2``
+     - the clear against an allocation in the same cycle and after a free,
+       20 entries of each array on one pair of counters, the saturated pair
+       probed while one entry is live, and again after the arrays empty and
+       an entry of another pair arrives, in two sets of each array; 900
+       cycles of random traffic run twice from a reset, with
+       ``filter_disable`` clear and set, whose outputs other than
+       ``ev_filter_skip`` must be identical
+     - 2,103
+   * - ``+test=reset +seed=1 +bank=5``
+     - resets of 3, 40, 2 and 5 cycles, each after 300 cycles of random
+       traffic with live entries, with operations and retire handles
+       driven during the reset, and the same tags and addresses again
+       after it
+     - 1,596
+   * - ``+test=sweep +bank=2``
+     - every way of every set in both arrays, twice: two stores with upper
+       addresses that take a value and its complement over the two rounds,
+       a load forwarding from each way, a load that finds its set full and
+       a retire handle for every store, then the head passes the load in
+       one way of each set (way 0, then way 1) and an older store must
+       report the load in the other; then, in four rounds, a full set of
+       loads and one of stores in every set and an operation at the head
+       that reports the younger way, each way younger in two rounds with a
+       tag and its complement
+     - 2,742
+
+A reset at the partition's pins must last two cycles or more
+(Specification, Partition boundary). A reset of one cycle sets the held
+clear of each filter without clearing its counters. The first form of the
+reset run included one and failed on ``ev_filter_skip`` (0 against 1 in
+cycle 1,384). The top never applies one (Interface, Resets), so the run now
+applies resets of two cycles and more, and the one-cycle reset stands under
+`Not covered`_ as a limit of the partition.
+
+Results
+~~~~~~~
+
+Every run passes in Verilator. The ten runs took 1.5 s together in the
+bench check of ``signoff run signoff/lsq_bank.toml -D rev=a -j 4 --only
+lock,design,bench,coverage,mutants --out build/h-bankbench/run7``, of which
+the flush run takes about a third, and the whole run took 3 minutes. The
+same run gave these figures. Every run also passes on the synthesized and
+final netlists in sign-off's gate-level check (``--only
+lock,design,bench,gatesim --out build/h-bankbench/run8``), and in the
+four-state simulator from a zero start, with a model of the clock gate cell
+and the register files' models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Bar
+   * - lines
+     - 100% (336 of 336)
+     - 90%
+   * - branches
+     - 100% (85 of 85)
+     - 90%
+   * - general mutants
+     - 30 of 30, 1 more proved equivalent
+     - 26 of 30
+   * - mutants in control logic
+     - 19 of 20
+     - 14 of 20
+
+Mutant 92 (``b_valid`` of the load pipeline stuck at 1) is caught from the
+first judged cycle without a load verdict, by both the model and the
+partition boundary check, which see ``ldv_status`` at 3 with ``ldv_port``
+zero (see `Masked partition outputs`_). Mutant 98 (``dirty`` of the store filter stuck
+at 0) is caught by the filter run, where the saturated store counters are
+probed once an entry of another pair has allocated after the clear. The
+one survivor, mutant 97 (``dirty`` of the load filter stuck at 1), is
+equivalent for resets of two cycles or more (see `Filter gates`_).
 
 Readings of the specification
 -----------------------------
@@ -774,9 +1008,19 @@ Not covered
   the ports, and neither can an entry row clocked on the falling edge,
   whose flops take the same values half a cycle early (see `Filter gates`_,
   `Counter gate`_ and `Row clock`_).
-- The bench sees the ports of ``lsq_top`` only, so a partition output
-  that the top masks, such as a status while its port bits are zero, is not
-  checked (see `Masked partition outputs`_).
+- The top's bench sees the ports of ``lsq_top`` only, so a partition
+  output that the top masks, such as a status while its port bits are zero,
+  is checked only by the partition's testbench (see `Masked partition
+  outputs`_).
+- A reset of one cycle at the partition's pins leaves the filter counters
+  as they were, which the partition does not meet. Its runs apply resets of
+  two cycles and more (see `Partition testbench`_).
+- The partition's testbench keeps to the traffic that the top sends, never
+  drives an operation in the first cycle after a reset, does not exercise
+  scan, and tries each row's head compare with one tag pair. It shares the
+  tag order, hashes and address fields of ``tb/lsq_tb_pkg.sv`` with the
+  top's testbench, and it takes ``filter_disable`` to act on the operations
+  at the pins in the same cycle, which the specification does not state.
 - Gate-level runs, line and branch coverage and mutant runs are made by
   sign-off and are not part of the testbench.
 
