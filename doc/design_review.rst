@@ -6,7 +6,7 @@ again after it was fixed. Each finding below is a case that was worked
 through the plan and failed. The plan was changed for every serious
 finding, and the specification states the result. R1 to R10 and the six
 lesser findings L1 to L6 come from the first review, S1 to S4 from the
-second, and T1 and T2 from the review of release 1.0.
+second, and T1 to T3 from the review of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -204,3 +204,15 @@ second, and T1 and T2 from the review of release 1.0.
        the scan ports' budget, and keeps recovery, removal, setup and hold.
        Mission mode keeps the asynchronous bound.
      - sign-off's timing of shift mode (record 010)
+   * - T3
+     - Revision b's fence over the west column lost the APB unit's
+       registers at the scan swap but stayed in place while the clock trees
+       were built, so the ``apb_clk`` root and the root of one ``u_csr``
+       gated tree were moved out of it, and ``core_clk`` spread over 137.5
+       ps at SS.
+     - lesser
+     - The fence is removed before the trees are built, the scan swap keeps
+       a flop's group, and the fence names its members. The unit's
+       registers stay in the channel between banks 0 and 1, because every
+       layout that held them in the column missed setup at global route.
+     - sign-off of revision b, ``scripts/clock_latency.py`` (record 011)

@@ -8,8 +8,7 @@ edge to the spine between them. The top's own logic sits in a west column
 (port registers, arbitration, verdict registers), an east column (forwarded
 data registers), a north strip (ROB registers and the resolver output) and,
 in revision a, a south strip that holds the APB unit. Revision b is revision a
-without the south strip, and its APB unit is placed in the west column. Both
-revisions use the same partition layout.
+without the south strip. Both revisions use the same partition layout.
 
 Every size below is computed by the floorplan script from the netlist or from
 the partition's abstract, so that it follows the design. The figures are those
@@ -138,6 +137,18 @@ Revision b's die runs from y = 34.56 um to 293.76 um in revision a's
 coordinates, so every partition, and every pin on the north, east and west
 edges, has the same coordinates in both revisions. The cut is 11.8% of
 revision a's height.
+
+Revision b's plan places the APB unit in the west column. A fence over the
+column below the spine (x up to 51.19 um, y up to the spine) holds the 10
+clock gates of ``u_csr`` and the four flops of the APB side's reset
+synchronizers and keeps every other cell out, so that the top's west-column
+logic stays near the spine. The unit's 405 registers are placed freely and
+settle in the channel between ``u_bank0`` and ``u_bank1``. Each layout that
+held them in the fence missed setup by 185 to 259 ps at global route, and
+one with no fence by 156 ps (record 011). The CSR counters then lie about
+500 um from the east partitions whose events they count, or the column's
+logic lengthens the broadcast to the far partitions. The fence is removed
+before the clock trees are built, so that no root buffer is moved out of it.
 
 Partitions
 ~~~~~~~~~~

@@ -94,7 +94,8 @@ forwarded data output registers                                       east colum
 ROB input registers, retire and flush broadcast, ``viol`` register    north strip
 violation resolver, two levels of age compare                         centre of the spine
 APB slave, registers, clock-domain crossing, performance counters     south strip in revision a,
-                                                                      west column in revision b
+                                                                      channel between banks 0
+                                                                      and 1 in revision b
 ===================================================================== ==========================
 
 The response merge is an OR of the eight banks' outputs, which is correct
@@ -667,8 +668,10 @@ Revision b
 ----------
 
 Revision b takes the same RTL, the same limits and the same partition layout.
-The bottom tenth of the height is removed with the south strip, and the APB
-unit moves into the west column. North, east and west pins keep their
+The bottom tenth of the height is removed with the south strip. The plan
+moved the APB unit into the west column, but its registers are placed in the
+channel between banks 0 and 1, because holding them in the column missed
+setup at global routing (Floorplan, Outline). North, east and west pins keep their
 coordinates in both revisions, and south pins move up in their order. The
 outline of both revisions is derived in Floorplan.
 

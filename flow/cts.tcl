@@ -40,6 +40,16 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [dict size $macro_clocks] register files held back"
 
+# fences end with placement
+# A fence left in place would pull the tree's root buffers into it and away
+# from the clock pins.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # clock tree
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \

@@ -289,8 +289,8 @@ if {$level eq "lsq_bank"} {
   }
 }
 
-# revision b has no south strip, so the APB unit's registers are held to the
-# west column below the spine, or they fill the channels between partitions
+# revision b has no south strip, so a fence over the west column below the
+# spine keeps the core-side logic near the spine
 if {$level eq "lsq_top" && $revision eq "b"} {
   set west_edge [[$block getCoreArea] xMax]
   set spine_bottom [[$block getCoreArea] yMax]
@@ -316,7 +316,7 @@ if {$level eq "lsq_top" && $revision eq "b"} {
       }
     }
   }
-  puts "floorplan: $members registers of the APB unit held to the west column"
+  puts "floorplan: $members cells held to the west column"
 }
 
 write_db $results/1_floorplan.odb
