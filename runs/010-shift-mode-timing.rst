@@ -48,33 +48,49 @@ Results
 for ``lsq_bank`` on release 1.0's layouts, after the change, against the
 clean build's whole runs of record 009. Slack is each endpoint's worst,
 from ``timing/shift/CORNER/sta.tsv``, taken over the endpoints whose worst
-path starts at the pin.
+path starts at the pin. The last column is the whole run of revision b's
+rebuilt layout (record 011).
 
-=========================================== ========== ========== ==========
-Shift mode                                  lsq_bank   lsq_top-a  lsq_top-b
-=========================================== ========== ========== ==========
-``scan_en`` endpoints, before               0          0          0
-``scan_en`` endpoints, after                10,856     2,241      2,241
-``scan_en`` setup at SS, after              +8,925 ps  +8,747 ps  +8,499 ps
-``scan_en`` hold at FF, after                +20.4 ps   +36.2 ps   +73.0 ps
-``core_rst_n`` removal at FF, after                    +140.1 ps  +76.8 ps
-``apb_rst_n`` removal at FF, after                     +50.1 ps   +17.8 ps
-worst setup at SS, before and after         +8,925 ps  +498.1 ps  +237.2 ps
-worst hold at FF, before and after          +7.9 ps    +1.7 ps    +2.4 ps
-timed endpoints, both modes, before         43,868     18,230     18,230
-timed endpoints, both modes, after          54,724     20,471     20,471
-exceptions, before and after                2 and 1    12 and 14  12 and 14
-excepted endpoints, before and after        0 and 0    1,716 and  1,716 and
-                                                       7,051      7,051
-=========================================== ========== ========== ==========
+======================================= ========== ========== ========== ==========
+Shift mode                              lsq_bank   lsq_top-a  lsq_top-b  lsq_top-b,
+                                                                         rebuilt
+======================================= ========== ========== ========== ==========
+``scan_en`` endpoints, before           0          0          0          0
+``scan_en`` endpoints, after            10,856     2,241      2,241      2,241
+``scan_en`` setup at SS, after          +8,925 ps  +8,747 ps  +8,499 ps  +8,527 ps
+``scan_en`` hold at FF, after           +20.4 ps   +36.2 ps   +73.0 ps   +45.3 ps
+``core_rst_n`` removal at FF, after                +140.1 ps  +76.8 ps   +90.0 ps
+``apb_rst_n`` removal at FF, after                 +50.1 ps   +17.8 ps   +0.3 ps
+worst setup at SS, before and after     +8,925 ps  +498.1 ps  +237.2 ps  +436.4 ps
+worst hold at FF, before and after      +7.9 ps    +1.7 ps    +2.4 ps    +9.3 ps
+timed endpoints, both modes, before     43,868     18,230     18,230
+timed endpoints, both modes, after      54,724     20,471     20,471     20,471
+exceptions, before and after            2 and 1    12 and 14  12 and 14  14
+excepted endpoints, before and after    0 and 0    1,716 and  1,716 and  7,051
+                                                   7,051      7,051
+======================================= ========== ========== ========== ==========
 
 Before the change the resets had no removal check in shift mode, and their
 recovery was bounded by the period alone. Both resets clear two
 synchronizer flops each asynchronously, and through the bypass
 ``core_rst_n`` reaches 641 and ``apb_rst_n`` 23 registers that they clear
 synchronously, whose setup and hold are now timed like any input. Every
-check of both modes passed, and no worst figure of either mode moved, so
-the margins of release 1.0 stand.
+check of both modes passed, and no worst figure of either mode moved on
+release 1.0's layouts, so the margins of release 1.0 stand.
+
+The removal of ``apb_rst_n`` at ``u_apb_reset_sync.stage2_q`` holds only
++0.3 ps at FF in the rebuilt revision b. The synchronizer's flops are on a
+leaf of ``apb_clk`` 18 ps later than the reference register, and the pin
+reaches them through two buffers in 49 ps. The layout flow's merged mode
+keeps the mission mode's bound and false hold on the reset pins, so no
+repair sees this check; it is left as it is and listed in the README.
+
+In shift mode every scan flop is a port register through ``scan_en``, so
+sign-off's port register skew of shift mode now spans all of the top's
+registers (2,180 against 872 in func mode) under shift mode's bound of
+500 ps. Its largest figure, 39.6 ps in the rebuilt revision b, comes from
+shift mode. The func mode's figure, which the specification bounds at 55.6
+ps, is 22.8 ps there.
 
 The hand-off constraints of shift mode are written from the same
 constraints and now carry these input delays and bounds.
