@@ -179,12 +179,13 @@ def reference_arrivals(signoff, code, constraints, recorded, log):
         if not match:
             raise Unparsed("no rising arrival of %s at %s, see %s" % (clock, pins[clock], log))
         arrivals[clock] = (pins[clock], float(match.group(1)), float(match.group(2)))
-    block = {}
-    for name, delay, value in re.findall(r"^block (\S+) (max|min) (\S+)$", text, re.M):
+    block, ends = {}, {}
+    for name, delay, value, end in re.findall(r"^block (\S+) (max|min) (\S+) (\S+)$", text, re.M):
         block[(name, SIDES[delay])] = None if value == "none" else float(value)
+        ends[(name, SIDES[delay])] = end.replace("\\", "")
     if len(block) != 2 * len(GROUPS):
         raise Unparsed("%d of %d group figures of the block, see %s" % (len(block), 2 * len(GROUPS), log))
-    return arrivals, block
+    return arrivals, block, ends
 
 
 def time_model(lib, corner, arrivals, netlist, log):
@@ -206,8 +207,9 @@ def time_model(lib, corner, arrivals, netlist, log):
 
 
 def signoff_figures(path):
-    """{(group, setup|hold): worst slack in ps} from sign-off's slack of every endpoint."""
-    worst = {}
+    """{(group, setup|hold): worst slack in ps} from sign-off's slack of every endpoint, and
+    {(endpoint, setup|hold): (slack in ps, start)} as sign-off lists them."""
+    worst, endpoints = {}, {}
     with open(path) as handle:
         for number, line in enumerate(handle, start=1):
             if not line.startswith("slack\t"):
@@ -220,6 +222,7 @@ def signoff_figures(path):
             except ValueError:
                 raise Unparsed("%s line %d: %s" % (path, number, line.strip()))
             kind, end, start = fields[2], fields[5], fields[6]
+            endpoints[(end, SIDES[fields[1]])] = (slack, start)
             if kind in ("setup", "hold"):
                 port, direction = start, "input"
             elif kind in ("output setup", "output hold"):
@@ -232,7 +235,7 @@ def signoff_figures(path):
                 if group_direction == direction and re.fullmatch(pattern.replace("*", ".*"), port):
                     key = (name, SIDES[fields[1]])
                     worst[key] = min(worst.get(key, slack), slack)
-    return worst
+    return worst, endpoints
 
 
 def main():
@@ -268,12 +271,12 @@ def main():
             for clock in CLOCKS:
                 if clock not in insertion:
                     raise Unparsed("%s: %s has no minimum and maximum clock tree path" % (lib, clock))
-            arrivals, block = reference_arrivals(args.signoff, code, args.constraints, recorded,
-                                                 os.path.join(args.out, "reference_%s.log" % corner))
+            arrivals, block, ends = reference_arrivals(args.signoff, code, args.constraints, recorded,
+                                                       os.path.join(args.out, "reference_%s.log" % corner))
             netlist = os.path.join(args.out, "model_%s.v" % corner)
             wrapper(cell, ports, netlist)
             model = time_model(lib, corner, arrivals, netlist, os.path.join(args.out, "%s.log" % corner))
-            listed = signoff_figures(os.path.join(args.signoff, "timing", "func", code, "sta.tsv"))
+            listed, endpoints = signoff_figures(os.path.join(args.signoff, "timing", "func", code, "sta.tsv"))
         except (OSError, KeyError, Unparsed, subprocess.TimeoutExpired) as error:
             print("FAIL model timing: %s: %s" % (code, error))
             faults.append(error)
@@ -283,8 +286,17 @@ def main():
             print("%s: %s at sign-off's reference %s %.1f to %.1f ps, model's tree paths %.1f to %.1f ps"
                   % (code, clock, pin, early, late, *insertion[clock]))
         # the block's figures, timed on sign-off's files, must equal every figure that sign-off lists
+        # A group's worst path may end where sign-off lists a worse path from another start, and
+        # its figure is then lower than the listed one. Sign-off's row of that endpoint shows it.
         for key, theirs in sorted(listed.items()):
             timed = block.get(key)
+            other = endpoints.get((ends.get(key), key[1]))
+            if (timed is not None and timed < theirs - SAME_PS and other is not None
+                    and other[0] <= timed + SAME_PS):
+                print("PASS %s %s %s: sign-off lists %+.1f ps, the group's worst path (%+.1f ps) ends at %s, "
+                      "where sign-off lists %+.1f ps from %s" % (key[0], key[1], code, theirs, timed, ends[key],
+                                                                other[0], other[1]))
+                continue
             if timed is None or abs(timed - theirs) > SAME_PS:
                 line = "%s %s %s: sign-off lists %+.1f ps, timed again %s" % (
                     key[0], key[1], code, theirs, "nothing" if timed is None else "%+.1f ps" % timed)

@@ -28,15 +28,17 @@ foreach {group pattern direction} $::env(MODEL_GROUPS) {
   set side_of_port [expr {$direction eq "input" ? "-from" : "-to"}]
   foreach delay {max min} {
     set worst none
+    set endpoint none
     if {[llength $ports]} {
       foreach end [find_timing_paths $side_of_port $ports -path_delay $delay -group_path_count 1 -sort_by_slack] {
         set slack [get_property $end slack]
         if {$worst eq "none" || $slack < $worst} {
           set worst $slack
+          set endpoint [get_full_name [get_property $end endpoint]]
         }
       }
     }
-    puts "block $group $delay $worst"
+    puts "block $group $delay $worst $endpoint"
   }
 }
 puts "reference arrival done"
