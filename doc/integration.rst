@@ -211,29 +211,29 @@ earliest and the latest register, whose midpoint stands for the mean.
      - 77.7 to 83.3
      - 88.5
    * - b, slow
-     - 509.8 to 662.5
-     - 560.2
-     - 188.6 to 205.8
-     - 261.6
+     - 519.4 to 594.7
+     - 580.7
+     - 184.5 to 192.2
+     - 202.6
    * - b, typical
-     - 389.5 to 502.8
-     - 427.6
-     - 147.3 to 162.4
-     - 193.3
+     - 392.8 to 453.8
+     - 447.1
+     - 146.1 to 152.0
+     - 158.6
    * - b, fast
-     - 319.8 to 412.1
-     - 352.0
-     - 123.1 to 137.0
-     - 155.1
+     - 320.6 to 378.8
+     - 371.2
+     - 123.6 to 128.5
+     - 132.9
 
 The models' figures are the clock tree paths of each revision's Liberty
 models, written from sign-off's extraction, at a clock pin without slew. The
 sign-off figures are the mean arrival at the port registers in the whole
-runs of the clean build of record 009 (``signoff run signoff/lsq_top.toml -D
+runs of the clean build of record 012 (``signoff run signoff/lsq_top.toml -D
 rev=a`` and ``-D rev=b``). They include the BUFx2 that the constraints put at
-each clock port, which the models leave out. Revision b's APB unit lies in
-the west column below the spine, farther from the ``apb_clk`` pin, so its
-APB registers are clocked about 120 ps later than revision a's.
+each clock port, which the models leave out. Revision b's APB registers lie
+in the channel between banks 0 and 1, farther from the ``apb_clk`` pin, so
+they are clocked about 60 ps later than revision a's.
 
 Port budgets
 ------------
@@ -389,16 +389,22 @@ from M8.
 
 The static drop of the block is held to 3% of the supply, 2.0% in each
 partition and 1.0% in the top (see Specification, IR drop). With its M7 pins
-taken as ideal sources, the block uses 1.24% on ``VDD`` (0.62% in the
-partition and 0.62% in the top) and 1.15% on ``VSS`` (0.59% and 0.57%) in
-revision a, and 1.32% on ``VDD`` (0.62% and 0.70%) and 1.34% on ``VSS``
-(0.59% and 0.75%) in revision b, by ``make check-ir`` on the sign-off runs of
-the clean build of record 009. The drop of the core's grid up to those pins
+taken as ideal sources, the block uses 1.36% on ``VDD`` (0.62% in the
+partition and 0.74% in the top) and 1.26% on ``VSS`` (0.59% and 0.67%) in
+both revisions, by ``make check-ir`` on the sign-off runs of the clean build
+of record 012. Those runs draw each partition's current from its own
+workload, which sends one bank a load and a store in every cycle, so the
+top's share is pessimistic. The drop of the core's grid up to those pins
 comes on top of these.
 
-On the workload test at the typical corner in mission mode the block draws
-229.6 mW in revision a and 231.1 mW in revision b, of which each partition
-draws 27.0 mW (sign-off runs of the clean build of record 009).
+On the workload test at the typical corner in mission mode the block drew
+229.6 mW in revision a and 231.1 mW in release 1.0's layout of revision b, of
+which each partition drew 27.0 mW (sign-off runs of the clean build of
+record 009, where the partition's power came from the block's workload).
+Sign-off now takes each partition's power from the partition's own
+workload, one bank at full rate, 32.2 mW, and so counts 270.8 mW for
+revision a and 271.8 mW for revision b (record 012), an upper bound rather
+than the block's draw.
 
 Keep-outs and routing
 ---------------------
@@ -541,10 +547,15 @@ naming a reference pin cannot be read, or when a Liberty file that sign-off
 recorded has changed since.
 
 Sign-off lists each endpoint's worst path alone, so a group whose paths end
-where another path is worse has no figure there (revision b's APB input
-hold). The same session therefore times each group's worst setup and hold
-on sign-off's files, every figure that sign-off does list must agree with it
-within 0.5 ps, and the model is compared with these figures.
+where another path is worse has no figure there, or a figure above the
+group's worst. The same session therefore times each group's worst setup
+and hold on sign-off's files, and the model is compared with these figures.
+Every figure that sign-off lists must agree with the session's within 0.5
+ps, unless the group's worst path ends at an endpoint where sign-off lists a
+worse path from another start. In revision b's rebuilt layout the APB
+inputs' hold at TT is such a case: +87.2 ps timed, +89.7 ps listed, and the
+worst path ends at ``u_apb.request_data``, where sign-off lists +76.0 ps from
+the register's own output.
 
 .. list-table:: Reference registers of revision a's sign-off run, func mode
    :header-rows: 1
@@ -713,8 +724,9 @@ figure of a path through them is therefore an estimate, which takes in the
 partition's own setup and hold slack, its models' minimum period and flat
 timing across both levels. The port figures above are not estimates, because
 every port is registered in the top and no port path reaches a register
-file. The register files draw 20.4 mW of each partition's 27.0 mW, 163.5 mW
-of the block's 229.6 mW, and that share of the power is an estimate too.
+file. The register files drew 20.4 mW of each partition's 27.0 mW and 163.5
+mW of the block's 229.6 mW in the runs of record 009, and that share of the
+power is an estimate too.
 
 Revision b
 ----------
@@ -725,5 +737,5 @@ revision a's coordinates, its 884 north, east and west pins have revision a's
 layers and shapes there, and its 223 south pins keep their order and their x.
 Its abstract and GDS are handed off with their origin at that corner, as
 Hand-off views describes. Revision b passes the same checks of its views as
-revision a, and its model check gives 54 figures within 6.3 ps of its
-sign-off run.
+revision a, and its model check gives 54 figures within 6.6 ps of its
+sign-off run (record 012).

@@ -45,3 +45,18 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 009-revision-b-closure,release run lsq_bank-b (PASS),signoff,35.6,0,7.9,0,0,7687.9,46393,0926f6a
 009-revision-b-closure,release run lsq_top-a (PASS),signoff,14.3,0,1.7,0,0,2428.3,18894,0926f6a
 009-revision-b-closure,release run lsq_top-b (PASS),signoff,59.8,0,2.4,0,0,2561.5,20769,0926f6a
+010-shift-mode-timing,lsq_bank timing only on release 1.0's layout (shift mode times scan_en),signoff,35.6,0,7.9,,,7687.9,46393,f4906db
+010-shift-mode-timing,lsq_top-a timing only on release 1.0's layout (shift mode times scan_en and resets),signoff,14.3,0,1.7,,,2428.3,18894,f4906db
+010-shift-mode-timing,lsq_top-b timing only on release 1.0's layout (shift mode times scan_en and resets),signoff,59.8,0,2.4,,,2561.5,20769,f4906db
+011-revision-b-clock-tree,lsq_top-b fence holds the 419 APB registers (scan swap keeps groups),route_global,-245.7,,,,,,,f4906db and work tree
+011-revision-b-clock-tree,lsq_top-b fence holds the 49 apb_clk registers,route_global,-184.9,,,,,,,trial copy of the flow
+011-revision-b-clock-tree,lsq_top-b fence holds the registers of both crossings,route_global,-258.7,,,,,,,trial copy of the flow
+011-revision-b-clock-tree,lsq_top-b no fence,route_global,-156.3,,,,,,,trial copy of the flow
+011-revision-b-clock-tree,lsq_top-b fence with no member,route_global,-68.1,,,,,,,trial copy of the flow
+011-revision-b-clock-tree,lsq_top-b fence lifted before the tree (placement as release 1.0),route_global,-33.2,,,,,,,trial copy of the flow
+011-revision-b-clock-tree,lsq_top-b fence lifted before the tree,route_detail,-3.8,,11.8,0,0,,,d599bf0
+011-revision-b-clock-tree,lsq_top-b fence lifted before the tree (FAIL: levels and record only),signoff,6.1,0,0.3,0,0,2606.1,21461,d599bf0
+012-release-1-1,make signoff clean build: lsq_bank-a (PASS),signoff,35.6,0,7.9,0,0,7687.9,46393,0a07074
+012-release-1-1,make signoff clean build: lsq_bank-b (PASS),signoff,35.6,0,7.9,0,0,7687.9,46393,0a07074
+012-release-1-1,make signoff clean build: lsq_top-a (PASS),signoff,14.3,0,1.7,0,0,2428.3,18894,0a07074
+012-release-1-1,make signoff clean build: lsq_top-b (PASS),signoff,6.1,0,0.3,0,0,2606.1,21461,0a07074
