@@ -37,7 +37,8 @@ its predecessor's group, and revision b's fence lists its members by name:
 the clock gates and the reset synchronizer flops that were its members when
 revision b closed. The unit's registers stay out, because each layout that
 held them in the column missed timing by far at global route. The trials ran
-stages 1 to 8 of revision b with four threads each, on copies of the flow:
+stages 1 to 8 of revision b, the first in the build with the flow as it then
+stood and the others with four threads each on copies of the flow:
 
 ================================================ ==========================
 Revision b, change                               setup at global route (ps)
@@ -72,7 +73,7 @@ partition pins. Before is the clean build of record 009, after is
 ============================================ ========== ========== ==========
 ``core_clk`` at SS, min / mean / max (ps)    a          b before   b after
 ============================================ ========== ========== ==========
-``u_csr.read_data`` (32)                     567 / 567  666 / 667  580 / 581
+``u_csr.read_data`` (32)                     567 / 568  666 / 667  580 / 581
 other ``u_csr`` (328)                        550 / 595  538 / 584  569 / 595
 ``u_issue`` (923)                            550 / 594  546 / 581  566 / 592
 ``u_forward`` (438)                          573 / 627  539 / 563  567 / 592
