@@ -146,6 +146,8 @@ detailed_placement
 # port budgets follow the tree once its arrivals are known
 source $flow_dir/timing_tree.tcl
 estimate_parasitics -placement
+source $flow_dir/scan_order.tcl
+estimate_parasitics -placement
 
 # The tree builder balances a hardened block's pin against the latest register
 # inside it, by the block's max_clock_tree_path, while port budgets on both

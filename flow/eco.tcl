@@ -110,71 +110,7 @@ if {[llength $port_register_ports]} {
 # A chain's first and last flops are port registers in mission mode. A delay
 # cell can't make a late one earlier, so it trades places in the chain with
 # the nearest flop that lies within the bound.
-proc chain_loads {net} {
-  set found {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set nets [lassign $nets current]
-    foreach bterm [$current getBTerms] {
-      if {[string match scan_out* [$bterm getName]]} {
-        lappend found $bterm
-      }
-    }
-    foreach iterm [$current getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        lappend found $iterm
-      } elseif {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  return $found
-}
-
-# the chain's flops in order, and its scan_out port
-proc chain_walk {chain} {
-  set block [ord::get_db_block]
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set flops {}
-  while {1} {
-    set loads [chain_loads $net]
-    if {[llength $loads] != 1} {
-      error "chain $chain: [llength $loads] scan loads after [llength $flops] flops"
-    }
-    set load [lindex $loads 0]
-    if {[string match *dbBTerm $load]} {
-      break
-    }
-    lappend flops [$load getInst]
-    set net [[[lindex $flops end] findITerm QN] getNet]
-  }
-  return [list $flops $load]
-}
-
-# buffers left driving nothing once a chain's tail moves
-proc remove_dead_chain_logic {net} {
-  if {[llength [$net getBTerms]]} {
-    return
-  }
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      return
-    }
-    set driver [$iterm getInst]
-  }
-  odb::dbNet_destroy $net
-  if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} {
-    return
-  }
-  set input [[$driver findITerm A] getNet]
-  odb::dbInst_destroy $driver
-  remove_dead_chain_logic $input
-}
+source $flow_dir/scan_chains.tcl
 
 proc rewire {pin net} {
   global rewired_nets

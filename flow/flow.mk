@@ -49,7 +49,7 @@ $(call flow_stage,$(1),$(2),1_floorplan,floorplan,)
 $(call flow_stage,$(1),$(2),2_pdn,pdn,1_floorplan)
 $(call flow_stage,$(1),$(2),3_scan_swap,scan_swap,2_pdn)
 $(call flow_stage,$(1),$(2),4_place_global,place_global,3_scan_swap)
-$(call flow_stage,$(1),$(2),5_scan_stitch,scan_stitch,4_place_global)
+$(call flow_stage,$(1),$(2),5_scan_stitch,scan_stitch,4_place_global,flow/scan_chains.tcl)
 $(call flow_stage,$(1),$(2),6_place_detail,place_detail,5_scan_stitch)
 $(2)/5_scan_stitch.v $(2)/6_place_detail.v: $(2)/%.v: $(2)/%.odb
 endef
@@ -58,7 +58,7 @@ $(eval $(call flow_level,lsq_bank,$(BANK_DIR)))
 $(eval $(call flow_level,lsq_top,$(TOP_DIR)))
 
 # clock tree, routing and the ECO on the routed database
-ROUTE_COMMON := flow/timing_tree.tcl flow/corners.tcl flow/routing.tcl $(FLOW_HOOKS)
+ROUTE_COMMON := flow/timing_tree.tcl flow/corners.tcl flow/routing.tcl flow/scan_chains.tcl flow/scan_order.tcl $(FLOW_HOOKS)
 lsq_bank_DESIGN := designs/lsq_bank.json
 lsq_top_DESIGN := design.json
 # ECO rounds: the top's later rounds mend, by the flow's own extraction, the

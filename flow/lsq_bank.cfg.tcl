@@ -75,8 +75,10 @@ set macro_clock_buffer BUFx8_ASAP7_75t_L
 set block_clock_pins {}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cts_cluster_size 24
-set cts_cluster_diameter 20
+# A gate's registers follow their logic, over a median of 55 by 35 um and
+# 79 by 43 um for a store entry's 44, so clusters of 20 um left five a leaf.
+set cts_cluster_size 32
+set cts_cluster_diameter 60
 set cts_max_skew 20
 set cts_max_slew 50
 # hold margin kept for flat timing, which reads 4 to 6 ps worse inside the partition

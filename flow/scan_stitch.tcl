@@ -75,41 +75,9 @@ proc remove_dead_logic {net} {
 }
 
 # scan flops by clock, and synchronizer first stages
-# a first stage is a flop whose data comes from a flop of the other clock, through buffers at most
-set domain [dict create]
-foreach {clock chains} $scan_chain_groups {
-  foreach cell [all_registers -clock $clock -cells] {
-    set inst [sta::sta_to_db_inst $cell]
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-      dict set domain [$inst getName] $clock
-    }
-  }
-}
-set first_stages [dict create]
-dict for {name clock} $domain {
-  set net [[[$block findInst $name] findITerm D] getNet]
-  for {set step 0} {$step < 8 && $net ne "NULL"} {incr step} {
-    set source ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set source [$iterm getInst]
-      }
-    }
-    if {$source eq ""} {
-      break
-    }
-    if {[dict exists $domain [$source getName]]} {
-      if {[dict get $domain [$source getName]] ne $clock} {
-        dict set first_stages $name 1
-      }
-      break
-    }
-    if {![regexp {^(BUF|HB|INV)} [[$source getMaster] getName]]} {
-      break
-    }
-    set net [[$source findITerm A] getNet]
-  }
-}
+source $flow_dir/scan_chains.tcl
+set domain [scan_domains $scan_chain_groups]
+set first_stages [synchronizer_first_stages $domain]
 puts "scan stitch: [dict size $first_stages] synchronizer first stages"
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $domain [$inst getName]]} {
