@@ -133,22 +133,27 @@ if {$mode eq "shift"} {
 # synchronizers, so in mission mode each pin gets a bound of one core_clk
 # period in place of a port budget. In shift mode test_mode passes them
 # straight on, and the tester drives each one on its own clock like a scan
-# port, so recovery and removal are both checked there.
-if {$mode eq "shift"} {
+# port, so recovery and removal are both checked there. The layout flow's
+# merged mode takes the shift mode's delays as well, so that hold repair
+# sees the removal checks at the synchronizers that only shift mode times.
+if {$mode in {shift merged}} {
     set_input_delay {*}$core_outside -max 200 [get_ports core_rst_n]
     set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
     set_input_delay {*}$apb_outside -max 200 [get_ports apb_rst_n]
     set_input_delay {*}$apb_outside -min 0 [get_ports apb_rst_n]
+}
+if {$mode eq "shift"} {
     # The core reset also clears the APB side's copy of its synchronizer, a
     # crossing that must settle within one period of the mode.
     set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n] -to [get_clocks apb_clk]
 } else {
     set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
-    # the synchronizer sets the release cycle, so no hold check applies
-    set_false_path -hold -from [get_ports core_rst_n]
     # bounded like core_rst_n, within one core cycle
     set_max_delay -ignore_clock_latency $core_period -from [get_ports apb_rst_n]
+}
+if {$mode eq "func"} {
     # the synchronizer sets the release cycle, so no hold check applies
+    set_false_path -hold -from [get_ports core_rst_n]
     set_false_path -hold -from [get_ports apb_rst_n]
 }
 
