@@ -87,7 +87,7 @@ check-flat-timing:
 
 # each check on a bad input, where it must fail with the expected message
 FAULT_CHECKS := fault-scan fault-reset fault-slvt fault-outline-channel fault-outline-width fault-ir-sum \
-	fault-ir-missing fault-flat-timing $(HANDOFF_FAULT_CHECKS)
+	fault-ir-missing fault-flat-timing fault-count-cells $(HANDOFF_FAULT_CHECKS)
 FAULT_DIR := build/checks/faults
 
 # $(call must_fail,log,expected line)
@@ -155,3 +155,24 @@ fault-flat-timing:
 	$(call fault_command,flat-timing,python3 scripts/flat_timing.py --build $(CASES)/flat_timing --revision a \
 		--modes func --corners slow --sdc $(CASES)/flat_timing/tight.sdc --out $(FAULT_DIR)/flat-timing,\
 		FAIL func slow: setup slack)
+
+fault-count-cells:
+	$(call fault_command,count-cells,python3 scripts/count_cells.py $(CASES)/count_cells_unparsed.def,\
+		FAIL cell count: $(CASES)/count_cells_unparsed.def line 8: unparsed component)
+
+# placed cells, hold cells and the pins their chains end on, clock buffers
+COUNT_CELLS_DEF ?= build/lsq_bank/a/final/lsq_bank.def
+.PHONY: count-cells-bank
+count-cells-bank:
+	python3 scripts/count_cells.py $(COUNT_CELLS_DEF)
+
+# power by group and the clock network's share, on sign-off's activity of the partition
+POWER_GROUPS_DIR := build/checks/power-groups
+.PHONY: power-groups-bank
+power-groups-bank:
+	@mkdir -p $(POWER_GROUPS_DIR)
+	LEVEL=lsq_bank REV=a RESULTS=$(BANK_DIR) CORNER=typical MODE=func SDC=constraints/lsq_bank.sdc \
+	ACTIVITY=build/signoff/lsq_bank-a/activity/activity.tcl OUT=$(POWER_GROUPS_DIR)/gates.tsv \
+	SIGNOFF_INSTANCES=build/signoff/lsq_bank-a/power/instances.tsv \
+	$(call pnr,scripts/power_groups.tcl,$(POWER_GROUPS_DIR)/power_groups.log) > /dev/null
+	sed -n '/^power by group/,/^power groups done/p' $(POWER_GROUPS_DIR)/power_groups.log
