@@ -63,23 +63,28 @@ proc tree_order {net clock corner members last_name} {
   return $order
 }
 
-# the pin on a chain's last output net that leads to its scan_out port
-proc chain_tail_pin {net} {
-  foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} {
-      return $bterm
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
-      foreach load [chain_loads [[[$iterm getInst] findITerm Y] getNet]] {
-        if {[string match *dbBTerm $load]} {
-          return $iterm
-        }
+# the pin where a chain's own path to its scan_out port leaves the last flop's
+# output, which may be a net that logic shares
+proc chain_tail_pin {chain} {
+  set block [ord::get_db_block]
+  set pin [$block findBTerm "scan_out\[$chain\]"]
+  set net [$pin getNet]
+  while {1} {
+    set loads [llength [$net getBTerms]]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } elseif {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
       }
     }
+    if {$loads > 1 || $driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} {
+      return $pin
+    }
+    set pin [$driver findITerm A]
+    set net [$pin getNet]
   }
-  error "no path to a scan_out port from [$net getName]"
 }
 
 set order_corner [lindex $repair_corners end]
@@ -97,7 +102,7 @@ foreach {clock chains} $scan_chain_groups {
       dict set members [$inst getName] $chain
     }
     dict set heads $chain [[[lindex $flops 0] findITerm SI] getNet]
-    dict set tails $chain [chain_tail_pin [[[lindex $flops end] findITerm QN] getNet]]
+    dict set tails $chain [chain_tail_pin $chain]
   }
 
   # one walk of the tree from the clock's port
