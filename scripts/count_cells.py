@@ -39,11 +39,29 @@ def section(lines, name, path):
     return entries
 
 
+# classes of placed cells by the flow's names, as the cell growth is broken down
+CLASSES = ("synthesized", "hold", "remap", "rebuffer", "load_slew", "clock_tree", "port_buffer", "tie")
+
+
+def cell_class(name, master):
+    if master.startswith("TIE"):
+        return "tie"
+    if name.startswith("clkbuf") or re.search(r"_clock(_delay)?\d*$", name):
+        return "clock_tree"
+    if re.match(r"(input|output)\d+$", name) or name.startswith("eco_port_buffer"):
+        return "port_buffer"
+    for prefix in ("hold", "remap", "rebuffer", "load_slew"):
+        if name.startswith(prefix):
+            return prefix
+    return "synthesized"
+
+
 def count(path):
     """{name: value} of the counts of a DEF."""
     lines = open(path).read().splitlines()
     components, nets = section(lines, "COMPONENTS", path), section(lines, "NETS", path)
     masters, placed = {}, 0
+    classes = dict.fromkeys(CLASSES, 0)
     for number, entry in components:
         match = COMPONENT.match(re.sub(r"\s+", " ", entry))
         status = STATUS.search(match.group(3)) if match else None
@@ -53,6 +71,7 @@ def count(path):
         masters[name] = master
         if status.group(1) and not LEFT_OUT.match(master) and master != PARTITION:
             placed += 1
+            classes[cell_class(name, master)] += 1
     # each net's pins, up to its first '+'
     pins_of = {}
     for number, entry in nets:
@@ -79,13 +98,15 @@ def count(path):
     heads = [name for name in holds if into[name] not in driven]
     ends = {"si": 0, "d": 0, "other": 0}
     longest, seen = 0, set()
+    on_scan_inputs = 0
     for head in heads:
-        reach = [(head, 1)]
+        reach, cells, scan_end = [(head, 1)], 0, False
         while reach:
             name, length = reach.pop()
             if name in seen:
                 continue
             seen.add(name)
+            cells += 1
             longest = max(longest, length)
             for instance, pin in pins_of[out_of[name]]:
                 if instance in holds:
@@ -93,8 +114,10 @@ def count(path):
                         reach.append((instance, length + 1))
                 elif instance in flops and pin in ("SI", "D"):
                     ends[pin.lower()] += 1
+                    scan_end = scan_end or pin == "SI"
                 else:
                     ends["other"] += 1
+        on_scan_inputs += cells if scan_end else 0
     if seen != holds:
         raise ValueError("%s: %d hold cells lie on no chain, such as a loop at %s"
                          % (path, len(holds - seen), min(holds - seen)))
@@ -102,12 +125,14 @@ def count(path):
     return {
         "placed_cells": placed,
         "hold_cells": len(holds),
+        "hold_cells_si": on_scan_inputs,
         "hold_chains": len(heads),
         "hold_chain_longest": longest,
         "hold_ends_si": ends["si"],
         "hold_ends_d": ends["d"],
         "hold_ends_other": ends["other"],
         "clock_buffers": sum(name.startswith("clkbuf") for name in masters),
+        **{"class_" + name: value for name, value in classes.items()},
     }
 
 
