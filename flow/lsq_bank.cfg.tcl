@@ -81,8 +81,10 @@ set cts_cluster_size 32
 set cts_cluster_diameter 60
 set cts_max_skew 20
 set cts_max_slew 50
-# hold margin kept for flat timing, which reads 4 to 6 ps worse inside the partition
-set hold_margin 6
+# Flat timing reads hold inside each partition copy as the partition does
+# alone, so the margin only covers the flow's reading against sign-off's
+# (up to 0.7 ps optimistic) on top of the 2 ps that sign-off must keep.
+set hold_margin 3
 set hold_buffer_percent 20
 # Hold repair may use the delay cells, which the *xp* pattern above bars,
 # because the port paths need about 50 ps each at the fast corner.
@@ -110,6 +112,6 @@ set detail_route_seconds 3000
 # ECO on the routed database, timed by sign-off's extraction of each corner
 set signoff_corners {slow SS fast FF}
 set port_buffer_cell BUFx3_ASAP7_75t_SL
-set eco_hold_margin 6
+set eco_hold_margin 3
 set eco_reference_clock ""
 set port_register_ports {}
