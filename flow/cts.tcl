@@ -18,7 +18,7 @@ set dbu [$block getDbUnitsPerMicron]
 # a buffer on every port that switches
 buffer_ports -inputs -outputs
 
-# register file clocks leave the tree builder
+# register file clocks on the root net leave the tree builder
 # The builder would put the register files on a macro tree of their own,
 # clocked well ahead of the flops, so they join the register tree after it.
 set macro_clocks [dict create]
@@ -31,8 +31,9 @@ foreach inst [$block getInsts] {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       continue
     }
+    # a read clock behind its own clock gate stays on the gated net
     if {[[$iterm getNet] getName] ne [[[$block findBTerm $clock_port] getNet] getName]} {
-      error "[$inst getName]/$pin is on [[$iterm getNet] getName], not on the root $clock_port"
+      continue
     }
     dict lappend macro_clocks [$inst getName] $iterm
     $iterm disconnect

@@ -303,6 +303,7 @@ module lsq_bank #(
 
   lsq_sram_64x64 u_load_tags (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (load_tag_read_enable),
     .read_addr    (load_tag_read_addr),
     .read_data    (load_tag_read_data),
@@ -314,6 +315,7 @@ module lsq_bank #(
 
   lsq_sram_64x64 u_store_tags (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (store_tag_read_enable),
     .read_addr    (store_tag_read_addr),
     .read_data    (store_tag_read_data),
@@ -325,6 +327,7 @@ module lsq_bank #(
 
   lsq_sram_128x64 u_store_data (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (store_data_read_enable),
     .read_addr    (store_data_read_addr),
     .read_data    (store_data_read_data),
