@@ -49,7 +49,6 @@ proc misses {side margin} {
 # Sign-off times each corner alone, and its reference pin for the port
 # budgets then lies at that corner's mean. This session's pin is chosen for
 # both corners at once, so the margins grow by its distance from each mean.
-set eco_setup_margin $setup_margin
 if {$eco_reference_clock ne ""} {
   set reference [get_full_name [dict get [at_mean_arrival $eco_reference_clock] -reference_pin]]
   foreach {side corner} {setup slow hold fast} {
@@ -260,6 +259,33 @@ if {$setup_misses + $hold_misses + [llength $unbuffered] + [dict size $early_por
   set_dont_use $dont_use_cells
   # hold buffers on port paths can cost those paths their setup
   repair_timing -setup -setup_margin $eco_setup_margin
+
+  # Hold buffers that earlier stages strung on a path still under the setup
+  # margin go again, one at a time from the register back, while the path keeps its
+  # hold margin with a buffer's delay to spare at the fast corner. Global
+  # routing's estimate read hold on some port paths tens of ps short of the
+  # extracted layout, and repair never takes such a buffer out itself.
+  set trimmed 0
+  foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 200 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    while {1} {
+      set setup [get_property [lindex [find_timing_paths -path_delay max -to $endpoint] 0] slack]
+      set hold [get_property [lindex [find_timing_paths -path_delay min -to $endpoint -corner fast] 0] slack]
+      set driver [lindex [get_pins -of_objects [get_nets -of_objects $endpoint] -filter "direction == output"] 0]
+      if {$driver eq "" || $setup >= $eco_setup_margin || $hold < $eco_hold_margin + $hold_trim_spare} {
+        break
+      }
+      set cell [get_cells -of_objects $driver]
+      set name [get_full_name $cell]
+      if {![string match hold* $name] || ![string match BUF* [get_property $cell ref_name]]} {
+        break
+      }
+      remove_buffers [list $name]
+      lappend rewired_nets [get_full_name [get_nets -of_objects $endpoint]]
+      incr trimmed
+    }
+  }
+  puts "$stage: $trimmed hold buffers taken off paths under the setup margin"
   set locked {}
   dict for {name master} $before {
     set inst [$block findInst $name]

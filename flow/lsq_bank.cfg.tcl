@@ -112,6 +112,9 @@ set detail_route_seconds 3000
 # ECO on the routed database, timed by sign-off's extraction of each corner
 set signoff_corners {slow SS fast FF}
 set port_buffer_cell BUFx3_ASAP7_75t_SL
+set eco_setup_margin 0
+# a hold buffer is taken off a path that misses setup only with this much hold to spare
+set hold_trim_spare 25
 set eco_hold_margin 3
 set eco_reference_clock ""
 set port_register_ports {}

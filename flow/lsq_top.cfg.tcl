@@ -133,6 +133,12 @@ set detail_route_seconds 3000
 # ECO on the routed database, timed by sign-off's extraction of each corner
 set signoff_corners {slow SS fast FF}
 set port_buffer_cell BUFx3_ASAP7_75t_SL
+# Sign-off gives a port path no common path credit between the budget's
+# reference register and the port register, while this flow's timer does, so
+# sign-off read revision b's west inputs 14 to 20 ps worse than the ECO did.
+set eco_setup_margin 30
+# a hold buffer is taken off a path that misses setup only with this much hold to spare
+set hold_trim_spare 25
 set eco_hold_margin 4
 # the ECO's margins grow by the distance of this clock's reference pin from each corner's mean
 set eco_reference_clock core_clk
