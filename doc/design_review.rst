@@ -216,3 +216,26 @@ second, and T1 to T3 from the review of release 1.0.
        registers stay in the channel between banks 0 and 1, because every
        layout that held them in the column missed setup at global route.
      - sign-off of revision b, ``scripts/clock_latency.py`` (record 011)
+   * - T4
+     - The layout flow's merged mode kept the mission mode's false hold
+       paths from both reset pins, so hold repair never saw the removal
+       checks that shift mode times at the synchronizers, and revision b's
+       ``apb_rst_n`` removal at ``u_apb_reset_sync.stage2_q`` held +0.3 ps at
+       FF in shift mode, under the top's 2 ps hold margin.
+     - lesser
+     - The merged mode gives both reset pins the shift mode's input delays on
+       their own clocks, under the mission bound for setup, and keeps their
+       hold and removal checks.
+     - sign-off's timing of shift mode at FF in both revisions (record 013)
+   * - T5
+     - The register files' read clocks ran in every cycle. The kit's
+       register files draw each clock pin's energy at every edge, read or
+       not, which was 14.96 mW of the partition's 32.2 mW at TT on its
+       workload, while the workload reads the arrays in 15% to 42% of its
+       cycles.
+     - lesser
+     - Each SRAM wrapper gates its read clock with the project's clock gate
+       on the read enable, test enable on ``scan_en``. The read data holds
+       between reads, so the outcome at the ports is unchanged.
+     - both testbenches on RTL and netlists, sign-off's equivalence and
+       power of the partition (record 013)

@@ -225,10 +225,23 @@ and threshold voltage. The SDFH has only QN as well, so each chain inverts at
 every flop. Scan enables go to ``scan_en`` and scan inputs to one tie cell until
 the first global placement. The flops are then cut by x into stripes of equal
 count, one chain a stripe, and each chain runs out from its port edge in one
-half of the stripe and back in the other, in bands of rows. A chain never ends
-on the first stage of a synchronizer, whose data comes from the other clock.
-The reset synchronizers keep their asynchronous reset, have no scan twin, and
-are left off the chains.
+half of the stripe and back in the other, in bands of rows, which gives
+placement and timing repair chains of a realistic length.
+
+Once the clock trees are built, each clock's chains are stitched again in
+the order of a walk of its tree. The walk takes a net's own flops nearest
+first and then its branches, latest arrival first, so that neighbours in a
+chain share a leaf buffer or a clock gate and a link between branches runs
+from a later one to an earlier one. The walk is cut into the clock's chains
+in equal counts, and each piece goes to the chain whose ports lie nearest.
+Stitched by place, 4,313 scan inputs of the partition needed a delay cell at
+FF (4,859 cells), because neighbours sat under different gated trees whose
+skew and unshared clock path outweighed a link's clock-to-output delay. In
+tree order about 20 do. Only a chain's own path to ``scan_out`` moves with
+its last flop, since the last flop's output can be a net that logic shares.
+A chain never ends on the first stage of a synchronizer, whose data comes
+from the other clock. The reset synchronizers keep their asynchronous reset,
+have no scan twin, and are left off the chains.
 
 ========= ========== ======== =========================
 Level     Clock      Chains   Flops a chain
@@ -249,7 +262,8 @@ Clock trees
 
 Each level builds its own trees after detailed placement. Buffers are LVT
 (BUFx16f at the root, BUFx4, BUFx8 and BUFx12f below it) for a short
-insertion delay, and clusters hold at most 24 sinks within 20 um. The tree
+insertion delay. In the partition, clusters hold at most 32 sinks within
+60 um, and at the top at most 24 within 20 um. The tree
 builder aims at 20 ps of skew and 50 ps of slew at SS, which keeps clock pins
 well under sign-off's 60 ps at TT. Clock wires are estimated on M5 (19 ohm/um)
 and routed on M4 and above. Once a tree is built, the constraints are read
@@ -261,18 +275,33 @@ Partition
 ~~~~~~~~~
 
 ``core_clk`` enters at ``clk`` on the spine edge and reaches 10,584 flops,
-272 of them behind clock gates. The register files are taken off the clock
-net before the tree is built, because the builder would give them a tree of
-their own, clocked well before the flops. Each is then clocked by a BUFx8 of
-its own, placed at its pins and driven from the input net of the nearest leaf
-buffer that no clock gate feeds, so that it is clocked at the level of the
-flops around it. Its two clock pins load about 50 fF, which on a leaf net
-would slow the edge of that leaf's flops.
+9,472 of them behind 272 clock gates, and the three register files. The
+gates' registers follow their logic across the partition, over a median of
+55 by 35 um and 79 by 43 um for a store entry's 44 flops, while the filter
+groups' 64 flops lie within about 10 by 13 um. With clusters of 20 um the
+builder gave each gated net two to six levels and a leaf for every five
+flops, 2,743 buffers in all, and the free-running tree carried the gated
+trees' depth to every other register. Clusters of 60 um and 32 sinks follow
+the measured spans.
 
-Hold is repaired to a margin of 6 ps, because flat timing across both levels
-reads hold inside the partition 4 to 6 ps worse than the partition alone. The
-register file inputs need about 50 ps of hold at every corner, and the delay
-cells HB1xp67 to HB4xp67 are allowed for hold repair alone.
+Each register file's read clock comes from a clock gate in its wrapper,
+enabled by the read enable, because the kit's register files draw their
+clock pins' full energy at every edge whether or not they read. The gate is
+an ordinary sink of the tree. The write clocks are taken off the clock net
+before the tree is built, because the builder would give them a tree of
+their own, clocked well before the flops. Each is then clocked by a BUFx8 of
+its own, placed at its pins and driven from the input net of the nearest
+leaf buffer that no clock gate feeds, so that it is clocked at the level of
+the flops around it.
+
+Hold is repaired to a margin of 3 ps. Flat timing of both levels reads hold
+at every register inside each partition copy within 0.005 ps of the
+partition alone, because the top's tree above ``clk`` is common to both ends
+of such a path and the top drives ``clk`` with the partition's own driving
+cell, so the margin covers the flow's reading against sign-off's (at most
+0.7 ps optimistic) on top of the 2 ps that sign-off must keep. The register
+file inputs need about 50 ps of hold at every corner, and the delay cells
+HB1xp67 to HB4xp67 are allowed for hold repair alone.
 
 ============================================ ====================
 Item                                         Value
@@ -331,8 +360,11 @@ routing capacity is cut by 25% on every layer, and the global route stage
 stops on any overflow. Setup and hold are then repaired on the global routes
 in rounds, each timing the routes that the previous one changed: one round
 for the partition and three for the top, whose long wires over the
-partitions also have their slews kept 30% under their limits. Detailed
-routing starts only when setup at SS is within 30 ps of met, leaving out
+partitions also have their slews kept 30% under their limits. A round can
+end worse than it began, by 30 to 50 ps at the top, so the layout goes on
+from the round with the best worst slack, and then total slack, not from the
+last. Detailed routing starts only when setup at SS is within 30 ps (the
+partition) or 40 ps (the top) of met, leaving out
 paths from ``scan_en`` and ``test_mode``, which every sign-off mode holds
 constant. Fill and decaps of each threshold voltage
 fill the rows before detailed routing. The kit's technology LEF has no
@@ -343,9 +375,18 @@ routed layout at SS and FF, puts a buffer back in front of any input port
 that a repair joined to logic, repairs setup, repairs hold only at the
 endpoints under its margin, and repairs setup once more. New and resized
 cells are legalized around the locked old ones, and the changed nets are
-routed again. The margins are 6 ps of hold in the partition and 4 ps at the
-top, where each grows by the distance of the port budgets' reference pin
-from the mean arrival at that corner. Sign-off times each corner in a
+routed again. The margins are 3 ps of hold in the partition and 4 ps at the
+top, and 30 ps of setup at the top, where each grows by the distance of the
+port budgets' reference pin from the mean arrival at that corner. The top's
+setup margin covers port paths that this flow's timer gives the common path
+of the reference register and the port register as credit and sign-off does
+not: sign-off read revision b's west inputs 14 to 20 ps worse than the ECO.
+Hold buffers that the clock tree and global route stages strung on a path
+still under the setup margin are then taken off, one at a time from the
+register, while the path keeps its hold margin and 25 ps more at FF, because
+global routing's estimate read hold on some of revision b's west inputs
+tens of ps short of the extracted layout (six buffers on
+``ldi1_mask[6]``, whose hold sign-off read as +64.7 ps). Sign-off times each corner in a
 session of its own and finds a pin at that corner's mean, while the flow
 chooses one pin for SS and FF together.
 

@@ -117,7 +117,8 @@ retire and flush  decodes four retire handles, frees loads that ``rob_head`` has
                   passed, compares every entry's tag with the flush tag
 event outputs     per-cycle counts for the performance counters
 SRAM wrappers     ``fakeregfile_64x64`` for the two tag arrays,
-                  ``fakeregfile_128x64`` for store data
+                  ``fakeregfile_128x64`` for store data, each read clock
+                  behind a clock gate on the read enable
 ================= ==============================================================
 
 The bank's ID is an input tied at the top, because the eight instances are
@@ -221,11 +222,18 @@ cycle. The counter indices are kept because the partial address is held only
 in the SRAM, and the decrement at the free must not read it.
 
 The flops of each entry sit behind a clock gate of their own, and so do the
-counters of each filter group and the performance counters. Every gate is an ASAP7
+counters of each filter group, the performance counters and the read clock
+of each register file. Every gate is an ASAP7
 integrated clock gate behind one wrapper, with its test enable on
 ``scan_en``. The gate's enable includes the synchronized reset, because a
 synchronous reset would otherwise never reach a row that is not written
-during the reset (see Design review, R8).
+during the reset (see Design review, R8). A register file's read gate is
+enabled by its read enable alone, because its read data holds between reads
+and needs no reset. The kit's register files draw the full energy of each
+clock pin at every edge, and the workload reads the three arrays in 15%, 30%
+and 42% of its cycles, so the gate takes about 5 mW of the partition's
+power. The write clocks stay free, because the arrays are written in almost
+every cycle of the workload.
 
 Filters
 -------
@@ -678,10 +686,14 @@ outline of both revisions is derived in Floorplan.
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen at commit 14cbdde, whose last change took the reset
+The RTL was frozen at commit 14cbdde, whose last change took the reset
 synchronizers' test bypass onto a net of its own after the crossing check
 found the pin reaching the core's flops through the synthesized select. A
 later RTL change needs a reason from a report, a review or a failing test.
+One has been made since: the register files' read clocks were gated at
+commit 562ede4 (Design review, T5), because sign-off's power report showed
+that the register files' clock pins drew 46% of the partition's power in
+cycles without a read. The RTL stays frozen at that commit.
 
 The outline derived in Floorplan is the goal on ``die_area_um2``.
 
