@@ -164,6 +164,27 @@ if {$eco_reference_clock ne "" && [dict exists $scan_chain_groups $eco_reference
   puts "$stage: [llength $late_chain_ends] scan chain ends to move"
 }
 
+# SLVT cells of the level, and how many the cap leaves no room for
+proc slvt_excess {} {
+  global slvt_cap_percent
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  return [list $cells $slvt [expr {max(0, $slvt - int(floor($slvt_cap_percent / 100.0 * $cells)))}]]
+}
+
+lassign [slvt_excess] cell_count slvt_count slvt_over
+puts "$stage: $slvt_count of $cell_count cells are SLVT, $slvt_over over the cap of $slvt_cap_percent%"
+
 set setup_misses [misses max $eco_setup_margin]
 set hold_misses [misses min $eco_hold_margin]
 puts "$stage: $setup_misses setup and $hold_misses hold endpoints miss before the ECO"
@@ -193,7 +214,7 @@ set limit_misses [regexp -all {VIOLATED} $limits]
 puts "$stage: $limit_misses pins over their slew, capacitance or fanout limits"
 
 if {$setup_misses + $hold_misses + [llength $unbuffered] + [dict size $early_port_clocks] + $limit_misses
-    + [llength $late_chain_ends] == 0} {
+    + [llength $late_chain_ends] + $slvt_over == 0} {
   # nothing to mend, so the routed database goes on as it is
   set antenna_violations [check_antennas -report_file $results/$stage.antenna.rpt]
   detailed_route -check_only -output_drc $results/$stage.drc.rpt -verbose 0
@@ -286,6 +307,43 @@ if {$setup_misses + $hold_misses + [llength $unbuffered] + [dict size $early_por
     }
   }
   puts "$stage: $trimmed hold buffers taken off paths under the setup margin"
+
+  # Setup repair reaches for SLVT, and the specification caps each level's
+  # share at 35%. SLVT cells whose output has the most setup slack, and at
+  # least slvt_swap_slack, go back to RVT of the same footprint until the
+  # level is under the flow's cap.
+  lassign [slvt_excess] cell_count slvt_count slvt_over
+  if {$slvt_over > 0} {
+    set candidates {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![string match *_SL [$master getName]]} {
+        continue
+      }
+      set rvt [[ord::get_db] findMaster [regsub {_SL$} [$master getName] _R]]
+      if {$rvt eq "NULL" || [$rvt getWidth] != [$master getWidth]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+          if {[string is double -strict $slack] && $slack >= $slvt_swap_slack} {
+            lappend candidates [list $inst $rvt $slack]
+          }
+        }
+      }
+    }
+    set swapped 0
+    foreach candidate [lsort -real -decreasing -index 2 $candidates] {
+      if {$swapped >= $slvt_over} {
+        break
+      }
+      lassign $candidate inst rvt
+      $inst swapMaster $rvt
+      incr swapped
+    }
+    puts "$stage: $swapped SLVT cells with $slvt_swap_slack ps of setup slack or more back to RVT"
+  }
   set locked {}
   dict for {name master} $before {
     set inst [$block findInst $name]

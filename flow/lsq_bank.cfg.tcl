@@ -113,7 +113,11 @@ set detail_route_seconds 3000
 set signoff_corners {slow SS fast FF}
 set port_buffer_cell BUFx3_ASAP7_75t_SL
 set eco_setup_margin 0
-# a hold buffer is taken off a path that misses setup only with this much hold to spare
+# SLVT share kept at the ECO, 1% under the specification's 35%, by swapping
+# cells with this much setup slack back to RVT
+set slvt_cap_percent 34
+set slvt_swap_slack 60
+# a hold buffer is taken off a path under the setup margin only with this much hold to spare
 set hold_trim_spare 25
 set eco_hold_margin 3
 set eco_reference_clock ""

@@ -137,7 +137,11 @@ set port_buffer_cell BUFx3_ASAP7_75t_SL
 # reference register and the port register, while this flow's timer does, so
 # sign-off read revision b's west inputs 14 to 20 ps worse than the ECO did.
 set eco_setup_margin 30
-# a hold buffer is taken off a path that misses setup only with this much hold to spare
+# SLVT share kept at the ECO, 1% under the specification's 35%, by swapping
+# cells with this much setup slack back to RVT
+set slvt_cap_percent 34
+set slvt_swap_slack 60
+# a hold buffer is taken off a path under the setup margin only with this much hold to spare
 set hold_trim_spare 25
 set eco_hold_margin 4
 # the ECO's margins grow by the distance of this clock's reference pin from each corner's mean
