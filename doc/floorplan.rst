@@ -307,14 +307,15 @@ HB1xp67 to HB4xp67 are allowed for hold repair alone.
 Item                                         Value
 ============================================ ====================
 sinks                                        10,584 flops, 3 register files
-clock buffers, of them leaves                2,743, 1,947
-levels                                       11
-insertion delay (mean arrival), SS, TT, FF   309, 227, 180 ps
-skew by the builder, at placement            18.4 ps
-clock skew, SS (sign-off)                    26.8 ps
-port register skew, SS (sign-off)            11.6 ps
-largest clock pin slew, TT (sign-off)        27.2 ps
-hold buffers                                 5,456
+clock gates                                  272 of registers, 3 of read clocks
+clock buffers, of them leaves                1,812, 1,293
+levels                                       10
+insertion delay (mean arrival), SS, TT, FF   289, 213, 170 ps
+skew by the builder, at placement            18.9 ps
+clock skew, SS (sign-off)                    22.7 ps
+port register skew, SS (sign-off)            7.2 ps
+largest clock pin slew, TT (sign-off)        29.8 ps
+hold cells                                   769
 ============================================ ====================
 
 Top
@@ -409,10 +410,10 @@ Item                       Partition    Top
 ========================== ============ ============
 global route overflow      0            0
 router violations          0            0
-wire length                315,506 um   846,831 um
-setup slack, SS            +35.6 ps     +14.3 ps
-hold slack, FF             +7.9 ps      +1.7 ps
-placed cells               46,393       18,894
+wire length                335,994 um   857,771 um
+setup slack, SS            +38.4 ps     +55.5 ps
+hold slack, FF             +11.4 ps     +4.3 ps
+placed cells               40,819       18,852
 ========================== ============ ============
 
 Setup and hold are from sign-off's extraction and timing. Paths at the

@@ -196,44 +196,45 @@ earliest and the latest register, whose midpoint stands for the mean.
      - ``apb_clk``, models (ps)
      - ``apb_clk``, sign-off (ps)
    * - a, slow
-     - 528.3 to 626.3
-     - 585.7
-     - 118.0 to 127.7
-     - 140.5
+     - 430.7 to 542.3
+     - 502.3
+     - 233.5 to 254.2
+     - 254.3
    * - a, typical
-     - 403.8 to 479.8
-     - 445.3
-     - 92.5 to 99.6
-     - 107.4
+     - 326.6 to 406.3
+     - 378.6
+     - 181.0 to 202.8
+     - 194.3
    * - a, fast
-     - 332.0 to 396.4
-     - 365.1
-     - 77.7 to 83.3
-     - 88.5
+     - 266.6 to 332.2
+     - 308.1
+     - 149.9 to 172.9
+     - 159.6
    * - b, slow
-     - 519.4 to 594.7
-     - 580.7
-     - 184.5 to 192.2
-     - 202.6
+     - 453.4 to 549.1
+     - 496.6
+     - 136.9 to 157.6
+     - 163.9
    * - b, typical
-     - 392.8 to 453.8
-     - 447.1
-     - 146.1 to 152.0
-     - 158.6
+     - 347.5 to 414.7
+     - 376.4
+     - 106.5 to 117.1
+     - 123.6
    * - b, fast
-     - 320.6 to 378.8
-     - 371.2
-     - 123.6 to 128.5
-     - 132.9
+     - 283.9 to 340.2
+     - 308.2
+     - 85.9 to 93.7
+     - 100.4
 
 The models' figures are the clock tree paths of each revision's Liberty
 models, written from sign-off's extraction, at a clock pin without slew. The
 sign-off figures are the mean arrival at the port registers in the whole
-runs of the clean build of record 012 (``signoff run signoff/lsq_top.toml -D
+runs of the clean build of record 013 (``signoff run signoff/lsq_top.toml -D
 rev=a`` and ``-D rev=b``). They include the BUFx2 that the constraints put at
-each clock port, which the models leave out. Revision b's APB registers lie
-in the channel between banks 0 and 1, farther from the ``apb_clk`` pin, so
-they are clocked about 60 ps later than revision a's.
+each clock port, which the models leave out. Revision a's ``apb_clk`` tree
+reaches the APB unit about 90 ps later than revision b's at SS, where
+release 1.1 had it 60 ps earlier. Both trees meet their port budgets, and the
+tree builder's reason was not analysed.
 
 Port budgets
 ------------
@@ -389,22 +390,21 @@ from M8.
 
 The static drop of the block is held to 3% of the supply, 2.0% in each
 partition and 1.0% in the top (see Specification, IR drop). With its M7 pins
-taken as ideal sources, the block uses 1.36% on ``VDD`` (0.62% in the
-partition and 0.74% in the top) and 1.26% on ``VSS`` (0.59% and 0.67%) in
-both revisions, by ``make check-ir`` on the sign-off runs of the clean build
-of record 012. Those runs draw each partition's current from its own
-workload, which sends one bank a load and a store in every cycle, so the
-top's share is pessimistic. The drop of the core's grid up to those pins
-comes on top of these.
+taken as ideal sources, the block uses 1.08% on ``VDD`` (0.46% in the
+partition and 0.61% in the top) and 1.08% on ``VSS`` (0.45% and
+0.63%) in revision a, and 1.08% and 1.01% in revision b
+(top 0.61% and 0.56%), by ``make check-ir`` on the sign-off runs of
+the clean build of record 013. Those runs draw each partition's current
+from its own workload, which sends one bank a load and a store in every
+cycle, so the top's share is pessimistic. The drop of the core's grid up to
+those pins comes on top of these.
 
-On the workload test at the typical corner in mission mode the block drew
-229.6 mW in revision a and 231.1 mW in release 1.0's layout of revision b, of
-which each partition drew 27.0 mW (sign-off runs of the clean build of
-record 009, where the partition's power came from the block's workload).
-Sign-off now takes each partition's power from the partition's own
-workload, one bank at full rate, 32.2 mW, and so counts 270.8 mW for
-revision a and 271.8 mW for revision b (record 012), an upper bound rather
-than the block's draw.
+On the workload test at the typical corner in mission mode sign-off counts
+227.5 mW for revision a and 229.1 mW for revision b (record 013), taking
+each partition at the power of its own workload, 26.7 mW, so both are upper
+bounds rather than the block's draw. Release 1.1 counted 270.8 and 271.8 mW
+the same way, with 32.2 mW a partition. The difference is mostly the
+register files' read clocks, which are now gated by their read enables.
 
 Keep-outs and routing
 ---------------------
@@ -629,41 +629,41 @@ the port driver (0.4 ps).
      - typical
      - fast
    * - ``ldi``
-     - +48.2, +47.7
-     - +151.3, +150.9
-     - +200.5, +200.3
+     - +82.4, +81.6
+     - +168.6, +168.1
+     - +217.2, +217.2
    * - ``sti``
-     - +167.7, +167.2
-     - +300.4, +301.1
-     - +374.0, +375.4
+     - +153.7, +151.9
+     - +296.3, +296.0
+     - +374.8, +376.4
    * - ``rob``
-     - +187.5, +187.4
-     - +341.6, +342.0
-     - +422.2, +422.8
+     - +323.2, +322.5
+     - +425.4, +424.9
+     - +480.4, +480.1
    * - ``ldv``
-     - +71.7, +71.6
-     - +161.3, +161.5
-     - +206.5, +206.5
+     - +69.5, +69.7
+     - +162.0, +161.8
+     - +207.9, +208.0
    * - ``stv``
-     - +72.9, +72.9
-     - +165.3, +165.6
-     - +210.7, +210.7
+     - +72.1, +72.2
+     - +157.3, +157.2
+     - +197.3, +197.3
    * - ``fwd``
-     - +167.9, +167.9
-     - +280.0, +280.1
-     - +339.9, +340.2
+     - +159.5, +159.4
+     - +282.1, +282.3
+     - +340.9, +341.1
    * - ``viol``
-     - +132.5, +132.4
-     - +210.7, +210.8
-     - +253.8, +253.7
+     - +108.8, +109.0
+     - +215.6, +215.6
+     - +269.9, +270.0
    * - APB inputs
-     - +5224.5, +5230.8
-     - +5482.9, +5486.9
-     - +5621.0, +5624.0
+     - +5021.9, +5027.8
+     - +5338.9, +5342.9
+     - +5517.0, +5519.9
    * - APB outputs
-     - +5740.9, +5740.8
-     - +5819.5, +5819.6
-     - +5864.1, +5864.2
+     - +5716.2, +5716.3
+     - +5804.9, +5805.0
+     - +5854.4, +5854.5
 
 .. list-table:: Worst hold slack of revision a, model against sign-off (ps)
    :header-rows: 1
@@ -673,47 +673,47 @@ the port driver (0.4 ps).
      - typical
      - fast
    * - ``ldi``
-     - +31.7, +31.2
-     - +16.5, +15.7
-     - +5.4, +4.7
+     - +36.6, +35.6
+     - +15.5, +14.5
+     - +6.1, +5.3
    * - ``sti``
-     - +24.3, +19.6
-     - +12.0, +10.3
-     - +2.8, +1.7
+     - +33.2, +30.1
+     - +14.9, +13.6
+     - +6.3, +5.1
    * - ``rob``
-     - +25.9, +24.4
-     - +12.6, +11.3
-     - +3.8, +2.7
+     - +29.8, +28.8
+     - +14.4, +13.6
+     - +6.3, +4.4
    * - ``ldv``
-     - +136.1, +136.0
-     - +96.2, +95.9
-     - +73.3, +73.2
+     - +152.0, +151.9
+     - +106.8, +106.6
+     - +77.0, +77.1
    * - ``stv``
-     - +142.6, +142.4
-     - +102.7, +102.3
-     - +79.3, +79.6
+     - +156.4, +156.3
+     - +114.5, +114.5
+     - +86.7, +86.8
    * - ``fwd``
-     - +185.6, +185.8
-     - +130.2, +130.1
-     - +98.9, +99.2
+     - +195.0, +195.2
+     - +139.8, +139.7
+     - +101.8, +101.9
    * - ``viol``
-     - +192.0, +192.1
-     - +137.3, +137.2
-     - +105.4, +105.7
+     - +196.7, +196.5
+     - +138.7, +138.2
+     - +98.8, +98.6
    * - APB inputs
-     - +71.8, +70.4
-     - +43.5, +42.7
-     - +27.9, +26.7
+     - +68.3, +66.9
+     - +40.8, +39.7
+     - +27.8, +26.5
    * - APB outputs
-     - +122.4, +121.9
-     - +78.9, +78.4
-     - +53.8, +53.4
+     - +126.4, +125.9
+     - +80.8, +80.5
+     - +55.2, +54.9
 
 The figures are those of ``make check-model-timing REV=a`` on revision a's
-views and its sign-off run, which takes about a minute. Every one of the 54
-figures lies within 6.3 ps of sign-off's, and every hold figure within
-4.7 ps. The widest gap is APB input setup at the slow corner, where the model
-reads 6.3 ps pessimistic.
+views and its sign-off run in the clean build of record 013, which takes
+about a minute. Every one of the 54 figures lies within 5.8 ps of
+sign-off's, and every hold figure within 3.1 ps. The widest gap is APB input
+setup at the slow corner, where the model reads 5.8 ps pessimistic.
 
 Estimates
 ---------
@@ -724,9 +724,9 @@ figure of a path through them is therefore an estimate, which takes in the
 partition's own setup and hold slack, its models' minimum period and flat
 timing across both levels. The port figures above are not estimates, because
 every port is registered in the top and no port path reaches a register
-file. The register files drew 20.4 mW of each partition's 27.0 mW and 163.5
-mW of the block's 229.6 mW in the runs of record 009, and that share of the
-power is an estimate too.
+file. The register files drew 15.3 mW of each partition's 26.7 mW in the
+runs of record 013, 9.8 mW from their Liberty and 5.5 mW from the
+specification's figures, and that share of the power is an estimate too.
 
 Revision b
 ----------
@@ -737,5 +737,5 @@ revision a's coordinates, its 884 north, east and west pins have revision a's
 layers and shapes there, and its 223 south pins keep their order and their x.
 Its abstract and GDS are handed off with their origin at that corner, as
 Hand-off views describes. Revision b passes the same checks of its views as
-revision a, and its model check gives 54 figures within 6.6 ps of its
-sign-off run (record 012).
+revision a, and its model check gives 54 figures within 5.8 ps of its
+sign-off run (record 013).

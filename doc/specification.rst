@@ -593,12 +593,13 @@ throughput      three loads and two stores a cycle to distinct banks
 The locked cell settings are 44,000 for the partition and 32,000 for the
 top, twice the planned counts. The corrected size counts placed cells, with
 the scan flops, clock trees, repair buffers, taps and ECO cells that layout
-adds. A partition holds 46,393 placed cells (34,405 from synthesis), the
-top's own logic 18,894 in revision a and 20,769 in revision b (7,444 from
-synthesis), so the block holds 390,038 placed cells in revision a (eight
-partitions and the top) and 391,913 in revision b, against the 192,000
-planned. Sign-off's figure ``all_levels_cells`` (282,597) counts the logic
-cells of synthesis alone, eight times 34,395 and the top's 7,437.
+adds. A partition holds 40,819 placed cells (34,306 from synthesis), the
+top's own logic 18,852 in revision a and 21,919 in revision b (7,441 from
+synthesis), so the block holds 345,404 placed cells in revision a (eight
+partitions and the top) and 348,471 in revision b, against the 192,000
+planned (release 1.2, record 013). Sign-off's figure ``all_levels_cells``
+(281,802) counts the logic cells of synthesis alone, eight times 34,296 and
+the top's 7,434.
 
 Port budgets
 ~~~~~~~~~~~~

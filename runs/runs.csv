@@ -60,3 +60,14 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 012-release-1-1,make signoff clean build: lsq_bank-b (PASS),signoff,35.6,0,7.9,0,0,7687.9,46393,0a07074
 012-release-1-1,make signoff clean build: lsq_top-a (PASS),signoff,14.3,0,1.7,0,0,2428.3,18894,0a07074
 012-release-1-1,make signoff clean build: lsq_top-b (PASS),signoff,6.1,0,0.3,0,0,2606.1,21461,0a07074
+013-power-and-area-recovery,lsq_bank release 1.1 placement: 24 sinks in 20 um and scan restitched in tree order,global route,11.4,0,10.9,0,,7463.3,42813,7abc976 and work tree
+013-power-and-area-recovery,lsq_bank release 1.1 placement: 24 sinks in 40 um and scan restitched,global route,17.5,0,11.1,0,,7397.5,41854,7abc976 and work tree
+013-power-and-area-recovery,lsq_bank release 1.1 placement: 32 sinks in 60 um and scan restitched (adopted),global route,17.7,0,11.0,0,,7350.8,41355,7abc976 and work tree
+013-power-and-area-recovery,lsq_bank release 1.1 placement: 44 sinks in 80 um and scan restitched,global route,15.6,0,9.6,0,,7333.1,41092,7abc976 and work tree
+013-power-and-area-recovery,lsq_top-b working build: ECO setup margin 0 (sign-off timing only),signoff,-13.2,,12.8,0,,,21978,562ede4 and work tree
+013-power-and-area-recovery,lsq_top-b working build: ECO setup margin 15 (sign-off timing only),signoff,-7.6,,,0,,,,562ede4 and work tree
+013-power-and-area-recovery,lsq_top-b working build: ECO setup margin 30 and hold buffers trimmed (sign-off timing only),signoff,10.3,,12.8,0,,,,65a7be5
+013-power-and-area-recovery,make signoff clean build: lsq_bank-a (PASS),signoff,38.4,0,11.4,0,0,7290.5,40819,dc40e9c
+013-power-and-area-recovery,make signoff clean build: lsq_bank-b (PASS),signoff,38.4,0,11.4,0,0,7290.5,40819,dc40e9c
+013-power-and-area-recovery,make signoff clean build: lsq_top-a (PASS; own SLVT check failed at 35.1%),signoff,52.7,0,4.5,0,0,2415.7,18876,dc40e9c
+013-power-and-area-recovery,make signoff clean build: lsq_top-b (PASS),signoff,10.3,0,12.8,0,0,2807.9,21919,dc40e9c
