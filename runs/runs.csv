@@ -71,3 +71,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 013-power-and-area-recovery,make signoff clean build: lsq_bank-b (PASS),signoff,38.4,0,11.4,0,0,7290.5,40819,dc40e9c
 013-power-and-area-recovery,make signoff clean build: lsq_top-a (PASS; own SLVT check failed at 35.1%),signoff,52.7,0,4.5,0,0,2415.7,18876,dc40e9c
 013-power-and-area-recovery,make signoff clean build: lsq_top-b (PASS),signoff,10.3,0,12.8,0,0,2807.9,21919,dc40e9c
+013-power-and-area-recovery,make signoff clean build: lsq_bank-a (PASS),signoff,38.4,0,11.4,0,0,7290.5,40819,54fe0a5
+013-power-and-area-recovery,make signoff clean build: lsq_bank-b (PASS),signoff,38.4,0,11.4,0,0,7290.5,40819,54fe0a5
+013-power-and-area-recovery,make signoff clean build: lsq_top-a (PASS),signoff,55.5,0,4.3,0,0,2414.7,18852,54fe0a5
+013-power-and-area-recovery,make signoff clean build: lsq_top-b (PASS),signoff,10.3,0,12.8,0,0,2807.9,21919,54fe0a5

@@ -85,9 +85,8 @@ at commit 54fe0a5, with the locked files beside the checkout, rebuilt the
 partition and both tops, `signoff` gave SIGNOFF PASS for `lsq_bank-a`,
 `lsq_bank-b`, `lsq_top-a` and `lsq_top-b`, and `make own-checks` passed
 (record 013). At commit 9a23acf, `signoff run signoff/NAME.toml -D rev=REV
---release` ran on that build for both partitions and gave SIGNOFF PASS; the
-tops' release runs were still running when this was written. `make handoff`
-built the views of both revisions from that build. The commits after
+--release` ran on that build for every level and each gave SIGNOFF PASS, and
+`make handoff` built the views of both revisions from it. The commits after
 9a23acf change documents and run records only. `bash .ci/run` passed on
 clean clones of commits 54fe0a5 and dbbebac. `signoff/pending` is empty. A
 first clean build, of commit dc40e9c, gave SIGNOFF PASS at every level but
