@@ -331,7 +331,7 @@ Release runs
 At commit 9a23acf, which adds the figures above to ``runs/signoff.csv``,
 ``signoff run signoff/NAME.toml -D rev=REV --release`` ran on the same build
 for every level, into ``build/release``, the partition then the top of each
-revision side by side, from 04:50 to 05:52, each within the record::
+revision side by side, from 04:50 to 05:50, each within the record::
 
     SIGNOFF PASS lsq_bank-a: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS lsq_bank-b: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
