@@ -42,6 +42,12 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# the revision byte's tie cells, both values, stay for a later change of metal
+set ties [get_cells -hierarchical -filter {ref_name =~ TIE*}]
+if {[llength $ties]} {
+    set_dont_touch $ties
+}
+
 set SIGNOFF_MODE func
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
