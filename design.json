@@ -24,6 +24,7 @@
     "rtl/lsq_top_resolver.sv",
     "rtl/lsq_top_counter.sv",
     "rtl/lsq_top_csr.sv",
+    "rtl/lsq_revision.sv",
     "rtl/lsq_top_apb.sv",
     "rtl/lsq_top.sv"
   ],

@@ -18,7 +18,15 @@ module lsq_top_apb (
   input  logic [31:0] read_data
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4C53_0100;
+  // the low byte is the revision of the metal layers
+  logic [7:0]  revision;
+  logic [31:0] id_value;
+
+  lsq_revision #(.VALUE(8'h00)) u_revision (
+    .revision (revision)
+  );
+
+  assign id_value = {24'h4C53_01, revision};
 
   // address decode
   logic [9:0] word;
@@ -85,7 +93,7 @@ module lsq_top_apb (
   always_comb begin
     prdata_next = '0;
     if (setup && !apb_pwrite && is_id)
-      prdata_next = ID_VALUE;
+      prdata_next = id_value;
     if (setup && !apb_pwrite && is_status)
       prdata_next = {31'd0, core_in_reset};
     if (finish && !request_write && !failed_q && !core_in_reset)
