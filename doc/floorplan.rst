@@ -377,19 +377,35 @@ that a repair joined to logic, repairs setup, repairs hold only at the
 endpoints under its margin, and repairs setup once more. New and resized
 cells are legalized around the locked old ones, and the changed nets are
 routed again. The margins are 3 ps of hold in the partition and 4 ps at the
-top, and 30 ps of setup at the top, where each grows by the distance of the
-port budgets' reference pin from the mean arrival at that corner. The top's
-setup margin covers port paths that this flow's timer gives the common path
-of the reference register and the port register as credit and sign-off does
-not: sign-off read revision b's west inputs 14 to 20 ps worse than the ECO.
+top, and 5 ps of setup at the top, where each grows by the distance of the
+port budgets' reference pin from the mean arrival at that corner. Sign-off
+times each corner in a session of its own and finds a pin at that corner's
+mean, while the flow chooses one pin for SS and FF together.
+
+The ECO reads the extraction before the constraints, because the port
+budgets' reference pin is the register nearest the mean clock arrival when
+the constraints are read. Chosen on the unextracted database, revision b's
+pin lay 17 ps ahead of the mean at SS, and the ECO read its west inputs
+20 ps better than sign-off. Sign-off times an output budget from the
+reference pin's late arrival for setup and its early arrival for hold, with
+no common path credit, while this flow's timer takes the pin as a capturing
+clock pin. The ECO therefore sets each output budget as a number, from the
+pin's late arrival at SS and its early arrival at FF. Output setup at FF and
+output hold at SS then read too well, by the difference in insertion delay
+between the corners, but sign-off's slack there is at least 184 ps and
+126 ps on both revisions. On the release layouts the ECO then read no port
+path more than 1.3 ps better than sign-off, and no register path more than
+0.5 ps better. The setup margin covers the rest. The registers nearest the
+mean differ by up to 8 ps in their spread from early to late arrival, and
+the two timers need not pick the same one: timed at SS alone, revision a
+read its port paths up to 4.1 ps better than sign-off.
+
 Hold buffers that the clock tree and global route stages strung on a path
 still under the setup margin are then taken off, one at a time from the
 register, while the path keeps its hold margin and 25 ps more at FF, because
 global routing's estimate read hold on some of revision b's west inputs
 tens of ps short of the extracted layout (six buffers on
-``ldi1_mask[6]``, whose hold sign-off read as +64.7 ps). Sign-off times each corner in a
-session of its own and finds a pin at that corner's mean, while the flow
-chooses one pin for SS and FF together.
+``ldi1_mask[6]``, whose hold sign-off read as +64.7 ps).
 
 At the top, the ECO stage also puts BUFx2 delay cells in front of the port
 registers that the extracted layout clocks more than 30 ps ahead of the

@@ -23,8 +23,12 @@ read_db $results/$source.odb
 if {[info exists ::env(FLOW_HOOKS)]} {
   source $::env(FLOW_HOOKS)
 }
-source $flow_dir/timing_tree.tcl
 
+# The extracted wires are read ahead of the constraints, because the port
+# budgets' reference pin is the register nearest the mean clock arrival when
+# they are read. Chosen on the database alone, revision b's pin lay 17 ps
+# ahead of the mean at SS, and its west inputs read 20 ps better than at
+# sign-off.
 if {$round == 1} {
   foreach {corner signoff_corner} $signoff_corners {
     read_spef -corner $corner $results/eco/signoff/parasitics/$signoff_corner.spef
@@ -32,6 +36,50 @@ if {$round == 1} {
 } else {
   read_corner_spef $repair_corners $results/$source.spef
 }
+
+# Output budgets as sign-off times them
+# Sign-off takes an output's reference pin at its late arrival for setup and
+# its early arrival for hold, with no common path credit. This timer takes the
+# pin as a capturing clock pin (early for setup, late for hold, with credit),
+# which read the verdict outputs 12 to 25 ps worse than sign-off. Each output
+# budget is therefore set as a plain number: the slow corner's late arrival
+# for -max and the fast corner's early arrival for -min. Output setup at FF
+# and output hold at SS then read too well, by the corners' difference in
+# latency, but sign-off finds neither within 100 ps of binding.
+proc reference_arrival {pin clock side} {
+  set times {}
+  foreach scene [sta::scenes] {
+    with_output_to_variable text [list report_arrival -scene [$scene name] -digits 3 $pin]
+    set start [string first "($clock ^) r " $text]
+    if {$start < 0 || ![regexp -start $start {\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "no arrival of $clock at [get_full_name $pin]"
+    }
+    lappend times [expr {$side eq "max" ? $late : $early}]
+  }
+  return [tcl::mathfunc::$side {*}$times]
+}
+
+proc output_delay_at_arrival {args} {
+  set at [lsearch -exact $args -reference_pin]
+  if {$at < 0} {
+    return [timer_output_delay {*}$args]
+  }
+  set pin [lindex $args $at+1]
+  set args [lreplace $args $at $at+1]
+  if {("-max" in $args) == ("-min" in $args) || "-clock_fall" in $args} {
+    error "an output budget needs one of -max and -min, on a rising edge: $args"
+  }
+  set side [expr {"-max" in $args ? "max" : "min"}]
+  set clock [lindex $args [lsearch -exact $args -clock]+1]
+  lset args end-1 [expr {[lindex $args end-1] - [reference_arrival $pin $clock $side]}]
+  timer_output_delay {*}$args
+}
+
+rename set_output_delay timer_output_delay
+interp alias {} set_output_delay {} output_delay_at_arrival
+source $flow_dir/timing_tree.tcl
+interp alias {} set_output_delay {}
+rename timer_output_delay set_output_delay
 file delete $results/${stage}_before.figures
 report_corners ${stage}_before $repair_corners
 

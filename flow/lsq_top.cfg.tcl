@@ -133,10 +133,12 @@ set detail_route_seconds 3000
 # ECO on the routed database, timed by sign-off's extraction of each corner
 set signoff_corners {slow SS fast FF}
 set port_buffer_cell BUFx3_ASAP7_75t_SL
-# Sign-off gives a port path no common path credit between the budget's
-# reference register and the port register, while this flow's timer does, so
-# sign-off read revision b's west inputs 14 to 20 ps worse than the ECO did.
-set eco_setup_margin 30
+# With the port budgets timed as sign-off times them, this flow read no port
+# path more than 4.1 ps, and no register path more than 0.5 ps, better than
+# sign-off on either revision's release layout. The rest is the budgets'
+# reference pin: the registers nearest the mean differ by up to 8 ps in their
+# spread from early to late arrival, and the two timers need not pick the same.
+set eco_setup_margin 5
 # SLVT share kept at the ECO, 1% under the specification's 35%, by swapping
 # cells with this much setup slack back to RVT
 set slvt_cap_percent 34
