@@ -257,6 +257,69 @@ stage swaps an end that the routed clock tree reaches more than 30 ps after
 the mean with the nearest flop of its chain within 30 ps (in revision b, the
 start of chain 66).
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a later change of function
+can be made in metal alone. Every standard cell of a level must lie within
+25 um (x plus y) of each cell of some complete group. A group holds the cells
+below, all RVT, with every input tied low by one of the group's two TIELOx1
+and every output unloaded. The kit has no multiplexer, so AO22x1 with one of
+the group's inverters on its select serves as one. The flop is the scan flop
+of the level's registers, and its clock is tied too, so it stays off the
+clock trees and the scan chains.
+
+========= ==================== =====
+Kind      Cell                 Count
+========= ==================== =====
+nand2     NAND2x1_ASAP7_75t_R  2
+nor2      NOR2x1_ASAP7_75t_R   2
+inv       INVx1_ASAP7_75t_R    2
+and2      AND2x2_ASAP7_75t_R   1
+or2       OR2x2_ASAP7_75t_R    1
+xor2      XOR2x1_ASAP7_75t_R   1
+mux2      AO22x1_ASAP7_75t_R   1
+aoi22     AOI22x1_ASAP7_75t_R  1
+buf       BUFx2_ASAP7_75t_R    1
+flop      SDFHx1_ASAP7_75t_R   1
+tie       TIELOx1_ASAP7_75t_R  2
+========= ==================== =====
+
+The detailed placement stage adds the groups once the placement is legal,
+before the clock tree. Their points lie on a lattice of diamonds of 21 um
+radius, each row of points half a pitch from the next, which needs about
+half the groups of a square grid. Points outside the core are clamped into
+it, points off the rows or within a macro's halo or a placement blockage are
+dropped, and further groups go where the rows are then left uncovered. Of 16
+phases of the lattice, the one with the fewest groups is kept. Each cell of
+a group takes the free sites nearest the group's point, which spreads a group
+over about 5 um, within the 4 um left between the radius and the reach. The
+cells are named ``spare_<group>_<kind>_<n>`` and their tie nets
+``spare_<group>_low_<n>``. A tie net named as its tie cell left the tie's
+loads without parasitics when the timer read sign-off's extraction.
+
+Spare cells and their tie nets are under dont_touch, and the spare cells are
+fixed, because the clock tree stage's repair moved ties under dont_touch and
+the cells on their nets more than 20 um. The constraint checks of each stage
+leave out the spare cells' pins by name, since their flops have no clock. The
+revision byte's 16 tie cells (``u_apb.u_revision.g_bit[*].u_high`` and
+``u_low``) are under dont_touch from the floorplan on. The final stage stops
+if any of them or any spare cell has lost it.
+
+==================================== ========== ========== ==========
+Item                                 Partition  Top, a     Top, b
+==================================== ========== ========== ==========
+groups                               25         167        126
+cells                                375        2,505      1,890
+cell area                            39.7 um2   265.4 um2  200.2 um2
+leakage, TT (Liberty)                41.9 nW    280.1 nW   211.3 nW
+tie net wire                         248 um     1,330 um   1,015 um
+largest distance to a group          22.44 um   22.84 um   22.41 um
+==================================== ========== ========== ==========
+
+Revision a's block, eight partition copies and the top, holds 5,505 spare
+cells. The figures are from the final layouts.
+
 Clock trees
 -----------
 
@@ -473,3 +536,12 @@ edges and layers, macro orientation, the top's outline and the comparison of
 the kept edges between revisions, chains, and routing layers. ``make
 floorplan-check`` runs it on the partition, and once on a copy whose load tag
 array is turned back to R0, where it must fail.
+
+``scripts/check_spares.py`` reads a level's final DEF and finds, for every
+standard cell other than spares, taps and fill, the distance to its nearest
+complete group, taken as the largest distance from the cell's centre to any
+cell of the group. It fails above 25 um, on a group that lacks a cell or
+whose inputs are not on the group's ties, and on a DEF that it can't read.
+It also reports the spares' cells, area, leakage at TT (from Liberty) and the
+wire of their tie nets. ``make check-spares`` runs it on both levels, and
+``make fault-spares`` on a case with one spare removed, where it must fail.

@@ -77,12 +77,62 @@ proc check_constraints {sdc_log} {
   if {[llength $unmatched]} {
     error "constraints that match nothing:\n[join $unmatched \n]"
   }
-  with_output_to_variable report {
-    check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
+  set gaps {}
+  foreach entry [setup_warnings] {
+    lassign $entry warning names
+    lappend gaps [string trim "$warning [lrange $names 0 4]"]
   }
-  set gaps [regexp -all -inline -line {^Warning: There (?:is|are) .*$} $report]
   if {[llength $gaps]} {
     error "constraint gaps:\n[join $gaps \n]"
   }
   puts "constraints: every endpoint constrained, every object matched"
+}
+
+# the warnings of check_setup with the objects listed under each, less the
+# pins of spare cells, whose clock and inputs are tied
+proc setup_warnings {} {
+  with_output_to_variable report {
+    check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
+  }
+  set sections {}
+  foreach line [split $report \n] {
+    if {[regexp {^Warning: } $line]} {
+      lappend sections [list $line {}]
+    } elseif {[llength $sections] && [regexp {^\s+(\S+)$} $line -> name]} {
+      lset sections end 1 [concat [lindex $sections end 1] [list $name]]
+    }
+  }
+
+  set spares [spare_cell_names]
+  set spare_pins 0
+  set warnings {}
+  foreach section $sections {
+    lassign $section warning names
+    set left {}
+    foreach name $names {
+      if {[regexp {^(.*)/[^/]+$} $name -> inst_name] && [dict exists $spares $inst_name]} {
+        incr spare_pins
+      } else {
+        lappend left $name
+      }
+    }
+    if {[llength $left] || ![llength $names]} {
+      lappend warnings [list $warning $left]
+    }
+  }
+  if {$spare_pins} {
+    puts "constraints: $spare_pins pins of [dict size $spares] spare cells left out"
+  }
+  return $warnings
+}
+
+# spare cells, by the names that the flow gives them, and their masters
+proc spare_cell_names {} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^spare_[0-9]+_[a-z0-9]+_[0-9]+$} [$inst getName]]} {
+      dict set names [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  return $names
 }

@@ -267,10 +267,10 @@ if {$setup_misses + $hold_misses + [llength $unbuffered] + [dict size $early_por
   set antenna_violations [check_antennas -report_file $results/$stage.antenna.rpt]
   detailed_route -check_only -output_drc $results/$stage.drc.rpt -verbose 0
 } else {
-  # cells that stay are locked while the new ones find places
+  # cells that stay are locked while the new ones find places, and the fixed spares stay as they are
   set before [dict create]
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED" || ([$inst getPlacementStatus] eq "FIRM" && [$inst isDoNotTouch])} {
       dict set before [$inst getName] [[$inst getMaster] getName]
     }
   }
@@ -365,7 +365,7 @@ if {$setup_misses + $hold_misses + [llength $unbuffered] + [dict size $early_por
     set candidates {}
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
-      if {![string match *_SL [$master getName]]} {
+      if {![string match *_SL [$master getName]] || [$inst isDoNotTouch]} {
         continue
       }
       set rvt [[ord::get_db] findMaster [regsub {_SL$} [$master getName] _R]]
@@ -395,7 +395,7 @@ if {$setup_misses + $hold_misses + [llength $unbuffered] + [dict size $early_por
   set locked {}
   dict for {name master} $before {
     set inst [$block findInst $name]
-    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] eq $master} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }

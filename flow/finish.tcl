@@ -14,6 +14,31 @@ source $flow_dir/timing_tree.tcl
 
 check_placement -verbose
 check_macros
+
+# the cells kept from the floorplan on, and the spare groups
+set block [ord::get_db_block]
+foreach {pattern count} $kept_cells {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && [$inst isDoNotTouch]} {
+      incr found
+    }
+  }
+  if {$found != $count} {
+    error "kept cells $pattern: $found left under dont_touch, planned $count"
+  }
+}
+set spares [spare_cell_names]
+set loose {}
+foreach name [dict keys $spares] {
+  if {![[$block findInst $name] isDoNotTouch]} {
+    lappend loose $name
+  }
+}
+if {[llength $loose]} {
+  error "[llength $loose] spare cells lost their dont_touch, such as [lindex $loose 0]"
+}
+puts "finish: [dict size $spares] spare cells, every kept cell in place"
 global_connect
 check_supplies
 

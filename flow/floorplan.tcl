@@ -9,6 +9,21 @@ link_design $design
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# cells kept for a later change of metal, though some drive nothing
+foreach {pattern count} $kept_cells {
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend kept [$inst getName]
+    }
+  }
+  if {[llength $kept] != $count} {
+    error "kept cells $pattern: found [llength $kept], planned $count"
+  }
+  set_dont_touch [get_cells $kept]
+  puts "floorplan: $count cells $pattern kept"
+}
+
 proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
 }

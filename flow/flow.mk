@@ -50,7 +50,7 @@ $(call flow_stage,$(1),$(2),2_pdn,pdn,1_floorplan)
 $(call flow_stage,$(1),$(2),3_scan_swap,scan_swap,2_pdn)
 $(call flow_stage,$(1),$(2),4_place_global,place_global,3_scan_swap)
 $(call flow_stage,$(1),$(2),5_scan_stitch,scan_stitch,4_place_global,flow/scan_chains.tcl)
-$(call flow_stage,$(1),$(2),6_place_detail,place_detail,5_scan_stitch)
+$(call flow_stage,$(1),$(2),6_place_detail,place_detail,5_scan_stitch,flow/spares.tcl)
 $(2)/5_scan_stitch.v $(2)/6_place_detail.v: $(2)/%.v: $(2)/%.odb
 endef
 

@@ -24,6 +24,8 @@ set hold_strip_width 5.0
 set hold_strip_density 50
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
+# cells that the floorplan keeps, by name pattern and count
+set kept_cells {}
 
 # pins, west to east along the spine edge
 set pin_layers {M5}
@@ -67,6 +69,28 @@ set sdc_mode merged
 set place_density 0.62
 set cell_padding 1
 set setup_margin 0
+
+# spare cell groups
+# The kit has no multiplexer cell, so AO22x1 serves as the group's two-input
+# multiplexer, with one of the group's inverters on its select.
+set spare_cells {
+  nand2 NAND2x1_ASAP7_75t_R 2
+  nor2 NOR2x1_ASAP7_75t_R 2
+  inv INVx1_ASAP7_75t_R 2
+  and2 AND2x2_ASAP7_75t_R 1
+  or2 OR2x2_ASAP7_75t_R 1
+  xor2 XOR2x1_ASAP7_75t_R 1
+  mux2 AO22x1_ASAP7_75t_R 1
+  aoi22 AOI22x1_ASAP7_75t_R 1
+  buf BUFx2_ASAP7_75t_R 1
+  flop SDFHx1_ASAP7_75t_R 1
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_ties 2
+# every standard cell within spare_reach um (x plus y) of each cell of a group,
+# with the lattice's radius 4 um short of it for a group's own spread
+set spare_reach 25
+set spare_radius 21
 
 # clock tree, on LVT buffers for a short insertion delay
 set repair_corners {slow fast}

@@ -27,6 +27,8 @@ set macro_halo_x 1.08
 set macro_halo_y 1.08
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
+# the revision byte's tie cells, one of each value a bit, kept for a change of metal
+set kept_cells {u_apb.u_revision.g_bit*.u_high 8 u_apb.u_revision.g_bit*.u_low 8}
 
 # pins: side pins on M4 and M6 in turn, north and south pins on M5 and M7
 set side_pin_layers {M4 M6}
@@ -87,6 +89,28 @@ set sdc_mode merged
 set place_density 0.6
 set cell_padding 1
 set setup_margin 0
+
+# spare cell groups
+# The kit has no multiplexer cell, so AO22x1 serves as the group's two-input
+# multiplexer, with one of the group's inverters on its select.
+set spare_cells {
+  nand2 NAND2x1_ASAP7_75t_R 2
+  nor2 NOR2x1_ASAP7_75t_R 2
+  inv INVx1_ASAP7_75t_R 2
+  and2 AND2x2_ASAP7_75t_R 1
+  or2 OR2x2_ASAP7_75t_R 1
+  xor2 XOR2x1_ASAP7_75t_R 1
+  mux2 AO22x1_ASAP7_75t_R 1
+  aoi22 AOI22x1_ASAP7_75t_R 1
+  buf BUFx2_ASAP7_75t_R 1
+  flop SDFHx1_ASAP7_75t_R 1
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_ties 2
+# every standard cell within spare_reach um (x plus y) of each cell of a group,
+# with the lattice's radius 4 um short of it for a group's own spread
+set spare_reach 25
+set spare_radius 21
 
 # clock tree, on LVT buffers
 set repair_corners {slow fast}

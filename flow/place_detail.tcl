@@ -9,6 +9,11 @@ set stage 6_place_detail
 source $flow_dir/timing.tcl
 
 detailed_placement
+
+# spare groups in the free sites of the legal placement
+source $flow_dir/spares.tcl
+insert_spares
+
 optimize_mirroring
 improve_placement
 estimate_parasitics -placement

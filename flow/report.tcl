@@ -8,6 +8,8 @@ proc report_stage {stage} {
 
   set cells 0
   set flops 0
+  set spares 0
+  set spare_names [spare_cell_names]
   set cell_area 0.0
   set macro_area 0.0
   set tap_area 0.0
@@ -24,6 +26,9 @@ proc report_stage {stage} {
       continue
     }
     incr cells
+    if {[dict exists $spare_names [$inst getName]]} {
+      incr spares
+    }
     set cell_area [expr {$cell_area + $area}]
     if {[$master isSequential]} {
       incr flops
@@ -37,6 +42,7 @@ proc report_stage {stage} {
   set figures [dict create \
     cells $cells \
     sequential_cells $flops \
+    spare_cells $spares \
     cell_area_um2 [format %.1f $cell_area] \
     macro_area_um2 [format %.1f $macro_area] \
     core_area_um2 [format %.1f $core_area] \

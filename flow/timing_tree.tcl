@@ -7,7 +7,8 @@ log_end
 
 # An input port that drives nothing is listed as an unconstrained endpoint
 # once its delay names a reference pin, though no path starts there, so such
-# ports are counted and left out. Every other gap stops the stage.
+# ports are counted and left out. So are the pins of spare cells, whose clock
+# and inputs are tied. Every other gap stops the stage.
 proc check_constraints_built {sdc_log} {
   set log [open $sdc_log]
   set text [read $log]
@@ -16,32 +17,23 @@ proc check_constraints_built {sdc_log} {
   if {[llength $unmatched]} {
     error "constraints that match nothing:\n[join $unmatched \n]"
   }
-  with_output_to_variable report {
-    check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
-  }
   set block [ord::get_db_block]
   set gaps {}
   set unloaded {}
-  set listing ""
-  foreach line [split $report \n] {
-    if {[regexp {^Warning: There (?:is|are) \d+ unconstrained endpoints?} $line]} {
-      set listing endpoints
+  foreach entry [setup_warnings] {
+    lassign $entry warning names
+    if {![regexp {^Warning: There (?:is|are) \d+ unconstrained endpoints?} $warning]} {
+      lappend gaps [string trim "$warning [lrange $names 0 4]"]
       continue
     }
-    if {[regexp {^Warning: } $line]} {
-      set listing other
-      lappend gaps $line
-      continue
-    }
-    if {$listing ne "endpoints" || ![regexp {^\s+(\S+)$} $line -> name]} {
-      continue
-    }
-    set bterm [$block findBTerm $name]
-    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" \
-      && ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} {
-      lappend unloaded $name
-    } else {
-      lappend gaps "unconstrained endpoint $name"
+    foreach name $names {
+      set bterm [$block findBTerm $name]
+      if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" \
+        && ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} {
+        lappend unloaded $name
+      } else {
+        lappend gaps "unconstrained endpoint $name"
+      }
     }
   }
   if {[llength $gaps]} {

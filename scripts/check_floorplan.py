@@ -24,6 +24,8 @@ TOP_EDGES = {
     "south": ["apb_*", "scan_en", "test_mode", "scan_in*", "scan_out*"],
 }
 TOP_EDGE_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "north": {"M5", "M7"}, "south": {"M5", "M7"}}
+# spare cells, whose flops have a tied clock and stay off the chains
+SPARE = re.compile(r"^spare_\d+_[a-z0-9]+_\d+$")
 # cells that pass a signal through unchanged, and the input that they pass
 FEEDTHROUGH_INPUTS = {"BUF": "A", "HB": "A", "INV": "A", "ICG": "CLK"}
 
@@ -240,7 +242,8 @@ def check_scan(layout, masters, level, settings, chain_report):
             net = net_of.get((inst, through[kind]))
         return None
 
-    flops = [name for name, c in components.items() if c["master"].startswith("SDFH")]
+    flops = [name for name, c in components.items() if c["master"].startswith("SDFH") and not SPARE.match(name)]
+    spares = sum(1 for name, c in components.items() if c["master"].startswith("SDFH") and SPARE.match(name))
     clock_of = {}
     for flop in flops:
         origin = source(net_of.get((flop, "CLK")), FEEDTHROUGH_INPUTS)
@@ -314,8 +317,8 @@ def check_scan(layout, masters, level, settings, chain_report):
     for name in unscanned:
         if not pattern or not fnmatch.fnmatchcase(plain(name), pattern):
             fail("flop %s is not a scan flop" % plain(name))
-    print("scan: %d scan flops on %d chains %s, %d synchronizer first stages, %d flops kept off by design"
-          % (len(visited), sum(counts.values()), counts, len(first_stages), len(unscanned)))
+    print("scan: %d scan flops on %d chains %s, %d synchronizer first stages, %d flops kept off by design, "
+          "%d spare flops" % (len(visited), sum(counts.values()), counts, len(first_stages), len(unscanned), spares))
 
 
 def check_partition(layout, masters, settings):

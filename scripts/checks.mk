@@ -7,7 +7,7 @@ CASES := tests/cases
 
 # checks of each revision, and checks of the RTL, of both outlines and of the checks themselves
 OWN_CHECK_REVISIONS ?= a b
-REVISION_CHECKS := floorplan-check-bank check-scan-bank check-scan-top check-slvt check-ir check-flat-timing
+REVISION_CHECKS := floorplan-check-bank check-scan-bank check-scan-top check-slvt check-ir check-flat-timing check-spares
 BLOCK_CHECKS := check-reset check-outline check-faults
 REVISION_CHECKS += $(HANDOFF_REVISION_CHECKS)
 BLOCK_CHECKS += check-kept-edges
@@ -85,9 +85,15 @@ check-ir:
 check-flat-timing:
 	python3 scripts/flat_timing.py --revision $(REV) --out $(CHECK_DIR)/flat-timing
 
+# spare groups within reach of every standard cell, in the final layout of each level
+check-spares:
+	python3 scripts/check_spares.py $(BANK_DIR)/final/lsq_bank.def --config flow/lsq_bank.cfg.tcl
+	python3 scripts/check_spares.py $(TOP_DIR)/final/lsq_top.def --config flow/lsq_top.cfg.tcl \
+		--lef $(BANK_ABSTRACT)/lsq_bank.lef
+
 # each check on a bad input, where it must fail with the expected message
 FAULT_CHECKS := fault-scan fault-reset fault-slvt fault-outline-channel fault-outline-width fault-ir-sum \
-	fault-ir-missing fault-flat-timing fault-count-cells $(HANDOFF_FAULT_CHECKS)
+	fault-ir-missing fault-flat-timing fault-count-cells fault-spares $(HANDOFF_FAULT_CHECKS)
 FAULT_DIR := build/checks/faults
 
 # $(call must_fail,log,expected line)
@@ -159,6 +165,10 @@ fault-flat-timing:
 fault-count-cells:
 	$(call fault_command,count-cells,python3 scripts/count_cells.py $(CASES)/count_cells_unparsed.def,\
 		FAIL cell count: $(CASES)/count_cells_unparsed.def line 8: unparsed component)
+
+fault-spares:
+	$(call fault_command,spares,python3 scripts/check_spares.py $(CASES)/spares_incomplete.def \
+		--config flow/lsq_bank.cfg.tcl,FAIL spare group 1 is incomplete: xor2 0 of 1)
 
 # placed cells, hold cells and the pins their chains end on, clock buffers
 COUNT_CELLS_DEF ?= build/lsq_bank/a/final/lsq_bank.def

@@ -40,10 +40,13 @@ def section(lines, name, path):
 
 
 # classes of placed cells by the flow's names, as the cell growth is broken down
-CLASSES = ("synthesized", "hold", "remap", "rebuffer", "load_slew", "clock_tree", "port_buffer", "tie")
+CLASSES = ("synthesized", "hold", "remap", "rebuffer", "load_slew", "clock_tree", "port_buffer", "tie", "spare")
+SPARE = re.compile(r"^spare_\d+_[a-z0-9]+_\d+$")
 
 
 def cell_class(name, master):
+    if SPARE.match(name):
+        return "spare"
     if master.startswith("TIE"):
         return "tie"
     if name.startswith("clkbuf") or re.search(r"_clock(_delay)?\d*$", name):

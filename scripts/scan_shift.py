@@ -17,6 +17,8 @@ from stages import latest  # noqa: E402
 FEEDTHROUGH = ("BUF", "HB", "INV", "CKINV")
 INVERTING = ("INV", "CKINV")
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
+# spare cells, whose flops have a tied clock and stay off the chains
+SPARE = re.compile(r"^spare_\d+_[a-z0-9]+_\d+$")
 CLOCKS = {"clk", "core_clk", "apb_clk"}
 HELD_HIGH = {"scan_en", "test_mode", "rst_n", "core_rst_n", "apb_rst_n"}
 SHIFT_PERIOD_NS = 10
@@ -101,7 +103,8 @@ def trace(module, directions, blocks):
                 length += inner_chain["length"]
                 inverted ^= inner_chain["inverted"]
                 net = wiring.pin_net[out_pin]
-    flops = [name for name, instance in module.instances.items() if SCAN_FLOP.match(instance.master)]
+    flops = [name for name, instance in module.instances.items()
+             if SCAN_FLOP.match(instance.master) and not SPARE.match(name)]
     missing = [name for name in flops if name not in on_chain]
     if missing:
         faults.append("%d of %d scan flops are on no chain, first %s" % (len(missing), len(flops), missing[0]))
