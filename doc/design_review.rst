@@ -6,7 +6,8 @@ again after it was fixed. Each finding below is a case that was worked
 through the plan and failed. The plan was changed for every serious
 finding, and the specification states the result. R1 to R10 and the six
 lesser findings L1 to L6 come from the first review, S1 to S4 from the
-second, and T1 to T3 from the review of release 1.0.
+second, and T1 to T3 from the review of release 1.0. C1 comes from the
+review of ``CTRL.count_freeze`` in release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -239,3 +240,16 @@ second, and T1 to T3 from the review of release 1.0.
        between reads, so the outcome at the ports is unchanged.
      - both testbenches on RTL and netlists, sign-off's equivalence and
        power of the partition (record 013)
+   * - C1
+     - ``CTRL.count_freeze`` is set and ``core_rst_n`` falls. The freeze
+       holds every counter's gate enable low, the reset term included, so a
+       freeze that stayed set through the reset would leave the counters at
+       their old values, frozen, after the core came out of reset.
+     - serious
+     - ``count_freeze`` is cleared at the first edge of the core reset, like
+       ``filter_disable``, and the registered reset opens every counter's
+       gate from the second edge, so the counters are zero from the second
+       edge on (Specification, Performance counters). The minimum reset of
+       40 cycles is unchanged.
+     - ``+test=freeze_reset``, a reset in traffic and one with the core
+       idle, each with the freeze set

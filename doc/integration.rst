@@ -90,6 +90,38 @@ Interface, Flush). The core can ignore such a report when its tag is the
 flush tag or younger. Acting on it is also safe, because it can only remove
 operations issued after F, none of which can have committed by F+3.
 
+Registers and counters
+----------------------
+
+Software reaches the registers of Interface, Registers through the APB port.
+``ID`` tells the layouts apart. Its bits [31:8] read 0x4C5301, and bits
+[7:0] count the revisions of the metal layers, 0x00 for the base layout and
+0x01 for the layout that adds ``CTRL.count_freeze``. Software must not rely
+on ``count_freeze`` where bits [7:0] read 0x00. There the bit is ignored on a
+write and reads zero, and the counters never stop.
+
+A counter read returns the counter's value at some core cycle of its own
+transfer, so counters read one after another while they run come from
+different cycles. To take a consistent set, software proceeds as follows.
+
+#. Write ``CTRL`` with ``count_freeze`` set and ``filter_disable`` at the
+   value in use.
+#. Read the counters once the write has completed. Each read returns the
+   value that the counter held when the freeze took effect, so every ratio
+   of two of them is exact.
+#. Write ``CTRL`` with ``count_freeze`` clear.
+
+Every event whose count cycle falls while the bit is set is lost, so the
+difference of two sets taken this way holds the events from the end of the
+first freeze to the start of the second. The cut is made
+at the count cycle of each event (Interface, Counting), not at an
+operation. ``LOADS_ACCEPTED`` and ``FORWARDS`` count a load's verdict in
+the same cycle and are therefore cut at the same load, but a load's
+``FILTER_SKIPS`` event is counted three cycles before its verdict, and a
+store's verdict one cycle after a load's of the same issue cycle. A core
+reset clears ``count_freeze`` and every counter, so the counters run again
+after it.
+
 Placement
 ---------
 

@@ -490,12 +490,12 @@ reached by a request and acknowledge handshake across the clocks.
      - ``ID``
      - RO
      - APB
-     - 0x4C53_0100
+     - 0x4C53_0101; bits [7:0] are the metal revision
    * - 0x004
      - ``CTRL``
      - RW
      - core
-     - bit 0 ``filter_disable``; other bits read zero
+     - bit 0 ``filter_disable``, bit 1 ``count_freeze``; other bits read zero
    * - 0x008
      - ``STATUS``
      - RO
@@ -548,6 +548,52 @@ reached by a request and acknowledge handshake across the clocks.
      - retire handles that named no live store entry
 
 Counters are 32 bits, wrap, and are cleared by the core reset alone.
+
+Bits [7:0] of ``ID`` count the revisions of the layout's metal layers. They
+read 0x00 in the base layout and 0x01 in the layout that adds
+``count_freeze``.
+
+Counting
+~~~~~~~~
+
+Every event is counted in one core cycle, its count cycle, at the rising
+edge that ends it. The count cycles follow from the cycle c in which the
+operation, the retire handle or the ``viol`` report is at the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Counters
+     - Count cycle
+   * - load verdict, at ``ldvP`` in cycle c+7
+     - ``LOADS_ACCEPTED``, ``FORWARDS``, ``REPLAY_BANK``, ``REPLAY_FULL``,
+       ``REPLAY_TWO``
+     - c+8
+   * - store verdict, at ``stvP`` in cycle c+8
+     - ``STORES_ACCEPTED``, ``REPLAY_BANK``, ``REPLAY_FULL``
+     - c+9
+   * - tag read skipped by an operation issued in cycle c
+     - ``FILTER_SKIPS``
+     - c+5
+   * - retire handle of cycle c with bits [15:11] zero, ignored by its bank
+     - ``RETIRE_IGNORED``
+     - c+5
+   * - retire handle of cycle c with a nonzero bit in [15:11]
+     - ``RETIRE_IGNORED``
+     - c+3
+   * - ``viol_valid`` high in cycle c
+     - ``VIOLATIONS``
+     - c+1
+
+In a cycle in which ``CTRL.count_freeze`` is set no counter changes, and
+the events whose count cycle it is are lost. They are never counted later.
+A ``CTRL`` write takes effect at the edge that ends one core cycle w, and
+both bits hold their new values from cycle w+1 on (see `Transfers`_). A
+freeze that holds from cycle w+1 therefore loses every event counted from
+w+1 on, which includes the verdicts at the ports in cycle w. While
+``count_freeze`` is set, every counter keeps the value that it had at the
+end of cycle w.
 
 Transfers
 ~~~~~~~~~
@@ -602,6 +648,10 @@ of cycle k+2 are the first to be taken. While ``apb_rst_n`` holds the APB
 domain in reset, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are low and
 no transfer is taken. If ``apb_rst_n`` rises in ``apb_clk`` cycle k, a transfer
 whose setup cycle is k+2 or later is served.
+
+The core reset clears ``CTRL``, ``count_freeze`` included, at the first
+rising edge of ``core_clk`` that samples ``core_rst_n`` low, and every counter
+is zero after the second such edge, whether ``count_freeze`` was set or not.
 
 Clocks are running during both resets. Both resets may be asserted at once, in
 either order, and released in either order.

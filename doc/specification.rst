@@ -364,6 +364,42 @@ in Interface, Resets cover the following.
   The 8 ``core_clk`` cycles only matter where ``core_clk`` runs slowly, as in
   shift mode.
 
+Performance counters
+--------------------
+
+The nine counters of Interface, Registers are kept in the register block on
+the core side. Each adds the events of one cycle, taken from a register of
+event counts that is loaded in every cycle from the verdict output
+registers, the ``viol`` output register, the banks' event outputs and the
+top's count of retire handles with bits [15:11] set. These event registers
+are one cycle behind their sources, so an event is counted at the edge that
+ends the cycle after the one in which it is seen. Interface, Counting gives
+the resulting count cycle of every event.
+
+Each counter has a clock gate of its own. Its enable is high when the
+counter's registered increment is nonzero or the registered core reset is
+set, and is held low while ``CTRL.count_freeze`` is set. No counter
+therefore changes in a cycle in which the bit is set. An event whose count
+cycle falls in such a cycle is lost, because the event registers are loaded
+again in the next cycle. The cut therefore lies one cycle before the freeze
+takes effect. An event seen in the cycle at whose end the ``CTRL`` write
+takes effect is lost, and one seen in the last frozen cycle is counted. Events of
+one operation have different count cycles (a load's filter skip five cycles
+after issue, its verdict eight), so a freeze can keep one of them and lose
+the other.
+
+``count_freeze`` is cleared at the first edge of a core reset, like
+``filter_disable``. At that edge a counter clears only if it has an
+increment and the freeze is clear. At the second edge the registered reset
+opens every gate, the freeze being clear by then, and every counter clears.
+The counters are therefore zero from the second edge of a core reset, as
+they were before the freeze existed, well within the minimum of 40 cycles.
+
+Bits [7:0] of ``ID`` are the revision of the layout's metal layers. Each bit
+has a tie cell of each value beside it, and the metal connects one of them,
+so a change of the metal layers alone sets the byte. It is 0x00 in the base
+layout and 0x01 in the layout that adds ``count_freeze``.
+
 Modes and scan
 --------------
 
@@ -691,10 +727,18 @@ The RTL was frozen at commit 14cbdde, whose last change took the reset
 synchronizers' test bypass onto a net of its own after the crossing check
 found the pin reaching the core's flops through the synthesized select. A
 later RTL change needs a reason from a report, a review or a failing test.
-One has been made since: the register files' read clocks were gated at
+Two have been made since. The register files' read clocks were gated at
 commit 562ede4 (Design review, T5), because sign-off's power report showed
 that the register files' clock pins drew 46% of the partition's power in
-cycles without a read. The RTL stays frozen at that commit.
+cycles without a read. Release 1.3 adds ``CTRL.count_freeze`` to the top's
+register block (see Performance counters), because counters read one after
+another come from different cycles, so that no ratio of two of them was
+exact. The partition is unchanged. The change is made in the metal layers of
+the existing layout with spare cells, so its RTL takes the form that needs
+the fewest spare gates: one register beside ``filter_disable``, a second bit
+of write data across the clocks, the freeze in each counter's gate enable,
+and the second bit of the ``CTRL`` read. ``ID`` reads 0x4C53_0101. The RTL
+stays frozen at this change.
 
 The outline derived in Floorplan is the goal on ``die_area_um2``.
 

@@ -50,7 +50,8 @@ rising edge.
    * - Plusarg
      - Meaning
    * - ``+test=NAME``
-     - the run, see `Runs`_
+     - the test, see `Runs`_; names separated by commas are run one after
+       another in one run, without a reset between them
    * - ``+seed=N``
      - seed of the stimulus, 1 unless given
    * - ``+period_ns=P``
@@ -87,12 +88,23 @@ increment of an allocation in the same step.
 
 From this the model writes the expected value of every output for the cycle
 seven or eight cycles later, with every field zero where its ``_valid`` is
-low. It keeps the nine performance counters from the same verdicts, reports
-and retire handles. The filters are modelled exactly with ``BLOOM_COUNTERS``
-= 128, the default of ``lsq_bank``, which the testbench cannot read, so the
-constant in ``tb/lsq_tb_pkg.sv`` must change with it. While a ``CTRL`` write
-is in flight the model does not know ``filter_disable``, so it keeps a low
-and a high count of ``FILTER_SKIPS`` until the value is known again.
+low. The filters are modelled exactly with ``BLOOM_COUNTERS`` = 128, the
+default of ``lsq_bank``, which the testbench cannot read, so the constant in
+``tb/lsq_tb_pkg.sv`` must change with it.
+
+The model keeps the nine performance counters from the same verdicts,
+reports and retire handles. It holds each event until its count cycle
+(Interface, Counting) and then adds it, or drops it if ``CTRL.count_freeze``
+is set in that cycle, so it knows every counter's value cycle by cycle.
+While a ``CTRL`` write is in flight the model knows neither bit, so it keeps
+a low and a high value of each counter that the changing bit can touch
+(``FILTER_SKIPS`` for ``filter_disable``, every counter for
+``count_freeze``). A counter read whose window holds no count cycle of the
+counter then settles its value to the one read, in the same way as a
+``CTRL`` read settles ``CTRL``. For the directed cases the model also keeps
+each count from the issue cycle of its event, less the events that a freeze
+has dropped. The values of ``ID`` and of the ``CTRL`` bits are constants of
+the model's package.
 
 Checks
 ------
@@ -123,9 +135,9 @@ Checks
        registers complete in the first access cycle, unmapped ones with
        ``apb_pslverr`` and zero data
    * - APB core side
-     - at most 12 wait states; ``CTRL`` reads back exactly; a counter read
-       lies between the model's count 10 core cycles before the setup cycle
-       and its count at completion
+     - at most 12 wait states; ``CTRL`` reads back bits [1:0] exactly and
+       zero above; a counter read lies within the model's values from the
+       cycle before its setup cycle to its completion
    * - APB reset cut
      - a core-side transfer fails when ``core_rst_n`` is low at any time
        from one ``apb_clk`` cycle before its setup cycle to the edge that
@@ -145,15 +157,17 @@ Checks
        into the case, so that the model and the case agree before the design
        is compared with either
 
-The 10 core cycles of the counter window allow for the pipeline between an
-event and its counter. The SRAM models stop a run with an error on a read of
-a row that is written at the same edge.
+The model counts each event in its count cycle, so the counter window needs
+no allowance for the pipeline between an event and its counter. The SRAM
+models stop a run with an error on a read of a row that is written at the
+same edge.
 
 Runs
 ----
 
-The bench has twelve runs. The cycle counts are those of ``core_clk`` at
-1.111 ns.
+The bench has twelve runs, the most that sign-off takes, so the counter
+freeze cases of `Counter freeze cases`_ follow the filter test in its run.
+The cycle counts are those of ``core_clk`` at 1.111 ns.
 
 .. list-table::
    :header-rows: 1
@@ -208,7 +222,7 @@ The bench has twelve runs. The cycle counts are those of ``core_clk`` at
        every group must find it full until its turn in the drain order;
        then the flush compare cases of `Entry cases`_
      - 7,800
-   * - ``+test=filter``
+   * - ``+test=filter,revision,ctrl_bits,freeze_reset,count_freeze``
      - the filter clear against an allocation in the same cycle, sixteen
        loads saturating one pair of counters with one left live, the clear
        once the array empties, the same saturation and clear in both filters
@@ -216,8 +230,8 @@ The bench has twelve runs. The cycle counts are those of ``core_clk`` at
        ``case_filter_groups`` of `Entry cases`_, and 900 cycles of random
        traffic run twice from a core reset, with ``CTRL.filter_disable``
        clear and set, whose outputs must be identical and whose second
-       ``FILTER_SKIPS`` must be zero
-     - 4,400
+       ``FILTER_SKIPS`` must be zero; then the four counter freeze tests
+     - 13,500
    * - ``+test=reset``
      - R8: ``core_rst_n`` at its minimum length in mid-traffic with live
        entries, the first access in the cycle that is taken after it, and
@@ -254,6 +268,49 @@ The bench has twelve runs. The cycle counts are those of ``core_clk`` at
        flush, with retire handles naming free entries in every cycle; then
        ``case_free_index`` of `Entry cases`_
      - 4,200
+
+Counter freeze cases
+--------------------
+
+These tests cover ``CTRL.count_freeze`` and ``ID`` of release 1.3. Each can
+also be run alone by its own ``+test=`` value. Each case checks the
+outcome written into it, besides the model's checks of every read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Test
+     - Content
+   * - ``revision``
+     - ``ID`` reads 0x4C53_0101, also during a core reset
+   * - ``ctrl_bits``
+     - ``CTRL`` written with 0x2, 0x3, 0x1, 0x0, 0xFFFF_FFFE, 0xA5A5_5A5D and
+       0xFFFF_FFFC reads back bits [1:0] of each write and zero above
+   * - ``freeze_reset``
+     - random traffic, then ``CTRL`` = 0x3 in traffic, a counter read twice
+       with the same value, and a core reset of minimum length while the
+       freeze is set; ``CTRL`` and all nine counters read zero after it, and
+       ``LOADS_ACCEPTED`` counts again under traffic; then the same reset
+       with the core idle and ``CTRL`` = 0x2
+   * - ``count_freeze``
+     - with the core idle around each write, so that every count is exact:
+       ``CTRL`` = 0x2, random traffic with all nine counters, ``FORWARDS``
+       and ``LOADS_ACCEPTED`` in the reverse order, and all nine again read
+       while frozen, each equal to its first read and to the model, and
+       every counter but ``VIOLATIONS`` and ``REPLAY_TWO`` must have lost
+       events; then ``CTRL`` = 0x0, traffic, and all counters read exactly
+       once idle. Then, twice, with every write in traffic: ``CTRL`` = 0x2,
+       all counters and the ratio pair, ``CTRL`` = 0x3 and all counters
+       again, each equal to its first read, then ``CTRL`` = 0x1, under which
+       ``LOADS_ACCEPTED`` must move and ``FILTER_SKIPS`` must not, and
+       ``CTRL`` = 0x0
+
+The model counts every event in its count cycle, so a read while frozen is
+exact wherever no ``CTRL`` write was in flight while events were counted.
+Where one was, the first read settles the value and the reads after it must
+equal it. A fault that stores frozen events and counts them later fails the
+exact reads once the core is idle.
 
 Counterexamples of the protocol models
 --------------------------------------
@@ -432,6 +489,8 @@ Coverage of the review findings
      - ``+test=sweep``, ``+test=filter`` and ``+test=flush``
    * - flush compare of every load row, way select of every set
      - ``+test=flush``, ``+test=directed``
+   * - C1 core reset with ``CTRL.count_freeze`` set
+     - ``freeze_reset`` in the run of ``+test=filter``
 
 Workload figures
 ----------------
@@ -475,6 +534,24 @@ from 0.4 s (``+test=directed``) to 1.6 s (``+test=flush`` and
 ``+test=handshake_apb``). Sign-off's coverage check over the runs reaches
 100% of lines (575) and of branches (122) in both of these runs, the
 ``test_mode`` bypass of the reset synchronizer included.
+
+With ``CTRL.count_freeze`` of release 1.3, every run passes on the RTL in
+Verilator and in the four-state simulator from a zero start, and the run
+with the counter freeze cases, ``+test=apb`` and ``+test=random`` also from
+two random start states. In ``signoff run signoff/lsq_top.toml -j 4 --only
+design,bench,coverage,mutants --out build/so-bench`` the twelve runs took
+9.7 s together, 2.1 s of it the run of the filter and counter freeze tests.
+Coverage reached 100% of lines (578) and of branches (124). The mutant
+check caught 28 of 30 general mutants and 18 of 20 in control logic, two
+more proved equivalent, the same figures as before the change. Its draw
+took the write enable of the freeze register (control mutant 92, caught by
+``+test=random +seed=2``), and the survivors are those of `Counter gate`_
+(17), `Row clock`_ (10) and `Filter gates`_ (98 and 106, the terms of 97 and
+105 below). On the RTL of the base layout the counter freeze tests fail,
+with ``revision: ID read 0x4c530100, expected 0x4C530101``, ``ctrl_bits:
+CTRL read 0x00000000 after a write of 0x00000002``, ``freeze_reset:
+LOADS_ACCEPTED read 727, then 942 while frozen`` and, in ``count_freeze``,
+``APB counter 0x010 read 614, expected 599 to 599``.
 
 Each check was seen to fail on a bad input. Ten single changes to copies of
 the RTL (the resolver choosing the younger report, the drain taking the
@@ -675,6 +752,13 @@ once, and a core reset lasts at least 4 ``apb_clk`` cycles, so that transfer
 sees the reset at one of its edges and ends with ``apb_pslverr`` and zero
 data (Interface, Transfers). This last step is an argument, not part of the
 proof.
+
+Release 1.3 ANDs the enable with the inverted ``count_freeze``, and the
+stuck term then leaves the inverted freeze alone, so the counter still
+changes only in cycles without the freeze. With the freeze set at a core
+reset, the counter clears at the second edge with the mutant as without it.
+The proof was made before the freeze existed and has not been repeated with
+it. Mutant 17 survives in the draw of release 1.3 as before.
 
 Row clock
 ~~~~~~~~~
@@ -996,7 +1080,9 @@ Not covered
 - Tags are kept within the span of 512 that the core promises. Wider spans
   are not driven.
 - While a ``CTRL`` write is in flight, ``FILTER_SKIPS`` is checked against a
-  range, not exactly.
+  range, not exactly, and so is every counter while the write changes
+  ``count_freeze``. Where a later read settles the value, an error inside
+  that range is not seen.
 - A fault that moves a freed entry's decrement to another counter of one
   half is seen only where a live entry holds the counter that receives it.
   ``case_free_index`` builds that case for every bit of both indices of
