@@ -19,7 +19,9 @@ SRAM_LIBS := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeregfile_64x6
 
 # what sign-off reads of each level
 BANK_SIGNOFF_FILES := $(BANK_DIR)/synth/lsq_bank.v $(BANK_DIR)/final/lsq_bank.def $(BANK_DIR)/final/lsq_bank.gds
-TOP_SIGNOFF_FILES := $(TOP_DIR)/synth/lsq_top.v $(TOP_DIR)/final/lsq_top.def $(TOP_DIR)/final/lsq_top.gds
+TOP_BASE_FILES := $(TOP_DIR)/synth/lsq_top.v $(TOP_DIR)/final/lsq_top.def $(TOP_DIR)/final/lsq_top.gds
+# release 1.3 signs off the change of function, made in metal on the base
+TOP_SIGNOFF_FILES := build/eco/synth/lsq_top.v $(TOP_DIR)/metal/lsq_top.def $(TOP_DIR)/metal/lsq_top.gds
 
 include tools/tools.mk
 include tools/pnr.mk
@@ -89,16 +91,16 @@ $(BANK_DIR)/equiv-placed/pass: $(BANK_DIR)/equiv-placed.sha256 $(BANK_DIR)/synth
 early: early-bank early-top
 
 early-bank: $(BANK_PLACED_DEF)
-	signoff run signoff/lsq_bank.toml -D rev=$(REV) -j $(SIGNOFF_JOBS) --early $< --out $(CI_DIR)/early-bank
+	signoff run signoff/lsq_bank_base.toml -D rev=$(REV) -j $(SIGNOFF_JOBS) --early $< --out $(CI_DIR)/early-bank
 
 early-top: $(TOP_DIR)/synth/lsq_top.v
-	signoff run signoff/lsq_top.toml -D rev=$(REV) -j $(SIGNOFF_JOBS) --early $< --out $(CI_DIR)/early-top
+	signoff run signoff/lsq_top_base.toml -D rev=$(REV) -j $(SIGNOFF_JOBS) --early $< --out $(CI_DIR)/early-top
 
 # design description and testbench
 bench: bench-top bench-bank
 
 # mutants are most of CI's time, so they take more jobs
-bench-top:
+bench-top: $(ECO_DESIGN)
 	signoff run signoff/lsq_top.toml -D rev=$(REV) -j 12 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench-top
 
 bench-bank:
@@ -135,16 +137,18 @@ LOG_DIR := build/logs
 signoff:
 	@failed=; \
 	$(MAKE) --no-print-directory layouts || failed="$$failed layouts"; \
+	$(MAKE) --no-print-directory base-check || failed="$$failed base-check"; \
 	$(MAKE) --no-print-directory signoff-runs || failed="$$failed signoff-runs"; \
 	$(MAKE) --no-print-directory $(OWN_CHECKS) || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: passed"
 
-.PHONY: layouts layout-top signoff-runs signoff-level
+.PHONY: layouts layout-top signoff-runs signoff-level base-check base-hashes
 
 layouts:
 	@mkdir -p $(LOG_DIR); failed=; \
 	$(MAKE) --no-print-directory $(BANK_SIGNOFF_FILES) abstract-bank || { echo "layouts: failed: lsq_bank"; exit 1; }; \
+	$(MAKE) --no-print-directory synth-eco || { echo "layouts: failed: synthesis of the change"; exit 1; }; \
 	$(MAKE) --no-print-directory layout-top REV=a > $(LOG_DIR)/lsq_top-a.log 2>&1 & first=$$!; \
 	$(MAKE) --no-print-directory layout-top REV=b > $(LOG_DIR)/lsq_top-b.log 2>&1 & second=$$!; \
 	wait $$first || failed="$$failed lsq_top-a"; \
@@ -152,7 +156,15 @@ layouts:
 	for rev in a b; do tail -n 3 $(LOG_DIR)/lsq_top-$$rev.log; done; \
 	if [ -n "$$failed" ]; then echo "layouts: failed:$$failed"; exit 1; fi
 
-layout-top: $(TOP_SIGNOFF_FILES)
+layout-top: $(TOP_BASE_FILES) $(TOP_DIR)/metal/lsq_top.def $(TOP_DIR)/metal/lsq_top.gds
+
+# The base rebuilt from these files must be the base that was signed off, byte
+# for byte, before the change in metal is judged on it.
+base-check:
+	python3 scripts/base_hashes.py check eco/base.sha256
+
+base-hashes:
+	python3 scripts/base_hashes.py write eco/base.sha256 --commit $(BASE_COMMIT)
 
 signoff-runs:
 	@mkdir -p $(LOG_DIR); failed=; \
@@ -163,10 +175,13 @@ signoff-runs:
 	  echo "$$failed" > $(LOG_DIR)/signoff-b.failed; } & second=$$!; \
 	wait $$first || failed="$$failed lsq_top-a"; \
 	wait $$second; failed="$$failed $$(cat $(LOG_DIR)/signoff-b.failed)"; \
-	for name in lsq_bank-a lsq_top-a lsq_bank-b lsq_top-b; do tail -n 1 $(LOG_DIR)/signoff-$$name.log; done; \
+	for name in lsq_bank$(SIGNOFF_SUFFIX)-a lsq_top$(SIGNOFF_SUFFIX)-a lsq_bank$(SIGNOFF_SUFFIX)-b lsq_top$(SIGNOFF_SUFFIX)-b; do tail -n 1 $(LOG_DIR)/signoff-$$name.log; done; \
 	if [ -n "$${failed// /}" ]; then echo "signoff-runs: failed:$$failed"; exit 1; fi
 
+# SIGNOFF_SUFFIX=_base signs off the base layouts
+SIGNOFF_SUFFIX ?=
+
 signoff-level:
-	signoff run signoff/$(LEVEL).toml -D rev=$(REV) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(LOG_DIR)/signoff-$(LEVEL)-$(REV).log 2>&1
+	signoff run signoff/$(LEVEL)$(SIGNOFF_SUFFIX).toml -D rev=$(REV) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(LOG_DIR)/signoff-$(LEVEL)$(SIGNOFF_SUFFIX)-$(REV).log 2>&1
 
 include scripts/checks.mk

@@ -36,7 +36,10 @@ set data [output_net $data_inv Y]
 attach $data_mux A1 $transfer_hold
 attach $data_mux A2 $data
 attach $data_mux B1 $transfer_start
-attach $data_mux B2 [port_net {apb_pwdata[1]}]
+# the new input gets a buffer beside its pin, as every input has
+set port_buffer [take_spare_at buf {*}[port_centre {apb_pwdata[1]}] {apb_pwdata[1]}]
+attach $port_buffer A [port_net {apb_pwdata[1]}]
+attach $data_mux B2 [output_net $port_buffer Y]
 attach $data_flop D [output_net $data_mux Y]
 
 # count_freeze on the core side, written and reset with filter_disable:
@@ -55,15 +58,32 @@ attach $freeze_nor A $core_reset
 attach $freeze_nor B [output_net $freeze_mux Y]
 attach $freeze_flop D [output_net $freeze_nor Y]
 
-# each counter's gate enable, held low while the freeze is set
+# Each counter's gate enable is held low while the freeze is set. The
+# flop's output alone reached the nine gates with 455 ps of slew, so a
+# buffer beside it drives one buffer among each three gates, nearest first.
+set gates {}
 foreach counter {loads_accepted stores_accepted forwards replay_bank replay_full replay_two filter_skips
     violations retire_ignored} {
   set gate [expect u_csr.u_$counter.u_clock_gate.u_icg ICG*]
-  set enable [pin_net [$gate getName] ENA]
-  set cell [take_spare and2 $gate]
-  attach $cell A $enable
-  attach $cell B $freeze_n
-  attach $gate ENA [output_net $cell Y]
+  lassign [centre $gate] x y
+  lassign [centre $freeze_flop] fx fy
+  lappend gates [list [expr {abs($x - $fx) + abs($y - $fy)}] $gate]
+}
+set gates [lmap entry [lsort -integer -index 0 $gates] {lindex $entry 1}]
+set root_buffer [take_spare buf $freeze_flop]
+attach $root_buffer A $freeze_n
+set freeze_root [output_net $root_buffer Y]
+foreach {first second third} $gates {
+  set branch_buffer [take_spare buf $second]
+  attach $branch_buffer A $freeze_root
+  set freeze_branch [output_net $branch_buffer Y]
+  foreach gate [list $first $second $third] {
+    set enable [pin_net [$gate getName] ENA]
+    set cell [take_spare and2 $gate]
+    attach $cell A $enable
+    attach $cell B $freeze_branch
+    attach $gate ENA [output_net $cell Y]
+  }
 }
 
 # CTRL reads count_freeze as bit 1: the read value's bit 1 gains

@@ -82,15 +82,15 @@ $(2)/9_route_detail.v $(2)/10_eco.v: $(2)/%.v: $(2)/%.odb
 $(foreach round,$(wordlist 2,$($(1)_ECO_ROUNDS),$(ECO_ROUND_NAMES)),$(call flow_stage,$(1),$(2),$(round),eco,$(ECO_PREVIOUS_$(round)),$(ROUTE_COMMON))
 )
 
-# sign-off's own extraction of the routed layout, which the ECO reads
+# sign-off's own extraction of the routed layout, which the ECO reads, by the base's configuration
 $(2)/eco/parasitics.sha256: FORCE $(2)/9_route_detail.sha256
-	$$(call stamp,$(2)/9_route_detail.sha256 signoff/$(1).toml signoff/$(1).limits.toml $$($(1)_DESIGN),$($(1)_REV))
+	$$(call stamp,$(2)/9_route_detail.sha256 signoff/$(1)_base.toml signoff/$(1).limits.toml $$($(1)_DESIGN),$($(1)_REV))
 
 # Every corner's item must pass. The verdict alone is not read, because a
 # pending row of the check fails the run even where the extraction is sound.
 $(2)/eco/parasitics.done: $(2)/eco/parasitics.sha256 | $(2)/9_route_detail.odb $(2)/synth/$(1).v
 	rm -rf $(2)/eco/signoff
-	signoff run signoff/$(1).toml -D rev=$($(1)_REV) -D layout=9_route_detail -j $(SIGNOFF_JOBS) \
+	signoff run signoff/$(1)_base.toml -D rev=$($(1)_REV) -D layout=9_route_detail -j $(SIGNOFF_JOBS) \
 		--only parasitics --out $(2)/eco/signoff > $(2)/eco/signoff.log 2>&1 || true
 	python3 -c 'import json, sys; items = json.load(open(sys.argv[1]))["checks"]["parasitics"]["items"]; \
 		corners = [i for i in items if not i["name"].startswith("pending")]; \

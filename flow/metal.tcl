@@ -111,10 +111,9 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# the nearest unused spare of a kind, by its group's name
-proc take_spare {kind near} {
+# the nearest unused spare of a kind to a point, by its group's name
+proc take_spare_at {kind x y what} {
   global used_spares
-  lassign [centre $near] x y
   set best ""
   set best_distance 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -132,10 +131,20 @@ proc take_spare {kind near} {
   if {$best eq ""} {
     error "no unused spare $kind is left"
   }
-  dict set used_spares [$best getName] [$near getName]
-  puts [format "$::stage: %s for %s, %.1f um away" [$best getName] [$near getName] \
+  dict set used_spares [$best getName] $what
+  puts [format "$::stage: %s for %s, %.1f um away" [$best getName] $what \
     [expr {$best_distance / double([$::block getDbUnitsPerMicron])}]]
   return $best
+}
+
+proc take_spare {kind near} {
+  lassign [centre $near] x y
+  return [take_spare_at $kind $x $y [$near getName]]
+}
+
+proc port_centre {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 global_route -start_incremental

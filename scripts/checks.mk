@@ -93,7 +93,7 @@ check-spares:
 
 # each check on a bad input, where it must fail with the expected message
 FAULT_CHECKS := fault-scan fault-reset fault-slvt fault-outline-channel fault-outline-width fault-ir-sum \
-	fault-ir-missing fault-flat-timing fault-count-cells fault-spares $(HANDOFF_FAULT_CHECKS)
+	fault-ir-missing fault-flat-timing fault-count-cells fault-spares fault-base-check $(HANDOFF_FAULT_CHECKS)
 FAULT_DIR := build/checks/faults
 
 # $(call must_fail,log,expected line)
@@ -165,6 +165,10 @@ fault-flat-timing:
 fault-count-cells:
 	$(call fault_command,count-cells,python3 scripts/count_cells.py $(CASES)/count_cells_unparsed.def,\
 		FAIL cell count: $(CASES)/count_cells_unparsed.def line 8: unparsed component)
+
+fault-base-check:
+	$(call fault_command,base-check,python3 scripts/base_hashes.py check $(CASES)/base_wrong.sha256 --listed-only,\
+		FAIL base-check: 1 of 1 files differ from the base)
 
 fault-spares:
 	$(call fault_command,spares,python3 scripts/check_spares.py $(CASES)/spares_incomplete.def \

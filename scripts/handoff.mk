@@ -5,6 +5,8 @@ HANDOFF_REVISIONS := $(if $(filter command line,$(origin REV)),$(REV),a b)
 HANDOFF_DIR := build/handoff/$(REV)
 HANDOFF_MODES := func shift
 TOP_ABSTRACT := $(TOP_DIR)/abstract
+# the top's views come from its layout with the change in metal
+TOP_LAYOUT := $(TOP_DIR)/metal
 TOP_SIGNOFF := build/signoff/lsq_top-$(REV)
 BANK_SIGNOFF := build/signoff/lsq_bank-$(BANK_REV)
 signoff_corner = $(patsubst slow,SS,$(patsubst typical,TT,$(patsubst fast,FF,$(1))))
@@ -31,7 +33,7 @@ $(1): $(2)
 	cp $$< $$@
 endef
 
-$(eval $(call handoff_copy,$(HANDOFF_DIR)/lsq_top.v,$(TOP_DIR)/final/lsq_top.v))
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/lsq_top.v,$(TOP_LAYOUT)/lsq_top.v))
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/lsq_bank.v,$(BANK_DIR)/final/lsq_bank.v))
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/lsq_bank.gds,$(BANK_DIR)/final/lsq_bank.gds))
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/lsq_bank.lef,$(BANK_ABSTRACT)/lsq_bank.lef))
@@ -40,12 +42,12 @@ $(foreach corner,$(CORNERS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/lsq_top_$(
 
 # the top's abstract, each corner in a session of its own, from the SDC without driving cells
 # and from sign-off's extraction of the corner
-$(TOP_ABSTRACT)/views.sha256: FORCE $(TOP_DIR)/final.sha256
-	$(call stamp,$(FLOW_COMMON) flow/timing_tree.tcl scripts/handoff_view.tcl $(lsq_top_INPUTS) $(TOP_DIR)/final.sha256,$(REV))
+$(TOP_ABSTRACT)/views.sha256: FORCE $(TOP_LAYOUT).sha256
+	$(call stamp,$(FLOW_COMMON) flow/timing_tree.tcl scripts/handoff_view.tcl $(lsq_top_INPUTS) $(TOP_LAYOUT).sha256,$(REV))
 
-$(TOP_ABSTRACT)/lsq_top_%.lib: $(TOP_ABSTRACT)/views.sha256 $(HANDOFF_DIR)/lsq_top_%.spef | $(TOP_DIR)/final/lsq_top.def
+$(TOP_ABSTRACT)/lsq_top_%.lib: $(TOP_ABSTRACT)/views.sha256 $(HANDOFF_DIR)/lsq_top_%.spef | $(TOP_LAYOUT)/lsq_top.def
 	@rm -f $@
-	LEVEL=lsq_top REV=$(REV) RESULTS=$(TOP_DIR) SDC=constraints/lsq_top.sdc CORNER=$* VIEW_SDC=1 SPEF=$(HANDOFF_DIR)/lsq_top_$*.spef \
+	LEVEL=lsq_top REV=$(REV) RESULTS=$(TOP_DIR) LAYOUT=$(TOP_LAYOUT)/lsq_top.odb SDC=constraints/lsq_top.sdc CORNER=$* VIEW_SDC=1 SPEF=$(HANDOFF_DIR)/lsq_top_$*.spef \
 	ABSTRACT_DIR=$(BANK_ABSTRACT) VIEW_DIR=$(TOP_ABSTRACT) $(call pnr,scripts/handoff_view.tcl,$(TOP_ABSTRACT)/$*.log) > /dev/null \
 	|| { grep -E '^(\[ERROR|Error)' -A 20 $(TOP_ABSTRACT)/$*.log | head -n 40; exit 1; }
 
@@ -55,16 +57,16 @@ $(TOP_ABSTRACT)/lsq_top.lef: $(TOP_ABSTRACT)/lsq_top_slow.lib
 # revision b's die starts 34.56 um up, and sizes the abstract from the frame's
 # origin. Both are moved to the die's lower left, which leaves revision a as
 # it is.
-$(HANDOFF_DIR)/lsq_top.lef: $(TOP_ABSTRACT)/lsq_top.lef $(TOP_DIR)/final/lsq_top.def scripts/lef_origin.py
+$(HANDOFF_DIR)/lsq_top.lef: $(TOP_ABSTRACT)/lsq_top.lef $(TOP_LAYOUT)/lsq_top.def scripts/lef_origin.py
 	@mkdir -p $(@D)
-	python3 scripts/lef_origin.py --lef $< --def $(TOP_DIR)/final/lsq_top.def --out $@
+	python3 scripts/lef_origin.py --lef $< --def $(TOP_LAYOUT)/lsq_top.def --out $@
 
-$(HANDOFF_DIR)/lsq_top.gds: $(TOP_DIR)/final/lsq_top.gds $(TOP_DIR)/final/lsq_top.def scripts/gds_origin.py
+$(HANDOFF_DIR)/lsq_top.gds: $(TOP_LAYOUT)/lsq_top.gds $(TOP_LAYOUT)/lsq_top.def scripts/gds_origin.py
 	@mkdir -p $(@D) $(TOP_ABSTRACT)
-	klayout -zz -r scripts/gds_origin.py -rd gds=$< -rd def=$(TOP_DIR)/final/lsq_top.def -rd out=$@ \
+	klayout -zz -r scripts/gds_origin.py -rd gds=$< -rd def=$(TOP_LAYOUT)/lsq_top.def -rd out=$@ \
 		> $(TOP_ABSTRACT)/gds.log 2>&1 || { tail -n 20 $(TOP_ABSTRACT)/gds.log; exit 1; }
 
-$(HANDOFF_DIR)/lsq_top.pins.csv: $(TOP_DIR)/final/lsq_top.def scripts/pin_order.py
+$(HANDOFF_DIR)/lsq_top.pins.csv: $(TOP_LAYOUT)/lsq_top.def scripts/pin_order.py
 	@mkdir -p $(@D)
 	python3 scripts/pin_order.py --def $< --out $@
 
@@ -85,7 +87,7 @@ $(HANDOFF_DIR)/$(1)_$(2).spef: $(3)/parasitics/$(call signoff_corner,$(2)).spef 
 	cp $$< $$@
 endef
 
-$(foreach corner,$(CORNERS),$(eval $(call handoff_spef,lsq_top,$(corner),$(TOP_SIGNOFF),$(TOP_DIR)/final/lsq_top.def)))
+$(foreach corner,$(CORNERS),$(eval $(call handoff_spef,lsq_top,$(corner),$(TOP_SIGNOFF),$(TOP_LAYOUT)/lsq_top.def)))
 $(foreach corner,$(CORNERS),$(eval $(call handoff_spef,lsq_bank,$(corner),$(BANK_SIGNOFF),$(BANK_DIR)/final/lsq_bank.def)))
 
 $(foreach level,$(TOP_SIGNOFF) $(BANK_SIGNOFF),$(level)/report.json $(foreach code,SS TT FF,$(level)/parasitics/$(code).spef)):
@@ -95,10 +97,10 @@ $(foreach level,$(TOP_SIGNOFF) $(BANK_SIGNOFF),$(level)/report.json $(foreach co
 # The driving cells are left out, as in the Liberty models, because the
 # constraints name the slow corner's and the core brings its own drivers.
 $(HANDOFF_DIR)/lsq_top_%.sdc: $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/lsq_top_$(corner).spef) constraints/lsq_top.sdc \
-		scripts/handoff_sdc.tcl | $(TOP_DIR)/final/lsq_top.def
+		scripts/handoff_sdc.tcl | $(TOP_LAYOUT)/lsq_top.def
 	@mkdir -p $(TOP_ABSTRACT)
 	@rm -f $@
-	LEVEL=lsq_top REV=$(REV) RESULTS=$(TOP_DIR) SDC=constraints/lsq_top.sdc MODE=$* VIEW_SDC=1 ABSTRACT_DIR=$(BANK_ABSTRACT) \
+	LEVEL=lsq_top REV=$(REV) RESULTS=$(TOP_DIR) LAYOUT=$(TOP_LAYOUT)/lsq_top.odb SDC=constraints/lsq_top.sdc MODE=$* VIEW_SDC=1 ABSTRACT_DIR=$(BANK_ABSTRACT) \
 	SPEF=$(HANDOFF_DIR)/lsq_top_%CORNER%.spef OUT=$@ $(call pnr,scripts/handoff_sdc.tcl,$(TOP_ABSTRACT)/sdc_$*.log) > /dev/null \
 	|| { grep -E '^(\[ERROR|Error)' -A 20 $(TOP_ABSTRACT)/sdc_$*.log | head -n 40; exit 1; }
 
@@ -116,7 +118,7 @@ check-handoff:
 	$(call run_all,$(REV),$(HANDOFF_REVISION_CHECKS),check-kept-edges)
 
 check-abstract: $(HANDOFF_DIR)/lsq_top.lef
-	python3 scripts/check_abstract.py --lef $(HANDOFF_DIR)/lsq_top.lef --def $(TOP_DIR)/final/lsq_top.def
+	python3 scripts/check_abstract.py --lef $(HANDOFF_DIR)/lsq_top.lef --def $(TOP_LAYOUT)/lsq_top.def
 
 check-pin-order: $(HANDOFF_DIR)/lsq_top.pins.csv $(HANDOFF_DIR)/lsq_top.lef
 	python3 scripts/check_pin_order.py --csv $(HANDOFF_DIR)/lsq_top.pins.csv --lef $(HANDOFF_DIR)/lsq_top.lef
@@ -127,7 +129,7 @@ check-kept-edges:
 
 check-model-timing: $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/lsq_top_$(corner).lib $(HANDOFF_DIR)/lsq_top_$(corner).spef)
 	python3 scripts/check_model_timing.py --views $(HANDOFF_DIR) --signoff $(TOP_SIGNOFF) --constraints constraints/lsq_top.sdc \
-		--final-def $(TOP_DIR)/final/lsq_top.def --out $(HANDOFF_CHECK_DIR)/model-timing
+		--final-def $(TOP_LAYOUT)/lsq_top.def --out $(HANDOFF_CHECK_DIR)/model-timing
 
 # each check on a bad input, where it must fail with the expected line
 handoff-faults:

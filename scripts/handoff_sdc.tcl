@@ -5,7 +5,7 @@ source $flow_dir/corners.tcl
 set corners {slow typical fast}
 read_physical
 read_corners $corners
-read_db $results/final/$design.odb
+read_db $::env(LAYOUT)
 read_corner_spef $corners $::env(SPEF)
 
 set ::clock_tree_built 1

@@ -5,7 +5,7 @@ source $flow_dir/checks.tcl
 set corner $::env(CORNER)
 read_physical
 read_timing $corner
-read_db $results/final/$design.odb
+read_db $::env(LAYOUT)
 set stage abstract_$corner
 source $flow_dir/timing_tree.tcl
 

@@ -1,16 +1,23 @@
 include = "signoff/lsq_top.limits.toml"
 name = "lsq_top-$rev"
-design = "design.json"
+# the change of function of release 1.3: the base RTL and bench with eco/count_freeze.patch
+design = "build/eco/design.json"
 
 [vars]
 rev = "a"
-# the ECO reads this level's extraction of its routed database before the final one exists
-layout = "final/lsq_top"
+# the change in metal on the routed base
+layout = "metal/lsq_top"
 
 [files]
-synth = "build/lsq_top/$rev/synth/lsq_top.v"
+synth = "build/eco/synth/lsq_top.v"
 def = "build/lsq_top/$rev/$layout.def"
-gds = "build/lsq_top/$rev/final/lsq_top.gds"
+gds = "build/lsq_top/$rev/metal/lsq_top.gds"
+
+# The change joins spare cells and the revision byte's tie cells to nets and
+# routes those nets again. Every cell of the base stays where it was.
+[frozen]
+start = "build/lsq_top/$rev/final/lsq_top.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"
@@ -134,8 +141,8 @@ reason = "four-phase acknowledge from the core side, taken by u_apb.u_acknowledg
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.request_write$*", "u_apb.request_index*", "u_apb.request_data$*"]
-reason = "held from the rise of the request until its acknowledge is seen, and read by the core only behind u_csr.u_request_sync"
+from = ["u_apb.request_write$*", "u_apb.request_index*", "u_apb.request_data$*", "spare_*_flop_0"]
+reason = "held from the rise of the request until its acknowledge is seen, and read by the core only behind u_csr.u_request_sync; the change keeps request_data[1] in a spare flop (spare_56_flop_0 in revision a, spare_68_flop_0 in revision b), and the other spare flops have their clocks tied"
 
 [[crossing]]
 scheme = "qualified"
@@ -145,5 +152,5 @@ reason = "loaded by its clock gate when the core serves a request and held until
 # inputs that the specification leaves unused
 [[allow]]
 what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "ldi0_addr[0]", "ldi0_addr[1]", "ldi0_addr[2]", "ldi1_addr[0]", "ldi1_addr[1]", "ldi1_addr[2]", "ldi2_addr[0]", "ldi2_addr[1]", "ldi2_addr[2]", "sti0_addr[0]", "sti0_addr[1]", "sti0_addr[2]", "sti1_addr[0]", "sti1_addr[1]", "sti1_addr[2]"]
-reason = "the byte offset within the granule is named by the mask, APB addresses are word aligned, and CTRL holds one bit"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "ldi0_addr[0]", "ldi0_addr[1]", "ldi0_addr[2]", "ldi1_addr[0]", "ldi1_addr[1]", "ldi1_addr[2]", "ldi2_addr[0]", "ldi2_addr[1]", "ldi2_addr[2]", "sti0_addr[0]", "sti0_addr[1]", "sti0_addr[2]", "sti1_addr[0]", "sti1_addr[1]", "sti1_addr[2]"]
+reason = "the byte offset within the granule is named by the mask, APB addresses are word aligned, and CTRL holds two bits"
