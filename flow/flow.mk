@@ -162,7 +162,7 @@ floorplan-check-top: $(TOP_DIR)/3_scan_swap.def $(TOP_PLACED_DEF)
 		--config flow/lsq_top.cfg.tcl --lef $(BANK_ABSTRACT)/lsq_bank.lef
 
 # small pictures of each level, from the final layout
-images: $(BANK_DIR)/lsq_bank.png $(TOP_DIR)/lsq_top.png
+images: $(BANK_DIR)/lsq_bank.png $(TOP_DIR)/lsq_top.png $(BANK_DIR)/lsq_bank_spares.png $(TOP_DIR)/lsq_top_spares.png
 
 # $(call draw,level,def)
 define draw
@@ -173,5 +173,12 @@ endef
 $(BANK_DIR)/lsq_bank.png: $(BANK_DIR)/final/lsq_bank.def flow/image.tcl
 	$(call draw,lsq_bank,$<)
 
-$(TOP_DIR)/lsq_top.png: $(TOP_DIR)/final/lsq_top.def flow/image.tcl $(BANK_ABSTRACT)/lsq_bank.lef
+$(TOP_DIR)/lsq_top.png: $(TOP_DIR)/metal/lsq_top.def flow/image.tcl $(BANK_ABSTRACT)/lsq_bank.lef
 	$(call draw,lsq_top,$<)
+
+# the base's placement with its spare groups marked
+$(BANK_DIR)/lsq_bank_spares.png: $(BANK_DIR)/final/lsq_bank.def scripts/spare_map.py
+	python3 scripts/spare_map.py $< $@
+
+$(TOP_DIR)/lsq_top_spares.png: $(TOP_DIR)/final/lsq_top.def scripts/spare_map.py $(BANK_ABSTRACT)/lsq_bank.lef
+	python3 scripts/spare_map.py $< $@ --lef $(BANK_ABSTRACT)/lsq_bank.lef
