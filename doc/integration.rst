@@ -452,7 +452,9 @@ Hand-off views
 
 ``make handoff`` builds the views of both revisions, one after the other,
 from the same build of the RTL and of the partition, and ``make handoff
-REV=a`` (or ``b``) those of one revision. Each revision's views are collected
+REV=a`` (or ``b``) those of one revision. The top's views come from its
+layout with the change of release 1.3 made in metal (``build/lsq_top/REV/metal``),
+and the partition's from its base layout, which the change leaves as it is. Each revision's views are collected
 in ``build/handoff/REV``. The parasitics come from the revision's sign-off run,
 so that run must come first.
 
