@@ -75,3 +75,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 013-power-and-area-recovery,make signoff clean build: lsq_bank-b (PASS),signoff,38.4,0,11.4,0,0,7290.5,40819,54fe0a5
 013-power-and-area-recovery,make signoff clean build: lsq_top-a (PASS),signoff,55.5,0,4.3,0,0,2414.7,18852,54fe0a5
 013-power-and-area-recovery,make signoff clean build: lsq_top-b (PASS),signoff,10.3,0,12.8,0,0,2807.9,21919,54fe0a5
+014-base-with-spares,base sign-off: lsq_bank-a (PASS),signoff,20.1,0,12.1,0,0,7341.7,40841,1952947
+014-base-with-spares,base sign-off: lsq_bank-b (PASS),signoff,20.1,0,12.1,0,0,7341.7,40841,1952947
+014-base-with-spares,base sign-off: lsq_top-a (PASS),signoff,48.0,0,4.4,0,0,2786.2,21902,1952947
+014-base-with-spares,base sign-off: lsq_top-b (PASS),signoff,74.0,0,7.1,0,0,2711.7,21572,1952947
