@@ -249,6 +249,24 @@ reports of the base and the flow's reports and databases of release 1.2.
 - Static drop of top b, 0.61% to 0.73% of VDD, within its 1.0% share, at
   repair buffers in the spine. Not traced.
 
-Not checked: the flow-against-sign-off port comparison above was made on
-the release 1.2 layouts, not on the base. The margin of the partition's
-setup over the +20 ps target is 0.1 ps.
+The comparison of the flow's port timing with sign-off's was repeated on
+the base layouts, each top's final database timed as the ECO reads it with
+sign-off's SPEF (flow less sign-off):
+
+====================== ================= ====================== ====================
+Base layouts           20 worst ports    every core_clk port    register endpoints
+====================== ================= ====================== ====================
+revision a, SS setup   +0.1 to +0.2 ps   -4.6 to +0.3 ps        -17.8 to +0.5 ps
+revision a, FF hold    +0.1 to +0.2 ps   -0.3 to +0.3 ps        -11.9 to +0.3 ps
+revision b, SS setup   -0.2 to +0.2 ps   -5.6 to +0.4 ps        -24.8 to +0.6 ps
+revision b, FF hold    -0.5 to -0.4 ps   -0.6 to +0.7 ps        -12.4 to +0.9 ps
+====================== ================= ====================== ====================
+
+The ports that differ by more than 1 ps are APB inputs with about 5 ns of
+slack. Register paths from the partitions' pins read up to 25 ps worse in
+the flow than at sign-off, as on release 1.2, so the flow is pessimistic
+there; the cause was not found. The largest optimistic register figure is
++0.9 ps, a little above the 0.5 ps that the flow's setting quotes from
+release 1.2's layouts, and below the 5 ps margin.
+
+The margin of the partition's setup over the +20 ps target is 0.1 ps.
