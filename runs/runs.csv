@@ -79,3 +79,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 014-base-with-spares,base sign-off: lsq_bank-b (PASS),signoff,20.1,0,12.1,0,0,7341.7,40841,1952947
 014-base-with-spares,base sign-off: lsq_top-a (PASS),signoff,48.0,0,4.4,0,0,2786.2,21902,1952947
 014-base-with-spares,base sign-off: lsq_top-b (PASS),signoff,74.0,0,7.1,0,0,2711.7,21572,1952947
+015-count-freeze-in-metal,make signoff clean build: lsq_bank-a (PASS),signoff,20.1,0,12.1,0,0,7341.7,40841,835c8e4
+015-count-freeze-in-metal,make signoff clean build: lsq_bank-b (PASS),signoff,20.1,0,12.1,0,0,7341.7,40841,835c8e4
+015-count-freeze-in-metal,make signoff clean build: lsq_top-a (PASS),signoff,47.9,0,4.4,0,0,2786.2,21902,835c8e4
+015-count-freeze-in-metal,make signoff clean build: lsq_top-b (PASS),signoff,74.1,0,6.2,0,0,2711.7,21572,835c8e4

@@ -1,63 +1,63 @@
 name,figure,value
 lsq_bank-a,bench_cycles,2052
-lsq_bank-a,cell_area_um2,7290.5
+lsq_bank-a,cell_area_um2,7341.74
 lsq_bank-a,core_area_um2,14464.8
 lsq_bank-a,die_area_um2,14702.2
 lsq_bank-a,excepted_endpoints,0
 lsq_bank-a,exceptions,1
-lsq_bank-a,hold_slack_ns,0.011411
+lsq_bank-a,hold_slack_ns,0.012106
 lsq_bank-a,period_ns,1.111
-lsq_bank-a,power_mw,26.7171
-lsq_bank-a,setup_slack_ns,0.038382
+lsq_bank-a,power_mw,26.5989
+lsq_bank-a,setup_slack_ns,0.02014
 lsq_bank-a,synth_cells,34306
 lsq_bank-a,timed_endpoints,54733
-lsq_bank-a,wire_length_um,335994
+lsq_bank-a,wire_length_um,342637
 lsq_bank-b,bench_cycles,2052
-lsq_bank-b,cell_area_um2,7290.5
+lsq_bank-b,cell_area_um2,7341.74
 lsq_bank-b,core_area_um2,14464.8
 lsq_bank-b,die_area_um2,14702.2
 lsq_bank-b,excepted_endpoints,0
 lsq_bank-b,exceptions,1
-lsq_bank-b,hold_slack_ns,0.011411
+lsq_bank-b,hold_slack_ns,0.012106
 lsq_bank-b,period_ns,1.111
-lsq_bank-b,power_mw,26.7171
-lsq_bank-b,setup_slack_ns,0.038382
+lsq_bank-b,power_mw,26.5989
+lsq_bank-b,setup_slack_ns,0.02014
 lsq_bank-b,synth_cells,34306
 lsq_bank-b,timed_endpoints,54733
-lsq_bank-b,wire_length_um,335994
+lsq_bank-b,wire_length_um,342637
 lsq_top-a,bench_forward_latency,8
 lsq_top-a,bench_loads_per_cycle,3
 lsq_top-a,bench_stores_per_cycle,2
 lsq_top-a,bench_verdict_latency,7
 lsq_top-a,bench_violation_latency,8
-lsq_top-a,cell_area_um2,2414.68
+lsq_top-a,cell_area_um2,2786.17
 lsq_top-a,core_area_um2,185807
 lsq_top-a,die_area_um2,189849
-lsq_top-a,excepted_endpoints,7051
+lsq_top-a,excepted_endpoints,7055
 lsq_top-a,exceptions,14
-lsq_top-a,hold_slack_ns,0.00429
+lsq_top-a,hold_slack_ns,0.004396
 lsq_top-a,max_delays_ns,11.111
 lsq_top-a,period_ns,1.111
-lsq_top-a,power_mw,227.459
-lsq_top-a,setup_slack_ns,0.055545
-lsq_top-a,synth_cells,7441
-lsq_top-a,timed_endpoints,20471
-lsq_top-a,wire_length_um,857771
+lsq_top-a,power_mw,227.425
+lsq_top-a,setup_slack_ns,0.047891
+lsq_top-a,synth_cells,7465
+lsq_top-a,timed_endpoints,20475
+lsq_top-a,wire_length_um,850790
 lsq_top-b,bench_forward_latency,8
 lsq_top-b,bench_loads_per_cycle,3
 lsq_top-b,bench_stores_per_cycle,2
 lsq_top-b,bench_verdict_latency,7
 lsq_top-b,bench_violation_latency,8
-lsq_top-b,cell_area_um2,2807.93
+lsq_top-b,cell_area_um2,2711.71
 lsq_top-b,core_area_um2,163621
 lsq_top-b,die_area_um2,167514
-lsq_top-b,excepted_endpoints,7051
+lsq_top-b,excepted_endpoints,7055
 lsq_top-b,exceptions,14
-lsq_top-b,hold_slack_ns,0.012831
+lsq_top-b,hold_slack_ns,0.006155
 lsq_top-b,max_delays_ns,11.111
 lsq_top-b,period_ns,1.111
-lsq_top-b,power_mw,229.059
-lsq_top-b,setup_slack_ns,0.010291
-lsq_top-b,synth_cells,7441
-lsq_top-b,timed_endpoints,20471
-lsq_top-b,wire_length_um,863591
+lsq_top-b,power_mw,227.188
+lsq_top-b,setup_slack_ns,0.074109
+lsq_top-b,synth_cells,7465
+lsq_top-b,timed_endpoints,20475
+lsq_top-b,wire_length_um,890693
