@@ -915,8 +915,8 @@ Checks
 The partition boundary check does not use the model, so an output group
 that leaks a status or a tag while idle fails in two ways.
 
-Runs
-~~~~
+Partition runs
+~~~~~~~~~~~~~~
 
 The bench has ten runs. The cycle counts are those of ``clk`` at 1.111 ns.
 
