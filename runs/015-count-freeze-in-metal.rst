@@ -176,3 +176,29 @@ cells; drop across the levels 1.07% (a) and 1.19% (b) of VDD; flat timing
 +47.9 and +4.4 ps (a), +60.1 and +6.2 ps (b); scan shift through 8 and 69
 chains in each revision; spare reach 22.4, 22.8 and 22.4 um on the base;
 the model check of the hand-off views, 54 figures within their 10 ps.
+
+Release runs
+------------
+
+At commit 82e5f3f, which adds this build's figures to ``runs/signoff.csv``,
+``make signoff-runs SIGNOFF_RECORD=--release`` ran ``signoff run
+signoff/NAME.toml -D rev=REV --release`` on every level of the same build
+(10:10 to 11:23)::
+
+    SIGNOFF PASS lsq_bank-a: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lsq_bank-b: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lsq_top-a: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS lsq_top-b: 31 passed; not applicable: antenna, rebuilt, faults
+
+``make handoff`` then built both revisions' views from that build. The
+top's GDS and netlist in them are the changed layouts' (``metal/``),
+compared byte for byte.
+
+Not checked or open: the change's two registers are on no scan chain; the
+crossing entry names them by a pattern that also matches unused spare
+flops; revision a's setup is 0.07 ps under the base's and revision b's hold
+1.0 ps under, both by the choice of reference register above; the
+partition has no ``[frozen]`` table, because sign-off refuses a start that
+is the final layout itself, and the base check stands in; the exception
+table's endpoint counts and the counter gate proof of the verification
+document were not redone for the change.

@@ -78,10 +78,13 @@ commit 835c8e4 in `runs/signoff.csv`. That build's `make signoff` rebuilt
 every level from the committed files, checked the base against
 `eco/base.sha256`, made the change in metal, gave SIGNOFF PASS for
 `lsq_bank-a`, `lsq_bank-b`, `lsq_top-a` and `lsq_top-b` of the changed
-design, and `make own-checks` passed (record 015). The release runs
-(`signoff run signoff/NAME.toml -D rev=REV --release` on every level of that
-build) and `make handoff` follow at the release commit, and record 015
-gives their verdicts.
+design, and `make own-checks` passed (record 015). At commit 82e5f3f,
+which records those figures, `signoff run signoff/NAME.toml -D rev=REV
+--release` ran on that build for every level and each gave SIGNOFF PASS
+(10:10 to 11:23), and `make handoff` built the views of both revisions from
+it, from the changed layouts. The commits after 82e5f3f change documents
+and run records only. `bash .ci/run` passed on clean clones of commits
+90e5dcc and 36cf43d. `signoff/pending` is empty.
 
 The base of release 1.3 is commit 1952947, signed off at every level
 (record 014). A first clean build of the change, at commit 8bd38d7, stopped
