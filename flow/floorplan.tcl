@@ -332,6 +332,32 @@ if {$level eq "lsq_top" && $revision eq "b"} {
     }
   }
   puts "floorplan: $members cells held to the west column"
+
+  # The resolver's output registers go to the north strip, beside the ROB's.
+  # Left free they settled in the spine, where global routing stretched their
+  # clock by 200 ps over the tree's estimate. The region is inclusive, so the
+  # strip's other logic may stay.
+  set north_row_top [[$block getCoreArea] yMin]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "lsq_bank"} {
+      set north_row_top [expr {max($north_row_top, [[$inst getBBox] yMax])}]
+    }
+  }
+  set region [odb::dbRegion_create $block resolver_output]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [$core xMin] [expr {$north_row_top + $halo}] [$core xMax] [$core yMax]
+  set group [odb::dbGroup_create $region resolver_output]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach pattern $north_strip_patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  puts "floorplan: $members cells held to the north strip"
 }
 
 write_db $results/1_floorplan.odb

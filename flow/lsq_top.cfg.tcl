@@ -18,11 +18,13 @@ set north_strip_min 12.0
 set west_share 0.6
 set west_column_min 20.0
 set east_column_min 12.0
-# cells that revision b holds in the west column below the spine
-# The fence keeps the core-side logic out of that column and near the spine.
-# The APB unit's 405 registers stay outside it, because holding them there
-# put the CSR counters far from the partitions (-245 ps at global route).
-set apb_unit_patterns {u_csr.*.u_icg u_apb_reset_sync.* u_core_reset_apb_sync.*}
+# cells that revision b holds in the west column below the spine: the APB
+# unit's registers, clock gates, reset synchronizers and revision ties
+# The fence is lifted before the clock tree is built, because in place it
+# pulled the tree's root buffers out of the column.
+set apb_unit_patterns {u_apb.* u_csr.* u_apb_reset_sync.* u_core_reset_apb_sync.*}
+# and the registers that revision b holds in the north strip
+set north_strip_patterns {u_resolver.viol_tag* u_resolver.viol_valid*}
 set macro_halo_x 1.08
 set macro_halo_y 1.08
 set tap_master TAPCELL_ASAP7_75t_R
@@ -112,6 +114,12 @@ set spare_ties 2
 set spare_reach 25
 set spare_radius 21
 
+# Revision b times a gate's inputs that share one net one at a time, as
+# sign-off does. Timed as switching together, AO332 gates with two inputs on
+# one net read up to 18 ps slower on paths from the partitions' pins.
+# Revision a keeps the setting that its fixed layout was made with.
+set inputs_on_one_net [expr {$revision eq "b" ? "apart" : "together"}]
+
 # clock tree, on LVT buffers
 set repair_corners {slow fast}
 set macro_clock_pins {}
@@ -162,7 +170,11 @@ set port_buffer_cell BUFx3_ASAP7_75t_SL
 # sign-off on either revision's release layout. The rest is the budgets'
 # reference pin: the registers nearest the mean differ by up to 8 ps in their
 # spread from early to late arrival, and the two timers need not pick the same.
-set eco_setup_margin 5
+# Revision b's base was laid out again in release 1.4 and reached the ECO
+# with less slack, and a 5 ps margin left +16 ps at sign-off against the
+# +20 ps that the release asks of each level. Revision a keeps the margin
+# that its fixed layout was made with.
+set eco_setup_margin [expr {$revision eq "b" ? 25 : 5}]
 # SLVT share kept at the ECO, 1% under the specification's 35%, by swapping
 # cells with this much setup slack back to RVT
 set slvt_cap_percent 34
