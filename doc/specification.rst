@@ -435,13 +435,15 @@ the hold check removed. Neither level uses a multicycle path,
 ``set_min_delay``, clock groups or a disabled arc, and no exception acts
 between two registers of one clock.
 
-Sign-off counts 14 exceptions and 7,051 excepted endpoints for the top, and
-one exception with no excepted endpoint for the partition (record 010). A
-case analysis counts as an exception but excepts no endpoint. The table gives
-the endpoints of each path exception per mode as sign-off's audit lists them
-(``covers`` rows of ``timing/MODE/SS/audit.tsv``), and the endpoints of each
-case analysis as the pins that its constant removes. The layout flow's merged
-mode adds the last two rows, which no sign-off mode reads.
+The top has 14 exceptions with 7,055 excepted endpoints in each revision of
+the changed layout of release 1.3, and the partition has one exception with no
+excepted endpoint. A case analysis counts as an exception but excepts no
+endpoint. The table gives the endpoints of each path exception per mode,
+counted as sign-off's audit counts them (``covers`` rows of
+``timing/MODE/SS/audit.tsv``), and the endpoints of each case analysis as the
+pins that its constant removes. The layout flow's merged mode adds the last
+two rows, which no sign-off mode reads. The counts are the same in both
+revisions. Revision b's counts are those of its release 1.3 layout.
 
 .. list-table::
    :header-rows: 1
@@ -457,21 +459,21 @@ mode adds the last two rows, which no sign-off mode reads.
      - func
      - the scan enable of every scan flop and clock gate, and at the top
        the partitions' ``scan_en`` pins
-     - top 2,241, partition 10,856
+     - top 2,241, partition 10,859
      - mission mode runs with scan shift off, and ``scan_en`` is tied low
        (Integration, Scan and test)
      - mode setting
    * - ``set_case_analysis 0`` on ``test_mode``
      - func
      - the bypass gates of the three reset synchronizers
-     - 676
+     - 684
      - mission mode keeps the synchronizers in the reset path, and
        ``test_mode`` is tied low
      - mode setting
    * - ``set_case_analysis 1`` on ``test_mode``
      - shift
      - the same gates, which then pass the reset pins on
-     - 676
+     - 684
      - the tester drives both resets on their own clocks
      - mode setting
    * - ``set_max_delay`` of one ``core_clk`` period from ``core_rst_n``
@@ -529,15 +531,16 @@ mode adds the last two rows, which no sign-off mode reads.
        ``core_clk``
      - func, shift
      - the request into ``u_csr.u_request_sync``, and the held request
-       fields into ``u_csr.read_data`` and ``CTRL``, in shift also the
-       paths from ``scan_en`` under its ``apb_clk`` delay
-     - 34 and 2,230
+       fields into ``u_csr.read_data`` and ``CTRL`` (``count_freeze`` among
+       them), in shift also the paths from ``scan_en`` under its ``apb_clk``
+       delay
+     - 35 and 2,231
      - as in the other direction
      - sign-off's crossing check in func
    * - ``set_false_path -hold`` from ``apb_clk`` to ``core_clk``
      - func, shift
      - as above
-     - 34 and 2,230
+     - 35 and 2,231
      - held data and synchronized handshakes have no hold relation
      - sign-off's crossing check in func
    * - ``set_max_delay`` of one shift period from ``core_clk`` through
@@ -577,17 +580,32 @@ structure of each crossing, its synchronizer or the request and acknowledge
 that qualify it. The stability of the held data rests on the handshake,
 which the testbench's handshake runs check in RTL simulation.
 
-The endpoints of the case analyses and of the merged mode are the pins that
-end a timing path from the port once its constant is removed. They were
-counted with OpenSTA on sign-off's final netlist and slow parasitics of each
-level by ``EXCEPTION_LEVEL=lsq_top sta -no_init -no_splash -exit
-scripts/exception_endpoints.tcl`` from the project's root, and the same with
-``lsq_bank``. At the top the 2,241 are 2,223 scan flops, 10 clock gates and
-the eight partitions' ``scan_en`` pins, and in the partition 10,584 scan
-flops and 272 clock gates.
+The endpoints of a case analysis are the pins that end a timing path from
+its port once its constant is removed, the other constants of the mode kept.
+At the top the 2,241 are 2,223 scan flops, 10 clock gates and the eight
+partitions' ``scan_en`` pins.
+
+Every count of the table is held in ``doc/timing_exceptions.csv``, a column
+for each revision, and ``make check-exception-counts REV=a`` (``REV=b``)
+derives them again. It runs ``scripts/exception_endpoints.tcl`` in one
+OpenSTA session for each level and mode (func, shift and merged) on the
+layout that sign-off's configuration names, which is the changed layout of
+the top (``build/lsq_top/REV/metal``) and the final layout of the partition,
+with their netlist and slow parasitics. Path exceptions are counted there as
+sign-off's audit counts them. It fails on any count that differs from the
+file, and on a row that is missing or was not derived. It also compares its
+counts with the ``covers`` rows of sign-off's audit in
+``build/signoff/LEVEL-REV``, counted on the layout that the audit was made
+of. The top's audits of the release 1.3 build were made of the base layouts,
+and there the script's counts equal every ``covers`` row in both revisions.
+The change adds one endpoint from ``apb_clk`` to
+``core_clk`` in each mode, the data pin of the ``count_freeze`` register
+(``spare_3_flop_0`` in revision a). The base layouts give the same 684 and
+10,859 for the case analyses, so these counts had changed since record 010
+before the change was made.
 
 In shift mode ``scan_en`` is timed into all 2,241 endpoints at the top and
-10,856 in the partition at the shift period, setup at SS and hold at FF. The
+10,859 in the partition at the shift period, setup at SS and hold at FF. The
 tester drives ``core_rst_n`` on ``core_clk`` and ``apb_rst_n`` on
 ``apb_clk`` there, with the input delays of the scan ports (Integration,
 Port budgets), and the synchronizers' clears get their recovery and removal

@@ -1,4 +1,4 @@
-include = "signoff/lsq_top.limits.toml"
+include = ["signoff/lsq_top.limits.toml", "signoff/lsq_top_metal_$rev.toml"]
 name = "lsq_top-$rev"
 # the change of function of release 1.3: the base RTL and bench with eco/count_freeze.patch
 design = "build/eco/design.json"
@@ -141,8 +141,8 @@ reason = "four-phase acknowledge from the core side, taken by u_apb.u_acknowledg
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.request_write$*", "u_apb.request_index*", "u_apb.request_data$*", "spare_*_flop_0"]
-reason = "held from the rise of the request until its acknowledge is seen, and read by the core only behind u_csr.u_request_sync; the change keeps request_data[1] in a spare flop (spare_56_flop_0 in revision a, spare_68_flop_0 in revision b), and the other spare flops have their clocks tied"
+from = ["u_apb.request_write$*", "u_apb.request_index*", "u_apb.request_data$*"]
+reason = "held from the rise of the request until its acknowledge is seen, and read by the core only behind u_csr.u_request_sync"
 
 [[crossing]]
 scheme = "qualified"
