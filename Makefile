@@ -28,6 +28,7 @@ include tools/pnr.mk
 include flow/flow.mk
 include scripts/handoff.mk
 include eco/eco.mk
+include formal/formal.mk
 
 .PHONY: FORCE synth-bank synth-top equiv-bank equiv-top equiv-bank-placed \
 	early early-bank early-top bench bench-bank bench-top model ci signoff

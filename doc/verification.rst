@@ -736,29 +736,121 @@ found no relation between the registers within its budget of 50 minutes,
 nor in 6 minutes with the array model above in place of the entries. Both
 netlists were proved equal to their own RTL.
 
+Release 1.3 changes no file of the partition (``lsq_bank_filter``,
+``lsq_bank_entries`` and ``lsq_clock_gate`` in ``build/eco/src/rtl`` equal
+those in ``rtl/``), so this proof stands for the changed design and was not
+run again. Its harness was not kept, and it was not rebuilt for release
+1.3, because its assertions read the group enables and counters inside the
+filter and the reproof would add nothing on unchanged RTL.
+
 Counter gate
 ~~~~~~~~~~~~
 
-With the enable stuck at 1, the counter loads ``count + 0`` in every cycle
-and clears at the first edge of a core reset instead of the second. The
-equivalence checker proved, from a reset and with the registers free, that
-the count as the register block reads it (the count while the synchronized
-reset is high, zero otherwise) equals the RTL's for any increments and any
-reset of two cycles or more; the same check on the count itself fails. The
-two counts differ only between the first and second edges of a core reset,
-so a value taken there belongs to a transfer whose request reaches the core
-as its reset starts. ``STATUS.core_in_reset`` rises with ``core_rst_n`` at
-once, and a core reset lasts at least 4 ``apb_clk`` cycles, so that transfer
-sees the reset at one of its edges and ends with ``apb_pslverr`` and zero
-data (Interface, Transfers). This last step is an argument, not part of the
-proof.
+Release 1.3 gives each performance counter the gate enable
+``((|increment) || reset_q) && !freeze``, where ``freeze`` is
+``CTRL.count_freeze``. The freeze acts through the gate alone, and the
+count's D logic is that of the base. Mutant 17 sticks ``|increment`` at 1,
+which leaves the enable at ``!freeze``. The counter then loads ``count + 0``
+in every cycle without the freeze and clears at the first edge of a core
+reset instead of the second.
 
-Release 1.3 ANDs the enable with the inverted ``count_freeze``, and the
-stuck term then leaves the inverted freeze alone, so the counter still
-changes only in cycles without the freeze. With the freeze set at a core
-reset, the counter clears at the second edge with the mutant as without it.
-The proof was made before the freeze existed and has not been repeated with
-it. Mutant 17 survives in the draw of release 1.3 as before.
+The property proof in ``formal/`` reads the changed ``lsq_top_counter`` and
+``lsq_clock_gate`` from ``build/eco/src/rtl`` (``make eco-src``), with the
+clock gate cell as its latch (``formal/icg_model.sv``, open while ``CLK``
+is low on ``ENA | SE``, and ``GCLK`` the AND of ``CLK`` and the latch).
+SymbiYosys models both edges of ``core_clk`` (``multiclock on``), one phase
+per step. The harness ``formal/counter_gate_tb.sv`` drives the counter with
+``scan_en`` low and these inputs:
+
+- the increment, free in every cycle, from a ``core_clk`` register;
+- ``freeze`` from a model of the ``CTRL`` bit, cleared at every edge that
+  samples the reset low and otherwise loaded with a free value by a free
+  write, so any freeze sequence that ``CTRL`` writes can make is driven;
+- the synchronized core reset, low from the start and low for at least
+  ``RESET_CYCLES`` rising edges each time, 40 by default (Interface,
+  Resets).
+
+The reset changes only after rising edges. The counter and the register
+block sample it at rising edges alone, so an assertion within a cycle acts
+as one just after the edge before. The counter's registers start free.
+
+The reference is written from Interface, Counting and Resets. It is zero
+after every edge that samples the reset low, keeps its value at the edge
+that ends a cycle with the freeze set, and otherwise adds the increment,
+wrapping at 32 bits. A second instance, ``lsq_top_counter_open``, is the
+changed counter with mutant 17's enable (``formal/counter_gate_open.patch``).
+Four assertions are proved in every step:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Assertion
+     - Rule
+   * - ``counter_read``
+     - the count as the register block reads it (the count while the
+       reset is high, zero otherwise) equals the reference read in the same
+       way
+   * - ``cleared_in_reset``
+     - the count is zero from the second edge of a core reset on, whether
+       the freeze was set or not
+   * - ``open_gate_read``
+     - the copy read in the same way equals the counter
+   * - ``open_gate_count``
+     - from the second edge of the first reset, the copy's count equals the
+       counter's in every cycle except the one after the first edge of a
+       core reset
+
+The last two assertions mean that where the gate is closed and the freeze
+term is not what closes it, an open gate would load the counter's own value,
+except at the first edge of a core reset, where it would clear the count
+one edge early. The count is read as zero in that cycle. Where the freeze
+closes the gate, the D logic would count the increment, and the fault run
+below shows that the gate must stay closed there.
+
+``formal/counter_gate.sby`` runs the proof with ABC's pdr for each
+increment width of the nine counters (1, 2, 3, 5 and 6 bits), and again at
+6 bits with resets of two cycles or more (task ``short_reset``), each with a
+limit of 600 s. A cover task (yosys-smtbmc with z3, 100 steps) reaches an
+event lost under the freeze with a nonzero count, and a core reset that
+starts while the freeze is set and the count is nonzero, both at step 81.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Target
+     - Input
+     - Result
+   * - ``proof-counter-gate``
+     - the changed RTL, seven tasks, two at a time
+     - PASS in 78 to 81 s; pdr took 23 to 28 s for each width and 19 s for
+       ``short_reset``
+   * - ``fault-counter-gate``
+     - ``tests/cases/counter_gate_no_freeze.patch``, the base's enable
+       ``(|increment) || reset_q`` in the changed counter
+     - FAIL as expected, ``counter_read`` at step 83 or 85, within three
+       edges of the reset's release, 3 to 4 s
+
+Both targets are in ``formal/formal.mk`` and are run from the project's
+root. They build under ``build/formal/counter_gate``. A failed property, an
+unknown result and a timeout all fail the proof, and the fault target
+passes only when ``counter_read`` fails.
+
+The proof ends at the counter's output, with ``scan_en`` low. That the
+register block feeds each counter the events of its count cycle, and reads
+it in the window of Interface, Transfers, rests on the testbench.
+
+The proof holds mutant 17 equivalent at the count as read, and at the count
+itself outside the cycle after a reset's first edge. A value taken in that
+cycle belongs to a transfer whose request reaches the core as its reset
+starts. ``STATUS.core_in_reset`` rises with ``core_rst_n`` at once, and a
+core reset lasts at least 4 ``apb_clk`` cycles, so that transfer sees the
+reset at one of its edges and ends with ``apb_pslverr`` and zero data
+(Interface, Transfers). This last step is an argument, not part of the
+proof. Mutant 17 survives in the draw of release 1.3 as before. The proof
+of the base's counter was made with the equivalence checker and its harness
+was not kept.
 
 Row clock
 ~~~~~~~~~
@@ -782,6 +874,8 @@ rising-edge registers, found the mutated netlist different in the freed
 indices during a reset, which the reset of the held decrement hides. With
 those indices masked in a reset it found no relation between the registers,
 and a SymbiYosys miter of the same harness did not finish in 40 minutes.
+
+Release 1.3 leaves the entries unchanged, and this stays an argument.
 
 Masked partition outputs
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -808,6 +902,54 @@ general mutants on the same draw. Sign-off's design check fails a bench that
 reaches inside the design, whether by a bind or by a path through ``dut``,
 at both levels, so the monitor was taken out again. The partition's own
 testbench now checks the same rules at its pins (see `Partition testbench`_).
+
+Release 1.3 changes neither the partition nor the top's verdict merge (the
+change touches only the APB wiring of ``lsq_top``), and the partition's
+testbench ran in its sign-off runs of release 1.3.
+
+Proofs on the changed RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each proof, argument or check that stands behind an equivalent mutant here
+or behind a timing exception (Specification, Timing exceptions) fares as
+follows on the RTL of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 52
+
+   * - Item
+     - Rerun
+     - Result or reason
+   * - `Counter gate`_, top 17
+     - yes, as a new proof
+     - ``make proof-counter-gate`` PASS in 78 to 81 s, and ``make
+       fault-counter-gate`` sees the base's enable fail ``counter_read``.
+       The last step to the transfer in reset stays an argument
+   * - `Filter gates`_, top 97 and 105, partition 97
+     - no
+     - the partition's RTL is unchanged and the harness was not kept
+   * - `Row clock`_, top 10
+     - no
+     - an argument, not a proof, on unchanged RTL
+   * - `Masked partition outputs`_, partition 92
+     - in sign-off
+     - the partition's testbench passed in the partition's runs of release
+       1.3
+   * - handshake runs behind the crossing exceptions
+     - yes
+     - ``signoff run signoff/lsq_top.toml -D rev=a -j 4 --only design,bench
+       --out build/formal/bench-top``: all twelve runs BENCH PASS,
+       ``+test=handshake_core`` and ``+test=handshake_apb`` among them, RTL
+       simulation 11.6 s, bench check 92 s
+   * - sign-off's crossing check behind the reset and crossing exceptions
+     - no
+     - a check of the synthesized netlist, which passed in the sign-off
+       runs of the changed tops (record 015); nothing here changes that
+       netlist
+   * - case analyses and the merged mode's exceptions
+     - not applicable
+     - mode settings, with no proof or check behind them
 
 Partition testbench
 -------------------
