@@ -162,7 +162,8 @@ floorplan-check-top: $(TOP_DIR)/3_scan_swap.def $(TOP_PLACED_DEF)
 		--config flow/lsq_top.cfg.tcl --lef $(BANK_ABSTRACT)/lsq_bank.lef
 
 # small pictures of each level, from the final layout
-images: $(BANK_DIR)/lsq_bank.png $(TOP_DIR)/lsq_top.png $(BANK_DIR)/lsq_bank_spares.png $(TOP_DIR)/lsq_top_spares.png
+images: $(BANK_DIR)/lsq_bank.png $(TOP_DIR)/lsq_top.png $(BANK_DIR)/lsq_bank_spares.png $(TOP_DIR)/lsq_top_spares.png \
+	$(TOP_DIR)/lsq_top_units.png
 
 # $(call draw,level,def)
 define draw
@@ -182,3 +183,8 @@ $(BANK_DIR)/lsq_bank_spares.png: $(BANK_DIR)/final/lsq_bank.def scripts/spare_ma
 
 $(TOP_DIR)/lsq_top_spares.png: $(TOP_DIR)/final/lsq_top.def scripts/spare_map.py $(BANK_ABSTRACT)/lsq_bank.lef
 	python3 scripts/spare_map.py $< $@ --lef $(BANK_ABSTRACT)/lsq_bank.lef
+
+# the changed layout with the APB unit and the resolver's output registers in green
+$(TOP_DIR)/lsq_top_units.png: $(TOP_DIR)/metal/lsq_top.def scripts/spare_map.py $(BANK_ABSTRACT)/lsq_bank.lef
+	python3 scripts/spare_map.py $< $@ --lef $(BANK_ABSTRACT)/lsq_bank.lef --mark u_apb. --mark u_csr. \
+		--mark u_apb_reset_sync. --mark u_core_reset_apb_sync. --mark u_resolver.viol

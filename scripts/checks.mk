@@ -9,8 +9,12 @@ CASES := tests/cases
 OWN_CHECK_REVISIONS ?= a b
 REVISION_CHECKS := floorplan-check-bank check-scan-bank check-scan-top check-slvt check-ir check-flat-timing check-spares
 BLOCK_CHECKS := check-reset check-outline check-faults
-REVISION_CHECKS += $(HANDOFF_REVISION_CHECKS)
-BLOCK_CHECKS += check-kept-edges
+REVISION_CHECKS += $(HANDOFF_REVISION_CHECKS) check-exceptions check-exception-counts
+# these faults need the changed layouts of a full build, which CI has not
+EXCEPTION_FAULT_CHECKS := fault-exceptions fault-exception-counts
+BLOCK_CHECKS += check-kept-edges $(EXCEPTION_FAULT_CHECKS)
+# revision b's own floorplan and the flow's timing of it, and the counter gate proof
+BLOCK_CHECKS += check-apb-place check-flow-paths fault-flow-paths formal-checks
 # the checks that need no layout beyond the partition's placement
 CI_CHECKS := check-scan-bank check-reset check-faults
 
@@ -85,6 +89,67 @@ check-ir:
 check-flat-timing:
 	python3 scripts/flat_timing.py --revision $(REV) --out $(CHECK_DIR)/flat-timing
 
+# crossing entries and exceptions by the instances they take in the changed layout
+check-exceptions:
+	python3 scripts/check_exceptions.py --revision $(REV)
+
+# The timing exceptions table, derived again from the changed layout in timer
+# sessions of its own. Rerun with REV=b once revision b's layout changes.
+EXCEPTION_DIR := build/exceptions
+check-exception-counts:
+	python3 scripts/exception_counts.py --revision $(REV) --out $(EXCEPTION_DIR)/$(REV)
+
+.PHONY: check-exceptions check-exception-counts $(EXCEPTION_FAULT_CHECKS)
+
+# $(call exception_fault,name,command,expected line)
+define exception_fault
+@mkdir -p $(EXCEPTION_DIR)/faults
+status=0; $(2) > $(EXCEPTION_DIR)/faults/$(1).log 2>&1 || status=$$?; echo $$status > $(EXCEPTION_DIR)/faults/$(1).log.status
+$(call must_fail,$(EXCEPTION_DIR)/faults/$(1).log,$(3))
+endef
+
+fault-exceptions:
+	$(call exception_fault,exceptions,python3 scripts/check_exceptions.py --config $(CASES)/exceptions_spare_pattern.toml \
+		--revision a,from: spare_*_flop_0 takes 165 unused spare cells)
+
+fault-exception-counts:
+	$(call exception_fault,exception-counts,python3 scripts/exception_counts.py --revision a \
+		--sdc $(CASES)/exception_counts_extra.sdc --out $(EXCEPTION_DIR)/faults/exception-counts,\
+		FAIL exception endpoints of revision a: lsq_top func set_max_delay -from apb_rst_n: 4 endpoints$(comma) the table gives 3)
+
+# revision b's APB unit in the west column, in its base layout
+APB_PLACE_REV := b
+check-apb-place:
+	python3 scripts/check_apb_place.py build/lsq_top/$(APB_PLACE_REV)/final/lsq_top.def --revision $(APB_PLACE_REV)
+
+# The flow's timing of the worst paths from the partitions' pins, by
+# sign-off's extraction of the changed layout, against sign-off's own. Only
+# revision b times inputs that share a net as sign-off does.
+PATHS_REV := b
+PATHS_DIR := build/checks/flow-paths
+PATHS_SIGNOFF := build/signoff/lsq_top-$(PATHS_REV)
+# $(call flow_paths,tag,extra environment)
+define flow_paths
+@mkdir -p $(PATHS_DIR)
+$(2) LEVEL=lsq_top REV=$(PATHS_REV) RESULTS=$(PATHS_DIR) SDC=constraints/lsq_top.sdc ABSTRACT_DIR=$(BANK_ABSTRACT) \
+	PATHS_DB=build/lsq_top/$(PATHS_REV)/metal/lsq_top.odb PATHS_PARASITICS=$(PATHS_SIGNOFF)/parasitics \
+	PATHS_OUT=$(PATHS_DIR)/$(1).tsv $(call pnr,scripts/flow_paths.tcl,$(PATHS_DIR)/$(1).log) > /dev/null
+endef
+
+check-flow-paths:
+	$(call flow_paths,flow,)
+	python3 scripts/compare_paths.py $(PATHS_SIGNOFF) $(PATHS_DIR)/flow.tsv > $(PATHS_DIR)/compare.txt \
+		|| { cat $(PATHS_DIR)/compare.txt; exit 1; }
+	cat $(PATHS_DIR)/compare.txt
+
+# with inputs on one net timed together, as revision a's layout was made
+fault-flow-paths:
+	$(call flow_paths,together,PATHS_INPUTS_TOGETHER=1)
+	$(call fault_command,flow-paths,python3 scripts/compare_paths.py $(PATHS_SIGNOFF) $(PATHS_DIR)/together.tsv,\
+		FAIL the flow differs from sign-off by)
+
+.PHONY: check-apb-place check-flow-paths fault-flow-paths fault-apb-place
+
 # spare groups within reach of every standard cell, in the final layout of each level
 check-spares:
 	python3 scripts/check_spares.py $(BANK_DIR)/final/lsq_bank.def --config flow/lsq_bank.cfg.tcl
@@ -92,7 +157,7 @@ check-spares:
 		--lef $(BANK_ABSTRACT)/lsq_bank.lef
 
 # each check on a bad input, where it must fail with the expected message
-FAULT_CHECKS := fault-scan fault-reset fault-slvt fault-outline-channel fault-outline-width fault-ir-sum \
+FAULT_CHECKS := fault-apb-place fault-scan fault-reset fault-slvt fault-outline-channel fault-outline-width fault-ir-sum \
 	fault-ir-missing fault-flat-timing fault-count-cells fault-spares fault-base-check $(HANDOFF_FAULT_CHECKS)
 FAULT_DIR := build/checks/faults
 
@@ -169,6 +234,10 @@ fault-count-cells:
 fault-base-check:
 	$(call fault_command,base-check,python3 scripts/base_hashes.py check $(CASES)/base_wrong.sha256 --listed-only,\
 		FAIL base-check: 1 of 1 files differ from the base)
+
+fault-apb-place:
+	$(call fault_command,apb-place,python3 scripts/check_apb_place.py $(CASES)/apb_place_channel.def --revision b,\
+		FAIL 1 of 3 registers of the APB unit lie outside the west column)
 
 fault-spares:
 	$(call fault_command,spares,python3 scripts/check_spares.py $(CASES)/spares_incomplete.def \

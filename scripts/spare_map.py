@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Draw a level's placement from its DEF with the spare cells in their own colour."""
+"""Draw a level's placement from its DEF with the spare cells, and any cells named by --mark, in colours of their own."""
 import argparse
 import glob
 import os
@@ -14,6 +14,7 @@ parser.add_argument("def_file")
 parser.add_argument("png")
 parser.add_argument("--lef", action="append", default=[], help="further LEF files with macro sizes")
 parser.add_argument("--width", type=int, default=900)
+parser.add_argument("--mark", action="append", default=[], help="name prefix of cells drawn in green")
 args = parser.parse_args()
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
@@ -44,10 +45,11 @@ outline = layout.layer(1, 0)
 macros = layout.layer(2, 0)
 cells = layout.layer(3, 0)
 spares = layout.layer(4, 0)
+marked = layout.layer(5, 0)
 top.shapes(outline).insert(db.Box(die[0], die[1], die[2], die[3]))
 
 flips = ("E", "W", "FE", "FW")
-counts = {"cells": 0, "spares": 0, "macros": 0}
+counts = {"cells": 0, "spares": 0, "macros": 0, "marked": 0}
 for entry in components.split(";"):
     found = re.search(r"-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
     if not found:
@@ -68,6 +70,9 @@ for entry in components.split(";"):
         # a spare is drawn larger than itself, so that a group reads at the picture's scale
         top.shapes(spares).insert(box.enlarged(units // 2, units // 2))
         counts["spares"] += 1
+    elif name.replace("\\", "").startswith(tuple(args.mark)) and args.mark:
+        top.shapes(marked).insert(box.enlarged(units // 2, units // 2))
+        counts["marked"] += 1
     else:
         top.shapes(cells).insert(box)
         counts["cells"] += 1
@@ -77,7 +82,8 @@ index = view.create_layout(True)
 view.cellview(index).layout().assign(layout)
 view.select_cell(view.cellview(index).layout().cell("map").cell_index(), index)
 for layer, fill, frame in ((outline, 0xffffff, 0x000000), (cells, 0xb0b0b0, 0xb0b0b0),
-                           (macros, 0x4060c0, 0x203080), (spares, 0xe02020, 0xa00000)):
+                           (macros, 0x4060c0, 0x203080), (spares, 0xe02020, 0xa00000),
+                           (marked, 0x20a040, 0x107020)):
     properties = lay.LayerPropertiesNode()
     properties.source_layer_index = layer
     properties.source_cellview = index
@@ -91,4 +97,5 @@ view.max_hier()
 view.zoom_fit()
 height = int(args.width * (die[3] - die[1]) / (die[2] - die[0]))
 view.save_image(args.png, args.width, height)
-print(f"spare_map: {counts['cells']} cells, {counts['spares']} spare cells, {counts['macros']} macros in {args.png}")
+print(f"spare_map: {counts['cells']} cells, {counts['spares']} spare cells, {counts['marked']} marked cells, "
+      f"{counts['macros']} macros in {args.png}")
