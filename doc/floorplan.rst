@@ -138,17 +138,27 @@ coordinates, so every partition, and every pin on the north, east and west
 edges, has the same coordinates in both revisions. The cut is 11.8% of
 revision a's height.
 
-Revision b's plan places the APB unit in the west column. A fence over the
-column below the spine (x up to 51.19 um, y up to the spine) holds the 10
-clock gates of ``u_csr`` and the four flops of the APB side's reset
-synchronizers and keeps every other cell out, so that the top's west-column
-logic stays near the spine. The unit's 405 registers are placed freely and
-settle in the channel between ``u_bank0`` and ``u_bank1``. Each layout that
-held them in the fence missed setup by 185 to 259 ps at global route, and
-one with no fence by 156 ps (record 011). The CSR counters then lie about
-500 um from the east partitions whose events they count, or the column's
-logic lengthens the broadcast to the far partitions. The fence is removed
-before the clock trees are built, so that no root buffer is moved out of it.
+Revision b places the APB unit in the west column. A fence over the column
+below the spine (x up to 51.19 um, y up to the spine) holds the unit's 435
+cells: the registers and clock gates of ``u_apb`` and ``u_csr``, the flops of
+both reset synchronizers on ``apb_clk`` and the revision byte's tie cells.
+The fence is removed
+before the clock trees are built, so that no root buffer is moved out of
+it. Releases 1.1 to 1.3 held only the clock gates and synchronizers there,
+because trials that held the registers missed setup by 185 to 259 ps at
+global route (record 011). Those trials also kept the fence through the
+clock tree, which pulled the trees' roots out of the column, and with the
+fence lifted first the layout reached -39.9 ps at global route and met
+timing after detailed routing (record 016). ``make check-apb-place`` holds
+the unit's registers to the column.
+
+The resolver's output registers (``u_resolver.viol_tag``, ``viol_valid``)
+are held in the north strip, across the whole width, by an inclusive region,
+so the strip's other logic may stay. Placed freely, one of them settled in
+the spine, where global routing stretched its clock 200 ps past the tree's
+estimate. Revision a keeps its release 1.0 placement, with its APB unit in
+the south strip except 17 registers that sit near the spine (the event sums
+and the core reset's synchronizer on ``apb_clk``).
 
 Partitions
 ~~~~~~~~~~
