@@ -184,6 +184,9 @@ def main():
                     raise CheckError("%s does not exist" % report)
                 inputs = json.load(open(report)).get("inputs", {})
                 audited = [path for path in inputs if path.endswith(".def") and "/%s/" % level in path]
+                # a run with a [frozen] table also names the layout that the change started from
+                if layouts[level] in audited:
+                    audited = [layouts[level]]
                 if len(audited) != 1:
                     raise CheckError("%s names %d layouts of %s" % (report, len(audited), level))
                 if inputs.get(sdcs[level]) != sha256(sdcs[level]):
