@@ -213,10 +213,12 @@ review of ``CTRL.count_freeze`` in release 1.3.
        ps at SS.
      - lesser
      - The fence is removed before the trees are built, the scan swap keeps
-       a flop's group, and the fence names its members. The unit's
-       registers stay in the channel between banks 0 and 1, because every
-       layout that held them in the column missed setup at global route.
-     - sign-off of revision b, ``scripts/clock_latency.py`` (record 011)
+       a flop's group, and the fence names its members. Since release 1.4
+       the members are the unit's registers, clock gates, synchronizers and
+       tie cells, and revision b's base was laid out again with them in
+       the column.
+     - sign-off of revision b, ``scripts/clock_latency.py`` (record 011),
+       ``make check-apb-place`` (record 016)
    * - T4
      - The layout flow's merged mode kept the mission mode's false hold
        paths from both reset pins, so hold repair never saw the removal

@@ -94,8 +94,7 @@ forwarded data output registers                                       east colum
 ROB input registers, retire and flush broadcast, ``viol`` register    north strip
 violation resolver, two levels of age compare                         centre of the spine
 APB slave, registers, clock-domain crossing, performance counters     south strip in revision a,
-                                                                      channel between banks 0
-                                                                      and 1 in revision b
+                                                                      west column in revision b
 ===================================================================== ==========================
 
 The response merge is an OR of the eight banks' outputs, which is correct
@@ -436,14 +435,15 @@ the hold check removed. Neither level uses a multicycle path,
 between two registers of one clock.
 
 The top has 14 exceptions with 7,055 excepted endpoints in each revision of
-the changed layout of release 1.3, and the partition has one exception with no
+the changed layout of release 1.4, and the partition has one exception with no
 excepted endpoint. A case analysis counts as an exception but excepts no
 endpoint. The table gives the endpoints of each path exception per mode,
 counted as sign-off's audit counts them (``covers`` rows of
 ``timing/MODE/SS/audit.tsv``), and the endpoints of each case analysis as the
 pins that its constant removes. The layout flow's merged mode adds the last
 two rows, which no sign-off mode reads. The counts are the same in both
-revisions. Revision b's counts are those of its release 1.3 layout.
+revisions, and revision b's new base of release 1.4 gives the same counts as
+its release 1.3 layout did.
 
 .. list-table::
    :header-rows: 1
@@ -596,8 +596,10 @@ sign-off's audit counts them. It fails on any count that differs from the
 file, and on a row that is missing or was not derived. It also compares its
 counts with the ``covers`` rows of sign-off's audit in
 ``build/signoff/LEVEL-REV``, counted on the layout that the audit was made
-of. The top's audits of the release 1.3 build were made of the base layouts,
-and there the script's counts equal every ``covers`` row in both revisions.
+of. Sign-off's runs of the changed design name the changed layout and, for
+``[frozen]``, the base, and the script takes the changed one. On the base
+layouts of release 1.3 and on revision b's changed layout of release 1.4 the
+script's counts equal every ``covers`` row.
 The change adds one endpoint from ``apb_clk`` to
 ``core_clk`` in each mode, the data pin of the ``count_freeze`` register
 (``spare_3_flop_0`` in revision a). The base layouts give the same 684 and
@@ -731,10 +733,8 @@ Revision b
 ----------
 
 Revision b takes the same RTL, the same limits and the same partition layout.
-The bottom tenth of the height is removed with the south strip. The plan
-moved the APB unit into the west column, but its registers are placed in the
-channel between banks 0 and 1, because holding them in the column missed
-setup at global routing (Floorplan, Outline). North, east and west pins keep their
+The bottom tenth of the height is removed with the south strip, and the APB
+unit moves into the west column below the spine (Floorplan, Outline). North, east and west pins keep their
 coordinates in both revisions, and south pins move up in their order. The
 outline of both revisions is derived in Floorplan.
 

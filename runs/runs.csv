@@ -83,3 +83,17 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 015-count-freeze-in-metal,make signoff clean build: lsq_bank-b (PASS),signoff,20.1,0,12.1,0,0,7341.7,40841,835c8e4
 015-count-freeze-in-metal,make signoff clean build: lsq_top-a (PASS),signoff,47.9,0,4.4,0,0,2786.2,21902,835c8e4
 015-count-freeze-in-metal,make signoff clean build: lsq_top-b (PASS),signoff,74.1,0,6.2,0,0,2711.7,21572,835c8e4
+016-revision-b-base-to-plan,lsq_top-b fence holds the APB unit's 435 cells,route_global,-56.1,-467.3,7.8,,,,,37436d1 and work tree
+016-revision-b-base-to-plan,lsq_top-b and the resolver's outputs in the north strip,route_global,-39.9,-269.7,,,,,,37436d1 and work tree
+016-revision-b-base-to-plan,lsq_top-b and the resolver's outputs in the north strip,route_detail,10.1,0,-3.0,,0,,,37436d1 and work tree
+016-revision-b-base-to-plan,lsq_top-b and the resolver's outputs in the north strip,eco_3,21.6,0,5.9,,0,,,37436d1 and work tree
+016-revision-b-base-to-plan,lsq_top_base-b (signoff --only parasitics slack clocks electrical),signoff,16.3,,6.0,,,,,37436d1 and work tree
+016-revision-b-base-to-plan,lsq_top-b and the ECO's setup margin 25 ps,eco_3,37.2,0,5.9,,0,,,380ddc5
+016-revision-b-base-to-plan,lsq_top_base-b (signoff --only parasitics slack clocks electrical),signoff,39.4,,6.0,,,,,380ddc5
+016-revision-b-base-to-plan,lsq_top-b changed (whole signoff run; every check passed but record),signoff,39.4,0,6.0,0,0,2754.6,21753,7f7f2ec
+016-revision-b-base-to-plan,make signoff clean build: lsq_bank-a (PASS),signoff,20.1,0,12.1,0,0,7341.7,40841,074667b
+016-revision-b-base-to-plan,make signoff clean build: lsq_bank-b (PASS),signoff,20.1,0,12.1,0,0,7341.7,40841,074667b
+016-revision-b-base-to-plan,make signoff clean build: lsq_top-a (PASS),signoff,47.9,0,4.4,0,0,2786.2,21902,074667b
+016-revision-b-base-to-plan,make signoff clean build: lsq_top-b (PASS),signoff,39.4,0,6.0,0,0,2754.6,21753,074667b
+016-revision-b-base-to-plan,clean build: lsq_bank_base-b (PASS),signoff,20.1,0,12.1,0,0,7341.7,40841,074667b
+016-revision-b-base-to-plan,clean build: lsq_top_base-b (every check in two runs),signoff,39.4,0,6.0,0,0,2754.6,21753,074667b

@@ -25,6 +25,19 @@ lsq_bank-b,setup_slack_ns,0.02014
 lsq_bank-b,synth_cells,34306
 lsq_bank-b,timed_endpoints,54733
 lsq_bank-b,wire_length_um,342637
+lsq_bank_base-b,bench_cycles,2052
+lsq_bank_base-b,cell_area_um2,7341.74
+lsq_bank_base-b,core_area_um2,14464.8
+lsq_bank_base-b,die_area_um2,14702.2
+lsq_bank_base-b,excepted_endpoints,0
+lsq_bank_base-b,exceptions,1
+lsq_bank_base-b,hold_slack_ns,0.012106
+lsq_bank_base-b,period_ns,1.111
+lsq_bank_base-b,power_mw,26.5989
+lsq_bank_base-b,setup_slack_ns,0.02014
+lsq_bank_base-b,synth_cells,34306
+lsq_bank_base-b,timed_endpoints,54733
+lsq_bank_base-b,wire_length_um,342637
 lsq_top-a,bench_forward_latency,8
 lsq_top-a,bench_loads_per_cycle,3
 lsq_top-a,bench_stores_per_cycle,2
@@ -48,16 +61,34 @@ lsq_top-b,bench_loads_per_cycle,3
 lsq_top-b,bench_stores_per_cycle,2
 lsq_top-b,bench_verdict_latency,7
 lsq_top-b,bench_violation_latency,8
-lsq_top-b,cell_area_um2,2711.71
+lsq_top-b,cell_area_um2,2754.63
 lsq_top-b,core_area_um2,163621
 lsq_top-b,die_area_um2,167514
 lsq_top-b,excepted_endpoints,7055
 lsq_top-b,exceptions,14
-lsq_top-b,hold_slack_ns,0.006155
+lsq_top-b,hold_slack_ns,0.00603
 lsq_top-b,max_delays_ns,11.111
 lsq_top-b,period_ns,1.111
-lsq_top-b,power_mw,227.188
-lsq_top-b,setup_slack_ns,0.074109
+lsq_top-b,power_mw,227.503
+lsq_top-b,setup_slack_ns,0.039391
 lsq_top-b,synth_cells,7465
 lsq_top-b,timed_endpoints,20475
-lsq_top-b,wire_length_um,890693
+lsq_top-b,wire_length_um,896933
+lsq_top_base-b,bench_forward_latency,8
+lsq_top_base-b,bench_loads_per_cycle,3
+lsq_top_base-b,bench_stores_per_cycle,2
+lsq_top_base-b,bench_verdict_latency,7
+lsq_top_base-b,bench_violation_latency,8
+lsq_top_base-b,cell_area_um2,2754.63
+lsq_top_base-b,core_area_um2,163621
+lsq_top_base-b,die_area_um2,167514
+lsq_top_base-b,excepted_endpoints,7051
+lsq_top_base-b,exceptions,14
+lsq_top_base-b,hold_slack_ns,0.00603
+lsq_top_base-b,max_delays_ns,11.111
+lsq_top_base-b,period_ns,1.111
+lsq_top_base-b,power_mw,227.496
+lsq_top_base-b,setup_slack_ns,0.039406
+lsq_top_base-b,synth_cells,7457
+lsq_top_base-b,timed_endpoints,20471
+lsq_top_base-b,wire_length_um,895239

@@ -15,7 +15,10 @@ RTL with the bottom tenth of the outline given to the next stepping's data TLB.
 
 The base's spare cell groups (red) over the top's channels and strips, and
 over the partition: [runs/lsq_top_spares.png](runs/lsq_top_spares.png),
-[runs/lsq_bank_spares.png](runs/lsq_bank_spares.png).
+[runs/lsq_bank_spares.png](runs/lsq_bank_spares.png). Revision b, routed:
+[runs/lsq_top_b.png](runs/lsq_top_b.png), and with its APB unit and the
+resolver's output registers (green) and spare groups (red) marked:
+[runs/lsq_top_b_units.png](runs/lsq_top_b_units.png).
 
 The specification is in [doc/](doc/): the design and its derived sizes
 (`doc/specification.rst`), everything seen at the ports and registers
@@ -26,12 +29,13 @@ the testbench (`doc/verification.rst`). Run records are in [runs/](runs/).
 
 ## Targets and results
 
-Release 1.3 is signed off. Figures come from one `make signoff` on an empty
-`build/` at commit 835c8e4, with the locked limits beside the checkout
-(record 015). It rebuilt the base layouts of record 014 byte for byte
-(`make base-check`), made the change of function in metal on them, and ran
-the whole runs `signoff run signoff/lsq_bank.toml -D rev=a` (and `-D
-rev=b`, on the same partition layout) and `signoff run
+Release 1.4 is signed off. Figures come from one `make signoff` on an empty
+`build/` at commit 074667b, with the locked limits beside the checkout
+(record 016). It rebuilt the partition and revision a byte for byte as
+release 1.3's base and revision b's new base as `eco/base.sha256` records
+it (`make base-check`), made the change of function in metal on both tops,
+and ran the whole runs `signoff run signoff/lsq_bank.toml -D rev=a` (and
+`-D rev=b`, on the same partition layout) and `signoff run
 signoff/lsq_top.toml -D rev=a` and `-D rev=b` of the changed design. All
 four gave SIGNOFF PASS, with the lock applicable and, at the tops, the
 `[frozen]` check of the change against the base. Checks marked "own" are
@@ -39,85 +43,83 @@ the project's scripts of `make own-checks` on that build.
 
 | Target | Specification | Partition | Top, revision a | Top, revision b |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, setup | 1.111 ns, slack at least 0 | +20.1 ps | +47.9 ps | +74.1 ps |
-| Hold at FF, both modes (SS and TT also judged) | slack at least 0 | +12.1 ps | +4.4 ps | +6.2 ps |
-| Port register skew, func mode | within 5% of the period (55.6 ps) | 8.3 ps | 42.9 ps | 24.0 ps |
-| Clock skew at SS, the top's own registers | none set | 22.9 ps | 97.3 ps | 38.8 ps |
-| Static IR drop, VDD (VSS) | 3% in all: partition 2.0%, top 1.0% | 0.46% (0.45%) | 0.61% (0.59%), 1.07% (1.03%) with the partition (own) | 0.73% (0.71%), 1.19% (1.16%) with the partition (own) |
+| Core clock, SS 0.63 V 100 C, 5% OCV, setup | 1.111 ns, slack at least 0 | +20.1 ps | +47.9 ps | +39.4 ps |
+| Hold at FF, both modes (SS and TT also judged) | slack at least 0 | +12.1 ps | +4.4 ps | +6.0 ps |
+| Port register skew, func mode | within 5% of the period (55.6 ps) | 8.3 ps | 42.9 ps | 30.1 ps |
+| Clock skew at SS, the top's own registers | none set | 22.9 ps | 97.3 ps | 92.3 ps |
+| Static IR drop, VDD (VSS) | 3% in all: partition 2.0%, top 1.0% | 0.46% (0.45%) | 0.61% (0.59%), 1.07% (1.03%) with the partition (own) | 0.61% (0.58%), 1.07% (1.02%) with the partition (own) |
 | Loads and stores per cycle, distinct banks | 3.0 and 2.0 | | 3.000 and 2.000 | 3.000 and 2.000 |
 | Load verdict, forwarded data, violation latency | at most 7, 8 and 8 cycles | | 7, 8, 8 | 7, 8, 8 |
-| SLVT share (own) | at most 35% of cells | 1.0% | 27.9%, block 2.7% | 26.4%, block 2.6% |
+| SLVT share (own) | at most 35% of cells | 1.0% | 27.9%, block 2.7% | 26.3%, block 2.6% |
 | Partition utilization at the start (own) | 52% | 51.86% | | |
 | Outline (own and goal) | rectangle 2.2:1, b without the bottom tenth | 130.896 x 112.320 um, 14,702.2 um2 | 646.272 x 293.760 um, 2.200:1, 189,848.9 um2 | 646.272 x 259.200 um, 167,513.7 um2 |
 | Channels between partitions (own) | at most 12 um | | 11.664 um, spine 11.880 um | the same |
-| Flat timing of both levels (own), SS setup, FF hold | slack at least 0 | | +47.9 ps, +4.4 ps | +60.1 ps, +6.2 ps |
+| Flat timing of both levels (own), SS setup, FF hold | slack at least 0 | | +47.9 ps, +4.4 ps | +39.4 ps, +6.0 ps |
 | Routing layers | partition M1-M5, top M1-M7 | no router or DRC violation | no router or DRC violation | no router or DRC violation |
-| Placed cells | about 192,000 planned for the block (partition 22,000, top 16,000) | 40,841 (34,306 from synthesis), 375 of them spares | 21,902 of the top, 348,630 in the block | 21,572 of the top, 348,300 in the block |
+| Placed cells | about 192,000 planned for the block (partition 22,000, top 16,000) | 40,841 (34,306 from synthesis), 375 of them spares | 21,902 of the top, 348,630 in the block | 21,753 of the top, 348,481 in the block |
 | Mutants, all modules and control | 85% and 70% | 100% and 95% | 93% and 90% | 93% and 90% |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% |
-| Power, typical corner, workload | none set | 26.6 mW (the partition's workload) | 227.4 mW, counting each partition at 26.6 mW | 227.2 mW, the same way |
+| Power, typical corner, workload | none set | 26.6 mW (the partition's workload) | 227.4 mW, counting each partition at 26.6 mW | 227.5 mW, the same way |
 
-Release 1.3 had targets of its own (records 014 and 015, release 1.2's
-figures in the third column):
+Release 1.4 had targets of its own (record 016, release 1.3's figures in
+the third column):
 
-| Target of release 1.3 | Bound | Release 1.2 | Release 1.3 |
+| Target of release 1.4 | Bound | Release 1.3 | Release 1.4 |
 |---|---|---|---|
-| Setup at SS, hold at FF, every level, base and changed | at least +20 ps and +2 ps | | partition +20.1 and +12.1 ps; base tops +48.0/+4.4 (a), +74.0/+7.1 ps (b); changed tops above |
-| Top setup with the change, against the base | at least the base's | +55.5 (a), +10.3 ps (b) | a +47.9 ps against +48.0 (0.07 ps under, see Open), b +74.1 against +74.0 ps |
-| Reach of the spare groups (own) | every standard cell within 25 um of a complete group | no spares | 22.4 um (partition), 22.8 (a), 22.4 um (b) |
-| Placed cells of the partition, its power | at most 42,000 and 30.6 mW | 40,819 and 26.7 mW | 40,841 and 26.6 mW |
-| Placed cells of revision a's block | at most 356,000 | 345,404 | 348,630 |
-| SLVT share, every level | under 35% | 33.9% (a) | 27.9% (a), 26.4% (b) |
-| The change in metal | no cell added, removed, moved or resized | | 0, 0, 0, 0 (sign-off's `frozen`); 66 (a) and 80 (b) nets routed again |
-| Kept edges and pin order | comparison empty, order unchanged | | both |
+| Every check of sign-off, every level, base and changed | SIGNOFF PASS, `[frozen]` and `equiv` at both tops | all | changed: SIGNOFF PASS at all four levels; base: the partition SIGNOFF PASS, revision b's top every check in two runs (see Status) |
+| Revision b, changed: setup at SS, hold at FF | at least +20 ps and +2 ps | +74.1 and +6.2 ps | +39.4 and +6.0 ps |
+| Revision b, changed: func port register skew | within 55.6 ps | 24.0 ps | 30.1 ps |
+| Revision b: the APB unit's registers (own) | inside the west column | 415 of 419 in the channel between banks 0 and 1 | base: 419 of 419 in the column; changed: 420 of 421, `count_freeze` 3.2 um outside (see Open) |
+| Revision b: SLVT share, block placed cells, spare reach (own) | under 35%, at most 356,000, 25 um | 26.4%, 348,300, 22.4 um | 26.3%, 348,481, 22.3 um |
+| Revision a and the partition | base and changed layouts as release 1.3's | | byte for byte (`make base-check`; the changed layouts' hashes in record 016) |
+| The flow against sign-off on the 20 worst paths from the partitions' pins of revision b (own) | within 3 ps, SS setup and FF hold | up to 25 ps pessimistic | within 0.5 ps |
+| No exception names an unused spare (own) | none | `spare_*_flop_0` took 165 in a, 124 in b | none, in either revision |
+| The counter gate proof covers the freeze term (own) | proved, and fails without the term | made before the change | proved in about 80 s; fails at `counter_read` without the term |
 
 ## Status
 
-Release 1.3 is the commit that records the figures of the clean build of
-commit 835c8e4 in `runs/signoff.csv`. That build's `make signoff` rebuilt
-every level from the committed files, checked the base against
-`eco/base.sha256`, made the change in metal, gave SIGNOFF PASS for
+Release 1.4 is the commit that records the figures of the clean build of
+commit 074667b in `runs/signoff.csv`. That build's `make signoff` rebuilt
+every level from the committed files, found all six base files equal to
+`eco/base.sha256`, made the change in metal, and gave SIGNOFF PASS for
 `lsq_bank-a`, `lsq_bank-b`, `lsq_top-a` and `lsq_top-b` of the changed
-design, and `make own-checks` passed (record 015). At commit 82e5f3f,
-which records those figures, `signoff run signoff/NAME.toml -D rev=REV
---release` ran on that build for every level and each gave SIGNOFF PASS
-(10:10 to 11:23), and `make handoff` built the views of both revisions from
-it, from the changed layouts. The commits after 82e5f3f change documents
-and run records only. `bash .ci/run` passed on clean clones of commits
-90e5dcc and 36cf43d. `signoff/pending` is empty.
+design (record 016). `make own-checks` passed every check on that build
+but `check-exception-counts`, whose script stopped on a sign-off run that
+names both the changed layout and its `[frozen]` start; the script was
+mended at commit 26a5420 and then passed in both revisions on the same
+build. Revision b's new base was signed off on the same build
+by `signoff/lsq_bank_base.toml -D rev=b` (SIGNOFF PASS) and
+`signoff/lsq_top_base.toml -D rev=b`, whose whole run passed every check
+but power, ir and levels, which stopped for want of the base partition's
+report; once that existed, a run of those three passed them. `signoff/pending` is empty.
 
-The base of release 1.3 is commit 1952947, signed off at every level
-(record 014). A first clean build of the change, at commit 8bd38d7, stopped
-at the partition's runs, because sign-off refuses a `[frozen]` start that
-is the final layout itself, and the partition takes no change. The
-partition's configuration has no `[frozen]` table, and `make base-check`
-holds its DEF and GDS to the base's byte for byte instead.
+Revision a is this stepping, and its base and changed layouts are release
+1.3's byte for byte, as is the partition. Revision b is the next stepping:
+its base was laid out again from the same frozen RTL, with the APB unit in
+the west column, and the change of record 015 was made on it by the same
+edit list.
 
-Changes since release 1.2 (commit 9a23acf, record 013):
+Changes since release 1.3 (commit 82e5f3f, record 015), all in record 016:
 
-- Spare cell groups in both levels (record 014): 25 groups in the
-  partition, 167 in revision a's top and 126 in revision b's, each of two
-  NAND2, two NOR2 and two inverters, AND2, OR2, XOR2, AO22 (the kit has no
-  multiplexer cell), AOI22, a buffer and an SDFH flop, all RVT, with their
-  inputs and the flop's clock tied, kept through every repair and ECO
-  round. `make check-spares` measures their reach.
-- `ID` bits 7:0 come from a revision byte of paired tie cells
-  (`rtl/lsq_revision.sv`), kept through synthesis and layout, so that a
-  change of metal sets the byte.
-- The layout flow's ECO reads its extraction before its constraints and
-  times output budgets as sign-off does. It reads the 20 worst port paths
-  of each top within 0.5 ps of sign-off, and its setup margin at the top is
-  5 ps (30 ps).
-- The change of function, `CTRL.count_freeze` and `ID` 0x4C53_0101, is in
-  the specification, the interface and the integration notes (review C1).
-  The RTL and the testbench change as a patch (`eco/count_freeze.patch`)
-  applied to a copy, so that the base's RTL and testbench stay and make
-  rebuilds the base. `flow/metal.tcl` makes the change on the routed base
-  of each top with the edit list `eco/count_freeze.tcl`: 26 spare cells
-  joined to nets, the revision byte's bit 0 moved to its high tie cell, and
-  the touched nets routed again. Sign-off's `[frozen]` table keeps the base
-  layers, pins, pin order and outline of the base top, and `equiv` compares
-  the layout with the resynthesized changed RTL (record 015).
+- The flow's timer times a gate's inputs that share one net one at a time
+  in revision b, as sign-off does. Timed as switching together, AO332
+  gates behind the partitions' pins read up to 18 ps slower, which was the
+  cause of the flow's pessimism there. `make check-flow-paths` holds the
+  20 worst such paths of revision b within 3 ps of sign-off (0.5 ps).
+- Revision b's fence over the west column holds the APB unit's 435 cells,
+  and an inclusive region holds the resolver's output registers in the
+  north strip. The fence had held only the clock gates and synchronizers
+  since release 1.1, on trials that also kept it through the clock tree.
+  Revision b's ECO repairs setup to 25 ps. `make check-apb-place` holds
+  the unit's registers to the column.
+- Each revision's crossing entry names the one spare flop that carries
+  `request_data[1]` (`signoff/lsq_top_metal_a.toml`, `_b.toml`), and `make
+  check-exceptions` fails on a name that takes an unused spare. The timing
+  exception table is derived again with the change (`make
+  check-exception-counts`, `doc/timing_exceptions.csv`): 14 exceptions and
+  7,055 excepted endpoints at the top.
+- `formal/counter_gate.sby` proves the changed counter with its freeze
+  term (`make formal-checks`), and fails with the base's gate enable.
 
 Closed: the specification, interface, integration notes and review table;
 the two Murphi models; the RTL of both levels with `BLOOM_COUNTERS` = 128,
@@ -125,41 +127,41 @@ and the change of release 1.3 as a patch; the testbenches of the top and of
 the partition with their reference models, coverage and mutants at the
 bar, all in CI; constraints by mode with a table of every timing exception;
 synthesis, floorplan, power grid, scan, spare groups, placement, clock
-trees, routing, ECO rounds and GDS of both revisions; the base of record 014
-and the change in metal of record 015; the hand-off views of both revisions
+trees, routing, ECO rounds and GDS of both revisions; revision a's base of
+record 014 and revision b's of record 016, and the change in metal on both; the hand-off views of both revisions
 (`make handoff`, from the changed layouts) and their own checks; the
 project's own checks, each seen to fail on a bad input.
 
 Open and known weaknesses:
 
-- Revision a's setup with the change is +47.89 ps, 0.07 ps under the
-  base's +47.96 ps, on the same path (`ldi0_addr[37]` to
-  `u_issue.load_addr_q[34]`). Every port path moved by that amount, because
-  the new clock sinks moved the mean clock arrival at the port registers by
-  0.07 ps and sign-off then took another register as the budgets' reference.
-  No metal change was made for it (record 015). Revision b's hold fell from
-  +7.1 to +6.2 ps in the same way.
-- The partition's setup margin over the +20 ps target is 0.1 ps (+20.1 ps,
-  +38.4 ps in release 1.2). Its worst path, from `bank_id[1]`, was rebuilt
-  with a further buffer after the spares went in, and which group caused it
-  was not found (record 014).
-- Revision a's func port register skew rose to 42.9 ps (20.1 ps), within
-  its 55.6 ps bound, and its clock skew to 97.3 ps (77.8 ps): the resolver's
-  registers were placed in the spine and clock 47 ps late, after the
-  netlist change of the revision byte moved global placement. The ECO can
-  delay early port registers, not late ones.
-- The two new registers of the change sit in spare flops that are on no
-  scan chain, so scan tests neither. The crossing check takes
-  `request_data[1]` by the pattern `spare_*_flop_0`, which also names the
-  unused spare flops (whose clocks are tied).
+- Revision b's changed layout has its `count_freeze` register
+  (`spare_55_flop_0`) 3.2 um east of the west column, in the spine's
+  mouth: the edit list takes the spare flop nearest CTRL's filter bit, and
+  the column's nearest one carries `request_data[1]`. The base's 419
+  registers all lie in the column.
+- Clock skew at SS over the top's own registers is 92.3 ps in revision b
+  (38.8 ps): the store verdict's handle registers in the west column sit on
+  a branch of 14 levels, five of them single-load buffers that lengthen it
+  to the partitions' clock pins, and the ROB's retire-location and forward
+  data registers near the spine's centre on one of 12. In revision a it
+  stays 97.3 ps, from its resolver registers in the spine (13 levels
+  against 11, record 014). Only port registers have a bound, and both
+  revisions meet it (42.9 and 30.2 ps).
+- Revision a keeps the router's timing of inputs on one net, with which its
+  fixed layout was made, so its flow still reads paths from the partitions'
+  pins up to 25 ps pessimistic. Its APB unit has 17 of 419 registers near
+  the spine rather than in the south strip (the event sums and the core
+  reset's synchronizer on `apb_clk`).
+- Revision a's setup with the change is +47.89 ps, 0.07 ps under its
+  base's +47.96 ps, because the new clock sinks moved the budgets'
+  reference register (record 015).
+- The partition's setup margin over the +20 ps target is 0.1 ps (+20.1
+  ps); which spare group rebuilt its `bank_id[1]` decode was not found
+  (record 014).
+- The two new registers of the change are on no scan chain.
 - The partition has no `[frozen]` table (sign-off refuses a start equal to
   the final layout); `make base-check` shows its DEF and GDS byte for byte
   as the base's.
-- The register paths from the partitions' pins read up to 25 ps worse in
-  the flow than at sign-off (the flow is pessimistic there); the cause was
-  not found.
-- Revision b's APB unit's registers lie in the channel between banks 0 and
-  1, not in the west column that the plan gives them.
 - The tops' power and drop count every partition at the power of the
   partition's own workload, one bank at full rate (26.6 mW), so both are
   upper bounds (Integration, Supplies and power). The register files' power
@@ -168,27 +170,26 @@ Open and known weaknesses:
   uncleared; the specification asks for two cycles, and the top always
   applies at least 40. The partition's testbench keeps to the top's traffic
   and does not exercise scan (Verification, Not covered).
-- Top mutants 10 and 17 stand as equivalent by argument, in part or in
-  whole, and the filter group gate proofs use a model of the entry array
-  (Verification, Mutants). Partition mutant 97 is equivalent for resets of
-  two cycles or more. The counter gate proof predates the freeze and was
-  not repeated.
+- Top mutants 10 and 17 stand as equivalent by argument in part, and the
+  filter group gate proofs use a model of the entry array and were not
+  rebuilt for release 1.4 (the partition's RTL is unchanged). Partition
+  mutant 97 is equivalent for resets of two cycles or more (Verification,
+  Proofs on the changed RTL).
 - The bench's four new cases run in the filter test's run, because sign-off
-  takes at most twelve runs. The timing exception table's endpoint counts
-  were not derived again for the change's two registers.
+  takes at most twelve runs.
 - The layout tool writes revision b's abstract in revision a's frame, so the
   hand-off moves it and the GDS to revision b's own origin
   (Integration, Hand-off views).
 
 ## Building and testing
 
-Releases 1.0 to 1.2 are described in `runs/` (records 009, 012 and 013) and
-build from their commits; the base of release 1.3 builds from commit
-1952947 (record 014).
+Releases 1.0 to 1.3 are described in `runs/` (records 009, 012, 013 and
+015) and build from their commits (1.3 from 835c8e4); the base of release
+1.3 builds from commit 1952947 (record 014).
 
 The project needs the team's synthesis, place-and-route, simulation and
 equivalence tools, the sign-off command `signoff`, OpenROAD and OpenSTA,
-Yosys, KLayout, Verilator, Python 3 and the ASAP7 platform of
+Yosys with SymbiYosys and Z3, KLayout, Verilator, Python 3 and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`. [tools/](tools/) names the tools, their
 versions and which one runs each step. The Murphi models need Debian's
 `rumur`.
@@ -199,9 +200,10 @@ versions and which one runs each step. The Murphi models need Debian's
 | `make signoff` | From an empty `build/`: the base (the partition, then both revisions' tops side by side, each to GDS with its ECO rounds), `make base-check` against `eco/base.sha256`, the change in metal on each top; then `signoff` on the changed design's partition of revision a, the top of revision a beside the partition and top of revision b, each recording its figures in `runs/signoff.csv`; then `make own-checks` |
 | `make signoff-runs SIGNOFF_SUFFIX=_base` | Sign-off of the base layouts by `signoff/lsq_bank_base.toml` and `signoff/lsq_top_base.toml` |
 | `make eco-src`, `make synth-eco`, `make metal-top REV=b` | The changed RTL and bench in `build/eco/src`, their synthesis, and the change in metal on one top |
-| `make own-checks` | The project's own checks of both revisions: scan shift through every chain, SLVT share, IR drop across the levels, flat timing, the hand-off views against the layout and sign-off, the kept edges of revision b, the outline, the four-state reset, and each check on a bad input |
+| `make own-checks` | The project's own checks of both revisions: scan shift through every chain, SLVT share, IR drop across the levels, flat timing, the hand-off views against the layout and sign-off, the kept edges of revision b, the outline, the four-state reset, exceptions by name and their endpoint counts, revision b's APB unit in the west column, the flow's timing of the partitions' pins against sign-off, the counter gate proof, and each check on a bad input |
 | `make handoff` | The hand-off views of both revisions in `build/handoff/a` and `build/handoff/b` (see Integration, Hand-off views) |
 | `make model` | Runs the two Murphi models (outside CI) |
+| `make formal-checks` | The counter gate proof on the changed RTL, and the same proof failing with the base's gate enable (SymbiYosys) |
 | `make layouts`, `make place-bank`, `make route-top REV=b` | Layout stages, one saved database per stage under `build/` |
 
 `build/` is where every result goes. It is not committed, and every result
