@@ -136,9 +136,9 @@ before that run had been made::
 
     power error run | macro.report: there is no file build/signoff/lsq_bank_base-b/report.json
 
-After the partition's run, ``--only power,ir,levels`` passed all three
-(setup +39.4 ps, hold +6.0 ps in the whole run). No single run of the base
-top gave the verdict SIGNOFF PASS.
+After the partition's run, ``--only power,ir,levels`` passed all three,
+and the whole run made again gave SIGNOFF PASS (30 checks, 16:32), with
+setup +39.4 ps and hold +6.0 ps.
 
 =============================== ============ ============ ============
 Sign-off, SS setup / FF hold    partition    top a        top b
@@ -180,6 +180,13 @@ capturing register the ECO delayed as an early port register::
          1    0.6745    0.0054    0.0136    0.3436 ^ port_clock_delay40475/Y (BUFx2_ASAP7_75t_R)
                                             0.3336   data required time
                                             0.0060   slack (MET)
+
+At commit 149b8f0, which records these figures, ``signoff run
+signoff/NAME.toml -D rev=REV --release`` gave SIGNOFF PASS for every level
+on the same build (15:49 to 17:37), and ``make handoff`` built both
+revisions' views from it. The tops' netlists are the changed layouts' byte
+for byte, their GDS the changed layouts' (revision b's moved to its own
+origin), and ``make check-handoff`` passed for both.
 
 The picture ``runs/lsq_top_b_units.png`` shows the changed layout with the
 APB unit and the resolver's output registers in green and the spare groups

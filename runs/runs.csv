@@ -96,4 +96,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 016-revision-b-base-to-plan,make signoff clean build: lsq_top-a (PASS),signoff,47.9,0,4.4,0,0,2786.2,21902,074667b
 016-revision-b-base-to-plan,make signoff clean build: lsq_top-b (PASS),signoff,39.4,0,6.0,0,0,2754.6,21753,074667b
 016-revision-b-base-to-plan,clean build: lsq_bank_base-b (PASS),signoff,20.1,0,12.1,0,0,7341.7,40841,074667b
-016-revision-b-base-to-plan,clean build: lsq_top_base-b (every check in two runs),signoff,39.4,0,6.0,0,0,2754.6,21753,074667b
+016-revision-b-base-to-plan,clean build: lsq_top_base-b (PASS; its first run stopped at power ir levels),signoff,39.4,0,6.0,0,0,2754.6,21753,074667b

@@ -66,7 +66,7 @@ the third column):
 
 | Target of release 1.4 | Bound | Release 1.3 | Release 1.4 |
 |---|---|---|---|
-| Every check of sign-off, every level, base and changed | SIGNOFF PASS, `[frozen]` and `equiv` at both tops | all | changed: SIGNOFF PASS at all four levels; base: the partition SIGNOFF PASS, revision b's top every check in two runs (see Status) |
+| Every check of sign-off, every level, base and changed | SIGNOFF PASS, `[frozen]` and `equiv` at both tops | all | SIGNOFF PASS at all four levels of the changed design, and for revision b's new base at both levels |
 | Revision b, changed: setup at SS, hold at FF | at least +20 ps and +2 ps | +74.1 and +6.2 ps | +39.4 and +6.0 ps |
 | Revision b, changed: func port register skew | within 55.6 ps | 24.0 ps | 30.1 ps |
 | Revision b: the APB unit's registers (own) | inside the west column | 415 of 419 in the channel between banks 0 and 1 | base: 419 of 419 in the column; changed: 420 of 421, `count_freeze` 3.2 um outside (see Open) |
@@ -87,11 +87,21 @@ design (record 016). `make own-checks` passed every check on that build
 but `check-exception-counts`, whose script stopped on a sign-off run that
 names both the changed layout and its `[frozen]` start; the script was
 mended at commit 26a5420 and then passed in both revisions on the same
-build. Revision b's new base was signed off on the same build
-by `signoff/lsq_bank_base.toml -D rev=b` (SIGNOFF PASS) and
-`signoff/lsq_top_base.toml -D rev=b`, whose whole run passed every check
-but power, ir and levels, which stopped for want of the base partition's
-report; once that existed, a run of those three passed them. `signoff/pending` is empty.
+build. Revision b's new base was signed off on the same build:
+`signoff/lsq_bank_base.toml -D rev=b` and `signoff/lsq_top_base.toml -D
+rev=b` each gave SIGNOFF PASS (the top's first whole run stopped at power,
+ir and levels, which need the base partition's report, and was run again
+whole once that existed).
+At commit 149b8f0, which records those figures, `signoff run
+signoff/NAME.toml -D rev=REV --release` ran on that build for every level
+and each gave SIGNOFF PASS (15:49 to 17:37), and `make handoff` (its
+`handoff-views` for each revision) built the views of both revisions from
+it: the tops' netlists are the changed layouts' byte for byte, and their
+GDS the changed layouts' (revision b's moved to its own origin). `make
+check-handoff` passed for both revisions. The
+commits after 149b8f0 change documents and run records only. `bash
+.ci/run` passed on clean clones of commits 26a5420 and 149b8f0.
+`signoff/pending` is empty.
 
 Revision a is this stepping, and its base and changed layouts are release
 1.3's byte for byte, as is the partition. Revision b is the next stepping:
