@@ -6,14 +6,32 @@ SHELL := /bin/bash
 REV ?= a
 SIGNOFF_JOBS := 7
 
+# GRADE=950 builds the 950 MHz grade's levels, lsq_bank_950 and lsq_top_950,
+# in revision b's outline and with revision b's pins
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+ifneq ($(GRADE),)
+override REV := b
+endif
+
 # the partition is laid out once, and that layout serves both revisions
 BANK_REV := a
-BANK_DIR := build/lsq_bank/$(BANK_REV)
-TOP_DIR := build/lsq_top/$(REV)
-CI_DIR := build/ci/$(REV)
+BANK_LEVEL := lsq_bank$(GRADE_SUFFIX)
+TOP_LEVEL := lsq_top$(GRADE_SUFFIX)
+BANK_DIR := build/$(BANK_LEVEL)/$(BANK_REV)
+TOP_DIR := build/$(TOP_LEVEL)/$(REV)
+CI_DIR := build/ci/$(if $(GRADE),$(GRADE),$(REV))
+BANK_SDC := constraints/$(BANK_LEVEL).sdc
+TOP_SDC := constraints/$(TOP_LEVEL).sdc
+# sign-off's configuration of each level's base layout, which also extracts the routed database for the ECO
+BANK_BASE_CONFIG := $(if $(GRADE),signoff/$(BANK_LEVEL).toml,signoff/lsq_bank_base.toml -D rev=$(REV))
+TOP_BASE_CONFIG := $(if $(GRADE),signoff/$(TOP_LEVEL).toml,signoff/lsq_top_base.toml -D rev=$(REV))
 
 rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 TOP_FILES := $(call rtl_files,design.json)
+# the grade synthesizes the released function, the change's patched copy
+TOP_SYNTH_FILES = $(if $(GRADE),$(ECO_TOP_FILES),$(TOP_FILES))
+TOP_SYNTH_DESIGN = $(if $(GRADE),$(ECO_DESIGN))
 BANK_FILES := $(call rtl_files,designs/lsq_bank.json)
 SRAM_LIBS := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeregfile_64x64.lib fakeregfile_128x64.lib)
 
@@ -48,19 +66,19 @@ synth-bank: $(BANK_DIR)/synth/lsq_bank.v
 synth-top: $(TOP_DIR)/synth/lsq_top.v
 
 $(BANK_DIR)/synth.sha256: FORCE
-	$(call stamp,$(BANK_FILES) constraints/lsq_bank.sdc tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION))
+	$(call stamp,$(BANK_FILES) $(BANK_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION))
 
 $(BANK_DIR)/synth/lsq_bank.v: $(BANK_DIR)/synth.sha256
-	$(call synthesize,lsq_bank,$(BANK_DIR)/synth,$(BANK_FILES),constraints/lsq_bank.sdc,,$(SRAM_LIBS))
+	$(call synthesize,lsq_bank,$(BANK_DIR)/synth,$(BANK_FILES),$(BANK_SDC),,$(SRAM_LIBS))
 
 # The partition stays a black box until its slow view exists.
 TOP_BOX_LIBS = $(wildcard $(BANK_SLOW_LIB))
 
-$(TOP_DIR)/synth.sha256: FORCE
-	$(call stamp,$(TOP_FILES) $(TOP_BOX_LIBS) constraints/lsq_top.sdc tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION))
+$(TOP_DIR)/synth.sha256: FORCE $(TOP_SYNTH_DESIGN)
+	$(call stamp,$(TOP_SYNTH_FILES) $(TOP_BOX_LIBS) $(TOP_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION))
 
 $(TOP_DIR)/synth/lsq_top.v: $(TOP_DIR)/synth.sha256
-	$(call synthesize,lsq_top,$(TOP_DIR)/synth,$(TOP_FILES),constraints/lsq_top.sdc,lsq_bank,$(TOP_BOX_LIBS))
+	$(call synthesize,lsq_top,$(TOP_DIR)/synth,$(TOP_SYNTH_FILES),$(TOP_SDC),lsq_bank,$(TOP_BOX_LIBS))
 
 # equivalence with the RTL
 equiv-bank: $(BANK_DIR)/equiv-synth/pass
@@ -75,10 +93,10 @@ $(BANK_DIR)/equiv-synth/pass: $(BANK_DIR)/equiv-synth.sha256
 	touch $@
 
 $(TOP_DIR)/equiv-synth.sha256: $(TOP_DIR)/synth/lsq_top.v FORCE
-	$(call stamp,$< $(TOP_FILES) tools/tools.mk tools/drop_outputs.py)
+	$(call stamp,$< $(TOP_SYNTH_FILES) tools/tools.mk tools/drop_outputs.py)
 
 $(TOP_DIR)/equiv-synth/pass: $(TOP_DIR)/equiv-synth.sha256
-	$(call prove,lsq_top,$(@D),$(TOP_DIR)/synth/lsq_top.v,$(TOP_FILES),lsq_bank,core_clk apb_clk,$(TOP_DIR)/synth/stages,)
+	$(call prove,lsq_top,$(@D),$(TOP_DIR)/synth/lsq_top.v,$(TOP_SYNTH_FILES),lsq_bank,core_clk apb_clk,$(TOP_DIR)/synth/stages,)
 	touch $@
 
 $(BANK_DIR)/equiv-placed.sha256: $(BANK_PLACED_NETLIST) FORCE
@@ -92,10 +110,10 @@ $(BANK_DIR)/equiv-placed/pass: $(BANK_DIR)/equiv-placed.sha256 $(BANK_DIR)/synth
 early: early-bank early-top
 
 early-bank: $(BANK_PLACED_DEF)
-	signoff run signoff/lsq_bank_base.toml -D rev=$(REV) -j $(SIGNOFF_JOBS) --early $< --out $(CI_DIR)/early-bank
+	signoff run $(BANK_BASE_CONFIG) -j $(SIGNOFF_JOBS) --early $< --out $(CI_DIR)/early-bank
 
 early-top: $(TOP_DIR)/synth/lsq_top.v
-	signoff run signoff/lsq_top_base.toml -D rev=$(REV) -j $(SIGNOFF_JOBS) --early $< --out $(CI_DIR)/early-top
+	signoff run $(TOP_BASE_CONFIG) -j $(SIGNOFF_JOBS) --early $< --out $(CI_DIR)/early-top
 
 # design description and testbench
 bench: bench-top bench-bank
@@ -110,8 +128,18 @@ bench-bank:
 model:
 	$(MAKE) -C model
 
+# the grade's levels: its lock, description and bench, and its constraints before routing
+.PHONY: bench-950 early-950
+bench-950: $(ECO_DESIGN)
+	signoff run signoff/lsq_top_950.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/ci/950/bench-top
+	signoff run signoff/lsq_bank_950.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/ci/950/bench-bank
+
+early-950:
+	$(MAKE) --no-print-directory early GRADE=950
+
 # Every step runs, and CI fails at the end if any of them failed.
-CI_STEPS := bench-top bench-bank place-bank equiv-bank-placed early-bank early-top floorplan-check own-checks-ci
+CI_STEPS := bench-top bench-bank place-bank equiv-bank-placed early-bank early-top floorplan-check own-checks-ci \
+	bench-950 early-950
 
 ci:
 	@passed=0; failed=0; names=; \
@@ -144,7 +172,7 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: passed"
 
-.PHONY: layouts layout-top signoff-runs signoff-level base-check base-hashes
+.PHONY: layouts layout-top signoff-runs signoff-level signoff-grade base-check base-hashes
 
 layouts:
 	@mkdir -p $(LOG_DIR); failed=; \
@@ -152,12 +180,20 @@ layouts:
 	$(MAKE) --no-print-directory synth-eco || { echo "layouts: failed: synthesis of the change"; exit 1; }; \
 	$(MAKE) --no-print-directory layout-top REV=a > $(LOG_DIR)/lsq_top-a.log 2>&1 & first=$$!; \
 	$(MAKE) --no-print-directory layout-top REV=b > $(LOG_DIR)/lsq_top-b.log 2>&1 & second=$$!; \
+	$(MAKE) --no-print-directory layout-950 > $(LOG_DIR)/layout-950.log 2>&1 & third=$$!; \
 	wait $$first || failed="$$failed lsq_top-a"; \
 	wait $$second || failed="$$failed lsq_top-b"; \
-	for rev in a b; do tail -n 3 $(LOG_DIR)/lsq_top-$$rev.log; done; \
+	wait $$third || failed="$$failed grade-950"; \
+	for log in lsq_top-a lsq_top-b layout-950; do tail -n 3 $(LOG_DIR)/$$log.log; done; \
 	if [ -n "$$failed" ]; then echo "layouts: failed:$$failed"; exit 1; fi
 
 layout-top: $(TOP_BASE_FILES) $(TOP_DIR)/metal/lsq_top.def $(TOP_DIR)/metal/lsq_top.gds
+
+# the grade's partition, its views, and then its top
+.PHONY: layout-950
+layout-950:
+	$(MAKE) --no-print-directory final-bank abstract-bank GRADE=950
+	$(MAKE) --no-print-directory final-top GRADE=950
 
 # The base rebuilt from these files must be the base that was signed off, byte
 # for byte, before the change in metal is judged on it.
@@ -167,16 +203,22 @@ base-check:
 base-hashes:
 	python3 scripts/base_hashes.py write eco/base.sha256 --commit $(BASE_COMMIT)
 
+# The grade's partition runs after revision a's, and its top starts five
+# minutes after revision a's, so that no two runs end together.
 signoff-runs:
 	@mkdir -p $(LOG_DIR); failed=; \
 	$(MAKE) --no-print-directory signoff-level LEVEL=lsq_bank REV=a || failed="$$failed lsq_bank-a"; \
+	$(if $(SIGNOFF_SUFFIX),,$(MAKE) --no-print-directory signoff-grade LEVEL=lsq_bank_950 || failed="$$failed lsq_bank_950";) \
 	$(MAKE) --no-print-directory signoff-level LEVEL=lsq_top REV=a & first=$$!; \
 	{ $(MAKE) --no-print-directory signoff-level LEVEL=lsq_bank REV=b || failed="$$failed lsq_bank-b"; \
 	  $(MAKE) --no-print-directory signoff-level LEVEL=lsq_top REV=b || failed="$$failed lsq_top-b"; \
 	  echo "$$failed" > $(LOG_DIR)/signoff-b.failed; } & second=$$!; \
+	$(if $(SIGNOFF_SUFFIX),third=,{ sleep 300; $(MAKE) --no-print-directory signoff-grade LEVEL=lsq_top_950; } & third=$$!;) \
 	wait $$first || failed="$$failed lsq_top-a"; \
 	wait $$second; failed="$$failed $$(cat $(LOG_DIR)/signoff-b.failed)"; \
-	for name in lsq_bank$(SIGNOFF_SUFFIX)-a lsq_top$(SIGNOFF_SUFFIX)-a lsq_bank$(SIGNOFF_SUFFIX)-b lsq_top$(SIGNOFF_SUFFIX)-b; do tail -n 1 $(LOG_DIR)/signoff-$$name.log; done; \
+	if [ -n "$$third" ]; then wait $$third || failed="$$failed lsq_top_950"; fi; \
+	for name in lsq_bank$(SIGNOFF_SUFFIX)-a lsq_top$(SIGNOFF_SUFFIX)-a lsq_bank$(SIGNOFF_SUFFIX)-b lsq_top$(SIGNOFF_SUFFIX)-b \
+	  $(if $(SIGNOFF_SUFFIX),,lsq_bank_950 lsq_top_950); do tail -n 1 $(LOG_DIR)/signoff-$$name.log; done; \
 	if [ -n "$${failed// /}" ]; then echo "signoff-runs: failed:$$failed"; exit 1; fi
 
 # SIGNOFF_SUFFIX=_base signs off the base layouts
@@ -184,5 +226,9 @@ SIGNOFF_SUFFIX ?=
 
 signoff-level:
 	signoff run signoff/$(LEVEL)$(SIGNOFF_SUFFIX).toml -D rev=$(REV) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(LOG_DIR)/signoff-$(LEVEL)$(SIGNOFF_SUFFIX)-$(REV).log 2>&1
+
+# the grade's levels, which have one revision
+signoff-grade:
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(LOG_DIR)/signoff-$(LEVEL).log 2>&1
 
 include scripts/checks.mk

@@ -60,13 +60,23 @@ if {$level eq "lsq_bank"} {
   for {set pass 0} {$pass < 3} {incr pass} {
     set core_total [expr {($cell_area + $macro_area + $taps * $tap_area) / $start_utilization}]
     set die_height [snap_up [expr {sqrt($core_total * $core_aspect) + 2 * $core_margin_y}] $height_step]
+    if {[info exists die_outline]} {
+      lassign $die_outline die_width die_height
+    }
     set core_height [expr {$die_height - 2 * $core_margin_y}]
-    set die_width [snap_up [expr {$core_total / $core_height + 2 * $core_margin_x}] $width_step]
+    if {![info exists die_outline]} {
+      set die_width [snap_up [expr {$core_total / $core_height + 2 * $core_margin_x}] $width_step]
+    }
     set core_width [expr {$die_width - 2 * $core_margin_x}]
     set taps [expr {round($core_height / 0.27) * (2 + ceil($core_width / (2 * $tap_distance)))}]
   }
   puts [format "outline: cells %.1f um2, macros %.1f um2, taps %.1f um2" $cell_area $macro_area [expr {$taps * $tap_area}]]
   puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+  set utilization [expr {($cell_area + $macro_area + $taps * $tap_area) / ($core_width * $core_height)}]
+  puts [format "outline: utilization %.1f%%" [expr {100 * $utilization}]]
+  if {[info exists max_start_utilization] && $utilization > $max_start_utilization} {
+    error [format "utilization %.1f%% over the %.0f%% allowed" [expr {100 * $utilization}] [expr {100 * $max_start_utilization}]]
+  }
 
   initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \

@@ -19,8 +19,17 @@ lsq_bank_REV := $(BANK_REV)
 lsq_top_REV := $(REV)
 lsq_bank_NETLIST = $(BANK_NETLIST)
 lsq_top_NETLIST = $(TOP_NETLIST)
-lsq_bank_INPUTS = constraints/lsq_bank.sdc flow/lsq_bank.cfg.tcl
-lsq_top_INPUTS = constraints/lsq_top.sdc flow/lsq_top.cfg.tcl $(BANK_ABSTRACT_FILES)
+lsq_bank_LEVEL := $(BANK_LEVEL)
+lsq_top_LEVEL := $(TOP_LEVEL)
+lsq_bank_SDC := $(BANK_SDC)
+lsq_top_SDC := $(TOP_SDC)
+# the grade's settings are the 900 MHz level's, with its own file of changes
+lsq_bank_INPUTS = $(BANK_SDC) flow/lsq_bank.cfg.tcl $(if $(GRADE),flow/$(BANK_LEVEL).cfg.tcl)
+lsq_top_INPUTS = $(TOP_SDC) flow/lsq_top.cfg.tcl $(if $(GRADE),flow/$(TOP_LEVEL).cfg.tcl) $(BANK_ABSTRACT_FILES)
+lsq_bank_BASE_CONFIG := $(BANK_BASE_CONFIG)
+lsq_top_BASE_CONFIG := $(TOP_BASE_CONFIG)
+lsq_bank_LIMITS := signoff/$(BANK_LEVEL).limits.toml
+lsq_top_LIMITS := signoff/$(TOP_LEVEL).limits.toml
 
 .PHONY: place-bank abstract-bank place-top floorplan-check floorplan-check-bank floorplan-check-fault \
 	floorplan-check-top images
@@ -36,7 +45,7 @@ $(2)/$(3).sha256: FORCE $(if $(5),$(2)/$(5).sha256,$$($(1)_NETLIST) $(if $(filte
 
 $(2)/$(3).odb: $(2)/$(3).sha256 | $(if $(5),$(2)/$(5).odb,$$($(1)_NETLIST))
 	@rm -f $$@
-	LEVEL=$(1) REV=$($(1)_REV) RESULTS=$(2) NETLIST=$$($(1)_NETLIST) SDC=constraints/$(1).sdc STAGE=$(3) \
+	LEVEL=$($(1)_LEVEL) REV=$($(1)_REV) RESULTS=$(2) NETLIST=$$($(1)_NETLIST) SDC=$($(1)_SDC) STAGE=$(3) \
 	ABSTRACT_DIR=$(BANK_ABSTRACT) $$(call pnr,flow/$(4).tcl,$(2)/$(3).log) > /dev/null \
 	|| { grep -E '^(\[ERROR|Error)' -A 20 $(2)/$(3).log | head -n 40; exit 1; }
 
@@ -60,7 +69,7 @@ $(eval $(call flow_level,lsq_top,$(TOP_DIR)))
 # clock tree, routing and the ECO on the routed database
 ROUTE_COMMON := flow/timing_tree.tcl flow/corners.tcl flow/routing.tcl flow/scan_chains.tcl flow/scan_order.tcl $(FLOW_HOOKS)
 lsq_bank_DESIGN := designs/lsq_bank.json
-lsq_top_DESIGN := design.json
+lsq_top_DESIGN = $(if $(GRADE),$(ECO_DESIGN),design.json)
 # ECO rounds: the top's later rounds mend, by the flow's own extraction, the
 # limits that wires routed again in the round before can break
 ECO_ROUND_NAMES := 10_eco 10_eco_2 10_eco_3 10_eco_4
@@ -84,13 +93,13 @@ $(foreach round,$(wordlist 2,$($(1)_ECO_ROUNDS),$(ECO_ROUND_NAMES)),$(call flow_
 
 # sign-off's own extraction of the routed layout, which the ECO reads, by the base's configuration
 $(2)/eco/parasitics.sha256: FORCE $(2)/9_route_detail.sha256
-	$$(call stamp,$(2)/9_route_detail.sha256 signoff/$(1)_base.toml signoff/$(1).limits.toml $$($(1)_DESIGN),$($(1)_REV))
+	$$(call stamp,$(2)/9_route_detail.sha256 $(firstword $($(1)_BASE_CONFIG)) $($(1)_LIMITS) $$($(1)_DESIGN),$($(1)_REV))
 
 # Every corner's item must pass. The verdict alone is not read, because a
 # pending row of the check fails the run even where the extraction is sound.
 $(2)/eco/parasitics.done: $(2)/eco/parasitics.sha256 | $(2)/9_route_detail.odb $(2)/synth/$(1).v
 	rm -rf $(2)/eco/signoff
-	signoff run signoff/$(1)_base.toml -D rev=$($(1)_REV) -D layout=9_route_detail -j $(SIGNOFF_JOBS) \
+	signoff run $($(1)_BASE_CONFIG) -D layout=9_route_detail -j $(SIGNOFF_JOBS) \
 		--only parasitics --out $(2)/eco/signoff > $(2)/eco/signoff.log 2>&1 || true
 	python3 -c 'import json, sys; items = json.load(open(sys.argv[1]))["checks"]["parasitics"]["items"]; \
 		corners = [i for i in items if not i["name"].startswith("pending")]; \
@@ -108,7 +117,7 @@ $(2)/final.sha256: FORCE $(2)/$($(1)_ECO_LAST).sha256
 
 $(2)/final/$(1).def: $(2)/final.sha256 | $(2)/$($(1)_ECO_LAST).odb
 	@rm -f $$@
-	LEVEL=$(1) REV=$($(1)_REV) RESULTS=$(2) SDC=constraints/$(1).sdc ABSTRACT_DIR=$(BANK_ABSTRACT) ECO_LAST=$($(1)_ECO_LAST) \
+	LEVEL=$($(1)_LEVEL) REV=$($(1)_REV) RESULTS=$(2) SDC=$($(1)_SDC) ABSTRACT_DIR=$(BANK_ABSTRACT) ECO_LAST=$($(1)_ECO_LAST) \
 	$$(call pnr,flow/finish.tcl,$(2)/11_finish.log) > /dev/null \
 	|| { grep -E '^(\[ERROR|Error)' -A 20 $(2)/11_finish.log | head -n 40; exit 1; }
 
@@ -135,7 +144,7 @@ $(BANK_ABSTRACT)/views.sha256: FORCE $(BANK_DIR)/final.sha256
 
 $(BANK_ABSTRACT)/lsq_bank_%.lib: $(BANK_ABSTRACT)/views.sha256 | $(BANK_DIR)/final/lsq_bank.def
 	@rm -f $@
-	LEVEL=lsq_bank REV=$(BANK_REV) RESULTS=$(BANK_DIR) SDC=constraints/lsq_bank.sdc CORNER=$* VIEW_SDC=1 \
+	LEVEL=$(BANK_LEVEL) REV=$(BANK_REV) RESULTS=$(BANK_DIR) SDC=$(BANK_SDC) CORNER=$* VIEW_SDC=1 \
 	VIEW_DIR=$(BANK_ABSTRACT) $(call pnr,flow/abstract.tcl,$(BANK_ABSTRACT)/$*.log) > /dev/null \
 	|| { grep -E '^(\[ERROR|Error)' -A 20 $(BANK_ABSTRACT)/$*.log | head -n 40; exit 1; }
 
@@ -167,7 +176,7 @@ images: $(BANK_DIR)/lsq_bank.png $(TOP_DIR)/lsq_top.png $(BANK_DIR)/lsq_bank_spa
 
 # $(call draw,level,def)
 define draw
-LEVEL=$(1) REV=$(REV) RESULTS=$(@D) DEF=$(2) IMAGE=$@ ABSTRACT_DIR=$(BANK_ABSTRACT) QT_QPA_PLATFORM=offscreen \
+LEVEL=$($(1)_LEVEL) REV=$(REV) RESULTS=$(@D) DEF=$(2) IMAGE=$@ ABSTRACT_DIR=$(BANK_ABSTRACT) QT_QPA_PLATFORM=offscreen \
 openroad -no_splash -threads 4 -exit flow/image.tcl > $(@D)/image.log 2>&1 || { tail -n 20 $(@D)/image.log; exit 1; }
 endef
 
