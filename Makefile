@@ -22,6 +22,11 @@ BANK_DIR := build/$(BANK_LEVEL)/$(BANK_REV)
 TOP_DIR := build/$(TOP_LEVEL)/$(REV)
 CI_DIR := build/ci/$(if $(GRADE),$(GRADE),$(REV))
 BANK_SDC := constraints/$(BANK_LEVEL).sdc
+# The grade's design descriptions give the bench the grade's period, which
+# the workload's activity for power must run at.
+GRADE_PERIOD_NS := 1.0526
+GRADE_BANK_DESIGN := build/designs/lsq_bank_950.json
+GRADE_TOP_DESIGN := build/designs/lsq_top_950.json
 TOP_SDC := constraints/$(TOP_LEVEL).sdc
 # sign-off's configuration of each level's base layout, which also extracts the routed database for the ECO
 BANK_BASE_CONFIG := $(if $(GRADE),signoff/$(BANK_LEVEL).toml,signoff/lsq_bank_base.toml -D rev=$(REV))
@@ -128,9 +133,25 @@ bench-bank:
 model:
 	$(MAKE) -C model
 
+# the grade's design descriptions
+$(GRADE_BANK_DESIGN): designs/lsq_bank.json scripts/grade_design.py
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py $< --clock clk --period-ns $(GRADE_PERIOD_NS) --sdc constraints/lsq_bank_950.sdc \
+		--config flow/lsq_bank_950.cfg.tcl > $@.next
+	mv $@.next $@
+
+$(GRADE_TOP_DESIGN): $(ECO_DESIGN) scripts/grade_design.py
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py $< --clock core_clk --period-ns $(GRADE_PERIOD_NS) --sdc constraints/lsq_top_950.sdc \
+		--config flow/lsq_top_950.cfg.tcl > $@.next
+	mv $@.next $@
+
+.PHONY: grade-designs
+grade-designs: $(GRADE_BANK_DESIGN) $(GRADE_TOP_DESIGN)
+
 # the grade's levels: its lock, description and bench, and its constraints before routing
 .PHONY: bench-950 early-950
-bench-950: $(ECO_DESIGN)
+bench-950: $(GRADE_BANK_DESIGN) $(GRADE_TOP_DESIGN)
 	signoff run signoff/lsq_top_950.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/ci/950/bench-top
 	signoff run signoff/lsq_bank_950.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/ci/950/bench-bank
 
@@ -228,7 +249,7 @@ signoff-level:
 	signoff run signoff/$(LEVEL)$(SIGNOFF_SUFFIX).toml -D rev=$(REV) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(LOG_DIR)/signoff-$(LEVEL)$(SIGNOFF_SUFFIX)-$(REV).log 2>&1
 
 # the grade's levels, which have one revision
-signoff-grade:
+signoff-grade: $(GRADE_BANK_DESIGN) $(GRADE_TOP_DESIGN)
 	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(LOG_DIR)/signoff-$(LEVEL).log 2>&1
 
 include scripts/checks.mk

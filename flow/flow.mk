@@ -68,8 +68,8 @@ $(eval $(call flow_level,lsq_top,$(TOP_DIR)))
 
 # clock tree, routing and the ECO on the routed database
 ROUTE_COMMON := flow/timing_tree.tcl flow/corners.tcl flow/routing.tcl flow/scan_chains.tcl flow/scan_order.tcl $(FLOW_HOOKS)
-lsq_bank_DESIGN := designs/lsq_bank.json
-lsq_top_DESIGN = $(if $(GRADE),$(ECO_DESIGN),design.json)
+lsq_bank_DESIGN := $(if $(GRADE),$(GRADE_BANK_DESIGN),designs/lsq_bank.json)
+lsq_top_DESIGN := $(if $(GRADE),$(GRADE_TOP_DESIGN),design.json)
 # ECO rounds: the top's later rounds mend, by the flow's own extraction, the
 # limits that wires routed again in the round before can break
 ECO_ROUND_NAMES := 10_eco 10_eco_2 10_eco_3 10_eco_4
@@ -92,7 +92,7 @@ $(foreach round,$(wordlist 2,$($(1)_ECO_ROUNDS),$(ECO_ROUND_NAMES)),$(call flow_
 )
 
 # sign-off's own extraction of the routed layout, which the ECO reads, by the base's configuration
-$(2)/eco/parasitics.sha256: FORCE $(2)/9_route_detail.sha256
+$(2)/eco/parasitics.sha256: FORCE $(2)/9_route_detail.sha256 $($(1)_DESIGN)
 	$$(call stamp,$(2)/9_route_detail.sha256 $(firstword $($(1)_BASE_CONFIG)) $($(1)_LIMITS) $$($(1)_DESIGN),$($(1)_REV))
 
 # Every corner's item must pass. The verdict alone is not read, because a

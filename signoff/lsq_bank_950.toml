@@ -1,6 +1,7 @@
 include = "signoff/lsq_bank_950.limits.toml"
 name = "lsq_bank_950"
-design = "designs/lsq_bank.json"
+# the partition at the grade's period, made by make grade-designs
+design = "build/designs/lsq_bank_950.json"
 
 [vars]
 # the ECO reads this level's extraction of its routed database before the final one exists
@@ -42,3 +43,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the RTL ties scan_out low"
+
+# the bank's number
+[[crossing]]
+scheme = "static"
+from = ["bank_id"]
+reason = "tied by the top to each copy's own bank number, so it never switches and its paths carry the constraints' setup false path; make check-bank-ids holds the top's netlist to that"

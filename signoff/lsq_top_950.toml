@@ -1,7 +1,8 @@
 include = "signoff/lsq_top_950.limits.toml"
 name = "lsq_top_950"
-# the released function: the base RTL and bench with eco/count_freeze.patch
-design = "build/eco/design.json"
+# the released function, the base RTL and bench with eco/count_freeze.patch,
+# at the grade's period, made by make grade-designs
+design = "build/designs/lsq_top_950.json"
 
 [vars]
 # the ECO reads this level's extraction of its routed database before the final one exists
