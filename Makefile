@@ -253,3 +253,4 @@ signoff-grade: $(GRADE_BANK_DESIGN) $(GRADE_TOP_DESIGN)
 	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(LOG_DIR)/signoff-$(LEVEL).log 2>&1
 
 include scripts/checks.mk
+include scripts/measure.mk

@@ -22,8 +22,8 @@ sdc = ["constraints/lsq_top_950.sdc"]
 name = "shift"
 sdc = ["constraints/lsq_top_950.sdc"]
 
-# Shift mode keeps the mission budgets, and the scan ports get a fifth of
-# the mission cycle in both modes.
+# Shift mode keeps the grade's mission budgets, and the scan ports keep the
+# 900 MHz design's 200 ps in both modes.
 [[timing.port]]
 name = "ldi*"
 modes = ["shift"]
