@@ -136,7 +136,7 @@ reason = "four-phase acknowledge from the core side, taken by u_apb.u_acknowledg
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.request_write$*", "u_apb.request_index*", "u_apb.request_data$*"]
+from = ["u_apb.request_write$*", "u_apb.request_index*", "u_apb.request_data"]
 reason = "held from the rise of the request until its acknowledge is seen, and read by the core only behind u_csr.u_request_sync"
 
 [[crossing]]
