@@ -51,15 +51,11 @@ set outside [at_mean_arrival core_clk]
 
 # inputs, scan ports included
 # The 900 MHz budgets of 650 and 700 ps keep their share of the 950 MHz
-# cycle, rounded up to 616 and 664 ps.
+# cycle, rounded up to 616 and 664 ps. The top ties bank_id, which takes the
+# same budget, because the layout meets it without an exception.
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 616 $inputs
 set_input_delay {*}$outside -min 0 $inputs
-
-# The top ties each partition's bank_id to constants, so these pins never
-# switch in mission mode and their paths need no setup check. Hold keeps its
-# check.
-set_false_path -setup -from [get_ports bank_id*]
 
 # outputs, scan ports included
 set outputs [all_outputs]

@@ -43,9 +43,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the RTL ties scan_out low"
-
-# the bank's number
-[[crossing]]
-scheme = "static"
-from = ["bank_id"]
-reason = "tied by the top to each copy's own bank number, so it never switches and its paths carry the constraints' setup false path; make check-bank-ids holds the top's netlist to that"
