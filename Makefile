@@ -114,10 +114,10 @@ $(BANK_DIR)/equiv-placed/pass: $(BANK_DIR)/equiv-placed.sha256 $(BANK_DIR)/synth
 # constraints and taps before routing
 early: early-bank early-top
 
-early-bank: $(BANK_PLACED_DEF)
+early-bank: $(BANK_PLACED_DEF) $(if $(GRADE),$(GRADE_BANK_DESIGN))
 	signoff run $(BANK_BASE_CONFIG) -j $(SIGNOFF_JOBS) --early $< --out $(CI_DIR)/early-bank
 
-early-top: $(TOP_DIR)/synth/lsq_top.v
+early-top: $(TOP_DIR)/synth/lsq_top.v $(if $(GRADE),$(GRADE_TOP_DESIGN))
 	signoff run $(TOP_BASE_CONFIG) -j $(SIGNOFF_JOBS) --early $< --out $(CI_DIR)/early-top
 
 # design description and testbench

@@ -183,7 +183,10 @@ endef
 $(BANK_DIR)/lsq_bank.png: $(BANK_DIR)/final/lsq_bank.def flow/image.tcl
 	$(call draw,lsq_bank,$<)
 
-$(TOP_DIR)/lsq_top.png: $(TOP_DIR)/metal/lsq_top.def flow/image.tcl $(BANK_ABSTRACT)/lsq_bank.lef
+# the grade has no change in metal, so its pictures come from the final layout
+TOP_PICTURE_DEF := $(TOP_DIR)/$(if $(GRADE),final,metal)/lsq_top.def
+
+$(TOP_DIR)/lsq_top.png: $(TOP_PICTURE_DEF) flow/image.tcl $(BANK_ABSTRACT)/lsq_bank.lef
 	$(call draw,lsq_top,$<)
 
 # the base's placement with its spare groups marked
@@ -194,6 +197,6 @@ $(TOP_DIR)/lsq_top_spares.png: $(TOP_DIR)/final/lsq_top.def scripts/spare_map.py
 	python3 scripts/spare_map.py $< $@ --lef $(BANK_ABSTRACT)/lsq_bank.lef
 
 # the changed layout with the APB unit and the resolver's output registers in green
-$(TOP_DIR)/lsq_top_units.png: $(TOP_DIR)/metal/lsq_top.def scripts/spare_map.py $(BANK_ABSTRACT)/lsq_bank.lef
+$(TOP_DIR)/lsq_top_units.png: $(TOP_PICTURE_DEF) scripts/spare_map.py $(BANK_ABSTRACT)/lsq_bank.lef
 	python3 scripts/spare_map.py $< $@ --lef $(BANK_ABSTRACT)/lsq_bank.lef --mark u_apb. --mark u_csr. \
 		--mark u_apb_reset_sync. --mark u_core_reset_apb_sync. --mark u_resolver.viol

@@ -189,11 +189,13 @@ class Layout:
 
 
 def expand_crossing(layout, pattern):
-    """Instances and ports that a name of a [[crossing]] entry takes: an instance, a register's output net or a port, a bus by its name."""
+    """Instances and ports that a name of a [[crossing]] entry takes: an instance or register, a register's output net or a port, a bus by its name."""
     regex = glob_regex(pattern, tcl=False)
     found = set()
     for name in layout.components:
-        if regex.match(name):
+        # sign-off names a register without synthesis's cell suffix ($_DFFE_PP_), and a bus of them by its base
+        register = re.sub(r"\$.*$", "", name)
+        if regex.match(name) or regex.match(register) or regex.match(bus_base(register)):
             found.add(name)
     for name in layout.ports:
         if regex.match(name) or regex.match(bus_base(name)):

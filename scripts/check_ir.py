@@ -6,6 +6,7 @@ import json
 import os
 import re
 import sys
+import tomllib
 
 LIMIT_PCT = 3.0
 ITEM = re.compile(r"drop/(\S+)")
@@ -39,12 +40,19 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--partition", required=True, help="report.json of the partition's sign-off")
     parser.add_argument("--top", required=True, help="report.json of the top's sign-off")
+    parser.add_argument("--partition-limits", help="the partition's limits file, whose ir_drop_pct is its share")
+    parser.add_argument("--top-limits", help="the top's limits file, whose ir_drop_pct is its share")
     args = parser.parse_args()
 
     try:
         partition = drops(args.partition)
         top = drops(args.top)
-    except (OSError, ValueError) as error:
+        shares = []
+        for level, found, path in (("partition", partition, args.partition_limits), ("top", top, args.top_limits)):
+            if path:
+                with open(path, "rb") as handle:
+                    shares.append((level, found, float(tomllib.load(handle)["limits"]["ir_drop_pct"])))
+    except (OSError, ValueError, KeyError, tomllib.TOMLDecodeError) as error:
         print("FAIL IR drop across levels: %s" % error)
         return 1
     if set(partition) != set(top):
@@ -59,9 +67,18 @@ def main():
         figures.append("%s %.2f%% + %.2f%% = %.2f%%" % (net, partition[net], top[net], total))
         if total > LIMIT_PCT:
             faults.append(net)
+
+    # each level against its own share, where the limits files are given
+    over_share = False
+    for level, found, limit in shares:
+        over = any(value > limit for value in found.values())
+        over_share = over_share or over
+        print("%s IR drop of the %s: %s (limit %.1f%%)" % ("FAIL" if over else "PASS", level, ", ".join(
+            "%s %.2f%%" % (net, found[net]) for net in sorted(found)), limit))
+
     print("%s IR drop across levels: %s (limit %.1f%% of the supply)"
           % ("FAIL" if faults else "PASS", ", ".join(figures), LIMIT_PCT))
-    return 1 if faults else 0
+    return 1 if faults or over_share else 0
 
 
 if __name__ == "__main__":

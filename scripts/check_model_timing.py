@@ -188,8 +188,8 @@ def reference_arrivals(signoff, code, constraints, recorded, log):
     return arrivals, block, ends
 
 
-def time_model(lib, corner, arrivals, netlist, log):
-    environment = {"MODEL_LIB": lib, "MODEL_NETLIST": netlist, "MODEL_TOP": "model_top",
+def time_model(lib, corner, arrivals, netlist, budgets, log):
+    environment = {"MODEL_LIB": lib, "MODEL_NETLIST": netlist, "MODEL_TOP": "model_top", "MODEL_BUDGETS": budgets,
                    "DRIVER_LIB": os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lib", "NLDM",
                                               DRIVER_LIB % CORNERS[corner]),
                    "MODEL_GROUPS": " ".join(" ".join(group) for group in GROUPS)}
@@ -245,6 +245,8 @@ def main():
     parser.add_argument("--constraints", required=True, help="the top's constraints, which sign-off read")
     parser.add_argument("--final-def", help="the final DEF that the sign-off run must have read")
     parser.add_argument("--corners", default="slow typical fast")
+    parser.add_argument("--budgets", default=os.path.join(SCRIPTS, "model_budgets.sdc"),
+                        help="the port budgets on the model, which must be the constraints' figures")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
@@ -275,7 +277,8 @@ def main():
                                                        os.path.join(args.out, "reference_%s.log" % corner))
             netlist = os.path.join(args.out, "model_%s.v" % corner)
             wrapper(cell, ports, netlist)
-            model = time_model(lib, corner, arrivals, netlist, os.path.join(args.out, "%s.log" % corner))
+            model = time_model(lib, corner, arrivals, netlist, os.path.abspath(args.budgets),
+                               os.path.join(args.out, "%s.log" % corner))
             listed, endpoints = signoff_figures(os.path.join(args.signoff, "timing", "func", code, "sta.tsv"))
         except (OSError, KeyError, Unparsed, subprocess.TimeoutExpired) as error:
             print("FAIL model timing: %s: %s" % (code, error))

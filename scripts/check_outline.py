@@ -5,6 +5,7 @@ import argparse
 import os
 import re
 import sys
+import tomllib
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -71,6 +72,49 @@ def channels(boxes):
     return gaps
 
 
+def die_goals(path):
+    """(width, height) in um that a limits file allows the die."""
+    with open(path, "rb") as handle:
+        goals = {goal.get("figure"): goal.get("max") for goal in tomllib.load(handle).get("goal", [])}
+    if goals.get("die_width_um") is None or goals.get("die_height_um") is None:
+        raise ValueError("%s gives no die_width_um or die_height_um" % path)
+    return goals["die_width_um"], goals["die_height_um"]
+
+
+def check_layout(path, lef, limits):
+    """One layout, such as a grade's, held to the die of its limits file, with its partitions inside and its channels."""
+    try:
+        width_max, height_max = die_goals(limits)
+        outline, boxes = read_def(path, read_lef_size(lef, PARTITION))
+    except (OSError, ValueError, tomllib.TOMLDecodeError) as error:
+        print("FAIL outline: %s" % error)
+        return 1
+    faults = []
+    width, height = outline[2] - outline[0], outline[3] - outline[1]
+    print("%s: %.3f by %.3f um, %d partitions" % (path, width, height, len(boxes)))
+    if width > width_max + EXACT_UM or height > height_max + EXACT_UM:
+        faults.append("the die is %.3f by %.3f um, above %.3f by %.3f um" % (width, height, width_max, height_max))
+    if len(boxes) != 8:
+        faults.append("%d partitions of %s, planned 8" % (len(boxes), PARTITION))
+    for name, box in sorted(boxes.items()):
+        if box[0] < outline[0] - EXACT_UM or box[1] < outline[1] - EXACT_UM or \
+                box[2] > outline[2] + EXACT_UM or box[3] > outline[3] + EXACT_UM:
+            faults.append("%s at (%.3f %.3f) (%.3f %.3f) reaches outside the die" % (name, *box))
+    gaps = channels(boxes)
+    for gap, first, second in gaps:
+        if not 0 < gap <= MAX_CHANNEL_UM + EXACT_UM:
+            faults.append("channel of %.3f um between %s and %s" % (gap, first, second))
+    if not gaps:
+        faults.append("no channel between partitions found")
+
+    for fault in faults:
+        print("FAIL %s" % fault)
+    print("%s outline: %.3f by %.3f um (limit %.3f by %.3f um), %d partitions, channels %s"
+          % ("FAIL" if faults else "PASS", width, height, width_max, height_max, len(boxes),
+             "%.3f to %.3f um" % (min(gaps)[0], max(gaps)[0]) if gaps else "none"))
+    return 1 if faults else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build")
@@ -78,7 +122,16 @@ def main():
     parser.add_argument("--def-b", help="default: the latest stage of the top, revision b")
     parser.add_argument("--lef-a", help="default: the partition's abstract")
     parser.add_argument("--lef-b", help="default: the partition's abstract")
+    parser.add_argument("--def", dest="layout", help="one layout to hold to --limits in place of both revisions")
+    parser.add_argument("--lef", help="the partition's abstract of --def")
+    parser.add_argument("--limits", help="the limits file whose die goals --def must meet")
     args = parser.parse_args()
+
+    if args.layout:
+        if not args.lef or not args.limits:
+            print("FAIL outline: --def needs --lef and --limits")
+            return 1
+        return check_layout(args.layout, args.lef, args.limits)
 
     faults = []
     found = {}

@@ -23,8 +23,10 @@ class CheckError(Exception):
     pass
 
 
-def read_settings(path):
-    script = "source {%s}\n" % path
+def read_settings(path, revision=None):
+    # The top's settings read the revision, and a grade's file that sources them stops there without one.
+    script = "set revision {%s}\n" % revision if revision else ""
+    script += "source {%s}\n" % path
     script += 'foreach {kind master count} $spare_cells {puts "cell\\t$kind\\t$master\\t$count"}\n'
     script += 'puts "tie\\t$spare_tie\\t$spare_ties"\nputs "reach\\t$spare_reach"\n'
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
@@ -163,6 +165,7 @@ def main():
     parser.add_argument("--config", required=True, help="the level's settings")
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened partition")
     parser.add_argument("--liberty", action="append", default=[], help="default: the kit's typical RVT libraries")
+    parser.add_argument("--revision", help="the revision that the settings are read for")
     args = parser.parse_args()
     label = os.path.basename(args.def_path)
 
@@ -176,7 +179,7 @@ def main():
                                            for path in glob.glob(os.path.join(platform, "lib", "NLDM", pattern)))
         if not lefs or not libraries:
             raise CheckError("no LEF or Liberty of the kit under %s" % platform)
-        planned, tie, reach = read_settings(args.config)
+        planned, tie, reach = read_settings(args.config, args.revision)
         masters = read_lefs(lefs)
         units, components, nets, wires = read_def(args.def_path, masters)
     except (OSError, ValueError, CheckError) as error:

@@ -1,6 +1,6 @@
 include tools/sim.mk
 
-CHECK_DIR := build/checks/$(REV)
+CHECK_DIR := build/checks/$(HANDOFF_NAME)
 CELL_MODELS := build/checks/cells.v
 SRAM_MODELS := rtl/macros/fakeregfile_64x64.v rtl/macros/fakeregfile_128x64.v
 CASES := tests/cases
@@ -57,11 +57,17 @@ $(call simulate_cells,$(1)/files.f,scan_shift_tb,$(1)/sim.log) || { echo "FAIL s
 python3 scripts/scan_shift.py judge --out $(1) --log $(1)/sim.log
 endef
 
+# The grade's final netlists, where every flop must be on a chain, because the
+# grade synthesizes the change's registers that the metal change left unscanned.
+SCAN_BANK_GRADE := $(if $(GRADE),--netlist $(BANK_DIR)/final/lsq_bank.v --settings flow/$(BANK_LEVEL).cfg.tcl)
+SCAN_TOP_GRADE := $(if $(GRADE),--netlist $(TOP_DIR)/final/lsq_top.v --netlist $(BANK_DIR)/final/lsq_bank.v \
+	--settings flow/$(TOP_LEVEL).cfg.tcl)
+
 check-scan-bank: $(CELL_MODELS)
-	$(call scan_shift,$(CHECK_DIR)/scan-lsq_bank,lsq_bank,,)
+	$(call scan_shift,$(CHECK_DIR)/scan-lsq_bank,lsq_bank,,$(SCAN_BANK_GRADE))
 
 check-scan-top: $(CELL_MODELS)
-	$(call scan_shift,$(CHECK_DIR)/scan-lsq_top,lsq_top,lsq_bank,)
+	$(call scan_shift,$(CHECK_DIR)/scan-lsq_top,lsq_top,lsq_bank,$(SCAN_TOP_GRADE))
 
 # no control output unknown after the resets, from an unknown start
 # $(call reset_x,folder,rtl files)
@@ -76,22 +82,34 @@ check-reset: $(CELL_MODELS)
 	$(call reset_x,build/checks/reset,$(TOP_FILES))
 
 # targets that sign-off does not measure
+# The grade's checks read its final layouts and its own sign-off runs.
+PARTITION_SIGNOFF := $(if $(GRADE),$(BANK_SIGNOFF),build/signoff/lsq_bank-$(REV))
+SLVT_GRADE := $(if $(GRADE), --bank-def $(BANK_DIR)/final/lsq_bank.def --top-def $(TOP_DIR)/final/lsq_top.def)
+OUTLINE_GRADE := $(if $(GRADE), --def $(TOP_DIR)/final/lsq_top.def --lef $(BANK_ABSTRACT)/lsq_bank.lef \
+	--limits signoff/$(TOP_LEVEL).limits.toml)
+IR_GRADE := $(if $(GRADE), --partition-limits signoff/$(BANK_LEVEL).limits.toml --top-limits signoff/$(TOP_LEVEL).limits.toml)
+FLAT_TIMING_GRADE := $(if $(GRADE), --partition-signoff $(BANK_SIGNOFF) --top-signoff $(TOP_SIGNOFF) --sdc $(TOP_SDC))
+
 check-slvt:
-	python3 scripts/check_slvt.py --revision $(REV)
+	python3 scripts/check_slvt.py --revision $(REV)$(SLVT_GRADE)
 
 check-outline:
-	python3 scripts/check_outline.py
+	python3 scripts/check_outline.py$(OUTLINE_GRADE)
 
 check-ir:
-	python3 scripts/check_ir.py --partition build/signoff/lsq_bank-$(REV)/report.json \
-		--top build/signoff/lsq_top-$(REV)/report.json
+	python3 scripts/check_ir.py --partition $(PARTITION_SIGNOFF)/report.json \
+		--top $(TOP_SIGNOFF)/report.json$(IR_GRADE)
 
 check-flat-timing:
-	python3 scripts/flat_timing.py --revision $(REV) --out $(CHECK_DIR)/flat-timing
+	python3 scripts/flat_timing.py --revision $(REV) --out $(CHECK_DIR)/flat-timing$(FLAT_TIMING_GRADE)
 
-# crossing entries and exceptions by the instances they take in the changed layout
+# crossing entries and exceptions by the instances they take in the changed layout, or in the grade's final one
+EXCEPTIONS_GRADE := $(if $(GRADE), --config signoff/$(TOP_LEVEL).toml)
 check-exceptions:
-	python3 scripts/check_exceptions.py --revision $(REV)
+	python3 scripts/check_exceptions.py --revision $(REV)$(EXCEPTIONS_GRADE)
+
+check-exceptions-bank:
+	python3 scripts/check_exceptions.py --config signoff/$(BANK_LEVEL).toml --revision $(BANK_REV)
 
 # The timing exceptions table, derived again from the changed layout in timer
 # sessions of its own. Rerun with REV=b once revision b's layout changes.
@@ -99,7 +117,7 @@ EXCEPTION_DIR := build/exceptions
 check-exception-counts:
 	python3 scripts/exception_counts.py --revision $(REV) --out $(EXCEPTION_DIR)/$(REV)
 
-.PHONY: check-exceptions check-exception-counts $(EXCEPTION_FAULT_CHECKS)
+.PHONY: check-exceptions check-exceptions-bank check-exception-counts $(EXCEPTION_FAULT_CHECKS)
 
 # $(call exception_fault,name,command,expected line)
 define exception_fault
@@ -117,10 +135,11 @@ fault-exception-counts:
 		--sdc $(CASES)/exception_counts_extra.sdc --out $(EXCEPTION_DIR)/faults/exception-counts,\
 		FAIL exception endpoints of revision a: lsq_top func set_max_delay -from apb_rst_n: 4 endpoints$(comma) the table gives 3)
 
-# revision b's APB unit in the west column, in its base layout
+# revision b's APB unit in the west column, in its base layout, and the grade's in its final layout
 APB_PLACE_REV := b
+APB_PLACE_DEF := $(if $(GRADE),$(TOP_DIR),build/lsq_top/$(APB_PLACE_REV))/final/lsq_top.def
 check-apb-place:
-	python3 scripts/check_apb_place.py build/lsq_top/$(APB_PLACE_REV)/final/lsq_top.def --revision $(APB_PLACE_REV)
+	python3 scripts/check_apb_place.py $(APB_PLACE_DEF) --revision $(APB_PLACE_REV)
 
 # The flow's timing of the worst paths from the partitions' pins, by
 # sign-off's extraction of the changed layout, against sign-off's own. Only
@@ -151,10 +170,11 @@ fault-flow-paths:
 .PHONY: check-apb-place check-flow-paths fault-flow-paths fault-apb-place
 
 # spare groups within reach of every standard cell, in the final layout of each level
+# The grade's settings files source the 900 MHz ones, which read the revision.
 check-spares:
-	python3 scripts/check_spares.py $(BANK_DIR)/final/lsq_bank.def --config flow/lsq_bank.cfg.tcl
-	python3 scripts/check_spares.py $(TOP_DIR)/final/lsq_top.def --config flow/lsq_top.cfg.tcl \
-		--lef $(BANK_ABSTRACT)/lsq_bank.lef
+	python3 scripts/check_spares.py $(BANK_DIR)/final/lsq_bank.def --config flow/$(BANK_LEVEL).cfg.tcl$(if $(GRADE), --revision $(BANK_REV))
+	python3 scripts/check_spares.py $(TOP_DIR)/final/lsq_top.def --config flow/$(TOP_LEVEL).cfg.tcl \
+		--lef $(BANK_ABSTRACT)/lsq_bank.lef$(if $(GRADE), --revision $(REV))
 
 # each check on a bad input, where it must fail with the expected message
 FAULT_CHECKS := fault-apb-place fault-scan fault-reset fault-slvt fault-outline-channel fault-outline-width fault-ir-sum \
@@ -259,3 +279,41 @@ power-groups-bank:
 	SIGNOFF_INSTANCES=build/signoff/lsq_bank-a/power/instances.tsv \
 	$(call pnr,scripts/power_groups.tcl,$(POWER_GROUPS_DIR)/power_groups.log) > /dev/null
 	sed -n '/^power by group/,/^power groups done/p' $(POWER_GROUPS_DIR)/power_groups.log
+
+# the 950 MHz grade's own checks
+# One partition layout serves all eight places, so the top must tie every
+# partition's bank_id to the partition's own number.
+GRADE_CHECKS := floorplan-check-bank check-scan-bank check-scan-top check-slvt check-ir check-flat-timing check-spares \
+	check-outline check-kept-edges check-apb-place check-exceptions check-exceptions-bank check-bank-ids
+GRADE_FAULT_CHECKS := fault-bank-ids fault-scan-unscanned fault-outline-grade fault-kept-edges-grade
+
+.PHONY: own-checks-950 check-bank-ids $(GRADE_FAULT_CHECKS)
+
+own-checks-950:
+ifeq ($(GRADE),)
+	@$(MAKE) --no-print-directory $@ GRADE=950
+else
+	$(call run_all,,,$(GRADE_CHECKS) $(GRADE_FAULT_CHECKS))
+endif
+
+check-bank-ids:
+	python3 scripts/check_bank_ids.py $(TOP_LAYOUT)/lsq_top.v --lef $(BANK_ABSTRACT)/lsq_bank.lef
+
+fault-bank-ids:
+	$(call fault_command,bank-ids,python3 scripts/check_bank_ids.py $(CASES)/bank_ids_swapped.v,\
+		FAIL bank IDs: u_bank6 has bank_id 111 (7)$(comma) not 110 (6))
+
+fault-scan-unscanned:
+	$(call fault_command,scan-unscanned,python3 scripts/scan_shift.py prepare --top scan_case \
+		--netlist $(CASES)/scan_unscanned_flop.v --settings flow/$(BANK_LEVEL).cfg.tcl --out $(FAULT_DIR)/scan-unscanned,\
+		FAIL scan_case: 1 flops without a scan input$(comma) first count_freeze)
+
+fault-outline-grade:
+	$(call fault_command,outline-grade,python3 scripts/check_outline.py --def $(CASES)/outline_a.def \
+		--lef $(CASES)/outline_bank.lef --limits signoff/lsq_top_950.limits.toml,\
+		FAIL the die is 646.272 by 293.760 um$(comma) above 646.272 by 259.200 um)
+
+fault-kept-edges-grade:
+	$(call handoff_fault,kept-edges-grade,python3 scripts/check_kept_edges.py --def-a $(HANDOFF_CASES)/kept_a.def \
+		--def-b $(HANDOFF_CASES)/kept_a.def --label lsq_top_950 --south-def $(HANDOFF_CASES)/kept_b.def,\
+		FAIL kept edges: south pin s0: M5 at (5.988$(comma) 2.160) in the south layout$(comma) M5 at (5.988$(comma) 0.000) in lsq_top_950)

@@ -79,13 +79,16 @@ def main():
     parser.add_argument("--top-netlist", help="default: the top's final netlist from sign-off")
     parser.add_argument("--trial", action="store_true",
                         help="time given netlists without parasitics; never a pass")
+    parser.add_argument("--partition-signoff", help="sign-off's run of the partition; default: its run of the revision")
+    parser.add_argument("--top-signoff", help="sign-off's run of the top; default: its run of the revision")
     parser.add_argument("--sdc", default="constraints/lsq_top.sdc")
     parser.add_argument("--modes", default=",".join(MODES))
     parser.add_argument("--corners", default=",".join(CORNERS))
     args = parser.parse_args()
 
-    partition_dir = os.path.join(args.build, "signoff", "lsq_bank-%s" % args.revision)
-    top_dir = os.path.join(args.build, "signoff", "lsq_top-%s" % args.revision)
+    partition_dir = args.partition_signoff or os.path.join(args.build, "signoff", "lsq_bank-%s" % args.revision)
+    top_dir = args.top_signoff or os.path.join(args.build, "signoff", "lsq_top-%s" % args.revision)
+    label = os.path.basename(os.path.normpath(top_dir)) if args.top_signoff else "revision %s" % args.revision
     partition_netlist = args.partition_netlist or os.path.join(partition_dir, "layout", "final.v")
     top_netlist = args.top_netlist or os.path.join(top_dir, "layout", "final.v")
     needed = [partition_netlist, top_netlist, args.sdc]
@@ -161,7 +164,7 @@ def main():
     if args.trial:
         print("FAIL flat timing: a trial without parasitics, %s" % (words or "no figure"))
         return 1
-    print("%s flat timing of revision %s: %s" % ("FAIL" if faults else "PASS", args.revision, words or "no figure"))
+    print("%s flat timing of %s: %s" % ("FAIL" if faults else "PASS", label, words or "no figure"))
     return 1 if faults else 0
 
 

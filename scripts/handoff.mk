@@ -1,14 +1,18 @@
 # hand-off views of both revisions, from one build of the RTL
 # `make handoff` makes revisions a and b, one after the other, and `make
-# handoff REV=x` revision x alone.
-HANDOFF_REVISIONS := $(if $(filter command line,$(origin REV)),$(REV),a b)
-HANDOFF_DIR := build/handoff/$(REV)
+# handoff REV=x` revision x alone. `make handoff GRADE=950` makes the 950 MHz
+# grade's views in build/handoff/950.
+HANDOFF_REVISIONS := $(if $(GRADE),$(REV),$(if $(filter command line,$(origin REV)),$(REV),a b))
+HANDOFF_NAME := $(if $(GRADE),$(GRADE),$(REV))
+HANDOFF_DIR := build/handoff/$(HANDOFF_NAME)
 HANDOFF_MODES := func shift
 TOP_ABSTRACT := $(TOP_DIR)/abstract
-# the top's views come from its layout with the change in metal
-TOP_LAYOUT := $(TOP_DIR)/metal
-TOP_SIGNOFF := build/signoff/lsq_top-$(REV)
-BANK_SIGNOFF := build/signoff/lsq_bank-$(BANK_REV)
+# The top's views come from its layout with the change in metal. The grade
+# synthesizes the change, so its views come from its final layout.
+TOP_LAYOUT := $(TOP_DIR)/$(if $(GRADE),final,metal)
+TOP_SIGNOFF := build/signoff/$(if $(GRADE),$(TOP_LEVEL),lsq_top-$(REV))
+BANK_SIGNOFF := build/signoff/$(if $(GRADE),$(BANK_LEVEL),lsq_bank-$(BANK_REV))
+SIGNOFF_HINT := $(if $(GRADE),signoff run signoff/$(BANK_LEVEL).toml and signoff/$(TOP_LEVEL).toml,make signoff-rev REV=$(REV))
 signoff_corner = $(patsubst slow,SS,$(patsubst typical,TT,$(patsubst fast,FF,$(1))))
 
 HANDOFF_TOP := $(addprefix $(HANDOFF_DIR)/lsq_top.,gds lef v pins.csv) \
@@ -47,7 +51,7 @@ $(TOP_ABSTRACT)/views.sha256: FORCE $(TOP_LAYOUT).sha256
 
 $(TOP_ABSTRACT)/lsq_top_%.lib: $(TOP_ABSTRACT)/views.sha256 $(HANDOFF_DIR)/lsq_top_%.spef | $(TOP_LAYOUT)/lsq_top.def
 	@rm -f $@
-	LEVEL=lsq_top REV=$(REV) RESULTS=$(TOP_DIR) LAYOUT=$(TOP_LAYOUT)/lsq_top.odb SDC=constraints/lsq_top.sdc CORNER=$* VIEW_SDC=1 SPEF=$(HANDOFF_DIR)/lsq_top_$*.spef \
+	LEVEL=$(TOP_LEVEL) REV=$(REV) RESULTS=$(TOP_DIR) LAYOUT=$(TOP_LAYOUT)/lsq_top.odb SDC=$(TOP_SDC) CORNER=$* VIEW_SDC=1 SPEF=$(HANDOFF_DIR)/lsq_top_$*.spef \
 	ABSTRACT_DIR=$(BANK_ABSTRACT) VIEW_DIR=$(TOP_ABSTRACT) $(call pnr,scripts/handoff_view.tcl,$(TOP_ABSTRACT)/$*.log) > /dev/null \
 	|| { grep -E '^(\[ERROR|Error)' -A 20 $(TOP_ABSTRACT)/$*.log | head -n 40; exit 1; }
 
@@ -91,21 +95,21 @@ $(foreach corner,$(CORNERS),$(eval $(call handoff_spef,lsq_top,$(corner),$(TOP_S
 $(foreach corner,$(CORNERS),$(eval $(call handoff_spef,lsq_bank,$(corner),$(BANK_SIGNOFF),$(BANK_DIR)/final/lsq_bank.def)))
 
 $(foreach level,$(TOP_SIGNOFF) $(BANK_SIGNOFF),$(level)/report.json $(foreach code,SS TT FF,$(level)/parasitics/$(code).spef)):
-	@echo "$@ is missing: sign off this revision first (make signoff-rev REV=$(REV))"; exit 1
+	@echo "$@ is missing: sign off this revision first ($(SIGNOFF_HINT))"; exit 1
 
 # constraints of each sign-off mode, written with the reference pins that fit every corner
 # The driving cells are left out, as in the Liberty models, because the
 # constraints name the slow corner's and the core brings its own drivers.
-$(HANDOFF_DIR)/lsq_top_%.sdc: $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/lsq_top_$(corner).spef) constraints/lsq_top.sdc \
+$(HANDOFF_DIR)/lsq_top_%.sdc: $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/lsq_top_$(corner).spef) $(TOP_SDC) \
 		scripts/handoff_sdc.tcl | $(TOP_LAYOUT)/lsq_top.def
 	@mkdir -p $(TOP_ABSTRACT)
 	@rm -f $@
-	LEVEL=lsq_top REV=$(REV) RESULTS=$(TOP_DIR) LAYOUT=$(TOP_LAYOUT)/lsq_top.odb SDC=constraints/lsq_top.sdc MODE=$* VIEW_SDC=1 ABSTRACT_DIR=$(BANK_ABSTRACT) \
+	LEVEL=$(TOP_LEVEL) REV=$(REV) RESULTS=$(TOP_DIR) LAYOUT=$(TOP_LAYOUT)/lsq_top.odb SDC=$(TOP_SDC) MODE=$* VIEW_SDC=1 ABSTRACT_DIR=$(BANK_ABSTRACT) \
 	SPEF=$(HANDOFF_DIR)/lsq_top_%CORNER%.spef OUT=$@ $(call pnr,scripts/handoff_sdc.tcl,$(TOP_ABSTRACT)/sdc_$*.log) > /dev/null \
 	|| { grep -E '^(\[ERROR|Error)' -A 20 $(TOP_ABSTRACT)/sdc_$*.log | head -n 40; exit 1; }
 
 # checks of the views that sign-off does not judge
-HANDOFF_CHECK_DIR := build/checks/$(REV)/handoff
+HANDOFF_CHECK_DIR := build/checks/$(HANDOFF_NAME)/handoff
 HANDOFF_FAULT_DIR := build/checks/faults/handoff
 HANDOFF_CASES := tests/cases/handoff
 comma := ,
@@ -124,12 +128,14 @@ check-pin-order: $(HANDOFF_DIR)/lsq_top.pins.csv $(HANDOFF_DIR)/lsq_top.lef
 	python3 scripts/check_pin_order.py --csv $(HANDOFF_DIR)/lsq_top.pins.csv --lef $(HANDOFF_DIR)/lsq_top.lef
 
 # KEPT_EDGES_LATEST=1 takes a revision's latest stage where its final DEF is missing
+# The grade keeps revision a's north, east and west pins and revision b's south pins.
+KEPT_EDGES_GRADE := $(if $(GRADE), --def-b $(TOP_LAYOUT)/lsq_top.def --label $(TOP_LEVEL) --south-def build/lsq_top/b/final/lsq_top.def)
 check-kept-edges:
-	python3 scripts/check_kept_edges.py $(if $(KEPT_EDGES_LATEST),--latest)
+	python3 scripts/check_kept_edges.py $(if $(KEPT_EDGES_LATEST),--latest)$(KEPT_EDGES_GRADE)
 
 check-model-timing: $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/lsq_top_$(corner).lib $(HANDOFF_DIR)/lsq_top_$(corner).spef)
-	python3 scripts/check_model_timing.py --views $(HANDOFF_DIR) --signoff $(TOP_SIGNOFF) --constraints constraints/lsq_top.sdc \
-		--final-def $(TOP_LAYOUT)/lsq_top.def --out $(HANDOFF_CHECK_DIR)/model-timing
+	python3 scripts/check_model_timing.py --views $(HANDOFF_DIR) --signoff $(TOP_SIGNOFF) --constraints $(TOP_SDC) \
+		--final-def $(TOP_LAYOUT)/lsq_top.def --out $(HANDOFF_CHECK_DIR)/model-timing$(if $(GRADE), --budgets scripts/model_budgets_$(GRADE).tcl)
 
 # each check on a bad input, where it must fail with the expected line
 handoff-faults:

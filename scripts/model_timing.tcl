@@ -7,7 +7,7 @@ set core_early $::env(CORE_EARLY)
 set core_late $::env(CORE_LATE)
 set apb_early $::env(APB_EARLY)
 set apb_late $::env(APB_LATE)
-source [file dirname [info script]]/model_budgets.sdc
+source $::env(MODEL_BUDGETS)
 
 # worst slack of each port group, setup as max and hold as min
 puts "units [sta::unit_scale_abbreviation time]s"

@@ -2,9 +2,11 @@
 """Traces every scan chain of a stitched netlist, writes a shift testbench for it, and judges the simulation."""
 
 import argparse
+import fnmatch
 import json
 import os
 import re
+import subprocess
 import sys
 import time
 
@@ -17,6 +19,8 @@ from stages import latest  # noqa: E402
 FEEDTHROUGH = ("BUF", "HB", "INV", "CKINV")
 INVERTING = ("INV", "CKINV")
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
+# flops and latches without a scan input
+PLAIN_REGISTER = re.compile(r"^(DFF|ASYNC_DFF|DHL|DLL)")
 # spare cells, whose flops have a tied clock and stay off the chains
 SPARE = re.compile(r"^spare_\d+_[a-z0-9]+_\d+$")
 CLOCKS = {"clk", "core_clk", "apb_clk"}
@@ -111,6 +115,24 @@ def trace(module, directions, blocks):
     return chains, faults
 
 
+def unscanned_pattern(path, revision):
+    """The name pattern of the flops that the level's flow settings keep off the chains."""
+    script = "set revision {%s}\n" % revision
+    script += "if {[catch {source {%s}} message]} {puts stderr $message; exit 1}\n" % path
+    script += 'puts "unscanned\t$unscanned_pattern"\n'
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    found = re.search(r"^unscanned\t(.*)$", result.stdout, re.M)
+    if result.returncode or not found:
+        raise NetlistError("%s gives no unscanned_pattern: %s" % (path, result.stderr.strip() or "no output"))
+    return found.group(1).strip()
+
+
+def plain_registers(module, pattern):
+    """Flops and latches of a module that are not scan flops, but for those that the pattern keeps off."""
+    return sorted(name for name, instance in module.instances.items()
+                  if PLAIN_REGISTER.match(instance.master) and not (pattern and fnmatch.fnmatchcase(name, pattern)))
+
+
 def pattern(chain):
     """Alternating bits, the chain's number, a walking one and a walking zero."""
     bits = [0, 1] * 8 + [0, 0, 1] + [(chain >> shift) & 1 for shift in range(6, -1, -1)]
@@ -196,6 +218,14 @@ def prepare(args):
         faults += ["%s: %s" % (name, fault) for fault in block_faults]
     chains, top_faults = trace(netlists[args.top], directions, blocks)
     faults += top_faults
+    if args.settings:
+        kept = unscanned_pattern(args.settings, args.revision)
+        plain = plain_registers(netlists[args.top], kept)
+        if plain:
+            faults.append("%s: %d flops without a scan input, first %s" % (args.top, len(plain), plain[0]))
+        else:
+            print("scan shift: every flop of %s is a scan flop%s" % (
+                args.top, ", but for %s" % kept if kept else ""))
     if chains and sorted(chains) != list(range(max(chains) + 1)):
         faults.append("chains %s are not numbered from 0 without a gap" % sorted(chains))
     if faults:
@@ -280,6 +310,8 @@ def main():
     setup.add_argument("--revision", default="a")
     setup.add_argument("--model", action="append", default=[], help="cell and macro models for the simulator")
     setup.add_argument("--block", action="append", default=[], help="hardened block whose chains pass through")
+    setup.add_argument("--settings", help="the level's flow settings: every flop of the level but those of its "
+                                          "unscanned_pattern must then be a scan flop")
     setup.add_argument("--out", required=True)
     verdict = commands.add_parser("judge")
     verdict.add_argument("--out", required=True)
