@@ -180,7 +180,7 @@ ci:
 # together: the partition's run of revision a comes first, and then the top
 # of revision a runs beside the partition and top of revision b. Every step
 # runs, and the target fails at the end if any of them failed.
-OWN_CHECKS ?= own-checks
+OWN_CHECKS ?= own-checks own-checks-950
 SIGNOFF_RECORD ?= --record
 LOG_DIR := build/logs
 
@@ -189,7 +189,9 @@ signoff:
 	$(MAKE) --no-print-directory layouts || failed="$$failed layouts"; \
 	$(MAKE) --no-print-directory base-check || failed="$$failed base-check"; \
 	$(MAKE) --no-print-directory signoff-runs || failed="$$failed signoff-runs"; \
-	$(MAKE) --no-print-directory $(OWN_CHECKS) || failed="$$failed own-checks"; \
+	for checks in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$checks || failed="$$failed $$checks"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: passed"
 
