@@ -7,7 +7,8 @@ through the plan and failed. The plan was changed for every serious
 finding, and the specification states the result. R1 to R10 and the six
 lesser findings L1 to L6 come from the first review, S1 to S4 from the
 second, and T1 to T3 from the review of release 1.0. C1 comes from the
-review of ``CTRL.count_freeze`` in release 1.3.
+review of ``CTRL.count_freeze`` in release 1.3, and G1 to G3 from the review
+of the 950 MHz grade (Grade 950).
 
 .. list-table::
    :header-rows: 1
@@ -255,3 +256,34 @@ review of ``CTRL.count_freeze`` in release 1.3.
        40 cycles is unchanged.
      - ``+test=freeze_reset``, a reset in traffic and one with the core
        idle, each with the freeze set
+   * - G1
+     - The grade was planned in revision a's 646.272 x 293.760 um outline.
+       A new layout needs new masks, so it ships on the next stepping, whose
+       data TLB takes the bottom 34.56 um of that outline. A bound on the
+       die's area alone would also pass a 600 x 316 um die.
+     - serious
+     - The grade takes revision b's outline and pins, and the
+       specification's limits bound the die's width, height and area at both
+       levels.
+     - sign-off's goals of ``lsq_bank_950`` and ``lsq_top_950``, and the
+       grade's own checks ``check-kept-edges`` (kept edges against revision
+       a) and ``check-pin-order`` (south pins in revision b's order)
+   * - G2
+     - At 950 MHz the register files draw 5.6% more than the 1.5 and 2.5 mW
+       taken at 900 MHz, so the partition's power and drop would be
+       undercounted.
+     - serious
+     - The partition's limits take 1.59 mW for each 64x64 array and 2.64 mW
+       for each 128x64 array.
+     - sign-off's ``power`` and ``ir`` of ``lsq_bank_950``
+   * - G3
+     - The plan took each level's worst 900 MHz path as the start of every
+       path class. The top's worst path is a load port input and the
+       partition's is a pin that the top ties off, against the partition's
+       own 650 ps budget, so the gain each level needs was misstated.
+     - lesser
+     - The plan gives the loss of each port group and of full-cycle paths,
+       and the partition's budgets follow the share rule (Grade 950, Clock
+       and budgets), ``bank_id`` included.
+     - record 017, the first timing of release 1.4's layouts at 950 MHz by
+       path class, and ``make check-bank-ids``

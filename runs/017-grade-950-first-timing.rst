@@ -58,8 +58,9 @@ Classes
 
 At the partition, a path from or to a ``fakeregfile`` macro is a register
 file stage, and port paths are classed by their port first. The 950 MHz
-constraints make ``bank_id``'s setup paths false. The sessions at both
-grades list the other classes with that exception in place, so that each
+constraints of this run made ``bank_id``'s setup paths false (record 018
+dropped that exception again). The sessions at both grades set that false
+path themselves and list the other classes with it in place, so that each
 class compares like with like, and then list the paths from ``bank_id``
 alone without it. At the top, a path from or to a port is classed by its
 port group (the scan, scan enable and reset pins form a group of their
