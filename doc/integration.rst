@@ -532,6 +532,15 @@ coordinates, and sizes the abstract from revision a's origin, which would
 claim the TLB's strip. The hand-off therefore moves both to revision b's lower
 left corner. Revision a's are copied as they are written.
 
+``make handoff GRADE=950`` builds the same views of the 950 MHz grade in
+``build/handoff/950``, from its final layouts and its own sign-off runs
+(``lsq_bank_950`` and ``lsq_top_950``). The grade has no change in metal,
+because its synthesis holds the change of function. Its views are moved to
+its own origin like revision b's, its pins are revision b's, and its models
+and constraints are written at 1.0526 ns with the budgets of Grade 950,
+Clock and budgets. ``make check-handoff GRADE=950`` runs the checks below
+on them, with those budgets.
+
 Checks of the views
 -------------------
 
