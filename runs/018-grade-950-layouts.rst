@@ -99,6 +99,24 @@ Sign-off in the working build
     figures: ... power_mw=28.525 period_ns=1.0526 setup_slack_ns=0.021218 hold_slack_ns=0.010776 ...
     SIGNOFF PASS lsq_bank_950: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+``signoff run signoff/lsq_top_950.toml`` on the top of layout 4, which
+needs the partition's whole run (``levels``):
+
+::
+
+    figures: ... power_mw=243.84 ... setup_slack_ns=0.03279 hold_slack_ns=0.010081 ... clock_skew_ns=0.04996 port_skew_ns=0.027513 ...
+    SIGNOFF PASS lsq_top_950: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The worst setup path is the store verdict output ``u_verdict.stv_handle[15]``
+to ``stv0_handle[15]`` (+32.8 ps), the worst input ``ldi2_addr[30]`` to
+``u_issue.load_addr_q[117]`` (+36.1 ps). The worst hold path is the input
+``ldi0_mask[7]`` to ``u_issue.load_mask_q[7]`` (+10.1 ps at FF). In the
+partition the worst setup path runs from ``bank_id[2]`` to
+``u_input_select.load_upper[3]`` (+21.2 ps), and the worst hold path is a
+scan path in the load entries (+10.8 ps). ``make own-checks-950``, ``make
+handoff GRADE=950`` and ``make check-handoff GRADE=950`` passed on these
+runs.
+
 Not checked here
 ----------------
 

@@ -97,3 +97,17 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 016-revision-b-base-to-plan,make signoff clean build: lsq_top-b (PASS),signoff,39.4,0,6.0,0,0,2754.6,21753,074667b
 016-revision-b-base-to-plan,clean build: lsq_bank_base-b (PASS),signoff,20.1,0,12.1,0,0,7341.7,40841,074667b
 016-revision-b-base-to-plan,clean build: lsq_top_base-b (PASS; its first run stopped at power ir levels),signoff,39.4,0,6.0,0,0,2754.6,21753,074667b
+017-grade-950-first-timing,release 1.4 lsq_bank-a at the grade's constraints (make measure-950),signoff,1.7,0,12.1,,,,,0d46517
+017-grade-950-first-timing,release 1.4 lsq_top-b at the grade's constraints (make measure-950),signoff,0.2,0,6.0,,,,,0d46517
+018-grade-950-layouts,lsq_bank_950 with the bank_id false path,eco,14.2,0,12.3,,0,,,90b7407
+018-grade-950-layouts,lsq_bank_950 with the bank_id false path (whole signoff; crossings and constrained failed),signoff,14.3,0,12.1,0,0,7401.9,,90b7407
+018-grade-950-layouts,lsq_top_950 layout 1 (partition with the false path),route_global,-42.7,,7.0,,,,,7b6bb48
+018-grade-950-layouts,lsq_top_950 layout 1,eco_3,27.3,0,8.1,,0,,,7b6bb48
+018-grade-950-layouts,lsq_top_950 layout 1 (signoff --only timing),signoff,26.6,,8.2,,,,,7b6bb48
+018-grade-950-layouts,lsq_bank_950 without the false path,eco,17.8,0,11.1,,0,,,59d2912
+018-grade-950-layouts,lsq_top_950 layout 2 (stopped under -40 ps),route_global,-71.2,-3928.5,9.3,,,,,59d2912
+018-grade-950-layouts,lsq_top_950 layout 3 (verdict outputs held west; stopped),route_global,-138.3,-15341.0,-26.2,,,,,59d2912 and work tree
+018-grade-950-layouts,lsq_top_950 layout 4 (detailed routing from -80 ps),route_detail,-26.1,,4.2,,0,,,eb2f6a4
+018-grade-950-layouts,lsq_top_950 layout 4,eco_3,33.2,0,8.8,,0,,,eb2f6a4
+018-grade-950-layouts,lsq_bank_950 (whole signoff run in the working build),signoff,21.2,0,10.8,0,0,7383.7,41873,eb2f6a4
+018-grade-950-layouts,lsq_top_950 (whole signoff run in the working build),signoff,32.8,0,10.1,0,0,2760.0,21331,eb2f6a4
