@@ -553,6 +553,15 @@ CTRL read 0x00000000 after a write of 0x00000002``, ``freeze_reset:
 LOADS_ACCEPTED read 727, then 942 while frozen`` and, in ``count_freeze``,
 ``APB counter 0x010 read 614, expected 599 to 599``.
 
+The 950 MHz grade runs the same bench on the released function at
+1.0526 ns, from its own design descriptions. In the grade's whole sign-off
+runs (record 018) every run passed on the RTL and, in ``gatesim``, on the
+synthesized and final netlists of both levels, and the workload gave 3.000
+loads and 2.000 stores a cycle with latencies of 7, 8 and 8 cycles. Coverage
+and mutants were at the same figures as the 900 MHz design's (100% of
+lines and branches, 93% and 90% at the top, 100% and 95% at the partition),
+with the same survivors.
+
 Each check was seen to fail on a bad input. Ten single changes to copies of
 the RTL (the resolver choosing the younger report, the drain taking the
 highest group, forwarding without the upper address compare, a filter clear
