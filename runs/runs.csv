@@ -111,3 +111,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 018-grade-950-layouts,lsq_top_950 layout 4,eco_3,33.2,0,8.8,,0,,,eb2f6a4
 018-grade-950-layouts,lsq_bank_950 (whole signoff run in the working build),signoff,21.2,0,10.8,0,0,7383.7,41873,eb2f6a4
 018-grade-950-layouts,lsq_top_950 (whole signoff run in the working build),signoff,32.8,0,10.1,0,0,2760.0,21331,eb2f6a4
+019-release-1-5,make signoff clean build: lsq_bank-a (PASS),signoff,20.1,0,12.1,0,0,7341.7,40841,91b829f
+019-release-1-5,make signoff clean build: lsq_bank-b (PASS),signoff,20.1,0,12.1,0,0,7341.7,40841,91b829f
+019-release-1-5,make signoff clean build: lsq_top-a (first run killed for lack of memory; second run PASS),signoff,47.9,0,4.4,0,0,2786.2,21902,91b829f
+019-release-1-5,make signoff clean build: lsq_top-b (PASS),signoff,39.4,0,6.0,0,0,2754.6,21753,91b829f
+019-release-1-5,make signoff clean build: lsq_bank_950 (PASS),signoff,21.2,0,10.8,0,0,7383.7,41873,91b829f
+019-release-1-5,make signoff clean build: lsq_top_950 (PASS),signoff,32.8,0,10.1,0,0,2760.0,21331,91b829f

@@ -25,6 +25,19 @@ lsq_bank-b,setup_slack_ns,0.02014
 lsq_bank-b,synth_cells,34306
 lsq_bank-b,timed_endpoints,54733
 lsq_bank-b,wire_length_um,342637
+lsq_bank_950,bench_cycles,2052
+lsq_bank_950,cell_area_um2,7383.69
+lsq_bank_950,core_area_um2,14464.8
+lsq_bank_950,die_area_um2,14702.2
+lsq_bank_950,excepted_endpoints,0
+lsq_bank_950,exceptions,1
+lsq_bank_950,hold_slack_ns,0.010776
+lsq_bank_950,period_ns,1.0526
+lsq_bank_950,power_mw,28.5246
+lsq_bank_950,setup_slack_ns,0.021218
+lsq_bank_950,synth_cells,34399
+lsq_bank_950,timed_endpoints,54733
+lsq_bank_950,wire_length_um,344139
 lsq_bank_base-b,bench_cycles,2052
 lsq_bank_base-b,cell_area_um2,7341.74
 lsq_bank_base-b,core_area_um2,14464.8
@@ -74,6 +87,24 @@ lsq_top-b,setup_slack_ns,0.039391
 lsq_top-b,synth_cells,7465
 lsq_top-b,timed_endpoints,20475
 lsq_top-b,wire_length_um,896933
+lsq_top_950,bench_forward_latency,8
+lsq_top_950,bench_loads_per_cycle,3
+lsq_top_950,bench_stores_per_cycle,2
+lsq_top_950,bench_verdict_latency,7
+lsq_top_950,bench_violation_latency,8
+lsq_top_950,cell_area_um2,2760.04
+lsq_top_950,core_area_um2,163621
+lsq_top_950,die_area_um2,167514
+lsq_top_950,excepted_endpoints,7061
+lsq_top_950,exceptions,14
+lsq_top_950,hold_slack_ns,0.010081
+lsq_top_950,max_delays_ns,11.0526
+lsq_top_950,period_ns,1.0526
+lsq_top_950,power_mw,243.84
+lsq_top_950,setup_slack_ns,0.03279
+lsq_top_950,synth_cells,7523
+lsq_top_950,timed_endpoints,20481
+lsq_top_950,wire_length_um,896649
 lsq_top_base-b,bench_forward_latency,8
 lsq_top_base-b,bench_loads_per_cycle,3
 lsq_top_base-b,bench_stores_per_cycle,2
