@@ -88,7 +88,10 @@ PASS for ``lsq_bank-a``, ``lsq_bank-b`` and ``lsq_bank_950`` (21:42 to
 22:06). The release runs of the tops were started at 22:09 and 22:56, and
 stopped at 23:02 when the machine's disk filled (a third, older build on
 it was then removed); the run of ``lsq_top-a`` beside them had already been
-killed for lack of memory at 22:43. All three were started again at 23:12.
+killed for lack of memory at 22:43. All three were started again at 23:12
+and gave SIGNOFF PASS (``lsq_top_950`` and ``lsq_top-b`` at 00:27,
+``lsq_top-a`` at 00:31), so every level of the release passed its release
+run on this build.
 
 ``make handoff-views`` built the views of revisions a and b and of the
 grade (``GRADE=950``) from the same build (22:47 to 22:48, most of them made

@@ -103,9 +103,9 @@ own-checks` that read it failed in the first pass and passed when run again
 after it. Every other own check, and all of `make own-checks-950`, passed
 in the first pass. On that build, `signoff run signoff/NAME.toml
 --release` gave SIGNOFF PASS for the three partitions, `lsq_bank-a`,
-`lsq_bank-b` and `lsq_bank_950` (21:42 to 22:06). The release runs of the
-three tops stopped when the machine's disk filled at 23:02 and were started
-again at 23:12; their result is not part of this commit. `make
+`lsq_bank-b` and `lsq_bank_950` (21:42 to 22:06), and for the three tops,
+`lsq_top-a`, `lsq_top-b` and `lsq_top_950` (23:12 to 00:31, after a first
+start that a full disk stopped). `make
 handoff-views` built the views of revisions a and b and of the grade
 (`GRADE=950`) from that build, and `make check-handoff` passed for all
 three. `bash .ci/run` passed on a clean clone of
