@@ -48,7 +48,7 @@
       "+test=random +seed=3",
       "+test=directed",
       "+test=flush",
-      "+test=filter",
+      "+test=filter,revision,ctrl_bits,freeze_reset,count_freeze",
       "+test=reset",
       "+test=handshake_core",
       "+test=handshake_apb",

@@ -570,7 +570,7 @@ module lsq_top (
   logic        request;
   logic        request_write;
   logic [3:0]  request_index;
-  logic        request_data;
+  logic [1:0]  request_data;
   logic        acknowledge;
   logic [31:0] read_data;
 
@@ -582,7 +582,7 @@ module lsq_top (
     .apb_penable   (apb_penable),
     .apb_pwrite    (apb_pwrite),
     .apb_paddr     (apb_paddr[11:2]),
-    .apb_pwdata    (apb_pwdata[0]),
+    .apb_pwdata    (apb_pwdata[1:0]),
     .apb_prdata    (apb_prdata),
     .apb_pready    (apb_pready),
     .apb_pslverr   (apb_pslverr),

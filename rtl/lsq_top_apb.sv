@@ -6,14 +6,14 @@ module lsq_top_apb (
   input  logic        apb_penable,
   input  logic        apb_pwrite,
   input  logic [11:2] apb_paddr,
-  input  logic [0:0]  apb_pwdata,
+  input  logic [1:0]  apb_pwdata,
   output logic [31:0] apb_prdata,
   output logic        apb_pready,
   output logic        apb_pslverr,
   output logic        request,
   output logic        request_write,
   output logic [3:0]  request_index,
-  output logic        request_data,
+  output logic [1:0]  request_data,
   input  logic        acknowledge,
   input  logic [31:0] read_data
 );
@@ -22,7 +22,7 @@ module lsq_top_apb (
   logic [7:0]  revision;
   logic [31:0] id_value;
 
-  lsq_revision #(.VALUE(8'h00)) u_revision (
+  lsq_revision #(.VALUE(8'h01)) u_revision (
     .revision (revision)
   );
 
@@ -80,7 +80,7 @@ module lsq_top_apb (
     if (start) begin
       request_write <= apb_pwrite;
       request_index <= apb_paddr[5:2];
-      request_data <= apb_pwdata[0];
+      request_data <= apb_pwdata[1:0];
     end
   end
 

@@ -4,6 +4,7 @@ module lsq_top_counter #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic             freeze,
   input  logic [WIDTH-1:0] increment,
   output logic [31:0]      count
 );
@@ -17,7 +18,7 @@ module lsq_top_counter #(
   always_ff @(posedge clk)
     reset_q <= !rst_n;
 
-  assign enable = (|increment) || reset_q;
+  assign enable = ((|increment) || reset_q) && !freeze;
 
   lsq_clock_gate u_clock_gate (
     .clk         (clk),

@@ -7,7 +7,7 @@ module lsq_top_csr
   input  logic        request,
   input  logic        request_write,
   input  logic [3:0]  request_index,
-  input  logic        request_data,
+  input  logic [1:0]  request_data,
   output logic        acknowledge,
   output logic [31:0] read_data,
   output logic        filter_disable,
@@ -39,12 +39,16 @@ module lsq_top_csr
 
   // control register
   logic ctrl_filter_disable_q;
+  logic ctrl_count_freeze_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       ctrl_filter_disable_q <= 1'b0;
-    else if (serve && request_write && request_index == 4'd1)
-      ctrl_filter_disable_q <= request_data;
+      ctrl_count_freeze_q <= 1'b0;
+    end else if (serve && request_write && request_index == 4'd1) begin
+      ctrl_filter_disable_q <= request_data[0];
+      ctrl_count_freeze_q <= request_data[1];
+    end
   end
 
   always_ff @(posedge clk)
@@ -125,6 +129,7 @@ module lsq_top_csr
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
+    .freeze    (ctrl_count_freeze_q),
     .increment (loads_accepted_q),
     .count     (count[4])
   );
@@ -133,6 +138,7 @@ module lsq_top_csr
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
+    .freeze    (ctrl_count_freeze_q),
     .increment (stores_accepted_q),
     .count     (count[5])
   );
@@ -141,6 +147,7 @@ module lsq_top_csr
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
+    .freeze    (ctrl_count_freeze_q),
     .increment (forwards_q),
     .count     (count[6])
   );
@@ -149,6 +156,7 @@ module lsq_top_csr
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
+    .freeze    (ctrl_count_freeze_q),
     .increment (replays_bank_q),
     .count     (count[7])
   );
@@ -157,6 +165,7 @@ module lsq_top_csr
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
+    .freeze    (ctrl_count_freeze_q),
     .increment (replays_full_q),
     .count     (count[8])
   );
@@ -165,6 +174,7 @@ module lsq_top_csr
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
+    .freeze    (ctrl_count_freeze_q),
     .increment (replays_two_q),
     .count     (count[9])
   );
@@ -173,6 +183,7 @@ module lsq_top_csr
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
+    .freeze    (ctrl_count_freeze_q),
     .increment (filter_skips_q),
     .count     (count[10])
   );
@@ -181,6 +192,7 @@ module lsq_top_csr
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
+    .freeze    (ctrl_count_freeze_q),
     .increment (violations_q),
     .count     (count[11])
   );
@@ -189,6 +201,7 @@ module lsq_top_csr
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
+    .freeze    (ctrl_count_freeze_q),
     .increment (retires_ignored_q),
     .count     (count[12])
   );
@@ -200,7 +213,7 @@ module lsq_top_csr
   always_comb begin
     read_value = '0;
     if (request_index == 4'd1)
-      read_value = {31'd0, ctrl_filter_disable_q};
+      read_value = {30'd0, ctrl_count_freeze_q, ctrl_filter_disable_q};
     for (int index = 4; index <= 12; index++)
       if (request_index == 4'(index))
         read_value = count[index];

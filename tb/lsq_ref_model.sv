@@ -10,6 +10,21 @@ package lsq_ref_model_pkg;
   localparam int FILTER_DISABLED = 1;
   localparam int FILTER_UNKNOWN = 2;
 
+  // CTRL.count_freeze in a count cycle
+  localparam int COUNT_RUNNING = 0;
+  localparam int COUNT_FROZEN = 1;
+  localparam int COUNT_UNKNOWN = 2;
+
+  // register values of metal revision 0x01
+  localparam logic [31:0] ID_VALUE = 32'h4C53_0101;
+  localparam logic [31:0] CTRL_MASK = 32'h0000_0003;
+
+  // count cycle of each event, after the issue cycle of its operation or handle
+  localparam int LOAD_COUNT_DELAY = LOAD_LATENCY + 1;
+  localparam int STORE_COUNT_DELAY = STORE_LATENCY + 1;
+  localparam int BANK_EVENT_COUNT_DELAY = 5;
+  localparam int MALFORMED_COUNT_DELAY = 3;
+
   typedef struct {
     longint due;
     longint source_cycle;
@@ -50,9 +65,17 @@ package lsq_ref_model_pkg;
     logic [9:0] viol_history [HISTORY];
     bit viol_history_valid [HISTORY];
 
-    // performance counters, with a low and a high bound while CTRL is not known
+    // Performance counters, with a low and a high bound while CTRL is not known. count_* takes an
+    // event in its issue cycle and gives it back if a freeze drops it, for the directed checks.
+    // value_* follows the register itself, cycle by cycle.
     longint unsigned count_low [NUM_COUNTERS];
     longint unsigned count_high [NUM_COUNTERS];
+    longint unsigned value_low [NUM_COUNTERS];
+    longint unsigned value_high [NUM_COUNTERS];
+    longint unsigned pending_low [OUTPUT_SLOTS][NUM_COUNTERS];
+    longint unsigned pending_high [OUTPUT_SLOTS][NUM_COUNTERS];
+    longint unsigned frozen_out [NUM_COUNTERS];
+    longint last_change [NUM_COUNTERS];
     longint unsigned history_low [HISTORY][NUM_COUNTERS];
     longint unsigned history_high [HISTORY][NUM_COUNTERS];
     longint last_reset_cycle;
@@ -60,6 +83,10 @@ package lsq_ref_model_pkg;
     function new();
       last_reset_cycle = 0;
       clear();
+      for (int n = 0; n < NUM_COUNTERS; n++) begin
+        frozen_out[n] = 0;
+        last_change[n] = 0;
+      end
       for (int c = 0; c < HISTORY; c++) begin
         ld_taken[c] = '0;
         viol_history[c] = '0;
@@ -109,12 +136,19 @@ package lsq_ref_model_pkg;
       for (int n = 0; n < NUM_COUNTERS; n++) begin
         count_low[n] = 0;
         count_high[n] = 0;
+        value_low[n] = 0;
+        value_high[n] = 0;
+        for (int s = 0; s < OUTPUT_SLOTS; s++) begin
+          pending_low[s][n] = 0;
+          pending_high[s][n] = 0;
+        end
       end
     endfunction
 
     function void reset_at(longint cycle);
       clear();
       last_reset_cycle = cycle;
+      for (int n = 0; n < NUM_COUNTERS; n++) last_change[n] = cycle;
       record_counters(cycle);
     endfunction
 
@@ -131,10 +165,7 @@ package lsq_ref_model_pkg;
     function void output_done(longint cycle);
       int slot;
       slot = int'(cycle % OUTPUT_SLOTS);
-      if (expected[slot].viol_valid) begin
-        count_low[CNT_VIOLATIONS]++;
-        count_high[CNT_VIOLATIONS]++;
-      end
+      if (expected[slot].viol_valid) add_count(CNT_VIOLATIONS, FILTER_ENABLED, 1, cycle + 1);
       viol_history[cycle % HISTORY] = expected[slot].viol_tag;
       viol_history_valid[cycle % HISTORY] = expected[slot].viol_valid;
       expected[slot] = '0;
@@ -142,11 +173,47 @@ package lsq_ref_model_pkg;
       viol_from_store[slot] = 0;
     endfunction
 
+    // the counters at the edge that ends a cycle, which drops the events of a frozen cycle
+    function void count_cycle(longint cycle, int freeze_mode);
+      int slot;
+      slot = int'(cycle % OUTPUT_SLOTS);
+      for (int n = 0; n < NUM_COUNTERS; n++) begin
+        case (freeze_mode)
+          COUNT_RUNNING: begin
+            value_low[n] += pending_low[slot][n];
+            value_high[n] += pending_high[slot][n];
+          end
+          COUNT_FROZEN: begin
+            count_low[n] -= pending_low[slot][n];
+            count_high[n] -= pending_high[slot][n];
+            frozen_out[n] += pending_high[slot][n];
+          end
+          default: begin
+            count_low[n] -= pending_low[slot][n];
+            value_high[n] += pending_high[slot][n];
+          end
+        endcase
+        if (freeze_mode != COUNT_FROZEN && pending_high[slot][n] != 0) last_change[n] = cycle;
+        pending_low[slot][n] = 0;
+        pending_high[slot][n] = 0;
+      end
+    endfunction
+
     function void record_counters(longint cycle);
       for (int n = 0; n < NUM_COUNTERS; n++) begin
-        history_low[cycle % HISTORY][n] = count_low[n];
-        history_high[cycle % HISTORY][n] = count_high[n];
+        history_low[cycle % HISTORY][n] = value_low[n];
+        history_high[cycle % HISTORY][n] = value_high[n];
       end
+    endfunction
+
+    // After a CTRL write in flight the model may only know a range. A read of a counter that held
+    // still through the read's window gives its value, and both views take it.
+    function void settle(int n, longint unsigned value, longint first);
+      if (last_change[n] >= first || value < value_low[n] || value > value_high[n]) return;
+      count_low[n] += value - value_low[n];
+      count_high[n] -= value_high[n] - value;
+      value_low[n] = value;
+      value_high[n] = value;
     endfunction
 
     // range of values that a read of counter n may return when its window spans the given cycles
@@ -213,9 +280,17 @@ package lsq_ref_model_pkg;
       end
     endfunction
 
-    function void add_count(int n, int filter_mode, int amount);
-      if (filter_mode == FILTER_ENABLED) count_low[n] += amount;
-      if (filter_mode != FILTER_DISABLED) count_high[n] += amount;
+    function void add_count(int n, int filter_mode, int amount, longint due);
+      int slot;
+      slot = int'(due % OUTPUT_SLOTS);
+      if (filter_mode == FILTER_ENABLED) begin
+        count_low[n] += amount;
+        pending_low[slot][n] += amount;
+      end
+      if (filter_mode != FILTER_DISABLED) begin
+        count_high[n] += amount;
+        pending_high[slot][n] += amount;
+      end
     endfunction
 
     function void add_report(longint due, longint source, logic [9:0] report, bit from_store, int port);
@@ -315,10 +390,10 @@ package lsq_ref_model_pkg;
           handle = in.ret_handle[r];
           if (handle[15:11] == 0 && handle[7] && state[handle[10:8]][STORE_ARRAY][handle[6:0]] == LIVE)
             retired[handle[10:8]][handle[6:0]] = 1;
-          else begin
-            count_low[CNT_RETIRE_IGNORED]++;
-            count_high[CNT_RETIRE_IGNORED]++;
-          end
+          else if (handle[15:11] != 0)
+            add_count(CNT_RETIRE_IGNORED, FILTER_ENABLED, 1, c + MALFORMED_COUNT_DELAY);
+          else
+            add_count(CNT_RETIRE_IGNORED, FILTER_ENABLED, 1, c + BANK_EVENT_COUNT_DELAY);
         end
       end
 
@@ -341,7 +416,8 @@ package lsq_ref_model_pkg;
           b = ld_bank[i];
           s = ld_set[i];
           key = {partial_of(in.ld_addr[i]), s[5:0]};
-          if (filter_miss(b, STORE_ARRAY, key)) add_count(CNT_FILTER_SKIPS, filter_mode, 1);
+          if (filter_miss(b, STORE_ARRAY, key))
+            add_count(CNT_FILTER_SKIPS, filter_mode, 1, c + BANK_EVENT_COUNT_DELAY);
           ld_way[i] = free_way(b, LOAD_ARRAY, s);
           if (ld_way[i] < 0) begin
             status = REPLAY_FULL;
@@ -401,14 +477,14 @@ package lsq_ref_model_pkg;
           ld_handle[history_slot][i] = handle;
           ld_bytes[history_slot][i] = bytes;
           case (status)
-            ACCEPT: add_count(CNT_LOADS_ACCEPTED, FILTER_ENABLED, 1);
+            ACCEPT: add_count(CNT_LOADS_ACCEPTED, FILTER_ENABLED, 1, c + LOAD_COUNT_DELAY);
             FORWARD: begin
-              add_count(CNT_LOADS_ACCEPTED, FILTER_ENABLED, 1);
-              add_count(CNT_FORWARDS, FILTER_ENABLED, 1);
+              add_count(CNT_LOADS_ACCEPTED, FILTER_ENABLED, 1, c + LOAD_COUNT_DELAY);
+              add_count(CNT_FORWARDS, FILTER_ENABLED, 1, c + LOAD_COUNT_DELAY);
             end
-            REPLAY_BANK: add_count(CNT_REPLAY_BANK, FILTER_ENABLED, 1);
-            REPLAY_FULL: add_count(CNT_REPLAY_FULL, FILTER_ENABLED, 1);
-            default: add_count(CNT_REPLAY_TWO, FILTER_ENABLED, 1);
+            REPLAY_BANK: add_count(CNT_REPLAY_BANK, FILTER_ENABLED, 1, c + LOAD_COUNT_DELAY);
+            REPLAY_FULL: add_count(CNT_REPLAY_FULL, FILTER_ENABLED, 1, c + LOAD_COUNT_DELAY);
+            default: add_count(CNT_REPLAY_TWO, FILTER_ENABLED, 1, c + LOAD_COUNT_DELAY);
           endcase
         end
       end
@@ -428,7 +504,8 @@ package lsq_ref_model_pkg;
           b = st_bank[k];
           s = st_set[k];
           key = {partial_of(in.st_addr[k]), s[5:0]};
-          if (filter_miss(b, LOAD_ARRAY, key)) add_count(CNT_FILTER_SKIPS, filter_mode, 1);
+          if (filter_miss(b, LOAD_ARRAY, key))
+            add_count(CNT_FILTER_SKIPS, filter_mode, 1, c + BANK_EVENT_COUNT_DELAY);
           st_way[k] = free_way(b, STORE_ARRAY, s);
           if (st_way[k] < 0) begin
             status = REPLAY_FULL;
@@ -460,9 +537,9 @@ package lsq_ref_model_pkg;
           st_status[history_slot][k] = status;
           st_handle[history_slot][k] = handle;
           case (status)
-            ACCEPT: add_count(CNT_STORES_ACCEPTED, FILTER_ENABLED, 1);
-            REPLAY_BANK: add_count(CNT_REPLAY_BANK, FILTER_ENABLED, 1);
-            default: add_count(CNT_REPLAY_FULL, FILTER_ENABLED, 1);
+            ACCEPT: add_count(CNT_STORES_ACCEPTED, FILTER_ENABLED, 1, c + STORE_COUNT_DELAY);
+            REPLAY_BANK: add_count(CNT_REPLAY_BANK, FILTER_ENABLED, 1, c + STORE_COUNT_DELAY);
+            default: add_count(CNT_REPLAY_FULL, FILTER_ENABLED, 1, c + STORE_COUNT_DELAY);
           endcase
         end
       end

@@ -7,6 +7,7 @@ module lsq_tb;
 
   // run options
   string test_name;
+  string remaining;
   int unsigned seed;
   real core_period;
   real apb_period;
@@ -215,14 +216,19 @@ module lsq_tb;
   endfunction
 
   // CTRL as the bench knows it
-  logic ctrl_value;
-  logic ctrl_alternative;
+  logic [31:0] ctrl_value;
+  logic [31:0] ctrl_alternative;
   bit ctrl_unknown;
   bit ctrl_write_pending;
 
   function automatic int filter_mode();
-    if (ctrl_unknown && ctrl_alternative !== ctrl_value) return FILTER_UNKNOWN;
-    return ctrl_value ? FILTER_DISABLED : FILTER_ENABLED;
+    if (ctrl_unknown && ctrl_alternative[0] !== ctrl_value[0]) return FILTER_UNKNOWN;
+    return ctrl_value[0] ? FILTER_DISABLED : FILTER_ENABLED;
+  endfunction
+
+  function automatic int freeze_mode();
+    if (ctrl_unknown && ctrl_alternative[1] !== ctrl_value[1]) return COUNT_UNKNOWN;
+    return ctrl_value[1] ? COUNT_FROZEN : COUNT_RUNNING;
   endfunction
 
   // with test_mode high the synchronizers are bypassed, and the core takes inputs from the first edge
@@ -384,7 +390,7 @@ module lsq_tb;
     if (low_now) begin
       model.reset_at(core_cycle);
       model.not_taken(core_cycle);
-      ctrl_value = 1'b0;
+      ctrl_value = '0;
       ctrl_unknown = ctrl_write_pending;
       clear_waiting();
     end else if (core_high_count < release_cycles()) begin
@@ -402,6 +408,7 @@ module lsq_tb;
         store_seen_at[core_cycle % HISTORY][p] = -1;
       end
     end
+    if (!low_now) model.count_cycle(core_cycle, freeze_mode());
     model.record_counters(core_cycle);
 
     core_low_before = core_low_last;
@@ -519,14 +526,14 @@ module lsq_tb;
 
     if (offset == REG_CTRL) begin
       if (transfer_write) begin
-        ctrl_value = transfer_wdata[0];
+        ctrl_value = transfer_wdata & CTRL_MASK;
         ctrl_unknown = 0;
       end else begin
-        if (rdata[31:1] !== 0) fail($sformatf("APB CTRL read 0x%08h", rdata));
-        else if (rdata[0] !== ctrl_value && !(ctrl_unknown && rdata[0] === ctrl_alternative))
-          fail($sformatf("APB CTRL read %0d, expected %0d", rdata[0], ctrl_value));
+        if ((rdata & ~CTRL_MASK) !== 0) fail($sformatf("APB CTRL read 0x%08h", rdata));
+        else if (rdata !== ctrl_value && !(ctrl_unknown && rdata === ctrl_alternative))
+          fail($sformatf("APB CTRL read 0x%0h, expected 0x%0h", rdata, ctrl_value));
         else begin
-          ctrl_value = rdata[0];
+          ctrl_value = rdata;
           ctrl_unknown = 0;
         end
       end
@@ -536,11 +543,11 @@ module lsq_tb;
       longint unsigned high;
       longint first_cycle;
       n = (offset - REG_LOADS_ACCEPTED) / 4;
-      // allow ten cycles for an event to reach its counter
-      first_cycle = transfer_setup_cycle - 10;
+      first_cycle = transfer_setup_cycle - 1;
       model.counter_range(n, first_cycle, core_cycle - 1, low, high);
       if (rdata < low[31:0] || rdata > high[31:0])
         fail($sformatf("APB counter 0x%03h read %0d, expected %0d to %0d", transfer_addr, rdata, low, high));
+      else model.settle(n, rdata, first_cycle);
     end
   endfunction
 
@@ -577,7 +584,7 @@ module lsq_tb;
         transfer_write = apb_pwrite;
         transfer_wdata = apb_pwdata;
         if (apb_pwrite && {apb_paddr[11:2], 2'b00} == REG_CTRL) begin
-          ctrl_alternative = apb_pwdata[0];
+          ctrl_alternative = apb_pwdata & CTRL_MASK;
           ctrl_unknown = 1;
           ctrl_write_pending = 1;
         end
@@ -3354,7 +3361,7 @@ module lsq_tb;
     apb_read(REG_CTRL, value);
     apb_write(REG_CTRL, 32'hFFFF_FFFF);
     apb_read(REG_CTRL, value);
-    if (value != 32'h1) test_fail("CTRL not set");
+    if (value != CTRL_MASK) test_fail("CTRL not set");
     apb_write(12'h006, 32'h0);
     apb_read(REG_CTRL, value);
     if (value != 32'h0) test_fail("CTRL not cleared");
@@ -3382,6 +3389,209 @@ module lsq_tb;
     if (value != model.count_low[CNT_RETIRE_IGNORED]) fail("write to a counter changed it");
     $display("apb: %0d transfers, %0d with apb_pslverr, longest wait %0d cycles", apb_transfers, apb_errors_seen,
              worst_apb_wait);
+  endtask
+
+  // ID of metal revision 0x01, also while the core is held in reset
+  task automatic test_revision();
+    logic [31:0] value;
+    if (ID_VALUE !== 32'h4C53_0101) test_fail($sformatf("model ID 0x%08h", ID_VALUE));
+    @(negedge apb_clk);
+    apb_read(REG_ID, value);
+    if (value !== 32'h4C53_0101) fail($sformatf("revision: ID read 0x%08h, expected 0x4C530101", value));
+    fork
+      core_reset_pulse(core_reset_length());
+      begin
+        apb_wait(1);
+        apb_read(REG_ID, value);
+        if (value !== 32'h4C53_0101)
+          fail($sformatf("revision: ID read 0x%08h while the core is in reset", value));
+      end
+    join
+    wait_core_ready();
+    apb_wait_ready();
+    apb_wait(4);
+  endtask
+
+  // CTRL keeps bits 1:0 of a write and reads the rest as zero
+  task automatic test_ctrl_bits();
+    logic [31:0] written [7];
+    logic [31:0] value;
+    written = '{32'h2, 32'h3, 32'h1, 32'h0, 32'hFFFF_FFFE, 32'hA5A5_5A5D, 32'hFFFF_FFFC};
+    @(negedge apb_clk);
+    foreach (written[k]) begin
+      apb_write(REG_CTRL, written[k]);
+      apb_read(REG_CTRL, value);
+      if (value !== (written[k] & 32'h3))
+        fail($sformatf("ctrl_bits: CTRL read 0x%08h after a write of 0x%08h, expected 0x%08h", value, written[k],
+                       written[k] & 32'h3));
+    end
+    if (CTRL_MASK !== 32'h3) test_fail($sformatf("model CTRL mask 0x%08h", CTRL_MASK));
+  endtask
+
+  task automatic read_counters(output logic [31:0] row [NUM_COUNTERS]);
+    for (int n = 0; n < NUM_COUNTERS; n++) apb_read(REG_LOADS_ACCEPTED + 12'(4 * n), row[n]);
+  endtask
+
+  function automatic void same_counters(logic [31:0] first [NUM_COUNTERS], logic [31:0] second [NUM_COUNTERS],
+                                        string what);
+    for (int n = 0; n < NUM_COUNTERS; n++) begin
+      if (second[n] !== first[n])
+        fail($sformatf("%s: counter %0d read %0d, then %0d while frozen", what, n, first[n], second[n]));
+    end
+  endfunction
+
+  // a core reset with CTRL.count_freeze set clears the bit and the counters
+  task automatic test_freeze_reset();
+    logic [31:0] value;
+    logic [31:0] first;
+    generator_head = 600;
+    generator_next = 600;
+    set_profile(1);
+    @(negedge apb_clk);
+    apb_write(REG_CTRL, 32'h0);
+    random_traffic(300);
+
+    // in traffic, released with the core idle
+    traffic_running = 1;
+    fork
+      traffic_until_stopped();
+      begin
+        apb_write(REG_CTRL, 32'h3);
+        apb_wait(2);
+        apb_read(REG_LOADS_ACCEPTED, first);
+        apb_read(REG_CTRL, value);
+        apb_read(REG_LOADS_ACCEPTED, value);
+        if (value !== first) fail($sformatf("freeze_reset: LOADS_ACCEPTED read %0d, then %0d while frozen", first, value));
+        if (model.value_low[CNT_LOADS_ACCEPTED] == 0) test_fail("freeze_reset: no load counted before the freeze");
+        core_reset_in_traffic(core_reset_length());
+      end
+    join
+    wait_core_ready();
+    apb_wait_ready();
+    apb_wait(4);
+    apb_read(REG_CTRL, value);
+    if (value !== 32'h0) fail($sformatf("freeze_reset: CTRL read 0x%08h after the core reset", value));
+    for (int n = 0; n < NUM_COUNTERS; n++) begin
+      apb_read(REG_LOADS_ACCEPTED + 12'(4 * n), value);
+      if (value !== 32'h0) fail($sformatf("freeze_reset: counter %0d read %0d after the core reset", n, value));
+    end
+
+    // counting again from zero, then frozen with the core idle and reset again
+    random_traffic(200);
+    tick(12);
+    apb_read(REG_LOADS_ACCEPTED, value);
+    if (value == 0) fail("freeze_reset: no load counted after the core reset");
+    apb_write(REG_CTRL, 32'h2);
+    apb_read(REG_CTRL, value);
+    core_reset_pulse(core_reset_length());
+    wait_core_ready();
+    apb_wait_ready();
+    apb_wait(4);
+    apb_read(REG_CTRL, value);
+    if (value !== 32'h0) fail($sformatf("freeze_reset: CTRL read 0x%08h after the second core reset", value));
+    apb_read(REG_LOADS_ACCEPTED, value);
+    if (value !== 32'h0) fail($sformatf("freeze_reset: LOADS_ACCEPTED read %0d after the second core reset", value));
+  endtask
+
+  // CTRL.count_freeze set and cleared, first around idle cycles, where every count is exact, then in traffic
+  task automatic test_count_freeze();
+    logic [31:0] held [NUM_COUNTERS];
+    logic [31:0] again [NUM_COUNTERS];
+    logic [31:0] loads;
+    logic [31:0] forwards;
+    logic [31:0] skips;
+    longint unsigned lost [NUM_COUNTERS];
+    generator_head = 900;
+    generator_next = 900;
+    set_profile(1);
+    @(negedge apb_clk);
+    apb_write(REG_CTRL, 32'h0);
+    random_traffic(300);
+    tick(12);
+
+    apb_write(REG_CTRL, 32'h2);
+    for (int n = 0; n < NUM_COUNTERS; n++) begin
+      if (model.value_low[n] != model.value_high[n]) test_fail($sformatf("count_freeze: counter %0d not exact", n));
+      lost[n] = model.frozen_out[n];
+    end
+    traffic_running = 1;
+    fork
+      traffic_until_stopped();
+      begin
+        read_counters(held);
+        apb_read(REG_FORWARDS, forwards);
+        apb_read(REG_LOADS_ACCEPTED, loads);
+        read_counters(again);
+        traffic_running = 0;
+      end
+    join
+    tick(12);
+    same_counters(held, again, "count_freeze, idle writes");
+    if (forwards !== held[CNT_FORWARDS] || loads !== held[CNT_LOADS_ACCEPTED])
+      fail($sformatf("count_freeze: FORWARDS and LOADS_ACCEPTED read %0d and %0d, then %0d and %0d while frozen",
+                     held[CNT_FORWARDS], held[CNT_LOADS_ACCEPTED], forwards, loads));
+    foreach (lost[n]) begin
+      if (n != CNT_VIOLATIONS && n != CNT_REPLAY_TWO && model.frozen_out[n] == lost[n])
+        test_fail($sformatf("count_freeze: no event of counter %0d while frozen", n));
+    end
+    apb_write(REG_CTRL, 32'h0);
+    random_traffic(300);
+    tick(12);
+    check_all_counters();
+
+    // writes in traffic, with filter_disable changing beside the freeze
+    traffic_running = 1;
+    fork
+      traffic_until_stopped();
+      begin
+        for (int round = 0; round < 2; round++) begin
+          apb_write(REG_CTRL, 32'h2);
+          apb_wait(2);
+          read_counters(held);
+          apb_read(REG_LOADS_ACCEPTED, loads);
+          apb_read(REG_FORWARDS, forwards);
+          apb_write(REG_CTRL, 32'h3);
+          read_counters(again);
+          same_counters(held, again, "count_freeze, writes in traffic");
+          if (forwards !== held[CNT_FORWARDS] || loads !== held[CNT_LOADS_ACCEPTED])
+            fail("count_freeze: FORWARDS or LOADS_ACCEPTED moved while frozen");
+          apb_write(REG_CTRL, 32'h1);
+          apb_wait(2);
+          apb_read(REG_FILTER_SKIPS, skips);
+          apb_read(REG_LOADS_ACCEPTED, loads);
+          apb_wait(20);
+          apb_read(REG_FILTER_SKIPS, again[CNT_FILTER_SKIPS]);
+          apb_read(REG_LOADS_ACCEPTED, again[CNT_LOADS_ACCEPTED]);
+          if (again[CNT_FILTER_SKIPS] !== skips) fail("count_freeze: filter skips counted with CTRL = 1");
+          if (again[CNT_LOADS_ACCEPTED] === loads) fail("count_freeze: no load counted with CTRL = 1");
+          apb_write(REG_CTRL, 32'h0);
+          apb_wait(10);
+        end
+        traffic_running = 0;
+      end
+    join
+    drain_all(tag_of(generator_next));
+    check_all_counters();
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "random": test_random();
+      "directed": test_directed();
+      "flush": test_flush();
+      "filter": test_filter();
+      "reset": test_reset();
+      "handshake_core": test_handshake(0, 0);
+      "handshake_apb": test_handshake(1, 2);
+      "apb": test_apb();
+      "sweep": test_sweep();
+      "revision": test_revision();
+      "ctrl_bits": test_ctrl_bits();
+      "freeze_reset": test_freeze_reset();
+      "count_freeze": test_count_freeze();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
   endtask
 
   // run control
@@ -3417,6 +3627,7 @@ module lsq_tb;
     join_none
 
     test_name = "workload";
+    remaining = "";
     seed = 1;
     errors = 0;
     finished = 0;
@@ -3443,8 +3654,8 @@ module lsq_tb;
     apb_errors_seen = 0;
     apb_reset_cut = 0;
     apb_reset_either = 0;
-    ctrl_value = 1'b0;
-    ctrl_alternative = 1'b0;
+    ctrl_value = '0;
+    ctrl_alternative = '0;
     ctrl_unknown = 0;
     ctrl_write_pending = 0;
     core_cycle = 0;
@@ -3502,19 +3713,15 @@ module lsq_tb;
     apb_wait_ready();
     tick();
 
-    case (test_name)
-      "workload": test_workload();
-      "random": test_random();
-      "directed": test_directed();
-      "flush": test_flush();
-      "filter": test_filter();
-      "reset": test_reset();
-      "handshake_core": test_handshake(0, 0);
-      "handshake_apb": test_handshake(1, 2);
-      "apb": test_apb();
-      "sweep": test_sweep();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // tests named in one run, separated by commas, follow each other without a reset
+    remaining = test_name;
+    while (remaining.len() > 0) begin
+      int comma;
+      comma = 0;
+      while (comma < remaining.len() && remaining[comma] != ",") comma++;
+      run_test(remaining.substr(0, comma - 1));
+      remaining = comma + 1 < remaining.len() ? remaining.substr(comma + 1, remaining.len() - 1) : "";
+    end
 
     tick(12);
     finished = 1;

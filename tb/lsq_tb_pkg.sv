@@ -42,7 +42,6 @@ package lsq_tb_pkg;
   localparam logic [11:0] REG_FILTER_SKIPS = 12'h028;
   localparam logic [11:0] REG_VIOLATIONS = 12'h02C;
   localparam logic [11:0] REG_RETIRE_IGNORED = 12'h030;
-  localparam logic [31:0] ID_VALUE = 32'h4C53_0100;
 
   // counter numbers, in register order from 0x010
   localparam int CNT_LOADS_ACCEPTED = 0;
