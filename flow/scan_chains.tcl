@@ -82,7 +82,8 @@ proc scan_domains {groups} {
 }
 
 # synchronizer first stages, which no chain may end on
-# a first stage is a flop whose data comes from a flop of the other clock, through buffers at most
+# a first stage is a flop whose data comes from a flop of the other clock, or
+# from a reset pin, through buffers at most
 proc synchronizer_first_stages {domain} {
   set block [ord::get_db_block]
   set first_stages [dict create]
@@ -96,6 +97,11 @@ proc synchronizer_first_stages {domain} {
         }
       }
       if {$source eq ""} {
+        foreach bterm [$net getBTerms] {
+          if {[string match {*_rst_n} [$bterm getName]]} {
+            dict set first_stages $name 1
+          }
+        }
         break
       }
       if {[dict exists $domain [$source getName]]} {

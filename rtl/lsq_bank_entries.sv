@@ -69,12 +69,43 @@ module lsq_bank_entries
   // allocation: lowest free way of the set in S(c)
   logic [1:0] set_free;
   logic       alloc_flushed;
+  logic       held;
 
   assign set_live = select_state(alloc_onehot, live);
   assign set_free = ~set_live & ~select_state(alloc_onehot, draining);
-  assign alloc_ok = alloc_valid && |set_free;
+  assign alloc_ok = alloc_valid && |set_free && !held;
   assign alloc_way = !set_free[0];
   assign alloc_flushed = flush_valid && tag_flushed(alloc_tag, flush_tag);
+
+  // way held for the operation at the head after its full-set eviction
+  // The eviction only names the youngest entry. Until the oldest operation
+  // is taken, a younger one of the set could take the way that the flush
+  // frees, and the eviction would repeat for ever.
+  logic       evicting;
+  logic       reserved_q;
+  logic [5:0] reserved_set_q;
+  logic [9:0] reserved_tag_q;
+  logic       reserved;
+
+  assign evicting = alloc_valid && alloc_tag == head && &set_live
+                 && tag_older(alloc_tag, set_tag[0]) && tag_older(alloc_tag, set_tag[1]);
+  assign reserved = reserved_q && reserved_tag_q == head
+                 && !(flush_valid && tag_flushed(reserved_tag_q, flush_tag));
+  assign held = reserved && alloc_set == reserved_set_q && alloc_tag != reserved_tag_q;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      reserved_q <= 1'b0;
+    else
+      reserved_q <= evicting || reserved;
+  end
+
+  always_ff @(posedge clk) begin
+    if (evicting) begin
+      reserved_set_q <= alloc_set;
+      reserved_tag_q <= alloc_tag;
+    end
+  end
 
   always_comb begin
     for (int e = 0; e < 128; e++)

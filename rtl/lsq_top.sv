@@ -113,14 +113,22 @@ module lsq_top (
     .rst_n_sync (apb_rst_n_sync)
   );
 
-  // core reset as seen by the APB side, asserted at once and released on apb_clk
-  lsq_reset_sync u_core_reset_apb_sync (
-    .clk        (apb_clk),
-    .rst_n      (core_rst_n),
-    .test_mode  (test_mode),
-    .rst_n_sync (core_out_of_reset_apb)
+  // core reset as seen by the APB side, a level taken through a synchronizer
+  // The APB side is not reset with the core, so an asynchronous assertion
+  // must not reach its response registers. The pin is sampled like any other
+  // level from the far side, and both edges come two apb_clk edges later.
+  logic core_rst_n_apb;
+
+  lsq_sync u_core_reset_apb_sync (
+    .clk      (apb_clk),
+    .data_in  (core_rst_n),
+    .data_out (core_rst_n_apb)
   );
 
+  // test_mode bypass, as in the reset synchronizers
+  (* keep *) logic core_reset_bypass;
+  assign core_reset_bypass = test_mode & core_rst_n;
+  assign core_out_of_reset_apb = (core_rst_n_apb & !test_mode) | core_reset_bypass;
   assign core_in_reset = !core_out_of_reset_apb;
 
   // the banks register their reset once more, so they leave reset two cycles after the top
