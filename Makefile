@@ -28,29 +28,23 @@ GRADE_PERIOD_NS := 1.0526
 GRADE_BANK_DESIGN := build/designs/lsq_bank_950.json
 GRADE_TOP_DESIGN := build/designs/lsq_top_950.json
 TOP_SDC := constraints/$(TOP_LEVEL).sdc
-# sign-off's configuration of each level's base layout, which also extracts the routed database for the ECO
-BANK_BASE_CONFIG := $(if $(GRADE),signoff/$(BANK_LEVEL).toml,signoff/lsq_bank_base.toml -D rev=$(REV))
-TOP_BASE_CONFIG := $(if $(GRADE),signoff/$(TOP_LEVEL).toml,signoff/lsq_top_base.toml -D rev=$(REV))
+# sign-off's configuration of each level, which also extracts the routed database for the ECO
+BANK_CONFIG := $(if $(GRADE),signoff/$(BANK_LEVEL).toml,signoff/lsq_bank.toml -D rev=$(REV))
+TOP_CONFIG := $(if $(GRADE),signoff/$(TOP_LEVEL).toml,signoff/lsq_top.toml -D rev=$(REV))
 
 rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 TOP_FILES := $(call rtl_files,design.json)
-# the grade synthesizes the released function, the change's patched copy
-TOP_SYNTH_FILES = $(if $(GRADE),$(ECO_TOP_FILES),$(TOP_FILES))
-TOP_SYNTH_DESIGN = $(if $(GRADE),$(ECO_DESIGN))
 BANK_FILES := $(call rtl_files,designs/lsq_bank.json)
 SRAM_LIBS := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeregfile_64x64.lib fakeregfile_128x64.lib)
 
 # what sign-off reads of each level
 BANK_SIGNOFF_FILES := $(BANK_DIR)/synth/lsq_bank.v $(BANK_DIR)/final/lsq_bank.def $(BANK_DIR)/final/lsq_bank.gds
-TOP_BASE_FILES := $(TOP_DIR)/synth/lsq_top.v $(TOP_DIR)/final/lsq_top.def $(TOP_DIR)/final/lsq_top.gds
-# release 1.3 signs off the change of function, made in metal on the base
-TOP_SIGNOFF_FILES := build/eco/synth/lsq_top.v $(TOP_DIR)/metal/lsq_top.def $(TOP_DIR)/metal/lsq_top.gds
+TOP_SIGNOFF_FILES := $(TOP_DIR)/synth/lsq_top.v $(TOP_DIR)/final/lsq_top.def $(TOP_DIR)/final/lsq_top.gds
 
 include tools/tools.mk
 include tools/pnr.mk
 include flow/flow.mk
 include scripts/handoff.mk
-include eco/eco.mk
 include formal/formal.mk
 
 .PHONY: FORCE synth-bank synth-top equiv-bank equiv-top equiv-bank-placed \
@@ -79,11 +73,11 @@ $(BANK_DIR)/synth/lsq_bank.v: $(BANK_DIR)/synth.sha256
 # The partition stays a black box until its slow view exists.
 TOP_BOX_LIBS = $(wildcard $(BANK_SLOW_LIB))
 
-$(TOP_DIR)/synth.sha256: FORCE $(TOP_SYNTH_DESIGN)
-	$(call stamp,$(TOP_SYNTH_FILES) $(TOP_BOX_LIBS) $(TOP_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION))
+$(TOP_DIR)/synth.sha256: FORCE
+	$(call stamp,$(TOP_FILES) $(TOP_BOX_LIBS) $(TOP_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION))
 
 $(TOP_DIR)/synth/lsq_top.v: $(TOP_DIR)/synth.sha256
-	$(call synthesize,lsq_top,$(TOP_DIR)/synth,$(TOP_SYNTH_FILES),$(TOP_SDC),lsq_bank,$(TOP_BOX_LIBS))
+	$(call synthesize,lsq_top,$(TOP_DIR)/synth,$(TOP_FILES),$(TOP_SDC),lsq_bank,$(TOP_BOX_LIBS))
 
 # equivalence with the RTL
 equiv-bank: $(BANK_DIR)/equiv-synth/pass
@@ -98,10 +92,10 @@ $(BANK_DIR)/equiv-synth/pass: $(BANK_DIR)/equiv-synth.sha256
 	touch $@
 
 $(TOP_DIR)/equiv-synth.sha256: $(TOP_DIR)/synth/lsq_top.v FORCE
-	$(call stamp,$< $(TOP_SYNTH_FILES) tools/tools.mk tools/drop_outputs.py)
+	$(call stamp,$< $(TOP_FILES) tools/tools.mk tools/drop_outputs.py)
 
 $(TOP_DIR)/equiv-synth/pass: $(TOP_DIR)/equiv-synth.sha256
-	$(call prove,lsq_top,$(@D),$(TOP_DIR)/synth/lsq_top.v,$(TOP_SYNTH_FILES),lsq_bank,core_clk apb_clk,$(TOP_DIR)/synth/stages,)
+	$(call prove,lsq_top,$(@D),$(TOP_DIR)/synth/lsq_top.v,$(TOP_FILES),lsq_bank,core_clk apb_clk,$(TOP_DIR)/synth/stages,)
 	touch $@
 
 $(BANK_DIR)/equiv-placed.sha256: $(BANK_PLACED_NETLIST) FORCE
@@ -115,16 +109,16 @@ $(BANK_DIR)/equiv-placed/pass: $(BANK_DIR)/equiv-placed.sha256 $(BANK_DIR)/synth
 early: early-bank early-top
 
 early-bank: $(BANK_PLACED_DEF) $(if $(GRADE),$(GRADE_BANK_DESIGN))
-	signoff run $(BANK_BASE_CONFIG) -j $(SIGNOFF_JOBS) --early $< --out $(CI_DIR)/early-bank
+	signoff run $(BANK_CONFIG) -j $(SIGNOFF_JOBS) --early $< --out $(CI_DIR)/early-bank
 
 early-top: $(TOP_DIR)/synth/lsq_top.v $(if $(GRADE),$(GRADE_TOP_DESIGN))
-	signoff run $(TOP_BASE_CONFIG) -j $(SIGNOFF_JOBS) --early $< --out $(CI_DIR)/early-top
+	signoff run $(TOP_CONFIG) -j $(SIGNOFF_JOBS) --early $< --out $(CI_DIR)/early-top
 
 # design description and testbench
 bench: bench-top bench-bank
 
 # mutants are most of CI's time, so they take more jobs
-bench-top: $(ECO_DESIGN)
+bench-top:
 	signoff run signoff/lsq_top.toml -D rev=$(REV) -j 12 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench-top
 
 bench-bank:
@@ -140,7 +134,7 @@ $(GRADE_BANK_DESIGN): designs/lsq_bank.json scripts/grade_design.py
 		--config flow/lsq_bank_950.cfg.tcl > $@.next
 	mv $@.next $@
 
-$(GRADE_TOP_DESIGN): $(ECO_DESIGN) scripts/grade_design.py
+$(GRADE_TOP_DESIGN): design.json scripts/grade_design.py
 	@mkdir -p $(@D)
 	python3 scripts/grade_design.py $< --clock core_clk --period-ns $(GRADE_PERIOD_NS) --sdc constraints/lsq_top_950.sdc \
 		--config flow/lsq_top_950.cfg.tcl > $@.next
@@ -173,13 +167,13 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Sign-off of both revisions from one build. The layouts come first: the
-# partition, then both tops side by side, the top's synthesis reading the
-# partition's slow view. A top's run reads its partition's report, and every
-# run records its figures in runs/signoff.csv, so no two runs may end
-# together: the partition's run of revision a comes first, and then the top
-# of revision a runs beside the partition and top of revision b. Every step
-# runs, and the target fails at the end if any of them failed.
+# Sign-off of both revisions and the grade from one build. The layouts come
+# first: each partition, then the three tops side by side, a top's synthesis
+# reading its partition's slow view. A top's run reads its partition's report,
+# and every run records its figures in runs/signoff.csv, so no two runs may
+# end together: the partitions' runs come first, and then the top of revision
+# a runs beside the partition and top of revision b and the grade's top. Every
+# step runs, and the target fails at the end if any of them failed.
 OWN_CHECKS ?= own-checks own-checks-950
 SIGNOFF_RECORD ?= --record
 LOG_DIR := build/logs
@@ -187,7 +181,6 @@ LOG_DIR := build/logs
 signoff:
 	@failed=; \
 	$(MAKE) --no-print-directory layouts || failed="$$failed layouts"; \
-	$(MAKE) --no-print-directory base-check || failed="$$failed base-check"; \
 	$(MAKE) --no-print-directory signoff-runs || failed="$$failed signoff-runs"; \
 	for checks in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$checks || failed="$$failed $$checks"; \
@@ -195,64 +188,49 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: passed"
 
-.PHONY: layouts layout-top signoff-runs signoff-level signoff-grade base-check base-hashes
+.PHONY: layouts layout-top signoff-runs signoff-level signoff-grade
 
 layouts:
 	@mkdir -p $(LOG_DIR); failed=; \
-	$(MAKE) --no-print-directory $(BANK_SIGNOFF_FILES) abstract-bank || { echo "layouts: failed: lsq_bank"; exit 1; }; \
-	$(MAKE) --no-print-directory synth-eco || { echo "layouts: failed: synthesis of the change"; exit 1; }; \
+	$(MAKE) --no-print-directory $(BANK_SIGNOFF_FILES) abstract-bank > $(LOG_DIR)/lsq_bank.log 2>&1 & bank=$$!; \
+	$(MAKE) --no-print-directory final-bank abstract-bank GRADE=950 > $(LOG_DIR)/lsq_bank_950.log 2>&1 & grade=$$!; \
+	wait $$bank || failed="$$failed lsq_bank"; \
+	wait $$grade || failed="$$failed lsq_bank_950"; \
+	if [ -n "$$failed" ]; then tail -n 3 $(LOG_DIR)/lsq_bank.log $(LOG_DIR)/lsq_bank_950.log; echo "layouts: failed:$$failed"; exit 1; fi; \
 	$(MAKE) --no-print-directory layout-top REV=a > $(LOG_DIR)/lsq_top-a.log 2>&1 & first=$$!; \
 	$(MAKE) --no-print-directory layout-top REV=b > $(LOG_DIR)/lsq_top-b.log 2>&1 & second=$$!; \
-	$(MAKE) --no-print-directory layout-950 > $(LOG_DIR)/layout-950.log 2>&1 & third=$$!; \
+	$(MAKE) --no-print-directory layout-top GRADE=950 > $(LOG_DIR)/lsq_top_950.log 2>&1 & third=$$!; \
 	wait $$first || failed="$$failed lsq_top-a"; \
 	wait $$second || failed="$$failed lsq_top-b"; \
-	wait $$third || failed="$$failed grade-950"; \
-	for log in lsq_top-a lsq_top-b layout-950; do tail -n 3 $(LOG_DIR)/$$log.log; done; \
+	wait $$third || failed="$$failed lsq_top_950"; \
+	for log in lsq_top-a lsq_top-b lsq_top_950; do tail -n 3 $(LOG_DIR)/$$log.log; done; \
 	if [ -n "$$failed" ]; then echo "layouts: failed:$$failed"; exit 1; fi
 
-layout-top: $(TOP_BASE_FILES) $(TOP_DIR)/metal/lsq_top.def $(TOP_DIR)/metal/lsq_top.gds
-
-# the grade's partition, its views, and then its top
-.PHONY: layout-950
-layout-950:
-	$(MAKE) --no-print-directory final-bank abstract-bank GRADE=950
-	$(MAKE) --no-print-directory final-top GRADE=950
-
-# The base rebuilt from these files must be the base that was signed off, byte
-# for byte, before the change in metal is judged on it.
-base-check:
-	python3 scripts/base_hashes.py check eco/base.sha256
-
-base-hashes:
-	python3 scripts/base_hashes.py write eco/base.sha256 --commit $(BASE_COMMIT)
+layout-top: $(TOP_SIGNOFF_FILES)
 
 # The grade's partition runs after revision a's, and its top starts five
 # minutes after revision a's, so that no two runs end together.
 signoff-runs:
 	@mkdir -p $(LOG_DIR); failed=; \
 	$(MAKE) --no-print-directory signoff-level LEVEL=lsq_bank REV=a || failed="$$failed lsq_bank-a"; \
-	$(if $(SIGNOFF_SUFFIX),,$(MAKE) --no-print-directory signoff-grade LEVEL=lsq_bank_950 || failed="$$failed lsq_bank_950";) \
+	$(MAKE) --no-print-directory signoff-grade LEVEL=lsq_bank_950 || failed="$$failed lsq_bank_950"; \
 	$(MAKE) --no-print-directory signoff-level LEVEL=lsq_top REV=a & first=$$!; \
 	{ $(MAKE) --no-print-directory signoff-level LEVEL=lsq_bank REV=b || failed="$$failed lsq_bank-b"; \
 	  $(MAKE) --no-print-directory signoff-level LEVEL=lsq_top REV=b || failed="$$failed lsq_top-b"; \
 	  echo "$$failed" > $(LOG_DIR)/signoff-b.failed; } & second=$$!; \
-	$(if $(SIGNOFF_SUFFIX),third=,{ sleep 300; $(MAKE) --no-print-directory signoff-grade LEVEL=lsq_top_950; } & third=$$!;) \
+	{ sleep 300; $(MAKE) --no-print-directory signoff-grade LEVEL=lsq_top_950; } & third=$$!; \
 	wait $$first || failed="$$failed lsq_top-a"; \
 	wait $$second; failed="$$failed $$(cat $(LOG_DIR)/signoff-b.failed)"; \
-	if [ -n "$$third" ]; then wait $$third || failed="$$failed lsq_top_950"; fi; \
-	for name in lsq_bank$(SIGNOFF_SUFFIX)-a lsq_top$(SIGNOFF_SUFFIX)-a lsq_bank$(SIGNOFF_SUFFIX)-b lsq_top$(SIGNOFF_SUFFIX)-b \
-	  $(if $(SIGNOFF_SUFFIX),,lsq_bank_950 lsq_top_950); do tail -n 1 $(LOG_DIR)/signoff-$$name.log; done; \
+	wait $$third || failed="$$failed lsq_top_950"; \
+	for name in lsq_bank-a lsq_top-a lsq_bank-b lsq_top-b lsq_bank_950 lsq_top_950; do \
+	  tail -n 1 $(LOG_DIR)/signoff-$$name.log; done; \
 	if [ -n "$${failed// /}" ]; then echo "signoff-runs: failed:$$failed"; exit 1; fi
 
-# SIGNOFF_SUFFIX=_base signs off the base layouts
-SIGNOFF_SUFFIX ?=
-
 signoff-level:
-	signoff run signoff/$(LEVEL)$(SIGNOFF_SUFFIX).toml -D rev=$(REV) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(LOG_DIR)/signoff-$(LEVEL)$(SIGNOFF_SUFFIX)-$(REV).log 2>&1
+	signoff run signoff/$(LEVEL).toml -D rev=$(REV) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(LOG_DIR)/signoff-$(LEVEL)-$(REV).log 2>&1
 
 # the grade's levels, which have one revision
 signoff-grade: $(GRADE_BANK_DESIGN) $(GRADE_TOP_DESIGN)
 	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(LOG_DIR)/signoff-$(LEVEL).log 2>&1
 
 include scripts/checks.mk
-include scripts/measure.mk

@@ -26,8 +26,8 @@ lsq_top_SDC := $(TOP_SDC)
 # the grade's settings are the 900 MHz level's, with its own file of changes
 lsq_bank_INPUTS = $(BANK_SDC) flow/lsq_bank.cfg.tcl $(if $(GRADE),flow/$(BANK_LEVEL).cfg.tcl)
 lsq_top_INPUTS = $(TOP_SDC) flow/lsq_top.cfg.tcl $(if $(GRADE),flow/$(TOP_LEVEL).cfg.tcl) $(BANK_ABSTRACT_FILES)
-lsq_bank_BASE_CONFIG := $(BANK_BASE_CONFIG)
-lsq_top_BASE_CONFIG := $(TOP_BASE_CONFIG)
+lsq_bank_CONFIG := $(BANK_CONFIG)
+lsq_top_CONFIG := $(TOP_CONFIG)
 lsq_bank_LIMITS := signoff/$(BANK_LEVEL).limits.toml
 lsq_top_LIMITS := signoff/$(TOP_LEVEL).limits.toml
 
@@ -91,15 +91,15 @@ $(2)/9_route_detail.v $(2)/10_eco.v: $(2)/%.v: $(2)/%.odb
 $(foreach round,$(wordlist 2,$($(1)_ECO_ROUNDS),$(ECO_ROUND_NAMES)),$(call flow_stage,$(1),$(2),$(round),eco,$(ECO_PREVIOUS_$(round)),$(ROUTE_COMMON))
 )
 
-# sign-off's own extraction of the routed layout, which the ECO reads, by the base's configuration
+# sign-off's own extraction of the routed layout, which the ECO reads
 $(2)/eco/parasitics.sha256: FORCE $(2)/9_route_detail.sha256 $($(1)_DESIGN)
-	$$(call stamp,$(2)/9_route_detail.sha256 $(firstword $($(1)_BASE_CONFIG)) $($(1)_LIMITS) $$($(1)_DESIGN),$($(1)_REV))
+	$$(call stamp,$(2)/9_route_detail.sha256 $(firstword $($(1)_CONFIG)) $($(1)_LIMITS) $$($(1)_DESIGN),$($(1)_REV))
 
 # Every corner's item must pass. The verdict alone is not read, because a
 # pending row of the check fails the run even where the extraction is sound.
 $(2)/eco/parasitics.done: $(2)/eco/parasitics.sha256 | $(2)/9_route_detail.odb $(2)/synth/$(1).v
 	rm -rf $(2)/eco/signoff
-	signoff run $($(1)_BASE_CONFIG) -D layout=9_route_detail -j $(SIGNOFF_JOBS) \
+	signoff run $($(1)_CONFIG) -D layout=9_route_detail -j $(SIGNOFF_JOBS) \
 		--only parasitics --out $(2)/eco/signoff > $(2)/eco/signoff.log 2>&1 || true
 	python3 -c 'import json, sys; items = json.load(open(sys.argv[1]))["checks"]["parasitics"]["items"]; \
 		corners = [i for i in items if not i["name"].startswith("pending")]; \
@@ -183,20 +183,19 @@ endef
 $(BANK_DIR)/lsq_bank.png: $(BANK_DIR)/final/lsq_bank.def flow/image.tcl
 	$(call draw,lsq_bank,$<)
 
-# the grade has no change in metal, so its pictures come from the final layout
-TOP_PICTURE_DEF := $(TOP_DIR)/$(if $(GRADE),final,metal)/lsq_top.def
+TOP_PICTURE_DEF := $(TOP_DIR)/final/lsq_top.def
 
 $(TOP_DIR)/lsq_top.png: $(TOP_PICTURE_DEF) flow/image.tcl $(BANK_ABSTRACT)/lsq_bank.lef
 	$(call draw,lsq_top,$<)
 
-# the base's placement with its spare groups marked
+# the final placement with its spare groups marked
 $(BANK_DIR)/lsq_bank_spares.png: $(BANK_DIR)/final/lsq_bank.def scripts/spare_map.py
 	python3 scripts/spare_map.py $< $@
 
 $(TOP_DIR)/lsq_top_spares.png: $(TOP_DIR)/final/lsq_top.def scripts/spare_map.py $(BANK_ABSTRACT)/lsq_bank.lef
 	python3 scripts/spare_map.py $< $@ --lef $(BANK_ABSTRACT)/lsq_bank.lef
 
-# the changed layout with the APB unit and the resolver's output registers in green
+# the final layout with the APB unit and the resolver's output registers in green
 $(TOP_DIR)/lsq_top_units.png: $(TOP_PICTURE_DEF) scripts/spare_map.py $(BANK_ABSTRACT)/lsq_bank.lef
 	python3 scripts/spare_map.py $< $@ --lef $(BANK_ABSTRACT)/lsq_bank.lef --mark u_apb. --mark u_csr. \
 		--mark u_apb_reset_sync. --mark u_core_reset_apb_sync. --mark u_resolver.viol

@@ -7,10 +7,7 @@ rev = "a"
 # the ECO reads this level's extraction of its routed database before the final one exists
 layout = "final/lsq_bank"
 
-# One partition layout, built as revision a, serves both revisions, and the
-# change of function leaves it as the base built it. Sign-off refuses a
-# [frozen] start that is the final layout itself, so the partition has none,
-# and make base-check holds its DEF and GDS to the base's, byte for byte.
+# one partition layout, built as revision a, serves both revisions
 [files]
 synth = "build/lsq_bank/a/synth/lsq_bank.v"
 def = "build/lsq_bank/a/$layout.def"

@@ -1,23 +1,16 @@
-include = ["signoff/lsq_top.limits.toml", "signoff/lsq_top_metal_$rev.toml"]
+include = "signoff/lsq_top.limits.toml"
 name = "lsq_top-$rev"
-# the change of function of release 1.3: the base RTL and bench with eco/count_freeze.patch
-design = "build/eco/design.json"
+design = "design.json"
 
 [vars]
 rev = "a"
-# the change in metal on the routed base
-layout = "metal/lsq_top"
+# the ECO reads this level's extraction of its routed database before the final one exists
+layout = "final/lsq_top"
 
 [files]
-synth = "build/eco/synth/lsq_top.v"
+synth = "build/lsq_top/$rev/synth/lsq_top.v"
 def = "build/lsq_top/$rev/$layout.def"
-gds = "build/lsq_top/$rev/metal/lsq_top.gds"
-
-# The change joins spare cells and the revision byte's tie cells to nets and
-# routes those nets again. Every cell of the base stays where it was.
-[frozen]
-start = "build/lsq_top/$rev/final/lsq_top.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
+gds = "build/lsq_top/$rev/final/lsq_top.gds"
 
 [[mode]]
 name = "func"
@@ -119,14 +112,23 @@ reason = "test_mode bypasses the reset synchronizers in shift, and the tester dr
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
+to = ["u_core_reset_sync.*"]
 modes = ["func"]
-reason = "asserted asynchronously and released through u_core_reset_sync on core_clk and u_core_reset_apb_sync on apb_clk"
+reason = "clears u_core_reset_sync at once and is released through it on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+to = ["u_core_reset_apb_sync.*"]
+modes = ["func"]
+reason = "the APB side, which the core reset does not clear, takes the pin as a level through u_core_reset_apb_sync"
 
 [[crossing]]
 scheme = "reset"
 from = ["apb_rst_n"]
+to = ["u_apb_reset_sync.*"]
 modes = ["func"]
-reason = "asserted asynchronously and released through u_apb_reset_sync on apb_clk"
+reason = "clears u_apb_reset_sync at once and is released through it on apb_clk"
 
 # register access handshake
 [[crossing]]
@@ -141,7 +143,7 @@ reason = "four-phase acknowledge from the core side, taken by u_apb.u_acknowledg
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.request_write$*", "u_apb.request_index*", "u_apb.request_data$*"]
+from = ["u_apb.request_write$*", "u_apb.request_index*", "u_apb.request_data"]
 reason = "held from the rise of the request until its acknowledge is seen, and read by the core only behind u_csr.u_request_sync"
 
 [[crossing]]

@@ -1,7 +1,6 @@
 include = "signoff/lsq_top_950.limits.toml"
 name = "lsq_top_950"
-# the released function, the base RTL and bench with eco/count_freeze.patch,
-# at the grade's period, made by make grade-designs
+# the design and bench at the grade's period, made by make grade-designs
 design = "build/designs/lsq_top_950.json"
 
 [vars]
@@ -114,14 +113,23 @@ reason = "test_mode bypasses the reset synchronizers in shift, and the tester dr
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
+to = ["u_core_reset_sync.*"]
 modes = ["func"]
-reason = "asserted asynchronously and released through u_core_reset_sync on core_clk and u_core_reset_apb_sync on apb_clk"
+reason = "clears u_core_reset_sync at once and is released through it on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+to = ["u_core_reset_apb_sync.*"]
+modes = ["func"]
+reason = "the APB side, which the core reset does not clear, takes the pin as a level through u_core_reset_apb_sync"
 
 [[crossing]]
 scheme = "reset"
 from = ["apb_rst_n"]
+to = ["u_apb_reset_sync.*"]
 modes = ["func"]
-reason = "asserted asynchronously and released through u_apb_reset_sync on apb_clk"
+reason = "clears u_apb_reset_sync at once and is released through it on apb_clk"
 
 # register access handshake
 [[crossing]]
