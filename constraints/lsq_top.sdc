@@ -143,8 +143,9 @@ if {$mode in {shift merged}} {
     set_input_delay {*}$apb_outside -min 0 [get_ports apb_rst_n]
 }
 if {$mode eq "shift"} {
-    # The core reset also clears the APB side's copy of its synchronizer, a
-    # crossing that must settle within one period of the mode.
+    # The core reset also reaches the APB side's synchronizer and, through
+    # its bypass, the APB registers, a crossing that must settle within one
+    # period of the mode.
     set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n] -to [get_clocks apb_clk]
 } else {
     set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]

@@ -7,8 +7,9 @@ through the plan and failed. The plan was changed for every serious
 finding, and the specification states the result. R1 to R10 and the six
 lesser findings L1 to L6 come from the first review, S1 to S4 from the
 second, and T1 to T3 from the review of release 1.0. C1 comes from the
-review of ``CTRL.count_freeze`` in release 1.3, and G1 to G3 from the review
-of the 950 MHz grade (Grade 950).
+review of ``CTRL.count_freeze`` in release 1.3, G1 to G3 from the review of
+the 950 MHz grade (Grade 950). E1 and E2 are faults found in release 1.5
+and mended in release 1.6.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +29,9 @@ of the 950 MHz grade (Grade 950).
        entries, the younger entry is reported on ``viol`` as a full-set
        eviction and the ROB flushes from it.
      - ``+test=directed`` for a load and a store at the head, ``+test=random``,
-       and the message model's liveness property
+       the message model's liveness property, which asks only for a path on
+       which the oldest operation is accepted, and the message model's
+       starvation invariant (see E1)
    * - R2
      - With age counted from ``rob_head``, a store that had committed but
        not yet been retired looked younger than every operation. A later
@@ -287,3 +290,34 @@ of the 950 MHz grade (Grade 950).
        and budgets), ``bank_id`` included.
      - record 017, the first timing of release 1.4's layouts at 950 MHz by
        path class, and ``make check-bank-ids``
+   * - E1
+     - Loads with tags 10, 11 and 12 map to set 0 of bank 0, tags 11 and 12
+       hold both ways, and tag 10 at ``rob_head`` evicts tag 12. The core
+       fetches tag 12 again after the flush and issues it before tag 10, so
+       tag 12 takes the freed way, the eviction repeats, and tag 10 is
+       replayed for ever.
+     - serious
+     - After the eviction the bank holds the set for the operation at
+       ``rob_head`` in that array, and replays every other tag of the set
+       with ``REPLAY_FULL`` until that operation is taken, ``rob_head`` moves
+       or a flush covers it. The oldest operation then gets the freed way on
+       its first issue after the drain (see Interface, Full-set eviction).
+     - ``+test=eviction_hold_load`` and ``+test=eviction_hold_store`` of the
+       top testbench, the matching cases of the partition testbench, and the
+       message model's starvation invariant
+   * - E2
+     - ``core_rst_n`` falls just before the ``apb_clk`` edge that starts the
+       completing cycle of a core-side read. The pin cleared the APB side's
+       reset synchronizer at once, and its output reached the data inputs of ``failed_q``,
+       ``pslverr_q`` and ``prdata_q``, which the core reset does not clear, so
+       the completing cycle could carry any mix of ``apb_pslverr`` and data
+       bits.
+     - lesser
+     - The APB side samples the pin through a two-flop data synchronizer on
+       ``apb_clk`` (``u_core_reset_apb_sync``), and ``core_rst_n`` clears
+       only ``u_core_reset_sync``. ``STATUS.core_in_reset`` and the failure
+       of a transfer follow the pin two ``apb_clk`` edges late (see
+       Interface, Transfers).
+     - sign-off's crossing check, with the core reset's entries narrowed to
+       the synchronizers, ``make check-reset-domains``, and
+       ``+test=core_reset_apb_edges``

@@ -141,7 +141,8 @@ revision a's height.
 Revision b places the APB unit in the west column. A fence over the column
 below the spine (x up to 51.19 um, y up to the spine) holds the unit's 435
 cells: the registers and clock gates of ``u_apb`` and ``u_csr``, the flops of
-both reset synchronizers on ``apb_clk`` and the revision byte's tie cells.
+the synchronizers of both reset pins on ``apb_clk`` and the revision byte's
+tie cells.
 The fence is removed
 before the clock trees are built, so that no root buffer is moved out of
 it. Releases 1.1 to 1.3 held only the clock gates and synchronizers there,
@@ -250,7 +251,8 @@ skew and unshared clock path outweighed a link's clock-to-output delay. In
 tree order about 20 do. Only a chain's own path to ``scan_out`` moves with
 its last flop, since the last flop's output can be a net that logic shares.
 A chain never ends on the first stage of a synchronizer, whose data comes
-from the other clock. The reset synchronizers keep their asynchronous reset,
+from the other clock or from a reset pin. The reset synchronizers
+``u_core_reset_sync`` and ``u_apb_reset_sync`` keep their asynchronous reset,
 have no scan twin, and are left off the chains.
 
 ========= ========== ======== =========================

@@ -15,10 +15,13 @@ Sequence tags are 10 bits wide and are ordered by the sign of their
 difference (see Interface, Addresses and order). That order is exact only
 while every tag that the queue can still hold lies within a span of 512. The
 span runs from the oldest store that has not yet been retired, or from
-``rob_head`` where that is older, to the youngest operation issued. The core
-must stop issuing rather than let the span grow past 512. A committed store
-whose retire handle is late therefore holds back issue once the span is
-used up.
+``rob_head`` where that is older, to the youngest operation issued, and
+``(youngest - oldest) mod 1024`` stays below 512. The core must stop issuing
+rather than let it reach 512. A committed store whose retire handle is late
+therefore holds back issue once the span is used up.
+
+Two operations that the queue holds at once may share a tag only when they go
+to different sets or different arrays.
 
 Tags removed by a flush in cycle F may be reused by operations issued from
 cycle F+1 on, which that flush never touches.
@@ -41,8 +44,12 @@ needs a particular wait, but the causes differ.
   passing a load, a retire handle or a flush. When the replayed operation is
   the one at ``rob_head`` and both ways hold younger live entries, the block
   reports the younger entry on ``viol`` as a full-set eviction, and the flush
-  from it clears the way. The core must therefore keep issuing the oldest
-  operation until it is taken.
+  from it clears the way. The block then holds the set for the operation at
+  ``rob_head`` and replays every other operation of the set with
+  ``REPLAY_FULL`` until that operation is taken or flushed (Interface,
+  Full-set eviction). The core must therefore keep issuing the oldest operation until
+  it is taken. The younger operations that the flush removed may be fetched
+  and issued again at any time.
 - ``REPLAY_TWO`` lasts until one of the two stores that supply the load's
   bytes has been retired, and its data then comes from the cache.
 
@@ -65,7 +72,8 @@ never passes a load while an older store can still report against it.
 
 A store entry is freed only by its retire handle, the handle that its
 verdict gave, or by a flush. The core sends the handle once the store's data
-is visible to later loads through the post-commit path. A handle in cycle R
+is visible to later loads through the post-commit path. Stores become
+visible, and their handles are sent, in tag order. A handle in cycle R
 hides the store from every load issued in cycle R or later, while loads
 issued up to cycle R-1 still forward from it. The store's data must
 therefore be visible in the cache to every load issued from cycle R on. Until
@@ -95,9 +103,9 @@ Registers and counters
 
 Software reaches the registers of Interface, Registers through the APB port.
 ``ID`` tells the layouts apart. Its bits [31:8] read 0x4C5301, and bits
-[7:0] count the revisions of the metal layers, 0x00 for the base layout and
-0x01 for the layout that adds ``CTRL.count_freeze``. Software must not rely
-on ``count_freeze`` where bits [7:0] read 0x00. There the bit is ignored on a
+[7:0] count the revisions of the metal layers, 0x00 for the layout of
+release 1.3 without ``CTRL.count_freeze`` and 0x01 for every layout that has
+it. Software must not rely on ``count_freeze`` where bits [7:0] read 0x00. There the bit is ignored on a
 write and reads zero, and the counters never stop.
 
 A counter read returns the counter's value at some core cycle of its own
@@ -212,6 +220,8 @@ Clocks
 ratio-locked to the memory controllers. It enters at the centre of the north
 edge (x = 323.148 um, M5). ``apb_clk`` is 100 MHz, asynchronous to
 ``core_clk``, and enters at the west end of the south edge (x = 5.772 um, M5).
+``apb_clk`` may stop while no transfer is in progress and neither reset is
+asserted.
 
 The port budgets count from the mean clock arrival at the block's port
 registers. The core's clock tree must therefore reach each clock pin earlier
@@ -331,20 +341,22 @@ clock's chains within one shift period.
 Resets
 ------
 
-Both resets are active low. In mission mode they are asserted
-asynchronously and released through two-stage synchronizers inside the
-block, so the core can assert and release them from any clock. Both clocks
-must run while a reset is asserted. Inside the block each pin reaches its
-synchronizers within one ``core_clk`` period. The minimum lengths are those
-of Interface, Resets.
+Both resets are active low. In mission mode each is asserted
+asynchronously in its own domain and released through a two-stage
+synchronizer inside the block, so the core can assert and release them from
+any clock. The APB side is not reset by ``core_rst_n`` and samples that pin
+through a two-stage synchronizer on ``apb_clk`` (see Interface, Transfers).
+Both clocks must run while a reset is asserted. Inside the block each pin
+reaches its synchronizers within one ``core_clk`` period. The minimum lengths
+are those of Interface, Resets.
 
 In shift mode ``test_mode`` passes each pin straight to the registers that
 it clears, and the tester drives ``core_rst_n`` on ``core_clk`` and
 ``apb_rst_n`` on ``apb_clk`` with the budget of the scan ports. Their
 recovery and removal at the synchronizers' clears and their setup and hold
 at the registers that they clear synchronously are timed like any input.
-``core_rst_n`` also clears the APB side's copy of its synchronizer, which it
-must reach within one shift period.
+``core_rst_n`` also reaches the APB side's registers through the bypass of
+its synchronizer on ``apb_clk``, within one shift period.
 
 .. list-table::
    :header-rows: 1
@@ -407,9 +419,9 @@ flops in all, which ``make check-scan-top REV=a`` shifts through every chain.
      - both 10 ns
 
 ``scan_en`` opens every clock gate during shift. ``test_mode`` bypasses the
-two reset synchronizers, so that both resets follow their pins directly
-under the tester's control. Both must be tied low in mission mode, where
-``scan_out`` has no meaning.
+two reset synchronizers and the APB side's synchronizer of ``core_rst_n``, so
+that both resets follow their pins directly under the tester's control. Both
+must be tied low in mission mode, where ``scan_out`` has no meaning.
 
 Supplies and power
 ------------------
@@ -452,9 +464,9 @@ Hand-off views
 
 ``make handoff`` builds the views of both revisions, one after the other,
 from the same build of the RTL and of the partition, and ``make handoff
-REV=a`` (or ``b``) those of one revision. The top's views come from its
-layout with the change of release 1.3 made in metal (``build/lsq_top/REV/metal``),
-and the partition's from its base layout, which the change leaves as it is. Each revision's views are collected
+REV=a`` (or ``b``) those of one revision. The views of both levels come
+from their final layouts (``build/lsq_bank/a/final`` and
+``build/lsq_top/REV/final``). Each revision's views are collected
 in ``build/handoff/REV``. The parasitics come from the revision's sign-off run,
 so that run must come first.
 
@@ -534,8 +546,7 @@ left corner. Revision a's are copied as they are written.
 
 ``make handoff GRADE=950`` builds the same views of the 950 MHz grade in
 ``build/handoff/950``, from its final layouts and its own sign-off runs
-(``lsq_bank_950`` and ``lsq_top_950``). The grade has no change in metal,
-because its synthesis holds the change of function. Its views are moved to
+(``lsq_bank_950`` and ``lsq_top_950``). Its views are moved to
 its own origin like revision b's, its pins are revision b's, and its models
 and constraints are written at 1.0526 ns with the budgets of Grade 950,
 Clock and budgets. ``make check-handoff GRADE=950`` runs the checks below

@@ -140,7 +140,7 @@ APB and test ports
    * - ``test_mode``
      - in
      - 1
-     - bypasses the reset synchronizers, low in mission mode
+     - bypasses the synchronizers of both reset pins, low in mission mode
    * - ``scan_in``, ``scan_out``
      - in, out
      - 69 each
@@ -172,7 +172,7 @@ and bits [47:26] are equal too.
 Tags are compared by the sign of their difference. Tag a is *older* than tag b
 when ``(a - b) mod 1024`` is 512 or more, and *younger* when ``(b - a) mod 1024``
 is 512 or more. Equal tags are neither. The core keeps every tag that the queue
-holds within a span of 512 (see the integration notes), so this order is exact.
+holds within a span of 512 (Integration, Tags), so this order is exact.
 
 Latency
 -------
@@ -306,8 +306,9 @@ Allocation
 ~~~~~~~~~~
 
 An operation that is not replayed for a collision takes the lowest free way of
-its set in S(c), in its own array (way 0 before way 1). If neither way is free
-it is replayed with ``REPLAY_FULL`` and takes nothing.
+its set in S(c), in its own array (way 0 before way 1). If neither way is free,
+or the set is held for another tag (see `Full-set eviction`_), it is replayed
+with ``REPLAY_FULL`` and takes nothing.
 
 A load that would need two stores (see `Forwarding`_) gets ``REPLAY_TWO`` and
 handle zero, and its entry is cancelled: it holds its way in S(c+1), so that a
@@ -317,11 +318,29 @@ S(c+2) on. No compare ever sees it.
 Full-set eviction
 ~~~~~~~~~~~~~~~~~
 
-If an operation issued in cycle c is replayed with ``REPLAY_FULL``, its tag
-equals the ``rob_head`` of cycle c, and both ways of its set are live in S(c)
-with tags younger than its own, the younger of the two entries is reported on
-``viol`` eight cycles after issue. The ROB flushes from that tag, and the
-oldest operation finds a way once the flushed entry has drained.
+If an operation with tag t issued in cycle c is replayed with
+``REPLAY_FULL``, t equals the ``rob_head`` of cycle c, and both ways of its set
+are live in S(c) with tags younger than t, the younger of the two entries is
+reported on ``viol`` eight cycles after issue. The ROB flushes from that tag.
+
+The eviction also *holds* the set for t in the bank's array that the
+operation uses (the load array for a load, the store array for a store).
+While the hold stands, an operation to that bank, array and set issued in a
+cycle d whose tag is not t is replayed with ``REPLAY_FULL`` and takes
+nothing, even if a way of the set is free in S(d). It allocates no way,
+increments no filter counter and reports no eviction. An operation with tag t
+takes a free way as usual.
+
+The hold stands for an operation issued in cycle d exactly when, in every
+cycle u from c+1 to d, the ``rob_head`` of cycle u equals t and the flush of
+cycle u, if any, does not cover t. The first cycle in which ``rob_head``
+differs from t, or a flush covers t, ends the hold, for the operations of that
+cycle too. Each bank and array has one hold, so a later eviction in the same
+bank and array replaces it. The core reset clears it.
+
+The operation at ``rob_head`` therefore gets the freed way on its first issue
+after the flushed entry has drained (see `Freeing`_), whatever younger
+operations of the set are issued meanwhile.
 
 Freeing
 ~~~~~~~
@@ -459,7 +478,8 @@ padded with zeros, and half 1 by the same fold of ``{a[9:0], a[19:10]}``.
 
 The counters follow the entry states: step 1 of `Entry states by issue
 cycle`_ increments an allocation's two counters, and step 6 decrements the
-freed entry's two. A counter at 15 stays at 15. When S(c) holds no live or
+freed entry's two. A counter at 15 stays at 15. An increment and a decrement
+of one counter in one step cancel. When S(c) holds no live or
 draining entry of the array, the filter is cleared in the same step, and an
 allocation of cycle c keeps its increment.
 
@@ -500,7 +520,8 @@ reached by a request and acknowledge handshake across the clocks.
      - ``STATUS``
      - RO
      - APB
-     - bit 0 ``core_in_reset``, high while the core domain is in reset
+     - bit 0 ``core_in_reset``, high while the APB side sees ``core_rst_n``
+       low (see `Transfers`_)
    * - 0x010
      - ``LOADS_ACCEPTED``
      - RO
@@ -600,30 +621,42 @@ Transfers
 
 - ``ID``, ``STATUS`` and every write to a read-only register complete in the
   first access cycle (``apb_pready`` high with ``apb_penable``), without error.
-  Writes to read-only registers change nothing.
+  Writes to read-only registers change nothing. A read of ``STATUS`` returns
+  its value in the setup cycle.
 - An address that names no register completes in the first access cycle with
   ``apb_pslverr`` high and ``apb_prdata`` zero.
 - A read of a counter or of ``CTRL``, and a write of ``CTRL``, hold
   ``apb_pready`` low while the request crosses to the core and back, at most 12
   ``apb_clk`` cycles while ``core_clk`` runs at 100 MHz or more. A counter read
   returns the counter's value at some core cycle between the setup cycle of the
-  transfer and its completion. A ``CTRL`` write takes effect in the core before
-  the transfer completes, and operations issued after that cycle see it.
-- A core-side transfer that starts while ``STATUS.core_in_reset`` is high, or
-  in which ``core_rst_n`` falls before the ``apb_clk`` edge that starts its
-  completing cycle, completes with ``apb_pslverr`` high and ``apb_prdata``
-  zero. ``STATUS.core_in_reset`` rises as soon as ``core_rst_n`` falls, and
-  falls two ``apb_clk`` edges after ``core_rst_n`` rises. A ``CTRL`` write that ends so may or may not have taken
-  effect, and the core reset clears ``CTRL`` anyway.
+  transfer and its completion. A ``CTRL`` write takes effect in the core at
+  the edge that ends one core cycle w (see `Counting`_), before the transfer
+  completes. Operations issued in cycle w or later see the new
+  ``filter_disable``, and earlier ones the old value.
+- With ``test_mode`` low, the APB side samples ``core_rst_n`` at every
+  ``apb_clk`` edge through a two-stage synchronizer. ``STATUS.core_in_reset``
+  rises two ``apb_clk`` edges after ``core_rst_n`` falls and falls two
+  ``apb_clk`` edges after it rises. A change of ``core_rst_n`` inside the
+  setup window of an ``apb_clk`` edge may be sampled at that edge or the next
+  one.
+- A core-side transfer whose setup cycle starts at ``apb_clk`` edge S and
+  whose completing cycle starts at edge C completes with ``apb_pslverr`` high
+  and ``apb_prdata`` zero exactly when ``core_rst_n`` is sampled low at one of
+  the edges S-1 to C-2. Otherwise it completes without error, and a read
+  returns the value read. A ``CTRL`` write that ends with an error may or may
+  not have taken effect. One that starts after ``core_rst_n`` has risen can
+  take effect after the reset, so software writes ``CTRL`` again once
+  ``STATUS.core_in_reset`` reads zero.
 - ``apb_prdata`` is zero except in the completing cycle of a read, and
   ``apb_pready`` and ``apb_pslverr`` are low outside the completing cycle.
 
 Resets
 ------
 
-Both resets are asserted asynchronously and released through a two-stage
-synchronizer in their own domain. While ``test_mode`` is high the synchronizers
-are bypassed and each domain follows its reset pin directly.
+Each reset is asserted asynchronously in its own domain and released there
+through a two-stage synchronizer. The APB domain is not reset by
+``core_rst_n``. It samples that pin through a two-stage synchronizer on
+``apb_clk`` (see `Transfers`_).
 
 .. list-table::
    :header-rows: 1
@@ -634,20 +667,31 @@ are bypassed and each domain follows its reset pin directly.
      - Leaves alone
    * - ``core_rst_n``
      - 40 ``core_clk`` cycles and 4 ``apb_clk`` cycles, whichever is longer
-     - every entry, filter, pipeline stage, output, counter and ``CTRL``
+     - every entry, filter, pipeline stage, output, counter, hold of a set and
+       ``CTRL``
      - the APB domain, which reports ``core_in_reset`` and fails core-side transfers
    * - ``apb_rst_n``
      - 4 ``apb_clk`` cycles and 8 ``core_clk`` cycles, whichever is longer
-     - the APB outputs, a transfer in progress and ``STATUS``
-     - the core domain, its counters and ``CTRL``
+     - the APB outputs and a transfer in progress
+     - the core domain, its counters, ``CTRL`` and ``STATUS``
 
-While ``core_rst_n`` holds the core in reset, every core output is low and the
-block takes no ``_valid`` and no ROB input. If ``core_rst_n`` rises in cycle k
-(first sampled high at the edge that ends cycle k), operations and ROB inputs
-of cycle k+2 are the first to be taken. While ``apb_rst_n`` holds the APB
-domain in reset, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are low and
-no transfer is taken. If ``apb_rst_n`` rises in ``apb_clk`` cycle k, a transfer
-whose setup cycle is k+2 or later is served.
+Every core output is low from the second ``core_clk`` edge after
+``core_rst_n`` falls until the reset ends, and the block takes no ``_valid``
+and no ROB input while ``core_rst_n`` holds the core in reset. If
+``core_rst_n`` rises in cycle k (first sampled high at the edge that ends
+cycle k), operations and ROB inputs of cycle k+2 are the first to be taken.
+
+``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are low from the second
+``apb_clk`` edge after ``apb_rst_n`` falls until the reset ends, and no
+transfer is taken while ``apb_rst_n`` holds the APB domain in reset. If
+``apb_rst_n`` rises in ``apb_clk`` cycle k, a transfer whose setup cycle is
+k+2 or later is served. A ``CTRL`` write cut by ``apb_rst_n`` may or may not
+take effect.
+
+With ``test_mode`` high the synchronizers are bypassed. A domain then leaves
+reset at the first edge of its clock that samples its pin high. The core
+takes the operations and ROB inputs of the cycle that ends at that edge, and
+``STATUS.core_in_reset`` is the inverse of ``core_rst_n``.
 
 The core reset clears ``CTRL``, ``count_freeze`` included, at the first
 rising edge of ``core_clk`` that samples ``core_rst_n`` low, and every counter
