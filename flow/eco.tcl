@@ -212,6 +212,40 @@ if {$eco_reference_clock ne "" && [dict exists $scan_chain_groups $eco_reference
   puts "$stage: [llength $late_chain_ends] scan chain ends to move"
 }
 
+# nets named in the router's report lose their wires and are routed again
+# A round of edits can leave a violation that the router's own passes do not
+# clear, such as a cut beside a grid via, and the round after it may have
+# nothing else to mend. Two tries, each on the nets still named.
+proc reroute_violations {stage report} {
+  set block [ord::get_db_block]
+  set rerouted 0
+  for {set try 1} {$try <= 2} {incr try} {
+    set file [open $report]
+    set names [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
+    close $file
+    set nets {}
+    foreach name $names {
+      set net [$block findNet [string range $name 4 end]]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        lappend nets $net
+      }
+    }
+    if {![llength $nets]} {
+      break
+    }
+    global_route -start_incremental
+    foreach net $nets {
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $report -droute_end_iter $::detail_route_iterations \
+      -droute_time_limit $::detail_route_seconds -verbose 1
+    puts "$stage: [llength $nets] nets with router violations routed again"
+    set rerouted 1
+  }
+  return $rerouted
+}
+
 # SLVT cells of the level, and how many the cap leaves no room for
 proc slvt_excess {} {
   global slvt_cap_percent
@@ -436,6 +470,9 @@ if {$setup_misses + $hold_misses + [llength $unbuffered] + [dict size $early_por
   check_supplies
   detailed_route -output_drc $results/$stage.drc.rpt -droute_end_iter $detail_route_iterations \
     -droute_time_limit $detail_route_seconds -verbose 1
+  set antenna_violations [check_antennas -report_file $results/$stage.antenna.rpt]
+}
+if {[reroute_violations $stage $results/$stage.drc.rpt]} {
   set antenna_violations [check_antennas -report_file $results/$stage.antenna.rpt]
 }
 puts "$stage: antenna violations $antenna_violations"
