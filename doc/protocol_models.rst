@@ -9,11 +9,14 @@ precise than the architecture plan the specification is taken.
 
 ``make model`` (or ``make -C model``) translates each model with rumur,
 compiles the verifier with ``cc -O2 -mcx16 -pthread``, and runs it on four
-threads with a limit of 300 seconds. The target fails when a verifier reports
+threads with a limit of 300 seconds. It then builds the message model with
+the allocation that has no hold (``HOLD`` false) and passes only when that
+model fails its starvation invariant. The target fails when a verifier reports
 an error, runs past the limit, or ends without its summary. Build products and
-logs are written to ``build/model/``. ``make -C model no_eviction`` builds the
-message model without the full-set eviction and passes only when that model
-fails its liveness property.
+logs are written to ``build/model/``, or to the folder given by ``BUILD``.
+``make -C model no_eviction`` builds the message model without the full-set
+eviction (``EVICTION`` false) and passes only when that model fails its
+liveness property.
 
 Message model
 -------------
@@ -23,13 +26,17 @@ store with its tag, address and mask, and moves through the states ready,
 issued, done and committed. The core issues ready operations in any order, up
 to two in one cycle, commits in tag order, and makes committed stores visible
 in tag order, sending the retire handle in the cycle in which the store becomes
-visible. It flushes only in answer to a violation report. The queue side is
-one bank with one set of two load ways and two store ways. Each core cycle is
-one atomic step in which the queue applies the arbitration, the allocation on
-S(c), the ROB inputs of the cycle and the compares on S(c+1), as the entry
-state rules of the specification give them. Verdicts and violation
-reports return through an ordered queue, with the load verdicts of a cycle
-ahead of its report and its store verdict.
+visible. It flushes only in answer to a violation report, and the flush acts
+in the first cycle after the core takes the report. The queue side is one bank
+with one set of two load ways and two store ways. Each core cycle is one
+atomic step in which the queue applies the arbitration, the allocation on S(c)
+with the hold of a set after a full-set eviction (Interface, Full-set
+eviction), the ROB inputs of the cycle, the drain and the compares on S(c+1),
+as the entry state rules of the specification give them. The drain frees the
+draining entry of S(c) with the lower way, one in each array. Verdicts and
+violation reports return through an ordered queue, with the load verdicts of a
+cycle ahead of its report and its store verdict. The core takes them one at a
+time, at any later step.
 
 .. list-table::
    :header-rows: 1
@@ -46,6 +53,10 @@ ahead of its report and its store verdict.
      - 2 bytes, loads read one byte or both, stores write one byte
    * - responses in flight
      - at most 3
+   * - holds
+     - one per array, with the tag that the set is held for
+   * - replay bound (``REPLAYS``)
+     - 3
 
 A message that a state does not expect stops the run with an error: a verdict
 for an operation that is not waiting for one, a store verdict with a load
@@ -70,23 +81,38 @@ status, or a report that names a committed operation.
      - when a store is accepted, every younger overlapping load that already
        has its data is covered by a report naming it or an older load, and
        the store verdict reaches the core only after the flush for that report
+   * - starvation
+     - after its first full-set eviction, the operation at ``rob_head`` gets
+       ``REPLAY_FULL`` at most three more times while it stays at
+       ``rob_head`` and no flush covers it (an invariant on a count)
    * - deadlock freedom
-     - from every reachable state the oldest operation can still be accepted
-       (a rumur liveness property)
+     - from every reachable state there is a path on which the oldest
+       operation is accepted (a rumur liveness property)
 
-The model leaves out the filters, the drain rate and the pipeline timing,
-which the pipeline model holds. A store that writes both bytes was cut to
-keep the run within its limit on a loaded machine, so a load never forwards
-two bytes from one store here (the pipeline model covers that case). The model
-has no flush other than the answer to a report, so a branch misprediction
-cannot hide a deadlock. Its flush either
-drops every report still queued with a flushed tag or drops none of them,
-which stands for the reports of cycles F+4 and later and of F+1 to F+3.
-Draining entries become free at any later step, not one per cycle. A load
-that needs two stores is draining from the step of its verdict instead of one
-cycle later. The retire handle of a load, a handle that names a free entry and
-two handles in one cycle are not sent, because the pipeline model covers the
-handle decode.
+The liveness property asks for one path only, so it holds even where the
+core can keep the oldest operation from its way for ever. The starvation
+invariant covers every order in which the core issues the oldest operation
+and the younger ones that a flush has returned to it. With the hold, the three
+replays are the issue before the core takes the report, the issue in the cycle
+of the flush and the issue while the flushed entry drains.
+
+The model leaves out the filters and the pipeline timing, which the pipeline
+model holds, and the latency at the ports. A response can reach the core in the
+step after its cycle, so the bound of three replays is a figure of the model.
+In the design the number of replays before the flush depends on how soon the
+core flushes. The drain is that of a bank whose other sets hold no draining
+entry, because draining entries of other sets, which delay the drain in the
+design, are left out.
+
+Stores write one byte, so a load never forwards two bytes from one store here
+(the pipeline model covers that case). The model has no flush other than the
+answer to a report, so a branch misprediction cannot hide a deadlock. Its flush
+either drops every report still queued with a flushed tag or drops none of
+them, which stands for the reports of cycles F+4 and later and of F+1 to F+3. A
+load that needs two stores is draining from the step of its verdict instead of
+one cycle later, so its way is free one cycle earlier than in the design. The
+retire handle of a load, a handle that names a free entry and two handles in
+one cycle are not sent, because the pipeline model covers the handle decode.
 
 Pipeline model
 --------------
@@ -157,9 +183,9 @@ the data row check compares stage B of one cycle with stage A of the next.
 The model leaves out the hash of two sets into one counter, the load's upper
 address (every load uses one upper address and the stores use two), a retire
 handle together with a flush or a head advance in one cycle, violation reports
-after they leave the bank, the full-set eviction, the filter disable bit and
-the byte merge of the data. A run with two sets of two ways had not finished
-after five minutes and was cut to one set.
+after they leave the bank, the filter disable bit and the byte merge of the
+data. It also leaves out the full-set eviction and with it the hold. A held
+operation changes no entry, counter or row, as a replayed one does.
 
 Decisions
 ---------
@@ -187,9 +213,9 @@ as follows.
 Findings and tests
 ------------------
 
-Neither model found a case in which the rules of the specification break a
-property. Each counterexample below comes from a model with one rule removed,
-and each is a directed test for the testbench. Address A is
+Neither model finds a case in which the rules of the specification break a
+property. Each counterexample below comes from a model with one rule removed
+or replaced, and each is a directed case of the testbench. Address A is
 ``0x0_0000_1000`` and address B is ``0x0_0400_1000``: both are in bank 0 and
 set 0 with the same partial address, and they differ in bit 26. Cycles are
 issue cycles. ``rob_head`` holds the stated value throughout unless given.
@@ -197,10 +223,12 @@ issue cycles. ``rob_head`` holds the stated value throughout unless given.
 Without the full-set eviction, the message model fails its liveness property.
 The oldest load finds both ways of its set held by younger live loads and is
 replayed for ever, because the younger loads are freed only when ``rob_head``
-passes them. The trace has 44 steps, most of them earlier operations that
-commit. It ends with the loads of tags 2 and 3 live in both ways, the load of
-tag 1 at ``rob_head`` waiting for its verdict, and no path on which that load
-is accepted. The test below keeps that final state.
+passes them. In the run below the trace has 13 steps. A store's violation
+report flushes the load of tag 1 after it has taken way 0, the store commits
+and is retired, and the loads of tags 2 and 3 take both ways. The trace ends
+with the load of tag 1 at ``rob_head``, ready to issue, and no path on which
+it is accepted. The case ``case_model_no_eviction`` of ``+test=directed``
+keeps that final state.
 
 .. list-table::
    :header-rows: 1
@@ -242,8 +270,75 @@ is accepted. The test below keeps that final state.
      - 0x01
      - ``ACCEPT`` in cycle F+9, way 1
 
-``rob_head`` is 1 in every cycle. The test should also be run with stores in
-place of the three loads.
+``rob_head`` is 1 in every cycle. The case is also run with stores in place of
+the three loads.
+
+With the allocation that has no hold, the message model fails its starvation
+invariant. The trace has 18 steps. The loads of tags 1 and 2 take ways 0 and
+1, and the load of tag 0 at ``rob_head`` is evicted, issued again before the
+core takes the report, issued in the cycle of the flush from tag 2 and issued
+while the flushed entry drains, each time with ``REPLAY_FULL``. The core then
+issues tag 2 again, which takes the freed way, and tag 0 is evicted once more.
+The cases ``+test=eviction_hold_load`` and ``+test=eviction_hold_store`` of
+the top testbench, and the matching cases of the partition testbench, cover
+this trace. The load case is below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Port
+     - Address
+     - Tag
+     - Mask
+     - Expected
+   * - 0
+     - ``ldi0``
+     - A
+     - 41
+     - 0x01
+     - ``ACCEPT`` in cycle 7, way 0
+   * - 1
+     - ``ldi0``
+     - B
+     - 42
+     - 0x01
+     - ``ACCEPT`` in cycle 8, way 1
+   * - 2
+     - ``ldi0``
+     - A
+     - 40
+     - 0x01
+     - ``REPLAY_FULL`` in cycle 9, ``viol_tag`` 42 in cycle 10
+   * - F
+     - ``rob_flush``
+     -
+     - 42
+     -
+     - flush from the reported tag, F of 10 or later
+   * - F+1
+     - ``ldi0``
+     - A
+     - 40
+     - 0x01
+     - ``REPLAY_FULL`` in cycle F+8, the flushed entry is draining
+   * - F+2
+     - ``ldi0``
+     - B
+     - 42
+     - 0x01
+     - ``REPLAY_FULL`` in cycle F+9, way 1 is free but held
+   * - F+3
+     - ``ldi0``
+     - A
+     - 40
+     - 0x01
+     - ``ACCEPT`` in cycle F+10, way 1, and no ``viol`` in cycle F+11
+
+``rob_head`` is 40 in every cycle. Without the hold, the load of cycle F+2 is
+accepted into way 1, and the load of cycle F+3 gets ``REPLAY_FULL`` with
+``viol_tag`` 42 in cycle F+11. The store case issues the same sequence as
+stores on ``sti0``, each verdict one cycle later.
 
 Without the same-set arbitration, the pipeline model fails its forwarding
 check. The store and the younger load reach stage A together, the load's
@@ -278,7 +373,8 @@ missed, so the load would take the cache's bytes.
      - 0x01
      - ``FORWARD`` in cycle 8, byte 0 of the store's data in cycle 9
 
-``rob_head`` is 1, and the store array is empty before cycle 0.
+``rob_head`` is 1, and the store array is empty before cycle 0. The case is
+``case_model_same_set``.
 
 When an allocation in the cycle of a filter clear loses its increment, the
 pipeline model fails its counter check, and a later load skips the tag read
@@ -306,7 +402,7 @@ of a live store.
      - 0x01
      - ``FORWARD`` in cycle 8, byte 0 of the store's data in cycle 9
 
-``rob_head`` is 0.
+``rob_head`` is 0. The case is ``case_model_filter_clear``.
 
 When the flush misses the operation in stage A of its own cycle, the pipeline
 model fails its flush check, and the flushed load stays live.
@@ -333,7 +429,7 @@ model fails its flush check, and the flushed load stays live.
      - 0x01
      - ``ACCEPT`` in cycle 10 and no ``viol`` in cycle 10
 
-``rob_head`` is 3.
+``rob_head`` is 3. The case is ``case_model_flush_own_cycle``.
 
 When a freed entry does not decrement its counters, the pipeline model fails
 its counter check. Outcomes do not depend on the filters, so the port-level
@@ -342,38 +438,46 @@ flush of tag 1 and ``rob_head`` 1, so its entry is draining from the start and
 free in S(2). A store to A issued in cycle 2 must then skip its tag read, and
 ``FILTER_SKIPS`` counts two (the load's lookup of the empty store filter and
 the store's). A later store does not show the fault, because the empty array
-clears the filter.
+clears the filter. The case is ``case_model_decrement``.
 
 Run figures
 -----------
 
-The figures come from ``make -C model`` and ``make -C model no_eviction`` on
-four verifier threads, with the seconds measured around each verifier run
-(translation and compilation excluded). The machine was shared, with a load
-average of about 11.
+The figures come from ``make model`` and ``make -C model no_eviction`` on this
+release's models, on four verifier threads. The seconds of the two passing
+runs are measured around each verifier run (translation and compilation
+excluded), and those of the two failing runs are as reported by the verifier.
+The machine was shared, with a load average of 15 to 26.
 
 .. list-table::
    :header-rows: 1
 
-   * - Model
+   * - Run
      - States
+     - Rules fired
      - Seconds
      - Result
    * - ``lsq_messages``
-     - 5,498,864
-     - 143
+     - 2,134,132
+     - 9,504,052
+     - 73
      - no error
    * - ``lsq_pipeline``
      - 109,326
-     - 137
+     - 47,730,390
+     - 141
      - no error
+   * - ``lsq_messages`` without the hold
+     - 302,937
+     - 970,782
+     - 2
+     - starvation invariant failed, as expected
    * - ``lsq_messages`` without eviction
-     - 5,303,312
-     - 147 (as reported by the verifier)
+     - 2,002,788
+     - 8,952,564
+     - 70
      - liveness property violated, as expected
 
-The pipeline model took 27 seconds for the same states on a quiet machine. The
-message model spends most of its time in the liveness pass that follows the
-search. An earlier version with stores that write both bytes explored
-9,855,056 states in 262 seconds, too close to the limit, and was cut as
-described above.
+The message model spends 25 seconds in the search and the rest in the
+liveness pass that follows it. A failing run stops at its first error, so its
+count of states depends on the order in which the threads explore.

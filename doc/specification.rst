@@ -177,7 +177,10 @@ operations that the top replays with ``REPLAY_BANK`` never reach a bank.
 
 ``rst_n`` must be held low for at least two cycles of ``clk``, because the
 filter counters take their clear one cycle after the reset is first seen.
-The top holds it low for as long as the core reset, at least 40 cycles.
+The top holds it low for as long as the core reset, at least 40 cycles. The
+outputs are zero from the second edge at which ``rst_n`` is low. If ``rst_n``
+is first sampled high at the edge that ends cycle k, inputs of cycle k+1 are
+the first taken.
 
 SRAMs
 -----
@@ -277,8 +280,12 @@ the oldest operation of a cycle is never replayed for a collision. A full
 set replays the operation before it allocates. When the operation at
 ``rob_head`` finds its set full of younger live entries, the bank reports the
 younger of them on ``viol`` as a full-set eviction, so that the ROB flushes
-it and the oldest operation finds a way. A load whose bytes would come from
-two stores is replayed, and its entry is cancelled and drained.
+it and the oldest operation finds a way. Each array keeps the set and tag of
+its last eviction and replays every other operation of that set with
+``REPLAY_FULL`` until the oldest operation is taken, so that no younger
+operation takes the freed way first (Interface, Full-set eviction). A load
+whose bytes would come from two stores is replayed, and its entry is
+cancelled and drained.
 
 The flush of cycle F reaches the banks with the operations of cycle F and
 acts in their stage A, in cycle F+3. In that one cycle its tag is compared
@@ -309,12 +316,22 @@ in one cycle, which drain in at most four cycles.
 Model checking
 ~~~~~~~~~~~~~~
 
-The ordering and replay rules were checked before the bank RTL with two
-Murphi models, one of the messages between the core and the queue and one of
-a bank's pipeline cycle by cycle (see Protocol models). Neither found a case
-in which the rules break ownership, data, order or deadlock freedom. With the
-full-set eviction taken out, the message model deadlocks as in review finding
-R1. The models settle two points. A report in cycles F+1 to F+3 that names a
+The ordering and replay rules are checked with two Murphi models, one of the
+messages between the core and the queue and one of a bank's pipeline cycle by
+cycle (see Protocol models). The message model checks ownership, data and
+order, a bound on the replays of the operation at ``rob_head`` after its first
+full-set eviction, and that a path remains on which the oldest operation is
+accepted. It leaves out the filters, the latency at the ports and draining
+entries of other sets. The pipeline model checks the filter counters, the SRAM
+accesses and the flush of one bank, and its forwarding and violations against
+a reference that looks at the entries directly. It leaves out the full-set
+eviction and its hold. In ``make model`` on this release's models neither
+finds a case in which the rules break these properties. Without the full-set
+eviction the message model deadlocks as in review finding R1, and without the
+hold its replay bound fails as in finding E1. Protocol models gives the
+omissions in full and the run figures.
+
+The models settle two points. A report in cycles F+1 to F+3 that names a
 flushed tag may be ignored or acted on (see Integration, Violations and
 flushes), and a store's data must be visible in the cache to loads issued in
 the cycle of its retire handle.
@@ -334,31 +351,38 @@ Register accesses cross between the clocks by a four-phase request and
 acknowledge handshake, with two-flop synchronizers on the request and on the
 acknowledge. The data travels beside the handshake and is held stable from
 the request until the acknowledge is seen. ``STATUS.core_in_reset`` is the
-synchronized core reset passed through a two-flop synchronizer on
-``apb_clk``.
+inverse of the ``core_rst_n`` pin sampled by a two-flop synchronizer without
+reset on ``apb_clk`` (``u_core_reset_apb_sync``). The APB side takes the pin
+as a level and not as a reset, because its response registers are not reset
+with the core and would take an asynchronous assertion as data.
 
-Both resets are asserted asynchronously and released through a two-stage
-synchronizer, which ``test_mode`` bypasses. The bypass is the synchronizer's
-output ORed with ``test_mode`` AND the pin, which equals a select because a
-low pin clears the second stage at once. It is kept as a net of its own, so
-that ``test_mode`` at 0 cuts the pin off in the netlist too. Every other flop
-resets synchronously, because ASAP7's scan flops have no reset. The minimum lengths
-in Interface, Resets cover the following.
+Each reset is asserted asynchronously in its own domain and released there
+through a two-stage synchronizer, ``u_core_reset_sync`` on ``core_clk`` and
+``u_apb_reset_sync`` on ``apb_clk``, which ``test_mode`` bypasses. The bypass
+is the synchronizer's output ORed with ``test_mode`` AND the pin, which
+equals a select because a low pin clears the second stage at once. It is kept
+as a net of its own, so that ``test_mode`` at 0 cuts the pin off in the
+netlist too. ``u_core_reset_apb_sync`` has no clear, so its bypass is a
+select of the pin by ``test_mode``, with the pin's AND term on a net of its
+own as well. Every other flop that is reset takes its reset synchronously,
+because ASAP7's scan flops have no reset. The minimum lengths in Interface,
+Resets cover the following.
 
 - Core domain. The synchronized reset may pass through two more registers
   on its way into the banks, and the clock gates pass it in their latches on
-  the next low phase. Every entry, filter, pipeline register and output then
-  clears at one edge, about five cycles after the pin falls. The pipeline
-  depth adds nothing, because each stage is cleared directly and nothing has
-  to drain.
+  the next low phase. Every entry, filter, pipeline register and output of
+  the banks then clears at one edge, about five cycles after the pin falls.
+  The pipeline depth adds nothing, because each stage is cleared directly and
+  nothing has to drain.
 - Handshake. The APB side must see ``core_in_reset`` through its
   synchronizer, fail a transfer in progress and lower its request, and the
   core side must see that request low before it leaves reset. Otherwise the
   core answers a stale request after reset. That takes up to 4 ``apb_clk``
   cycles and two ``core_clk`` cycles. At 100 MHz, 4 ``apb_clk`` cycles are
   36 ``core_clk`` cycles, so 40 ``core_clk`` cycles cover both with margin.
-- APB domain. Its own flops clear at the first edge. The core side must see
-  the request fall through its synchronizer and lower its acknowledge before
+- APB domain. Its own flops clear at the first edge that samples the
+  cleared output of ``u_apb_reset_sync``. The core side must see the request
+  fall through its synchronizer and lower its acknowledge before
   the APB side leaves reset, which takes up to three ``core_clk`` cycles.
   The 8 ``core_clk`` cycles only matter where ``core_clk`` runs slowly, as in
   shift mode.
@@ -465,7 +489,8 @@ its release 1.3 layout did.
      - mode setting
    * - ``set_case_analysis 0`` on ``test_mode``
      - func
-     - the bypass gates of the three reset synchronizers
+     - the bypass gates of the two reset synchronizers and of
+       ``u_core_reset_apb_sync``
      - 684
      - mission mode keeps the synchronizers in the reset path, and
        ``test_mode`` is tied low
@@ -478,12 +503,15 @@ its release 1.3 layout did.
      - mode setting
    * - ``set_max_delay`` of one ``core_clk`` period from ``core_rst_n``
      - func
-     - the clears of ``u_core_reset_sync`` and ``u_core_reset_apb_sync``
-       and the closed bypass input
+     - the clears of ``u_core_reset_sync``, the data input of
+       ``u_core_reset_apb_sync`` and the closed bypass inputs
      - 5
-     - asserted asynchronously and released through two-stage
-       synchronizers, so the pin is bounded in place of a port budget
-     - sign-off's crossing check
+     - asserted asynchronously and released through ``u_core_reset_sync``,
+       and sampled as a level by ``u_core_reset_apb_sync``, so the pin is
+       bounded in place of a port budget
+     - sign-off's crossing check, a reset crossing into
+       ``u_core_reset_sync`` and a synchronizer into
+       ``u_core_reset_apb_sync``
    * - ``set_false_path -hold`` from ``core_rst_n``
      - func
      - as above
@@ -494,7 +522,8 @@ its release 1.3 layout did.
      - func
      - the clears of ``u_apb_reset_sync`` and the closed bypass input
      - 3
-     - as for ``core_rst_n``
+     - asserted asynchronously and released through ``u_apb_reset_sync``, so
+       the pin is bounded in place of a port budget
      - sign-off's crossing check
    * - ``set_false_path -hold`` from ``apb_rst_n``
      - func
@@ -505,8 +534,8 @@ its release 1.3 layout did.
    * - ``set_max_delay`` of one shift period from ``core_rst_n`` to
        ``apb_clk``
      - shift
-     - the clears of ``u_core_reset_apb_sync`` and the ``apb_clk``
-       registers behind it
+     - the data input of ``u_core_reset_apb_sync`` and the ``apb_clk``
+       registers that the pin reaches through its bypass
      - 36
      - the pin is driven on ``core_clk``, and this crossing must settle
        within one period of the mode rather than one core cycle
@@ -745,7 +774,7 @@ The RTL was frozen at commit 14cbdde, whose last change took the reset
 synchronizers' test bypass onto a net of its own after the crossing check
 found the pin reaching the core's flops through the synthesized select. A
 later RTL change needs a reason from a report, a review or a failing test.
-Two have been made since. The register files' read clocks were gated at
+Four have been made since. The register files' read clocks were gated at
 commit 562ede4 (Design review, T5), because sign-off's power report showed
 that the register files' clock pins drew 46% of the partition's power in
 cycles without a read. Release 1.3 adds ``CTRL.count_freeze`` to the top's
@@ -755,8 +784,10 @@ exact. The partition is unchanged. The change is made in the metal layers of
 the existing layout with spare cells, so its RTL takes the form that needs
 the fewest spare gates: one register beside ``filter_disable``, a second bit
 of write data across the clocks, the freeze in each counter's gate enable,
-and the second bit of the ``CTRL`` read. ``ID`` reads 0x4C53_0101. The RTL
-stays frozen at this change.
+and the second bit of the ``CTRL`` read. ``ID`` reads 0x4C53_0101. Release
+1.6 holds the set of a full-set eviction for the operation at ``rob_head``
+(Design review, E1), and takes ``core_rst_n`` into the APB side through a
+data synchronizer (Design review, E2).
 
 The outline derived in Floorplan is the goal on ``die_area_um2``.
 

@@ -8,11 +8,11 @@ CFLAGS := -O2 -mcx16 -pthread
 
 MODELS := lsq_messages lsq_pipeline
 
-.PHONY: all clean no_eviction $(MODELS)
+.PHONY: all clean no_eviction no_hold $(MODELS)
 .DELETE_ON_ERROR:
 .SECONDARY:
 
-all: $(MODELS)
+all: $(MODELS) no_hold
 
 $(MODELS): %: $(BUILD)/%.result
 
@@ -45,7 +45,7 @@ $(BUILD)/lsq_messages_no_eviction.m: lsq_messages.m | $(BUILD)
 	sed 's/^  EVICTION : true;/  EVICTION : false;/' $< > $@
 	grep -q '^  EVICTION : false;' $@
 
-$(BUILD)/lsq_messages_no_eviction.c: $(BUILD)/lsq_messages_no_eviction.m
+$(BUILD)/lsq_messages_%.c: $(BUILD)/lsq_messages_%.m
 	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
 
 $(BUILD)/no_eviction.result: $(BUILD)/lsq_messages_no_eviction.verifier
@@ -55,6 +55,21 @@ $(BUILD)/no_eviction.result: $(BUILD)/lsq_messages_no_eviction.verifier
 	if ! grep -q 'liveness property "oldest operation is accepted"' $(BUILD)/no_eviction.log; then \
 		echo "no_eviction: FAIL, the model failed for another reason"; exit 1; fi; \
 	echo "no_eviction: the model fails its liveness property as expected" > $@
+
+# the message model with the allocation before the hold must fail its starvation property
+no_hold: $(BUILD)/no_hold.result
+
+$(BUILD)/lsq_messages_no_hold.m: lsq_messages.m | $(BUILD)
+	sed 's/^  HOLD : true;/  HOLD : false;/' $< > $@
+	grep -q '^  HOLD : false;' $@
+
+$(BUILD)/no_hold.result: $(BUILD)/lsq_messages_no_hold.verifier
+	@timeout $(TIME_LIMIT) $(abspath $<) > $(BUILD)/no_hold.log 2>&1; status=$$?; \
+	echo "lsq_messages without the hold exit $$status"; \
+	if [ $$status -eq 0 ] || [ $$status -eq 124 ]; then echo "no_hold: FAIL, the model did not find the starvation"; exit 1; fi; \
+	if ! grep -q 'invariant "oldest operation is not starved" failed' $(BUILD)/no_hold.log; then \
+		echo "no_hold: FAIL, the model failed for another reason"; exit 1; fi; \
+	echo "no_hold: the model fails its starvation property as expected" > $@
 
 clean:
 	rm -rf $(BUILD)

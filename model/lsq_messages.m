@@ -7,6 +7,8 @@ const
   QUEUE_DEPTH : 3;
   NONE : SLOTS;
   EVICTION : true;
+  HOLD : true;
+  REPLAYS : 3;
 
 type
   Tag : 0..TAGS-1;
@@ -65,6 +67,10 @@ var
   flush_tag : Tag;
   loads : array [Way] of Entry;
   stores : array [Way] of Entry;
+  holds : array [Kind] of boolean;
+  hold_tags : array [Kind] of Tag;
+  evicted : boolean;
+  replays : 0..REPLAYS+1;
   responses : array [0..QUEUE_DEPTH-1] of Message;
   depth : Depth;
 
@@ -127,6 +133,17 @@ procedure clear_entry(var e : Entry; state : EntryState);
 begin
   undefine e;
   e.state := state;
+end;
+
+-- the lowest draining way of S(c), freed at the end of the cycle
+function draining_way(a : array [Way] of Entry) : Choice;
+begin
+  for w : Way do
+    if a[w].state = DRAINING then
+      return w;
+    end;
+  end;
+  return NONE;
 end;
 
 procedure clear_result(s : Slot);
@@ -213,6 +230,10 @@ end;
 -- the reorder buffer drops every operation from tag t on
 procedure squash(t : Tag);
 begin
+  if !older(head_tag(), t) then
+    evicted := false;
+    replays := 0;
+  end;
   for s : Slot do
     if in_flight(s) then
       if !older(rob[s].tag, t) then
@@ -255,11 +276,24 @@ var
   supplier : array [Byte] of Way;
   supplied : array [Byte] of boolean;
   single : boolean;
+  standing : array [Kind] of boolean;
+  evicting : boolean;
+  free_load : Choice;
+  free_store : Choice;
 begin
   head := head_tag();
   undefine report;
   reported := false;
+  evicting := false;
   undefine way;
+  free_load := draining_way(loads);
+  free_store := draining_way(stores);
+
+  -- holds that stand in cycle c
+  for k : Kind do
+    standing[k] := holds[k] & hold_tags[k] = head
+      & !(flush_pending & !older(hold_tags[k], flush_tag));
+  end;
 
   -- store visible before its handle
   retiring := NONE;
@@ -282,15 +316,18 @@ begin
   status := ACCEPT;
   if winner != NONE then
     alias op : rob[winner] do
+      -- a held set takes only the operation it is held for
       found := false;
-      for w : Way do
-        if !found then
-          if op.kind = LOAD & loads[w].state = FREE then
-            way := w;
-            found := true;
-          elsif op.kind = STORE & stores[w].state = FREE then
-            way := w;
-            found := true;
+      if !standing[op.kind] | op.tag = hold_tags[op.kind] then
+        for w : Way do
+          if !found then
+            if op.kind = LOAD & loads[w].state = FREE then
+              way := w;
+              found := true;
+            elsif op.kind = STORE & stores[w].state = FREE then
+              way := w;
+              found := true;
+            end;
           end;
         end;
       end;
@@ -302,15 +339,44 @@ begin
               victim := older(loads[0].tag, loads[1].tag) ? 1 : 0;
               report := loads[victim].tag;
               reported := true;
+              evicting := true;
             end;
           else
             if forall w : Way do stores[w].state = LIVE & older(op.tag, stores[w].tag) end then
               victim := older(stores[0].tag, stores[1].tag) ? 1 : 0;
               report := stores[victim].tag;
               reported := true;
+              evicting := true;
             end;
           end;
         end;
+      end;
+
+      -- replays of the head after its first eviction
+      if status = REPLAY_FULL & op.tag = head then
+        if evicted then
+          if replays <= REPLAYS then
+            replays := replays + 1;
+          end;
+        elsif evicting then
+          evicted := true;
+        end;
+      end;
+    end;
+  end;
+
+  -- one hold per array, replaced by a new eviction
+  if HOLD then
+    for k : Kind do
+      holds[k] := standing[k];
+    end;
+    if evicting then
+      holds[rob[winner].kind] := true;
+      hold_tags[rob[winner].kind] := rob[winner].tag;
+    end;
+    for k : Kind do
+      if !holds[k] then
+        undefine hold_tags[k];
       end;
     end;
   end;
@@ -346,6 +412,14 @@ begin
         clear_entry(stores[w], DRAINING);
       end;
     end;
+  end;
+
+  -- drain: one entry of S(c) a cycle in each array
+  if free_load != NONE then
+    clear_entry(loads[free_load], FREE);
+  end;
+  if free_store != NONE then
+    clear_entry(stores[free_store], FREE);
   end;
 
   -- new entry
@@ -530,6 +604,8 @@ ruleset s : Slot do
     youngest : Slot;
     found : boolean;
   begin
+    evicted := false;
+    replays := 0;
     alias op : rob[s] do
       if op.kind = STORE then
         op.state := COMMITTED;
@@ -617,22 +693,6 @@ begin
   end;
 end;
 
-ruleset w : Way do
-  rule "drain load entry"
-    loads[w].state = DRAINING
-  ==>
-  begin
-    clear_entry(loads[w], FREE);
-  end;
-
-  rule "drain store entry"
-    stores[w].state = DRAINING
-  ==>
-  begin
-    clear_entry(stores[w], FREE);
-  end;
-end;
-
 startstate "reset"
 begin
   for s : Slot do
@@ -646,6 +706,12 @@ begin
     clear_entry(loads[w], FREE);
     clear_entry(stores[w], FREE);
   end;
+  for k : Kind do
+    holds[k] := false;
+    undefine hold_tags[k];
+  end;
+  evicted := false;
+  replays := 0;
   undefine responses;
   depth := 0;
 end;
@@ -662,6 +728,11 @@ invariant "accepted operation owns its entry"
 invariant "live entries of one array hold distinct tags"
   (loads[0].state = LIVE & loads[1].state = LIVE -> loads[0].tag != loads[1].tag)
   & (stores[0].state = LIVE & stores[1].state = LIVE -> stores[0].tag != stores[1].tag);
+
+-- starvation: after its first full-set eviction the operation at the head
+-- is replayed with REPLAY_FULL at most REPLAYS times
+invariant "oldest operation is not starved"
+  replays <= REPLAYS;
 
 -- deadlock freedom
 liveness "oldest operation is accepted"
