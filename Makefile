@@ -29,7 +29,7 @@ GRADE_BANK_DESIGN := build/designs/lsq_bank_950.json
 GRADE_TOP_DESIGN := build/designs/lsq_top_950.json
 TOP_SDC := constraints/$(TOP_LEVEL).sdc
 # sign-off's configuration of each level, which also extracts the routed database for the ECO
-BANK_CONFIG := $(if $(GRADE),signoff/$(BANK_LEVEL).toml,signoff/lsq_bank.toml -D rev=$(REV))
+BANK_CONFIG := $(if $(GRADE),signoff/$(BANK_LEVEL).toml,signoff/lsq_bank.toml -D rev=$(BANK_REV))
 TOP_CONFIG := $(if $(GRADE),signoff/$(TOP_LEVEL).toml,signoff/lsq_top.toml -D rev=$(REV))
 
 rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))

@@ -2,9 +2,7 @@
 """Holds the APB unit's registers to their place in the top's floorplan.
 
 Revision a keeps them in the south strip below the partitions, revision b in
-the west column beside them. Registers are the unit's flops and clock gates,
-and with --used-spares also the spare flops that a change in metal has put on
-a clock.
+the west column beside them. Registers are the unit's flops and clock gates.
 """
 import argparse
 import re
@@ -12,8 +10,6 @@ import sys
 
 UNIT_PREFIXES = ("u_apb.", "u_csr.", "u_apb_reset_sync.", "u_core_reset_apb_sync.")
 REGISTER_MASTERS = ("SDF", "DFF", "DHL", "DLL", "ICG", "ASYNC")
-TIE_MASTERS = ("TIEHI", "TIELO")
-SPARE_FLOP = re.compile(r"spare_\d+_flop_\d+$")
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 
 
@@ -26,9 +22,7 @@ def read_def(path):
     units = None
     die = None
     cells = {}
-    nets = []
     section = None
-    pending = None
     with open(path) as handle:
         for line in handle:
             words = line.split()
@@ -39,7 +33,7 @@ def read_def(path):
             elif words[0] == "DIEAREA":
                 numbers = [int(word) for word in re.findall(r"-?\d+", line)]
                 die = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
-            elif words[0] in ("COMPONENTS", "NETS") and section is None:
+            elif words[0] == "COMPONENTS" and section is None:
                 section = words[0]
             elif words[0] == "END" and len(words) > 1 and words[1] == section:
                 section = None
@@ -49,32 +43,9 @@ def read_def(path):
                     fail(f"unread component line: {line.strip()}")
                 name = match.group(1).replace("\\", "")
                 cells[name] = (match.group(2), int(match.group(3)), int(match.group(4)))
-            elif section == "NETS":
-                if words[0] == "-":
-                    pending = []
-                    nets.append(pending)
-                    line = " ".join(words[2:])
-                if pending is not None:
-                    head = line.split("+")[0].split(";")[0]
-                    for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
-                        pending.append((instance.replace("\\", ""), pin))
-                    if "+" in line or ";" in line:
-                        pending = None
     if units is None or die is None or not cells:
         fail(f"{path}: no units, die area or components")
-    return units, die, cells, nets
-
-
-def used_spare_flops(cells, nets):
-    used = set()
-    for pins in nets:
-        flops = [instance for instance, pin in pins if pin == "CLK" and SPARE_FLOP.match(instance)]
-        if not flops:
-            continue
-        tied = any(cells.get(instance, ("",))[0].startswith(TIE_MASTERS) for instance, _ in pins)
-        if not tied:
-            used.update(flops)
-    return used
+    return units, die, cells
 
 
 def main():
@@ -82,10 +53,9 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--revision", choices=("a", "b"), required=True)
     parser.add_argument("--halo", type=float, default=1.08, help="partition halo in um")
-    parser.add_argument("--used-spares", action="store_true")
     args = parser.parse_args()
 
-    units, die, cells, nets = read_def(args.def_file)
+    units, die, cells = read_def(args.def_file)
     banks = [(x, y) for master, x, y in cells.values() if master == "lsq_bank"]
     if len(banks) != 8:
         fail(f"{len(banks)} partitions placed, 8 expected")
@@ -99,13 +69,6 @@ def main():
 
     registers = {name: cell for name, cell in cells.items()
                  if name.startswith(UNIT_PREFIXES) and cell[0].startswith(REGISTER_MASTERS)}
-    if args.used_spares:
-        spares = used_spare_flops(cells, nets)
-        if not spares:
-            fail("no spare flop is on a clock")
-        for name in sorted(spares):
-            print(f"spare flop in use: {name}")
-            registers[name] = cells[name]
     if not registers:
         fail("no register of the APB unit found")
 

@@ -28,6 +28,9 @@ TOP_EDGE_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "north": {"M5", "
 SPARE = re.compile(r"^spare_\d+_[a-z0-9]+_\d+$")
 # cells that pass a signal through unchanged, and the input that they pass
 FEEDTHROUGH_INPUTS = {"BUF": "A", "HB": "A", "INV": "A", "ICG": "CLK"}
+# a flop whose data comes from a reset pin is a synchronizer's first stage
+RESET_PORT = "*_rst_n"
+ASYNC_PINS = ("RESETN", "SETN", "RESET", "SET")
 
 faults = []
 
@@ -258,6 +261,8 @@ def check_scan(layout, masters, level, settings, chain_report):
         origin = source(net_of.get((flop, "D")), data_through)
         if origin and origin[0] in clock_of and clock_of[origin[0]] != clock_of[flop]:
             first_stages.add(flop)
+        elif origin and origin[0] == "PIN" and fnmatch.fnmatchcase(plain(origin[1]), RESET_PORT):
+            first_stages.add(flop)
 
     # follow each chain from its scan_in port to its scan_out port
     scan_in = sorted((name for name in layout["pins"] if plain(name).startswith("scan_in[")),
@@ -317,6 +322,8 @@ def check_scan(layout, masters, level, settings, chain_report):
     for name in unscanned:
         if not pattern or not fnmatch.fnmatchcase(plain(name), pattern):
             fail("flop %s is not a scan flop" % plain(name))
+        elif not any(pin in masters[components[name]["master"]]["pins"] for pin in ASYNC_PINS):
+            fail("flop %s is kept off the chains but has no asynchronous clear or set" % plain(name))
     print("scan: %d scan flops on %d chains %s, %d synchronizer first stages, %d flops kept off by design, "
           "%d spare flops" % (len(visited), sum(counts.values()), counts, len(first_stages), len(unscanned), spares))
 

@@ -8,15 +8,15 @@ CASES := tests/cases
 # checks of each revision, and checks of the RTL, of both outlines and of the checks themselves
 OWN_CHECK_REVISIONS ?= a b
 REVISION_CHECKS := floorplan-check-bank check-scan-bank check-scan-top check-slvt check-ir check-flat-timing check-spares
-BLOCK_CHECKS := check-reset check-outline check-faults
+BLOCK_CHECKS := check-reset check-reset-domains check-outline check-faults
 REVISION_CHECKS += $(HANDOFF_REVISION_CHECKS) check-exceptions check-exception-counts
-# these faults need the changed layouts of a full build, which CI has not
+# these faults need the final layouts of a full build, which CI has not
 EXCEPTION_FAULT_CHECKS := fault-exceptions fault-exception-counts
 BLOCK_CHECKS += check-kept-edges $(EXCEPTION_FAULT_CHECKS)
 # revision b's own floorplan and the flow's timing of it, and the counter gate proof
 BLOCK_CHECKS += check-apb-place check-flow-paths fault-flow-paths formal-checks
-# the checks that need no layout beyond the partition's placement
-CI_CHECKS := check-scan-bank check-reset check-faults
+# the checks that need no layout beyond the partition's placement and the top's synthesis
+CI_CHECKS := check-scan-bank check-reset check-reset-domains check-faults
 
 .PHONY: own-checks own-checks-ci $(REVISION_CHECKS) $(BLOCK_CHECKS)
 
@@ -40,6 +40,8 @@ endef
 own-checks:
 	$(call run_all,$(OWN_CHECK_REVISIONS),$(REVISION_CHECKS),$(BLOCK_CHECKS))
 
+# CI lays the partition out only to placement, so its scan check reads the placed netlist
+own-checks-ci: export SCAN_BANK_NETLIST := $(BANK_PLACED_NETLIST)
 own-checks-ci:
 	$(call run_all,,,$(CI_CHECKS))
 
@@ -57,17 +59,18 @@ $(call simulate_cells,$(1)/files.f,scan_shift_tb,$(1)/sim.log) || { echo "FAIL s
 python3 scripts/scan_shift.py judge --out $(1) --log $(1)/sim.log
 endef
 
-# The grade's final netlists, where every flop must be on a chain, because the
-# grade synthesizes the change's registers that the metal change left unscanned.
-SCAN_BANK_GRADE := $(if $(GRADE),--netlist $(BANK_DIR)/final/lsq_bank.v --settings flow/$(BANK_LEVEL).cfg.tcl)
-SCAN_TOP_GRADE := $(if $(GRADE),--netlist $(TOP_DIR)/final/lsq_top.v --netlist $(BANK_DIR)/final/lsq_bank.v \
-	--settings flow/$(TOP_LEVEL).cfg.tcl)
+# The final netlists, where every flop must be on a chain but for those of the
+# settings' unscanned_pattern, which must have an asynchronous clear.
+SCAN_BANK_NETLIST ?= $(BANK_DIR)/final/lsq_bank.v
+SCAN_BANK_ARGS = --netlist $(SCAN_BANK_NETLIST) --settings flow/$(BANK_LEVEL).cfg.tcl
+SCAN_TOP_ARGS := --netlist $(TOP_DIR)/final/lsq_top.v --netlist $(BANK_DIR)/final/lsq_bank.v \
+	--settings flow/$(TOP_LEVEL).cfg.tcl
 
 check-scan-bank: $(CELL_MODELS)
-	$(call scan_shift,$(CHECK_DIR)/scan-lsq_bank,lsq_bank,,$(SCAN_BANK_GRADE))
+	$(call scan_shift,$(CHECK_DIR)/scan-lsq_bank,lsq_bank,,$(SCAN_BANK_ARGS))
 
 check-scan-top: $(CELL_MODELS)
-	$(call scan_shift,$(CHECK_DIR)/scan-lsq_top,lsq_top,lsq_bank,$(SCAN_TOP_GRADE))
+	$(call scan_shift,$(CHECK_DIR)/scan-lsq_top,lsq_top,lsq_bank,$(SCAN_TOP_ARGS))
 
 # no control output unknown after the resets, from an unknown start
 # $(call reset_x,folder,rtl files)
@@ -81,20 +84,26 @@ endef
 check-reset: $(CELL_MODELS)
 	$(call reset_x,build/checks/reset,$(TOP_FILES))
 
+# each asynchronous reset only in the domain that it resets, in the top's synthesis
+check-reset-domains:
+	python3 scripts/check_reset_domains.py $(TOP_DIR)/synth/lsq_top.v
+
 # targets that sign-off does not measure
-# The grade's checks read its final layouts and its own sign-off runs.
+# The checks read the final layouts and their sign-off runs, the grade's its own.
 PARTITION_SIGNOFF := $(if $(GRADE),$(BANK_SIGNOFF),build/signoff/lsq_bank-$(REV))
-SLVT_GRADE := $(if $(GRADE), --bank-def $(BANK_DIR)/final/lsq_bank.def --top-def $(TOP_DIR)/final/lsq_top.def)
-OUTLINE_GRADE := $(if $(GRADE), --def $(TOP_DIR)/final/lsq_top.def --lef $(BANK_ABSTRACT)/lsq_bank.lef \
-	--limits signoff/$(TOP_LEVEL).limits.toml)
+SLVT_DEFS := --bank-def $(BANK_DIR)/final/lsq_bank.def --top-def $(TOP_DIR)/final/lsq_top.def
+# both revisions' outlines, or the grade's against its limits
+OUTLINE_ARGS := $(if $(GRADE),--def $(TOP_DIR)/final/lsq_top.def --lef $(BANK_ABSTRACT)/lsq_bank.lef \
+	--limits signoff/$(TOP_LEVEL).limits.toml,$(foreach rev,a b,--def-$(rev) build/lsq_top/$(rev)/final/lsq_top.def \
+	--lef-$(rev) $(BANK_ABSTRACT)/lsq_bank.lef))
 IR_GRADE := $(if $(GRADE), --partition-limits signoff/$(BANK_LEVEL).limits.toml --top-limits signoff/$(TOP_LEVEL).limits.toml)
 FLAT_TIMING_GRADE := $(if $(GRADE), --partition-signoff $(BANK_SIGNOFF) --top-signoff $(TOP_SIGNOFF) --sdc $(TOP_SDC))
 
 check-slvt:
-	python3 scripts/check_slvt.py --revision $(REV)$(SLVT_GRADE)
+	python3 scripts/check_slvt.py --revision $(REV) $(SLVT_DEFS)
 
 check-outline:
-	python3 scripts/check_outline.py$(OUTLINE_GRADE)
+	python3 scripts/check_outline.py $(OUTLINE_ARGS)
 
 check-ir:
 	python3 scripts/check_ir.py --partition $(PARTITION_SIGNOFF)/report.json \
@@ -103,15 +112,14 @@ check-ir:
 check-flat-timing:
 	python3 scripts/flat_timing.py --revision $(REV) --out $(CHECK_DIR)/flat-timing$(FLAT_TIMING_GRADE)
 
-# crossing entries and exceptions by the instances they take in the changed layout, or in the grade's final one
-EXCEPTIONS_GRADE := $(if $(GRADE), --config signoff/$(TOP_LEVEL).toml)
+# crossing entries and exceptions by the instances they take in the final layout
 check-exceptions:
-	python3 scripts/check_exceptions.py --revision $(REV)$(EXCEPTIONS_GRADE)
+	python3 scripts/check_exceptions.py --config signoff/$(TOP_LEVEL).toml --revision $(REV)
 
 check-exceptions-bank:
 	python3 scripts/check_exceptions.py --config signoff/$(BANK_LEVEL).toml --revision $(BANK_REV)
 
-# The timing exceptions table, derived again from the changed layout in timer
+# The timing exceptions table, derived again from the final layout in timer
 # sessions of its own. Rerun with REV=b once revision b's layout changes.
 EXCEPTION_DIR := build/exceptions
 check-exception-counts:
@@ -127,22 +135,22 @@ $(call must_fail,$(EXCEPTION_DIR)/faults/$(1).log,$(3))
 endef
 
 fault-exceptions:
-	$(call exception_fault,exceptions,python3 scripts/check_exceptions.py --config $(CASES)/exceptions_spare_pattern.toml \
-		--revision a,from: spare_*_flop_0 takes 165 unused spare cells)
+	$(call exception_fault,exceptions,python3 scripts/check_exceptions.py --config $(CASES)/exceptions_spare_flop.toml \
+		--revision a,from: spare_*_flop_0 takes 170 unused spare cells)
 
 fault-exception-counts:
 	$(call exception_fault,exception-counts,python3 scripts/exception_counts.py --revision a \
 		--sdc $(CASES)/exception_counts_extra.sdc --out $(EXCEPTION_DIR)/faults/exception-counts,\
 		FAIL exception endpoints of revision a: lsq_top func set_max_delay -from apb_rst_n: 4 endpoints$(comma) the table gives 3)
 
-# revision b's APB unit in the west column, in its base layout, and the grade's in its final layout
+# revision b's APB unit in the west column, in its final layout and in the grade's
 APB_PLACE_REV := b
 APB_PLACE_DEF := $(if $(GRADE),$(TOP_DIR),build/lsq_top/$(APB_PLACE_REV))/final/lsq_top.def
 check-apb-place:
 	python3 scripts/check_apb_place.py $(APB_PLACE_DEF) --revision $(APB_PLACE_REV)
 
 # The flow's timing of the worst paths from the partitions' pins, by
-# sign-off's extraction of the changed layout, against sign-off's own. Only
+# sign-off's extraction of the final layout, against sign-off's own. Only
 # revision b times inputs that share a net as sign-off does.
 PATHS_REV := b
 PATHS_DIR := build/checks/flow-paths
@@ -151,7 +159,7 @@ PATHS_SIGNOFF := build/signoff/lsq_top-$(PATHS_REV)
 define flow_paths
 @mkdir -p $(PATHS_DIR)
 $(2) LEVEL=lsq_top REV=$(PATHS_REV) RESULTS=$(PATHS_DIR) SDC=constraints/lsq_top.sdc ABSTRACT_DIR=$(BANK_ABSTRACT) \
-	PATHS_DB=build/lsq_top/$(PATHS_REV)/metal/lsq_top.odb PATHS_PARASITICS=$(PATHS_SIGNOFF)/parasitics \
+	PATHS_DB=build/lsq_top/$(PATHS_REV)/final/lsq_top.odb PATHS_PARASITICS=$(PATHS_SIGNOFF)/parasitics \
 	PATHS_OUT=$(PATHS_DIR)/$(1).tsv $(call pnr,scripts/flow_paths.tcl,$(PATHS_DIR)/$(1).log) > /dev/null
 endef
 
@@ -177,8 +185,10 @@ check-spares:
 		--lef $(BANK_ABSTRACT)/lsq_bank.lef$(if $(GRADE), --revision $(REV))
 
 # each check on a bad input, where it must fail with the expected message
-FAULT_CHECKS := fault-apb-place fault-scan fault-reset fault-slvt fault-outline-channel fault-outline-width fault-ir-sum \
-	fault-ir-missing fault-flat-timing fault-count-cells fault-spares fault-base-check $(HANDOFF_FAULT_CHECKS)
+SCAN_FAULT_CHECKS := fault-scan-unscanned fault-scan-kept fault-scan-chain-end
+FAULT_CHECKS := fault-apb-place fault-scan fault-reset fault-reset-domains fault-slvt fault-outline-channel \
+	fault-outline-width fault-ir-sum fault-ir-missing fault-flat-timing fault-count-cells fault-spares \
+	$(SCAN_FAULT_CHECKS) $(HANDOFF_FAULT_CHECKS)
 FAULT_DIR := build/checks/faults
 
 # $(call must_fail,log,expected line)
@@ -212,6 +222,17 @@ fault-reset: $(CELL_MODELS)
 
 reset-case:
 	$(call reset_x,$(FAULT_DIR)/reset,$(patsubst rtl/lsq_top_apb.sv,$(FAULT_DIR)/reset/rtl/lsq_top_apb.sv,$(TOP_FILES)))
+
+# the core reset's old synchronizer on apb_clk, synthesized as the top is
+RESET_DOMAINS_CASE := $(FAULT_DIR)/reset-domains
+RESET_DOMAINS_FILES := $(patsubst rtl/lsq_top.sv,$(RESET_DOMAINS_CASE)/rtl/lsq_top.sv,$(TOP_FILES))
+fault-reset-domains:
+	@rm -rf $(RESET_DOMAINS_CASE) && mkdir -p $(RESET_DOMAINS_CASE)/rtl
+	cp rtl/lsq_top.sv $(RESET_DOMAINS_CASE)/rtl/
+	patch -s -d $(RESET_DOMAINS_CASE)/rtl < $(CASES)/reset_apb_async.patch
+	$(call synthesize,lsq_top,$(RESET_DOMAINS_CASE)/synth,$(RESET_DOMAINS_FILES),$(TOP_SDC),lsq_bank,$(TOP_BOX_LIBS))
+	$(call fault_command,reset-domains,python3 scripts/check_reset_domains.py $(RESET_DOMAINS_CASE)/synth/lsq_top.v,\
+		FAIL reset domains: u_core_reset_apb_sync.stage1_q is cleared by core_rst_n and clocked by apb_clk$(comma) not core_clk)
 
 # $(call fault_command,name,command,expected line)
 define fault_command
@@ -251,10 +272,6 @@ fault-count-cells:
 	$(call fault_command,count-cells,python3 scripts/count_cells.py $(CASES)/count_cells_unparsed.def,\
 		FAIL cell count: $(CASES)/count_cells_unparsed.def line 8: unparsed component)
 
-fault-base-check:
-	$(call fault_command,base-check,python3 scripts/base_hashes.py check $(CASES)/base_wrong.sha256 --listed-only,\
-		FAIL base-check: 1 of 1 files differ from the base)
-
 fault-apb-place:
 	$(call fault_command,apb-place,python3 scripts/check_apb_place.py $(CASES)/apb_place_channel.def --revision b,\
 		FAIL 1 of 3 registers of the APB unit lie outside the west column)
@@ -284,8 +301,9 @@ power-groups-bank:
 # One partition layout serves all eight places, so the top must tie every
 # partition's bank_id to the partition's own number.
 GRADE_CHECKS := floorplan-check-bank check-scan-bank check-scan-top check-slvt check-ir check-flat-timing check-spares \
-	check-outline check-kept-edges check-apb-place check-exceptions check-exceptions-bank check-bank-ids
-GRADE_FAULT_CHECKS := fault-bank-ids fault-scan-unscanned fault-outline-grade fault-kept-edges-grade
+	check-outline check-kept-edges check-apb-place check-exceptions check-exceptions-bank check-bank-ids \
+	check-reset-domains
+GRADE_FAULT_CHECKS := fault-bank-ids $(SCAN_FAULT_CHECKS) fault-outline-grade fault-kept-edges-grade
 
 .PHONY: own-checks-950 check-bank-ids $(GRADE_FAULT_CHECKS)
 
@@ -307,6 +325,16 @@ fault-scan-unscanned:
 	$(call fault_command,scan-unscanned,python3 scripts/scan_shift.py prepare --top scan_case \
 		--netlist $(CASES)/scan_unscanned_flop.v --settings flow/$(BANK_LEVEL).cfg.tcl --out $(FAULT_DIR)/scan-unscanned,\
 		FAIL scan_case: 1 flops without a scan input$(comma) first count_freeze)
+
+fault-scan-kept:
+	$(call fault_command,scan-kept,python3 scripts/scan_shift.py prepare --top scan_case \
+		--netlist $(CASES)/scan_kept_plain_flop.v --settings $(CASES)/scan_kept_settings.tcl --out $(FAULT_DIR)/scan-kept,\
+		FAIL scan_case: 2 flops kept off the chains have no asynchronous clear or set$(comma) first u_core_reset_apb_sync.stage1_q)
+
+fault-scan-chain-end:
+	$(call fault_command,scan-chain-end,python3 scripts/scan_shift.py prepare --top scan_case \
+		--netlist $(CASES)/scan_chain_end_sync.v --out $(FAULT_DIR)/scan-chain-end,\
+		FAIL chain 0 ends on the synchronizer first stage u_core_reset_apb_sync.stage1_q)
 
 fault-outline-grade:
 	$(call fault_command,outline-grade,python3 scripts/check_outline.py --def $(CASES)/outline_a.def \

@@ -184,7 +184,7 @@ def main():
                     raise CheckError("%s does not exist" % report)
                 inputs = json.load(open(report)).get("inputs", {})
                 audited = [path for path in inputs if path.endswith(".def") and "/%s/" % level in path]
-                # a run with a [frozen] table also names the layout that the change started from
+                # a run with a [frozen] table also names the layout that it started from
                 if layouts[level] in audited:
                     audited = [layouts[level]]
                 if len(audited) != 1:
@@ -233,7 +233,7 @@ def main():
             print("%s %s: %d covers rows of sign-off's audit, %d of them equal to this script's count" % (
                 level, mode, len(audit), sum(1 for site in audit if audit[site] == own.get(site))))
 
-    # the table against the changed layout
+    # the table against the final layout
     derived, exceptions, excepted = {}, set(), 0
     try:
         for level in LEVELS:

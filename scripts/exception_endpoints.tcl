@@ -9,9 +9,9 @@ if {[info exists ::env(EXCEPTION_MODE)]} {
   set mode $::env(EXCEPTION_MODE)
 }
 
-# the changed layout of the top, and the partition's one layout
+# the final layout of the top, and the partition's one layout
 if {$level eq "lsq_top"} {
-  set layout build/lsq_top/$rev/metal/lsq_top
+  set layout build/lsq_top/$rev/final/lsq_top
 } else {
   set layout build/lsq_bank/a/final/lsq_bank
 }

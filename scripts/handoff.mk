@@ -7,12 +7,11 @@ HANDOFF_NAME := $(if $(GRADE),$(GRADE),$(REV))
 HANDOFF_DIR := build/handoff/$(HANDOFF_NAME)
 HANDOFF_MODES := func shift
 TOP_ABSTRACT := $(TOP_DIR)/abstract
-# The top's views come from its layout with the change in metal. The grade
-# synthesizes the change, so its views come from its final layout.
-TOP_LAYOUT := $(TOP_DIR)/$(if $(GRADE),final,metal)
+# the top's views come from its final layout
+TOP_LAYOUT := $(TOP_DIR)/final
 TOP_SIGNOFF := build/signoff/$(if $(GRADE),$(TOP_LEVEL),lsq_top-$(REV))
 BANK_SIGNOFF := build/signoff/$(if $(GRADE),$(BANK_LEVEL),lsq_bank-$(BANK_REV))
-SIGNOFF_HINT := $(if $(GRADE),signoff run signoff/$(BANK_LEVEL).toml and signoff/$(TOP_LEVEL).toml,make signoff-rev REV=$(REV))
+SIGNOFF_HINT := $(if $(GRADE),make signoff-grade LEVEL=$(BANK_LEVEL) and LEVEL=$(TOP_LEVEL),make signoff-level LEVEL=lsq_bank REV=$(BANK_REV) and LEVEL=lsq_top REV=$(REV))
 signoff_corner = $(patsubst slow,SS,$(patsubst typical,TT,$(patsubst fast,FF,$(1))))
 
 HANDOFF_TOP := $(addprefix $(HANDOFF_DIR)/lsq_top.,gds lef v pins.csv) \

@@ -21,6 +21,10 @@ INVERTING = ("INV", "CKINV")
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 # flops and latches without a scan input
 PLAIN_REGISTER = re.compile(r"^(DFF|ASYNC_DFF|DHL|DLL)")
+REGISTER = re.compile(r"^(DFF|ASYNC_DFF|SDF|DHL|DLL)")
+ASYNC_PINS = ("RESETN", "SETN", "RESET", "SET")
+# a flop whose data comes from a reset pin is a synchronizer's first stage
+RESET_PORT = re.compile(r".*_rst_n$")
 # spare cells, whose flops have a tied clock and stay off the chains
 SPARE = re.compile(r"^spare_\d+_[a-z0-9]+_\d+$")
 CLOCKS = {"clk", "core_clk", "apb_clk"}
@@ -31,6 +35,37 @@ SHIFT_PERIOD_NS = 10
 def scan_index(bit, port):
     match = re.fullmatch(r"%s\[(\d+)\]" % port, bit)
     return int(match.group(1)) if match else None
+
+
+def source(wiring, module, net, through):
+    """The port or (instance, pin) that drives net, walked back through the cells of through {prefix: input}."""
+    for _ in range(1000):
+        if net in wiring.port_of and not wiring.drivers.get(net):
+            return wiring.port_of[net][0]
+        drivers = wiring.drivers.get(net, [])
+        if len(drivers) != 1:
+            return None
+        name, pin = drivers[0]
+        master = module.instances[name].master
+        entry = next((passed for prefix, passed in through.items() if master.startswith(prefix)), None)
+        if entry is None:
+            return drivers[0]
+        net = wiring.pin_net.get((name, entry))
+    return None
+
+
+def first_stage(wiring, module, flop):
+    """True of a flop whose data comes, through buffers at most, from a reset pin or a flop of another clock."""
+    def clock(name):
+        return source(wiring, module, wiring.pin_net.get((name, "CLK")),
+                      {prefix: "A" for prefix in FEEDTHROUGH} | {"ICG": "CLK"})
+
+    origin = source(wiring, module, wiring.pin_net.get((flop, "D")), {prefix: "A" for prefix in FEEDTHROUGH})
+    if isinstance(origin, str):
+        return bool(RESET_PORT.match(origin))
+    if origin is None or not REGISTER.match(module.instances[origin[0]].master):
+        return False
+    return clock(origin[0]) != clock(flop)
 
 
 def trace(module, directions, blocks):
@@ -69,7 +104,7 @@ def trace(module, directions, blocks):
     if not inputs:
         faults.append("%s has no scan_in port" % module.name)
     for index, bit in inputs:
-        net, length, inverted, visited = wiring.net(bit), 0, 0, set()
+        net, length, inverted, visited, last = wiring.net(bit), 0, 0, set(), None
         while True:
             stops = next_stops(net)
             if len(stops) != 1:
@@ -80,12 +115,15 @@ def trace(module, directions, blocks):
             if kind == "out":
                 if what != index:
                     faults.append("chain %d from scan_in[%d] comes out at scan_out[%d]" % (index, index, what))
+                if last is not None and first_stage(wiring, module, last):
+                    faults.append("chain %d ends on the synchronizer first stage %s" % (index, last))
                 chains[index] = {"length": length, "inverted": inverted}
                 break
             if what in visited:
                 faults.append("chain %d loops at %s" % (index, what))
                 break
             visited.add(what)
+            last = what if kind == "flop" else None
             if kind == "flop":
                 on_chain.add(what)
                 length += 1
@@ -131,6 +169,13 @@ def plain_registers(module, pattern):
     """Flops and latches of a module that are not scan flops, but for those that the pattern keeps off."""
     return sorted(name for name, instance in module.instances.items()
                   if PLAIN_REGISTER.match(instance.master) and not (pattern and fnmatch.fnmatchcase(name, pattern)))
+
+
+def kept_without_clear(module, pattern, directions):
+    """Registers that the pattern keeps off the chains although no asynchronous clear or set holds them off."""
+    return sorted(name for name, instance in module.instances.items()
+                  if pattern and fnmatch.fnmatchcase(name, pattern) and PLAIN_REGISTER.match(instance.master)
+                  and not any(pin in directions.get(instance.master, {}) for pin in ASYNC_PINS))
 
 
 def pattern(chain):
@@ -221,11 +266,17 @@ def prepare(args):
     if args.settings:
         kept = unscanned_pattern(args.settings, args.revision)
         plain = plain_registers(netlists[args.top], kept)
+        # Only an asynchronous clear keeps a flop off the chains. A plain
+        # synchronizer's flops are scan flops like any other.
+        unclear = kept_without_clear(netlists[args.top], kept, directions)
         if plain:
             faults.append("%s: %d flops without a scan input, first %s" % (args.top, len(plain), plain[0]))
-        else:
+        if unclear:
+            faults.append("%s: %d flops kept off the chains have no asynchronous clear or set, first %s"
+                          % (args.top, len(unclear), unclear[0]))
+        if not plain and not unclear:
             print("scan shift: every flop of %s is a scan flop%s" % (
-                args.top, ", but for %s" % kept if kept else ""))
+                args.top, ", but for the asynchronously cleared %s" % kept if kept else ""))
     if chains and sorted(chains) != list(range(max(chains) + 1)):
         faults.append("chains %s are not numbered from 0 without a gap" % sorted(chains))
     if faults:
