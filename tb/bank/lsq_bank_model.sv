@@ -63,6 +63,11 @@ package lsq_bank_model_pkg;
     logic [3:0] counter [2][BLOOM_COUNTERS];
     int cancelled;
 
+    // the set held for the operation at the head after its full-set eviction, one in each array
+    bit held [2];
+    int held_set [2];
+    logic [9:0] held_tag [2];
+
     bank_report_t reports [$];
     bank_out_t expected [SLOTS];
 
@@ -135,6 +140,11 @@ package lsq_bank_model_pkg;
         data[e] = '0;
       end
       cancelled = -1;
+      for (int a = 0; a < 2; a++) begin
+        held[a] = 0;
+        held_set[a] = 0;
+        held_tag[a] = '0;
+      end
       reports.delete();
       for (int s = 0; s < SLOTS; s++) expected[s] = '0;
     endfunction
@@ -208,6 +218,18 @@ package lsq_bank_model_pkg;
       return 0;
     endfunction
 
+    // a free way that the hold keeps from an operation of another tag
+    function int way_for(int array, int set, logic [9:0] own_tag);
+      if (held[array] && held_set[array] == set && held_tag[array] != own_tag) return -1;
+      return free_way(array, set);
+    endfunction
+
+    function void hold(int array, int set, logic [9:0] own_tag);
+      held[array] = 1;
+      held_set[array] = set;
+      held_tag[array] = own_tag;
+    endfunction
+
     function void add_report(longint due, logic [9:0] report);
       bank_report_t item;
       item.due = due;
@@ -262,6 +284,11 @@ package lsq_bank_model_pkg;
       if (ld_port >= 0 && st_port >= 0 && ld_set == st_set)
         complaint = $sformatf("cycle %0d: a load and a store for set %0d of bank %0d", t, ld_set, bank);
 
+      // a hold ends in the first cycle whose head is not its tag or whose flush covers it
+      for (int a = 0; a < 2; a++) begin
+        if (held[a] && (in.head != held_tag[a] || (in.flush_valid && covers(held_tag[a], in.flush_tag)))) held[a] = 0;
+      end
+
       for (int e = 0; e < NUM_ENTRIES; e++) begin
         retired[e] = 0;
         next_state[LOAD_ARRAY][e] = state[LOAD_ARRAY][e];
@@ -297,13 +324,15 @@ package lsq_bank_model_pkg;
         forwarded = '0;
         key = {partial_of(addr), ld_set[5:0]};
         if (!in.filter_disable && filter_miss(STORE_ARRAY, key)) out_event.ev_filter_skip++;
-        ld_way = free_way(LOAD_ARRAY, ld_set);
+        ld_way = way_for(LOAD_ARRAY, ld_set, in.ld_tag[ld_port]);
         if (ld_way < 0) begin
           logic [9:0] victim;
           status = REPLAY_FULL;
           replays_full++;
-          if (in.ld_tag[ld_port] == in.head && eviction(LOAD_ARRAY, ld_set, in.ld_tag[ld_port], victim))
+          if (in.ld_tag[ld_port] == in.head && eviction(LOAD_ARRAY, ld_set, in.ld_tag[ld_port], victim)) begin
             add_report(t + VERDICT_DELAY, victim);
+            hold(LOAD_ARRAY, ld_set, in.ld_tag[ld_port]);
+          end
         end else begin
           int supplier [8];
           int first_supplier;
@@ -374,13 +403,15 @@ package lsq_bank_model_pkg;
         handle = '0;
         key = {partial_of(addr), st_set[5:0]};
         if (!in.filter_disable && filter_miss(LOAD_ARRAY, key)) out_event.ev_filter_skip++;
-        st_way = free_way(STORE_ARRAY, st_set);
+        st_way = way_for(STORE_ARRAY, st_set, in.st_tag[st_port]);
         if (st_way < 0) begin
           logic [9:0] victim;
           status = REPLAY_FULL;
           replays_full++;
-          if (in.st_tag[st_port] == in.head && eviction(STORE_ARRAY, st_set, in.st_tag[st_port], victim))
+          if (in.st_tag[st_port] == in.head && eviction(STORE_ARRAY, st_set, in.st_tag[st_port], victim)) begin
             add_report(t + VERDICT_DELAY, victim);
+            hold(STORE_ARRAY, st_set, in.st_tag[st_port]);
+          end
         end else begin
           int victim;
           victim = -1;

@@ -1132,11 +1132,251 @@ module lsq_bank_tb;
     next_case();
   endtask
 
+  // held sets after a full-set eviction, for either array
+  function automatic void issue_to(int array, int slot, logic [47:0] addr, logic [9:0] tag_value);
+    if (array == LOAD_ARRAY) issue_load(slot % NUM_LOADS, addr, tag_value, 8'hFF);
+    else issue_store(slot % NUM_STORES, addr, tag_value, 8'hFF, {22'd0, addr[47:6]} ^ {54'd0, tag_value});
+  endfunction
+
+  function automatic void want_verdict(int array, longint at, logic [2:0] status, string what);
+    if (array == LOAD_ARRAY) want_load(at, status, what);
+    else want_store(at, status, what);
+  endfunction
+
+  function automatic string array_name(int array);
+    return array == LOAD_ARRAY ? "load" : "store";
+  endfunction
+
+  // two entries younger than the head h in one set, with partial addresses 1 and 2
+  task automatic fill_set(int array, int set, logic [9:0] h);
+    issue_to(array, 0, address(set, 1), h + 10'd1);
+    tick();
+    issue_to(array, 1, address(set, 2), h + 10'd2);
+    tick();
+  endtask
+
+  // R1 as the core repeats it. The bench answers the partition's own outputs as the core answers the top's
+  // ports: an operation at the pins in cycle p is issued in p - 2, so the head issued again in the cycle of its
+  // verdict reaches the pins in p + 7 (load) or p + 8 (store), and the flush from the report reaches them in
+  // p + 8. The operation named by the report is issued again three cycles after the flush.
+  task automatic case_held_set(int array);
+    logic [9:0] h;
+    int set;
+    int period;
+    longint first;
+    longint flushed;
+    longint taken;
+    bit late;
+    bit stolen;
+    longint issues [$];
+    logic [9:0] at_pins [longint];
+    bit head_due [longint];
+    logic [9:0] flush_due [longint];
+    logic [9:0] again_due [longint];
+    string what;
+
+    what = {"held ", array_name(array), " set"};
+    // the younger tags carry into bit 9, so the age and flush compares of the hold see both halves of the tag order
+    h = base_tag + 10'd40;
+    h[8:0] = 9'h1FF;
+    set = 37;
+    period = array == LOAD_ARRAY ? LOAD_LATENCY : STORE_LATENCY;
+    set_head(h);
+    fill_set(array, set, h);
+
+    // six issues of the head at most, three more than it needs
+    first = now();
+    head_due[first] = 1;
+    flushed = -1;
+    taken = -1;
+    late = 0;
+    stolen = 0;
+    while (taken < 0 && now() <= first + 5 * period + VERDICT_DELAY) begin
+      longint n;
+      longint p;
+      bit verdict;
+      logic [2:0] status;
+      n = now();
+      p = n - VERDICT_DELAY;
+
+      // verdict and report of the operation at the pins in cycle p
+      verdict = array == LOAD_ARRAY ? seen.ldv_port != '0 : seen.stv_port != '0;
+      status = array == LOAD_ARRAY ? seen.ldv_status : seen.stv_status;
+      if (verdict && at_pins.exists(p)) begin
+        if (at_pins[p] != h && status != REPLAY_FULL && !stolen) begin
+          stolen = 1;
+          test_fail($sformatf("%s: tag %0d took the held way at the pins in cycle %0d", what, at_pins[p], p));
+        end
+        if (at_pins[p] == h && status == ACCEPT) taken = p;
+        if (at_pins[p] == h && status != ACCEPT) begin
+          head_due[p + period] = 1;
+          if (flushed >= 0 && p >= flushed + 2 && !late) begin
+            late = 1;
+            test_fail($sformatf("%s: head replayed at the pins in cycle %0d, with the flushed entry free from %0d",
+                                what, p, flushed + 2));
+          end
+        end
+      end
+      if (seen.viol_valid) flush_due[p + STORE_LATENCY] = seen.viol_tag;
+
+      if (flush_due.exists(n)) begin
+        issue_flush(flush_due[n]);
+        if (flushed < 0) flushed = n;
+        again_due[n + 3] = flush_due[n];
+      end
+      if (head_due.exists(n)) begin
+        issue_to(array, 2, address(set, 3), h);
+        at_pins[n] = h;
+        issues.push_back(n);
+      end
+      if (again_due.exists(n)) begin
+        issue_to(array, 1, address(set, 2), again_due[n]);
+        at_pins[n] = again_due[n];
+      end
+      tick();
+    end
+    if (flushed != first + STORE_LATENCY)
+      test_fail($sformatf("%s: flush at the pins in cycle %0d, expected %0d", what, flushed, first + STORE_LATENCY));
+    if (taken < 0)
+      test_fail($sformatf("%s: head not taken in %0d issues, cycles %0d to %0d", what, issues.size(), first,
+                          issues[$]));
+
+    // the held operation must not have raised the filter counters of its partial address
+    issue_to(1 - array, 0, address(set, 2), h + 10'd50);
+    tick(6);
+
+    want_verdict(array, first, REPLAY_FULL, {what, ", first issue of the head"});
+    want_report(first, 1, h + 10'd2, {what, ", eviction"});
+    want_verdict(array, first + period, REPLAY_FULL, {what, ", head before the flush"});
+    want_report(first + period, 0, 0, {what, ", eviction dropped by the flush"});
+    want_verdict(array, first + STORE_LATENCY + 3, REPLAY_FULL, {what, ", evicted operation issued again"});
+    want_report(first + STORE_LATENCY + 3, 0, 0, {what, ", no report for the held operation"});
+    want_verdict(array, first + 2 * period, ACCEPT, {what, ", head after the drain"});
+    drain_all(h + 10'd100);
+    base_tag = base_tag + 10'd128;
+    set_head(base_tag);
+  endtask
+
+  // the hold's first and last cycles: it keeps the set from the cycle after the eviction, even when the flush
+  // of that cycle drops the report, and ends in the first cycle whose head differs or whose flush covers the
+  // held tag; a later eviction moves it and a reset clears it
+  task automatic case_hold_edges(int array);
+    logic [9:0] h;
+    longint evicted;
+    string what;
+    what = {"hold of the ", array_name(array), " array"};
+    h = base_tag + 10'd40;
+    set_head(h);
+
+    // start, another set and the other array
+    fill_set(array, 40, h);
+    issue_to(array, 2, address(40, 3), h);
+    issue_flush(h + 10'd2);
+    evicted = now();
+    tick();
+    issue_to(1 - array, 0, address(40, 4), h + 10'd6);
+    tick();
+    issue_to(array, 1, address(40, 5), h + 10'd5);
+    tick();
+    issue_to(array, 0, address(41, 5), h + 10'd5);
+    tick();
+    issue_to(array, 2, address(40, 3), h);
+    tick(6);
+    want_verdict(array, evicted, REPLAY_FULL, {what, ", eviction in the cycle of its flush"});
+    want_report(evicted, 0, 0, {what, ", report dropped by the flush"});
+    want_verdict(1 - array, evicted + 1, ACCEPT, {what, ", other array"});
+    want_verdict(array, evicted + 2, REPLAY_FULL, {what, ", first free cycle"});
+    want_verdict(array, evicted + 3, ACCEPT, {what, ", other set"});
+    want_verdict(array, evicted + 4, ACCEPT, {what, ", head"});
+    next_case();
+
+    // end by the head
+    h = base_tag + 10'd40;
+    set_head(h);
+    fill_set(array, 44, h);
+    issue_to(array, 2, address(44, 3), h);
+    evicted = now();
+    tick();
+    issue_flush(h + 10'd2);
+    tick(2);
+    issue_to(array, 1, address(44, 5), h + 10'd5);
+    tick();
+    set_head(h + 10'd1);
+    issue_to(array, 1, address(44, 5), h + 10'd5);
+    tick(6);
+    want_report(evicted, 0, 0, {what, ", report dropped by the flush of the next cycle"});
+    want_verdict(array, evicted + 3, REPLAY_FULL, {what, ", last cycle of the head"});
+    want_verdict(array, evicted + 4, ACCEPT, {what, ", cycle of the new head"});
+    next_case();
+
+    // end by a flush that covers the held tag; the flush from the evicted tag does not
+    h = base_tag + 10'd40;
+    set_head(h);
+    fill_set(array, 46, h);
+    issue_to(array, 2, address(46, 3), h);
+    evicted = now();
+    tick();
+    issue_flush(h + 10'd2);
+    tick(2);
+    issue_to(array, 1, address(46, 5), h + 10'd5);
+    tick();
+    issue_flush(h);
+    issue_to(array, 1, address(46, 5), h + 10'd5);
+    tick(6);
+    want_verdict(array, evicted + 3, REPLAY_FULL, {what, ", flush of a younger tag"});
+    want_verdict(array, evicted + 4, ACCEPT, {what, ", cycle of the flush from the head"});
+    next_case();
+
+    // a later eviction in another set moves the hold
+    h = base_tag + 10'd40;
+    set_head(h);
+    fill_set(array, 48, h);
+    issue_to(array, 0, address(50, 1), h + 10'd3);
+    tick();
+    issue_to(array, 1, address(50, 2), h + 10'd4);
+    tick();
+    issue_to(array, 2, address(48, 3), h);
+    evicted = now();
+    tick();
+    issue_to(array, 2, address(50, 3), h);
+    tick(3);
+    issue_flush(h + 10'd2);
+    tick(4);
+    issue_to(array, 1, address(48, 5), h + 10'd5);
+    tick();
+    issue_to(array, 1, address(50, 5), h + 10'd5);
+    tick(6);
+    want_report(evicted, 1, h + 10'd2, {what, ", first eviction"});
+    want_report(evicted + 1, 1, h + 10'd4, {what, ", second eviction"});
+    want_verdict(array, evicted + 8, ACCEPT, {what, ", set of the first eviction"});
+    want_verdict(array, evicted + 9, REPLAY_FULL, {what, ", set of the second eviction"});
+    next_case();
+
+    // a reset clears it
+    h = base_tag + 10'd40;
+    set_head(h);
+    fill_set(array, 52, h);
+    issue_to(array, 2, address(52, 3), h);
+    tick();
+    issue_flush(h + 10'd2);
+    tick();
+    reset_bank(3);
+    issue_to(array, 1, address(52, 5), h + 10'd5);
+    evicted = now();
+    tick(6);
+    want_verdict(array, evicted, ACCEPT, {what, ", after a reset"});
+    next_case();
+  endtask
+
   task automatic test_directed();
     noise = 1;
     base_tag = 10'd100;
     set_head(base_tag);
     case_eviction();
+    case_held_set(LOAD_ARRAY);
+    case_held_set(STORE_ARRAY);
+    case_hold_edges(LOAD_ARRAY);
+    case_hold_edges(STORE_ARRAY);
     case_retire_handles();
     case_two_stores();
     case_aliasing();
