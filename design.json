@@ -46,10 +46,10 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=directed",
+      "+test=directed,eviction_hold_load,eviction_hold_store",
       "+test=flush",
       "+test=filter,revision,ctrl_bits,freeze_reset,count_freeze",
-      "+test=reset",
+      "+test=reset,core_reset_view",
       "+test=handshake_core",
       "+test=handshake_apb",
       "+test=apb",

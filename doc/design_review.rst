@@ -320,4 +320,4 @@ and mended in release 1.6.
        Interface, Transfers).
      - sign-off's crossing check, with the core reset's entries narrowed to
        the synchronizers, ``make check-reset-domains``, and
-       ``+test=core_reset_apb_edges``
+       ``+test=reset,core_reset_view``

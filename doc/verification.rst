@@ -63,9 +63,10 @@ A run ends with ``BENCH PASS`` as its last line, or with ``BENCH FAIL`` and
 the number of errors. The first 20 errors are printed with their time, and
 the run stops after 20. A watchdog ends a run that is still going at 200 us
 of simulated time. The random numbers come from the testbench's own
-generator, so a seed gives the same stimulus in every simulator. Every
-variable of the testbench is set before use, so a run can start from a
-random or all-ones state.
+generator, and no argument list or operator whose order of evaluation the
+language leaves open draws more than one of them, so a seed gives the same
+stimulus in every simulator. Every variable of the testbench is set before
+use, so a run can start from a random or all-ones state.
 
 Reference model
 ---------------
@@ -81,7 +82,11 @@ cycle pair by pair, allocates the lowest free way, computes forwarding
 against the store entries live in S(c+1) with the exact match, and the
 violation check against the load entries live in S(c+1) with the partial
 match. It records full-set evictions, applies the flush cut to the reports
-in flight, and sends the oldest report due in each cycle. It frees the
+in flight, and sends the oldest report due in each cycle. Each eviction
+holds its set in its bank and array for the evicting tag (Interface,
+Full-set eviction). The model ends the hold in the first cycle whose
+``rob_head`` differs from that tag or whose flush covers it, and a later
+eviction in the same bank and array replaces it. It frees the
 draining entry with the lowest index ``2 * set + way`` in each array and
 bank, and updates the filters, including the clear of an empty array and the
 increment of an allocation in the same step.
@@ -136,17 +141,17 @@ Checks
        ``apb_pslverr`` and zero data
    * - APB core side
      - at most 12 wait states; ``CTRL`` reads back bits [1:0] exactly and
-       zero above; a counter read lies within the model's values from the
-       cycle before its setup cycle to its completion
+       zero above, or the value before a core reset that starts after edge
+       C-2 of the read; a counter read lies within the model's values from
+       the cycle before its setup cycle to its completion
    * - APB reset cut
-     - a core-side transfer fails when ``core_rst_n`` is low at any time
-       from one ``apb_clk`` cycle before its setup cycle to the edge that
-       starts its completing cycle, and succeeds when ``core_rst_n`` stays
-       high from two cycles before its setup cycle to that edge
+     - with the setup cycle starting at ``apb_clk`` edge S and the completing
+       cycle at edge C, a core-side transfer fails when ``core_rst_n`` is
+       sampled low at one of the edges S-1 to C-2, and succeeds when it is
+       sampled high at all of them
    * - ``STATUS``
-     - ``core_in_reset`` is high when ``core_rst_n`` is low from the start of
-       the setup cycle to completion, and low when it has been high for two
-       ``apb_clk`` cycles before the setup cycle
+     - ``core_in_reset`` is the inverse of ``core_rst_n`` as sampled at edge
+       S-1
    * - test mode
      - with ``test_mode`` high, ``STATUS.core_in_reset`` equals the
        ``core_rst_n`` pin at the edge that ends the setup cycle, and a
@@ -157,16 +162,21 @@ Checks
        into the case, so that the model and the case agree before the design
        is compared with either
 
-The model counts each event in its count cycle, so the counter window needs
-no allowance for the pipeline between an event and its counter. The SRAM
-models stop a run with an error on a read of a row that is written at the
-same edge.
+The monitor takes a change of ``core_rst_n`` within 0.1 ns of an ``apb_clk``
+edge as inside the edge's setup window, where either value may be sampled,
+and judges the reset cut and ``STATUS`` only where no such change decides
+them. The model counts each event in its count cycle, so the counter window
+needs no allowance for the pipeline between an event and its counter. The
+SRAM models stop a run with an error on a read of a row that is written at
+the same edge.
 
 Runs
 ----
 
 The bench has twelve runs, the most that sign-off takes, so the counter
-freeze cases of `Counter freeze cases`_ follow the filter test in its run.
+freeze cases of `Counter freeze cases`_ follow the filter test in its run,
+and the cases of `Hold and reset view cases`_ follow the directed test and
+the reset test.
 The cycle counts are those of ``core_clk`` at 1.111 ns.
 
 .. list-table::
@@ -188,8 +198,9 @@ The cycle counts are those of ``core_clk`` at 1.111 ns.
      - random traffic on four banks, two sets and three partial addresses,
        so that collisions, full sets, evictions and two-store loads are
        frequent; upper addresses alias at 64 MB; tags wrap; the ROB flushes
-       from reported tags and at random; APB traffic alongside, with ``CTRL``
-       writes
+       from reported tags and at random; ``rob_head`` now and then waits for
+       8 to 39 cycles, so that a set held after an eviction stays held; APB
+       traffic alongside, with ``CTRL`` writes
      - 3,100
    * - ``+test=random +seed=2``
      - as seed 1 over eight banks and eight sets, with more traffic
@@ -197,7 +208,7 @@ The cycle counts are those of ``core_clk`` at 1.111 ns.
    * - ``+test=random +seed=3``
      - as seed 1 over eight banks and three sets, with frequent flushes
      - 3,100
-   * - ``+test=directed``
+   * - ``+test=directed,eviction_hold_load,eviction_hold_store``
      - the counterexamples of the protocol models (see below), R1 for loads
        and stores, R3 in both orders and the violation side,
        port order on equal tags, R4 and an aliased store hiding the true
@@ -207,8 +218,9 @@ The cycle counts are those of ``core_clk`` at 1.111 ns.
        entries), the head passing a load against stores of H-1 and H, the
        two-store load and its cancelled entry, two reports due in one
        cycle paired across every level of the resolver, and the allocation,
-       entry tag, filter counter and full set write cases of `Entry cases`_
-     - 3,000
+       entry tag, filter counter and full set write cases of `Entry cases`_;
+       then the two eviction hold tests
+     - 3,300
    * - ``+test=flush``
      - R2 with handles lagging the head across the tag wrap and two flushes,
        R6 with a store, a load and another store in each cycle from F-8 to
@@ -232,7 +244,7 @@ The cycle counts are those of ``core_clk`` at 1.111 ns.
        clear and set, whose outputs must be identical and whose second
        ``FILTER_SKIPS`` must be zero; then the four counter freeze tests
      - 13,500
-   * - ``+test=reset``
+   * - ``+test=reset,core_reset_view``
      - R8: ``core_rst_n`` at its minimum length in mid-traffic with live
        entries, the first access in the cycle that is taken after it, and
        traffic that reuses the old tags and addresses; a long core reset with
@@ -243,9 +255,10 @@ The cycle counts are those of ``core_clk`` at 1.111 ns.
        each pin driven on its clock's falling edge, a core reset whose
        release cycle already takes a load, a store and a retire handle,
        ``STATUS`` during and just after a core reset with a counter read in
-       the first cycle after it, and an APB reset followed by a transfer set
-       up in the next cycle
-     - 3,200
+       the first cycle after it, ``STATUS`` set up in the ``apb_clk`` cycle
+       in which ``core_rst_n`` falls, and an APB reset followed by a transfer
+       set up in the next cycle; then ``core_reset_view``
+     - 8,100
    * - ``+test=handshake_core``
      - ``core_rst_n`` at its minimum length asserted in each of 15
        ``apb_clk`` cycles from the start of a ``CTRL`` write, counter read or
@@ -311,6 +324,60 @@ exact wherever no ``CTRL`` write was in flight while events were counted.
 Where one was, the first read settles the value and the reads after it must
 equal it. A fault that stores frozen events and counts them later fails the
 exact reads once the core is idle.
+
+Hold and reset view cases
+-------------------------
+
+These tests cover the set held after a full-set eviction (Interface,
+Full-set eviction) and the core reset as the APB side samples it (Interface,
+Transfers). Each can also be run alone by its own ``+test=`` value. Each
+checks the outcome written into it, and every output is compared with the
+model in every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Test
+     - Content
+   * - ``eviction_hold_load``
+     - ``rob_head`` is 40 in every cycle. Loads with tags 41 and 42 take
+       both ways of set 17 of bank 3 in cycles 0 and 1, and load 40 gets
+       ``REPLAY_FULL`` in cycle 3 and reports 42 in cycle 11. From then on
+       the case answers the ports as the scheduler and the ROB would: a
+       replayed load is issued again in the cycle of its verdict, the ROB
+       flushes from each report in the cycle in which it arrives, and a
+       flushed load is issued again three cycles after the flush. Only the
+       flushed entry drains, so load 40 must be accepted on its first issue
+       from F+2 on, where F is the cycle of the first flush (its issue of
+       cycle 17), while load 42 stays replayed. Then a younger load is held
+       beside a free way until ``rob_head`` moves, which ends the hold for
+       the load of that cycle too. A flush in the cycle of an eviction frees
+       way 0 for cycle c+2, where a younger load is still held, and the
+       oldest load takes the way in c+3. An eviction in another set of the
+       same bank then moves the hold there, and a younger load takes the
+       free way of the first set
+   * - ``eviction_hold_store``
+     - the same with stores, whose verdicts and reports both come eight
+       cycles after issue, so that store 40 is accepted on its issue of
+       cycle 19; here a flush that covers tag 40 ends the hold
+   * - ``core_reset_view``
+     - with both clocks running and the core idle, ``core_rst_n`` alone
+       falls, or rises after six ``apb_clk`` cycles low, at an offset from
+       one edge of a read. ``STATUS`` is read with the pin falling 0.6 and
+       0.25 ns before edge S-1 and 0.25, 0.6, 5.0, 9.75 and 19.6 ns after
+       it, and rising 0.25 ns before and after it. ``CTRL`` is read with
+       the pin falling 5.0 and 0.25 ns before edge C-2 and 0.25, 5.0, 9.75,
+       10.25, 19.75 and 20.25 ns after it, falling and rising 0.25 ns either
+       side of edge S-1, and ``LOADS_ACCEPTED`` with the pin falling 0.25 ns
+       either side of edge C-2. Each read must end with ``apb_pslverr`` and
+       zero data exactly when the pin is low at one of the edges S-1 to C-2,
+       and otherwise with the value written or counted before. ``STATUS``
+       must give the pin at S-1, and is read again after each trial's read
+
+C is the edge that starts the completing cycle. ``core_reset_view`` takes it
+from a read set up after the same idle time as every trial (S+4 at the
+sign-off clocks) and judges each trial by the C that the read then has.
 
 Counterexamples of the protocol models
 --------------------------------------
@@ -491,6 +558,12 @@ Coverage of the review findings
      - ``+test=flush``, ``+test=directed``
    * - C1 core reset with ``CTRL.count_freeze`` set
      - ``freeze_reset`` in the run of ``+test=filter``
+   * - the set held after a full-set eviction
+     - ``eviction_hold_load`` and ``eviction_hold_store`` in the run of
+       ``+test=directed``, and the random runs
+   * - ``core_rst_n`` sampled by the APB side
+     - ``core_reset_view`` in the run of ``+test=reset``, the APB reset cut
+       and ``STATUS`` checks in every run
 
 Workload figures
 ----------------
@@ -553,6 +626,49 @@ CTRL read 0x00000000 after a write of 0x00000002``, ``freeze_reset:
 LOADS_ACCEPTED read 727, then 942 while frozen`` and, in ``count_freeze``,
 ``APB counter 0x010 read 614, expected 599 to 599``.
 
+With the set held after a full-set eviction and the APB side's view of
+``core_rst_n`` through a synchronizer, every run passes on the RTL in
+sign-off's bench check (``signoff run signoff/lsq_top.toml -D rev=a --only
+design,bench``), where the twelve runs took 16.9 s together on a loaded
+machine, 3.7 s of it the filter run. They pass too in the four-state
+simulator from an unknown start and from two random start states. Tag 40 is
+accepted on its issue of cycle 17 in ``eviction_hold_load`` and of cycle 19
+in ``eviction_hold_store``, in both its first issue from F+2 on, with the
+flush in cycle 11. The waits of ``rob_head`` hold 74, 2 and 14 operations of
+the random runs beside a free way (seeds 1, 2 and 3). In the whole run with
+``--only design,bench,coverage,mutants`` coverage reached 100% of lines
+(586) and of branches (128), and the mutant check caught 28 of 30 general
+mutants (93%) and 18 of 20 in control logic (90%), one more proved
+equivalent and one set aside. Its survivors are those of `Counter gate`_
+(17), `Row clock`_ (10) and `Filter gates`_ (99 and 107 in this draw, the
+terms of 97 and 105 below). A first whole run, before the test mode case
+read ``STATUS`` in the cycle in which ``core_rst_n`` falls, gave 28 of 30
+and 17 of 20 on the same draw. Its one further survivor was control mutant
+92, the ``test_mode`` term of the APB side's view stuck, so that in test
+mode a fall of ``core_rst_n`` reached ``STATUS`` through the synchronizer.
+The whole run above caught it in ``+test=reset,core_reset_view``.
+
+On the RTL without the hold and with the asynchronous view of
+``core_rst_n``, eight of the twelve runs fail in sign-off's bench check of a
+configuration that names a copy of that RTL. The directed run first fails
+when load 42 of ``eviction_hold_load`` takes the way that the flush freed
+(``cycle 3054 port ldv1_status expected 0x3 seen 0x0``), and then with
+``eviction_hold_load: tag 40 issued in cycle 3050, after the flush of cycle
+3044, got status 3``. Run alone in the four-state simulator,
+``eviction_hold_store`` fails in the same way, store 40 being replayed on its
+issue of cycle 19, and in both cases tag 40 is never accepted.
+``core_reset_view`` first fails with ``STATUS read 0x00000001, pslverr 0,
+with core_rst_n falling 0.25 ns from edge S-1, expected 0``, and its reads of
+``CTRL`` fail with ``apb_pslverr`` for every fall from 0.25 to 19.75 ns
+after edge C-2 (``0x004 read 0x00000000, pslverr 1, with core_rst_n falling
+0.25 ns from edge S+2 and C = S+4, expected no error``).
+``+test=handshake_core`` fails twice with ``APB 0x004 failed although
+core_rst_n was high at every edge from S-1 to C-2``. The three random runs,
+the filter run and ``+test=apb`` first fail where an operation takes a free
+way of a held set (``cycle 114 port ldv0_status expected 0x3 seen 0x0`` for
+seed 1). The workload, flush, sweep and ``+test=handshake_apb`` runs pass
+there.
+
 The 950 MHz grade runs the same bench on the released function at
 1.0526 ns, from its own design descriptions. In the grade's whole sign-off
 runs (record 018) every run passed on the RTL and, in ``gatesim``, on the
@@ -570,6 +686,12 @@ passed on, a counter gate that a reset does not open, no error for a core
 reset or an unmapped address, and a flush cut that misses its own tag) were
 each caught by at least one run. A wrong directed expectation, a short
 watchdog and a lower wait-state bound were each reported as a failure.
+Five single changes to copies of the RTL with the hold were each caught in
+the four-state simulator: the hold without its set compare, without its
+head compare, or kept for one cycle only (by ``+test=directed`` and every
+random run), the hold without its flush term (by ``eviction_hold_store``
+alone), and the APB side's view of ``core_rst_n`` taking the synchronizer's
+output in test mode too (by the test mode case of ``+test=reset``).
 
 Sign-off's mutant check, run on ten of the runs before ``+test=sweep`` and
 the all-bank filter and drain cases existed, caught 21 of its 30 general
@@ -853,13 +975,16 @@ it in the window of Interface, Transfers, rests on the testbench.
 The proof holds mutant 17 equivalent at the count as read, and at the count
 itself outside the cycle after a reset's first edge. A value taken in that
 cycle belongs to a transfer whose request reaches the core as its reset
-starts. ``STATUS.core_in_reset`` rises with ``core_rst_n`` at once, and a
-core reset lasts at least 4 ``apb_clk`` cycles, so that transfer sees the
-reset at one of its edges and ends with ``apb_pslverr`` and zero data
-(Interface, Transfers). This last step is an argument, not part of the
-proof. Mutant 17 survives in the draw of release 1.3 as before. The proof
-of the base's counter was made with the equivalence checker and its harness
-was not kept.
+starts. ``core_rst_n`` then fell at least one ``core_clk`` cycle before the
+edge that takes the value, and the acknowledge raised at that edge is first
+sampled on ``apb_clk`` at edge C-2 of the transfer at the earliest. A core
+reset lasts at least 4 ``apb_clk`` cycles, so the pin is low at an edge
+from S-1 to C-2, and the transfer ends with ``apb_pslverr`` and zero data
+(Interface, Transfers). This holds for the APB side's synchronized view of
+``core_rst_n`` as it did for the asynchronous one. This last step is an
+argument, not part of the proof. Mutant 17 survives in the draw of release
+1.3 as before. The proof of the base's counter was made with the
+equivalence checker and its harness was not kept.
 
 Row clock
 ~~~~~~~~~
@@ -885,6 +1010,13 @@ those indices masked in a reset it found no relation between the registers,
 and a SymbiYosys miter of the same harness did not finish in 40 minutes.
 
 Release 1.3 leaves the entries unchanged, and this stays an argument.
+
+The hold after a full-set eviction adds a fourth reader, the start of the
+hold, which takes the set's tags in the cycle of the eviction. An eviction
+needs both ways of its set live, so it never falls in a cycle that writes a
+way of its set, and only one operation a cycle reaches each array of a
+bank. A reset clears the hold. The argument therefore covers the RTL with
+the hold, where mutant 10 survived sign-off's mutant check again.
 
 Masked partition outputs
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1213,6 +1345,12 @@ Where Interface leaves a choice, the testbench takes these readings.
   leaves ``CTRL`` at zero. One that is cut by ``apb_rst_n`` may or may not
   take effect, and the next read decides.
 - The 12 wait states bound every core-side transfer, failed ones included.
+- A change of ``core_rst_n`` within 0.1 ns of an ``apb_clk`` edge is taken
+  to lie inside the edge's setup window. Outside it, the pin is sampled at
+  the edge in the simulation.
+- A ``CTRL`` read whose core reset starts after edge C-2 returns the value
+  that the core read before the reset, although ``CTRL`` is zero by the time
+  the read completes.
 - With ``test_mode`` high, a domain that follows its reset pin directly is
   out of reset at the first edge of its clock that samples the pin high, so
   the core takes the operations, ROB inputs and retire handles of the cycle
@@ -1230,6 +1368,10 @@ Not covered
   checked with ``core_clk`` near 100 MHz.
 - Tags are kept within the span of 512 that the core promises. Wider spans
   are not driven.
+- The simulation has no metastability. ``core_reset_view`` checks the edge
+  at which ``core_rst_n`` is taken, not how the synchronizer of the APB side
+  resolves a change inside an edge's setup window, and it runs only at the
+  sign-off clocks, where every read of its trials completes at edge S+4.
 - While a ``CTRL`` write is in flight, ``FILTER_SKIPS`` is checked against a
   range, not exactly, and so is every counter while the write changes
   ``count_freeze``. Where a later read settles the value, an error inside

@@ -50,6 +50,12 @@ package lsq_ref_model_pkg;
 
     report_t reports [$];
 
+    // set held after a full-set eviction, one per bank and array
+    bit hold_valid [NUM_BANKS][2];
+    int hold_set [NUM_BANKS][2];
+    logic [9:0] hold_tag [NUM_BANKS][2];
+    longint held_beside_free;
+
     core_out_t expected [OUTPUT_SLOTS];
     longint viol_source [OUTPUT_SLOTS];
     bit viol_from_store [OUTPUT_SLOTS];
@@ -82,6 +88,7 @@ package lsq_ref_model_pkg;
 
     function new();
       last_reset_cycle = 0;
+      held_beside_free = 0;
       clear();
       for (int n = 0; n < NUM_COUNTERS; n++) begin
         frozen_out[n] = 0;
@@ -127,6 +134,13 @@ package lsq_ref_model_pkg;
       cancel_bank.delete();
       cancel_entry.delete();
       reports.delete();
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        for (int a = 0; a < 2; a++) begin
+          hold_valid[b][a] = 0;
+          hold_set[b][a] = 0;
+          hold_tag[b][a] = '0;
+        end
+      end
       for (int s = 0; s < OUTPUT_SLOTS; s++) begin
         expected[s] = '0;
         viol_source[s] = -1;
@@ -316,6 +330,9 @@ package lsq_ref_model_pkg;
       bit retired [NUM_BANKS][NUM_ENTRIES];
       logic [1:0] next_state [NUM_BANKS][2][NUM_ENTRIES];
       bit fresh_cancel [NUM_BANKS][NUM_ENTRIES];
+      bit held [NUM_BANKS][2];
+      int held_set [NUM_BANKS][2];
+      logic [9:0] held_tag [NUM_BANKS][2];
       int slot_load;
       int slot_store;
       int history_slot;
@@ -344,6 +361,17 @@ package lsq_ref_model_pkg;
           fresh_cancel[b][e] = 0;
           next_state[b][LOAD_ARRAY][e] = state[b][LOAD_ARRAY][e];
           next_state[b][STORE_ARRAY][e] = state[b][STORE_ARRAY][e];
+        end
+      end
+
+      // holds that stand for this cycle: the head is still the evicting tag and no flush covers it
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        for (int a = 0; a < 2; a++) begin
+          held[b][a] = hold_valid[b][a] && hold_tag[b][a] == in.head &&
+                       !(in.flush_valid && covers(hold_tag[b][a], in.flush_tag));
+          held_set[b][a] = hold_set[b][a];
+          held_tag[b][a] = hold_tag[b][a];
+          hold_valid[b][a] = held[b][a];
         end
       end
 
@@ -419,6 +447,10 @@ package lsq_ref_model_pkg;
           if (filter_miss(b, STORE_ARRAY, key))
             add_count(CNT_FILTER_SKIPS, filter_mode, 1, c + BANK_EVENT_COUNT_DELAY);
           ld_way[i] = free_way(b, LOAD_ARRAY, s);
+          if (held[b][LOAD_ARRAY] && held_set[b][LOAD_ARRAY] == s && held_tag[b][LOAD_ARRAY] != in.ld_tag[i]) begin
+            if (ld_way[i] >= 0) held_beside_free++;
+            ld_way[i] = -1;
+          end
           if (ld_way[i] < 0) begin
             status = REPLAY_FULL;
             if (in.ld_tag[i] == in.head) check_eviction(c, b, LOAD_ARRAY, s, in.ld_tag[i], 0, i);
@@ -507,6 +539,10 @@ package lsq_ref_model_pkg;
           if (filter_miss(b, LOAD_ARRAY, key))
             add_count(CNT_FILTER_SKIPS, filter_mode, 1, c + BANK_EVENT_COUNT_DELAY);
           st_way[k] = free_way(b, STORE_ARRAY, s);
+          if (held[b][STORE_ARRAY] && held_set[b][STORE_ARRAY] == s && held_tag[b][STORE_ARRAY] != in.st_tag[k]) begin
+            if (st_way[k] >= 0) held_beside_free++;
+            st_way[k] = -1;
+          end
           if (st_way[k] < 0) begin
             status = REPLAY_FULL;
             if (in.st_tag[k] == in.head) check_eviction(c, b, STORE_ARRAY, s, in.st_tag[k], 1, k);
@@ -680,6 +716,10 @@ package lsq_ref_model_pkg;
         youngest = is_younger(tag[bank][array][e1], tag[bank][array][e0]) ? tag[bank][array][e1] :
                    tag[bank][array][e0];
         add_report(c + STORE_LATENCY, c, youngest, 0, port);
+        // from the next cycle on, the set is held for the evicting tag
+        hold_valid[bank][array] = 1;
+        hold_set[bank][array] = set;
+        hold_tag[bank][array] = own_tag;
       end
     endfunction
 

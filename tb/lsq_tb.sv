@@ -199,6 +199,15 @@ module lsq_tb;
     return 0;
   endfunction
 
+  // core_rst_n as an apb_clk edge samples it: 0 low, 1 high, 2 either, for a change within the setup window
+  localparam realtime SAMPLE_WINDOW = 0.1;
+
+  function automatic int core_pin_at(realtime edge_time);
+    if (core_low_throughout(edge_time - SAMPLE_WINDOW, edge_time + SAMPLE_WINDOW)) return 0;
+    if (!core_low_anywhere(edge_time - SAMPLE_WINDOW, edge_time + SAMPLE_WINDOW)) return 1;
+    return 2;
+  endfunction
+
   function automatic realtime core_reset_length();
     realtime by_core;
     realtime by_apb;
@@ -444,10 +453,14 @@ module lsq_tb;
   logic [11:0] transfer_addr;
   bit transfer_write;
   logic [31:0] transfer_wdata;
+  logic [31:0] transfer_ctrl_value;
+  logic [31:0] transfer_ctrl_alternative;
+  bit transfer_ctrl_unknown;
   bit apb_done;
   bit apb_aborted;
   logic [31:0] apb_done_rdata;
   bit apb_done_error;
+  int apb_done_access;
   int worst_apb_wait;
   int apb_transfers;
   int apb_errors_seen;
@@ -489,7 +502,7 @@ module lsq_tb;
       if (!transfer_write && !error) begin
         if (offset == REG_ID && rdata !== ID_VALUE)
           fail($sformatf("APB ID read 0x%08h", rdata));
-        // STATUS follows the pin at once when it falls and two apb_clk edges after it rises
+        // STATUS gives core_rst_n as sampled at the edge before the setup cycle starts, S-1
         if (offset == REG_STATUS) begin
           if (rdata[31:1] !== 0) fail($sformatf("APB STATUS read 0x%08h", rdata));
           else if (test_mode === 1'b1) begin
@@ -497,18 +510,29 @@ module lsq_tb;
               fail("APB STATUS.core_in_reset low in test mode while core_rst_n is low");
             else if (!core_low_anywhere(transfer_setup_time - 0.2, transfer_setup_time + 0.2) && rdata[0] !== 1'b0)
               fail("APB STATUS.core_in_reset high in test mode while core_rst_n is high");
-          end else if (core_low_throughout(transfer_setup_time - apb_period, done_time) && rdata[0] !== 1'b1)
-            fail("APB STATUS.core_in_reset low while the core is held in reset");
-          else if (!core_low_anywhere(transfer_setup_time - 3 * apb_period - 0.1, done_time) && rdata[0] !== 1'b0)
-            fail("APB STATUS.core_in_reset high while the core is out of reset");
+          end else begin
+            case (core_pin_at(transfer_setup_time - 2 * apb_period))
+              0: if (rdata[0] !== 1'b1) fail("APB STATUS.core_in_reset low although core_rst_n was low at edge S-1");
+              1: if (rdata[0] !== 1'b0) fail("APB STATUS.core_in_reset high although core_rst_n was high at edge S-1");
+              default: ;
+            endcase
+          end
         end
       end
       return;
     end
 
-    // core-side register: the outcome is fixed at the edge that starts the completing cycle
-    must_fail = core_low_anywhere(transfer_setup_time - 2 * apb_period + 0.1, done_time - apb_period - 0.1);
-    must_pass = !core_low_anywhere(transfer_setup_time - 3 * apb_period - 0.1, done_time - apb_period + 0.1);
+    // core-side register: it fails exactly when core_rst_n is sampled low at one of the edges S-1 to C-2. The
+    // monitor sees the setup cycle at edge S+1 and the completing cycle at edge C+1.
+    must_fail = 0;
+    must_pass = 1;
+    for (realtime edge_time = transfer_setup_time - 2 * apb_period; edge_time < done_time - 2.5 * apb_period;
+         edge_time += apb_period) begin
+      int sampled;
+      sampled = core_pin_at(edge_time);
+      if (sampled == 0) must_fail = 1;
+      if (sampled != 1) must_pass = 0;
+    end
     if (test_mode === 1'b1) begin
       must_fail = core_low_anywhere(transfer_setup_time + 0.2, done_time - apb_period - 0.2);
       must_pass = !core_low_anywhere(transfer_setup_time - 0.2, done_time - apb_period + 0.2);
@@ -519,9 +543,10 @@ module lsq_tb;
     if (must_fail) apb_reset_cut++;
     if (!must_fail && !must_pass) apb_reset_either++;
     if (must_fail && !error)
-      fail($sformatf("APB 0x%03h completed without apb_pslverr although the core was in reset", transfer_addr));
+      fail($sformatf("APB 0x%03h completed without apb_pslverr although core_rst_n was low at one of its edges",
+                     transfer_addr));
     if (must_pass && error)
-      fail($sformatf("APB 0x%03h failed although the core was out of reset", transfer_addr));
+      fail($sformatf("APB 0x%03h failed although core_rst_n was high at every edge from S-1 to C-2", transfer_addr));
     if (error) return;
 
     if (offset == REG_CTRL) begin
@@ -529,7 +554,12 @@ module lsq_tb;
         ctrl_value = transfer_wdata & CTRL_MASK;
         ctrl_unknown = 0;
       end else begin
+        bit reset_since;
+        // a reset that starts after edge C-2 can clear CTRL after the core has read it
+        reset_since = core_low_anywhere(transfer_setup_time - apb_period, done_time);
         if ((rdata & ~CTRL_MASK) !== 0) fail($sformatf("APB CTRL read 0x%08h", rdata));
+        else if (reset_since && (rdata === transfer_ctrl_value ||
+                                 (transfer_ctrl_unknown && rdata === transfer_ctrl_alternative))) ;
         else if (rdata !== ctrl_value && !(ctrl_unknown && rdata === ctrl_alternative))
           fail($sformatf("APB CTRL read 0x%0h, expected 0x%0h", rdata, ctrl_value));
         else begin
@@ -583,6 +613,9 @@ module lsq_tb;
         transfer_addr = apb_paddr;
         transfer_write = apb_pwrite;
         transfer_wdata = apb_pwdata;
+        transfer_ctrl_value = ctrl_value;
+        transfer_ctrl_alternative = ctrl_alternative;
+        transfer_ctrl_unknown = ctrl_unknown;
         if (apb_pwrite && {apb_paddr[11:2], 2'b00} == REG_CTRL) begin
           ctrl_alternative = apb_pwdata & CTRL_MASK;
           ctrl_unknown = 1;
@@ -595,6 +628,7 @@ module lsq_tb;
           ctrl_write_pending = 0;
           apb_done_rdata = apb_prdata;
           apb_done_error = apb_pslverr === 1'b1;
+          apb_done_access = transfer_access;
           if (apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1) fail("APB apb_pslverr unknown at completion");
           judge_transfer(apb_prdata, apb_pslverr === 1'b1);
           apb_done = 1;
@@ -821,6 +855,7 @@ module lsq_tb;
   int profile;
   int issue_percent;
   int flush_percent;
+  int head_wait;
   bit traffic_running;
 
   function automatic logic [9:0] tag_of(longint position);
@@ -875,6 +910,25 @@ module lsq_tb;
     return tag_of(generator_next - 1);
   endfunction
 
+  // one random value a statement, so that every simulator draws them in the same order
+  function automatic void random_load(int port);
+    logic [47:0] addr;
+    logic [9:0] tag_value;
+    addr = random_address();
+    tag_value = random_tag();
+    issue_load(port, addr, tag_value, rng.mask());
+  endfunction
+
+  function automatic void random_store(int port);
+    logic [47:0] addr;
+    logic [9:0] tag_value;
+    logic [7:0] mask_value;
+    addr = random_address();
+    tag_value = random_tag();
+    mask_value = rng.mask();
+    issue_store(port, addr, tag_value, mask_value, rng.next());
+  endfunction
+
   function automatic void random_cycle();
     int retires;
     logic [9:0] head_tag;
@@ -893,10 +947,10 @@ module lsq_tb;
     end
 
     for (int p = 0; p < NUM_LOADS; p++) begin
-      if (rng.chance(issue_percent)) issue_load(p, random_address(), random_tag(), rng.mask());
+      if (rng.chance(issue_percent)) random_load(p);
     end
     for (int p = 0; p < NUM_STORES; p++) begin
-      if (rng.chance(issue_percent)) issue_store(p, random_address(), random_tag(), rng.mask(), rng.next());
+      if (rng.chance(issue_percent)) random_store(p);
     end
 
     // retire committed stores, and now and then a handle that names nothing live
@@ -924,8 +978,11 @@ module lsq_tb;
       issue_retire(retires, handle);
     end
 
-    // the head moves on, and never lags the youngest tag by more than 250
-    generator_head += rng.below(5);
+    // the head moves on, and never lags the youngest tag by more than 250. Now and then it waits, as behind an
+    // operation that keeps being replayed, so that a set held after an eviction stays held.
+    if (head_wait > 0) head_wait--;
+    else if (rng.chance(2)) head_wait = 8 + rng.below(32);
+    if (head_wait == 0) generator_head += rng.below(5);
     if (generator_head > generator_next) generator_head = generator_next;
     if (generator_next - generator_head > 250) generator_head = generator_next - 250;
     set_head(tag_of(generator_head));
@@ -934,10 +991,12 @@ module lsq_tb;
   function automatic void traffic_cycle();
     if (core_rst_n === 1'b1) random_cycle();
     else if (rng.chance(50)) begin
+      int bank;
       // the block must ignore the ports while the core is in reset
-      issue_load(0, random_address(), random_tag(), rng.mask());
-      issue_store(1, random_address(), random_tag(), rng.mask(), rng.next());
-      issue_retire(0, make_handle(rng.below(8), STORE_ARRAY, rng.below(128)));
+      random_load(0);
+      random_store(1);
+      bank = rng.below(8);
+      issue_retire(0, make_handle(bank, STORE_ARRAY, rng.below(128)));
     end
   endfunction
 
@@ -987,7 +1046,11 @@ module lsq_tb;
       else if (choice < 55 + percent_ctrl_write) apb_write(REG_CTRL, apb_rng.next());
       else if (choice < 80) apb_read(REG_STATUS, value);
       else if (choice < 85) apb_read(REG_ID, value);
-      else if (choice < 90) apb_write(REG_LOADS_ACCEPTED + 12'(4 * apb_rng.below(NUM_COUNTERS)), apb_rng.next());
+      else if (choice < 90) begin
+        logic [11:0] addr;
+        addr = REG_LOADS_ACCEPTED + 12'(4 * apb_rng.below(NUM_COUNTERS));
+        apb_write(addr, apb_rng.next());
+      end
       else if (choice < 93) apb_read(12'h034 + 12'(4 * apb_rng.below(100)), value);
       else apb_wait(1 + apb_rng.below(4));
     end
@@ -1006,6 +1069,7 @@ module lsq_tb;
     int retire_port [$];
     longint first;
     logic [9:0] tag_start;
+    int partial_value;
 
     for (int b = 0; b < NUM_BANKS; b++) begin
       load_set[b] = 0;
@@ -1032,7 +1096,8 @@ module lsq_tb;
           logic [47:0] addr;
           logic [7:0] mask_value;
           bank = (5 * n + i) % 8;
-          addr = address(bank, load_set[bank], rng.below(16384), rng.below(4194304));
+          partial_value = rng.below(16384);
+          addr = address(bank, load_set[bank], partial_value, rng.below(4194304));
           mask_value = rng.mask();
           load_set[bank] = (load_set[bank] + 1) % 32;
           // store k of two cycles ago went to the bank of load k + 1
@@ -1040,7 +1105,9 @@ module lsq_tb;
             logic [7:0] stored;
             stored = store_mask[(n - 2) % 16][i - 1];
             addr = store_addr[(n - 2) % 16][i - 1];
-            mask_value = (stored & rng.mask()) | (stored & -stored) | (rng.chance(30) ? ~stored & rng.mask() : 8'h00);
+            mask_value = stored & rng.mask();
+            if (rng.chance(30)) mask_value |= ~stored & rng.mask();
+            mask_value |= stored & -stored;
           end
           // store 1 of four cycles ago went to the bank of load 0: read its 64 MB alias
           if (i == 0 && n >= 4 && rng.chance(15)) begin
@@ -1058,7 +1125,8 @@ module lsq_tb;
           logic [7:0] mask_value;
           logic [9:0] tag_value;
           bank = (5 * n + 3 + k) % 8;
-          addr = address(bank, 32 + store_set[bank], rng.below(16384), rng.below(4194304));
+          partial_value = rng.below(16384);
+          addr = address(bank, 32 + store_set[bank], partial_value, rng.below(4194304));
           mask_value = rng.mask();
           tag_value = base + 10'(4 + k);
           store_set[bank] = (store_set[bank] + 1) % 32;
@@ -1152,6 +1220,7 @@ module lsq_tb;
              profile, model.count_low[CNT_LOADS_ACCEPTED], model.count_low[CNT_FORWARDS],
              model.count_low[CNT_REPLAY_BANK], model.count_low[CNT_REPLAY_FULL], model.count_low[CNT_REPLAY_TWO],
              model.count_low[CNT_VIOLATIONS], model.count_low[CNT_FILTER_SKIPS], model.count_low[CNT_RETIRE_IGNORED]);
+    $display("random: %0d operations held beside a free way", model.held_beside_free);
   endtask
 
   // R1: the oldest operation finds its set full of younger entries
@@ -1886,6 +1955,199 @@ module lsq_tb;
     case_free_counter();
     case_full_set_write();
     check_all_counters();
+  endtask
+
+  function automatic void issue_op(int array, int port, logic [47:0] addr, logic [9:0] tag_value);
+    if (array == LOAD_ARRAY) issue_load(port, addr, tag_value, 8'hFF);
+    else issue_store(port, addr, tag_value, 8'hFF, {54'd0, tag_value});
+  endfunction
+
+  function automatic void want_op(int array, longint cycle, int port, logic [2:0] status, string what);
+    if (array == LOAD_ARRAY) want_load(cycle, port, status, what);
+    else want_store(cycle, port, status, what);
+  endfunction
+
+  function automatic void want_op_handle(int array, longint cycle, int port, logic [15:0] handle, string what);
+    logic [15:0] got;
+    got = array == LOAD_ARRAY ? load_handle(cycle, port) : store_handle(cycle, port);
+    if (got !== handle)
+      test_fail($sformatf("%s: operation of cycle %0d port %0d got handle 0x%04h, expected 0x%04h", what, cycle, port,
+                          got, handle));
+  endfunction
+
+  // The operation at the head finds its set full of younger ones. The case reacts to the ports as the scheduler
+  // and the ROB would, so on the RTL without the hold it replays the oldest operation for ever. Only the flushed
+  // entry drains, so the oldest operation must take the way on its first issue from F+2 on.
+  task automatic case_eviction_hold(int array);
+    string name;
+    int latency;
+    int bank;
+    int set;
+    logic [9:0] t;
+    logic [9:0] op_tag [3];
+    logic [47:0] op_addr [3];
+    longint next_issue [3];
+    int generation [3];
+    int slot_op [32][2];
+    int slot_generation [32][2];
+    longint start;
+    longint first_flush;
+    longint bound_issue;
+    longint accepted;
+    longint flushed;
+    longint issued;
+    logic [9:0] h;
+
+    name = array == LOAD_ARRAY ? "eviction_hold_load" : "eviction_hold_store";
+    latency = array == LOAD_ARRAY ? LOAD_LATENCY : STORE_LATENCY;
+    bank = 3;
+    set = 17;
+    t = base_tag;
+    set_head(t);
+    for (int op = 0; op < 3; op++) begin
+      op_tag[op] = t + 10'(op);
+      op_addr[op] = address(bank, set, op == 0 ? 3 : op);
+      generation[op] = 0;
+    end
+    for (int n = 0; n < 32; n++) begin
+      slot_op[n] = '{-1, -1};
+      slot_generation[n] = '{0, 0};
+    end
+    start = now();
+    next_issue = '{start + 3, start, start + 1};
+    first_flush = -1;
+    bound_issue = -1;
+    accepted = -1;
+
+    for (int k = 0; k < 64; k++) begin
+      longint c;
+      bit port_busy [2];
+      c = now();
+      port_busy = '{0, 0};
+
+      // verdicts at the ports in this cycle
+      for (int p = 0; p < 2; p++) begin
+        longint from;
+        int op;
+        from = c - latency;
+        op = from >= start ? slot_op[from % 32][p] : -1;
+        if (op >= 0 && slot_generation[from % 32][p] == generation[op]) begin
+          logic valid;
+          logic [2:0] status;
+          valid = array == LOAD_ARRAY ? seen.ldv_valid[p] : seen.stv_valid[p];
+          status = array == LOAD_ARRAY ? seen.ldv_status[p] : seen.stv_status[p];
+          if (valid !== 1'b1) fail($sformatf("%s: no verdict in cycle %0d for tag %0d", name, c, op_tag[op]));
+          else if (status === ACCEPT) begin
+            if (op == 0 && accepted < 0) accepted = from;
+          end else next_issue[op] = c;
+          if (op == 0 && first_flush >= 0 && from >= first_flush + 2 && bound_issue < 0) begin
+            bound_issue = from;
+            if (status !== ACCEPT)
+              fail($sformatf("%s: tag %0d issued in cycle %0d, after the flush of cycle %0d, got status %0d", name,
+                             op_tag[0], from, first_flush, status));
+          end
+        end
+      end
+
+      // the ROB flushes from the report
+      if (seen.viol_valid === 1'b1) begin
+        issue_flush(seen.viol_tag);
+        if (first_flush < 0) first_flush = c;
+        for (int op = 0; op < 3; op++) begin
+          if (covers(op_tag[op], seen.viol_tag)) begin
+            generation[op]++;
+            next_issue[op] = c + 3;
+          end
+        end
+      end
+
+      // the oldest on port 0, the others on port 1
+      slot_op[c % 32] = '{-1, -1};
+      for (int op = 0; op < 3; op++) begin
+        if (next_issue[op] == c) begin
+          int p;
+          p = op == 0 ? 0 : 1;
+          if (port_busy[p]) next_issue[op] = c + 1;
+          else begin
+            issue_op(array, p, op_addr[op], op_tag[op]);
+            port_busy[p] = 1;
+            slot_op[c % 32][p] = op;
+            slot_generation[c % 32][p] = generation[op];
+            next_issue[op] = -1;
+          end
+        end
+      end
+      tick();
+    end
+    tick(10);
+    if (first_flush < 0) fail($sformatf("%s: no eviction reported", name));
+    else if (bound_issue < 0) fail($sformatf("%s: tag %0d not issued after the flush", name, op_tag[0]));
+    else want_op(array, bound_issue, 0, ACCEPT, {name, ": oldest operation on its first issue from F+2"});
+    if (accepted < 0) fail($sformatf("%s: tag %0d never accepted", name, op_tag[0]));
+    else $display("%s: first flush in cycle %0d, tag %0d accepted on its issue of cycle %0d", name,
+                  first_flush - start, op_tag[0], accepted - start);
+    want_op(array, start + 3, 0, REPLAY_FULL, {name, ": oldest operation"});
+    want_viol(start + 3 + STORE_LATENCY, 1, op_tag[2], {name, ": eviction"});
+
+    // a younger operation is held although a way is free, until the head moves (loads) or a flush covers the
+    // head's tag (stores), which ends the hold for the operation of that cycle too
+    issue_flush(t + 10'd1);
+    flushed = now();
+    tick(2);
+    issue_op(array, 1, op_addr[2], op_tag[2]);
+    tick();
+    if (array == LOAD_ARRAY) set_head(t + 10'd1);
+    else issue_flush(t);
+    issue_op(array, 1, op_addr[2], op_tag[2]);
+    tick(10);
+    want_op(array, flushed + 2, 1, REPLAY_FULL, {name, ": younger operation beside a free way"});
+    want_op(array, flushed + 3, 1, ACCEPT, {name, ": younger operation once the hold ends"});
+    want_op_handle(array, flushed + 3, 1, make_handle(bank, array, 2 * set), {name, ": younger operation"});
+
+    // the hold starts with the cycle after the eviction: a flush in the eviction's cycle frees way 0 for
+    // operations of c+2, which a younger operation must not take
+    h = t + 10'd10;
+    set_head(h);
+    bank = 4;
+    issue_op(array, 1, address(bank, set, 1), h + 10'd1);
+    tick();
+    issue_op(array, 1, address(bank, set, 2), h + 10'd2);
+    tick(2);
+    issue_op(array, 0, address(bank, set, 3), h);
+    issue_flush(h + 10'd1);
+    issued = now();
+    tick(2);
+    issue_op(array, 1, address(bank, set, 4), h + 10'd3);
+    tick();
+    issue_op(array, 0, address(bank, set, 3), h);
+    tick(10);
+    want_op(array, issued, 0, REPLAY_FULL, {name, ": oldest operation with the flush in its cycle"});
+    want_viol(issued + STORE_LATENCY, 0, 0, {name, ": report dropped by the flush"});
+    want_op(array, issued + 2, 1, REPLAY_FULL, {name, ": younger operation two cycles after the eviction"});
+    want_op(array, issued + 3, 0, ACCEPT, {name, ": oldest operation three cycles after the eviction"});
+    want_op_handle(array, issued + 3, 0, make_handle(bank, array, 2 * set), {name, ": oldest operation"});
+
+    // an eviction in another set of the same bank and array moves the hold there
+    issue_op(array, 1, address(bank, set + 1, 5), h + 10'd5);
+    tick();
+    issue_op(array, 1, address(bank, set + 1, 6), h + 10'd6);
+    tick();
+    issue_op(array, 0, address(bank, set + 1, 7), h);
+    issued = now();
+    tick();
+    issue_op(array, 1, address(bank, set, 8), h + 10'd4);
+    tick(10);
+    want_op(array, issued, 0, REPLAY_FULL, {name, ": oldest operation in the second set"});
+    want_viol(issued + STORE_LATENCY, 1, h + 10'd6, {name, ": eviction in the second set"});
+    want_op(array, issued + 1, 1, ACCEPT, {name, ": younger operation in the first set after the move"});
+    next_case();
+  endtask
+
+  task automatic test_eviction_hold(int array);
+    base_tag = 10'd40;
+    set_head(base_tag);
+    tick();
+    case_eviction_hold(array);
   endtask
 
   // R2: committed stores stay older while their handles lag the head
@@ -3267,6 +3529,21 @@ module lsq_tb;
     join
     tick(4);
 
+    // STATUS set up in the APB cycle in which core_rst_n falls, which the bypass passes at once
+    apb_wait(2);
+    fork
+      apb_read(REG_STATUS, value);
+      begin
+        @(negedge core_clk);
+        set_core_reset(1);
+      end
+    join
+    if (value !== 32'h1)
+      fail($sformatf("test mode: STATUS read 0x%08h with core_rst_n falling in its setup cycle", value));
+    tick($rtoi(core_reset_length() / core_period) + 1);
+    set_core_reset(0);
+    tick(4);
+
     // APB reset on the falling edge, and a transfer set up in the next cycle is served
     @(negedge apb_clk);
     set_apb_reset(1);
@@ -3338,6 +3615,116 @@ module lsq_tb;
         traffic_running = 0;
       end
     join
+  endtask
+
+  // core_rst_n and one APB read: edges are counted from S, the edge that starts the setup cycle
+  function automatic string edge_offset(int edge_index, realtime offset);
+    return $sformatf("%0.2f ns from edge S%s%0d", offset, edge_index < 0 ? "-" : "+",
+                     edge_index < 0 ? -edge_index : edge_index);
+  endfunction
+
+  // The pin falls, or rises after six apb_clk cycles low, at the offset from edge S + edge_index, with the setup
+  // cycle nine cycles after the trial starts. A read of STATUS gives the pin at S-1. Any other read fails exactly
+  // when the pin is low at one of the edges S-1 to C-2, and otherwise returns passing_value.
+  task automatic reset_view_trial(logic [11:0] addr, bit rising, int edge_index, realtime offset,
+                                  logic [31:0] passing_value);
+    realtime edge_zero;
+    realtime event_time;
+    realtime low_from;
+    realtime low_to;
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    bit low_at_setup;
+    bit expect_error;
+    int access;
+
+    @(negedge apb_clk);
+    edge_zero = $realtime + 8.5 * apb_period;
+    event_time = edge_zero + edge_index * apb_period + offset;
+    low_from = rising ? event_time - 6 * apb_period : event_time;
+    low_to = rising ? event_time : event_time + core_reset_length();
+    fork
+      begin
+        #(low_from - $realtime);
+        set_core_reset(1);
+        #(low_to - low_from);
+        set_core_reset(0);
+      end
+      begin
+        apb_wait(9);
+        apb_transfer(addr, 1'b0, 32'h0, rdata, error, aborted);
+        access = apb_done_access;
+      end
+    join
+
+    // the pin at edges S-1 to C-2, with C = S + access
+    low_at_setup = low_from < edge_zero - apb_period && low_to > edge_zero - apb_period;
+    expect_error = 0;
+    for (int k = -1; k <= access - 2; k++) begin
+      if (low_from < edge_zero + k * apb_period && low_to > edge_zero + k * apb_period) expect_error = 1;
+    end
+    if (aborted) test_fail("core_reset_view: transfer cut");
+    else if ({addr[11:2], 2'b00} == REG_STATUS) begin
+      if (error || rdata !== {31'd0, low_at_setup})
+        fail($sformatf("core_reset_view: STATUS read 0x%08h, pslverr %0d, with core_rst_n %s %s, expected %0d", rdata,
+                       error, rising ? "rising" : "falling", edge_offset(edge_index, offset), low_at_setup));
+    end else if (error !== expect_error || rdata !== (expect_error ? 32'h0 : passing_value))
+      fail($sformatf("core_reset_view: 0x%03h read 0x%08h, pslverr %0d, with core_rst_n %s %s and C = S+%0d, %s",
+                     addr, rdata, error, rising ? "rising" : "falling", edge_offset(edge_index, offset), access,
+                     expect_error ? "expected pslverr" : "expected no error"));
+
+    // STATUS once more while the pin is low, then wait until the APB side sees the core out of reset
+    apb_read(REG_STATUS, rdata);
+    while (core_rst_n !== 1'b1) @(negedge apb_clk);
+    apb_wait(3);
+    wait_core_ready();
+  endtask
+
+  task automatic test_core_reset_view();
+    logic [31:0] value;
+    int access;
+    realtime status_falls [7];
+    realtime read_falls [8];
+    status_falls = '{-0.6, -0.25, 0.25, 0.6, 5.0, 9.75, 19.6};
+    read_falls = '{-5.0, -0.25, 0.25, 5.0, 9.75, 10.25, 19.75, 20.25};
+    // the length of a read that starts after nine idle cycles, as in every trial
+    @(negedge apb_clk);
+    apb_write(REG_CTRL, 32'h1);
+    apb_wait(9);
+    apb_read(REG_CTRL, value);
+    access = apb_done_access;
+    if (access < 3) test_fail($sformatf("core_reset_view: CTRL read took %0d access cycles", access));
+
+    // STATUS around edge S-1
+    foreach (status_falls[n]) reset_view_trial(REG_STATUS, 0, -1, status_falls[n], 32'h0);
+    reset_view_trial(REG_STATUS, 1, -1, -0.25, 32'h0);
+    reset_view_trial(REG_STATUS, 1, -1, 0.25, 32'h0);
+
+    // CTRL read around edge C-2, and around S-1
+    foreach (read_falls[n]) begin
+      apb_write(REG_CTRL, 32'h1);
+      reset_view_trial(REG_CTRL, 0, access - 2, read_falls[n], 32'h1);
+    end
+    apb_write(REG_CTRL, 32'h1);
+    reset_view_trial(REG_CTRL, 0, -1, -0.25, 32'h1);
+    apb_write(REG_CTRL, 32'h1);
+    reset_view_trial(REG_CTRL, 0, -1, 0.25, 32'h1);
+    reset_view_trial(REG_CTRL, 1, -1, -0.25, 32'h0);
+    reset_view_trial(REG_CTRL, 1, -1, 0.25, 32'h0);
+
+    // a counter read around edge C-2, with counts from a little traffic
+    generator_head = 500;
+    generator_next = 500;
+    for (int n = 0; n < 2; n++) begin
+      random_traffic(40);
+      drain_all(tag_of(generator_next));
+      if (model.value_low[CNT_LOADS_ACCEPTED] != model.value_high[CNT_LOADS_ACCEPTED] ||
+          model.value_low[CNT_LOADS_ACCEPTED] == 0)
+        test_fail("core_reset_view: LOADS_ACCEPTED not exact or zero");
+      reset_view_trial(REG_LOADS_ACCEPTED, 0, access - 2, n == 0 ? -0.25 : 0.25,
+                       32'(model.value_low[CNT_LOADS_ACCEPTED]));
+    end
   endtask
 
   // register map and transfers
@@ -3579,12 +3966,15 @@ module lsq_tb;
       "workload": test_workload();
       "random": test_random();
       "directed": test_directed();
+      "eviction_hold_load": test_eviction_hold(LOAD_ARRAY);
+      "eviction_hold_store": test_eviction_hold(STORE_ARRAY);
       "flush": test_flush();
       "filter": test_filter();
       "reset": test_reset();
       "handshake_core": test_handshake(0, 0);
       "handshake_apb": test_handshake(1, 2);
       "apb": test_apb();
+      "core_reset_view": test_core_reset_view();
       "sweep": test_sweep();
       "revision": test_revision();
       "ctrl_bits": test_ctrl_bits();
@@ -3642,6 +4032,7 @@ module lsq_tb;
     apb_aborted = 0;
     apb_done_rdata = '0;
     apb_done_error = 0;
+    apb_done_access = 0;
     transfer_open = 0;
     transfer_setup_time = 0;
     transfer_setup_cycle = 0;
@@ -3649,6 +4040,9 @@ module lsq_tb;
     transfer_addr = '0;
     transfer_write = 0;
     transfer_wdata = '0;
+    transfer_ctrl_value = '0;
+    transfer_ctrl_alternative = '0;
+    transfer_ctrl_unknown = 0;
     worst_apb_wait = 0;
     apb_transfers = 0;
     apb_errors_seen = 0;
@@ -3682,6 +4076,7 @@ module lsq_tb;
     base_tag = '0;
     generator_head = 0;
     generator_next = 0;
+    head_wait = 0;
     for (int c = 0; c < HISTORY; c++) begin
       for (int p = 0; p < NUM_STORES; p++) store_seen_at[c][p] = -1;
     end
