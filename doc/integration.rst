@@ -379,7 +379,7 @@ Scan and test
 
 The block has 69 scan chains, each with its own port pair (``scan_in[n]``,
 ``scan_out[n]``) on the south edge. No chain mixes clocks, so chain 68 must be
-shifted on ``apb_clk``. The lengths are those of revision a's layout, 86,895
+shifted on ``apb_clk``. The lengths are those of revision a's layout, 87,171
 flops in all, which ``make check-scan-top REV=a`` shifts through every chain.
 
 .. list-table::
@@ -392,7 +392,7 @@ flops in all, which ``make check-scan-top REV=a`` shifts through every chain.
    * - 0 to 63
      - the partitions, bank b holding chains 8b to 8b+7
      - ``core_clk``
-     - 1,323
+     - 1,327 or 1,328
    * - 64 to 67
      - the top's ``core_clk`` registers
      - ``core_clk``
@@ -400,7 +400,7 @@ flops in all, which ``make check-scan-top REV=a`` shifts through every chain.
    * - 68
      - the top's ``apb_clk`` registers
      - ``apb_clk``
-     - 45
+     - 48
 
 .. list-table::
    :header-rows: 1

@@ -7,6 +7,10 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*}
 
 # floorplan
 set start_utilization 0.52
+# The outline is the specification's at RTL freeze, which the top's floorplan
+# and the locked area goal are built on. Sized from the cells, the partition
+# of the held-set RTL came out one width step wider, so it starts at 52.2%.
+set die_outline {130.896 112.320}
 set core_aspect 0.85
 set width_step 0.432
 set height_step 2.16
