@@ -382,9 +382,13 @@ sign-off clocks) and judges each trial by the C that the read then has.
 Counterexamples of the protocol models
 --------------------------------------
 
-Each counterexample in Protocol models, Findings and tests, is a case of
-``+test=directed`` with the addresses, tags, masks and cycles given there,
-and the case checks the outcomes written in that table.
+Each counterexample in Protocol models, Findings and tests, is a case of a
+testbench. The cases of ``+test=directed`` take the addresses, tags, masks
+and cycles given there and check the outcomes written in that table. The
+trace of the allocation without the hold is instead repeated as a core
+repeats it, answering each verdict and report as it arrives, by the tests of
+`Hold and reset view cases`_ and by ``case_held_set`` of the partition's
+testbench (see `Held sets`_).
 
 .. list-table::
    :header-rows: 1
@@ -401,6 +405,14 @@ and the case checks the outcomes written in that table.
      - ``case_model_flush_own_cycle``
    * - entry freed before its decrement, read through ``FILTER_SKIPS``
      - ``case_model_decrement``
+   * - allocation without the hold, the oldest load evicted again
+       (``make -C model no_hold``, invariant "oldest operation is not
+       starved")
+     - ``eviction_hold_load``, and ``case_held_set`` of the partition's
+       testbench in the load array
+   * - the same with stores
+     - ``eviction_hold_store``, and ``case_held_set`` of the partition's
+       testbench in the store array
 
 Entry cases
 -----------
@@ -867,12 +879,12 @@ found no relation between the registers within its budget of 50 minutes,
 nor in 6 minutes with the array model above in place of the entries. Both
 netlists were proved equal to their own RTL.
 
-Release 1.3 changes no file of the partition (``lsq_bank_filter``,
-``lsq_bank_entries`` and ``lsq_clock_gate`` in ``build/eco/src/rtl`` equal
-those in ``rtl/``), so this proof stands for the changed design and was not
-run again. Its harness was not kept, and it was not rebuilt for release
-1.3, because its assertions read the group enables and counters inside the
-filter and the reproof would add nothing on unchanged RTL.
+The proof was not run again on the RTL with the hold after a full-set
+eviction, and its harness was not kept. The hold changes
+``lsq_bank_entries`` and leaves ``lsq_bank_filter`` and ``lsq_clock_gate``
+as they were. It only withholds allocations, and the proof's array model
+already allows an allocation or none in every cycle, so the filter's inputs
+stay within what the proof drives. This is an argument, not a proof.
 
 Counter gate
 ~~~~~~~~~~~~
@@ -885,10 +897,10 @@ which leaves the enable at ``!freeze``. The counter then loads ``count + 0``
 in every cycle without the freeze and clears at the first edge of a core
 reset instead of the second.
 
-The property proof in ``formal/`` reads the changed ``lsq_top_counter`` and
-``lsq_clock_gate`` from ``build/eco/src/rtl`` (``make eco-src``), with the
-clock gate cell as its latch (``formal/icg_model.sv``, open while ``CLK``
-is low on ``ENA | SE``, and ``GCLK`` the AND of ``CLK`` and the latch).
+The property proof in ``formal/`` reads ``lsq_top_counter`` and
+``lsq_clock_gate`` from ``rtl/``, with the clock gate cell as its latch
+(``formal/icg_model.sv``, open while ``CLK`` is low on ``ENA | SE``, and
+``GCLK`` the AND of ``CLK`` and the latch).
 SymbiYosys models both edges of ``core_clk`` (``multiclock on``), one phase
 per step. The harness ``formal/counter_gate_tb.sv`` drives the counter with
 ``scan_en`` low and these inputs:
@@ -909,7 +921,7 @@ The reference is written from Interface, Counting and Resets. It is zero
 after every edge that samples the reset low, keeps its value at the edge
 that ends a cycle with the freeze set, and otherwise adds the increment,
 wrapping at 32 bits. A second instance, ``lsq_top_counter_open``, is the
-changed counter with mutant 17's enable (``formal/counter_gate_open.patch``).
+counter with mutant 17's enable (``formal/counter_gate_open.patch``).
 Four assertions are proved in every step:
 
 .. list-table::
@@ -954,12 +966,12 @@ starts while the freeze is set and the count is nonzero, both at step 81.
      - Input
      - Result
    * - ``proof-counter-gate``
-     - the changed RTL, seven tasks, two at a time
+     - the RTL, seven tasks, two at a time
      - PASS in 78 to 81 s; pdr took 23 to 28 s for each width and 19 s for
        ``short_reset``
    * - ``fault-counter-gate``
      - ``tests/cases/counter_gate_no_freeze.patch``, the base's enable
-       ``(|increment) || reset_q`` in the changed counter
+       ``(|increment) || reset_q`` in the counter
      - FAIL as expected, ``counter_read`` at step 83 or 85, within three
        edges of the reset's release, 3 to 4 s
 
@@ -980,11 +992,10 @@ edge that takes the value, and the acknowledge raised at that edge is first
 sampled on ``apb_clk`` at edge C-2 of the transfer at the earliest. A core
 reset lasts at least 4 ``apb_clk`` cycles, so the pin is low at an edge
 from S-1 to C-2, and the transfer ends with ``apb_pslverr`` and zero data
-(Interface, Transfers). This holds for the APB side's synchronized view of
-``core_rst_n`` as it did for the asynchronous one. This last step is an
-argument, not part of the proof. Mutant 17 survives in the draw of release
-1.3 as before. The proof of the base's counter was made with the
-equivalence checker and its harness was not kept.
+(Interface, Transfers). This last step is an argument, not part of the
+proof. Mutant 17 survives in the draw of release 1.3 as before. The proof
+of the base's counter was made with the equivalence checker and its harness
+was not kept.
 
 Row clock
 ~~~~~~~~~
@@ -1009,8 +1020,6 @@ indices during a reset, which the reset of the held decrement hides. With
 those indices masked in a reset it found no relation between the registers,
 and a SymbiYosys miter of the same harness did not finish in 40 minutes.
 
-Release 1.3 leaves the entries unchanged, and this stays an argument.
-
 The hold after a full-set eviction adds a fourth reader, the start of the
 hold, which takes the set's tags in the cycle of the eviction. An eviction
 needs both ways of its set live, so it never falls in a cycle that writes a
@@ -1025,11 +1034,11 @@ With ``b_valid`` stuck at 1, every cycle without a load verdict leaves the
 partition with ``ldv_port`` zero and ``ldv_status`` 3, against the rule of
 Specification, Partition boundary, that an output group is zero whenever its
 port bits are zero. The top's verdict merge takes a bank's status only with
-its port bit, so no port of ``lsq_top`` changes. The partition's bench is
-the top's testbench, which sees the top's ports alone, so the mutant is not
-caught there. A monitor on the partition's pins outside the project counted
-2,625 such cycles in ``+test=directed`` with the change and none without it,
-while the run passed both times.
+its port bit, so no port of ``lsq_top`` changes. The top's testbench sees
+the top's ports alone, so the mutant is not caught there. A monitor on the
+partition's pins outside the project counted 2,625 such cycles in
+``+test=directed`` with the change and none without it, while the run passed
+both times.
 
 A monitor of the rules of Partition boundary, bound to every copy of
 ``lsq_bank``, was also tried in the testbench. In every cycle from the third
@@ -1044,16 +1053,16 @@ reaches inside the design, whether by a bind or by a path through ``dut``,
 at both levels, so the monitor was taken out again. The partition's own
 testbench now checks the same rules at its pins (see `Partition testbench`_).
 
-Release 1.3 changes neither the partition nor the top's verdict merge (the
-change touches only the APB wiring of ``lsq_top``), and the partition's
-testbench ran in its sign-off runs of release 1.3.
+The hold after a full-set eviction changes the partition's entries but
+neither the load pipeline nor the top's verdict merge.
 
 Proofs on the changed RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each proof, argument or check that stands behind an equivalent mutant here
 or behind a timing exception (Specification, Timing exceptions) fares as
-follows on the RTL of release 1.3.
+follows on the RTL, which holds the change of function of release 1.3 and
+the hold after a full-set eviction.
 
 .. list-table::
    :header-rows: 1
@@ -1067,16 +1076,19 @@ follows on the RTL of release 1.3.
      - ``make proof-counter-gate`` PASS in 78 to 81 s, and ``make
        fault-counter-gate`` sees the base's enable fail ``counter_read``.
        The last step to the transfer in reset stays an argument
-   * - `Filter gates`_, top 97 and 105, partition 97
+   * - `Filter gates`_, top 97 and 105, partition 97 (now 99)
      - no
-     - the partition's RTL is unchanged and the harness was not kept
+     - the hold changes the entries, not the filter, and only withholds
+       allocations, which the proof's array model already allows; an
+       argument, not a proof, and the harness was not kept
    * - `Row clock`_, top 10
      - no
-     - an argument, not a proof, on unchanged RTL
-   * - `Masked partition outputs`_, partition 92
+     - an argument, not a proof, which covers the hold's start as a fourth
+       reader
+   * - `Masked partition outputs`_, partition 92 (now 93)
      - in sign-off
-     - the partition's testbench passed in the partition's runs of release
-       1.3
+     - the partition's testbench catches it with the hold in place (see
+       `Partition testbench`_)
    * - handshake runs behind the crossing exceptions
      - yes
      - ``signoff run signoff/lsq_top.toml -D rev=a -j 4 --only design,bench
@@ -1168,6 +1180,18 @@ earlier operations leave the bank unchanged, because the resolver drops
 those. ``filter_disable`` applies to the operations at the pins in the same
 cycle.
 
+Each array of the model keeps one hold (Interface, Full-set eviction). An
+operation at the pins in cycle t that evicts sets the hold to its set and
+tag after it has been judged, so the hold acts first on the operations at
+the pins in t+1. Each later step drops the hold, before any operation
+allocates, when ``rob_head`` at the pins differs from the held tag or the
+flush at the pins covers it. While the hold stands, an operation of another
+tag to the held set is replayed with ``REPLAY_FULL`` and allocates no way,
+increments no counter and makes no report. A later eviction in the same
+array replaces the hold, and a reset clears it. The pins carry the
+operations and the ROB inputs of one issue cycle together, so the rule holds
+in the cycles of the pins as it stands.
+
 Checks
 ~~~~~~
 
@@ -1228,8 +1252,10 @@ The bench has ten runs. The cycle counts are those of ``clk`` at 1.111 ns.
      - 3,028 to 3,062
    * - ``+test=directed +bank=2``
      - R1 for loads and stores and its absence when an entry is older than
-       the head, retire handles (naming a load, a draining or free entry,
-       another bank, the way allocated in the same cycle, one store twice,
+       the head, the hold that follows R1 in both arrays, repeated as the
+       core repeats it and at its first and last cycles (see `Held sets`_),
+       retire handles (naming a load, a draining or free entry, another
+       bank, the way allocated in the same cycle, one store twice,
        four ignored in one cycle, four stores retired in one cycle), the
        two-store load with its cancelled entry against a store and an
        eviction in the next cycle, R4 aliasing, the head against stores of
@@ -1237,7 +1263,7 @@ The bench has ten runs. The cycle counts are those of ``clk`` at 1.111 ns.
        two reports of one cycle in both orders, the allocation of both ways
        of every set with a third replayed, and full sets whose replayed
        operations must leave both ways unchanged
-     - 1,125
+     - 1,425
    * - ``+test=flush +bank=5``
      - R6 with stores at the pins from three cycles before a flush to two
        after it, an operation in the flush cycle, evictions dropped in
@@ -1283,18 +1309,113 @@ cycle 1,384). The top never applies one (Interface, Resets), so the run now
 applies resets of two cycles and more, and the one-cycle reset stands under
 `Not covered`_ as a limit of the partition.
 
+Held sets
+~~~~~~~~~
+
+Two cases of the directed run cover the hold that follows a full-set
+eviction (Interface, Full-set eviction), each once for the load array and
+once for the store array.
+
+``case_held_set`` repeats R1 as the core would. ``rob_head`` is h in every
+cycle. Operations with tags h+1 and h+2 take both ways of one set, and the
+operation with tag h then finds the set full and evicts h+2. The three have
+different partial addresses and mask 0xFF. h is 0x1FF, so h+1 and h+2 lie
+in the other half of the tag order, where the age compare of the eviction
+and the flush compare of the hold depend on their low nine bits.
+
+The testbench answers the partition's outputs as the core answers the top's
+ports. An operation at the pins in cycle p was issued in cycle p-2, so the
+head, issued again in the cycle of each of its verdicts, is at the pins
+again in p+7 as a load and in p+8 as a store. The flush from each reported
+tag is at the pins in p+8, and the operation that the report names is
+issued again three cycles after its flush. With the head first at the pins
+in cycle T this gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Pins
+     - Load
+     - Store
+   * - T
+     - h replayed with ``REPLAY_FULL``, h+2 reported
+     - the same
+   * - T+7
+     - h replayed, its report dropped by the flush of the next cycle
+     -
+   * - T+8
+     - flush from h+2
+     - flush from h+2, and h replayed with its report dropped by that flush
+   * - T+11
+     - h+2 replayed with no report, although a way of the set is free
+     - the same
+   * - T+14
+     - h takes the freed way
+     -
+   * - T+16
+     -
+     - h takes the freed way
+
+The flush of T+8 leaves one entry draining in the array, and it is free for
+the operations at the pins in T+10 (Interface, Freeing). The flush does not
+cover h and ``rob_head`` stays at h, so the hold stands, and the head must
+take the way on its first issue at the pins in T+10 or later. That is its
+third issue, in T+14 as a load and in T+16 as a store. The case fails when
+the operation issued again after the flush is not replayed, when the head
+is replayed at an issue from T+10 on, when the flush is not at the pins in
+T+8, or when the head is not taken in six issues. An operation of the other
+array to the address of h+2 follows, and its ``ev_filter_skip`` shows that
+the replayed operation raised no filter counter.
+
+``case_hold_edges`` places the first and last cycles of the hold, each part
+in a set of its own, with tags in one half of the tag order. The eviction
+by h is at the pins in cycle c.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Part
+     - Stimulus at the pins
+     - Outcome
+   * - start
+     - the flush from h+2 in cycle c itself, an operation of the other
+       array to the set in c+1, h+5 to the set in c+2, h+5 to another set
+       in c+3 and h to the set in c+4
+     - The flush drops the report and the hold still starts. The other
+       array and the other set take a way. h+5 is replayed in c+2, the
+       first cycle in which a way is free, and h takes that way in c+4.
+   * - end by ``rob_head``
+     - the flush from h+2 in c+1, h+5 in c+3, and h+5 again in c+4 with
+       ``rob_head`` at h+1
+     - h+5 is replayed in c+3 and takes the way in c+4.
+   * - end by a flush
+     - the flush from h+2 in c+1, h+5 in c+3, and h+5 again in c+4 with a
+       flush from h
+     - h+5 is replayed in c+3 and takes the way in c+4, draining from the
+       start.
+   * - later eviction
+     - h evicts in a second set in c+1, the flush from h+2 in c+4, then h+5
+       to the first set in c+8 and to the second in c+9
+     - Both reports are sent. h+5 takes a way in the first set and is
+       replayed in the second.
+   * - reset
+     - the flush from h+2 in c+1, a reset of three cycles, then h+5 to the
+       set with ``rob_head`` still at h
+     - h+5 takes a way.
+
+Where the flush is in c+1 it also drops the report of c, which is then
+still in stage B.
+
 Results
 ~~~~~~~
 
-Every run passes in Verilator. The ten runs took 1.5 s together in the
-bench check of ``signoff run signoff/lsq_bank.toml -D rev=a -j 4 --only
-lock,design,bench,coverage,mutants --out build/h-bankbench/run7``, of which
-the flush run takes about a third, and the whole run took 3 minutes. The
-same run gave these figures. Every run also passes on the synthesized and
-final netlists in sign-off's gate-level check (``--only
-lock,design,bench,gatesim --out build/h-bankbench/run8``), and in the
-four-state simulator from a zero start, with a model of the clock gate cell
-and the register files' models.
+Every run passes in Verilator in sign-off's bench check of revision a
+(``signoff run signoff/lsq_bank.toml -D rev=a --only design,bench -j 4``),
+where the ten runs took 1.6 s together, and in the four-state simulator
+from a zero start. Sign-off's bench, coverage and mutant checks
+(``--only design,bench,coverage,mutants``) gave these figures.
 
 .. list-table::
    :header-rows: 1
@@ -1303,10 +1424,10 @@ and the register files' models.
      - Result
      - Bar
    * - lines
-     - 100% (336 of 336)
+     - 100% (344 of 344)
      - 90%
    * - branches
-     - 100% (85 of 85)
+     - 100% (89 of 89)
      - 90%
    * - general mutants
      - 30 of 30, 1 more proved equivalent
@@ -1315,14 +1436,53 @@ and the register files' models.
      - 19 of 20
      - 14 of 20
 
-Mutant 92 (``b_valid`` of the load pipeline stuck at 1) is caught from the
+Seven mutants of the draw lie in the hold's logic (1, 26, 91, 95, 101, 103
+and 104), and the directed run catches each. Mutants 95 and 103 stick the
+low-bit compare of the tag order at 1, in the eviction's age compare and in
+the hold's flush compare. A form of ``case_held_set`` whose tags lie in one
+half of the tag order leaves both alive (17 of 20 in control logic), and
+they are caught because the tags of ``case_held_set`` cross bit 9.
+
+Mutant 93 (``b_valid`` of the load pipeline stuck at 1) is caught from the
 first judged cycle without a load verdict, by both the model and the
-partition boundary check, which see ``ldv_status`` at 3 with ``ldv_port``
-zero (see `Masked partition outputs`_). Mutant 98 (``dirty`` of the store filter stuck
-at 0) is caught by the filter run, where the saturated store counters are
-probed once an entry of another pair has allocated after the clear. The
-one survivor, mutant 97 (``dirty`` of the load filter stuck at 1), is
-equivalent for resets of two cycles or more (see `Filter gates`_).
+partition boundary check (see `Masked partition outputs`_). Mutant 100
+(``dirty`` of the store filter stuck at 0) is caught by the filter run. The
+one survivor, mutant 99 (``dirty`` of the load filter stuck at 1), is the
+change called partition 97 in `Filter gates`_, and is equivalent for resets
+of two cycles or more.
+
+The runs were also made on a copy of the RTL with ``lsq_bank_entries.sv``
+of commit e8ece68, before the hold, in Verilator and in the four-state
+simulator. The directed run fails there and the other nine pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - Case
+     - With the hold
+     - Before the hold, first mismatch
+   * - ``case_held_set``, loads
+     - pass, h taken in T+14
+     - h+2 takes the held way in T+11, seen in T+14 as ``ldv_status`` 0
+       where 3 is expected. h is not taken in six issues.
+   * - ``case_held_set``, stores
+     - pass, h taken in T+16
+     - h+2 takes the held way in T+11, seen in T+14 as ``stv_status`` 0
+       where 3 is expected. h is not taken in six issues.
+   * - ``case_hold_edges``, all parts but the reset
+     - pass
+     - fails in both arrays on the held operation's verdict, ``ACCEPT``
+       where ``REPLAY_FULL`` is expected
+   * - ``case_hold_edges``, reset
+     - pass
+     - pass, as there is no hold to clear
+
+Before the hold the state of the set in T+14 is that of T and the core's
+answers repeat with it, so h is never taken while ``rob_head`` stays at h.
+The run stops after 20 errors, all in ``case_held_set``. The parts of
+``case_hold_edges`` were run with the stop lifted in a copy of the
+testbench.
 
 Readings of the specification
 -----------------------------
@@ -1400,6 +1560,12 @@ Not covered
   tag order, hashes and address fields of ``tb/lsq_tb_pkg.sv`` with the
   top's testbench, and it takes ``filter_disable`` to act on the operations
   at the pins in the same cycle, which the specification does not state.
+- The random, workload, flush, filter, reset and sweep runs of the
+  partition's testbench pass on the RTL before the hold as well, so none of
+  them reaches a hold that changes an outcome, and the hold rests on the
+  directed cases there. The later eviction of ``case_hold_edges`` is driven
+  with the head's tag in two sets. A core issues that only after a flush
+  from that tag, and such a flush would end the hold.
 - Gate-level runs, line and branch coverage and mutant runs are made by
   sign-off and are not part of the testbench.
 
@@ -1415,8 +1581,9 @@ line that cannot be read are failures.
 ``make own-checks`` runs every check for revisions a and b and reports all
 failures at the end, and ``make signoff`` calls it after the sign-off runs.
 ``make own-checks-ci`` runs the checks that need no more than the partition's
-placement (``check-scan-bank``, ``check-reset`` and ``check-faults``) in about
-20 s, so they are cheap enough for CI.
+placement and the top's synthesis (``check-scan-bank`` on the placed netlist,
+``check-reset``, ``check-reset-domains`` and ``check-faults``) in about 40 s,
+so they are cheap enough for CI.
 
 .. list-table::
    :header-rows: 1
@@ -1432,18 +1599,24 @@ placement (``check-scan-bank``, ``check-reset`` and ``check-faults``) in about
    * - ``check-scan-bank``, ``check-scan-top``
      - every chain shifts from ``scan_in[n]`` to ``scan_out[n]`` in exactly
        its length
-     - the latest netlist of each level
+     - the final netlist of each level
    * - ``check-reset``
      - no control output unknown after the resets, every output known after
        the pipeline drains
      - the RTL
+   * - ``check-reset-domains``
+     - a flop cleared or set from a reset pin is clocked by that pin's clock
+       (``core_clk`` for ``core_rst_n``, ``apb_clk`` for ``apb_rst_n``), and
+       its output reaches through combinational cells only flops on that
+       clock
+     - the top's synthesized netlist
    * - ``check-slvt``
      - SLVT cells at most 35% of each level and of the whole block
-     - the latest DEF of each level
+     - the final DEF of each level
    * - ``check-outline``
      - revision a 2.2:1, revision b as wide with at least the bottom tenth
        removed, channels between partitions at most 12 um
-     - the top's latest DEF of both revisions and the partition's LEF
+     - the top's final DEF of both revisions and the partition's LEF
    * - ``check-ir``
      - the partition's and the top's static drop together at most 3% on
        every supply net
@@ -1465,6 +1638,11 @@ partition's own chains. The trace gives each chain's length and whether it
 inverts. ASAP7's scan flop has only an inverted output, so a chain inverts
 when its flops and inverters add up to an odd count. A chain that forks, loops
 or comes out at another chain's port fails, as does a scan flop on no chain.
+Every flop but those of the level's ``unscanned_pattern`` must be a scan
+flop, and those must have an asynchronous clear (``u_core_reset_sync`` and
+``u_apb_reset_sync``). No chain may end on a synchronizer's first stage, a
+flop whose data comes through buffers from a reset pin or from a flop of the
+other clock.
 
 The testbench holds ``scan_en``, ``test_mode`` and both resets high and every
 other input low, and runs both clocks at 10 ns. Each chain takes 16
@@ -1501,8 +1679,7 @@ shows up.
 Targets of the layout
 ~~~~~~~~~~~~~~~~~~~~~
 
-The SLVT share counts the cells of the latest DEF of each level, which is the
-final DEF once it exists and else the highest numbered stage. The script
+The SLVT share counts the cells of the final DEF of each level. The script
 names the file that it read. Tap, filler and decap cells and macros are not
 counted, and the whole block counts eight partitions and the top's own cells.
 
@@ -1552,9 +1729,24 @@ fails with the expected line.
      - ``scan_enable_stuck.v``, two chains, one flop with its scan enable
        tied low
      - ``FAIL scan shift of scan_case: 1 of 2 chains shift exactly``
+   * - scan shift
+     - ``scan_kept_plain_flop.v``, flops kept off the chains without an
+       asynchronous clear
+     - ``FAIL scan_case: 2 flops kept off the chains have no asynchronous
+       clear or set, first u_core_reset_apb_sync.stage1_q``
+   * - scan shift
+     - ``scan_chain_end_sync.v``, a chain ending on a synchronizer's first
+       stage
+     - ``FAIL chain 0 ends on the synchronizer first stage
+       u_core_reset_apb_sync.stage1_q``
    * - four-state reset
      - ``reset_busy_unreset.patch``, the APB unit's busy flag without reset
      - ``FAIL four-state reset``
+   * - reset domains
+     - ``reset_apb_async.patch``, the APB side's core reset synchronizer
+       cleared by ``core_rst_n``, synthesized as the top is
+     - ``FAIL reset domains: u_core_reset_apb_sync.stage1_q is cleared by
+       core_rst_n and clocked by apb_clk, not core_clk``
    * - SLVT share
      - ``slvt_bank.def`` with 4 of 10 cells SLVT, and ``slvt_top.def``
      - ``FAIL SLVT share: lsq_bank 40.0%``
