@@ -40,8 +40,13 @@ die height, on a 2.16 um step               112.320 um
 die width, on a 0.432 um step               130.896 um
 core                                        130.032 x 111.240 um
 core margins, x and y                       0.432 um, 0.540 um
-measured start utilization                  51.86%
 =========================================== ===============
+
+The outline was derived at RTL freeze from the cells of the first
+synthesis, as above, and is fixed in the settings since (``die_outline``),
+because the top's floorplan and the area goal are built on it. The cells of
+the RTL with the held set take 6,735.5 um2, so the partition starts at
+52.2%.
 
 The height step of 2.16 um holds a whole number of rows (0.27 um) and of M4
 tracks (0.048 um). The width step of 0.432 um holds a whole number of sites

@@ -3,12 +3,10 @@ Grade 950
 
 The 950 MHz grade runs ``core_clk`` at 1,052.6 ps, DDR5-7600's transfer rate
 over eight, with the memory controllers still ratio-locked. Its function is
-the released one: the frozen RTL with the change of function of release 1.3
-(``CTRL.count_freeze``), the same testbench and the same cycle latencies. A
-new layout needs new masks, so the grade ships on the next stepping, in
+the 900 MHz design's: the same RTL, testbench and cycle latencies. A new
+layout needs new masks, so the grade ships on the next stepping, in
 revision b's outline and with revision b's pins, the data TLB south of it.
-The 900 MHz design of release 1.4 stays as released, and both grades build
-from one checkout.
+Both grades build from one checkout.
 
 The grade has two levels, ``lsq_bank_950`` (one partition layout, placed
 eight times) and ``lsq_top_950``, with the constraints
@@ -85,15 +83,11 @@ resolver's output registers in the north strip.
 The partition keeps the 900 MHz partition's outline, 130.896 x 112.320 um,
 because the top's outline is built from it. Its settings fix the die to that
 outline in place of deriving it from the netlist, and the floorplan stops
-if the start utilization exceeds 56%. The grade's synthesis gives 6,703 um2
-of cells against 6,696 at 900 MHz, so the partition starts at 51.9%.
+if the start utilization exceeds 56%. The grade's synthesis gives 6,734.1 um2
+of cells against 6,735.5 at 900 MHz, so the partition starts at 52.1%.
 
-Against revision b, the grade changes nothing in the floorplan. The change
-of function is synthesized with the rest of the top, so ``count_freeze`` and
-the second bit of the request's data are ordinary registers placed by the
-placer and stitched into the APB chain, where release 1.4 wired them to
-spare flops in metal. The spare groups of both levels are placed as in the
-900 MHz bases.
+Against revision b, the grade changes nothing in the floorplan. The spare
+groups of both levels are placed as at 900 MHz.
 
 Threshold voltage
 -----------------
