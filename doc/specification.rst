@@ -458,16 +458,15 @@ the hold check removed. Neither level uses a multicycle path,
 ``set_min_delay``, clock groups or a disabled arc, and no exception acts
 between two registers of one clock.
 
-The top has 14 exceptions with 7,055 excepted endpoints in each revision of
-the changed layout of release 1.4, and the partition has one exception with no
-excepted endpoint. A case analysis counts as an exception but excepts no
+The top has 14 exceptions with 7,062 excepted endpoints in each revision's
+layout of release 1.6, and the partition has one exception with no excepted
+endpoint. A case analysis counts as an exception but excepts no
 endpoint. The table gives the endpoints of each path exception per mode,
 counted as sign-off's audit counts them (``covers`` rows of
 ``timing/MODE/SS/audit.tsv``), and the endpoints of each case analysis as the
 pins that its constant removes. The layout flow's merged mode adds the last
 two rows, which no sign-off mode reads. The counts are the same in both
-revisions, and revision b's new base of release 1.4 gives the same counts as
-its release 1.3 layout did.
+revisions.
 
 .. list-table::
    :header-rows: 1
@@ -483,7 +482,7 @@ its release 1.3 layout did.
      - func
      - the scan enable of every scan flop and clock gate, and at the top
        the partitions' ``scan_en`` pins
-     - top 2,241, partition 10,859
+     - top 2,245, partition 10,893
      - mission mode runs with scan shift off, and ``scan_en`` is tied low
        (Integration, Scan and test)
      - mode setting
@@ -505,7 +504,7 @@ its release 1.3 layout did.
      - func
      - the clears of ``u_core_reset_sync``, the data input of
        ``u_core_reset_apb_sync`` and the closed bypass inputs
-     - 5
+     - 4
      - asserted asynchronously and released through ``u_core_reset_sync``,
        and sampled as a level by ``u_core_reset_apb_sync``, so the pin is
        bounded in place of a port budget
@@ -515,7 +514,7 @@ its release 1.3 layout did.
    * - ``set_false_path -hold`` from ``core_rst_n``
      - func
      - as above
-     - 5
+     - 4
      - the synchronizer sets the release cycle
      - sign-off's crossing check
    * - ``set_max_delay`` of one ``core_clk`` period from ``apb_rst_n``
@@ -536,7 +535,7 @@ its release 1.3 layout did.
      - shift
      - the data input of ``u_core_reset_apb_sync`` and the ``apb_clk``
        registers that the pin reaches through its bypass
-     - 36
+     - 35
      - the pin is driven on ``core_clk``, and this crossing must settle
        within one period of the mode rather than one core cycle
      - crossing, hold removed by the crossing rows
@@ -546,14 +545,14 @@ its release 1.3 layout did.
      - ``u_csr.read_data`` into ``u_apb.prdata_q``, and the acknowledge
        into ``u_apb.u_acknowledge_sync``, in shift also the paths from
        ``scan_en`` and ``core_rst_n`` that the rows of those pins bound
-     - 33 and 82
+     - 33 and 84
      - read data is held until acknowledged and the acknowledge is
        synchronized, so each path must only settle within one core cycle
      - sign-off's crossing check in func
    * - ``set_false_path -hold`` from ``core_clk`` to ``apb_clk``
      - func, shift
      - as above
-     - 33 and 82
+     - 33 and 84
      - held data and synchronized handshakes have no hold relation
      - sign-off's crossing check in func
    * - ``set_max_delay -ignore_clock_latency 1111`` from ``apb_clk`` to
@@ -563,13 +562,13 @@ its release 1.3 layout did.
        fields into ``u_csr.read_data`` and ``CTRL`` (``count_freeze`` among
        them), in shift also the paths from ``scan_en`` under its ``apb_clk``
        delay
-     - 35 and 2,231
+     - 35 and 2,232
      - as in the other direction
      - sign-off's crossing check in func
    * - ``set_false_path -hold`` from ``apb_clk`` to ``core_clk``
      - func, shift
      - as above
-     - 35 and 2,231
+     - 35 and 2,232
      - held data and synchronized handshakes have no hold relation
      - sign-off's crossing check in func
    * - ``set_max_delay`` of one shift period from ``core_clk`` through
@@ -577,7 +576,7 @@ its release 1.3 layout did.
      - shift
      - ``scan_en`` under its ``core_clk`` input delay into the scan
        enables of the ``apb_clk`` chain
-     - 45
+     - 48
      - each chain's enable is timed on its own clock, and the delay on the
        other clock must only settle within one shift period
      - crossing, hold removed by the crossing rows
@@ -586,21 +585,21 @@ its release 1.3 layout did.
      - shift
      - ``scan_en`` under its ``apb_clk`` input delay into the scan enables
        of the ``core_clk`` scan flops, clock gates and partitions
-     - 2,196
+     - 2,197
      - as above
      - crossing, hold removed by the crossing rows
    * - ``set_false_path -setup`` from ``core_clk`` through ``scan_en`` to
        ``apb_clk``
      - merged
      - as the shift row of the same clocks
-     - 45
+     - 48
      - repair need not meet the core cycle on this path
      - not a sign-off mode
    * - ``set_false_path -setup`` from ``apb_clk`` through ``scan_en`` to
        ``core_clk``
      - merged
      - as the shift row of the same clocks
-     - 2,196
+     - 2,197
      - as above
      - not a sign-off mode
 
@@ -611,32 +610,23 @@ which the testbench's handshake runs check in RTL simulation.
 
 The endpoints of a case analysis are the pins that end a timing path from
 its port once its constant is removed, the other constants of the mode kept.
-At the top the 2,241 are 2,223 scan flops, 10 clock gates and the eight
+At the top the 2,245 are 2,227 scan flops, 10 clock gates and the eight
 partitions' ``scan_en`` pins.
 
 Every count of the table is held in ``doc/timing_exceptions.csv``, a column
 for each revision, and ``make check-exception-counts REV=a`` (``REV=b``)
 derives them again. It runs ``scripts/exception_endpoints.tcl`` in one
 OpenSTA session for each level and mode (func, shift and merged) on the
-layout that sign-off's configuration names, which is the changed layout of
-the top (``build/lsq_top/REV/metal``) and the final layout of the partition,
-with their netlist and slow parasitics. Path exceptions are counted there as
+layout that sign-off's configuration names, the final layout of each level,
+with its netlist and slow parasitics. Path exceptions are counted there as
 sign-off's audit counts them. It fails on any count that differs from the
 file, and on a row that is missing or was not derived. It also compares its
 counts with the ``covers`` rows of sign-off's audit in
 ``build/signoff/LEVEL-REV``, counted on the layout that the audit was made
-of. Sign-off's runs of the changed design name the changed layout and, for
-``[frozen]``, the base, and the script takes the changed one. On the base
-layouts of release 1.3 and on revision b's changed layout of release 1.4 the
-script's counts equal every ``covers`` row.
-The change adds one endpoint from ``apb_clk`` to
-``core_clk`` in each mode, the data pin of the ``count_freeze`` register
-(``spare_3_flop_0`` in revision a). The base layouts give the same 684 and
-10,859 for the case analyses, so these counts had changed since record 010
-before the change was made.
+of.
 
-In shift mode ``scan_en`` is timed into all 2,241 endpoints at the top and
-10,859 in the partition at the shift period, setup at SS and hold at FF. The
+In shift mode ``scan_en`` is timed into all 2,245 endpoints at the top and
+10,893 in the partition at the shift period, setup at SS and hold at FF. The
 tester drives ``core_rst_n`` on ``core_clk`` and ``apb_rst_n`` on
 ``apb_clk`` there, with the input delays of the scan ports (Integration,
 Port budgets), and the synchronizers' clears get their recovery and removal
