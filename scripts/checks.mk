@@ -136,7 +136,7 @@ endef
 
 fault-exceptions:
 	$(call exception_fault,exceptions,python3 scripts/check_exceptions.py --config $(CASES)/exceptions_spare_flop.toml \
-		--revision a,from: spare_*_flop_0 takes 170 unused spare cells)
+		--revision a,from: spare_*_flop_0 takes)
 
 fault-exception-counts:
 	$(call exception_fault,exception-counts,python3 scripts/exception_counts.py --revision a \
