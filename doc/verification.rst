@@ -1090,16 +1090,15 @@ the hold after a full-set eviction.
      - the partition's testbench catches it with the hold in place (see
        `Partition testbench`_)
    * - handshake runs behind the crossing exceptions
-     - yes
-     - ``signoff run signoff/lsq_top.toml -D rev=a -j 4 --only design,bench
-       --out build/formal/bench-top``: all twelve runs BENCH PASS,
-       ``+test=handshake_core`` and ``+test=handshake_apb`` among them, RTL
-       simulation 11.6 s, bench check 92 s
+     - in sign-off
+     - sign-off's bench check in the release build's runs of ``lsq_top-a``
+       and ``lsq_top_950`` (record 020): all twelve runs pass,
+       ``+test=handshake_core`` and ``+test=handshake_apb`` among them
    * - sign-off's crossing check behind the reset and crossing exceptions
-     - no
-     - a check of the synthesized netlist, which passed in the sign-off
-       runs of the changed tops (record 015); nothing here changes that
-       netlist
+     - in sign-off
+     - a check of the final netlist, which passed (12 of 12 items) in the
+       same runs, with the core reset's entries narrowed to the clears of
+       ``u_core_reset_sync`` and the synchronizer ``u_core_reset_apb_sync``
    * - case analyses and the merged mode's exceptions
      - not applicable
      - mode settings, with no proof or check behind them
@@ -1771,85 +1770,114 @@ fails with the expected line.
 Results
 ~~~~~~~
 
-The checks were run on the layouts in the build folder at the time, each
-target on its own. Times are wall-clock times of the target.
+Release 1.6's build (record 020) ran every own check on the final layouts
+of both revisions and of the grade. The checks that read no sign-off run
+were run while the tops' sign-off runs went on, and the rest after them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 10 40 20 10
+   :widths: 24 10 48 10
 
    * - Target
      - Rev
      - Figure
-     - Input
      - Verdict
-   * - ``check-scan-bank``
-     - a
-     - 8 chains of 1,323 flops, 4 s
-     - ``9_route_detail.v``
-     - PASS
-   * - ``check-scan-top``
-     - a
-     - 69 chains, 45 to 1,323 flops, 86,886 flops, 6 s
-     - ``6_place_detail.v`` and the partition's ``9_route_detail.v``
+   * - ``floorplan-check-bank``
+     - a, b, 950
+     - start utilization 52.10%, the grade's 52.09%
      - PASS
    * - ``check-scan-bank``
-     - b
-     - 8 chains of 1,516 and 1,517 flops, 4 s
-     - ``6_place_detail.v``
+     - a, b, 950
+     - 8 of 8 chains shift exactly, 1,327 to 1,328 flops, 10,618 in all
      - PASS
    * - ``check-scan-top``
+     - a, b, 950
+     - 69 of 69 chains shift exactly, 48 to 1,328 flops, 87,171 in all
+     - PASS
+   * - ``check-slvt``
+     - a
+     - partition 1.0%, top 23.0%, block 2.4% of 359,383 cells
+     - PASS
+   * - ``check-slvt``
      - b
-     - 69 chains, 46 to 1,517 flops, 99,271 flops, 7 s
-     - ``6_place_detail.v`` of both levels
+     - partition 1.0%, top 24.9%, block 2.4% of 357,838 cells
+     - PASS
+   * - ``check-slvt``
+     - 950
+     - partition 7.3%, top 32.0%, block 8.8% of 363,769 cells
+     - PASS
+   * - ``check-spares``
+     - a, b, 950
+     - partition 25 groups within 22.36 um (grade 22.41 um); top 167
+       groups within 23.54 um (a), 126 within 22.76 um (b) and 22.30 um
+       (950)
+     - PASS
+   * - ``check-exceptions``
+     - a, b, 950
+     - 43 names expanded, none matches nothing or an unused spare cell
      - PASS
    * - ``check-reset``
-     - 
-     - 783 core and 87 APB cycles judged, 1 s
-     - RTL
+     -
+     - no unknown control output in 783 core and 87 APB cycles
      - PASS
-   * - ``check-slvt``
-     - a
-     - partition 4.5%, top 13.6%, block 4.9% of 387,502 cells
-     - ``9_route_detail.def``, ``6_place_detail.def``
-     - PASS
-   * - ``check-slvt``
-     - b
-     - partition 5.7%, top 28.0%, block 6.7% of 374,626 cells
-     - ``6_place_detail.def`` of both levels
-     - PASS
-   * - ``floorplan-check-bank``
-     - a
-     - start utilization 51.86%
-     - ``3_scan_swap.def``
+   * - ``check-reset-domains``
+     - a, 950
+     - two flops cleared from each reset pin, on its own clock, reaching
+       679 registers and blocks on that clock
      - PASS
    * - ``check-outline``
-     - a, b
-     - revision a 646.272 by 293.760 um (2.200:1) and revision b 684.288
-       by 276.480 um, channels 11.664 to 11.880 um in both
-     - ``6_place_detail.def`` of both revisions
-     - FAIL
-   * - ``check-ir``
-     - a, b
-     - no sign-off report
-     - 
-     - FAIL
-   * - ``check-flat-timing``
-     - a, b
-     - no final netlist or parasitics from sign-off
-     - 
-     - FAIL
-   * - ``check-faults``
-     - 
-     - 8 of 8 bad inputs caught, 15 s
-     - ``tests/cases/``
+     - a, b, 950
+     - revision a 2.200:1, revision b and the grade 646.272 by 259.200 um,
+       channels 11.664 to 11.880 um
      - PASS
-
-The outline fails because the top's layout of revision b was older than that
-of revision a and did not keep its east and north edges. The drop across
-levels and flat timing cannot run before both levels have been signed off.
-Flat timing was tried on the placed netlists without parasitics and with
-ideal clocks. Its four sessions took 54 to 71 s each, two at a time, and its
-slack figures mean nothing without the clock trees and wires. The floorplan
-check was run as a script, not through ``make``, to leave the layout's stages
-untouched.
+   * - ``check-kept-edges``
+     - b, 950
+     - north 102, east 219 and west 563 pins equal to revision a's, 223
+       south pins in order
+     - PASS
+   * - ``check-apb-place``
+     - b, 950
+     - every register of the APB unit in the west column
+     - PASS
+   * - ``formal-checks``
+     -
+     - counter gate proof, 7 tasks in 172 s, and its fault at step 83
+     - PASS
+   * - ``check-faults`` and the grade's faults
+     -
+     - every bad input of `Bad inputs`_ caught with its message
+     - PASS
+   * - ``fault-exceptions``
+     -
+     - caught ``from: spare_*_flop_0 takes`` (167 unused spare cells)
+     - PASS
+   * - ``check-ir``
+     - a
+     - VDD 0.46% + 0.61% = 1.07%, VSS 0.45% + 0.60% = 1.05%
+     - PASS
+   * - ``check-ir``
+     - 950
+     - VDD 0.49% + 0.90% = 1.38%, VSS 0.47% + 0.80% = 1.27%
+     - PASS
+   * - ``check-flat-timing``
+     - a
+     - worst setup +27.8 ps (func, slow), worst hold +7.8 ps (func, fast)
+     - PASS
+   * - ``check-exception-counts``
+     - a
+     - 21 rows of ``doc/timing_exceptions.csv`` derived again
+     - PASS
+   * - ``check-abstract``, ``check-pin-order``
+     - a
+     - 1,109 pins with 1,181 shapes as the DEF's, 1,107 signal pins in
+       order
+     - PASS
+   * - ``check-model-timing``
+     - a
+     - 54 figures within 1.3 ps of sign-off
+     - PASS
+   * - ``check-flat-timing``
+     - 950
+     - worst setup +13.3 ps (func, slow), worst hold +8.7 ps (func, fast),
+       run again after two of its sessions were killed for lack of memory
+     - PASS

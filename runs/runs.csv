@@ -117,3 +117,11 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 019-release-1-5,make signoff clean build: lsq_top-b (PASS),signoff,39.4,0,6.0,0,0,2754.6,21753,91b829f
 019-release-1-5,make signoff clean build: lsq_bank_950 (PASS),signoff,21.2,0,10.8,0,0,7383.7,41873,91b829f
 019-release-1-5,make signoff clean build: lsq_top_950 (PASS),signoff,32.8,0,10.1,0,0,2760.0,21331,91b829f
+020-release-1-6,working build lsq_top-a (second ECO round left one V6 cut-spacing violation),eco,8.0,0,6.3,0,1,63184.0,238929,fd15f26
+020-release-1-6,working build lsq_top_950 (stopped at global route under the -80 ps gate),route_global,-87.1,-2827.9,10.8,0,,2773.0,22097,fd15f26
+020-release-1-6,working build lsq_bank-a trial sign-off without function checks (die 131.328 um wide over the area goal),signoff,16.9,0,11.6,0,0,,41851,bab8f7c
+020-release-1-6,make signoff release build: lsq_bank-a (PASS),signoff,20.5,0,11.8,0,0,7437.5,42121,2a17a58
+020-release-1-6,make signoff release build: lsq_bank-b (PASS),signoff,20.5,0,11.8,0,0,7437.5,42121,2a17a58
+020-release-1-6,make signoff release build: lsq_bank_950 (PASS),signoff,22.2,0,12.0,0,0,7491.9,42662,2a17a58
+020-release-1-6,make signoff release build: lsq_top-a (PASS),signoff,14.6,0,7.8,0,0,2837.4,22415,2a17a58
+020-release-1-6,make signoff release build: lsq_top_950 (PASS),signoff,13.3,0,8.7,0,0,2815.9,22473,2a17a58
