@@ -1881,3 +1881,32 @@ were run while the tops' sign-off runs went on, and the rest after them.
      - worst setup +13.3 ps (func, slow), worst hold +8.7 ps (func, fast),
        run again after two of its sessions were killed for lack of memory
      - PASS
+   * - ``check-ir``
+     - b
+     - VDD 0.46% + 0.66% = 1.12%, VSS 0.45% + 0.61% = 1.06%
+     - PASS
+   * - ``check-exception-counts``
+     - b
+     - 21 rows of ``doc/timing_exceptions.csv`` derived again
+     - PASS
+   * - ``check-abstract``, ``check-pin-order``
+     - b
+     - 1,109 pins with 1,181 shapes from revision b's origin, 1,107 signal
+       pins in order
+     - PASS
+   * - ``check-model-timing``
+     - b
+     - 54 figures within 10 ps of sign-off
+     - PASS
+   * - ``check-flow-paths``, ``fault-flow-paths``
+     - b
+     - the flow within 0.6 ps of sign-off, and the fault caught
+     - PASS
+   * - ``check-flat-timing``
+     - b
+     - worst setup +36.9 ps (func, slow), worst hold +5.5 ps (func, fast)
+     - PASS
+   * - ``fault-exception-counts``
+     -
+     - the count of the extra exception caught
+     - PASS

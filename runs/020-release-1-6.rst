@@ -161,34 +161,30 @@ every group before it passed), the others two sessions of the grade's flat
 timing. ``make signoff`` was stopped there, and both were started again on
 the same build: ``make signoff-level LEVEL=lsq_top REV=b SIGNOFF_JOBS=14``
 from 12:24, and ``make check-flat-timing GRADE=950``.
-The killed run had passed every check but DRC, which it had not finished
-(``lock``, ``design``, ``bench``, ``coverage``, ``mutants``, ``gatesim``,
-``size``, ``equiv``, ``rtl``, ``structure``, ``crossings``, ``placement``,
-``macros``, ``grid``, ``routing``, ``power``, ``ir``, ``lvs``, ``corners``,
-``parasitics``, ``slack``, ``clocks``, ``electrical``, ``sdc``,
-``constrained`` and ``exceptions``). Its second run had passed the same
-checks up to ``sdc`` and had not finished DRC and mutants when this record
-was written, so revision b's top has no SIGNOFF PASS in this build, and its
-figures are left out below. Revision b's own checks that read its run
-(drop, flat timing, exception counts, hand-off views and the flow's paths)
-did not run. The grade's flat timing passed when run again (+13.3 ps setup,
-+8.7 ps hold).
+The killed run had passed every check but DRC, which it had not finished.
+The second run (12:24 to 12:54, ``-j 14`` alone on the machine) gave::
+
+    SIGNOFF PASS lsq_top-b: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+so every level of the release passed sign-off in this build. Revision b's
+own checks that read its run were run after it: check-ir (1.12% across the levels), flat timing (+36.9 ps setup, +5.5 ps hold), the exception counts, the abstract, the pin order, 54 model timing figures within 10 ps, and the flow's paths within 0.6 ps of sign-off, all PASS. The grade's flat
+timing passed when run again (+13.3 ps setup, +8.7 ps hold).
 
 Sign-off figures
 ----------------
 
-======================== ============ ============ ============ ============ ==============
-Sign-off                 partition    grade        top a        grade top    top a,
-                                      partition                              release 1.5
-======================== ============ ============ ============ ============ ==============
-setup at SS              +20.5 ps     +22.2 ps     +14.6 ps     +13.3 ps     +47.9 ps
-hold at FF               +11.8 ps     +12.0 ps     +7.8 ps      +8.7 ps      +4.4 ps
-func port register skew  14.1 ps      15.3 ps      50.7 ps      38.4 ps      42.9 ps
-clock skew at SS         27.0 ps      27.9 ps      90.1 ps      66.1 ps      97.3 ps
-placed cells             42,121       42,662       22,415       22,473       21,902
-cells from synthesis     34,727       34,520       7,445        7,489
-power at TT, workload    26.7 mW      28.1 mW      228.3 mW     241.0 mW     227.4 mW
-======================== ============ ============ ============ ============ ==============
+======================== ============ ============ ============ ============ ============ ==============
+Sign-off                 partition    grade        top a        top b        grade top    top a,
+                                      partition                                           release 1.5
+======================== ============ ============ ============ ============ ============ ==============
+setup at SS              +20.5 ps     +22.2 ps     +14.6 ps     +28.7 ps     +13.3 ps     +47.9 ps
+hold at FF               +11.8 ps     +12.0 ps     +7.8 ps      +5.5 ps      +8.7 ps      +4.4 ps
+func port register skew  14.1 ps      15.3 ps      50.7 ps      31.4 ps      38.4 ps      42.9 ps
+clock skew at SS         27.0 ps      27.9 ps      90.1 ps      49.9 ps      66.1 ps      97.3 ps
+placed cells             42,121       42,662       22,415       20,870       22,473       21,902
+cells from synthesis     34,727       34,520       7,445        7,445        7,489
+power at TT, workload    26.7 mW      28.1 mW      228.3 mW     228.4 mW     241.0 mW     227.4 mW
+======================== ============ ============ ============ ============ ============ ==============
 
 Flat timing across both levels of revision a reads +27.8 ps setup and +7.8
 ps hold, and of the grade +13.3 ps and +8.7 ps. The tops' power counts each partition at its own

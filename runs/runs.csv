@@ -125,3 +125,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 020-release-1-6,make signoff release build: lsq_bank_950 (PASS),signoff,22.2,0,12.0,0,0,7491.9,42662,2a17a58
 020-release-1-6,make signoff release build: lsq_top-a (PASS),signoff,14.6,0,7.8,0,0,2837.4,22415,2a17a58
 020-release-1-6,make signoff release build: lsq_top_950 (PASS),signoff,13.3,0,8.7,0,0,2815.9,22473,2a17a58
+020-release-1-6,make signoff release build: lsq_top-b (first run killed for lack of memory; second run PASS),signoff,28.7,0,5.5,0,0,2668.0,20870,2a17a58

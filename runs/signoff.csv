@@ -74,19 +74,19 @@ lsq_top-b,bench_loads_per_cycle,3
 lsq_top-b,bench_stores_per_cycle,2
 lsq_top-b,bench_verdict_latency,7
 lsq_top-b,bench_violation_latency,8
-lsq_top-b,cell_area_um2,2754.63
+lsq_top-b,cell_area_um2,2667.95
 lsq_top-b,core_area_um2,163621
 lsq_top-b,die_area_um2,167514
-lsq_top-b,excepted_endpoints,7055
+lsq_top-b,excepted_endpoints,7062
 lsq_top-b,exceptions,14
-lsq_top-b,hold_slack_ns,0.00603
+lsq_top-b,hold_slack_ns,0.005531
 lsq_top-b,max_delays_ns,11.111
 lsq_top-b,period_ns,1.111
-lsq_top-b,power_mw,227.503
-lsq_top-b,setup_slack_ns,0.039391
-lsq_top-b,synth_cells,7465
-lsq_top-b,timed_endpoints,20475
-lsq_top-b,wire_length_um,896933
+lsq_top-b,power_mw,228.354
+lsq_top-b,setup_slack_ns,0.028693
+lsq_top-b,synth_cells,7445
+lsq_top-b,timed_endpoints,20485
+lsq_top-b,wire_length_um,885336
 lsq_top_950,bench_forward_latency,8
 lsq_top_950,bench_loads_per_cycle,3
 lsq_top_950,bench_stores_per_cycle,2

@@ -42,8 +42,8 @@ of commit 2a17a58 with an empty `build/` and the locked limits beside the
 checkout (record 020). It laid out every level and ran the whole runs
 `signoff run signoff/lsq_bank.toml -D rev=a` (and `-D rev=b`),
 `signoff/lsq_top.toml -D rev=a` and `-D rev=b`, `signoff/lsq_bank_950.toml`
-and `signoff/lsq_top_950.toml`; the run of revision b's top did not end
-(see Status). Before its own checks ran, the clone was
+and `signoff/lsq_top_950.toml`; the run of revision b's top was killed
+for lack of memory and run again on the same build (see Status). Before its own checks ran, the clone was
 moved to commit d37a8a7, which changes documents, pictures and the table of
 exception counts that `check-exception-counts` reads, derived on this
 build's layouts. Checks marked "own" are the project's scripts of `make
@@ -51,23 +51,23 @@ own-checks` and `make own-checks-950` on that build.
 
 | Target | Specification | Partition | Top, revision a | Top, revision b | Grade 950: partition, top |
 |---|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, setup | 1.111 ns (grade 1.0526 ns), slack at least 0 | +20.5 ps | +14.6 ps | not signed off in this build | +22.2 ps, +13.3 ps |
-| Hold at FF, both modes (SS and TT also judged) | slack at least 0 | +11.8 ps | +7.8 ps |  | +12.0 ps, +8.7 ps |
-| Port register skew, func mode | within 5% of the period (55.6 ps, grade 52.6 ps) | 14.1 ps | 50.7 ps |  | 15.3 ps, 38.4 ps |
-| Clock skew at SS, each level's own registers | none set | 27.0 ps | 90.1 ps |  | 27.9 ps, 66.1 ps |
-| Static IR drop, VDD (VSS) | 3% in all: partition 2.0%, top 1.0% | 0.46% (0.45%) | 0.61% (0.60%), 1.07% (1.05%) with the partition (own) |  | 0.49% (0.47%), 0.90% (0.80%), 1.38% (1.27%) together (own) |
-| Loads and stores per cycle, distinct banks | 3.0 and 2.0 | | 3.000 and 2.000 |  | 3.000 and 2.000 |
-| Load verdict, forwarded data, violation latency | at most 7, 8 and 8 cycles | | 7, 8, 8 |  | 7, 8, 8 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, setup | 1.111 ns (grade 1.0526 ns), slack at least 0 | +20.5 ps | +14.6 ps | +28.7 ps | +22.2 ps, +13.3 ps |
+| Hold at FF, both modes (SS and TT also judged) | slack at least 0 | +11.8 ps | +7.8 ps | +5.5 ps | +12.0 ps, +8.7 ps |
+| Port register skew, func mode | within 5% of the period (55.6 ps, grade 52.6 ps) | 14.1 ps | 50.7 ps | 31.4 ps | 15.3 ps, 38.4 ps |
+| Clock skew at SS, each level's own registers | none set | 27.0 ps | 90.1 ps | 49.9 ps | 27.9 ps, 66.1 ps |
+| Static IR drop, VDD (VSS) | 3% in all: partition 2.0%, top 1.0% | 0.46% (0.45%) | 0.61% (0.60%), 1.07% (1.05%) with the partition (own) | 0.66% (0.61%), 1.12% (1.06%) with the partition (own) | 0.49% (0.47%), 0.90% (0.80%), 1.38% (1.27%) together (own) |
+| Loads and stores per cycle, distinct banks | 3.0 and 2.0 | | 3.000 and 2.000 |  | 3.000 and 2.000
+| Load verdict, forwarded data, violation latency | at most 7, 8 and 8 cycles | | 7, 8, 8 |  | 7, 8, 8
 | SLVT share (own) | at most 35% of cells | 1.0% | 23.0%, block 2.4% | 24.9%, block 2.4% | 7.3%, 32.0%, block 8.8% |
 | Partition utilization at the start (own) | 52% | 52.10% | | | 52.09% |
 | Outline (own and goal) | rectangle 2.2:1, b without the bottom tenth | 130.896 x 112.320 um, 14,702.2 um2 | 646.272 x 293.760 um, 2.200:1, 189,848.9 um2 | 646.272 x 259.200 um, 167,513.7 um2 | 130.896 x 112.320 um, 646.272 x 259.200 um |
 | Channels between partitions (own) | at most 12 um | | 11.664 um, spine 11.880 um | the same | the same |
-| Flat timing of both levels (own), SS setup, FF hold | slack at least 0 | | +27.8 ps, +7.8 ps |  | +13.3 ps, +8.7 ps |
-| Routing layers | partition M1-M5, top M1-M7 | no router or DRC violation | no router or DRC violation | no router violation (flow) | no router or DRC violation |
-| Placed cells | about 192,000 planned for the block (partition 22,000, top 16,000) | 42,121 (34,727 from synthesis), 375 of them spares | 22,415 of the top, 359,383 in the block |  | 42,662 (34,520), 22,473 of the top, 363,769 in the block |
-| Mutants, all modules and control | 85% and 70% | 100% and 95% | 93% and 90% |  | 100% and 95%, 93% and 85% |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% |  | 100% and 100% |
-| Power, typical corner, workload | none set | 26.7 mW (the partition's workload) | 228.3 mW, counting each partition at 26.7 mW |  | 28.1 mW, 241.0 mW the same way |
+| Flat timing of both levels (own), SS setup, FF hold | slack at least 0 | | +27.8 ps, +7.8 ps | +36.9 ps, +5.5 ps | +13.3 ps, +8.7 ps |
+| Routing layers | partition M1-M5, top M1-M7 | no router or DRC violation | no router or DRC violation | no router or DRC violation | no router or DRC violation |
+| Placed cells | about 192,000 planned for the block (partition 22,000, top 16,000) | 42,121 (34,727 from synthesis), 375 of them spares | 22,415 of the top, 359,383 in the block | 20,870 of the top, 357,838 in the block | 42,662 (34,520), 22,473 of the top, 363,769 in the block |
+| Mutants, all modules and control | 85% and 70% | 100% and 95% | 93% and 90% | 93% and 90% | 100% and 95%, 93% and 85% |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% |
+| Power, typical corner, workload | none set | 26.7 mW (the partition's workload) | 228.3 mW, counting each partition at 26.7 mW | 228.4 mW, the same way | 28.1 mW, 241.0 mW the same way |
 
 Release 1.6 had targets of its own (record 020):
 
@@ -76,7 +76,7 @@ Release 1.6 had targets of its own (record 020):
 | The operation at `rob_head` after a full-set eviction | taken on its first issue after the flushed entry has drained, whatever younger operations of the set are issued | top `eviction_hold_load` and `eviction_hold_store` and partition `case_held_set` pass; on the RTL before the hold the oldest is never taken |
 | The core reset at the APB side | no asynchronous assertion reaches, as data, logic that it does not reset | `make check-reset-domains` passes (2 violations on the RTL before); sign-off's crossing check passes with the core reset's entries narrowed to the synchronizers; `core_reset_view` passes, and fails on the RTL before |
 | The message model | a starvation property that the allocation without the hold fails | `make model`: no error with the hold (2,134,132 states), and the invariant fails in 18 steps without it |
-| Every level from one build | SIGNOFF PASS | `lsq_bank-a`, `lsq_bank-b`, `lsq_bank_950`, `lsq_top-a` and `lsq_top_950` SIGNOFF PASS; the run of `lsq_top-b` was killed for lack of memory and its second run had not ended at this commit |
+| Every level from one build | SIGNOFF PASS | all six levels SIGNOFF PASS, `lsq_top-b` in a second run on the same build |
 
 ## Status
 
@@ -86,11 +86,11 @@ level from the RTL and gave SIGNOFF PASS for `lsq_bank-a`, `lsq_bank_950`,
 `lsq_bank-b`, `lsq_top-a` and `lsq_top_950` (the tops 10:41 to 12:08). The
 run of `lsq_top-b` was killed by the kernel for lack of memory at its DRC,
 after every group before it had passed, beside own checks that ran at the
-same time. It was started again whole on the same build at 12:24 and had
-not ended at this commit, so revision b's top is not signed off in this
-release's build, and its sign-off cells in the table above are empty; revision b's own checks
-that read that run did not run. Every other own check of both revisions
-and of the grade passed on that build, after one fault case's expected
+same time. It was run again whole on the same build (12:24 to 12:54) and
+gave SIGNOFF PASS, so every level of the release passed sign-off in this
+build. Revision b's own checks that read that run were run after it:
+check-ir (1.12% across the levels), flat timing (+36.9 ps setup, +5.5 ps hold), the exception counts, the abstract, the pin order, 54 model timing figures within 10 ps, and the flow's paths within 0.6 ps of sign-off, all PASS. Every other own check of both revisions and of the grade passed
+on that build, after one fault case's expected
 message, which named a count of spare groups that the layout sets, was
 corrected (commit 439aa5a), and after the grade's flat timing, two of
 whose sessions the same lack of memory killed, was run again (record 020).
@@ -115,15 +115,16 @@ Open and known weaknesses:
 - The tops' release runs (`signoff run ... --release`) were not made for
   release 1.6, and `make handoff` did not collect the views into
   `build/handoff`. The own checks built and checked the hand-off views of
-  revisions a and b (revision a's passed; revision b's were not run); the grade's views were not built or
-  checked for this release.
+  revisions a and b; the grade's views were not built or checked for this
+  release.
 - The grade's top starts detailed routing from -90 ps at global route,
   where global routing reads its tree about 70 ps later than detailed
   routing does (record 020); detailed routing and the ECO reached
   +13.3 ps at sign-off.
-- Clock skew at SS over the top's own registers is 90.1 ps in revision a
-  and 66.1 ps in the grade; only port registers have a bound, and both
-  meet it (50.7 ps of 55.6 ps, 38.4 ps of 52.6 ps).
+- Clock skew at SS over the top's own registers is 90.1 ps in revision a,
+  49.9 ps in revision b and 66.1 ps in the grade; only port registers have
+  a bound, and all three meet it (50.7 and 31.4 ps of 55.6 ps, 38.4 ps of
+  52.6 ps).
 - The tops' power and drop count every partition at the power of the
   partition's own workload, one bank at full rate, so both are upper
   bounds (Integration, Supplies and power). The register files' power is
