@@ -77,34 +77,31 @@ module lsq_bank_entries
   assign alloc_way = !set_free[0];
   assign alloc_flushed = flush_valid && tag_flushed(alloc_tag, flush_tag);
 
-  // way held for the operation at the head after its full-set eviction
-  // The eviction only names the youngest entry. Until the oldest operation
-  // is taken, a younger one of the set could take the way that the flush
-  // frees, and the eviction would repeat for ever.
-  logic       evicting;
-  logic       reserved_q;
-  logic [5:0] reserved_set_q;
-  logic [9:0] reserved_tag_q;
-  logic       reserved;
+  // sets held for the operation at the head
+  // Once the head's tag finds no free way in a set, a way that a drain frees
+  // there must go to it and not to a younger operation of the set, or a core
+  // that keeps issuing younger operations could keep the head out for ever.
+  // The head's tag may have operations in several sets, so every set has its
+  // own hold bit.
+  logic        refused_head;
+  logic        holding;
+  logic [63:0] held_sets_q;
+  logic [9:0]  hold_tag_q;
 
-  assign evicting = alloc_valid && alloc_tag == head && &set_live
-                 && tag_older(alloc_tag, set_tag[0]) && tag_older(alloc_tag, set_tag[1]);
-  assign reserved = reserved_q && reserved_tag_q == head
-                 && !(flush_valid && tag_flushed(reserved_tag_q, flush_tag));
-  assign held = reserved && alloc_set == reserved_set_q && alloc_tag != reserved_tag_q;
+  assign refused_head = alloc_valid && alloc_tag == head && !(|set_free);
+  assign holding = hold_tag_q == head && !(flush_valid && tag_flushed(hold_tag_q, flush_tag));
+  assign held = holding && |(held_sets_q & alloc_onehot) && alloc_tag != hold_tag_q;
 
   always_ff @(posedge clk) begin
     if (reset)
-      reserved_q <= 1'b0;
+      held_sets_q <= '0;
     else
-      reserved_q <= evicting || reserved;
+      held_sets_q <= (held_sets_q & {64{holding}}) | (alloc_onehot & {64{refused_head}});
   end
 
   always_ff @(posedge clk) begin
-    if (evicting) begin
-      reserved_set_q <= alloc_set;
-      reserved_tag_q <= alloc_tag;
-    end
+    if (refused_head)
+      hold_tag_q <= alloc_tag;
   end
 
   always_comb begin
