@@ -148,7 +148,10 @@ set route_repair_rounds 3
 # over the partitions cost more than the buffers that sharpen them
 set repair_slew_margin 30
 # detailed routing and the ECO rounds have gained 29 to 52 ps over this
-set detail_route_least_slack -40
+# Revision b has the grade's outline and pins, where global routing reads the
+# tree's insertion 50 to 70 ps later than the tree and detailed routing do,
+# and its paths from the top's registers into the partitions take all of it.
+set detail_route_least_slack [expr {$revision eq "b" ? -70 : -40}]
 set mode_constant_ports {scan_en test_mode}
 
 # detailed route
