@@ -88,7 +88,7 @@ module lsq_bank_entries
   logic [63:0] held_sets_q;
   logic [9:0]  hold_tag_q;
 
-  assign refused_head = alloc_valid && alloc_tag == head && !(|set_free);
+  assign refused_head = alloc_valid && alloc_tag == head && !(|set_free) && !alloc_flushed;
   assign holding = hold_tag_q == head && !(flush_valid && tag_flushed(hold_tag_q, flush_tag));
   assign held = holding && |(held_sets_q & alloc_onehot) && alloc_tag != hold_tag_q;
 
