@@ -50,11 +50,15 @@ package lsq_ref_model_pkg;
 
     report_t reports [$];
 
-    // set held after a full-set eviction, one per bank and array
-    bit hold_valid [NUM_BANKS][2];
-    int hold_set [NUM_BANKS][2];
+    // sets held for the head's tag, by bank and array; every held set of an array shares one tag
+    bit hold_set [NUM_BANKS][2][NUM_SETS];
     logic [9:0] hold_tag [NUM_BANKS][2];
+
+    // hold statistics for the run summaries
     longint held_beside_free;
+    longint hold_starts;
+    longint hold_starts_without_eviction;
+    int most_held_sets;
 
     core_out_t expected [OUTPUT_SLOTS];
     longint viol_source [OUTPUT_SLOTS];
@@ -89,6 +93,9 @@ package lsq_ref_model_pkg;
     function new();
       last_reset_cycle = 0;
       held_beside_free = 0;
+      hold_starts = 0;
+      hold_starts_without_eviction = 0;
+      most_held_sets = 0;
       clear();
       for (int n = 0; n < NUM_COUNTERS; n++) begin
         frozen_out[n] = 0;
@@ -136,8 +143,7 @@ package lsq_ref_model_pkg;
       reports.delete();
       for (int b = 0; b < NUM_BANKS; b++) begin
         for (int a = 0; a < 2; a++) begin
-          hold_valid[b][a] = 0;
-          hold_set[b][a] = 0;
+          for (int s = 0; s < NUM_SETS; s++) hold_set[b][a][s] = 0;
           hold_tag[b][a] = '0;
         end
       end
@@ -330,8 +336,7 @@ package lsq_ref_model_pkg;
       bit retired [NUM_BANKS][NUM_ENTRIES];
       logic [1:0] next_state [NUM_BANKS][2][NUM_ENTRIES];
       bit fresh_cancel [NUM_BANKS][NUM_ENTRIES];
-      bit held [NUM_BANKS][2];
-      int held_set [NUM_BANKS][2];
+      bit held [NUM_BANKS][2][NUM_SETS];
       logic [9:0] held_tag [NUM_BANKS][2];
       int slot_load;
       int slot_store;
@@ -364,14 +369,16 @@ package lsq_ref_model_pkg;
         end
       end
 
-      // holds that stand for this cycle: the head is still the evicting tag and no flush covers it
+      // holds that stand for this cycle: the head is still the holding tag and no flush covers it
       for (int b = 0; b < NUM_BANKS; b++) begin
         for (int a = 0; a < 2; a++) begin
-          held[b][a] = hold_valid[b][a] && hold_tag[b][a] == in.head &&
-                       !(in.flush_valid && covers(hold_tag[b][a], in.flush_tag));
-          held_set[b][a] = hold_set[b][a];
+          bit standing;
+          standing = hold_tag[b][a] == in.head && !(in.flush_valid && covers(hold_tag[b][a], in.flush_tag));
+          for (int s = 0; s < NUM_SETS; s++) begin
+            held[b][a][s] = hold_set[b][a][s] && standing;
+            hold_set[b][a][s] = held[b][a][s];
+          end
           held_tag[b][a] = hold_tag[b][a];
-          hold_valid[b][a] = held[b][a];
         end
       end
 
@@ -447,7 +454,9 @@ package lsq_ref_model_pkg;
           if (filter_miss(b, STORE_ARRAY, key))
             add_count(CNT_FILTER_SKIPS, filter_mode, 1, c + BANK_EVENT_COUNT_DELAY);
           ld_way[i] = free_way(b, LOAD_ARRAY, s);
-          if (held[b][LOAD_ARRAY] && held_set[b][LOAD_ARRAY] == s && held_tag[b][LOAD_ARRAY] != in.ld_tag[i]) begin
+          if (ld_way[i] < 0 && in.ld_tag[i] == in.head && !(in.flush_valid && covers(in.ld_tag[i], in.flush_tag)))
+            start_hold(b, LOAD_ARRAY, s, in.ld_tag[i]);
+          if (held[b][LOAD_ARRAY][s] && held_tag[b][LOAD_ARRAY] != in.ld_tag[i]) begin
             if (ld_way[i] >= 0) held_beside_free++;
             ld_way[i] = -1;
           end
@@ -539,7 +548,9 @@ package lsq_ref_model_pkg;
           if (filter_miss(b, LOAD_ARRAY, key))
             add_count(CNT_FILTER_SKIPS, filter_mode, 1, c + BANK_EVENT_COUNT_DELAY);
           st_way[k] = free_way(b, STORE_ARRAY, s);
-          if (held[b][STORE_ARRAY] && held_set[b][STORE_ARRAY] == s && held_tag[b][STORE_ARRAY] != in.st_tag[k]) begin
+          if (st_way[k] < 0 && in.st_tag[k] == in.head && !(in.flush_valid && covers(in.st_tag[k], in.flush_tag)))
+            start_hold(b, STORE_ARRAY, s, in.st_tag[k]);
+          if (held[b][STORE_ARRAY][s] && held_tag[b][STORE_ARRAY] != in.st_tag[k]) begin
             if (st_way[k] >= 0) held_beside_free++;
             st_way[k] = -1;
           end
@@ -716,11 +727,32 @@ package lsq_ref_model_pkg;
         youngest = is_younger(tag[bank][array][e1], tag[bank][array][e0]) ? tag[bank][array][e1] :
                    tag[bank][array][e0];
         add_report(c + STORE_LATENCY, c, youngest, 0, port);
-        // from the next cycle on, the set is held for the evicting tag
-        hold_valid[bank][array] = 1;
-        hold_set[bank][array] = set;
-        hold_tag[bank][array] = own_tag;
       end
+    endfunction
+
+    // The head's operation found no free way and the flush of this cycle does not cover it, so its set is
+    // held for its tag from the next cycle on. A hold of another tag can only be left in the array once the
+    // head has moved, which has ended it already.
+    function void start_hold(int bank, int array, int set, logic [9:0] own_tag);
+      int count;
+      int e0;
+      int e1;
+      if (hold_tag[bank][array] != own_tag) begin
+        for (int s = 0; s < NUM_SETS; s++) hold_set[bank][array][s] = 0;
+      end
+      if (!hold_set[bank][array][set]) begin
+        e0 = 2 * set;
+        e1 = 2 * set + 1;
+        hold_starts++;
+        if (!(state[bank][array][e0] == LIVE && state[bank][array][e1] == LIVE &&
+              is_younger(tag[bank][array][e0], own_tag) && is_younger(tag[bank][array][e1], own_tag)))
+          hold_starts_without_eviction++;
+      end
+      hold_tag[bank][array] = own_tag;
+      hold_set[bank][array][set] = 1;
+      count = 0;
+      for (int s = 0; s < NUM_SETS; s++) count += hold_set[bank][array][s];
+      if (count > most_held_sets) most_held_sets = count;
     endfunction
 
   endclass

@@ -12,6 +12,7 @@ module lsq_tb;
   real core_period;
   real apb_period;
   int errors;
+  int error_limit;
   bit finished;
 
   // clocks and resets
@@ -1220,7 +1221,8 @@ module lsq_tb;
              profile, model.count_low[CNT_LOADS_ACCEPTED], model.count_low[CNT_FORWARDS],
              model.count_low[CNT_REPLAY_BANK], model.count_low[CNT_REPLAY_FULL], model.count_low[CNT_REPLAY_TWO],
              model.count_low[CNT_VIOLATIONS], model.count_low[CNT_FILTER_SKIPS], model.count_low[CNT_RETIRE_IGNORED]);
-    $display("random: %0d operations held beside a free way", model.held_beside_free);
+    $display("random: %0d holds started, %0d without an eviction, at most %0d sets of an array held at once, %0d operations held beside a free way",
+             model.hold_starts, model.hold_starts_without_eviction, model.most_held_sets, model.held_beside_free);
   endtask
 
   // R1: the oldest operation finds its set full of younger entries
@@ -1996,6 +1998,7 @@ module lsq_tb;
     longint accepted;
     longint flushed;
     longint issued;
+    longint beside_free;
     logic [9:0] h;
 
     name = array == LOAD_ARRAY ? "eviction_hold_load" : "eviction_hold_store";
@@ -2127,7 +2130,8 @@ module lsq_tb;
     want_op(array, issued + 3, 0, ACCEPT, {name, ": oldest operation three cycles after the eviction"});
     want_op_handle(array, issued + 3, 0, make_handle(bank, array, 2 * set), {name, ": oldest operation"});
 
-    // an eviction in another set of the same bank and array moves the hold there
+    // a hold that starts in another set of the same bank and array adds to the first one, which still
+    // refuses a younger operation beside its free way 1
     issue_op(array, 1, address(bank, set + 1, 5), h + 10'd5);
     tick();
     issue_op(array, 1, address(bank, set + 1, 6), h + 10'd6);
@@ -2135,11 +2139,14 @@ module lsq_tb;
     issue_op(array, 0, address(bank, set + 1, 7), h);
     issued = now();
     tick();
+    beside_free = model.held_beside_free;
     issue_op(array, 1, address(bank, set, 8), h + 10'd4);
     tick(10);
     want_op(array, issued, 0, REPLAY_FULL, {name, ": oldest operation in the second set"});
     want_viol(issued + STORE_LATENCY, 1, h + 10'd6, {name, ": eviction in the second set"});
-    want_op(array, issued + 1, 1, ACCEPT, {name, ": younger operation in the first set after the move"});
+    want_op(array, issued + 1, 1, REPLAY_FULL, {name, ": younger operation in the first set, still held"});
+    if (model.held_beside_free != beside_free + 1)
+      test_fail($sformatf("%s: younger operation in the first set not held beside a free way", name));
     next_case();
   endtask
 
@@ -2148,6 +2155,333 @@ module lsq_tb;
     set_head(base_tag);
     tick();
     case_eviction_hold(array);
+  endtask
+
+  // The bench's own scheduler and ROB for the held-set cases below. A verdict comes back on the port and
+  // cycle of its issue, and a generation count drops the verdicts of issues that a later flush overtook.
+  // +core_trace prints every verdict and flush of these cases.
+  localparam int CORE_OPS = 6;
+  localparam int HEAD_ISSUE_BOUND = 40;
+
+  logic [9:0] core_tag [CORE_OPS];
+  logic [47:0] core_addr [CORE_OPS];
+  int core_refetch [CORE_OPS];
+  bit core_prompt [CORE_OPS];
+  longint core_expected [CORE_OPS];
+  longint core_next [CORE_OPS];
+  int core_generation [CORE_OPS];
+  longint core_taken [CORE_OPS];
+  int core_issues [CORE_OPS];
+  bit core_gave_up [CORE_OPS];
+  int core_slot_op [32][NUM_LOADS];
+  int core_slot_generation [32][NUM_LOADS];
+  int core_port_op [longint];
+  longint core_start;
+
+  function automatic void core_reset();
+    for (int op = 0; op < CORE_OPS; op++) begin
+      core_refetch[op] = 0;
+      core_prompt[op] = 0;
+      core_expected[op] = -1;
+      core_next[op] = -1;
+      core_generation[op] = 0;
+      core_taken[op] = -1;
+      core_issues[op] = 0;
+      core_gave_up[op] = 0;
+    end
+    for (int n = 0; n < 32; n++) begin
+      for (int p = 0; p < NUM_LOADS; p++) begin
+        core_slot_op[n][p] = -1;
+        core_slot_generation[n][p] = 0;
+      end
+    end
+    core_port_op.delete();
+  endfunction
+
+  // verdicts due in this cycle: a taken load is noted, and a replayed one is issued again, in this cycle if
+  // prompt or else one cycle later
+  function automatic void core_verdicts(string name);
+    longint c;
+    longint from;
+    c = now();
+    from = c - LOAD_LATENCY;
+    if (from < core_start) return;
+    for (int p = 0; p < NUM_LOADS; p++) begin
+      int op;
+      op = core_slot_op[from % 32][p];
+      if (op >= 0 && core_slot_generation[from % 32][p] == core_generation[op]) begin
+        if ($test$plusargs("core_trace"))
+          $display("%s: cycle %0d verdict %0d for load %0d of cycle %0d on port %0d", name, c - core_start,
+                   seen.ldv_status[p], core_tag[op], from - core_start, p);
+        if (seen.ldv_valid[p] !== 1'b1)
+          fail($sformatf("%s: no verdict in cycle %0d for load %0d", name, c - core_start, core_tag[op]));
+        else if (seen.ldv_status[p] === ACCEPT || seen.ldv_status[p] === FORWARD) begin
+          if (core_taken[op] < 0) core_taken[op] = from;
+        end else begin
+          core_next[op] = core_prompt[op] ? c : c + 1;
+          if (from == core_start + core_expected[op])
+            fail($sformatf("%s: load %0d at the head issued in cycle %0d got status %0d, where the hold rule has it taken",
+                           name, core_tag[op], core_expected[op], seen.ldv_status[p]));
+        end
+      end
+    end
+  endfunction
+
+  // the ROB flushes from every report in its cycle, and each flushed load comes back after its own delay
+  function automatic void core_flush(string name);
+    longint c;
+    c = now();
+    if (seen.viol_valid !== 1'b1) return;
+    if ($test$plusargs("core_trace")) $display("%s: cycle %0d flush from %0d", name, c - core_start, seen.viol_tag);
+    issue_flush(seen.viol_tag);
+    for (int op = 0; op < CORE_OPS; op++) begin
+      if (core_issues[op] > 0 && covers(core_tag[op], seen.viol_tag)) begin
+        core_generation[op]++;
+        core_taken[op] = -1;
+        core_next[op] = c + core_refetch[op];
+      end
+    end
+  endfunction
+
+  // lowest free port, in the order of the operations; a head operation is not issued past the bound
+  function automatic void core_issue(string name, int ops);
+    longint c;
+    bit busy [NUM_LOADS];
+    c = now();
+    busy = '{0, 0, 0};
+    for (int p = 0; p < NUM_LOADS; p++) core_slot_op[c % 32][p] = -1;
+    for (int op = 0; op < ops; op++) begin
+      if (core_next[op] == c && core_expected[op] >= 0 && core_issues[op] >= HEAD_ISSUE_BOUND) begin
+        if (!core_gave_up[op]) begin
+          $display("%s: load %0d to set %0d at the head never taken in %0d issues", name, core_tag[op],
+                   set_of(core_addr[op]), core_issues[op]);
+          fail($sformatf("%s: load %0d at the head not taken in %0d issues", name, core_tag[op], HEAD_ISSUE_BOUND));
+        end
+        core_gave_up[op] = 1;
+      end else if (core_next[op] == c) begin
+        int port;
+        port = -1;
+        for (int p = NUM_LOADS - 1; p >= 0; p--) if (!busy[p]) port = p;
+        if (port < 0) core_next[op] = c + 1;
+        else begin
+          issue_load(port, core_addr[op], core_tag[op], 8'hFF);
+          busy[port] = 1;
+          core_slot_op[c % 32][port] = op;
+          core_slot_generation[c % 32][port] = core_generation[op];
+          core_port_op[(c - core_start) * NUM_LOADS + port] = op;
+          core_issues[op]++;
+          core_next[op] = -1;
+        end
+      end
+    end
+  endfunction
+
+  function automatic bit core_settled(int op);
+    return core_taken[op] >= 0 || core_gave_up[op];
+  endfunction
+
+  // port of operation op in cycle offset of the case, -1 if it was not issued then
+  function automatic int core_port(longint offset, int op);
+    for (int p = 0; p < NUM_LOADS; p++) begin
+      if (core_port_op.exists(offset * NUM_LOADS + p) && core_port_op[offset * NUM_LOADS + p] == op) return p;
+    end
+    return -1;
+  endfunction
+
+  function automatic void want_core(string name, longint offset, int op, logic [2:0] status, int entry = -1);
+    int p;
+    p = core_port(offset, op);
+    if (p < 0) begin
+      test_fail($sformatf("%s: load %0d was not issued in cycle %0d", name, core_tag[op], offset));
+      return;
+    end
+    want_load(core_start + offset, p, status, $sformatf("%s: load %0d of cycle %0d", name, core_tag[op], offset));
+    if (entry >= 0)
+      want_load_handle(core_start + offset, p, make_handle(bank_of(core_addr[op]), LOAD_ARRAY, entry),
+                       $sformatf("%s: load %0d of cycle %0d", name, core_tag[op], offset));
+  endfunction
+
+  // the head's load must be taken in the cycle that the hold rule gives
+  function automatic void want_taken(string name, int op);
+    if (core_taken[op] >= 0) begin
+      $display("%s: load %0d to set %0d taken on its issue of cycle %0d (%0d issues)", name, core_tag[op],
+               set_of(core_addr[op]), core_taken[op] - core_start, core_issues[op]);
+      if (core_taken[op] != core_start + core_expected[op])
+        fail($sformatf("%s: load %0d at the head taken in cycle %0d, expected cycle %0d", name, core_tag[op],
+                       core_taken[op] - core_start, core_expected[op]));
+    end else if (!core_gave_up[op])
+      fail($sformatf("%s: load %0d at the head neither taken nor at its bound", name, core_tag[op]));
+  endfunction
+
+  // Two loads of the head's tag meet full sets in one bank and array (set A is 62, set B is 28). The first
+  // eviction's flush frees a way in each set. Both sets stay held for the head, so 348 (two cycles after the
+  // flush) and 347 (four cycles after it) are refused beside the free ways, and the head takes B in 16 and
+  // A in 19. With one hold per array each eviction moved the hold, and the head was never taken.
+  task automatic case_head_two_sets();
+    string name;
+    int bank;
+    int set_a;
+    int set_b;
+    logic [9:0] h;
+    int first_issue [CORE_OPS];
+    int set_of_op [CORE_OPS];
+    longint beside_free;
+    longint starts;
+    longint quiet_starts;
+    longint last;
+    bit both_held;
+
+    name = "head_two_sets";
+    bank = 3;
+    set_a = 62;
+    set_b = 28;
+    h = 10'd344;
+    base_tag = h;
+    set_head(h);
+    tick(2);
+
+    // 344 to A, 344 to B, then 345 and 347 to A, 346 and 348 to B
+    core_reset();
+    core_tag = '{h, h, h + 10'd1, h + 10'd3, h + 10'd2, h + 10'd4};
+    core_expected[0] = 19;
+    core_expected[1] = 16;
+    set_of_op = '{set_a, set_b, set_a, set_a, set_b, set_b};
+    first_issue = '{5, 9, 0, 1, 2, 3};
+    for (int op = 0; op < CORE_OPS; op++) begin
+      core_addr[op] = address(bank, set_of_op[op], 16 + op);
+      core_refetch[op] = set_of_op[op] == set_a ? 4 : 2;
+      core_prompt[op] = core_tag[op] == h;
+    end
+    beside_free = model.held_beside_free;
+    starts = model.hold_starts;
+    quiet_starts = model.hold_starts_without_eviction;
+    core_start = now();
+    for (int op = 0; op < CORE_OPS; op++) core_next[op] = core_start + first_issue[op];
+
+    last = -1;
+    both_held = 0;
+    for (int k = 0; k < 900; k++) begin
+      if (now() == core_start + 16)
+        both_held = model.hold_set[bank][LOAD_ARRAY][set_a] && model.hold_set[bank][LOAD_ARRAY][set_b];
+      core_verdicts(name);
+      core_flush(name);
+      core_issue(name, CORE_OPS);
+      if (last < 0 && core_settled(0) && core_settled(1)) last = now() + 8;
+      tick();
+      if (last >= 0 && now() >= last) break;
+    end
+    tick(12);
+
+    want_taken(name, 1);
+    want_taken(name, 0);
+
+    // the model's view of the same cycles
+    want_core(name, 0, 2, ACCEPT, 2 * set_a);
+    want_core(name, 1, 3, ACCEPT, 2 * set_a + 1);
+    want_core(name, 2, 4, ACCEPT, 2 * set_b);
+    want_core(name, 3, 5, ACCEPT, 2 * set_b + 1);
+    want_core(name, 5, 0, REPLAY_FULL);
+    want_viol(core_start + 13, 1, h + 10'd3, {name, ": eviction by 344 in set A"});
+    want_core(name, 9, 1, REPLAY_FULL);
+    want_viol(core_start + 17, 0, 0, {name, ": eviction by 344 in set B, dropped by the flush"});
+    want_core(name, 12, 0, REPLAY_FULL);
+    want_viol(core_start + 20, 0, 0, {name, ": second eviction in set A, dropped by the flush"});
+    want_core(name, 15, 5, REPLAY_FULL);
+    want_core(name, 16, 1, ACCEPT, 2 * set_b + 1);
+    want_core(name, 17, 3, REPLAY_FULL);
+    want_core(name, 19, 0, ACCEPT, 2 * set_a + 1);
+    if (model.held_beside_free - beside_free != 2)
+      test_fail($sformatf("%s: %0d loads held beside a free way, expected 2", name,
+                          model.held_beside_free - beside_free));
+    if (model.hold_starts - starts != 2 || model.hold_starts_without_eviction != quiet_starts)
+      test_fail($sformatf("%s: %0d holds started, %0d without an eviction, expected 2 and 0", name,
+                          model.hold_starts - starts, model.hold_starts_without_eviction - quiet_starts));
+    if (!both_held) test_fail($sformatf("%s: sets %0d and %0d not both held in cycle 16", name, set_a, set_b));
+    next_case();
+  endtask
+
+  task automatic test_head_two_sets();
+    case_head_two_sets();
+  endtask
+
+  // A younger load keeps taking way 1 of the set for its REPLAY_TWO, so the head's load finds way 0 live and
+  // way 1 draining on every issue. Nothing is evicted, but its first refusal (27) holds the set, 56 is refused
+  // in 32 beside the free way, and the head takes way 1 in 34. Before the hold started on any refusal it
+  // was never taken.
+  task automatic case_head_replay_two();
+    string name;
+    int bank;
+    int set;
+    logic [9:0] h;
+    logic [47:0] granule;
+    longint beside_free;
+    longint starts;
+    longint quiet_starts;
+    longint last;
+
+    name = "head_replay_two";
+    bank = 5;
+    set = 9;
+    h = 10'd40;
+    base_tag = h;
+    set_head(h);
+    tick(2);
+
+    core_reset();
+    core_tag[0] = h;
+    core_tag[1] = h + 10'd16;
+    granule = address(bank, set, 33, 5);
+    core_addr[0] = address(bank, set, 35, 5);
+    core_addr[1] = granule;
+    core_prompt = '{1, 1, 0, 0, 0, 0};
+    core_expected[0] = 34;
+    beside_free = model.held_beside_free;
+    starts = model.hold_starts;
+    quiet_starts = model.hold_starts_without_eviction;
+    core_start = now();
+    core_next[0] = core_start + 27;
+    core_next[1] = core_start + 4;
+
+    last = -1;
+    for (int k = 0; k < 900; k++) begin
+      longint offset;
+      offset = now() - core_start;
+      core_verdicts(name);
+      if (seen.viol_valid === 1'b1)
+        fail($sformatf("%s: report of tag %0d in cycle %0d", name, seen.viol_tag, offset));
+      if (offset == 0) issue_store(0, granule, h + 10'd3, 8'h0F, 64'h4343_4343_4343_4343);
+      if (offset == 1) issue_store(0, granule, h + 10'd8, 8'hF0, 64'h4848_4848_4848_4848);
+      core_issue(name, 2);
+      if (offset == 2) issue_load(2, address(bank, set, 34, 5), h + 10'd13, 8'hFF);
+      if (last < 0 && core_settled(0)) last = now() + 8;
+      tick();
+      if (last >= 0 && now() >= last) break;
+    end
+    tick(12);
+
+    want_taken(name, 0);
+
+    want_store(core_start, 0, ACCEPT, {name, ": store 43"});
+    want_store(core_start + 1, 0, ACCEPT, {name, ": store 48"});
+    want_load(core_start + 2, 2, ACCEPT, {name, ": load 53"});
+    want_load_handle(core_start + 2, 2, make_handle(bank, LOAD_ARRAY, 2 * set), {name, ": load 53"});
+    for (int offset = 4; offset <= 25; offset += 7) want_core(name, offset, 1, REPLAY_TWO);
+    want_core(name, 27, 0, REPLAY_FULL);
+    want_viol(core_start + 35, 0, 0, {name, ": no eviction by 40"});
+    want_core(name, 32, 1, REPLAY_FULL);
+    want_core(name, 34, 0, ACCEPT, 2 * set + 1);
+    want_core(name, 39, 1, REPLAY_FULL);
+    if (model.held_beside_free - beside_free != 1)
+      test_fail($sformatf("%s: %0d loads held beside a free way, expected 1", name,
+                          model.held_beside_free - beside_free));
+    if (model.hold_starts - starts != 1 || model.hold_starts_without_eviction - quiet_starts != 1)
+      test_fail($sformatf("%s: %0d holds started, %0d without an eviction, expected 1 and 1", name,
+                          model.hold_starts - starts, model.hold_starts_without_eviction - quiet_starts));
+    next_case();
+  endtask
+
+  task automatic test_head_replay_two();
+    case_head_replay_two();
   endtask
 
   // R2: committed stores stay older while their handles lag the head
@@ -3968,6 +4302,8 @@ module lsq_tb;
       "directed": test_directed();
       "eviction_hold_load": test_eviction_hold(LOAD_ARRAY);
       "eviction_hold_store": test_eviction_hold(STORE_ARRAY);
+      "head_two_sets": test_head_two_sets();
+      "head_replay_two": test_head_replay_two();
       "flush": test_flush();
       "filter": test_filter();
       "reset": test_reset();
@@ -4020,6 +4356,7 @@ module lsq_tb;
     remaining = "";
     seed = 1;
     errors = 0;
+    error_limit = 20;
     finished = 0;
     drive = '0;
     head_value = '0;
@@ -4086,6 +4423,8 @@ module lsq_tb;
     end
     if ($value$plusargs("seed=%d", seed)) begin
     end
+    if ($value$plusargs("error_limit=%d", error_limit)) begin
+    end
     rng = new(seed);
     apb_rng = new(seed + 1000);
     set_profile(1);
@@ -4137,7 +4476,7 @@ module lsq_tb;
 
   // stop early once the errors pile up
   always @(posedge core_clk) begin
-    if (errors > 20 && !finished) begin
+    if (errors > error_limit && !finished) begin
       finished = 1;
       $display("BENCH FAIL (%0d errors)", errors);
       $finish;
