@@ -8,11 +8,11 @@ CFLAGS := -O2 -mcx16 -pthread
 
 MODELS := lsq_messages lsq_pipeline
 
-.PHONY: all clean no_eviction no_hold $(MODELS)
+.PHONY: all clean no_eviction no_hold hold_on_eviction one_hold $(MODELS)
 .DELETE_ON_ERROR:
 .SECONDARY:
 
-all: $(MODELS) no_hold
+all: $(MODELS) no_hold hold_on_eviction one_hold
 
 $(MODELS): %: $(BUILD)/%.result
 
@@ -70,6 +70,37 @@ $(BUILD)/no_hold.result: $(BUILD)/lsq_messages_no_hold.verifier
 	if ! grep -q 'invariant "oldest operation is not starved" failed' $(BUILD)/no_hold.log; then \
 		echo "no_hold: FAIL, the model failed for another reason"; exit 1; fi; \
 	echo "no_hold: the model fails its starvation property as expected" > $@
+
+# the message model whose hold starts only on a full-set eviction must fail its refusal bound
+hold_on_eviction: $(BUILD)/hold_on_eviction.result
+
+$(BUILD)/lsq_messages_hold_on_eviction.m: lsq_messages.m | $(BUILD)
+	sed 's/^  HOLD_ON_REFUSAL : true;/  HOLD_ON_REFUSAL : false;/' $< > $@
+	grep -q '^  HOLD_ON_REFUSAL : false;' $@
+
+$(BUILD)/hold_on_eviction.result: $(BUILD)/lsq_messages_hold_on_eviction.verifier
+	@timeout $(TIME_LIMIT) $(abspath $<) > $(BUILD)/hold_on_eviction.log 2>&1; status=$$?; \
+	echo "lsq_messages with the hold only after an eviction exit $$status"; \
+	if [ $$status -eq 0 ] || [ $$status -eq 124 ]; then echo "hold_on_eviction: FAIL, the model did not find the refusals"; exit 1; fi; \
+	if ! grep -q 'invariant "oldest load is not kept out of its set" failed' $(BUILD)/hold_on_eviction.log; then \
+		echo "hold_on_eviction: FAIL, the model failed for another reason"; exit 1; fi; \
+	echo "hold_on_eviction: the model fails its refusal bound as expected" > $@
+
+# the message model with one hold per array, taken by a start in another set, must fail
+one_hold: $(BUILD)/one_hold.result
+
+$(BUILD)/lsq_messages_one_hold.m: lsq_messages.m | $(BUILD)
+	sed 's/^  HOLD_PER_SET : true;/  HOLD_PER_SET : false;/' $< > $@
+	grep -q '^  HOLD_PER_SET : false;' $@
+
+$(BUILD)/one_hold.result: $(BUILD)/lsq_messages_one_hold.verifier
+	@timeout $(TIME_LIMIT) $(abspath $<) > $(BUILD)/one_hold.log 2>&1; status=$$?; \
+	echo "lsq_messages with one hold per array exit $$status"; \
+	if [ $$status -eq 0 ] || [ $$status -eq 124 ]; then echo "one_hold: FAIL, the model did not find the starvation"; exit 1; fi; \
+	if ! grep -q -e 'invariant "oldest operation is not starved" failed' \
+		-e 'invariant "oldest load is not kept out of its set" failed' $(BUILD)/one_hold.log; then \
+		echo "one_hold: FAIL, the model failed for another reason"; exit 1; fi; \
+	echo "one_hold: the model fails a starvation bound as expected" > $@
 
 clean:
 	rm -rf $(BUILD)

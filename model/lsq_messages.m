@@ -8,6 +8,8 @@ const
   NONE : SLOTS;
   EVICTION : true;
   HOLD : true;
+  HOLD_ON_REFUSAL : true;
+  HOLD_PER_SET : true;
   REPLAYS : 3;
 
 type
@@ -71,6 +73,7 @@ var
   hold_tags : array [Kind] of Tag;
   evicted : boolean;
   replays : 0..REPLAYS+1;
+  refusals : 0..REPLAYS+2;
   responses : array [0..QUEUE_DEPTH-1] of Message;
   depth : Depth;
 
@@ -110,6 +113,16 @@ begin
     end;
   end;
   return head;
+end;
+
+function head_slot() : Choice;
+begin
+  for s : Slot do
+    if in_flight(s) & rob[s].tag = head_tag() then
+      return s;
+    end;
+  end;
+  return NONE;
 end;
 
 function oldest_committed_store() : Choice;
@@ -233,6 +246,7 @@ begin
   if !older(head_tag(), t) then
     evicted := false;
     replays := 0;
+    refusals := 0;
   end;
   for s : Slot do
     if in_flight(s) then
@@ -260,7 +274,11 @@ end;
 
 -- one core_clk cycle at the ports: up to two operations, rob_head, one
 -- retire handle and the pending flush
-procedure cycle(a : Choice; b : Choice; retire : RetireChoice; cut : Depth);
+-- An idle cycle can carry an operation of the head's tag to another set of
+-- the same array that finds no free way there (elsewhere). That set is not
+-- modelled. With a hold per set the event changes nothing here, so it is
+-- enabled only in the model with one hold per array, where it takes the hold.
+procedure cycle(a : Choice; b : Choice; retire : RetireChoice; cut : Depth; elsewhere : boolean);
 var
   head : Tag;
   winner : Choice;
@@ -352,8 +370,11 @@ begin
         end;
       end;
 
-      -- replays of the head after its first eviction
+      -- refusals of the head, and its replays after the first eviction
       if status = REPLAY_FULL & op.tag = head then
+        if op.kind = LOAD & refusals <= REPLAYS + 1 then
+          refusals := refusals + 1;
+        end;
         if evicted then
           if replays <= REPLAYS then
             replays := replays + 1;
@@ -365,14 +386,19 @@ begin
     end;
   end;
 
-  -- one hold per array, replaced by a new eviction
+  -- hold of the set for the head's tag
   if HOLD then
     for k : Kind do
       holds[k] := standing[k];
     end;
-    if evicting then
-      holds[rob[winner].kind] := true;
-      hold_tags[rob[winner].kind] := rob[winner].tag;
+    if winner != NONE then
+      if status = REPLAY_FULL & rob[winner].tag = head & (HOLD_ON_REFUSAL | evicting) then
+        holds[rob[winner].kind] := true;
+        hold_tags[rob[winner].kind] := head;
+      end;
+    end;
+    if elsewhere & !HOLD_PER_SET then
+      holds[rob[head_slot()].kind] := false;
     end;
     for k : Kind do
       if !holds[k] then
@@ -581,9 +607,10 @@ ruleset kind : Kind; address : Address; byte : Byte; both : boolean do
   end;
 end;
 
-ruleset a : Choice; b : Choice; retire : RetireChoice; sent : boolean do
+ruleset a : Choice; b : Choice; retire : RetireChoice; sent : boolean; elsewhere : boolean do
   rule "cycle"
-    (a = NONE | rob[a].state = READY)
+    (!elsewhere | (!HOLD_PER_SET & a = NONE & head_slot() != NONE))
+    & (a = NONE | rob[a].state = READY)
     & (b = NONE | (a != NONE & a < b & rob[b].state = READY))
     & (retire != RETIRE_STORE | oldest_committed_store() != NONE)
     & (flush_pending | !sent)
@@ -592,7 +619,7 @@ ruleset a : Choice; b : Choice; retire : RetireChoice; sent : boolean do
     & (b = NONE | !flush_pending | older(rob[b].tag, flush_tag))
   ==>
   begin
-    cycle(a, b, retire, sent ? depth : 0);
+    cycle(a, b, retire, sent ? depth : 0, elsewhere);
   end;
 end;
 
@@ -606,6 +633,7 @@ ruleset s : Slot do
   begin
     evicted := false;
     replays := 0;
+    refusals := 0;
     alias op : rob[s] do
       if op.kind = STORE then
         op.state := COMMITTED;
@@ -712,6 +740,7 @@ begin
   end;
   evicted := false;
   replays := 0;
+  refusals := 0;
   undefine responses;
   depth := 0;
 end;
@@ -733,6 +762,12 @@ invariant "live entries of one array hold distinct tags"
 -- is replayed with REPLAY_FULL at most REPLAYS times
 invariant "oldest operation is not starved"
   replays <= REPLAYS;
+
+-- a load at the head finds no free way at most REPLAYS+1 times in all,
+-- whatever the first refusal found in the set (without the eviction the
+-- liveness property shows the deadlock instead)
+invariant "oldest load is not kept out of its set"
+  !EVICTION | refusals <= REPLAYS + 1;
 
 -- deadlock freedom
 liveness "oldest operation is accepted"
