@@ -27,7 +27,7 @@ TOP_EDGE_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "north": {"M5", "
 # spare cells, whose flops have a tied clock and stay off the chains
 SPARE = re.compile(r"^spare_\d+_[a-z0-9]+_\d+$")
 # cells that pass a signal through unchanged, and the input that they pass
-FEEDTHROUGH_INPUTS = {"BUF": "A", "HB": "A", "INV": "A", "ICG": "CLK"}
+FEEDTHROUGH_INPUTS = {"BUF": "A", "HB": "A", "INV": "A", "CKINV": "A", "ICG": "CLK"}
 # a flop whose data comes from a reset pin is a synchronizer's first stage
 RESET_PORT = "*_rst_n"
 ASYNC_PINS = ("RESETN", "SETN", "RESET", "SET")
@@ -255,7 +255,7 @@ def check_scan(layout, masters, level, settings, chain_report):
         if clock_of[flop] is None:
             fail("scan flop %s has no clock port behind its clock pin" % plain(flop))
 
-    data_through = {"BUF": "A", "HB": "A", "INV": "A"}
+    data_through = {"BUF": "A", "HB": "A", "INV": "A", "CKINV": "A"}
     first_stages = set()
     for flop in flops:
         origin = source(net_of.get((flop, "D")), data_through)
@@ -286,7 +286,8 @@ def check_scan(layout, masters, level, settings, chain_report):
                 for inst, pin in loads.get(current, []):
                     if pin == "SI":
                         found.append(inst)
-                    elif any(components[inst]["master"].startswith(k) for k in ("BUF", "HB", "INV")):
+                    # repair may buffer a chain with clock inverters (CKINVDC) as well
+                    elif any(components[inst]["master"].startswith(k) for k in ("BUF", "HB", "INV", "CKINV")):
                         frontier.append(net_of.get((inst, "Y")))
             if len(found) != 1:
                 reached = not found and port_nets.get(out_port) in seen
