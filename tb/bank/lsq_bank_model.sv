@@ -63,9 +63,8 @@ package lsq_bank_model_pkg;
     logic [3:0] counter [2][BLOOM_COUNTERS];
     int cancelled;
 
-    // the set held for the operation at the head after its full-set eviction, one in each array
-    bit held [2];
-    int held_set [2];
+    // sets held for the operation at the head, all of one array for one tag
+    bit held [2][NUM_SETS];
     logic [9:0] held_tag [2];
 
     bank_report_t reports [$];
@@ -141,8 +140,7 @@ package lsq_bank_model_pkg;
       end
       cancelled = -1;
       for (int a = 0; a < 2; a++) begin
-        held[a] = 0;
-        held_set[a] = 0;
+        for (int s = 0; s < NUM_SETS; s++) held[a][s] = 0;
         held_tag[a] = '0;
       end
       reports.delete();
@@ -218,16 +216,32 @@ package lsq_bank_model_pkg;
       return 0;
     endfunction
 
-    // a free way that the hold keeps from an operation of another tag
+    // a free way that a hold keeps from an operation of another tag
     function int way_for(int array, int set, logic [9:0] own_tag);
-      if (held[array] && held_set[array] == set && held_tag[array] != own_tag) return -1;
+      if (held[array][set] && held_tag[array] != own_tag) return -1;
       return free_way(array, set);
     endfunction
 
+    function bit holding(int array);
+      for (int s = 0; s < NUM_SETS; s++) begin
+        if (held[array][s]) return 1;
+      end
+      return 0;
+    endfunction
+
+    // the head finds no free way and the flush of its cycle does not cover it, so the set is held for it from
+    // the next cycle
+    function bit starts_hold(int array, int set, logic [9:0] own_tag, bank_in_t in);
+      return own_tag == in.head && free_way(array, set) < 0 && !(in.flush_valid && covers(own_tag, in.flush_tag));
+    endfunction
+
     function void hold(int array, int set, logic [9:0] own_tag);
-      held[array] = 1;
-      held_set[array] = set;
+      held[array][set] = 1;
       held_tag[array] = own_tag;
+    endfunction
+
+    function void release_holds(int array);
+      for (int s = 0; s < NUM_SETS; s++) held[array][s] = 0;
     endfunction
 
     function void add_report(longint due, logic [9:0] report);
@@ -284,9 +298,10 @@ package lsq_bank_model_pkg;
       if (ld_port >= 0 && st_port >= 0 && ld_set == st_set)
         complaint = $sformatf("cycle %0d: a load and a store for set %0d of bank %0d", t, ld_set, bank);
 
-      // a hold ends in the first cycle whose head is not its tag or whose flush covers it
+      // every hold of an array ends in the first cycle whose head is not its tag or whose flush covers it
       for (int a = 0; a < 2; a++) begin
-        if (held[a] && (in.head != held_tag[a] || (in.flush_valid && covers(held_tag[a], in.flush_tag)))) held[a] = 0;
+        if (holding(a) && (in.head != held_tag[a] || (in.flush_valid && covers(held_tag[a], in.flush_tag))))
+          release_holds(a);
       end
 
       for (int e = 0; e < NUM_ENTRIES; e++) begin
@@ -329,10 +344,9 @@ package lsq_bank_model_pkg;
           logic [9:0] victim;
           status = REPLAY_FULL;
           replays_full++;
-          if (in.ld_tag[ld_port] == in.head && eviction(LOAD_ARRAY, ld_set, in.ld_tag[ld_port], victim)) begin
+          if (starts_hold(LOAD_ARRAY, ld_set, in.ld_tag[ld_port], in)) hold(LOAD_ARRAY, ld_set, in.ld_tag[ld_port]);
+          if (in.ld_tag[ld_port] == in.head && eviction(LOAD_ARRAY, ld_set, in.ld_tag[ld_port], victim))
             add_report(t + VERDICT_DELAY, victim);
-            hold(LOAD_ARRAY, ld_set, in.ld_tag[ld_port]);
-          end
         end else begin
           int supplier [8];
           int first_supplier;
@@ -408,10 +422,9 @@ package lsq_bank_model_pkg;
           logic [9:0] victim;
           status = REPLAY_FULL;
           replays_full++;
-          if (in.st_tag[st_port] == in.head && eviction(STORE_ARRAY, st_set, in.st_tag[st_port], victim)) begin
+          if (starts_hold(STORE_ARRAY, st_set, in.st_tag[st_port], in)) hold(STORE_ARRAY, st_set, in.st_tag[st_port]);
+          if (in.st_tag[st_port] == in.head && eviction(STORE_ARRAY, st_set, in.st_tag[st_port], victim))
             add_report(t + VERDICT_DELAY, victim);
-            hold(STORE_ARRAY, st_set, in.st_tag[st_port]);
-          end
         end else begin
           int victim;
           victim = -1;

@@ -1143,6 +1143,14 @@ module lsq_bank_tb;
     else want_store(at, status, what);
   endfunction
 
+  function automatic void want_entry(int array, longint at, int entry, string what);
+    logic [15:0] handle;
+    handle = array == LOAD_ARRAY ? model.ld_handle[at % RECORDS] : model.st_handle[at % RECORDS];
+    if (handle !== handle_of(array, entry))
+      test_fail($sformatf("%s: handle of cycle %0d is 0x%04h, expected 0x%04h", what, at, handle,
+                          handle_of(array, entry)));
+  endfunction
+
   function automatic string array_name(int array);
     return array == LOAD_ARRAY ? "load" : "store";
   endfunction
@@ -1257,12 +1265,14 @@ module lsq_bank_tb;
     set_head(base_tag);
   endtask
 
-  // the hold's first and last cycles: it keeps the set from the cycle after the eviction, even when the flush
-  // of that cycle drops the report, and ends in the first cycle whose head differs or whose flush covers the
-  // held tag; a later eviction moves it and a reset clears it
+  // the hold's first and last cycles. It keeps the set from the cycle after the head was refused, even when
+  // the flush of that cycle drops the report or no way was live enough to evict, but a flush of that cycle
+  // that covers the head starts none. It ends in the first cycle whose head differs or whose flush covers the
+  // held tag. A later eviction adds a set and a reset clears them.
   task automatic case_hold_edges(int array);
     logic [9:0] h;
     longint evicted;
+    longint refused;
     string what;
     what = {"hold of the ", array_name(array), " array"};
     h = base_tag + 10'd40;
@@ -1327,7 +1337,7 @@ module lsq_bank_tb;
     want_verdict(array, evicted + 4, ACCEPT, {what, ", cycle of the flush from the head"});
     next_case();
 
-    // a later eviction in another set moves the hold
+    // a later eviction in another set holds that set too
     h = base_tag + 10'd40;
     set_head(h);
     fill_set(array, 48, h);
@@ -1345,11 +1355,58 @@ module lsq_bank_tb;
     issue_to(array, 1, address(48, 5), h + 10'd5);
     tick();
     issue_to(array, 1, address(50, 5), h + 10'd5);
+    tick();
+    issue_to(array, 2, address(48, 3), h);
+    tick();
+    issue_to(array, 2, address(50, 3), h);
     tick(6);
     want_report(evicted, 1, h + 10'd2, {what, ", first eviction"});
     want_report(evicted + 1, 1, h + 10'd4, {what, ", second eviction"});
-    want_verdict(array, evicted + 8, ACCEPT, {what, ", set of the first eviction"});
+    want_verdict(array, evicted + 8, REPLAY_FULL, {what, ", set of the first eviction"});
     want_verdict(array, evicted + 9, REPLAY_FULL, {what, ", set of the second eviction"});
+    want_verdict(array, evicted + 10, ACCEPT, {what, ", head in the set of the first eviction"});
+    want_verdict(array, evicted + 11, ACCEPT, {what, ", head in the set of the second eviction"});
+    next_case();
+
+    // start with no eviction: the head finds one way live and the other draining after a flush
+    h = base_tag + 10'd40;
+    set_head(h);
+    fill_set(array, 54, h);
+    issue_flush(h + 10'd2);
+    tick();
+    issue_to(array, 2, address(54, 3), h);
+    refused = now();
+    tick();
+    issue_to(array, 1, address(54, 5), h + 10'd5);
+    tick();
+    issue_to(array, 2, address(54, 3), h);
+    tick(6);
+    want_verdict(array, refused, REPLAY_FULL, {what, ", head beside a draining way"});
+    want_report(refused, 0, 0, {what, ", no eviction beside a draining way"});
+    want_verdict(array, refused + 1, REPLAY_FULL, {what, ", way free but held without an eviction"});
+    want_verdict(array, refused + 2, ACCEPT, {what, ", head after a start without an eviction"});
+    next_case();
+
+    // no start when the flush of the head's cycle covers the head
+    h = base_tag + 10'd40;
+    set_head(h);
+    fill_set(array, 56, h);
+    issue_flush(h + 10'd2);
+    tick();
+    issue_to(array, 2, address(56, 3), h);
+    issue_flush(h);
+    refused = now();
+    tick();
+    issue_to(array, 1, address(56, 5), h + 10'd5);
+    tick();
+    issue_to(array, 2, address(56, 3), h);
+    tick(6);
+    want_verdict(array, refused, REPLAY_FULL, {what, ", head flushed in its own cycle"});
+    want_report(refused, 0, 0, {what, ", no eviction for a flushed head"});
+    want_verdict(array, refused + 1, ACCEPT, {what, ", younger operation after a flushed head"});
+    want_entry(array, refused + 1, 2 * 56 + 1, {what, ", younger operation after a flushed head"});
+    want_verdict(array, refused + 2, ACCEPT, {what, ", head issued again after its flush"});
+    want_entry(array, refused + 2, 2 * 56, {what, ", head issued again after its flush"});
     next_case();
 
     // a reset clears it
@@ -1368,6 +1425,285 @@ module lsq_bank_tb;
     next_case();
   endtask
 
+  // a small core for the cases of the head's operations, answering the partition's outputs as the core
+  // answers the top's ports. A verdict at the pins in p+3 is at the top's port in p+5 (load) or p+6 (store),
+  // so an operation issued again in the cycle of its verdict is at the pins in p+7 or p+8 and one issued a
+  // cycle later in p+8 or p+9. The flush from a report at the pins in r is at the pins in r+5. A report that
+  // leaves the bank within a cycle of a flush at the pins that covers its tag is dropped by the top's resolver
+  // and starts no flush.
+  typedef struct {
+    int array;
+    int port;
+    int set;
+    int partial_value;
+    logic [9:0] tag;
+    logic [7:0] mask;
+    int again;
+    int after_flush;
+    longint due;
+    longint at_pins;
+    longint taken;
+    longint last_issue;
+    int issues;
+  } core_op_t;
+
+  core_op_t core_ops [$];
+  longint core_flushes [$];
+  longint core_start;
+
+  // a cycle at the pins, and where it falls in the case
+  function automatic string pins_text(longint at);
+    return $sformatf("%0d (T+%0d)", at, at - core_start);
+  endfunction
+
+  function automatic void core_add(int array, int port, int set, int partial_value, logic [9:0] tag_value,
+                                   logic [7:0] mask_value, longint due, int again, int after_flush);
+    core_op_t op;
+    op.array = array;
+    op.port = port;
+    op.set = set;
+    op.partial_value = partial_value;
+    op.tag = tag_value;
+    op.mask = mask_value;
+    op.again = again;
+    op.after_flush = after_flush;
+    op.due = due;
+    op.at_pins = -1;
+    op.taken = -1;
+    op.last_issue = -1;
+    op.issues = 0;
+    core_ops.push_back(op);
+  endfunction
+
+  function automatic bit head_waits(int array, int set);
+    foreach (core_ops[k]) begin
+      if (core_ops[k].array == array && core_ops[k].set == set && core_ops[k].tag == head_value &&
+          core_ops[k].issues > 0 && core_ops[k].taken < 0)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  // runs from T until every operation with the head's tag is taken, or for the cycles given
+  task automatic run_core(string what, int cycles);
+    logic [9:0] flush_due [longint];
+    bit waiting;
+    bit stolen;
+    waiting = 1;
+    stolen = 0;
+    core_start = now();
+    core_flushes.delete();
+    while (waiting && now() <= core_start + cycles) begin
+      longint n;
+      n = now();
+
+      // verdicts and reports of the operations at the pins in n-3
+      foreach (core_ops[k]) begin
+        if (core_ops[k].at_pins == n - VERDICT_DELAY) begin
+          bit valid;
+          logic [2:0] status;
+          longint p;
+          p = n - VERDICT_DELAY;
+          valid = core_ops[k].array == LOAD_ARRAY ? seen.ldv_port != '0 : seen.stv_port != '0;
+          status = core_ops[k].array == LOAD_ARRAY ? seen.ldv_status : seen.stv_status;
+          core_ops[k].at_pins = -1;
+          if (!valid) begin
+            test_fail($sformatf("%s: no verdict for %0d at the pins in cycle %s", what, core_ops[k].tag,
+                                pins_text(p)));
+            core_ops[k].due = p + core_ops[k].again;
+          end else if (status == ACCEPT || status == FORWARD) begin
+            if (core_ops[k].tag != head_value && head_waits(core_ops[k].array, core_ops[k].set) && !stolen) begin
+              stolen = 1;
+              test_fail($sformatf("%s: %0d took a way of set %0d at the pins in cycle %s, before the head", what,
+                                  core_ops[k].tag, core_ops[k].set, pins_text(p)));
+            end
+            core_ops[k].taken = p;
+          end else begin
+            core_ops[k].due = p + core_ops[k].again;
+          end
+        end
+      end
+      if (seen.viol_valid) begin
+        bit dropped;
+        dropped = 0;
+        for (longint f = n - 1; f <= n + 1; f++) begin
+          if (flush_due.exists(f) && covers(seen.viol_tag, flush_due[f])) dropped = 1;
+        end
+        if (!dropped) flush_due[n + 5] = seen.viol_tag;
+      end
+
+      // the flush, and every operation that it covers issued again
+      if (flush_due.exists(n)) begin
+        issue_flush(flush_due[n]);
+        core_flushes.push_back(n);
+        foreach (core_ops[k]) begin
+          if (core_ops[k].issues > 0 && covers(core_ops[k].tag, flush_due[n])) begin
+            core_ops[k].due = n + core_ops[k].after_flush;
+            core_ops[k].at_pins = -1;
+            core_ops[k].taken = -1;
+          end
+        end
+      end
+
+      // the oldest due operation of each array reaches the bank, and the top replays the others with REPLAY_BANK
+      for (int a = 0; a < 2; a++) begin
+        int winner;
+        winner = -1;
+        foreach (core_ops[k]) begin
+          if (core_ops[k].array == a && core_ops[k].due == n &&
+              (winner < 0 || beats(core_ops[k].tag, core_ops[k].port, core_ops[winner].tag, core_ops[winner].port)))
+            winner = k;
+        end
+        foreach (core_ops[k]) begin
+          if (core_ops[k].array == a && core_ops[k].due == n) begin
+            if (k == winner) begin
+              logic [47:0] addr;
+              addr = address(core_ops[k].set, core_ops[k].partial_value);
+              if (a == LOAD_ARRAY) issue_load(core_ops[k].port, addr, core_ops[k].tag, core_ops[k].mask);
+              else issue_store(core_ops[k].port, addr, core_ops[k].tag, core_ops[k].mask,
+                               {54'(core_ops[k].partial_value), core_ops[k].tag});
+              core_ops[k].at_pins = n;
+              core_ops[k].last_issue = n;
+              core_ops[k].issues++;
+              core_ops[k].due = -1;
+            end else begin
+              core_ops[k].due = n + core_ops[k].again;
+            end
+          end
+        end
+      end
+      tick();
+
+      waiting = 0;
+      foreach (core_ops[k]) begin
+        if (core_ops[k].tag == head_value && core_ops[k].taken < 0) waiting = 1;
+      end
+    end
+    tick(VERDICT_DELAY + 2);
+  endtask
+
+  function automatic void want_taken(int k, longint at, string what);
+    if (core_ops[k].taken < 0)
+      test_fail($sformatf("%s: %0d to set %0d not taken in %0d issues, the last at the pins in cycle %s, expected %s",
+                          what, core_ops[k].tag, core_ops[k].set, core_ops[k].issues,
+                          pins_text(core_ops[k].last_issue), pins_text(at)));
+    else if (core_ops[k].taken != at)
+      test_fail($sformatf("%s: %0d to set %0d taken at the pins in cycle %s, expected %s", what, core_ops[k].tag,
+                          core_ops[k].set, pins_text(core_ops[k].taken), pins_text(at)));
+  endfunction
+
+  function automatic string flushes_text(longint at [$]);
+    string text;
+    text = at.size() == 0 ? "none" : "";
+    foreach (at[n]) begin
+      if (n < 4) text = {text, n > 0 ? ", " : "", pins_text(at[n])};
+    end
+    if (at.size() > 4) text = {text, $sformatf(" and %0d more", at.size() - 4)};
+    return text;
+  endfunction
+
+  function automatic void want_flushes(longint at [$], string what);
+    if (core_flushes != at)
+      test_fail($sformatf("%s: flushes at the pins in %s, expected %s", what, flushes_text(core_flushes),
+                          flushes_text(at)));
+  endfunction
+
+  // the head's tag h in sets A and B of one array. Cycle k of the case is at the pins in T+k. Each issue of h
+  // evicts while its set is full, and only the first report leads to a flush, because the flush of T+13 drops
+  // the others, the report of T+9 in the top's resolver and that of T+12 or T+13 in the bank. The flushed operation of set A is issued again four cycles after the flush (three for stores, so
+  // as not to meet h in set B at T+17), and that of set B two cycles after it.
+  task automatic case_head_two_sets(int array);
+    logic [9:0] h;
+    int set_a;
+    int set_b;
+    int head_again;
+    int after_flush_a;
+    longint first;
+    longint flushes [$];
+    string what;
+    what = {"head in two ", array_name(array), " sets"};
+    h = 10'd344;
+    set_a = 62;
+    set_b = 28;
+    head_again = array == LOAD_ARRAY ? LOAD_LATENCY : STORE_LATENCY;
+    after_flush_a = array == LOAD_ARRAY ? 4 : 3;
+    set_head(h);
+    first = now();
+    core_ops.delete();
+    core_add(array, 1, set_a, 1, h + 10'd1, 8'hFF, first, head_again + 1, after_flush_a);
+    core_add(array, 1, set_a, 2, h + 10'd3, 8'hFF, first + 1, head_again + 1, after_flush_a);
+    core_add(array, 1, set_b, 3, h + 10'd2, 8'hFF, first + 2, head_again + 1, 2);
+    core_add(array, 1, set_b, 4, h + 10'd4, 8'hFF, first + 3, head_again + 1, 2);
+    core_add(array, 0, set_a, 5, h, 8'hFF, first + 5, head_again, after_flush_a);
+    core_add(array, 0, set_b, 6, h, 8'hFF, first + 9, head_again, 2);
+    run_core(what, 1000);
+
+    flushes = '{first + 13};
+    want_flushes(flushes, what);
+    for (int k = 0; k < 4; k++) want_verdict(array, first + k, ACCEPT, {what, ", younger operations"});
+    want_verdict(array, first + 5, REPLAY_FULL, {what, ", h in set A"});
+    want_report(first + 5, 1, h + 10'd3, {what, ", eviction in set A"});
+    want_verdict(array, first + 9, REPLAY_FULL, {what, ", h in set B"});
+    want_report(first + 9, 1, h + 10'd4, {what, ", eviction in set B"});
+    want_verdict(array, first + 15, REPLAY_FULL, {what, ", flushed operation of set B held"});
+    if (array == LOAD_ARRAY) begin
+      want_verdict(array, first + 12, REPLAY_FULL, {what, ", h in set A before the flush"});
+      want_report(first + 12, 0, 0, {what, ", eviction in set A dropped by the flush"});
+      want_verdict(array, first + 16, ACCEPT, {what, ", h takes set B"});
+      want_verdict(array, first + 17, REPLAY_FULL, {what, ", flushed operation of set A held"});
+      want_verdict(array, first + 19, ACCEPT, {what, ", h takes set A"});
+      want_taken(4, first + 19, what);
+      want_taken(5, first + 16, what);
+    end else begin
+      want_verdict(array, first + 13, REPLAY_FULL, {what, ", h in set A in the cycle of the flush"});
+      want_report(first + 13, 0, 0, {what, ", eviction in set A dropped by the flush"});
+      want_verdict(array, first + 16, REPLAY_FULL, {what, ", flushed operation of set A held"});
+      want_verdict(array, first + 17, ACCEPT, {what, ", h takes set B"});
+      want_verdict(array, first + 21, ACCEPT, {what, ", h takes set A"});
+      want_taken(4, first + 21, what);
+      want_taken(5, first + 17, what);
+    end
+    drain_all(h + 10'd100);
+    set_head(base_tag);
+  endtask
+
+  // a younger load replayed with REPLAY_TWO again and again in the set of the head's load. Its cancelled entry
+  // is live in S(c+1) and draining in S(c+2), which is where the head's load looks, so the head only finds a
+  // way once its refusal in T+27 holds the set.
+  task automatic case_head_replay_two();
+    logic [9:0] h;
+    int set;
+    longint first;
+    longint flushes [$];
+    string what;
+    what = "head beside a REPLAY_TWO load";
+    h = 10'd40;
+    set = 45;
+    set_head(h);
+    first = now();
+    core_ops.delete();
+    core_add(STORE_ARRAY, 0, set, 7, h + 10'd3, 8'h0F, first, STORE_LATENCY + 1, 3);
+    core_add(STORE_ARRAY, 0, set, 7, h + 10'd8, 8'hF0, first + 1, STORE_LATENCY + 1, 3);
+    core_add(LOAD_ARRAY, 1, set, 8, h + 10'd13, 8'hFF, first + 2, LOAD_LATENCY + 1, 3);
+    core_add(LOAD_ARRAY, 1, set, 7, h + 10'd16, 8'hFF, first + 4, LOAD_LATENCY, 3);
+    core_add(LOAD_ARRAY, 0, set, 9, h, 8'hFF, first + 27, LOAD_LATENCY, 3);
+    run_core(what, 1000);
+
+    flushes = {};
+    want_flushes(flushes, what);
+    want_store(first, ACCEPT, {what, ", first store"});
+    want_store(first + 1, ACCEPT, {what, ", second store"});
+    want_load(first + 2, ACCEPT, {what, ", load in way 0"});
+    for (int k = 4; k <= 25; k += 7) want_load(first + k, REPLAY_TWO, {what, ", younger load"});
+    want_load(first + 27, REPLAY_FULL, {what, ", h beside the cancelled entry"});
+    want_report(first + 27, 0, 0, {what, ", no eviction beside a draining way"});
+    want_load(first + 32, REPLAY_FULL, {what, ", younger load held"});
+    want_load(first + 34, ACCEPT, {what, ", h takes way 1"});
+    want_taken(4, first + 34, what);
+    drain_all(h + 10'd100);
+    set_head(base_tag);
+  endtask
+
   task automatic test_directed();
     noise = 1;
     base_tag = 10'd100;
@@ -1377,6 +1713,9 @@ module lsq_bank_tb;
     case_held_set(STORE_ARRAY);
     case_hold_edges(LOAD_ARRAY);
     case_hold_edges(STORE_ARRAY);
+    case_head_two_sets(LOAD_ARRAY);
+    case_head_two_sets(STORE_ARRAY);
+    case_head_replay_two();
     case_retire_handles();
     case_two_stores();
     case_aliasing();
@@ -1856,6 +2195,7 @@ module lsq_bank_tb;
     signature = '0;
     signing = 0;
     base_tag = '0;
+    core_start = 0;
     generator_head = 0;
     generator_next = 0;
     profile = 0;
