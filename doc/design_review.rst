@@ -9,7 +9,8 @@ lesser findings L1 to L6 come from the first review, S1 to S4 from the
 second, and T1 to T3 from the review of release 1.0. C1 comes from the
 review of ``CTRL.count_freeze`` in release 1.3, G1 to G3 from the review of
 the 950 MHz grade (Grade 950). E1 and E2 are faults found in release 1.5
-and mended in release 1.6.
+and mended in release 1.6, E3 and E4 faults found in release 1.6 and mended
+in release 1.7. H1 to H4 come from the review of release 1.7's held sets.
 
 .. list-table::
    :header-rows: 1
@@ -299,9 +300,9 @@ and mended in release 1.6.
      - serious
      - After the eviction the bank holds the set for the operation at
        ``rob_head`` in that array, and replays every other tag of the set
-       with ``REPLAY_FULL`` until that operation is taken, ``rob_head`` moves
-       or a flush covers it. The oldest operation then gets the freed way on
-       its first issue after the drain (see Interface, Full-set eviction).
+       with ``REPLAY_FULL`` until ``rob_head`` differs from its tag or a flush
+       covers it. The oldest operation then gets the freed way on its first
+       issue after the drain (see Interface, Held sets).
      - ``+test=eviction_hold_load`` and ``+test=eviction_hold_store`` of the
        top testbench, the matching cases of the partition testbench, and the
        message model's starvation invariant
@@ -321,3 +322,73 @@ and mended in release 1.6.
      - sign-off's crossing check, with the core reset's entries narrowed to
        the synchronizers, ``make check-reset-domains``, and
        ``+test=reset,core_reset_view``
+   * - E3
+     - ``rob_head`` is 344 and every operation is a load of bank 3. Loads
+       345 and 347 fill set 62 and loads 346 and 348 fill set 28. Load 344
+       goes to both sets, evicts 347 in one and 348 in the other, and each
+       eviction moved the one hold of the load array to its own set. The
+       flushed load of the set that was no longer held took its freed way
+       again, so from cycle 23 the same 14 cycles repeated and 344 was
+       replayed for ever.
+     - serious
+     - Each array holds each of its sets on its own, with one tag for all of
+       them, so a hold in one set leaves the others standing (Interface, Held
+       sets).
+     - ``+test=head_two_sets`` of the top testbench and the matching case of
+       the partition testbench
+   * - E4
+     - ``rob_head`` is 40. Stores 43 and 48 write the two halves of one
+       granule and load 53 holds way 0 of its set. Load 56 of the whole
+       granule gets ``REPLAY_TWO`` every seven cycles, and its cancelled
+       entry keeps way 1 live or draining whenever load 40, issued two cycles
+       after it, looks at the set. Load 40 got ``REPLAY_FULL`` with no
+       eviction, because the ways were not both live, and was never taken.
+     - serious
+     - The set is held for the operation at ``rob_head`` whenever it finds no
+       free way, draining ways included, so the way that the drain frees goes
+       to it (Interface, Held sets).
+     - ``+test=head_replay_two`` of the top testbench and the matching case
+       of the partition testbench
+   * - H1
+     - ``rob_head`` is 100 and load 100 waits on a held set of bank 0 whose
+       way 126 drains after a flush that left 101 entries draining. Seven
+       younger loads a cycle in the other cycles take low ways of other sets
+       and get ``REPLAY_TWO``, and each cancelled entry drains ahead of way
+       126 because the drain frees the lowest index first. Way 126 is free
+       from cycle 788, not 102, and load 100 is taken on its 100th issue.
+     - lesser
+     - None in the RTL, because the wait is bounded: in each cycle in which
+       the head's operation reaches the bank its array allocates nothing, so
+       the draining entries below its way run out. Interface, Freeing states
+       that entries of lower index delay the drain.
+     - none, worked by reading and a count of the drain
+   * - H2
+     - Loads A and B of tag 40, at ``rob_head``, go to sets 5 and 9 of bank
+       2 in one cycle. B loses the collision to A on the earlier port, never
+       reaches the bank and starts no hold, so a younger load takes the way
+       that drains in set 9 and B later needs an eviction of its own.
+     - lesser
+     - None in the RTL, because B reaches the bank once A has been taken.
+       Interface, Held sets states that the bound holds from the first issue
+       that is not replayed for a collision.
+     - none, worked by reading
+   * - H3
+     - Load 40 at ``rob_head`` finds its set full in the cycle of a flush from
+       40. The hold started although the flush removed the load, and stood
+       until ``rob_head`` moved, so younger loads to the set got
+       ``REPLAY_FULL`` with both ways free.
+     - lesser
+     - An operation that the flush of its own cycle covers starts no hold,
+       so a flush from the head's tag ends every hold of it and starts none
+       (Interface, Held sets).
+     - ``+test=random +seed=3`` of the top testbench (load 447 in cycle
+       2069) and the flush part of the partition's ``case_hold_edges``
+   * - H4
+     - Verdicts, Where requests meet and Integration still said that
+       ``REPLAY_FULL`` means both ways in use and that the hold replays
+       every other operation of the set, which missed operations of the
+       head's own tag, the other array and sets held with a free way.
+     - lesser
+     - The documents state the outcome of a held set in each of these places
+       and in the table of Where requests meet.
+     - none, a change of documents

@@ -41,15 +41,17 @@ needs a particular wait, but the causes differ.
 - ``REPLAY_BANK`` comes from another operation of the same cycle, and the
   next cycle is as good as any.
 - ``REPLAY_FULL`` lasts until a way of the set is freed, by ``rob_head``
-  passing a load, a retire handle or a flush. When the replayed operation is
+  passing a load, a retire handle, a flush or the drain of a load cancelled
+  with ``REPLAY_TWO``. When the replayed operation is
   the one at ``rob_head`` and both ways hold younger live entries, the block
   reports the younger entry on ``viol`` as a full-set eviction, and the flush
-  from it clears the way. The block then holds the set for the operation at
-  ``rob_head`` and replays every other operation of the set with
-  ``REPLAY_FULL`` until that operation is taken or flushed (Interface,
-  Full-set eviction). The core must therefore keep issuing the oldest operation until
-  it is taken. The younger operations that the flush removed may be fetched
-  and issued again at any time.
+  from it clears the way. Whenever the operation at ``rob_head`` finds no free
+  way, the block holds the set for its tag and replays every operation of
+  another tag to that set of that array with ``REPLAY_FULL``, whatever is
+  freed, until ``rob_head`` differs from that tag or a flush covers it
+  (Interface, Held sets). The core must therefore keep issuing
+  the oldest operation until it is taken. The younger operations that the
+  flush removed may be fetched and issued again at any time.
 - ``REPLAY_TWO`` lasts until one of the two stores that supply the load's
   bytes has been retired, and its data then comes from the cache.
 

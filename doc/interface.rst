@@ -223,8 +223,8 @@ Verdicts
      - replayed, bank or set collision
    * - 3
      - ``REPLAY_FULL``
-     - replayed, both ways of the set in use
-     - replayed, both ways of the set in use
+     - replayed, both ways of the set in use or the set held for another tag
+     - replayed, both ways of the set in use or the set held for another tag
    * - 4
      - ``REPLAY_TWO``
      - replayed, the bytes would come from two stores
@@ -307,7 +307,7 @@ Allocation
 
 An operation that is not replayed for a collision takes the lowest free way of
 its set in S(c), in its own array (way 0 before way 1). If neither way is free,
-or the set is held for another tag (see `Full-set eviction`_), it is replayed
+or the set is held for another tag (see `Held sets`_), it is replayed
 with ``REPLAY_FULL`` and takes nothing.
 
 A load that would need two stores (see `Forwarding`_) gets ``REPLAY_TWO`` and
@@ -323,8 +323,18 @@ If an operation with tag t issued in cycle c is replayed with
 are live in S(c) with tags younger than t, the younger of the two entries is
 reported on ``viol`` eight cycles after issue. The ROB flushes from that tag.
 
-The eviction also *holds* the set for t in the bank's array that the
-operation uses (the load array for a load, the store array for a store).
+Held sets
+~~~~~~~~~
+
+If an operation with tag t issued in cycle c is not replayed for a collision,
+t equals the ``rob_head`` of cycle c, the flush of cycle c, if any, does not
+cover t, and neither way of its set is free in S(c), the set is *held* for t
+in the bank's array that the operation uses
+(the load array for a load, the store array for a store). A full-set eviction
+is one such case. The others are sets in which a way is draining, whether
+after a flush, after ``rob_head`` passed a load, after a retire handle or
+after a ``REPLAY_TWO``, and sets that hold a committed store.
+
 While the hold stands, an operation to that bank, array and set issued in a
 cycle d whose tag is not t is replayed with ``REPLAY_FULL`` and takes
 nothing, even if a way of the set is free in S(d). It allocates no way,
@@ -334,13 +344,21 @@ takes a free way as usual.
 The hold stands for an operation issued in cycle d exactly when, in every
 cycle u from c+1 to d, the ``rob_head`` of cycle u equals t and the flush of
 cycle u, if any, does not cover t. The first cycle in which ``rob_head``
-differs from t, or a flush covers t, ends the hold, for the operations of that
-cycle too. Each bank and array has one hold, so a later eviction in the same
-bank and array replaces it. The core reset clears it.
+differs from t, or a flush covers t, ends every hold of t, for the operations
+of that cycle too. An array can hold any number of its sets for t at once,
+because operations of one tag may go to several sets (Integration, Tags), and
+a hold that starts in one set leaves the holds of other sets standing. The
+core reset clears every hold.
 
-The operation at ``rob_head`` therefore gets the freed way on its first issue
-after the flushed entry has drained (see `Freeing`_), whatever younger
-operations of the set are issued meanwhile.
+The operation at ``rob_head`` therefore takes a way of its set on its first
+issue that is not replayed for a collision after a way of that set has
+become free (see `Freeing`_), whatever younger operations of the set are
+issued meanwhile. In a set full of younger live entries the eviction and the
+flush from it free the younger way, and the other ways of a held set are
+freed by the drain or by retire handles. Only another operation of the
+head's tag, on an earlier port, can replay it for a collision (see
+`Arbitration`_). It then starts no hold in that cycle, and its set may be
+taken by a younger operation until it reaches the bank.
 
 Freeing
 ~~~~~~~
@@ -364,7 +382,9 @@ In terms of the port order this gives:
 
 Each bank frees at most one load entry and one store entry a cycle. After a
 flush that leaves n entries of one bank's array draining, the last of them is
-free for operations issued n+1 cycles later. At most one load and one store a
+free for operations issued n+1 cycles later, if no entry of lower index
+becomes draining meanwhile. Each such entry delays it by one more cycle. At
+most one load and one store a
 cycle are allocated in each bank, so in steady traffic the drain keeps up with
 three loads and two stores a cycle to distinct banks; after a large flush, sets
 whose entries are still draining replay with ``REPLAY_FULL``.
@@ -459,6 +479,8 @@ Where requests meet
      - see `Flush`_: the cut is by issue cycle
    * - flush against violation reports in flight
      - see `Flush`_: reports from cycle F+4 on are dropped
+   * - an operation of another tag to a set held for the head's tag
+     - ``REPLAY_FULL``, even with a way free; it takes nothing (see `Held sets`_)
    * - filter clear and allocation in one cycle
      - the allocation's increment is kept; no outcome changes
    * - two reports due in one cycle

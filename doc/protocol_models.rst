@@ -1,19 +1,37 @@
 Protocol models
 ===============
 
-The ordering and replay rules of the queue are checked with two Murphi models
-before the bank RTL is written. ``model/lsq_messages.m`` holds the messages
-between the core and the queue, and ``model/lsq_pipeline.m`` holds one bank
-cycle by cycle. Both follow the interface specification, and where it is more
+The ordering and replay rules of the queue are checked with two Murphi models.
+``model/lsq_messages.m`` holds the messages between the core and the queue,
+and ``model/lsq_pipeline.m`` holds one bank cycle by cycle. Both follow the interface specification, and where it is more
 precise than the architecture plan the specification is taken.
 
 ``make model`` (or ``make -C model``) translates each model with rumur,
 compiles the verifier with ``cc -O2 -mcx16 -pthread``, and runs it on four
-threads with a limit of 300 seconds. It then builds the message model with
-the allocation that has no hold (``HOLD`` false) and passes only when that
-model fails its starvation invariant. The target fails when a verifier reports
-an error, runs past the limit, or ends without its summary. Build products and
-logs are written to ``build/model/``, or to the folder given by ``BUILD``.
+threads with a limit of 300 seconds. It then builds three variants of the
+message model, each of which must fail within the limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Change
+     - Expected failure
+   * - ``no_hold``
+     - no hold (``HOLD`` false)
+     - starvation invariant
+   * - ``hold_on_eviction``
+     - the hold starts only on a full-set eviction (``HOLD_ON_REFUSAL`` false)
+     - refusal invariant
+   * - ``one_hold``
+     - one hold per array, which the head's tag takes to another set of the
+       array when it finds no free way there (``HOLD_PER_SET`` false)
+     - starvation or refusal invariant
+
+The target fails when a verifier reports an error, runs past the limit, or
+ends without its summary, and when a variant passes or fails another
+property. Build products and logs are written to ``build/model/``, or to the
+folder given by ``BUILD``.
 ``make -C model no_eviction`` builds the message model without the full-set
 eviction (``EVICTION`` false) and passes only when that model fails its
 liveness property.
@@ -30,13 +48,21 @@ visible. It flushes only in answer to a violation report, and the flush acts
 in the first cycle after the core takes the report. The queue side is one bank
 with one set of two load ways and two store ways. Each core cycle is one
 atomic step in which the queue applies the arbitration, the allocation on S(c)
-with the hold of a set after a full-set eviction (Interface, Full-set
-eviction), the ROB inputs of the cycle, the drain and the compares on S(c+1),
+with the hold of the set (Interface, Held sets), the
+ROB inputs of the cycle, the drain and the compares on S(c+1),
 as the entry state rules of the specification give them. The drain frees the
 draining entry of S(c) with the lower way, one in each array. Verdicts and
 violation reports return through an ordered queue, with the load verdicts of a
 cycle ahead of its report and its store verdict. The core takes them one at a
 time, at any later step.
+
+The set is held for the tag at ``rob_head`` from the step after the operation
+of that tag finds no free way in it, whether or not it evicts, and the hold
+ends in the first step whose ``rob_head`` differs or whose flush covers the
+tag. With one set there is one hold per array. An operation of the head's tag
+in another set of the array is an event of the ``one_hold`` variant only
+(an idle cycle in which that operation finds no free way), because with a hold
+per set it changes nothing in the modelled set.
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +80,7 @@ time, at any later step.
    * - responses in flight
      - at most 3
    * - holds
-     - one per array, with the tag that the set is held for
+     - one per array (the one set), with the tag that the set is held for
    * - replay bound (``REPLAYS``)
      - 3
 
@@ -85,6 +111,11 @@ status, or a report that names a committed operation.
      - after its first full-set eviction, the operation at ``rob_head`` gets
        ``REPLAY_FULL`` at most three more times while it stays at
        ``rob_head`` and no flush covers it (an invariant on a count)
+   * - refusal
+     - a load at ``rob_head`` gets ``REPLAY_FULL`` at most four times in all
+       while it stays at ``rob_head`` and no flush covers it, whatever the
+       entries that it first finds in its set (an invariant on a count,
+       checked only with the eviction)
    * - deadlock freedom
      - from every reachable state there is a path on which the oldest
        operation is accepted (a rumur liveness property)
@@ -94,7 +125,10 @@ core can keep the oldest operation from its way for ever. The starvation
 invariant covers every order in which the core issues the oldest operation
 and the younger ones that a flush has returned to it. With the hold, the three
 replays are the issue before the core takes the report, the issue in the cycle
-of the flush and the issue while the flushed entry drains.
+of the flush and the issue while the flushed entry drains. The refusal bound
+adds the first refusal to these three. It is not checked for stores, because a
+committed older store holds its way until the core sends its retire handle,
+which the core can delay for ever.
 
 The model leaves out the filters and the pipeline timing, which the pipeline
 model holds, and the latency at the ports. A response can reach the core in the
@@ -113,6 +147,22 @@ load that needs two stores is draining from the step of its verdict instead of
 one cycle later, so its way is free one cycle earlier than in the design. The
 retire handle of a load, a handle that names a free entry and two handles in
 one cycle are not sent, because the pipeline model covers the handle decode.
+
+Two cases of the hold are left out, because they need more than one set or
+more operations than the model holds. In the first, the head's tag has loads
+in two sets of one array, and each set evicts and must stay held. The model's
+second set is only the event of the ``one_hold`` variant, so the younger
+operations of that set, its evictions with their reports and flushes, and two
+holds standing together are left out. In the second, a younger load gets
+``REPLAY_TWO`` again and again, and the load at ``rob_head`` finds one way
+live and the other draining each time it looks, so it is refused without an
+eviction. That needs two live stores, the younger load, a second younger load
+in the other way and the load at ``rob_head``, which is five operations where
+the model holds three. Its timing also rests on the cancelled entry being live
+in S(c+1) and draining in S(c+2), while the cancelled entry of the model drains
+one cycle early. The top testbench covers both cases
+(``+test=head_two_sets`` and ``+test=head_replay_two``), and so do the matching
+cases of the partition testbench.
 
 Pipeline model
 --------------
@@ -215,20 +265,20 @@ Findings and tests
 
 Neither model finds a case in which the rules of the specification break a
 property. Each counterexample below comes from a model with one rule removed
-or replaced, and each is a directed case of the testbench. Address A is
+or replaced, and the testbench cases named with it cover it. Address A is
 ``0x0_0000_1000`` and address B is ``0x0_0400_1000``: both are in bank 0 and
 set 0 with the same partial address, and they differ in bit 26. Cycles are
 issue cycles. ``rob_head`` holds the stated value throughout unless given.
 
 Without the full-set eviction, the message model fails its liveness property.
-The oldest load finds both ways of its set held by younger live loads and is
-replayed for ever, because the younger loads are freed only when ``rob_head``
-passes them. In the run below the trace has 13 steps. A store's violation
-report flushes the load of tag 1 after it has taken way 0, the store commits
-and is retired, and the loads of tags 2 and 3 take both ways. The trace ends
-with the load of tag 1 at ``rob_head``, ready to issue, and no path on which
-it is accepted. The case ``case_model_no_eviction`` of ``+test=directed``
-keeps that final state.
+The oldest operation finds both ways of its set held by younger live entries
+and is replayed for ever, because nothing frees them: younger loads are freed
+only when ``rob_head`` passes them, and younger stores only by their retire
+handle or a flush. The trace of the run below has 20 steps and ends with the
+store of tag 3 at ``rob_head``, replayed with ``REPLAY_FULL``, and the stores
+of tags 4 and 5 live in both ways, with no path on which tag 3 is accepted.
+The case ``case_model_no_eviction`` of ``+test=directed`` sets up that final
+state with loads, and is also run with stores.
 
 .. list-table::
    :header-rows: 1
@@ -270,8 +320,8 @@ keeps that final state.
      - 0x01
      - ``ACCEPT`` in cycle F+9, way 1
 
-``rob_head`` is 1 in every cycle. The case is also run with stores in place of
-the three loads.
+``rob_head`` is 1 in every cycle. The store case issues the same sequence on
+``sti0``.
 
 With the allocation that has no hold, the message model fails its starvation
 invariant. The trace has 18 steps. The loads of tags 1 and 2 take ways 0 and
@@ -339,6 +389,25 @@ this trace. The load case is below.
 accepted into way 1, and the load of cycle F+3 gets ``REPLAY_FULL`` with
 ``viol_tag`` 42 in cycle F+11. The store case issues the same sequence as
 stores on ``sti0``, each verdict one cycle later.
+
+When the hold starts only on a full-set eviction, the message model fails its
+refusal invariant. The trace has 21 steps. The loads of tags 0 and 2 take ways
+0 and 1, and the load of tag 0 commits. The load of tag 1 is issued in the
+cycle in which ``rob_head`` passes tag 0, while way 0 is still live, and again
+while way 0 drains, and gets ``REPLAY_FULL`` both times without an eviction.
+Because the set is not held, a new load of tag 3 takes the freed way 0, so the
+load of tag 1 then finds both ways live and younger, evicts tag 3 and is
+replayed until its fifth refusal. The case ``+test=head_replay_two`` of the top
+testbench covers a refusal without an eviction, there caused by a cancelled
+``REPLAY_TWO`` entry.
+
+With one hold per array, the message model fails its starvation invariant.
+The trace has 19 steps and begins as the one without the hold. Once the
+entry of tag 2 that the flush removed has drained, an idle cycle carries the
+head's tag to another set, where it finds no free way and takes the array's
+hold. The flushed load of tag 2 then takes the freed way, and the load of tag
+0 is evicted once more. The case ``+test=head_two_sets`` of the top testbench, and
+the matching case of the partition testbench, cover this with two full sets.
 
 Without the same-set arbitration, the pipeline model fails its forwarding
 check. The store and the younger load reach stage A together, the load's
@@ -443,11 +512,11 @@ clears the filter. The case is ``case_model_decrement``.
 Run figures
 -----------
 
-The figures come from ``make model`` and ``make -C model no_eviction`` on this
-release's models, on four verifier threads. The seconds of the two passing
-runs are measured around each verifier run (translation and compilation
-excluded), and those of the two failing runs are as reported by the verifier.
-The machine was shared, with a load average of 15 to 26.
+The figures come from ``make model`` and ``make -C model no_eviction`` on
+these models, on four verifier threads. The seconds of the two passing runs
+are measured around each verifier run (translation and compilation excluded),
+and those of the failing runs are as reported by the verifier. The machine was
+shared, with a load average of 12 to 17.
 
 .. list-table::
    :header-rows: 1
@@ -458,26 +527,36 @@ The machine was shared, with a load average of 15 to 26.
      - Seconds
      - Result
    * - ``lsq_messages``
-     - 2,134,132
-     - 9,504,052
-     - 73
+     - 3,324,226
+     - 15,065,292
+     - 132
      - no error
    * - ``lsq_pipeline``
      - 109,326
      - 47,730,390
-     - 141
+     - 148
      - no error
    * - ``lsq_messages`` without the hold
-     - 302,937
-     - 970,782
-     - 2
+     - 441,158
+     - 1,437,655
+     - 4
+     - starvation invariant failed, as expected
+   * - ``lsq_messages`` with the hold only on an eviction
+     - 638,787
+     - 2,209,450
+     - 7
+     - refusal invariant failed, as expected
+   * - ``lsq_messages`` with one hold per array
+     - 435,094
+     - 1,663,825
+     - 9
      - starvation invariant failed, as expected
    * - ``lsq_messages`` without eviction
-     - 2,002,788
-     - 8,952,564
-     - 70
+     - 3,250,474
+     - 14,839,628
+     - 127
      - liveness property violated, as expected
 
-The message model spends 25 seconds in the search and the rest in the
+The message model spends 49 seconds in the search and the rest in the
 liveness pass that follows it. A failing run stops at its first error, so its
 count of states depends on the order in which the threads explore.

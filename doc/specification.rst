@@ -280,12 +280,14 @@ the oldest operation of a cycle is never replayed for a collision. A full
 set replays the operation before it allocates. When the operation at
 ``rob_head`` finds its set full of younger live entries, the bank reports the
 younger of them on ``viol`` as a full-set eviction, so that the ROB flushes
-it and the oldest operation finds a way. Each array keeps the set and tag of
-its last eviction and replays every other operation of that set with
-``REPLAY_FULL`` until the oldest operation is taken, so that no younger
-operation takes the freed way first (Interface, Full-set eviction). A load
-whose bytes would come from two stores is replayed, and its entry is
-cancelled and drained.
+it and the oldest operation finds a way. Every set in which the operation at
+``rob_head`` finds no free way is held for its tag, and every operation of
+another tag to that set of that array gets ``REPLAY_FULL`` until ``rob_head``
+differs from the tag or a flush covers it, so that no younger operation takes a way that a flush or the
+drain frees there first (Interface, Held sets). Each array keeps one held bit
+for each of its 64 sets and the one tag that they are held for. A load whose
+bytes would come from two stores is replayed, and its entry is cancelled and
+drained.
 
 The flush of cycle F reaches the banks with the operations of cycle F and
 acts in their stage A, in cycle F+3. In that one cycle its tag is compared
@@ -302,8 +304,9 @@ Drain rate
 Each bank frees one draining entry of each array in a cycle, the one with the
 lowest index, and decrements its two filter counters. After a flush leaves n
 entries of one bank's array draining, the last of them is free for
-operations issued n+1 cycles later, and a bank whose 128 entries of one
-array are all flushed is empty after 129 cycles. Meanwhile a set whose ways
+operations issued n+1 cycles later unless entries of lower index become
+draining meanwhile, and a bank whose 128 entries of one array are all
+flushed is empty after 129 cycles. Meanwhile a set whose ways
 are draining replays with ``REPLAY_FULL``.
 
 The drain keeps up with three loads and two stores a cycle. A bank allocates
@@ -319,17 +322,24 @@ Model checking
 The ordering and replay rules are checked with two Murphi models, one of the
 messages between the core and the queue and one of a bank's pipeline cycle by
 cycle (see Protocol models). The message model checks ownership, data and
-order, a bound on the replays of the operation at ``rob_head`` after its first
-full-set eviction, and that a path remains on which the oldest operation is
-accepted. It leaves out the filters, the latency at the ports and draining
-entries of other sets. The pipeline model checks the filter counters, the SRAM
-accesses and the flush of one bank, and its forwarding and violations against
-a reference that looks at the entries directly. It leaves out the full-set
-eviction and its hold. In ``make model`` on this release's models neither
-finds a case in which the rules break these properties. Without the full-set
-eviction the message model deadlocks as in review finding R1, and without the
-hold its replay bound fails as in finding E1. Protocol models gives the
-omissions in full and the run figures.
+order, that the operation at ``rob_head`` gets ``REPLAY_FULL`` at most three
+times after its first full-set eviction and, for a load, at most four times
+in all, and that a path always remains on which the oldest operation is
+accepted. Its hold starts whenever the head's operation finds no free way.
+The model has one set, so it leaves out two holds of one array standing
+together and the ``REPLAY_TWO`` cancel that keeps the head out without an
+eviction, and it also leaves out the filters, the latency at the ports and
+draining entries of other sets. The testbenches cover those two cases
+(Verification). The pipeline model checks the filter counters, the SRAM
+accesses and the flush of one bank, and its forwarding and violations
+against a reference that looks at the entries directly. It leaves out the
+full-set eviction and the hold. In ``make model`` neither model finds a
+case in which the rules break these properties. Without the full-set
+eviction the message model deadlocks as in review finding R1, without the
+hold its replay bound fails as in finding E1, with a hold that starts only on
+an eviction its bound on refusals fails, and with one hold for each array it
+fails as in finding E3. Protocol models gives the omissions in full and the
+run figures.
 
 The models settle two points. A report in cycles F+1 to F+3 that names a
 flushed tag may be ignored or acted on (see Integration, Violations and
@@ -764,7 +774,7 @@ The RTL was frozen at commit 14cbdde, whose last change took the reset
 synchronizers' test bypass onto a net of its own after the crossing check
 found the pin reaching the core's flops through the synthesized select. A
 later RTL change needs a reason from a report, a review or a failing test.
-Four have been made since. The register files' read clocks were gated at
+Five have been made since. The register files' read clocks were gated at
 commit 562ede4 (Design review, T5), because sign-off's power report showed
 that the register files' clock pins drew 46% of the partition's power in
 cycles without a read. Release 1.3 adds ``CTRL.count_freeze`` to the top's
@@ -777,7 +787,9 @@ of write data across the clocks, the freeze in each counter's gate enable,
 and the second bit of the ``CTRL`` read. ``ID`` reads 0x4C53_0101. Release
 1.6 holds the set of a full-set eviction for the operation at ``rob_head``
 (Design review, E1), and takes ``core_rst_n`` into the APB side through a
-data synchronizer (Design review, E2).
+data synchronizer (Design review, E2). Release 1.7 holds every set in which
+the operation at ``rob_head`` finds no free way, each set on its own
+(Design review, E3 and E4).
 
 The outline derived in Floorplan is the goal on ``die_area_um2``.
 

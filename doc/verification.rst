@@ -82,11 +82,13 @@ cycle pair by pair, allocates the lowest free way, computes forwarding
 against the store entries live in S(c+1) with the exact match, and the
 violation check against the load entries live in S(c+1) with the partial
 match. It records full-set evictions, applies the flush cut to the reports
-in flight, and sends the oldest report due in each cycle. Each eviction
-holds its set in its bank and array for the evicting tag (Interface,
-Full-set eviction). The model ends the hold in the first cycle whose
-``rob_head`` differs from that tag or whose flush covers it, and a later
-eviction in the same bank and array replaces it. It frees the
+in flight, and sends the oldest report due in each cycle. It keeps a held
+bit for each set of each bank and array and one tag for each bank and array
+(Interface, Held sets). An operation at ``rob_head`` that finds no free way,
+and that the flush of its cycle does not cover, sets its set's bit from the
+next cycle on, whether or not it evicts, and a start in another set leaves
+the others standing. Every hold of an array ends in the first cycle whose
+``rob_head`` differs from its tag or whose flush covers it. It frees the
 draining entry with the lowest index ``2 * set + way`` in each array and
 bank, and updates the filters, including the clear of an empty array and the
 increment of an allocation in the same step.
@@ -208,7 +210,7 @@ The cycle counts are those of ``core_clk`` at 1.111 ns.
    * - ``+test=random +seed=3``
      - as seed 1 over eight banks and three sets, with frequent flushes
      - 3,100
-   * - ``+test=directed,eviction_hold_load,eviction_hold_store``
+   * - ``+test=directed,eviction_hold_load,eviction_hold_store,head_two_sets,head_replay_two``
      - the counterexamples of the protocol models (see below), R1 for loads
        and stores, R3 in both orders and the violation side,
        port order on equal tags, R4 and an aliased store hiding the true
@@ -328,8 +330,7 @@ exact reads once the core is idle.
 Hold and reset view cases
 -------------------------
 
-These tests cover the set held after a full-set eviction (Interface,
-Full-set eviction) and the core reset as the APB side samples it (Interface,
+These tests cover the held sets (Interface, Held sets) and the core reset as the APB side samples it (Interface,
 Transfers). Each can also be run alone by its own ``+test=`` value. Each
 checks the outcome written into it, and every output is compared with the
 model in every cycle.
@@ -355,12 +356,32 @@ model in every cycle.
        the load of that cycle too. A flush in the cycle of an eviction frees
        way 0 for cycle c+2, where a younger load is still held, and the
        oldest load takes the way in c+3. An eviction in another set of the
-       same bank then moves the hold there, and a younger load takes the
-       free way of the first set
+       same bank then holds that set too, and a younger load to the first
+       set is still replayed beside its free way
    * - ``eviction_hold_store``
      - the same with stores, whose verdicts and reports both come eight
        cycles after issue, so that store 40 is accepted on its issue of
        cycle 19; here a flush that covers tag 40 ends the hold
+   * - ``head_two_sets``
+     - ``rob_head`` is 344 in every cycle. Loads 345 and 347 take both ways
+       of set 62 of bank 3 in cycles 0 and 1, and loads 346 and 348 those of
+       set 28 in cycles 2 and 3. Load 344 evicts in set 62 in cycle 5 and in
+       set 28 in cycle 9. The case answers as a core would: a load of 344 is
+       issued again in the cycle of its verdict, a younger replayed load one
+       cycle after it, and the ROB flushes from each report in its cycle. A
+       flushed load of set 62 comes back four cycles after the flush, and
+       one of set 28 two cycles after it. Both sets stay held for 344, so
+       348 (cycle 15) and 347 (cycle 17) are replayed beside the ways that
+       the flush of cycle 13 frees, and load 344 must be taken in set 28 in
+       cycle 16 and in set 62 in cycle 19
+   * - ``head_replay_two``
+     - ``rob_head`` is 40 in every cycle, and all operations go to set 9 of
+       bank 5. Stores 43 and 48 write the two halves of one granule, load 53
+       takes way 0, and load 56 of that granule gets ``REPLAY_TWO`` in
+       cycles 4, 11, 18 and 25, each time through way 1. Load 40 finds way 1
+       draining in cycle 27 and gets ``REPLAY_FULL`` with no eviction, which
+       holds the set. Load 56 is then replayed in cycle 32 beside the free
+       way, and load 40 must be taken in way 1 in cycle 34
    * - ``core_reset_view``
      - with both clocks running and the core idle, ``core_rst_n`` alone
        falls, or rises after six ``apb_clk`` cycles low, at an offset from
@@ -378,6 +399,34 @@ model in every cycle.
 C is the edge that starts the completing cycle. ``core_reset_view`` takes it
 from a read set up after the same idle time as every trial (S+4 at the
 sign-off clocks) and judges each trial by the C that the read then has.
+
+Each of ``head_two_sets`` and ``head_replay_two`` fails when a load at the
+head is replayed on the issue where the rule has it taken, or is not taken
+in 40 issues. On the allocation with one hold for each array, started only
+by an eviction (``lsq_bank_entries`` of commit 9a0cb6f), they give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - One hold for each array
+     - A hold for each set
+   * - ``head_two_sets``
+     - first mismatch in cycle 22 (load 348 of cycle 15 accepted in set
+       28). Load 344 is never taken in 40 issues, and from cycle 23 the
+       same 14 cycles repeat
+     - load 344 taken in cycle 16 (set 28) and cycle 19 (set 62)
+   * - ``head_replay_two``
+     - first mismatch in cycle 39 (load 56 of cycle 32 gets ``REPLAY_TWO``).
+       Load 40 gets ``REPLAY_FULL`` on all 40 issues
+     - load 40 taken in cycle 34
+
+The hold's start in the cycle of a flush from the head's own tag is reached
+by ``+test=random +seed=3``: load 447 at ``rob_head`` finds its set draining
+in cycle 2069 together with a flush from 447, starts no hold, and loads 458
+and 470 take the freed ways in cycles 2073 and 2078. On an allocation whose
+hold starts there too (``lsq_bank_entries`` of commit 1a1b468) the run fails
+with ``cycle 2080 port ldv2_status expected 0x0 seen 0x3``.
 
 Counterexamples of the protocol models
 --------------------------------------
@@ -570,9 +619,10 @@ Coverage of the review findings
      - ``+test=flush``, ``+test=directed``
    * - C1 core reset with ``CTRL.count_freeze`` set
      - ``freeze_reset`` in the run of ``+test=filter``
-   * - the set held after a full-set eviction
-     - ``eviction_hold_load`` and ``eviction_hold_store`` in the run of
-       ``+test=directed``, and the random runs
+   * - the held sets
+     - ``eviction_hold_load``, ``eviction_hold_store``, ``head_two_sets``
+       and ``head_replay_two`` in the run of ``+test=directed``, and the
+       random runs
    * - ``core_rst_n`` sampled by the APB side
      - ``core_reset_view`` in the run of ``+test=reset``, the APB reset cut
        and ``STATUS`` checks in every run
@@ -1179,17 +1229,20 @@ earlier operations leave the bank unchanged, because the resolver drops
 those. ``filter_disable`` applies to the operations at the pins in the same
 cycle.
 
-Each array of the model keeps one hold (Interface, Full-set eviction). An
-operation at the pins in cycle t that evicts sets the hold to its set and
-tag after it has been judged, so the hold acts first on the operations at
-the pins in t+1. Each later step drops the hold, before any operation
-allocates, when ``rob_head`` at the pins differs from the held tag or the
-flush at the pins covers it. While the hold stands, an operation of another
-tag to the held set is replayed with ``REPLAY_FULL`` and allocates no way,
-increments no counter and makes no report. A later eviction in the same
-array replaces the hold, and a reset clears it. The pins carry the
-operations and the ROB inputs of one issue cycle together, so the rule holds
-in the cycles of the pins as it stands.
+Each array of the model keeps a hold bit for every set and one held tag
+(Interface, Held sets). An operation at the pins in cycle t starts a hold
+when its tag is ``rob_head``, neither way of its set is free in S(t) and the
+flush at the pins in t does not cover its tag. The set is then held for that
+tag once the operation has been judged, whether or not it evicts, so the
+hold acts first on the operations at the pins in t+1. A start in another set
+of the array adds that set and keeps the others. Each later step drops every
+hold of the array, before any operation allocates, when ``rob_head`` at the
+pins differs from the held tag or the flush at the pins covers it. While a
+set is held, an operation of another tag to it is replayed with
+``REPLAY_FULL`` and allocates no way, increments no counter and makes no
+report. A reset clears every hold. The pins carry the operations and the ROB
+inputs of one issue cycle together, so the rule holds in the cycles of the
+pins as it stands.
 
 Checks
 ~~~~~~
@@ -1248,21 +1301,24 @@ The bench has ten runs. The cycle counts are those of ``clk`` at 1.111 ns.
        (seed 3); the ROB flushes from reported tags and at random, retires
        committed stores, sends handles that name nothing live, and
        ``filter_disable`` changes now and then
-     - 3,028 to 3,062
+     - 3,029 to 3,062
    * - ``+test=directed +bank=2``
      - R1 for loads and stores and its absence when an entry is older than
-       the head, the hold that follows R1 in both arrays, repeated as the
-       core repeats it and at its first and last cycles (see `Held sets`_),
-       retire handles (naming a load, a draining or free entry, another
-       bank, the way allocated in the same cycle, one store twice,
-       four ignored in one cycle, four stores retired in one cycle), the
-       two-store load with its cancelled entry against a store and an
+       the head, the hold of a set for the operation at the head in both
+       arrays, repeated as the core repeats it, at its first and last
+       cycles, with and without an eviction, not started when the flush of
+       the head's own cycle covers it, in two sets of one array, and beside
+       a load replayed with ``REPLAY_TWO`` again and again (see
+       `Held sets`_), retire handles (naming a load, a draining or free
+       entry, another bank, the way allocated in the same cycle, one store
+       twice, four ignored in one cycle, four stores retired in one cycle),
+       the two-store load with its cancelled entry against a store and an
        eviction in the next cycle, R4 aliasing, the head against stores of
        H-1 and H, the older of two reported loads, equal tags in both ways,
        two reports of one cycle in both orders, the allocation of both ways
        of every set with a third replayed, and full sets whose replayed
        operations must leave both ways unchanged
-     - 1,425
+     - 1,643
    * - ``+test=flush +bank=5``
      - R6 with stores at the pins from three cycles before a flush to two
        after it, an operation in the flush cycle, evictions dropped in
@@ -1311,9 +1367,12 @@ applies resets of two cycles and more, and the one-cycle reset stands under
 Held sets
 ~~~~~~~~~
 
-Two cases of the directed run cover the hold that follows a full-set
-eviction (Interface, Full-set eviction), each once for the load array and
-once for the store array.
+Four cases of the directed run cover the held sets (Interface, Held sets).
+``case_hold_edges`` drives a fixed sequence at the pins. The other three
+answer the partition's outputs as the core answers the top's ports, and
+``case_head_two_sets`` and ``case_head_replay_two`` do it through a small
+core in the testbench. All but ``case_head_replay_two`` run once for the
+load array and once for the store array.
 
 ``case_held_set`` repeats R1 as the core would. ``rob_head`` is h in every
 cycle. Operations with tags h+1 and h+2 take both ways of one set, and the
@@ -1368,8 +1427,9 @@ array to the address of h+2 follows, and its ``ev_filter_skip`` shows that
 the replayed operation raised no filter counter.
 
 ``case_hold_edges`` places the first and last cycles of the hold, each part
-in a set of its own, with tags in one half of the tag order. The eviction
-by h is at the pins in cycle c.
+in a set of its own, with tags in one half of the tag order. In every part
+h is at ``rob_head``, and the first issue of h that finds no free way in
+its set is at the pins in cycle c.
 
 .. list-table::
    :header-rows: 1
@@ -1382,9 +1442,10 @@ by h is at the pins in cycle c.
      - the flush from h+2 in cycle c itself, an operation of the other
        array to the set in c+1, h+5 to the set in c+2, h+5 to another set
        in c+3 and h to the set in c+4
-     - The flush drops the report and the hold still starts. The other
-       array and the other set take a way. h+5 is replayed in c+2, the
-       first cycle in which a way is free, and h takes that way in c+4.
+     - The flush drops the report of h's eviction but does not cover h,
+       and the hold starts. The other array and the other set take a way.
+       h+5 is replayed in c+2, the first cycle in which a way is free, and
+       h takes that way in c+4.
    * - end by ``rob_head``
      - the flush from h+2 in c+1, h+5 in c+3, and h+5 again in c+4 with
        ``rob_head`` at h+1
@@ -1395,26 +1456,142 @@ by h is at the pins in cycle c.
      - h+5 is replayed in c+3 and takes the way in c+4, draining from the
        start.
    * - later eviction
-     - h evicts in a second set in c+1, the flush from h+2 in c+4, then h+5
-       to the first set in c+8 and to the second in c+9
-     - Both reports are sent. h+5 takes a way in the first set and is
-       replayed in the second.
+     - h evicts in a second set in c+1, the flush from h+2 in c+4, h+5 to
+       the first set in c+8 and to the second in c+9, then h to the first
+       set in c+10 and to the second in c+11
+     - Both reports are sent and both sets stay held. h+5 is replayed in
+       both sets, and h takes a way in each.
+   * - start without an eviction
+     - the flush from h+2 in c-1, so that h finds way 0 live and way 1
+       draining in c, then h+5 to the set in c+1 and h in c+2
+     - h is replayed with no report, and the set is held all the same.
+       h+5 is replayed in c+1, the first cycle in which a way is free, and
+       h takes that way in c+2.
+   * - flush of the head
+     - the flush from h+2 in c-1 and the flush from h in c, so that h finds
+       way 0 live and way 1 draining in c, then h+5 to the set in c+1 and h
+       in c+2
+     - h is replayed with no report, and no hold starts because the flush
+       of c covers h. That flush also removes h+1 from way 0. h+5 takes
+       way 1, free from c+1, and h takes way 0, free from c+2.
    * - reset
      - the flush from h+2 in c+1, a reset of three cycles, then h+5 to the
        set with ``rob_head`` still at h
      - h+5 takes a way.
 
 Where the flush is in c+1 it also drops the report of c, which is then
-still in stage B.
+still in stage B. The flush of the head part also checks the handle of each
+allocation, so that h+5 must take way 1 and h way 0.
+
+The other two cases show that the operation at ``rob_head`` takes a way of
+its set on its first issue after a way of that set has become free,
+whatever younger operations of the set are issued meanwhile. Their core
+answers the partition's outputs as the core answers the top's ports. Cycle
+k of a case is at the pins in T+k. A verdict at the pins in p+3 is at the
+top's port in p+5 for a load and in p+6 for a store, so an operation issued
+again in the cycle of its verdict is at the pins in p+7 or p+8, and one
+issued a cycle after its verdict in p+8 or p+9. The flush from a report at
+the pins in r is at the pins in r+5. A report that leaves the bank within a
+cycle of a flush that covers its tag is dropped by the top's resolver and
+starts no flush. Of two operations due in one array in one cycle, the older
+reaches the bank and the top replays the other with ``REPLAY_BANK``. Each
+case checks the cycle at the pins in which every operation of the head's
+tag is taken, fails when a younger operation takes a way of a set for which
+the head is waiting, and gives up after 1,000 cycles.
+
+In ``case_head_two_sets`` ``rob_head`` is 344 in every cycle, and every
+operation has mask 0xFF and a partial address of its own. Set A is set 62
+and set B is set 28. 344 is issued again in the cycle of each of its
+verdicts, and a younger operation that is replayed one cycle after its
+verdict. The flushed operation of set B is issued again two cycles after
+the flush, and that of set A four cycles after it as a load and three as a
+store, so that the store does not meet 344 in set B in T+17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Pins
+     - Loads
+     - Stores
+   * - T to T+3
+     - 345 and 347 take both ways of A, 346 and 348 both ways of B
+     - the same
+   * - T+5
+     - 344 to A replayed with ``REPLAY_FULL``, 347 reported, A held
+     - the same
+   * - T+9
+     - 344 to B replayed, 348 reported, B held
+     - the same
+   * - T+12
+     - 344 to A replayed, its report dropped in the bank
+     -
+   * - T+13
+     - flush from 347, which also drops the report of T+9 in the resolver
+     - the same, and 344 to A replayed with its report dropped in the bank
+   * - T+15
+     - 348 to B replayed, although way 1 of B is free
+     - the same
+   * - T+16
+     - 344 takes way 1 of B
+     - 347 to A replayed, although way 1 of A is free
+   * - T+17
+     - 347 to A replayed, although way 1 of A is free
+     - 344 takes way 1 of B
+   * - T+19
+     - 344 takes way 1 of A
+     -
+   * - T+21
+     -
+     - 344 takes way 1 of A
+
+The flush of T+13 leaves way 1 of both sets draining. The entry of set B
+has the lower index and is freed first, so B is free from T+15 and A from
+T+16 (Interface, Freeing). The case also checks that the flush of T+13 is
+the only one.
+
+In ``case_head_replay_two`` ``rob_head`` is 40 in every cycle and every
+operation goes to set 45. Load 56 reads the whole granule that stores 43
+and 48 write in halves, so each of its issues takes way 1 and gets
+``REPLAY_TWO``. Its cancelled entry is live in the next cycle, draining in
+the one after and free from the third (Interface, Allocation). Load 56 and
+load 40 are issued again in the cycle of each verdict.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Pins
+     - Operation
+     - Outcome
+   * - T, T+1
+     - stores 43 (mask 0x0F) and 48 (mask 0xF0) to one granule
+     - both taken
+   * - T+2
+     - load 53
+     - takes way 0
+   * - T+4, T+11, T+18, T+25
+     - load 56 to the granule, mask 0xFF
+     - ``REPLAY_TWO``, way 1 cancelled
+   * - T+27
+     - load 40
+     - ``REPLAY_FULL`` with no report, as way 1 is draining, and the set is
+       held for 40
+   * - T+32
+     - load 56
+     - ``REPLAY_FULL``, although way 1 is free
+   * - T+34
+     - load 40
+     - takes way 1
 
 Results
 ~~~~~~~
 
 Every run passes in Verilator in sign-off's bench check of revision a
-(``signoff run signoff/lsq_bank.toml -D rev=a --only design,bench -j 4``),
-where the ten runs took 1.6 s together, and in the four-state simulator
-from a zero start. Sign-off's bench, coverage and mutant checks
-(``--only design,bench,coverage,mutants``) gave these figures.
+(``signoff run signoff/lsq_bank.toml -D rev=a --only
+design,bench,coverage,mutants -j 4``), where the ten runs took 1.7 s
+together, and in the four-state simulator. The same sign-off run gave these
+figures for coverage and mutants.
 
 .. list-table::
    :header-rows: 1
@@ -1423,7 +1600,7 @@ from a zero start. Sign-off's bench, coverage and mutant checks
      - Result
      - Bar
    * - lines
-     - 100% (344 of 344)
+     - 100% (343 of 343)
      - 90%
    * - branches
      - 100% (89 of 89)
@@ -1435,12 +1612,15 @@ from a zero start. Sign-off's bench, coverage and mutant checks
      - 19 of 20
      - 14 of 20
 
-Seven mutants of the draw lie in the hold's logic (1, 26, 91, 95, 101, 103
-and 104), and the directed run catches each. Mutants 95 and 103 stick the
-low-bit compare of the tag order at 1, in the eviction's age compare and in
-the hold's flush compare. A form of ``case_held_set`` whose tags lie in one
-half of the tag order leaves both alive (17 of 20 in control logic), and
-they are caught because the tags of ``case_held_set`` cross bit 9.
+Three mutants of the draw lie in the hold's logic of the load array, and
+the directed run catches each: mutant 106 (the start condition without its
+flush term stuck at 0), mutant 107 (the tag compare of a held set stuck at
+0) and mutant 94 (the set select of the hold stuck at 1). No mutant of the
+draw acts on the flush term of the start condition alone. Mutants 91 and 109
+change ``alloc_flushed`` of the store array, which also decides whether the
+allocated entry is live, and the directed run catches both. The removal of
+the term alone is caught by the flush of the head part of
+``case_hold_edges``, as the run on commit 1a1b468 below shows.
 
 Mutant 93 (``b_valid`` of the load pipeline stuck at 1) is caught from the
 first judged cycle without a load verdict, by both the model and the
@@ -1450,38 +1630,67 @@ one survivor, mutant 99 (``dirty`` of the load filter stuck at 1), is the
 change called partition 97 in `Filter gates`_, and is equivalent for resets
 of two cycles or more.
 
-The runs were also made on a copy of the RTL with ``lsq_bank_entries.sv``
-of commit e8ece68, before the hold, in Verilator and in the four-state
-simulator. The directed run fails there and the other nine pass.
+The directed run was also made on two copies of the RTL, each with an
+earlier ``lsq_bank_entries.sv``. With commit 1a1b468, whose hold starts even
+when the flush of the head's cycle covers the head, it fails in Verilator
+and in the four-state simulator with the same 5 errors, the first of them
+``cycle 252 ldv_status expected 0x0 seen 0x3``. All of them lie in the flush
+of the head part of ``case_hold_edges``, in both arrays. With commit
+9a0cb6f, which keeps one held set and tag in each array and sets them only
+at an eviction, it fails in the four-state simulator first with
+``cycle 209 ldv_status expected 0x3 seen 0x0`` on the later eviction part
+of ``case_hold_edges`` and stops after 20 errors. Each case was then run
+alone on both copies and on the final RTL, in the four-state simulator with
+the stop lifted, in a copy of the testbench.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 20 54
+   :widths: 20 20 26 34
 
    * - Case
-     - With the hold
-     - Before the hold, first mismatch
-   * - ``case_held_set``, loads
-     - pass, h taken in T+14
-     - h+2 takes the held way in T+11, seen in T+14 as ``ldv_status`` 0
-       where 3 is expected. h is not taken in six issues.
-   * - ``case_held_set``, stores
-     - pass, h taken in T+16
-     - h+2 takes the held way in T+11, seen in T+14 as ``stv_status`` 0
-       where 3 is expected. h is not taken in six issues.
-   * - ``case_hold_edges``, all parts but the reset
+     - Final rule
+     - Commit 1a1b468
+     - Commit 9a0cb6f, first mismatch
+   * - ``case_head_two_sets``, loads
+     - pass, 344 takes B in T+16 and A in T+19
      - pass
-     - fails in both arrays on the held operation's verdict, ``ACCEPT``
-       where ``REPLAY_FULL`` is expected
-   * - ``case_hold_edges``, reset
+     - 348 takes the free way of B in T+15, seen in T+18 as
+       ``ldv_status`` 0 where 3 is expected. 344 is never taken in 1,000
+       cycles, and from T+23 the core's answers repeat every 14 cycles
+       with two flushes.
+   * - ``case_head_two_sets``, stores
+     - pass, 344 takes B in T+17 and A in T+21
      - pass
-     - pass, as there is no hold to clear
-
-Before the hold the state of the set in T+14 is that of T and the core's
-answers repeat with it, so h is never taken while ``rob_head`` stays at h.
-The run stops after 20 errors, all in ``case_held_set``. The parts of
-``case_hold_edges`` were run with the stop lifted in a copy of the
-testbench.
+     - 348 takes the free way of B in T+15, seen in T+18 as
+       ``stv_status`` 0 where 3 is expected. A second flush follows in
+       T+25, and 344 takes B in T+33.
+   * - ``case_head_replay_two``
+     - pass, 40 takes way 1 in T+34
+     - pass
+     - 56 takes way 1 again in T+32 with ``REPLAY_TWO``, seen in T+35 as
+       ``ldv_status`` 4 where 3 is expected. 40 is never taken in 1,000
+       cycles.
+   * - ``case_hold_edges``, later eviction
+     - pass
+     - pass
+     - h+5 takes a way of the first set in c+8, and h is replayed in c+10
+       and evicts h+5, in both arrays
+   * - ``case_hold_edges``, start without an eviction
+     - pass
+     - pass
+     - h+5 takes the way in c+1, and h is replayed in c+2 and evicts h+5,
+       in both arrays
+   * - ``case_hold_edges``, flush of the head
+     - pass, h+5 takes way 1 in c+1 and h way 0 in c+2
+     - h+5 is replayed with ``REPLAY_FULL`` in c+1, seen in c+4 as status 3
+       where 0 is expected, in both arrays. h then takes way 0 in c+2. In
+       the store array the bank then ignores the drain's retire handle for
+       way 1, which the model takes.
+     - pass, as this allocation holds a set only after an eviction
+   * - ``case_held_set`` and the other parts of ``case_hold_edges``
+     - pass
+     - pass
+     - pass
 
 Readings of the specification
 -----------------------------
