@@ -46,7 +46,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=directed,eviction_hold_load,eviction_hold_store,head_two_sets,head_replay_two",
+      "+test=directed,eviction_hold_load,eviction_hold_store,head_two_sets,head_replay_two,hold_flush_end",
       "+test=flush",
       "+test=filter,revision,ctrl_bits,freeze_reset,count_freeze",
       "+test=reset,core_reset_view",

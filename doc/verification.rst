@@ -210,7 +210,7 @@ The cycle counts are those of ``core_clk`` at 1.111 ns.
    * - ``+test=random +seed=3``
      - as seed 1 over eight banks and three sets, with frequent flushes
      - 3,100
-   * - ``+test=directed,eviction_hold_load,eviction_hold_store,head_two_sets,head_replay_two``
+   * - ``+test=directed,eviction_hold_load,eviction_hold_store,head_two_sets,head_replay_two,hold_flush_end``
      - the counterexamples of the protocol models (see below), R1 for loads
        and stores, R3 in both orders and the violation side,
        port order on equal tags, R4 and an aliased store hiding the true
@@ -221,8 +221,8 @@ The cycle counts are those of ``core_clk`` at 1.111 ns.
        two-store load and its cancelled entry, two reports due in one
        cycle paired across every level of the resolver, and the allocation,
        entry tag, filter counter and full set write cases of `Entry cases`_;
-       then the two eviction hold tests
-     - 3,300
+       then the five tests of `Hold and reset view cases`_ on the held sets
+     - 5,400
    * - ``+test=flush``
      - R2 with handles lagging the head across the tag wrap and two flushes,
        R6 with a store, a load and another store in each cycle from F-8 to
@@ -382,6 +382,20 @@ model in every cycle.
        draining in cycle 27 and gets ``REPLAY_FULL`` with no eviction, which
        holds the set. Load 56 is then replayed in cycle 32 beside the free
        way, and load 40 must be taken in way 1 in cycle 34
+   * - ``hold_flush_end``
+     - in every bank and in both arrays, ``rob_head`` stays at t while
+       operations t+1 and t+2 take both ways of one set (9 + 6 times the
+       bank) and the operation of t finds the set full in cycle 3, which
+       holds it. For loads of even banks and stores of odd banks both ways
+       are live, t evicts t+2 and the ROB flushes from it in cycle 11, so
+       way 1 is free from cycle R = 13. Otherwise t+2 is flushed in cycle 2,
+       t finds its way draining and evicts nothing, and R is 4. A younger
+       operation goes to the set in each cycle from R to R+7. Without a
+       further flush all eight are replayed beside the free way. A flush in
+       cycle R+2 from t, and in another pass from a tag older than t, must
+       end the hold in its own cycle: the operation of R+2 takes way 1, the
+       one of R+3 finds both ways draining, and those of R+4 and R+5 take
+       ways 0 and 1 once the drain has freed them
    * - ``core_reset_view``
      - with both clocks running and the core idle, ``core_rst_n`` alone
        falls, or rises after six ``apb_clk`` cycles low, at an offset from
@@ -420,6 +434,14 @@ by an eviction (``lsq_bank_entries`` of commit 9a0cb6f), they give:
      - first mismatch in cycle 39 (load 56 of cycle 32 gets ``REPLAY_TWO``).
        Load 40 gets ``REPLAY_FULL`` on all 40 issues
      - load 40 taken in cycle 34
+
+The pass of ``hold_flush_end`` with a flush from a tag older than
+``rob_head`` sends what Integration, Violations and flushes forbids a core to
+send, because Interface, Held sets gives its outcome, and only such a flush
+tells a flush that covers the held tag from one that equals it in its low
+nine bits. On a copy of the RTL whose hold ignores the flush,
+``hold_flush_end`` fails in all 32 passes with a flush, first with ``cycle
+120 port ldv1_status expected 0x0 seen 0x3``.
 
 The hold's start in the cycle of a flush from the head's own tag is reached
 by ``+test=random +seed=3``: load 447 at ``rob_head`` finds its set draining

@@ -2484,6 +2484,165 @@ module lsq_tb;
     case_head_replay_two();
   endtask
 
+  // The operation at rob_head finds its set full, so the set is held for its tag, and a way of the set is then
+  // freed while the hold stands. A flush that covers the held tag must end the hold in its own cycle, with
+  // rob_head unchanged, so a younger operation to the set is taken in that cycle and whenever a way is free
+  // after it. Without that flush the same younger operations are all refused beside the free way. A core
+  // flushes from rob_head at the oldest, but the hold ends for any flush that covers its tag, so the flush
+  // comes from the held tag in one pass and from an older tag in another.
+  localparam int HOLD_KEPT = 0;
+  localparam int HOLD_FLUSH_HEAD = 1;
+  localparam int HOLD_FLUSH_OLDER = 2;
+  localparam int HOLD_WINDOW = 8;
+
+  task automatic case_hold_flush_end(int array, int bank, bit evict, int mode);
+    string name;
+    string array_name;
+    string start_name;
+    string flush_name;
+    string outcomes;
+    int latency;
+    int set;
+    int ready;
+    int flush_at;
+    logic [9:0] t;
+    logic [9:0] f;
+    logic [9:0] younger [HOLD_WINDOW];
+    logic [2:0] expected [HOLD_WINDOW];
+    int way [HOLD_WINDOW];
+    logic [2:0] got [HOLD_WINDOW];
+    logic [15:0] got_handle [HOLD_WINDOW];
+    longint start;
+    longint beside_free;
+    longint starts;
+    longint quiet_starts;
+
+    latency = array == LOAD_ARRAY ? LOAD_LATENCY : STORE_LATENCY;
+    set = 9 + 6 * bank;
+    t = base_tag;
+    f = mode == HOLD_FLUSH_OLDER ? t - 10'(1 + 37 * bank + 5 * array) : t;
+    array_name = array == LOAD_ARRAY ? "load" : "store";
+    start_name = evict ? "eviction" : "draining way";
+    flush_name = mode == HOLD_KEPT ? "no flush" : $sformatf("flush from %0d with the hold on %0d", f, t);
+    name = $sformatf("hold_flush_end: bank %0d %s array set %0d, %s start, %s", bank, array_name, set, start_name,
+                     flush_name);
+    set_head(t);
+    tick();
+
+    // younger operations of the window, and what each must get
+    ready = evict ? 3 + STORE_LATENCY + 2 : 4;
+    flush_at = ready + 2;
+    for (int r = 0; r < HOLD_WINDOW; r++) begin
+      younger[r] = t + 10'(8 + r);
+      expected[r] = REPLAY_FULL;
+      way[r] = -1;
+      got[r] = 3'bxxx;
+      got_handle[r] = 'x;
+    end
+    if (mode != HOLD_KEPT) begin
+      expected[2] = ACCEPT;
+      way[2] = 1;
+      expected[4] = ACCEPT;
+      way[4] = 0;
+      expected[5] = ACCEPT;
+      way[5] = 1;
+    end
+
+    beside_free = model.held_beside_free;
+    starts = model.hold_starts;
+    quiet_starts = model.hold_starts_without_eviction;
+    start = now();
+    for (int k = 0; k <= ready + HOLD_WINDOW - 1 + latency; k++) begin
+      int r;
+
+      // verdicts at port 1
+      r = k - latency - ready;
+      if (r >= 0 && r < HOLD_WINDOW) begin
+        logic valid;
+        valid = array == LOAD_ARRAY ? seen.ldv_valid[1] : seen.stv_valid[1];
+        got[r] = array == LOAD_ARRAY ? seen.ldv_status[1] : seen.stv_status[1];
+        got_handle[r] = array == LOAD_ARRAY ? seen.ldv_handle[1] : seen.stv_handle[1];
+        if (valid !== 1'b1) fail($sformatf("%s: no verdict for tag %0d of cycle %0d", name, younger[r], ready + r));
+      end
+      if (k == 3 + latency) begin
+        logic [2:0] status;
+        status = array == LOAD_ARRAY ? seen.ldv_status[0] : seen.stv_status[0];
+        if (status !== REPLAY_FULL)
+          fail($sformatf("%s: head's operation of cycle 3 got status %0d in a full set", name, status));
+      end
+
+      // fill the set, then the head's operation
+      if (k == 0) issue_op(array, 1, address(bank, set, 1), t + 10'd1);
+      if (k == 1) issue_op(array, 1, address(bank, set, 2), t + 10'd2);
+      if (k == 2 && !evict) issue_flush(t + 10'd2);
+      if (k == 3) issue_op(array, 0, address(bank, set, 3), t);
+
+      // the ROB flushes from the evicted tag, which frees way 1 and leaves the hold standing
+      if (k == 3 + STORE_LATENCY) begin
+        if (seen.viol_valid !== 1'b1 && evict)
+          fail($sformatf("%s: no eviction reported in cycle %0d", name, k));
+        else if (seen.viol_valid === 1'b1 && (!evict || seen.viol_tag !== t + 10'd2))
+          fail($sformatf("%s: report of tag %0d in cycle %0d", name, seen.viol_tag, k));
+        if (evict) issue_flush(t + 10'd2);
+      end
+
+      r = k - ready;
+      if (r >= 0 && r < HOLD_WINDOW) issue_op(array, 1, address(bank, set, 10 + r), younger[r]);
+      if (k == flush_at && mode != HOLD_KEPT) issue_flush(f);
+      tick();
+    end
+    tick(2);
+
+    // outcomes at the ports
+    outcomes = "";
+    for (int r = 0; r < HOLD_WINDOW; r++) outcomes = {outcomes, $sformatf(" %0d", got[r])};
+    $display("%s: statuses from cycle %0d:%s", name, ready, outcomes);
+    for (int r = 0; r < HOLD_WINDOW; r++) begin
+      string why;
+      if (mode == HOLD_KEPT || r < 2) why = "held beside the free way 1";
+      else if (r == 2) why = "the flush's own cycle, way 1 free";
+      else if (r == 3) why = "both ways draining";
+      else if (r == 4) why = "way 0 free after the drain";
+      else if (r == 5) why = "way 1 free after the drain";
+      else why = "both ways live";
+      if (got[r] !== expected[r])
+        fail($sformatf("%s: tag %0d issued in cycle %0d got status %0d, expected %0d (%s)", name, younger[r],
+                       ready + r, got[r], expected[r], why));
+      else if (way[r] >= 0 && got_handle[r] !== make_handle(bank, array, 2 * set + way[r]))
+        fail($sformatf("%s: tag %0d issued in cycle %0d got handle 0x%04h, expected way %0d", name, younger[r],
+                       ready + r, got_handle[r], way[r]));
+    end
+
+    // the model's view of the same cycles
+    want_op(array, start + 3, 0, REPLAY_FULL, {name, ": head's operation"});
+    want_viol(start + 3 + STORE_LATENCY, evict, t + 10'd2, {name, ": report of the head's operation"});
+    for (int r = 0; r < HOLD_WINDOW; r++) begin
+      want_op(array, start + ready + r, 1, expected[r], $sformatf("%s: tag %0d", name, younger[r]));
+      if (way[r] >= 0)
+        want_op_handle(array, start + ready + r, 1, make_handle(bank, array, 2 * set + way[r]),
+                       $sformatf("%s: tag %0d", name, younger[r]));
+    end
+    if (model.held_beside_free - beside_free != (mode == HOLD_KEPT ? HOLD_WINDOW : 2))
+      test_fail($sformatf("%s: %0d operations held beside a free way, expected %0d", name,
+                          model.held_beside_free - beside_free, mode == HOLD_KEPT ? HOLD_WINDOW : 2));
+    if (model.hold_starts - starts != 1 || model.hold_starts_without_eviction - quiet_starts != !evict)
+      test_fail($sformatf("%s: %0d holds started, %0d without an eviction, expected 1 and %0d", name,
+                          model.hold_starts - starts, model.hold_starts_without_eviction - quiet_starts, !evict));
+    next_case();
+  endtask
+
+  task automatic test_hold_flush_end();
+    base_tag = 10'd600;
+    set_head(base_tag);
+    tick();
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      for (int array = LOAD_ARRAY; array <= STORE_ARRAY; array++) begin
+        for (int mode = HOLD_KEPT; mode <= HOLD_FLUSH_OLDER; mode++)
+          case_hold_flush_end(array, bank, (bank + array) % 2 == 0, mode);
+      end
+    end
+  endtask
+
   // R2: committed stores stay older while their handles lag the head
   task automatic case_lagging_retire();
     longint issued;
@@ -4304,6 +4463,7 @@ module lsq_tb;
       "eviction_hold_store": test_eviction_hold(STORE_ARRAY);
       "head_two_sets": test_head_two_sets();
       "head_replay_two": test_head_replay_two();
+      "hold_flush_end": test_hold_flush_end();
       "flush": test_flush();
       "filter": test_filter();
       "reset": test_reset();
