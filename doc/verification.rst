@@ -732,6 +732,19 @@ and 17 of 20 on the same draw. Its one further survivor was control mutant
 mode a fall of ``core_rst_n`` reached ``STATUS`` through the synchronizer.
 The whole run above caught it in ``+test=reset,core_reset_view``.
 
+With a held bit for each set, every run passes on the RTL in sign-off's
+checks ``--only design,bench,coverage,mutants`` of the top (``signoff run
+signoff/lsq_top.toml -D rev=a -j 4``), where the twelve runs took 11.2 s of
+simulation together. Coverage reached 100% of lines (585) and of branches
+(128). The mutant check caught 28 of 30 general mutants (93%) and 19 of 20
+in control logic (95%), one more proved equivalent. Its survivors are those
+of `Counter gate`_ (17), `Row clock`_ (10) and `Filter gates`_ (101 in this
+draw, the term of 105 below). A run before ``hold_flush_end`` existed, on
+the same draw, left general mutant 0 alive as well: the flush compare of
+the hold in bank 6's store array cut to the low nine bits of the tags, which
+only a flush from a tag older than ``rob_head`` can tell apart, and which
+``hold_flush_end`` catches in that pass.
+
 On the RTL without the hold and with the asynchronous view of
 ``core_rst_n``, eight of the twelve runs fail in sign-off's bench check of a
 configuration that names a copy of that RTL. The directed run first fails
@@ -951,10 +964,10 @@ found no relation between the registers within its budget of 50 minutes,
 nor in 6 minutes with the array model above in place of the entries. Both
 netlists were proved equal to their own RTL.
 
-The proof was not run again on the RTL with the hold after a full-set
-eviction, and its harness was not kept. The hold changes
-``lsq_bank_entries`` and leaves ``lsq_bank_filter`` and ``lsq_clock_gate``
-as they were. It only withholds allocations, and the proof's array model
+The proof was not run again on the RTL with the held sets, and its harness
+was not kept. The held sets change ``lsq_bank_entries`` and leave
+``lsq_bank_filter`` and ``lsq_clock_gate`` as they were. They only withhold
+allocations, and the proof's array model
 already allows an allocation or none in every cycle, so the filter's inputs
 stay within what the proof drives. This is an argument, not a proof.
 
@@ -1790,12 +1803,14 @@ Not covered
   tag order, hashes and address fields of ``tb/lsq_tb_pkg.sv`` with the
   top's testbench, and it takes ``filter_disable`` to act on the operations
   at the pins in the same cycle, which the specification does not state.
-- The random, workload, flush, filter, reset and sweep runs of the
-  partition's testbench pass on the RTL before the hold as well, so none of
-  them reaches a hold that changes an outcome, and the hold rests on the
-  directed cases there. The later eviction of ``case_hold_edges`` is driven
-  with the head's tag in two sets. A core issues that only after a flush
-  from that tag, and such a flush would end the hold.
+- Held sets are reached by the random runs of both testbenches (two runs
+  of each fail with a model of one hold for each array), but the random
+  runs do not check at which issue the head is taken. That bound rests on the
+  directed cases. The head's wait behind draining entries of lower index
+  (Design review, H1) and an operation of the head's tag replayed for a
+  collision with another one of its tag (H2) are not driven.
+- A flush from a tag older than ``rob_head``, which a core never sends, is
+  driven only in ``+test=flush`` and in one pass of ``hold_flush_end``.
 - Gate-level runs, line and branch coverage and mutant runs are made by
   sign-off and are not part of the testbench.
 
