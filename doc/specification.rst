@@ -492,7 +492,7 @@ revisions.
      - func
      - the scan enable of every scan flop and clock gate, and at the top
        the partitions' ``scan_en`` pins
-     - top 2,245, partition 10,893
+     - top 2,245, partition 11,007
      - mission mode runs with scan shift off, and ``scan_en`` is tied low
        (Integration, Scan and test)
      - mode setting
@@ -636,7 +636,7 @@ counts with the ``covers`` rows of sign-off's audit in
 of.
 
 In shift mode ``scan_en`` is timed into all 2,245 endpoints at the top and
-10,893 in the partition at the shift period, setup at SS and hold at FF. The
+11,007 in the partition at the shift period, setup at SS and hold at FF. The
 tester drives ``core_rst_n`` on ``core_clk`` and ``apb_rst_n`` on
 ``apb_clk`` there, with the input delays of the scan ports (Integration,
 Port budgets), and the synchronizers' clears get their recovery and removal
