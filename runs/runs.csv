@@ -126,3 +126,10 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 020-release-1-6,make signoff release build: lsq_top-a (PASS),signoff,14.6,0,7.8,0,0,2837.4,22415,2a17a58
 020-release-1-6,make signoff release build: lsq_top_950 (PASS),signoff,13.3,0,8.7,0,0,2815.9,22473,2a17a58
 020-release-1-6,make signoff release build: lsq_top-b (first run killed for lack of memory; second run PASS),signoff,28.7,0,5.5,0,0,2668.0,20870,2a17a58
+021-release-1-7,release clone lsq_top-b (stopped at global route under the -40 ps gate),route_global,-64.9,-776.9,,0,,2755.3,23172,1a1b468
+021-release-1-7,release clone: lsq_bank-a (PASS),signoff,24.3,0,12.4,0,0,7492.2,42111,a887186
+021-release-1-7,release clone: lsq_bank-b (PASS),signoff,24.3,0,12.4,0,0,7492.2,42111,e80ce35
+021-release-1-7,release clone: lsq_bank_950 (PASS),signoff,27.5,0,10.1,0,0,7537.8,42804,e80ce35
+021-release-1-7,release clone: lsq_top-a (PASS),signoff,4.8,0,5.0,0,0,2912.2,23597,e80ce35
+021-release-1-7,release clone: lsq_top_950 (PASS),signoff,33.3,0,4.2,0,0,2676.2,20652,e80ce35
+021-release-1-7,release clone: lsq_top-b (PASS),signoff,20.7,0,5.4,0,0,2803.8,22722,e80ce35
