@@ -40,15 +40,15 @@ review, E3 and E4, and H3 from the review of the mend) and lays out every
 level again from it: both revisions at 900 MHz and the 950 MHz grade. Figures
 come from one build, a fresh clone with an empty `build/` and the locked
 limits beside the checkout (record 021). `make layouts` made every level's
-layout from the files of commit 21c62cd. The sign-off runs
-`signoff run signoff/lsq_bank.toml -D rev=a` (and `-D rev=b`) and
-`signoff/lsq_bank_950.toml` ran at commit 4fdb52f, and
-`signoff/lsq_top.toml -D rev=a` and `-D rev=b` and `signoff/lsq_top_950.toml`
-at commit e80ce35, each whole and in the order and overlap of `make
-signoff-runs`; the later commits change only the testbenches, documents and
-pictures, none of which the layouts read. Checks marked "own" are the
-project's scripts of `make own-checks` and `make own-checks-950` on that
-build, at commit e80ce35, and the exception counts again at 8d617f3 after their table was derived from these layouts.
+layout from the files of commit 21c62cd. The whole sign-off run
+`signoff run signoff/lsq_bank.toml -D rev=a` ran at commit a887186, and
+`-D rev=b`, `signoff/lsq_bank_950.toml`, `signoff/lsq_top.toml -D rev=a`
+and `-D rev=b` and `signoff/lsq_top_950.toml` at commit e80ce35, in the
+order and overlap of `make signoff-runs`. The two commits differ only in the
+top's testbench and documents, and no layout reads either. Checks marked
+"own" are the project's scripts of `make own-checks` and `make
+own-checks-950` on that build at commit e80ce35, the exception counts again
+at commit 8d617f3 once their table had been derived from these layouts.
 
 | Target | Specification | Partition | Top, revision a | Top, revision b | Grade 950: partition, top |
 |---|---|---|---|---|---|
@@ -95,7 +95,9 @@ model reads the worst `sti` hold slack at SS 10.6 ps above sign-off's,
 against the check's tolerance of 10 ps, and it stands in `signoff/pending`.
 The design is therefore not signed off, although every level passed
 sign-off in one build. `bash .ci/run` passed on a clean clone of commit
-e80ce35 (32 minutes, "ci: 10 passed, 0 failed"){ci_final}.
+e80ce35 (32 minutes, "ci: 10 passed, 0 failed") and again on one of
+commit 36c42e0, which records these figures (26 minutes, the same line);
+the commits after it change only this README.
 
 Closed: the specification, interface, integration notes and review table,
 with rows E1 to E4 and H1 to H4; the two Murphi models, the message model
@@ -123,7 +125,7 @@ Open and known weaknesses:
 - Revision a's top has +4.8 ps of setup slack at sign-off, and revision
   b's top starts detailed routing from -70 ps at global route, where
   global routing reads its tree about 50 ps later than the tree and
-  detailed routing do (record 021). Its ECO rounds reached +20.7 ps.
+  detailed routing do (record 021). Sign-off reads +20.7 ps there.
 - The drain frees the lowest index first, so draining entries of lower
   index can delay the way that the head waits for (Design review, H1), and
   an operation of the head's tag that loses a collision to another one of
